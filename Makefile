@@ -1,0 +1,38 @@
+ENGINES ?= 2
+THREADS ?= 4
+BUILD ?= build/mcp
+VT ?= LVT
+
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+
+export TMPDIR := /tmp
+
+.PHONY: synth FORCE
+synth: $(BUILD)/synth/mcp.v
+
+# CONTENT STAMPS
+# A stage runs again when the content of its inputs or its settings changes, not their dates.
+# $(call content_stamp,STAMP,FILES,SETTINGS) rewrites STAMP only when the hashes differ, so make
+# sees a new date on it only then. Stages list their stamp as the only prerequisite.
+define content_stamp
+	@mkdir -p $(dir $(1))
+	@{ echo '$(3)'; sha256sum $(2); } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+# SYNTHESIS
+# The RTL list is the design's own, without the macro models, which stay black boxes here.
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if not f.startswith("rtl/macros/")))' 2>/dev/null)
+SYNTH_LIBS = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SS_nldm_*.lib*) \
+             $(wildcard $(PLATFORM_DIR)/lib/NLDM/fake*.lib)
+
+$(BUILD)/synth/inputs.sha256: FORCE
+	@test -n "$(RTL_FILES)" || { echo "design.json lists no RTL files"; exit 1; }
+	$(call content_stamp,$@,design.json $(RTL_FILES) flow/synth.tcl $(SYNTH_LIBS),ENGINES=$(ENGINES) VT=$(VT) $(shell yosys -V))
+
+$(BUILD)/synth/mcp.v: $(BUILD)/synth/inputs.sha256
+	ENGINES=$(ENGINES) THREADS=$(THREADS) VT="$(VT)" BUILD=$(BUILD) RTL_FILES="$(RTL_FILES)" \
+	    yosys -c flow/synth.tcl -l $(BUILD)/synth/synth.log > /dev/null || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
+	@grep -m1 -E " cells$$" $(BUILD)/synth/cells.rpt
+
+-include flow/flow.mk

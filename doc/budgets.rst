@@ -1,0 +1,461 @@
+Area and outline
+----------------
+
+Standard cells and macros
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We size the block for about 50,000 cells with ``ENGINES`` = 2. Taking a sixth of them as scan flops (SDFHx1, 0.365
+um2) and the rest at an average of 0.07 um2, the standard cells need about 6,000 um2 (3,040 um2 of flops and 2,920 um2
+of logic). This is an estimate, and the first synthesis fixes it.
+
+The 13 macros take 7,115 um2, from the kit's LEF sizes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 24 10 16 14 14
+
+   * - use
+     - macro
+     - count
+     - size (um)
+     - area (um2)
+     - total (um2)
+   * - deskew
+     - fakeregfile_128x64
+     - 8
+     - 8.36 x 33.60
+     - 280.9
+     - 2,247.2
+   * - frame buffer
+     - fakeram_256x64
+     - 2
+     - 16.72 x 42.00
+     - 702.2
+     - 1,404.5
+   * - engine contexts
+     - fakeram7_64x256
+     - 2
+     - 33.25 x 46.80
+     - 1,556.1
+     - 3,112.2
+   * - descriptors and free list
+     - fakeram7_256x32
+     - 1
+     - 8.36 x 42.00
+     - 351.1
+     - 351.1
+
+Every macro has its signal and supply pins on one edge in M4 (the west edge in R0) and blocks M1 to M4 over its
+whole area. M5 to M7 pass over it.
+
+Core
+~~~~
+
+At 53% utilization with the macros included, the core is (6,000 + 7,115) / 0.53 = 24,745 um2. A 1.5:1 rectangle with
+the long sides west and east gives 128.4 um by 192.7 um. We use a core of 128 um (west to east) by 192 um (south to
+north), which snaps to 711 rows of 0.27 um and sites of 0.054 um and gives 53.4%. Outside the macros 17,460 um2 is
+left for 6,000 um2 of cells (34%), and the halos take about 1,600 um2 of that. The figures follow the cell area and move
+with the first synthesis.
+
+Every macro gets a 2 um halo. On the pin edge it leaves room for the hold buffers that the macro inputs need, and
+elsewhere it keeps cells out of the corners where no row fits.
+
+West strip and deskew columns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The west strip (x 0 to 15 um) holds the tap input registers, the selection logic and the holding queues. It is cut
+into eight slice bands of 24 um, band ``k`` (y 24k to 24k+24) for OTUCn slice ``k`` and FlexO instance ``k``. We
+estimate 2,000 flops (1,376 tap inputs, 640 holding-queue bits) and 4,000 gates there, about 1,000 um2. The 13 um
+left by the deskew halo give 2,500 um2, so the strip is 41% full.
+
+The eight deskew macros stand in two columns, back to back, one pair for each two bands:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 20 44
+
+   * - pair
+     - instances
+     - y (um)
+     - placement
+   * - 0
+     - 0, 1
+     - 0 to 33.6
+     - flush with the south edge
+   * - 1
+     - 2, 3
+     - 52.8 to 86.4
+     - inside bands 2 and 3
+   * - 2
+     - 4, 5
+     - 105.6 to 139.2
+     - inside bands 4 and 5
+   * - 3
+     - 6, 7
+     - 158.4 to 192.0
+     - flush with the north edge
+
+* The west column (x 15.0 to 23.36, R0 or MX) faces west, so its write pins face the strip. It takes the even
+  instance.
+* The east column (x 23.36 to 31.72, MY or R180) stands against it and faces east, so its read pins face the aligned
+  read registers, which start at x 33.7 after the halo. It takes the odd instance.
+* The three gaps between pairs are 19.2 um, and 15.2 um after the halos. Each is a routing channel with 316 M4 tracks
+  and 237 M6 tracks. A pair sends one macro's read side (73 signals) and the other's write side (73 signals, the bit
+  mask tied high), so a channel shared by two pairs carries under 300 signals. M6 also crosses the columns over the
+  macros (525 tracks a macro height), so the channels are not the limit. Soft blockages over the gaps keep logic out
+  of them.
+
+Centre and east
+~~~~~~~~~~~~~~~
+
+The byte-order network sits in the centre (about x 34 to 56). The two context memories stand in one column at x 58.0
+to 91.3, one flush with the north edge (R0) and one flush with the south edge (MX), with their pin edges facing west
+to the engines between them. A 20 um strip east of them holds the queue manager. The east edge carries the frame
+buffer banks flush with its ends (x 111.28 to 128, y 0 to 42 and 150 to 192) and the descriptor memory below the north
+bank (x 119.64 to 128, y 108 to 150), all facing west to the queue manager. The stretch of the east edge from y 44 to
+106 is left free for the management pins and the port logic. The positions are estimates for a 128 by 192 um core.
+The floorplan script finds every macro by query and places it from the core size.
+
+Pins
+----
+
+Pins on the west and east edges use the horizontal layer M4 (0.048 um track pitch), and pins on the south edge the
+vertical layer M5 (0.048 um). Each pin leaves at least one free track beside it. No pin uses M6 or M7, which carry the
+supply straps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 10 36
+
+   * - edge
+     - ports
+     - pins
+     - layer, pitch and length
+   * - west
+     - ``otu_tap_*`` (1,024 data, 8 valid, 16 row, 24 slice, 8 marker)
+     - 1,080
+     - M4, with the FlexO pins of the same band
+   * - west
+     - ``flexo_tap_*`` (256 data, 8 valid, 8 marker, 24 frame)
+     - 296
+     - M4 at 0.096 um, 16.5 um of each 24 um band
+   * - east
+     - ``mgmt_in_*`` (66), ``mgmt_out_*`` (80)
+     - 146
+     - M4, spread over the 62 um free stretch (0.38 um apart)
+   * - south
+     - ``clk_1g``, ``scan_clk``, ``div_sync``, ``rst_n``, ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 38
+     - M5 at 0.48 um, 18.2 um
+
+A slice band takes the 135 pins of its OTUCn slice and the 37 pins of its FlexO instance, 172 pins on the 500 M4
+tracks of 24 um. At every second track they need 16.5 um, so the pins of one slice never spill into the next band.
+The south context memory covers the middle of the south edge, so the south pins go to the nearest free stretch,
+between the deskew columns and that memory (x 33.7 to 56), with the clock pins in the middle of the group and the
+clock root beside them. The farthest sink (the north-east corner) is then 275 um away by Manhattan distance, against 256
+um from the middle of the edge, which the tree budget below covers. The block has 1,560 signal pins.
+
+Clock tree
+----------
+
+The three trees start at the root mux beside the clock pins, each through one cell, and share the 50 ps
+from the pin to the root. We aim at a nominal arrival of 285 to 330 ps at every sink, macro clock pins included, at SS.
+With 5% OCV:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 16 16 18
+
+   * - check
+     - with OCV
+     - limit
+     - margin
+   * - latest clk_1g sink, 330 ps x 1.05
+     - 346.5 ps
+     - 350 ps
+     - 3.5 ps
+   * - latest divided sink (the gate adds 5 to 10 ps inside the window)
+     - 346.5 ps
+     - 420 ps
+     - 73.5 ps
+   * - skew, common 50 ps removed: 344.0 late against 273.25 early
+     - 70.75 ps
+     - 80 ps
+     - 9.25 ps
+
+Derated end to end, with no credit for the common path, the skew is 346.5 - 270.75 = 75.75 ps, still inside 80. The
+insertion limit on clk_1g binds, so the latest nominal arrival must stay at or below 333 ps. The divided trees have
+room but must stay inside the same window because the skew counts all three clocks together.
+
+* The 21 macro clock pins (16 on the deskew macros, 2 frame buffer, 2 context, 1 descriptor, 25 fF each) are sinks of
+  the tree from the first run, each behind its own buffer, and count in the skew.
+* The divider counter flops are clocked at the root, about 250 ps ahead of the leaves, because they drive the enables of
+  the two divider gates there. Balancing them with the leaves would add the same 250 ps ahead of the gates and push every
+  divided sink far past 420 ps. They are left out of the skew group with that reason, and a lockup latch follows them
+  in their scan chain. The crossing strobes come from their own copies of the phase on the clk_1g leaves, which are in the
+  skew group.
+* The project's clock script measures insertion and skew over every sink, macros included, because signoff counts only
+  the registers of one level.
+
+Crossings
+---------
+
+Every path among the three functional clocks is timed. The setup window is the time from a launch edge to the next edge
+of the capture clock in the worst phase. The uncertainty is the capture clock's: 30 ps into clk_1g, 50 ps into clk_d2
+and 100 ps into clk_d4.
+
+For the logic left in a window we take an SDFHx1 at SS with a 40 ps clock slew, which has 90 ps of clock to output
+(94.5 ps derated) and 25 ps of setup. The launch and capture trees share only the 50 ps from the pin, so 5% OCV costs 14 ps on each of the
+two 280 ps branches, 28 ps in all. We allow 20 ps of local skew between the trees where the two flops stand. The
+logic and wire then get, after a 5% late derate:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 10 12 36 27
+
+   * - crossing
+     - window
+     - logic left
+     - signals
+     - launch and capture
+   * - clk_1g to clk_d2
+     - 1 ns
+     - 745 ps
+     - deskew write pointers
+     - side by side, east of the deskew columns
+   * - clk_d2 to clk_1g
+     - 1 ns
+     - 764 ps
+     - deskew read pointers (full)
+     - side by side, east of the deskew columns
+   * - clk_d4 to clk_1g
+     - 1 ns
+     - 764 ps
+     - selection slots, write masks, control, soft resets
+     - configuration group in the west strip, beside the selection logic
+   * - clk_1g to clk_d4
+     - 1 ns
+     - 698 ps
+     - port enable (``phase_set``), overrun increments
+     - ``phase_set`` beside the port, overrun increments from the strip to the counters
+   * - clk_d2 to clk_d4
+     - 2 ns
+     - 1,650 ps
+     - feed queue write pointer and entries, alignment status and loss strobes
+     - feed queues between the network and the engines
+   * - clk_d4 to clk_d2
+     - 2 ns
+     - 1,698 ps
+     - feed queue read pointer, channel mapping, soft resets
+     - feed queues, configuration group near the network
+
+The 1 ns crossings are the tightest paths in the block. Their long wires stay inside one domain, because a pointer or enable
+is re-registered in its own clock next to the flop that captures it, so the crossing itself spans under 10 um. The
+overrun increments are the one exception. They cross about 110 um from the strip to the counters in the port, which
+with buffering and the counters' adders uses about 400 ps of the 698 ps. Hold at a crossing must cover 8 ps of
+uncertainty, the 28 ps of OCV, the 20 ps of local skew and the hold time, about 70 ps, so hold repair will add delay
+cells where a crossing flop feeds its capture flop directly.
+
+Port budgets
+------------
+
+Port delays count from the mean clock arrival at the port registers. Signoff allows these registers 30 ps around the
+mean. A port register early by 30 ps, with a 5% early derate on its 300 ps clock (15 ps), leaves:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 36
+
+   * - port
+     - delay
+     - left inside
+     - use
+   * - ``otu_tap_*``, ``div_sync``, ``rst_n``
+     - 400 ps in
+     - 476 ps
+     - input buffer and wire to the input register, no logic
+   * - ``flexo_tap_*``
+     - 500 ps in
+     - 381 ps
+     - the same
+   * - ``mgmt_in_*`` and ``mgmt_out_ready``
+     - 1.8 ns in
+     - 1,933 ps
+     - wire across the east port logic and the first decode
+   * - ``mgmt_out_*`` and ``mgmt_in_ready``
+     - 2.0 ns out
+     - 1,677 ps
+     - output flop to pin, no logic
+
+The input figures take 4 ns or 1 ns, less the delay, the uncertainty, 25 ps of setup, the 30 ps offset and 15 ps of
+derate, then divide by 1.05. The output figure takes 4 ns less 2.0 ns, 100 ps, a late launch (15 ps and 30 ps) and
+94.5 ps of clock to output. Every port has ample room, so the tap input registers go in the strip right at the pins,
+and the management flops in the middle of the east edge.
+
+The minimum input delay of 30 ps sets hold. A tap register late by 30 ps and derated by 15 ps needs about 38 ps of path
+behind the pin, counting 15 ps of hold time and 8 ps of uncertainty. The input buffer gives part of it, and we leave room
+in the strip for one delay cell an input (1,376 cells, about 90 um2). The management inputs, with a minimum delay of 0,
+need about 68 ps.
+
+Latency and throughput
+----------------------
+
+Closing latency
+~~~~~~~~~~~~~~~
+
+The unit latencies in the data path sections add up to the table in section Closing latency. The clock phases between
+them need care. A beat sampled at clk_1g edge ``b`` has its deskew write pointer updated three edges later. The first
+clk_d2 edge after that sees it, the feed queue is written five clk_d2 edges after that, and the engine takes the word at
+the first clk_d4 edge after the write. Counting ``b`` over the four clk_1g phases of a clk_d4 cycle, the first word is
+taken 16, 19, 18 or 17 ns after ``b``. The worst (19 ns, 4.75 clk_d4 cycles) is 0.5 cycle more than the table's first
+three lines, because a feed write that lands on a clk_d4 edge waits a whole clk_d4 cycle. With the three serialization
+cycles, four engine cycles, three queue-manager cycles and the one cycle for an earlier word with two records, the
+worst case is 63 ns, 15.75 clk_d4 cycles, against 16. That leaves a quarter of a cycle, so no stage can be added
+on this path.
+
+A closing word never needs a second egress word after the flag (section Closing latency), so no cycle beyond the one
+in the table is spent on two records.
+
+Engine and egress rates
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The workload of section Throughput offers 0.5 + 4/9 = 0.944 input words a clk_d4 cycle, 0.5 to engine 0 and 0.444 to
+engine 1, each on one channel, so both engines run below their one word a cycle. Random content gains one stuffed zero
+in about 62 bits, so a frame of 288 bytes (the mean) with one flag takes 36.7 input words. Each frame boundary inside a
+word gives a second record, so the frame leaves as 37.7 egress words. The queue manager therefore writes and the egress
+sends 0.944 x 37.7 / 36.7 = 0.97 words a cycle. That is under the limit of one record a cycle, and above the bench's
+minimum of 0.9. The margin to one record a cycle is only 3%, so the two-record input buffers fill at frame ends
+and drain between them.
+
+Narrow channels (two bytes a row, 16 channels an engine) need a context read and a write-back for every word, because
+no channel repeats inside the four engine stages. Each engine then runs at 0.5 words a cycle, one word a row a channel,
+so the two engines fill the egress with 1.0 word a cycle of 2 bytes, a quarter of the byte rate. Merging in the feed
+queue needs the channel's newest word to be still queued when its next word arrives. Words arrive one a channel a row
+in channel order, so with more channels on an engine than the 8 queue entries, the previous word has always left.
+Merging then does nothing, and the rate stays at 2 bytes a word. It raises the bytes a word only with seven or fewer
+channels on an engine and a backlog in the queue.
+
+Descriptor memory
+~~~~~~~~~~~~~~~~~
+
+The single port of ``mcp_descriptor_ram`` serves, for every page of four words:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - access
+     - per page
+     - when
+   * - allocation
+     - 0, at worst 1/4 list read
+     - the free-page buffer holds one page or none
+   * - link
+     - 1 write
+     - the old tail page's descriptor, at the next allocation or the frame end
+   * - head read
+     - 0 or 1 read
+     - none while the egress keeps up and the head page is the tail page
+   * - release
+     - 0, at worst 1/4 list write
+     - the free-page buffer holds seven pages or more
+
+A page in and a page out cost 2 accesses in steady state and 2.5 at worst. A frame of ``w`` words in and ``w`` out at
+one word a cycle needs 2.5 ceil(w/4) / w accesses a cycle at worst, which is at most 1 for every ``w`` of 3 or more
+(0.83 at 3, 1.0 at 5, 0.63 at 8 and above). Frames of one and two words are limited to 0.4 and 0.8 words a cycle.
+
+Tap rate
+--------
+
+We use these figures from ITU-T G.709 and G.709.1:
+
+* An OTUC slice runs at 239/226 x 99.5328 Gbit/s = 105.258 Gbit/s. Its frame of 4 rows of 3,824 bytes (122,368 bits)
+  lasts 1.163 us, so a slice sends one overhead row every 290.6 ns, 290 clk_1g cycles.
+* A FlexO instance sends one tap beat a FlexO frame. The frame of 128 rows of 5,440 bits, FEC included, at 111.81
+  Gbit/s lasts 6.23 us, 6,228 clk_1g cycles.
+
+Beats of one framer on one instance are therefore at least 290 clk_1g cycles apart, and the interface rule of 4 cycles
+holds with a factor of 72. Each holding queue takes at most one beat of each framer a cycle and writes one entry a
+cycle. We checked every pair of arrival patterns over 14 cycles. With a spacing of 2 cycles or more the queue never holds
+more than 2 entries, and with a spacing of 1 it grows without bound. The two entries are therefore enough at the rule
+with a factor of 2 on the spacing.
+
+Summed over both taps, at most one written row of a framer every 16 ns gets through, because a row of 32 bytes is four
+egress words and the egress sends one word every 4 ns. Real framers stay far below this. All 32 selected bytes of every
+OTUCn row give 110 MB/s and of every FlexO frame 5.1 MB/s, against the egress's 2,000 MB/s. At the rule limit both
+framers together could offer 16 bytes a ns, eight times the egress. The feed queue stall and the 64 entries of each
+deskew queue then absorb a burst of 64 beats an instance before the overrun count rises.
+
+Power and IR drop
+-----------------
+
+Power
+~~~~~
+
+The macros take 13.6 mW at the specification's figures: 8 x 1.2 mW for the deskew macros and 5 x 0.8 mW for the others.
+For the standard cells we estimate at TT, 0.7 V, without clock gating:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 20 25
+
+   * - part
+     - estimate
+     - basis
+   * - clock (2,800 flops at 1 GHz, 1,500 at 500 MHz, 4,000 at 250 MHz)
+     - 4.5 mW
+     - 2 fF a sink with wire and tree
+   * - logic
+     - 1.2 mW
+     - 41,700 cells, 1.5 fF, activity 0.1 at 400 MHz
+   * - flop internal
+     - 1.0 mW
+     -
+   * - leakage
+     - 0.05 mW
+     - LVT at TT
+   * - total
+     - about 7 mW
+     -
+
+The block then draws about 20.6 mW, 29 mA at 0.7 V, or 0.84 W/mm2 on average. The workload run gives the activity
+that replaces these estimates. The hot spots are the deskew macros, at 6.1 uA/um2 under their footprint.
+
+Drop and grid
+~~~~~~~~~~~~~
+
+The static drop is limited to 2% per rail, 14 mV at 0.7 V, from the bumps to the cells. The drops of the chip grid and
+of this block add up, so we share the 2%: 0.5% (3.5 mV) for the block, measured from its M7 pins as signoff measures
+it, and 1.5% (10.5 mV) for the chip's grid above M7 with its bumps. The block's own figure is held to 0.5%, though
+signoff's bar for the level is the full 2%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 20 44
+
+   * - layer
+     - width
+     - pitch (VDD and VSS pair)
+     - use
+   * - M1, M2
+     - 0.018 um
+     - 0.54 um
+     - row rails
+   * - M5
+     - 0.12 um
+     - 2.16 um
+     - straps over cells and over the macros, joined to the macros' M4 supply pins
+   * - M6
+     - 0.288 um
+     - 4.32 um
+     - straps
+   * - M7
+     - 0.544 um
+     - 10.8 um
+     - straps, the block's supply pins, 12 pairs across the core
+
+With the platform's wire and via resistances, a distributed load fed from both ends of each span gives about 0.2 mV in
+the standard-cell rows (three times the average current density) and about 1.5 mV (0.22%) over a deskew macro, where
+the M6 span between M7 straps carries most of it. Doubling the M7 pitch to 21.6 um would raise the macro figure to
+3.6 mV, over the block's share, so 10.8 um is the widest pitch we use. These are hand estimates, and the signoff IR
+run on the routed block replaces them.

@@ -1,0 +1,130 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it, and again after the first fixes. Each
+row is a fault shown with a failing case, the change that fixed it, and the bench run, model or script that covers it.
+Bench runs are started with ``+test=NAME``, and ``make model`` runs the Murphi models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - An OTUCn row 4 beat and a FlexO beat of one instance arrive in the same cycle, or with drifting phases. A deskew
+       entry held one framer's bytes and tags, and one read pointer could not align on two markers, so bytes were lost
+       and channel order broke.
+     - high
+     - Two 64-entry queues in each deskew macro, one a framer, each aligned on its own marker. A two-entry holding
+       queue an instance writes simultaneous beats in consecutive cycles.
+     - ``+test=dual_tap``
+   * - 2
+     - Channels A and B share an engine and a backlog drains as A1 B1 A2 B2. A2 read A's context before A1 had written
+       it back, so A1's stuffing state and CRC were lost.
+     - high
+     - A channel's context stays in the pipeline flops while any of its words is there, and a re-entering word takes
+       it from the pipeline.
+     - ``make model`` (``murphi/engine_context.m``), ``+test=backlog``
+   * - 3
+     - GCC1 and GCC2 over eight slices give 32 bytes a row, but the network sent at most two words a channel a row, so
+       16 bytes a row were lost. Rows were also drained faster than the engines could take them, with no stall.
+     - high
+     - Up to four words a channel a row. A full feed queue holds the byte order and so stalls the aligned read.
+     - ``+test=workload`` (channel 0 is such a channel), ``+test=backlog``
+   * - 4
+     - With two-word pages all 256 descriptor entries were pages and the free list was linked through them, so a page
+       cost four accesses of the single port. Throughput fell to 0.5 words a cycle, 0.25 for one-word frames.
+     - high
+     - Four-word pages (128), the free list packed four page numbers a word in the other entries, and a free-page
+       buffer in flops. The specification gives the port schedule and the frame lengths for which it holds.
+     - ``+test=workload`` (``egress_words_per_cycle``), ``+test=backpressure`` (``one_word_frames_per_cycle``),
+       ``make model`` (``murphi/queue_pages.m``)
+   * - 5
+     - One-word frames all started in bank 0, so their writes and the egress reads met on one single-port bank. Two
+       engines and the egress could also need three accesses of two banks in one cycle.
+     - medium
+     - A frame's first bank is the one the egress does not read in that cycle. A two-record input buffer an engine,
+       with one write a cycle.
+     - ``+test=workload``, ``+test=backpressure``
+   * - 6
+     - A 32-byte channel row whose closing flag ends in its last byte. The fourth word enters the engine three cycles
+       after the first, which the latency budget left out (17.75 clk_d4 cycles against 16).
+     - high
+     - Pipeline re-budgeted with three serialization cycles, 15.25 cycles in the specification's table. The phase
+       check in the budgets gives 15.75 at worst.
+     - ``+test=latency`` (``eof_latency_cycles``)
+   * - 7
+     - Insertion and skew were budgeted without OCV, so a 340 ps sink read 357 ps against 350. The kit has no clock
+       MUX2, the 25 fF macro clock pins were added late, and the divider counter is about 240 ps ahead of the leaves.
+     - high
+     - A nominal window of 285 to 330 ps, an AO22-type root mux, macro clock pins as tree sinks from the start, and
+       the counter flops out of the skew group with a written reason and a lockup latch after them in the chain.
+     - ``scripts/check_clock_tree.py`` on the routed database, SS with OCV, every sink
+   * - 8
+     - A frame soft reset alone cleared a feed queue's read pointer while its write pointer kept its value, so stale
+       words were read again and short frames sent twice. An ingress reset alone made a deskew queue report a false
+       overrun.
+     - high
+     - A two-clock queue is reset as one unit, both pointers at the same clk_d4 edge, and its writer drops input until
+       the reader is out of reset and its sweep has ended.
+     - ``+test=reset_ingress``, ``+test=reset_align``, ``+test=reset_frame``
+   * - 9
+     - Before the first div_sync clk_d4 can be up to 3 ns off the neighbour's clock, so management transfers in that
+       time, or during a phase move, are corrupted.
+     - high
+     - A phase-set flag, cleared by ``rst_n``, holds ``mgmt_in_ready`` and ``mgmt_out_valid`` low until the div_sync
+       has taken effect and during every phase move. A div_sync is required after every ``rst_n``.
+     - ``+test=divsync``
+   * - 10
+     - Gated flops saw no clock edge during reset, so their synchronous reset never acted. The divider counter had no
+       reset, so ``mgmt_out_valid`` stayed unknown in a four-state simulation.
+     - medium
+     - The domain reset is ORed into every clock gate enable. The counter is loaded at a fixed edge after ``rst_n``
+       falls.
+     - ``scripts/four_state.py``
+   * - 11
+     - 32 single-slice channels give 2-byte words, and an engine spends a cycle on a word whatever its byte count, so
+       two engines deliver a quarter of the egress byte rate and more engines barely help.
+     - medium
+     - The feed queue merges a new word into the newest queued word of its channel when the bytes fit. The
+       specification states the narrow-channel rate.
+     - ``+test=backlog`` (``narrow_words_per_cycle``, ``narrow_bytes_per_word``)
+   * - 12
+     - ``rst_n`` or a div_sync moves clk_d4 while ``mgmt_in_valid`` or ``mgmt_out_valid`` is high, so the neighbour
+       samples a transfer on a shortened or moved edge.
+     - high
+     - Ready and valid go low at the old phase and stay low across at least one neighbour edge. Only then, after a
+       fixed clk_1g delay, is the counter loaded or paused, and the port is enabled again after the new phase holds.
+     - ``+test=divsync``, ``+test=reset_rst``
+   * - 13
+     - Both taps burst on one instance in every cycle. The holding queue receives two beats a cycle and writes one, so
+       its two entries overflow and beats are lost.
+     - high
+     - A tap rate rule of at least 4 clk_1g cycles between beats of one framer on one instance, derived from the frame
+       formats (about 290 cycles for OTUCn). Under it two entries suffice. A violation is an overrun.
+     - ``+test=dual_tap`` (both taps at the limit, drifting phases)
+   * - 14
+     - A closing word that gives two output words takes 16.25 clk_d4 cycles against 16.
+     - medium
+     - None needed for the closing word itself, because records never pack bytes of two input words, and the end rides on the
+       last data word. An earlier word of the same row with two records costs one cycle, which is budgeted.
+     - ``+test=latency``
+   * - 15
+     - A word merged into the last queued word of its channel while the reader takes that word at the same edge loses
+       the merged bytes.
+     - high
+     - Merge only into a word that has at least one word ahead of it as the writer sees the queue, so it can't be read
+       at that edge.
+     - ``+test=backlog``
+   * - 16
+     - A frame soft reset cleared the response path and the egress flops, so configuration responses were lost and
+       frames already started on the egress never ended.
+     - high
+     - The response path and the egress output flops reset only with ``rst_n``. An offered word stays until taken, and
+       every frame started on the egress is ended by a word with status 6.
+     - ``+test=reset_frame``

@@ -1,0 +1,73 @@
+BUILD ?= build/mcp
+ENGINES ?= 2
+NETLIST ?= $(BUILD)/synth/mcp.v
+FUNC_SDC ?= constraints/mcp_func.sdc
+FLOW_THREADS ?= 8
+OPENROAD ?= openroad
+PYTHON ?= python3
+
+FLOW_SETUP := flow/mcp/setup.tcl $(sort $(wildcard flow/lib/*.tcl))
+STAMPS := $(BUILD)/stamps
+FLOW_ENV := BUILD=$(BUILD) ENGINES=$(ENGINES) NETLIST=$(NETLIST) FUNC_SDC=$(FUNC_SDC) THREADS=$(FLOW_THREADS)
+
+.PHONY: floorplan pdn place check-floorplan check-floorplan-bad FORCE
+
+floorplan: $(BUILD)/2_floorplan.odb
+pdn: $(BUILD)/3_pdn.odb
+place: $(BUILD)/4_place.odb
+
+# CONTENT STAMPS
+# A stage runs again only when the content of one of its inputs changes. Each stamp holds the
+# hashes of the stage's inputs and is rewritten only when they differ, so its date moves with
+# the content and not with the files' dates.
+define stage_stamp
+	@mkdir -p $(@D)
+	@set -e; { sha256sum $(filter-out FORCE,$^); echo "ENGINES=$(ENGINES)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define run_stage
+	@mkdir -p $(BUILD)/logs
+	@echo "openroad $(1) > $(BUILD)/logs/$(2).log"
+	@$(FLOW_ENV) $(OPENROAD) -no_init -no_splash -exit $(1) > $(BUILD)/logs/$(2).log 2>&1 \
+		|| { tail -n 30 $(BUILD)/logs/$(2).log; exit 1; }
+endef
+
+$(STAMPS)/floorplan.sha256: $(NETLIST) flow/mcp/floorplan.tcl $(FLOW_SETUP) FORCE
+	$(stage_stamp)
+
+$(STAMPS)/pdn.sha256: $(BUILD)/2_floorplan.odb flow/mcp/pdn.tcl $(FLOW_SETUP) FORCE
+	$(stage_stamp)
+
+$(STAMPS)/place.sha256: $(BUILD)/3_pdn.odb $(FUNC_SDC) flow/mcp/place.tcl $(FLOW_SETUP) FORCE
+	$(stage_stamp)
+
+$(STAMPS)/floorplan_report.sha256: $(BUILD)/4_place.odb scripts/floorplan_report.tcl $(FLOW_SETUP) FORCE
+	$(stage_stamp)
+
+# STAGES
+$(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan.sha256
+	$(call run_stage,flow/mcp/floorplan.tcl,2_floorplan)
+
+$(BUILD)/3_pdn.odb: $(STAMPS)/pdn.sha256
+	$(call run_stage,flow/mcp/pdn.tcl,3_pdn)
+
+$(BUILD)/4_place.odb: $(STAMPS)/place.sha256
+	$(call run_stage,flow/mcp/place.tcl,4_place)
+
+# FLOORPLAN AND SCAN RULES
+$(BUILD)/reports/floorplan.json: $(STAMPS)/floorplan_report.sha256
+	$(call run_stage,scripts/floorplan_report.tcl,floorplan_report)
+
+check-floorplan: $(BUILD)/reports/floorplan.json
+	$(PYTHON) scripts/check_floorplan.py $<
+
+# The checker must reject the faulty report in tests/cases: this target passes only when it does.
+check-floorplan-bad:
+	@if $(PYTHON) scripts/check_floorplan.py tests/cases/floorplan_bad.json; then \
+		echo "check_floorplan.py accepted a faulty floorplan"; exit 1; \
+	else \
+		echo "check_floorplan.py rejected the faulty floorplan, as it must"; \
+	fi
+
+FORCE:

@@ -1,0 +1,221 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+read_stage 3_pdn SS
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# SCAN FLOP SWAP
+# Each flop is rebuilt as its scan twin under the same name. The twins have the same D, CLK
+# and QN, and the scan enable goes to every SE now. SI waits for the stitching below.
+set scan_enable [$block findBTerm scan_en]
+if {$scan_enable eq "NULL" || [$scan_enable getNet] eq "NULL"} {
+    error "no scan_en port to drive the scan enables"
+}
+set scan_enable [$scan_enable getNet]
+set swapped 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match DFF* $master] && [scan_twin $master] eq ""} {
+        error "flop [$inst getName] ($master) has no scan twin"
+    }
+    set twin [scan_twin $master]
+    if {$twin eq ""} {
+        continue
+    }
+    set name [$inst getName]
+    set nets [dict create]
+    foreach pin {D CLK QN} {
+        dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set flop [odb::dbInst_create $block [$db findMaster $twin] $name]
+    dict for {pin net} $nets {
+        if {$net ne "NULL"} {
+            [$flop findITerm $pin] connect $net
+        }
+    }
+    [$flop findITerm SE] connect $scan_enable
+    incr swapped
+}
+puts "scan flops: $swapped"
+
+read_sdc $func_sdc
+set_parasitics_estimate
+set_repair_dont_use
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -routability_driven -density $place_density
+
+# SCAN CHAINS
+# Flops are grouped by clock tree and ordered along a Hilbert curve over the core within each
+# group. The groups are laid end to end, the root counter's first, and the sequence is cut
+# into equal chains, so a chain stays in one tree except where it runs from one group into
+# the next. A lockup latch on the launching clock sits at each such step.
+proc hilbert_index {x y order} {
+    set side [expr {1 << $order}]
+    set index 0
+    for {set step [expr {$side >> 1}]} {$step > 0} {set step [expr {$step >> 1}]} {
+        set rx [expr {($x & $step) > 0}]
+        set ry [expr {($y & $step) > 0}]
+        incr index [expr {$step * $step * ((3 * $rx) ^ $ry)}]
+        if {!$ry} {
+            if {$rx} {
+                set x [expr {$side - 1 - $x}]
+                set y [expr {$side - 1 - $y}]
+            }
+            lassign [list $y $x] x y
+        }
+    }
+    return $index
+}
+
+set core [$block getCoreArea]
+set curve_order 10
+set cell_size [expr {max([$core dx], [$core dy]) / double(1 << $curve_order) + 1}]
+set groups [dict create]
+foreach inst [$block getInsts] {
+    if {![is_scan_flop $inst]} {
+        continue
+    }
+    lassign [instance_center $inst] center_x center_y
+    set x [expr {int(($center_x - [$core xMin]) / $cell_size)}]
+    set y [expr {int(($center_y - [$core yMin]) / $cell_size)}]
+    set root [clock_root_net [$inst findITerm CLK]]
+    if {$root eq ""} {
+        error "no clock tree root found for [$inst getName]"
+    }
+    dict lappend groups $root [list [hilbert_index $x $y $curve_order] $inst $center_x]
+}
+
+# The root counter's tree is the one whose net also clocks the divider gates.
+set ordered_groups {}
+dict for {root members} $groups {
+    set root_counter 0
+    foreach iterm [[$block findNet $root] getITerms] {
+        if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            set root_counter 1
+        }
+    }
+    set mean_x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / [llength $members]}]
+    lappend ordered_groups [list [expr {$root_counter ? -1e12 : $mean_x}] $root]
+}
+set sequence {}
+foreach entry [lsort -real -index 0 $ordered_groups] {
+    set root [lindex $entry 1]
+    foreach member [lsort -integer -index 0 [dict get $groups $root]] {
+        lappend sequence [list [lindex $member 1] $root]
+    }
+}
+
+set flop_count [llength $sequence]
+set chains {}
+set start 0
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    set length [expr {$flop_count / $scan_chain_count + ($chain < $flop_count % $scan_chain_count)}]
+    lappend chains [lrange $sequence $start [expr {$start + $length - 1}]]
+    incr start $length
+}
+
+# No chain may end on a flop that could be a synchronizer's first stage. Such a tail trades
+# places with the nearest earlier flop of the same tree that is not one.
+set chains [lmap members $chains {
+    set last [expr {[llength $members] - 1}]
+    set tail [lindex $members $last]
+    if {[is_capture_flop [lindex $tail 0]]} {
+        for {set position [expr {$last - 1}]} {$position >= 0} {incr position -1} {
+            set candidate [lindex $members $position]
+            if {[lindex $candidate 1] eq [lindex $tail 1] && ![is_capture_flop [lindex $candidate 0]]} {
+                lset members $position $tail
+                lset members $last $candidate
+                break
+            }
+        }
+    }
+    set members
+}]
+
+# Chains are numbered from west to east, like their pins on the south edge.
+set chains [lmap entry [lsort -real -index 0 [lmap members $chains {
+    list [expr {[tcl::mathop::+ {*}[lmap member $members {lindex [instance_center [lindex $member 0]] 0}]] / double([llength $members])}] $members
+}]] {lindex $entry 1}]
+
+set lockup_master [$db findMaster $scan_lockup_cell]
+set lockups 0
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    set previous_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set previous ""
+    foreach member [lindex $chains $chain] {
+        lassign $member flop root
+        if {$previous ne "" && [lindex $previous 1] ne $root} {
+            set launch [lindex $previous 0]
+            set name scan_lockup_${chain}_$lockups
+            set latch [odb::dbInst_create $block $lockup_master $name]
+            [$latch findITerm CLK] connect [[$launch findITerm CLK] getNet]
+            [$latch findITerm D] connect $previous_net
+            set previous_net [odb::dbNet_create $block ${name}_q]
+            [$latch findITerm Q] connect $previous_net
+            set origin [$launch getLocation]
+            $latch setLocation [lindex $origin 0] [lindex $origin 1]
+            $latch setPlacementStatus PLACED
+            incr lockups
+        }
+        [$flop findITerm SI] connect $previous_net
+        set output [$flop findITerm QN]
+        if {[$output getNet] eq "NULL"} {
+            $output connect [odb::dbNet_create $block [$flop getName]_scan_q]
+        }
+        set previous_net [$output getNet]
+        set previous $member
+    }
+
+    # The output port leaves the tie-low net that stood in for it.
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    set tie_net [$scan_out getNet]
+    $scan_out disconnect
+    $scan_out connect $previous_net
+    if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0 && [llength [$tie_net getITerms]] == 1} {
+        set tie [[lindex [$tie_net getITerms] 0] getInst]
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $tie_net
+    }
+}
+puts "scan chains: $scan_chain_count, $flop_count flops, $lockups lockup latches"
+
+# PORT BUFFERS
+# Ports are buffered only now, when the scan ports have their chains. Inputs under case
+# analysis (the scan controls) are left out by buffer_ports, so they are buffered by hand.
+# The clock ports feed the root mux directly, where the trees start.
+buffer_ports
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || $net eq "NULL"
+        || [$bterm getName] in $clock_ports} {
+        continue
+    }
+    set loads [$net getITerms]
+    if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        regsub -all {\W} [$bterm getName] _ name
+        insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_L \
+            -buffer_name ${name}_port_buffer -net_name ${name}_buffered
+    }
+}
+
+# REPAIR AND LEGALIZATION
+# Repair leaves nets under case analysis alone, and the scan enable reaches every flop, so
+# its case is lifted while repair builds its buffer tree.
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# PLACED TIMING
+estimate_parasitics -placement
+report_stage_timing 4_place
+report_design_area
+
+save_stage 4_place
+write_verilog $build/4_place.v
+save_layout_image $build/4_place.png

@@ -1,0 +1,60 @@
+set flow_root [file dirname [file dirname [file normalize [info script]]]]
+foreach library [lsort [glob $flow_root/lib/*.tcl]] {
+    source $library
+}
+
+# DESIGN
+set design mcp
+set engines [env_or ENGINES 2]
+set build [env_or BUILD build/mcp]
+set netlist [env_or NETLIST $build/synth/mcp.v]
+set func_sdc [env_or FUNC_SDC constraints/mcp_func.sdc]
+set threads [env_or THREADS 8]
+set_thread_count $threads
+
+# KIT
+set platform $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+# LVT carries the logic and SLVT the root clock cells. The clock gate wrapper uses the RVT
+# ICG, so RVT is read too, but repair never picks from it.
+set vt_flavours {L SL R}
+set repair_flavours {L}
+set macro_masters {fakeregfile_128x64 fakeram_256x64 fakeram7_64x256 fakeram7_256x32}
+set site asap7sc7p5t
+
+# FLOORPLAN
+set core_utilization 0.53
+set core_aspect 1.5                  ;# height over width, long edges west and east
+# Macro pins must sit on M4 tracks (48 nm). Unmirrored macros flush with the north edge are on
+# track when the core top is on the 48 nm grid, and mirrored ones flush with the south edge
+# when the core bottom is 24 nm off it. A margin of 1.08 um and a core height of an odd
+# multiple of 1.08 um give both, on whole rows of 270 nm.
+set core_margin 1.08
+set core_height_step 1.08
+set west_strip_width 15.0            ;# tap flops, selection and deskew write logic
+set queue_manager_width 20.0         ;# between the context RAMs and the east macro column
+set macro_halo 2.0
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# PINS
+set tap_pin_layer M4                 ;# west edge
+set management_pin_layer M4          ;# east edge
+set south_pin_layer M5
+set south_pin_pitch 0.48
+set pin_length 0.24
+
+# POWER GRID
+set supply_pin_layer M7
+set supply_top_layer M7
+
+# PLACEMENT
+set place_density 0.62
+set clock_ports {clk_1g scan_clk}
+set scan_chain_count 16
+set scan_lockup_cell DLLx1_ASAP7_75t_L
+set clock_root_pattern {^u_clock_root[./]}
+
+# ROUTING
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}

@@ -1,0 +1,1133 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import hdlc
+from hdlc import FLAG_BITS, byte_bits, fcs_bytes, pack_bits, stuff
+import mcp_model as model
+from mcp_model import (OTU, FLEXO, Beat, Reset, Registers, command, OPCODE_READ, OPCODE_WRITE)
+
+HEADER = "// written by model/gen_vectors.py, do not edit"
+
+OP_END, OP_COMMAND, OP_WAIT_UNTIL, OP_OUT_READY, OP_QUIESCE, OP_RESET, OP_DIV_SYNC, OP_WAIT_RESPONSES, \
+    OP_READY_RANDOM = range(9)
+CHECK_EXACT, CHECK_TALLY, CHECK_CYCLES = range(3)
+PARAM_AT = 0x8000
+
+FLAG_SKIPPED_BUFFER = 1
+FLAG_EXPECT_FULL = 2
+FLAG_WORKLOAD = 4
+FLAG_NARROW = 8
+FLAG_ONE_WORD = 16
+FLAG_LATENCY = 32
+
+RESET_CYCLES = 40
+FIRST_SYNC = 48
+
+
+# CHANNEL STREAMS
+
+class Stream:
+    """The bit stream of one channel: flags and frames, consumed a byte at a time."""
+
+    def __init__(self, rng, fcs32, lengths=(64, 512), budget=None):
+        self.rng = rng
+        self.fcs32 = fcs32
+        self.lengths = lengths
+        self.budget = budget
+        self.bits = list(FLAG_BITS)
+        self.plan = []
+        self.position = 0
+        self.frames = 0
+        self.switch = None
+
+    def payload(self, length):
+        return [self.rng.randrange(256) for _ in range(length)]
+
+    def good(self, length):
+        """A frame of length bytes, FCS included."""
+        size = length - (4 if self.fcs32 else 2)
+        data = self.payload(size)
+        self.bits += stuff(byte_bits(data + fcs_bytes(data, self.fcs32))) + FLAG_BITS
+        self.frames += 1
+
+    def bad_fcs(self, length):
+        size = length - (4 if self.fcs32 else 2)
+        data = self.payload(size)
+        fcs = fcs_bytes(data, self.fcs32)
+        fcs[0] ^= 1 << self.rng.randrange(8)
+        self.bits += stuff(byte_bits(data + fcs)) + FLAG_BITS
+        self.frames += 1
+
+    def abort(self, length):
+        self.bits += stuff(byte_bits(self.payload(length))) + [1] * 9 + FLAG_BITS
+        self.frames += 1
+
+    def odd_bits(self, length, extra):
+        data = self.payload(length)
+        self.bits += stuff(byte_bits(data) + [self.rng.randrange(2) for _ in range(extra)]) + FLAG_BITS
+        self.frames += 1
+
+    def raw(self, data):
+        self.bits += stuff(byte_bits(data)) + FLAG_BITS
+        self.frames += 1
+
+    def flags(self, count):
+        self.bits += FLAG_BITS * count
+
+    def fill(self, count):
+        """count bits of zeros between two flags, ignored by the receiver when fewer than 8."""
+        self.bits += [0] * count + FLAG_BITS
+
+    def align(self, modulo, offset=0):
+        """Pads with fill and flags so that the next bit is at offset modulo the given number of bits."""
+        need = (offset - len(self.bits)) % modulo
+        if need % 8:
+            self.fill(need % 8)
+            need = (need - need % 8 - 8) % modulo
+        self.flags(need // 8)
+
+    def extend(self):
+        if self.budget is not None and len(self.bits) // 8 >= self.budget:
+            self.flags(8)
+            return
+        if self.switch is not None and len(self.bits) // 8 >= self.switch[0]:
+            self.fcs32 = self.switch[1]
+            self.switch = None
+        if self.plan:
+            self.plan.pop(0)(self)
+            return
+        self.good(self.rng.randint(*self.lengths))
+
+    def take(self):
+        while self.position * 8 + 8 > len(self.bits):
+            self.extend()
+        value = pack_bits(self.bits[self.position * 8:self.position * 8 + 8])[0]
+        self.position += 1
+        return value
+
+
+class Counting:
+    """Stands in for a stream while the generator counts the bytes each channel takes."""
+
+    def __init__(self):
+        self.position = 0
+
+    def take(self):
+        self.position += 1
+        return 0
+
+
+# BEAT SCHEDULES
+
+def framer_beats(framer, times, multiframe=8, slice_tag=0, instances=range(8)):
+    """Beat n of every instance at times[instance][n]; tags and markers follow the framer's multiframe."""
+    beats = []
+    for instance in instances:
+        for n, time in enumerate(times[instance]):
+            if time is None:
+                continue
+            if framer == OTU:
+                tag = n % 4
+                mfm = n % (4 * multiframe) == 0
+            else:
+                tag = n % 8
+                mfm = tag == 0
+            beat = Beat(time, framer, instance, tag, int(mfm), (instance + slice_tag) % 8)
+            beat.row = n
+            beats.append(beat)
+    return beats
+
+
+def regular_times(start, period, count, skews=(0,) * 8):
+    return [[start + skews[i] + period * n for n in range(count)] for i in range(8)]
+
+
+def check_tap_rate(beats):
+    last = {}
+    for beat in sorted(beats, key=lambda b: b.cycle):
+        key = (beat.framer, beat.instance)
+        if key in last and beat.cycle - last[key] < 4:
+            raise ValueError("tap rate rule broken at cycle %d" % beat.cycle)
+        last[key] = beat.cycle
+
+
+def fill_payloads(beats, streams, registers_at):
+    """Gives every selected slot of a written beat the next byte of its channel, in the byte order."""
+    rows = {}
+    for beat in beats:
+        rows.setdefault((beat.framer, beat.row), []).append(beat)
+    rng = random.Random(len(beats))
+    for beat in beats:
+        beat.payload = [rng.randrange(256) for _ in range(4)]
+    for key in sorted(rows, key=lambda k: (min(b.cycle for b in rows[k]), k)):
+        row = sorted(rows[key], key=lambda b: b.instance)
+        registers = registers_at(min(b.cycle for b in row))
+        framer = key[0]
+        if not registers.framer_enabled(framer):
+            continue
+        written = [b for b in row if registers.write_mask(framer) >> b.tag & 1 or b.mfm]
+        written = [b for b in written if registers.instance_mask(framer) >> b.instance & 1]
+        for channel in range(model.CHANNELS):
+            if not registers.channel(channel)["enable"] or channel not in streams:
+                continue
+            for beat in written:
+                for slot in range(4):
+                    config = registers.slot(framer, beat.instance, slot)
+                    if config["enable"] and config["channel"] == channel and (config["any"] or config["tag"] == beat.tag):
+                        beat.payload[slot] = streams[channel].take()
+
+
+# SCRIPT
+
+class Scenario:
+    def __init__(self, name, seed):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.ops = []
+        self.beats = []
+        self.writes = []
+        self.resets = []
+        self.rst_windows = []
+        self.div_syncs = []
+        self.effective_syncs = []
+        self.optional = []
+        self.flags = 0
+        self.window = (0, 0)
+        self.neighbour = 0
+        self.registers = Registers()
+        self.now = 0
+        self.last_transfer = -4
+        self.outstanding = 0
+        self.streams = {}
+        self.codes = None
+
+    # neighbour edges follow the phase set by the latest div_sync
+    def neighbour_edge(self, cycle):
+        phase = self.neighbour
+        for edge in self.effective_syncs:
+            if edge + 16 <= cycle:
+                phase = edge % 4
+        while (cycle - phase) % 4:
+            cycle += 1
+        return cycle
+
+    def op(self, code, kind=0, param=0, arg=0, mask=0, word=0, expected=0):
+        self.ops.append((code, kind, param, arg, mask, word, expected))
+
+    def wait(self, cycle):
+        self.now = max(self.now, cycle)
+        self.op(OP_WAIT_UNTIL, arg=self.now)
+
+    def reset(self, cycles=RESET_CYCLES):
+        start = self.now
+        self.op(OP_RESET, arg=cycles)
+        self.rst_windows.append((start, start + cycles))
+        self.registers.reset()
+        self.outstanding = 0
+        self.wait(start + cycles)
+
+    def div_sync(self, ignored=False):
+        """ignored: sampled while rst_n is low or before its release edge, so it must have no effect."""
+        self.op(OP_DIV_SYNC)
+        self.div_syncs.append(self.now)
+        if not ignored:
+            self.effective_syncs.append(self.now)
+        self.now += 1
+
+    def command(self, word, check=CHECK_EXACT, param=0, at=False, mask=None, value=None, transfer=None):
+        """Sends one command; returns the clk_d4 edge at which it is executed.
+
+        A command given a transfer cycle is held by the port until then (before a div_sync or during a phase
+        move), and the script goes on meanwhile.
+        """
+        held = transfer is not None
+        if held:
+            at = True
+        else:
+            transfer = self.neighbour_edge(max(self.now, self.last_transfer + 1))
+            if at:
+                self.wait(transfer)
+        expected, predicted = self.registers.execute(word)
+        if mask is None:
+            mask = (1 << 64) - 1 if check in (CHECK_TALLY, CHECK_CYCLES) else predicted
+        if value is not None:
+            expected = (expected & ~0xFFFFFFFF) | (value & 0xFFFFFFFF)
+        if at:
+            param |= PARAM_AT
+        self.op(OP_COMMAND, check, param, transfer if at else 0, mask, word, expected)
+        self.last_transfer = transfer
+        if not held:
+            self.now = max(self.now, transfer)
+        execute = transfer + 4
+        opcode = word >> 60
+        if opcode == OPCODE_WRITE:
+            self.writes.append((execute, (word >> 32) & 0xFFFF, word & 0xFFFFFFFF))
+        self.outstanding += 1
+        return execute
+
+    def write(self, address, data, **options):
+        return self.command(command(OPCODE_WRITE, address, data, tag=self.rng.randrange(256)), **options)
+
+    def read(self, address, **options):
+        return self.command(command(OPCODE_READ, address, tag=self.rng.randrange(256)), **options)
+
+    def wait_responses(self, slack=24):
+        """Responses can each wait behind one frame word, so the script allows two clk_d4 cycles each."""
+        self.op(OP_WAIT_RESPONSES)
+        self.now = max(self.now, self.last_transfer) + slack + 8 * self.outstanding
+        self.outstanding = 0
+
+    def out_ready(self, level):
+        self.op(OP_OUT_READY, arg=level)
+
+    def quiesce(self, idle=300):
+        self.op(OP_QUIESCE, arg=idle)
+        self.now += idle
+
+    # common start: rst_n, div_sync, identification and the sweep
+    def start(self):
+        self.now = 0
+        self.reset()
+        self.wait(FIRST_SYNC)
+        self.div_sync()
+        self.wait(FIRST_SYNC + 24)
+        self.read(model.ID, at=True)
+
+    def setup_done(self):
+        self.wait_responses()
+        self.wait(max(self.now, 200))
+        self.read(model.STATUS, mask=(1 << 64) - 1 - 0xFFFFFFFF | 0xF, value=0x9)
+        self.wait_responses()
+
+    # model run and files
+    def run_model(self, counts=True):
+        check_tap_rate(self.beats)
+        path = model.DataPath()
+        path.run(sorted(self.beats, key=lambda b: b.cycle), self.writes, self.resets, self.optional)
+        self.path = path
+        self.expected = []
+        self.silent = {}
+        for channel in range(model.CHANNELS):
+            frames, silent = model.expect_channel(channel, path.items[channel])
+            self.expected += frames
+            for status, count in silent.items():
+                self.silent[(channel, status)] = count
+        return path
+
+    def registers_at(self, cycle):
+        events = [(time, 1, (address, data)) for time, address, data in self.writes]
+        events += [(low, 0, None) for low, _ in self.rst_windows]
+        registers = Registers()
+        for time, order, payload in sorted(events, key=lambda e: e[:2]):
+            if time >= cycle:
+                break
+            if payload is None:
+                registers.reset()
+            else:
+                registers.write(*payload)
+        return registers
+
+    def make_streams(self, specs, margin=600, switches=None):
+        """specs: channel -> (fcs32, lengths, plan); counts each channel's bytes first so that streams end idle.
+
+        switches: channel -> (cycle, fcs32), the FCS type of the frames made from the bytes of that cycle on.
+        """
+        counting = {channel: Counting() for channel in specs}
+        fill_payloads(self.beats, counting, self.registers_at)
+        for channel, (fcs32, lengths, plan) in specs.items():
+            stream = Stream(random.Random(self.rng.randrange(1 << 30)), fcs32, lengths,
+                            budget=counting[channel].position - margin)
+            stream.plan = list(plan)
+            self.streams[channel] = stream
+        for channel, (cycle, fcs32) in (switches or {}).items():
+            early = {channel: Counting()}
+            fill_payloads([b for b in self.beats if b.cycle < cycle], early, self.registers_at)
+            self.streams[channel].switch = (early[channel].position, fcs32)
+        fill_payloads(self.beats, self.streams, self.registers_at)
+
+    def final_reads(self, channels, overruns=True):
+        self.wait_responses()
+        for channel in channels:
+            for counter in range(6):
+                self.read(model.counter_address(channel, counter), check=CHECK_TALLY,
+                          param=(counter << 8) | channel, value=self.silent.get((channel, counter), 0))
+        if overruns:
+            for framer in (OTU, FLEXO):
+                for instance in range(8):
+                    self.read(model.OVERRUN_BASE + 8 * framer + instance,
+                              value=self.path.overruns[framer][instance], mask=(1 << 64) - 1)
+                self.read(model.ALIGN_LOSS_BASE + framer, value=self.path.align_loss[framer], mask=(1 << 64) - 1)
+        self.wait_responses()
+
+    # FILES
+
+    def write_files(self, root):
+        folder = os.path.join(root, self.name)
+        os.makedirs(folder, exist_ok=True)
+        self.op(OP_END)
+        end = max([b.cycle for b in self.beats] + [self.now]) + 20000
+        self.codes = model.clock_map(end, self.rst_windows, self.div_syncs, self.neighbour)
+
+        lines = []
+        previous = 0
+        for beat in sorted(self.beats, key=lambda b: (b.cycle, b.framer, b.instance)):
+            delta = beat.cycle - previous
+            while delta > 0xFFF:
+                lines.append((0xFFF << 44) | (1 << 32))
+                delta -= 0xFFF
+            payload = sum(value << (8 * k) for k, value in enumerate(beat.payload))
+            lines.append((delta << 44) | (beat.framer << 43) | (beat.instance << 40) | (beat.tag << 37) |
+                         (beat.mfm << 36) | (beat.slice_tag << 33) | payload)
+            previous = beat.cycle
+        lines.append((1 << 56) - 1)
+        write_hex(os.path.join(folder, "beats.hex"), lines, 14)
+
+        lines = []
+        for code, kind, param, arg, mask, word, expected in self.ops:
+            lines.append((code << 248) | (kind << 240) | (param << 224) | ((arg & 0xFFFFFFFF) << 192) |
+                         ((mask & (1 << 64) - 1) << 128) | (word << 64) | expected)
+        write_hex(os.path.join(folder, "script.hex"), lines, 64)
+
+        lines = []
+        for base in range(0, len(self.codes), 64):
+            value = 0
+            for k, code in enumerate(self.codes[base:base + 64]):
+                value |= code << (4 * k)
+            lines.append(value)
+        write_hex(os.path.join(folder, "clock.hex"), lines, 64)
+
+        frames = []
+        data = []
+        for channel in range(model.CHANNELS):
+            for frame in [f for f in self.expected if f.channel == channel]:
+                latency = frame.latency_start if frame.latency_start is not None else 0
+                frames.append((len(data) << 96) | (len(frame.data) << 80) | (channel << 74) |
+                              (frame.status << 71) | (frame.kind << 68) | ((latency & 0xFFFFFFFF) << 32))
+                data += list(zip(frame.data, frame.boundaries))
+        frames.append((1 << 128) - 1)
+        write_hex(os.path.join(folder, "frames.hex"), frames, 32)
+        lines = []
+        for base in range(0, len(data), 8):
+            value = 0
+            for k, (byte, boundary) in enumerate(data[base:base + 8]):
+                value |= byte << (8 * k) | boundary << (64 + 2 * k)
+            lines.append(value)
+        write_hex(os.path.join(folder, "bytes.hex"), lines, 20)
+
+        meta = [end + 40000, self.flags, self.window[0], self.window[1], len(self.codes), len(data)]
+        write_hex(os.path.join(folder, "meta.hex"), meta, 16)
+        return folder
+
+
+def write_hex(path, values, digits):
+    with open(path, "w") as handle:
+        handle.write(HEADER + "\n")
+        for value in values:
+            handle.write("%0*x\n" % (digits, value))
+
+
+# RUNS
+
+def configure_rows(scenario, framer, instances, channel, slots=range(4), first_byte=0, tag=0, any_tag=False):
+    for instance in instances:
+        for slot in slots:
+            scenario.write(model.slot_address(framer, instance, slot),
+                           model.slot_value(channel, first_byte + slot - slots[0], tag, any_tag))
+
+
+def run_workload():
+    scenario = Scenario("workload", 1)
+    scenario.start()
+    scenario.write(model.CHANNEL_BASE + 0, model.channel_value(True, True, 0))
+    scenario.write(model.CHANNEL_BASE + 1, model.channel_value(True, False, 1))
+    configure_rows(scenario, OTU, range(8), 0, tag=3)
+    configure_rows(scenario, FLEXO, range(8), 1, any_tag=True)
+    scenario.write(model.OTU_WRITE, 0xFF08)
+    scenario.write(model.FLEXO_WRITE, 0xFFFF)
+    scenario.setup_done()
+    enable = scenario.write(model.CONTROL, 0x30, at=True)
+
+    start = enable + 64
+    cycles = 20000 * 4
+    otu = framer_beats(OTU, regular_times(start, 8, cycles // 8 + 40, (0, 1, 2, 3, 0, 1, 2, 3)), multiframe=8)
+    flexo = framer_beats(FLEXO, regular_times(start + 5, 36, cycles // 36 + 10, (0, 3, 6, 9, 12, 15, 18, 21)))
+    scenario.beats = otu + flexo
+    scenario.make_streams({0: (True, (64, 512), []), 1: (False, (64, 512), [])})
+    scenario.window = (start + 2000 * 4, start + 20000 * 4)
+    scenario.flags = FLAG_WORKLOAD
+    scenario.now = max(b.cycle for b in scenario.beats)
+    scenario.quiesce()
+    scenario.run_model()
+    scenario.final_reads([0, 1])
+    return scenario
+
+
+def run_latency():
+    scenario = Scenario("latency", 2)
+    scenario.start()
+    scenario.write(model.CHANNEL_BASE + 5, model.channel_value(True, False, 0))
+    configure_rows(scenario, OTU, range(8), 5, tag=3)
+    scenario.write(model.OTU_WRITE, 0xFF08)
+    scenario.setup_done()
+    enable = scenario.write(model.CONTROL, 0x10, at=True)
+
+    start = enable + 64
+    rows = 160
+    scenario.beats = framer_beats(OTU, regular_times(start, 8, rows * 4 + 8, tuple(range(8))), multiframe=8)
+
+    def closing_at_row_end(length):
+        def build(stream):
+            size = length - 2
+            data = stream.payload(size)
+            frame = stuff(byte_bits(data + fcs_bytes(data, False)))
+            stream.flags(2 * 32)
+            stream.align(256, (-(len(frame) + 8)) % 256)
+            stream.bits += frame + FLAG_BITS
+        return build
+
+    rng = random.Random(7)
+    plan = [closing_at_row_end(rng.randint(8, 120)) for _ in range(100)]
+    scenario.make_streams({5: (False, (64, 64), plan)}, margin=200)
+    scenario.flags = FLAG_LATENCY
+    scenario.now = max(b.cycle for b in scenario.beats)
+    scenario.quiesce()
+    scenario.run_model()
+    scenario.final_reads([5], overruns=False)
+    return scenario
+
+
+def standard_channels(scenario, otu_fcs32=True, flexo_fcs32=False):
+    """Channel 0 on eight OTUCn slices (row 4, 32 bytes a row), channel 1 on eight FlexO instances."""
+    scenario.write(model.CHANNEL_BASE + 0, model.channel_value(True, otu_fcs32, 0))
+    scenario.write(model.CHANNEL_BASE + 1, model.channel_value(True, flexo_fcs32, 1))
+    configure_rows(scenario, OTU, range(8), 0, tag=3)
+    configure_rows(scenario, FLEXO, range(8), 1, any_tag=True)
+    scenario.write(model.OTU_WRITE, 0xFF08)
+    scenario.write(model.FLEXO_WRITE, 0xFFFF)
+
+
+def light_traffic(scenario, start, end, otu_period=16, flexo_period=40, skews=(0, 1, 2, 3, 0, 1, 2, 3)):
+    otu = framer_beats(OTU, regular_times(start, otu_period, (end - start) // otu_period, skews), multiframe=4)
+    flexo = framer_beats(FLEXO, regular_times(start + 3, flexo_period, (end - start) // flexo_period, skews))
+    return otu + flexo
+
+
+def soft_reset(scenario, bit, set_at, clear_at, enables=0x30):
+    """Sets and clears one soft reset bit; returns the reset as the model sees it."""
+    scenario.wait(set_at)
+    execute = scenario.write(model.CONTROL, enables | bit, at=True)
+    scenario.wait_responses()
+    scenario.wait(clear_at)
+    release = scenario.write(model.CONTROL, enables, at=True)
+    return execute + 8, release + 8
+
+
+def run_reset_ingress(name="reset_ingress", bit=1, kind="ingress"):
+    scenario = Scenario(name, 3 if kind == "ingress" else 4)
+    scenario.start()
+    standard_channels(scenario)
+    scenario.setup_done()
+    enable = scenario.write(model.CONTROL, 0x30, at=True)
+    scenario.wait_responses()
+
+    start = enable + 64
+    reset_at = start + 2400
+    start_reset, release = soft_reset(scenario, bit, reset_at, reset_at + 160)
+    scenario.resets.append(Reset(kind, start_reset, release))
+
+    # the first beat written after the release is the one sampled at L+1, so both framers restart there
+    scenario.wait(release + 1)
+    scenario.read(model.STATUS, mask=(1 << 64) - 1 - 0xFFFFFFFF | 0x9, value=0x9)
+    before = light_traffic(scenario, start, release - 8)
+    decoy = framer_beats(FLEXO, regular_times(release - 3, 40, 1), multiframe=8)
+    after = light_traffic(scenario, release + 1, release + 1 + 4000)
+    scenario.beats = before + decoy + after
+    for beat in decoy:
+        beat.row = 10 ** 6
+    for beat in after:
+        beat.row += 10 ** 7
+    scenario.make_streams({0: (True, (40, 200), []), 1: (False, (40, 200), [])})
+    scenario.wait(max(b.cycle for b in scenario.beats))
+    scenario.quiesce()
+    scenario.run_model()
+    scenario.final_reads([0, 1])
+    return scenario
+
+
+def run_reset_align():
+    return run_reset_ingress("reset_align", 2, "align")
+
+
+def run_reset_frame():
+    scenario = Scenario("reset_frame", 5)
+    scenario.start()
+    standard_channels(scenario)
+    scenario.setup_done()
+    enable = scenario.write(model.CONTROL, 0x30, at=True)
+    scenario.wait_responses()
+
+    start = enable + 64
+    ready_low = start + 2400
+
+    # a response waits in the port with mgmt_out_ready low while the frame reset acts
+    scenario.wait(ready_low)
+    scenario.out_ready(0)
+    scenario.wait(ready_low + 40)
+    scenario.read(model.MAX_LENGTH, at=True)
+    reset_start = scenario.write(model.CONTROL, 0x34, at=True) + 8
+    scenario.wait(reset_start + 200)
+    scenario.out_ready(1)
+    scenario.wait_responses()
+    scenario.wait(reset_start + 400)
+    release = scenario.write(model.CONTROL, 0x30, at=True) + 8
+    scenario.resets.append(Reset("frame", reset_start, release, ready_low))
+
+    # commands are taken in the first cycle after the release, the sweep is still running
+    scenario.wait(release + 1)
+    scenario.read(model.STATUS, at=True, mask=(1 << 64) - 1 - 0xFFFFFFFF | 0xF, value=0x7)
+    scenario.wait_responses()
+    scenario.wait(release + 400)
+    scenario.read(model.STATUS, mask=(1 << 64) - 1 - 0xFFFFFFFF | 0xF, value=0xF)
+    scenario.beats = light_traffic(scenario, start, release + 4000)
+    scenario.make_streams({0: (True, (40, 200), []), 1: (False, (40, 200), [])})
+    scenario.wait(max(b.cycle for b in scenario.beats))
+    scenario.quiesce()
+    scenario.run_model()
+    scenario.final_reads([0, 1])
+    return scenario
+
+
+def run_reset_rst():
+    scenario = Scenario("reset_rst", 6)
+    scenario.start()
+    standard_channels(scenario)
+    scenario.setup_done()
+    enable = scenario.write(model.CONTROL, 0x30, at=True)
+    scenario.wait_responses()
+    start = enable + 64
+
+    # rst_n alone, on a clk_1g edge that is not on the neighbour's phase
+    low = start + 2402
+    scenario.wait(low)
+    scenario.reset()
+    high = scenario.now
+    codes = model.clock_map(high + 200, scenario.rst_windows, scenario.div_syncs, scenario.neighbour)
+    release = model.release_edges(codes)[-1]
+    sync = release
+    while (sync + 16) % 4 != scenario.neighbour:
+        sync += 1
+
+    # the access in the first cycle after rst_n waits for the div_sync
+    scenario.command(command(OPCODE_READ, model.CYCLES, tag=0x5A), check=CHECK_CYCLES, transfer=sync + 24)
+    scenario.wait(sync)
+    scenario.div_sync()
+    scenario.wait_responses()
+    scenario.wait(sync + 40)
+    scenario.read(model.ID)
+    scenario.read(model.CONTROL)
+    scenario.read(model.CHANNEL_BASE)
+    for counter in range(6):
+        scenario.read(model.counter_address(0, counter), check=CHECK_TALLY, param=(counter << 8))
+    standard_channels(scenario)
+    scenario.wait_responses()
+    again = scenario.write(model.CONTROL, 0x30, at=True)
+    scenario.resets.append(Reset("rst", low, release))
+    scenario.beats = light_traffic(scenario, start, again + 4000)
+    scenario.make_streams({0: (True, (40, 200), []), 1: (False, (40, 200), [])})
+    scenario.wait(max(b.cycle for b in scenario.beats))
+    scenario.quiesce()
+    scenario.run_model()
+    scenario.final_reads([0, 1])
+    return scenario
+
+
+def run_divsync():
+    scenario = Scenario("divsync", 7)
+    scenario.neighbour = 2
+    scenario.now = 0
+    scenario.reset()
+
+    # an access before the first div_sync waits for it
+    scenario.wait(RESET_CYCLES + 4)
+    first = 50
+    scenario.command(command(OPCODE_READ, model.ID, tag=1), transfer=first + 24)
+    scenario.wait(first)
+    scenario.div_sync()
+    scenario.wait_responses()
+
+    scenario.write(model.CHANNEL_BASE + 0, model.channel_value(True, True, 0))
+    configure_rows(scenario, OTU, range(8), 0, tag=3)
+    scenario.write(model.OTU_WRITE, 0xFF08)
+    scenario.setup_done()
+    enable = scenario.write(model.CONTROL, 0x10, at=True)
+    scenario.wait_responses()
+
+    def cycles_read():
+        scenario.wait_responses()
+        scenario.command(command(OPCODE_READ, model.CYCLES, tag=scenario.rng.randrange(256)), check=CHECK_CYCLES)
+        scenario.wait_responses()
+
+    cycles_read()
+
+    # a response held in the output flops across a phase move
+    scenario.wait(enable + 1500)
+    scenario.out_ready(0)
+    scenario.read(model.MAX_LENGTH)
+    scenario.wait(scenario.now + 40)
+    move = scenario.now
+    while move % 4 != 1:
+        move += 1
+    scenario.wait(move)
+    scenario.div_sync()
+    scenario.wait(move + 8)
+    scenario.command(command(OPCODE_READ, model.OTU_WRITE, tag=2), transfer=move + 24)
+    scenario.wait(move + 60)
+    scenario.out_ready(1)
+    cycles_read()
+
+    # a div_sync during a phase move restarts it
+    scenario.wait(scenario.now + 1500)
+    move = scenario.now
+    while move % 4 != 3:
+        move += 1
+    scenario.wait(move)
+    scenario.div_sync()
+    scenario.wait(move + 14)
+    scenario.div_sync()
+    scenario.command(command(OPCODE_READ, model.ID, tag=3), transfer=move + 14 + 24)
+    cycles_read()
+
+    # rst_n on another phase, then a div_sync that needs no pause and one that needs one cycle
+    scenario.wait(scenario.now + 1500)
+    low = scenario.now
+    while low % 4 != 3:
+        low += 1
+    scenario.wait(low)
+    scenario.op(OP_RESET, arg=RESET_CYCLES)
+    scenario.rst_windows.append((low, low + RESET_CYCLES))
+    scenario.registers.reset()
+    scenario.outstanding = 0
+    scenario.wait(low + RESET_CYCLES - 10)
+    scenario.div_sync(ignored=True)
+    scenario.wait(low + RESET_CYCLES)
+    codes = model.clock_map(scenario.now + 200, scenario.rst_windows, scenario.div_syncs, scenario.neighbour)
+    release = model.release_edges(codes)[-1]
+    scenario.wait(release - 2)
+    scenario.div_sync(ignored=True)
+    sync = release
+    while sync % 4 != 3:
+        sync += 1
+    scenario.command(command(OPCODE_READ, model.ID, tag=4), transfer=sync + 24)
+    scenario.wait(sync)
+    scenario.div_sync()
+    cycles_read()
+    scenario.wait(scenario.now + 100)
+    move = scenario.now
+    while move % 4 != 0:
+        move += 1
+    scenario.wait(move)
+    scenario.div_sync()
+    scenario.last_transfer = move + 20
+    scenario.wait(move + 24)
+    cycles_read()
+    for _ in range(4):
+        cycles_read()
+    scenario.resets.append(Reset("rst", low, release))
+
+    scenario.beats = light_traffic(scenario, enable + 64, low - 400, otu_period=8, flexo_period=10 ** 6)
+    scenario.beats = [b for b in scenario.beats if b.framer == OTU]
+    scenario.make_streams({0: (True, (40, 200), [])})
+    scenario.wait(max([b.cycle for b in scenario.beats] + [scenario.now]))
+    scenario.quiesce()
+    scenario.run_model()
+    scenario.final_reads([], overruns=False)
+    return scenario
+
+
+def drifting_times(rng, start, count, spread=3):
+    """Beats every 4 cycles with a gap of 5 every eighth beat; each instance drifts within spread cycles."""
+    base = []
+    time = start
+    for n in range(count):
+        base.append(time)
+        time += 5 if n % 8 == 7 else 4
+    times = []
+    for instance in range(8):
+        offset = rng.randrange(spread + 1)
+        row = []
+        for n in range(count):
+            if n and base[n] - base[n - 1] == 5 and offset > 0 and rng.random() < 0.5:
+                offset -= 1
+            elif offset < spread and rng.random() < 0.1:
+                offset += 1
+            row.append(base[n] + offset)
+        times.append(row)
+    return times
+
+
+def run_dual_tap():
+    scenario = Scenario("dual_tap", 8)
+    scenario.start()
+    scenario.write(model.CHANNEL_BASE + 2, model.channel_value(True, False, 0))
+    scenario.write(model.CHANNEL_BASE + 3, model.channel_value(True, True, 1))
+    scenario.write(model.CHANNEL_BASE + 4, model.channel_value(True, True, 1))
+    scenario.write(model.CHANNEL_BASE + 9, model.channel_value(True, False, 0))
+    configure_rows(scenario, OTU, range(0, 4), 2, slots=range(2), first_byte=10, tag=0)
+    configure_rows(scenario, OTU, range(4, 8), 3, slots=range(2), first_byte=10, tag=0)
+    configure_rows(scenario, FLEXO, range(8), 4, slots=range(2), first_byte=0, tag=0)
+    configure_rows(scenario, FLEXO, range(4), 9, slots=range(2, 4), first_byte=2, tag=0)
+    scenario.write(model.OTU_WRITE, 0xFF01)
+    scenario.write(model.FLEXO_WRITE, 0xFF01)
+    scenario.setup_done()
+    enable = scenario.write(model.CONTROL, 0x30, at=True)
+    scenario.wait_responses()
+
+    start = enable + 64
+    count = 2400
+    scenario.beats = (framer_beats(OTU, drifting_times(scenario.rng, start, count), multiframe=8) +
+                      framer_beats(FLEXO, drifting_times(scenario.rng, start, count)))
+    spec = (40, 300)
+    scenario.make_streams({2: (False, spec, []), 3: (True, spec, []), 4: (True, spec, []), 9: (False, spec, [])})
+    scenario.wait(max(b.cycle for b in scenario.beats))
+    scenario.quiesce()
+    scenario.run_model()
+    scenario.final_reads([2, 3, 4, 9])
+    return scenario
+
+
+def burst_times(start, bursts, length, gap, rng, slack=(0, 1)):
+    times = []
+    time = start
+    for _ in range(bursts):
+        for _ in range(length):
+            times.append(time)
+            time += 4 + rng.choice(slack)
+        time += gap
+    return [list(times) for _ in range(8)]
+
+
+def run_backlog():
+    scenario = Scenario("backlog", 9)
+    scenario.start()
+    scenario.write(model.CHANNEL_BASE + 0, model.channel_value(True, False, 0))
+    scenario.write(model.CHANNEL_BASE + 1, model.channel_value(True, True, 0))
+    scenario.write(model.CHANNEL_BASE + 5, model.channel_value(True, False, 1))
+    for channel in range(8, 12):
+        scenario.write(model.CHANNEL_BASE + channel, model.channel_value(True, channel % 2 == 1, 1))
+    configure_rows(scenario, OTU, range(0, 2), 0, any_tag=True)
+    configure_rows(scenario, OTU, range(2, 4), 1, any_tag=True)
+    scenario.write(model.slot_address(OTU, 0, 0), model.slot_value(0, 0, any_tag=True))
+    for instance in range(4):
+        scenario.write(model.slot_address(FLEXO, instance, 0), model.slot_value(8 + instance, 0, any_tag=True))
+        scenario.write(model.slot_address(FLEXO, instance, 1), model.slot_value(8 + instance, 1, any_tag=True))
+    scenario.write(model.OTU_WRITE, 0x0F0F)
+    scenario.write(model.FLEXO_WRITE, 0x0FFF)
+    scenario.wait_responses()
+    # channel 5 takes bytes 8 and 9 of slice 0 through slots 2 and 3 of slice 0, which carry channel 0 elsewhere
+    scenario.write(model.slot_address(OTU, 0, 2), model.slot_value(5, 8, any_tag=True))
+    scenario.write(model.slot_address(OTU, 0, 3), model.slot_value(5, 9, any_tag=True))
+    scenario.setup_done()
+    enable = scenario.write(model.CONTROL, 0x30, at=True)
+    scenario.wait_responses()
+
+    start = enable + 64
+    rng = scenario.rng
+    otu_times = burst_times(start, 24, 40, 600, rng)
+    narrow_start = max(otu_times[0]) + 400
+    flexo_times = burst_times(narrow_start, 24, 40, 600, rng)
+    otu = framer_beats(OTU, otu_times, multiframe=8, instances=range(4))
+    flexo = framer_beats(FLEXO, flexo_times, instances=range(4))
+    scenario.beats = otu + flexo
+    spec = (30, 200)
+    scenario.make_streams({0: (False, spec, []), 1: (True, spec, []), 5: (False, (20, 80), []),
+                           8: (False, (20, 80), []), 9: (True, (20, 80), []), 10: (False, (20, 80), []),
+                           11: (True, (20, 80), [])})
+    scenario.window = (narrow_start, flexo_times[0][40] - 10)
+    scenario.flags = FLAG_NARROW
+    scenario.wait(max(b.cycle for b in scenario.beats))
+    scenario.quiesce()
+    scenario.run_model()
+    scenario.final_reads([0, 1, 5, 8, 9, 10, 11])
+    return scenario
+
+
+def short_inside(stream):
+    stream.align(64, 8)
+    stream.raw(stream.payload(stream.rng.randint(2, 4)))
+
+
+def short_across(stream):
+    stream.align(64, 48)
+    stream.raw([stream.rng.randrange(256), 0x00, stream.rng.randrange(256), stream.rng.randrange(256)])
+
+
+def abort_without_byte(stream):
+    stream.align(64, 8)
+    stream.bits += stuff(byte_bits([stream.rng.randrange(256), stream.rng.randrange(128)])) + [1] * 9 + FLAG_BITS
+    stream.frames += 1
+
+
+def error_plan(rng, fcs32):
+    steps = []
+    kinds = ["good", "fcs", "abort", "odd", "inside", "across", "long", "none"] * 2
+    rng.shuffle(kinds)
+    for kind in kinds:
+        steps.append(lambda s: s.good(s.rng.randint(20, 90)))
+        if kind == "good":
+            steps.append(lambda s: s.good(99))
+        elif kind == "fcs":
+            steps.append(lambda s: s.bad_fcs(s.rng.randint(10, 90)))
+        elif kind == "abort":
+            steps.append(lambda s: s.abort(s.rng.randint(24, 60)))
+        elif kind == "odd":
+            steps.append(lambda s: s.odd_bits(s.rng.randint(10, 60), s.rng.randint(1, 7)))
+        elif kind == "inside":
+            steps.append(short_inside)
+        elif kind == "across":
+            steps.append(short_across)
+        elif kind == "long":
+            steps.append(lambda s: s.good(s.rng.randint(120, 200)))
+        else:
+            steps.append(abort_without_byte)
+    return steps
+
+
+def run_errors():
+    scenario = Scenario("errors", 10)
+    scenario.start()
+    scenario.write(model.CHANNEL_BASE + 0, model.channel_value(True, True, 0))
+    scenario.write(model.CHANNEL_BASE + 1, model.channel_value(True, False, 1))
+    scenario.write(model.CHANNEL_BASE + 2, model.channel_value(True, False, 1))
+    scenario.write(model.CHANNEL_BASE + 3, model.channel_value(True, True, 0))
+    configure_rows(scenario, OTU, range(0, 2), 0, tag=3)
+    configure_rows(scenario, OTU, range(2, 4), 2, tag=3)
+    configure_rows(scenario, FLEXO, range(0, 2), 1, any_tag=True)
+    configure_rows(scenario, FLEXO, range(2, 4), 3, any_tag=True)
+    scenario.write(model.OTU_WRITE, 0xFF08)
+    scenario.write(model.FLEXO_WRITE, 0x0FFF)
+    scenario.write(model.MAX_LENGTH, 100)
+    scenario.setup_done()
+    enable = scenario.write(model.CONTROL, 0x30, at=True)
+    scenario.wait_responses()
+
+    start = enable + 64
+    multiframe = 80
+    beats_per_multiframe = 4 * multiframe
+    count = 6 * beats_per_multiframe
+    times = regular_times(start, 8, count)
+
+    # slice 3 misses the marker of the second multiframe, slice 5 goes silent in the third
+    otu = framer_beats(OTU, times, multiframe=multiframe)
+    for beat in otu:
+        if beat.instance == 3 and beat.row == beats_per_multiframe:
+            beat.mfm = 0
+    silent = range(2 * beats_per_multiframe + 8, 3 * beats_per_multiframe - 12)
+    otu = [b for b in otu if not (b.instance == 5 and b.row in silent)]
+    flexo = framer_beats(FLEXO, regular_times(start + 2, 24, (count * 8) // 24), instances=range(4))
+    scenario.beats = otu + flexo
+    rng = random.Random(11)
+    scenario.make_streams({channel: (fcs32, (20, 90), error_plan(rng, fcs32))
+                           for channel, fcs32 in ((0, True), (1, False), (2, False), (3, True))})
+    scenario.wait(max(b.cycle for b in scenario.beats))
+    scenario.quiesce()
+    scenario.run_model()
+    scenario.final_reads([0, 1, 2, 3])
+    return scenario
+
+
+def one_word_frames(stream, count):
+    """Frames of six bytes, each alone in one eight-byte input word between two flags."""
+    stream.align(64, 8)
+    made = 0
+    while made < count:
+        data = stream.payload(4)
+        data += fcs_bytes(data, stream.fcs32)
+        bits = byte_bits(data)
+        if stuff(bits) != bits:
+            continue
+        stream.bits += bits + FLAG_BITS + FLAG_BITS
+        stream.frames += 1
+        made += 1
+
+
+def run_backpressure():
+    scenario = Scenario("backpressure", 12)
+    scenario.start()
+    scenario.write(model.CHANNEL_BASE + 6, model.channel_value(True, False, 0))
+    scenario.write(model.CHANNEL_BASE + 7, model.channel_value(True, False, 1))
+    configure_rows(scenario, OTU, range(0, 2), 6, any_tag=True)
+    configure_rows(scenario, FLEXO, range(0, 2), 7, any_tag=True)
+    scenario.write(model.OTU_WRITE, 0x030F)
+    scenario.write(model.FLEXO_WRITE, 0x03FF)
+    scenario.setup_done()
+    enable = scenario.write(model.CONTROL, 0x30, at=True)
+    scenario.wait_responses()
+
+    # one-word frames in bursts at the tap limit on both framers
+    start = enable + 64
+    rng = scenario.rng
+    burst = burst_times(start, 6, 48, 800, rng, slack=(0,))
+    ones_end = max(burst[0]) + 600
+    scenario.window = (start, start + 48 * 4 + 790)
+    scenario.flags = FLAG_ONE_WORD | FLAG_SKIPPED_BUFFER | FLAG_EXPECT_FULL
+
+    # then ordinary frames with the egress held until the frame buffer is full
+    slow = regular_times(ones_end + 400, 16, 1300)
+    otu = framer_beats(OTU, [burst[i] + slow[i] for i in range(8)], multiframe=8, instances=range(2))
+    flexo = framer_beats(FLEXO, [burst[i] + slow[i] for i in range(8)], instances=range(2))
+    scenario.beats = otu + flexo
+    ready_low = ones_end + 1200
+    ready_high = ready_low + 8000
+    scenario.wait(ready_low)
+    scenario.out_ready(0)
+    scenario.wait(ready_high)
+    scenario.out_ready(1)
+    scenario.optional.append((ready_low - 400, ready_high + 6000))
+
+    def ones(stream):
+        one_word_frames(stream, 6 * 48)
+        stream.flags(16)
+
+    scenario.make_streams({6: (False, (40, 300), [ones]), 7: (False, (40, 300), [ones])})
+    scenario.wait(max(b.cycle for b in scenario.beats))
+    scenario.quiesce()
+    scenario.run_model()
+    scenario.final_reads([6, 7])
+    return scenario
+
+
+def run_config():
+    scenario = Scenario("config", 13)
+    scenario.start()
+    all_ones = 0xFFFFFFFF
+
+    # masks of every register kind
+    for address in (model.MAX_LENGTH, model.OTU_WRITE, model.FLEXO_WRITE, model.slot_address(OTU, 3, 2),
+                    model.slot_address(FLEXO, 7, 1), model.CHANNEL_BASE + 17):
+        scenario.write(address, all_ones)
+        scenario.read(address)
+    scenario.write(model.CHANNEL_BASE + 17, model.channel_value(True, False, 0))
+    scenario.read(model.CHANNEL_BASE + 17)
+    scenario.write(model.CHANNEL_BASE + 17, 0)
+    scenario.read(model.CHANNEL_BASE + 17)
+
+    # unknown addresses, read-only registers, unknown opcodes, reserved bits
+    for address in (0x0006, 0x0007, 0x000A, 0x00FF, 0x0140, 0x0220, 0x0406, 0x04FF, 0x0500, 0x0612, 0xFFFF):
+        scenario.read(address)
+        scenario.write(address, 0x1234)
+    for address in (model.ID, model.STATUS, model.CYCLES, model.SLICE_TAGS):
+        scenario.write(address, 0)
+    scenario.read(model.ID)
+    for opcode in (0, 3, 15):
+        scenario.command(command(opcode, model.ID, tag=opcode))
+    scenario.command(command(OPCODE_READ, model.ID, tag=9, reserved=0xF))
+    scenario.command(command(OPCODE_WRITE, model.MAX_LENGTH, 2048, tag=10, reserved=0x5))
+    scenario.read(model.MAX_LENGTH)
+    scenario.read(model.counter_address(31, 5), check=CHECK_TALLY, param=(5 << 8) | 31)
+    scenario.read(model.OVERRUN_BASE + 15, value=0, mask=(1 << 64) - 1)
+    scenario.read(model.ALIGN_LOSS_BASE + 1, value=0, mask=(1 << 64) - 1)
+    scenario.wait_responses()
+
+    # commands back to back while the egress is held
+    scenario.out_ready(0)
+    for k in range(12):
+        scenario.read(model.slot_address(OTU, 3, 2) if k % 2 else model.MAX_LENGTH)
+    scenario.wait(scenario.now + 300)
+    scenario.out_ready(1)
+    scenario.wait_responses()
+
+    # traffic: slice 7 is left out of the OTUCn enable mask although its slots are set
+    scenario.write(model.CHANNEL_BASE + 0, model.channel_value(True, False, 0))
+    scenario.write(model.CHANNEL_BASE + 1, model.channel_value(True, False, 1))
+    configure_rows(scenario, OTU, range(8), 0, tag=3)
+    configure_rows(scenario, FLEXO, range(8), 1, any_tag=True)
+    scenario.write(model.OTU_WRITE, 0x7F08)
+    scenario.write(model.FLEXO_WRITE, 0xFFFF)
+    scenario.write(model.CHANNEL_BASE + 0, model.channel_value(True, True, 1))
+    scenario.read(model.CHANNEL_BASE + 0)
+    scenario.setup_done()
+    enable = scenario.write(model.CONTROL, 0x30, at=True)
+    scenario.wait_responses()
+    start = enable + 64
+    end = start + 12000
+    otu = framer_beats(OTU, regular_times(start, 16, (end - start) // 16), multiframe=4, slice_tag=5,
+                       instances=range(7))
+    flexo_stop = start + 5200
+    flexo_resume = start + 6400
+    flexo = framer_beats(FLEXO, regular_times(start + 3, 40, (end - start) // 40))
+    flexo = [b for b in flexo if not flexo_stop <= b.cycle < flexo_resume]
+    scenario.beats = otu + flexo
+
+    # byte index of a slot moved during a frame: the testbench moves the byte with it
+    for move_at, index in ((start + 1201, 9), (start + 3201, 1)):
+        scenario.wait(move_at)
+        scenario.write(model.slot_address(OTU, 2, 1), model.slot_value(0, index, 3), at=True)
+        scenario.wait_responses()
+
+    # channel 1 disabled during a frame, moved to engine 0 with FCS-32, enabled again
+    scenario.wait(start + 4401)
+    scenario.write(model.CHANNEL_BASE + 1, model.channel_value(False, False, 1), at=True)
+    scenario.wait_responses()
+    scenario.wait(flexo_stop + 200)
+    scenario.write(model.CHANNEL_BASE + 1, model.channel_value(False, True, 0), at=True)
+    scenario.write(model.CHANNEL_BASE + 1, model.channel_value(True, True, 0))
+    scenario.read(model.CHANNEL_BASE + 1)
+    scenario.wait_responses()
+
+    # random back pressure for a while
+    scenario.wait(start + 8000)
+    scenario.op(OP_READY_RANDOM, arg=160)
+    scenario.wait(start + 10000)
+    scenario.out_ready(1)
+
+    # the FCS type switches where channel 1 was idle
+    scenario.make_streams({0: (False, (40, 160), []), 1: (False, (40, 160), [])},
+                          switches={1: (flexo_stop, True)})
+    scenario.wait(max(b.cycle for b in scenario.beats))
+    scenario.quiesce()
+    scenario.read(model.SLICE_TAGS, value=sum(((i + 5) % 8) << (3 * i) for i in range(7)) | (0 << 21),
+                  mask=(1 << 64) - 1)
+    scenario.write(model.counter_address(0, model.COUNTER_GOOD), 0)
+    scenario.read(model.counter_address(0, model.COUNTER_GOOD), check=CHECK_TALLY, param=0)
+    scenario.run_model()
+    scenario.final_reads([0, 1])
+    return scenario
+
+
+RUNS = {
+    "workload": run_workload,
+    "latency": run_latency,
+    "divsync": run_divsync,
+    "reset_rst": run_reset_rst,
+    "reset_ingress": run_reset_ingress,
+    "reset_align": run_reset_align,
+    "reset_frame": run_reset_frame,
+    "dual_tap": run_dual_tap,
+    "backlog": run_backlog,
+    "errors": run_errors,
+    "backpressure": run_backpressure,
+    "config": run_config,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Writes the testbench vectors from the reference model.")
+    parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
+    parser.add_argument("runs", nargs="*", default=list(RUNS))
+    options = parser.parse_args()
+    for name in options.runs:
+        scenario = RUNS[name]()
+        folder = scenario.write_files(options.out)
+        kinds = [sum(1 for f in scenario.expected if f.kind == k) for k in range(3)]
+        print("%-14s beats %6d  frames must %5d truncated %3d optional %3d  commands %4d  cycles %d" % (
+            name, len(scenario.beats), kinds[0], kinds[1], kinds[2],
+            sum(1 for op in scenario.ops if op[0] == OP_COMMAND), len(scenario.codes)))
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,681 @@
+from hdlc import Engine, STATUS_LOST, STATUS_RESET
+
+ENGINES = 2
+CHANNELS = 32
+OTU, FLEXO = 0, 1
+INSTANCES = 8
+SLOTS = 4
+DESKEW_DEPTH = 64
+
+# REGISTER MAP
+
+ID = 0x0000
+CONTROL = 0x0001
+STATUS = 0x0002
+MAX_LENGTH = 0x0003
+OTU_WRITE = 0x0004
+FLEXO_WRITE = 0x0005
+CYCLES = 0x0008
+SLICE_TAGS = 0x0009
+SLOT_BASE = 0x0100
+CHANNEL_BASE = 0x0200
+COUNTER_BASE = 0x0400
+OVERRUN_BASE = 0x0600
+ALIGN_LOSS_BASE = 0x0610
+
+ID_VALUE = 0x4D435000 | (ENGINES << 4) | 1
+
+COUNTER_GOOD, COUNTER_FCS, COUNTER_ABORTS, COUNTER_LENGTH, COUNTER_LOST, COUNTER_BUFFER = range(6)
+
+OPCODE_WRITE = 1
+OPCODE_READ = 2
+
+RW_MASKS = {CONTROL: 0x37, MAX_LENGTH: 0xFFFF, OTU_WRITE: 0xFF0F, FLEXO_WRITE: 0xFFFF}
+RESET_VALUES = {CONTROL: 0, MAX_LENGTH: 2048, OTU_WRITE: 0xFF09, FLEXO_WRITE: 0xFFFF}
+SLOT_MASK = 0xFF9F
+CHANNEL_MASK = 0x33
+
+
+def slot_address(framer, instance, slot):
+    return SLOT_BASE + 32 * framer + 4 * instance + slot
+
+
+def slot_value(channel, byte_index, tag=0, any_tag=False, enable=True):
+    return (channel & 31) | (0x80 if enable else 0) | (byte_index << 8) | (tag << 12) | (0x8000 if any_tag else 0)
+
+
+def channel_value(enable=True, fcs32=False, engine=0):
+    return (1 if enable else 0) | (2 if fcs32 else 0) | (engine << 4)
+
+
+def counter_address(channel, counter):
+    return COUNTER_BASE + 8 * channel + counter
+
+
+def command(opcode, address, data=0, tag=0, reserved=0):
+    return (opcode << 60) | ((tag & 0xFF) << 52) | ((reserved & 0xF) << 48) | ((address & 0xFFFF) << 32) | (data & 0xFFFFFFFF)
+
+
+def response(opcode, tag, address, data, error):
+    return (opcode << 60) | ((tag & 0xFF) << 52) | ((1 if error else 0) << 51) | ((address & 0xFFFF) << 32) | (data & 0xFFFFFFFF)
+
+
+def address_kind(address):
+    if address in (ID, STATUS, CYCLES, SLICE_TAGS):
+        return "ro"
+    if address in RW_MASKS:
+        return "rw"
+    if SLOT_BASE <= address < SLOT_BASE + 64:
+        return "slot"
+    if CHANNEL_BASE <= address < CHANNEL_BASE + CHANNELS:
+        return "channel"
+    if COUNTER_BASE <= address < COUNTER_BASE + 8 * CHANNELS and (address - COUNTER_BASE) % 8 < 6:
+        return "counter"
+    if OVERRUN_BASE <= address < OVERRUN_BASE + 16 or address in (ALIGN_LOSS_BASE, ALIGN_LOSS_BASE + 1):
+        return "counter"
+    return None
+
+
+class Registers:
+    """Configuration registers as software sees them; counters and status come from elsewhere."""
+
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.values = dict(RESET_VALUES)
+        self.slots = [0] * 64
+        self.channels = [0] * CHANNELS
+
+    def copy(self):
+        other = Registers()
+        other.values = dict(self.values)
+        other.slots = list(self.slots)
+        other.channels = list(self.channels)
+        return other
+
+    def write(self, address, data):
+        kind = address_kind(address)
+        if kind == "rw":
+            self.values[address] = data & RW_MASKS[address]
+        elif kind == "slot":
+            self.slots[address - SLOT_BASE] = data & SLOT_MASK
+        elif kind == "channel":
+            index = address - CHANNEL_BASE
+            old = self.channels[index]
+            new = data & CHANNEL_MASK
+            if old & 1 and new & 1:
+                new = old
+            self.channels[index] = new
+
+    def read(self, address):
+        kind = address_kind(address)
+        if kind == "rw":
+            return self.values[address]
+        if kind == "slot":
+            return self.slots[address - SLOT_BASE]
+        if kind == "channel":
+            return self.channels[address - CHANNEL_BASE]
+        if address == ID:
+            return ID_VALUE
+        return None
+
+    def execute(self, word):
+        """Returns the expected response and a mask of the bits the model can predict."""
+        opcode = (word >> 60) & 0xF
+        tag = (word >> 52) & 0xFF
+        address = (word >> 32) & 0xFFFF
+        data = word & 0xFFFFFFFF
+        kind = address_kind(address)
+        mask = (1 << 64) - 1
+        if opcode == OPCODE_WRITE:
+            if kind is None or kind == "ro":
+                return response(opcode, tag, address, data, True), mask
+            self.write(address, data)
+            return response(opcode, tag, address, data, False), mask
+        if opcode == OPCODE_READ:
+            if kind is None:
+                return response(opcode, tag, address, 0, True), mask
+            value = self.read(address)
+            if value is None:
+                return response(opcode, tag, address, 0, False), mask & ~0xFFFFFFFF
+            return response(opcode, tag, address, value, False), mask
+        return response(opcode, tag, address, 0, True), mask & ~0xFFFFFFFF
+
+    # views used by the data path
+    def framer_enabled(self, framer):
+        return bool(self.values[CONTROL] >> (4 + framer) & 1)
+
+    def write_mask(self, framer):
+        return self.values[OTU_WRITE] & 0xF if framer == OTU else self.values[FLEXO_WRITE] & 0xFF
+
+    def instance_mask(self, framer):
+        register = OTU_WRITE if framer == OTU else FLEXO_WRITE
+        return (self.values[register] >> 8) & 0xFF
+
+    def slot(self, framer, instance, slot):
+        value = self.slots[32 * framer + 4 * instance + slot]
+        return {"channel": value & 31, "enable": bool(value & 0x80), "index": (value >> 8) & 0xF,
+                "tag": (value >> 12) & 7, "any": bool(value & 0x8000)}
+
+    def channel(self, channel):
+        value = self.channels[channel]
+        engine = (value >> 4) & 3
+        return {"enable": bool(value & 1), "fcs32": bool(value & 2), "engine": engine if engine < ENGINES else 0}
+
+    def max_length(self):
+        return max(8, self.values[MAX_LENGTH])
+
+
+# CLOCK PHASE
+
+CLOCK_EDGE = 1      # clk_d4 edge: management outputs may change after it
+CLOCK_ENABLE = 2    # mgmt_in_ready and mgmt_out_valid may be high after this edge
+CLOCK_RELEASE = 4   # release edge L of rst_n, CYCLES is 0 after it
+CLOCK_NEIGHBOUR = 8  # the neighbour's divide-by-4 clock rises
+
+
+def clock_map(cycles, resets, div_syncs, neighbour_phase):
+    """Cycle codes as seen at the ports, from the rst_n windows [(R, D)] and the div_sync edges E.
+
+    R is the first edge that samples rst_n low and D the first that samples it high again.
+    """
+    events = sorted([(low, "rst", high) for low, high in resets] + [(edge, "sync", None) for edge in div_syncs])
+    align = None
+    action = None
+    phase_set = False
+    clear_at = set_at = None
+    reset_high = None
+    released = False
+    release = None
+    enable = False
+    neighbour = neighbour_phase
+    neighbour_switch = None
+    first_check = None
+    codes = [0] * cycles
+    for t in range(cycles):
+        # clk_d4 edge
+        dont_care = False
+        if action is not None and t == action[0]:
+            edge = align is not None and (t - align) % 4 == 0
+            dont_care = action[2]
+            align = action[1]
+            action = None
+        else:
+            edge = align is not None and (t - align) % 4 == 0
+
+        # port enable
+        before = phase_set
+        if clear_at == t:
+            phase_set = False
+            clear_at = None
+        if set_at == t:
+            phase_set = True
+            set_at = None
+        if edge:
+            enable = before
+
+        # release edge L
+        code = 0
+        if not released and reset_high is not None and edge and t >= reset_high + 4:
+            released = True
+            release = t
+            code |= CLOCK_RELEASE
+
+        # rst_n and div_sync sampled at this edge act from the next one
+        while events and events[0][0] == t:
+            _, kind, high = events.pop(0)
+            if kind == "rst":
+                action = (t + 12, (t + 16) % 4, True)
+                clear_at, set_at = t + 1, None
+                reset_high = high
+                released = False
+                neighbour_switch = None
+                if first_check is None:
+                    first_check = t + 16
+            elif released and t >= release:
+                action = (t + 12, t % 4, False)
+                clear_at, set_at = t + 1, t + 16
+                neighbour_switch = (t + 16, t % 4)
+
+        if neighbour_switch is not None and t >= neighbour_switch[0]:
+            neighbour = neighbour_switch[1]
+            neighbour_switch = None
+
+        unknown = first_check is None or t < first_check
+        if edge or dont_care or unknown:
+            code |= CLOCK_EDGE
+        if enable or unknown:
+            code |= CLOCK_ENABLE
+        if (t - neighbour) % 4 == 0:
+            code |= CLOCK_NEIGHBOUR
+        codes[t] = code
+    return codes
+
+
+def release_edges(codes):
+    return [t for t, code in enumerate(codes) if code & CLOCK_RELEASE]
+
+
+# DATA PATH
+
+# Rows whose latest beat falls this many clk_1g cycles before an event may or may not have passed the stage
+# that the event clears, because the model has no cycle timing inside the block.
+UNCERTAIN_INGRESS = 32
+UNCERTAIN_ALIGN = 96
+UNCERTAIN_FRAME = 160
+UNCERTAIN_RST = 160
+UNCERTAIN_CONFIG = (48, 8)
+FRAME_RESUME = 132
+UNCERTAIN_RESUME = (64, 32)
+
+
+class Beat:
+    __slots__ = ("cycle", "framer", "instance", "tag", "mfm", "slice_tag", "payload", "row")
+
+    def __init__(self, cycle, framer, instance, tag, mfm, slice_tag=0, payload=(0, 0, 0, 0)):
+        self.cycle = cycle
+        self.framer = framer
+        self.instance = instance
+        self.tag = tag
+        self.mfm = mfm
+        self.slice_tag = slice_tag
+        self.payload = list(payload)
+        self.row = None
+
+
+class Entry:
+    __slots__ = ("data", "valid", "tag", "mfm", "count", "time")
+
+    def __init__(self, data, valid, tag, mfm, count, time):
+        self.data = data
+        self.valid = valid
+        self.tag = tag
+        self.mfm = mfm
+        self.count = count
+        self.time = time
+
+
+class Item:
+    __slots__ = ("kind", "data", "time", "uncertain", "optional", "fcs32", "max_length")
+
+    def __init__(self, kind, data=None, time=0, uncertain=False, fcs32=False, max_length=2048):
+        self.kind = kind
+        self.data = data
+        self.time = time
+        self.uncertain = uncertain
+        self.optional = False
+        self.fcs32 = fcs32
+        self.max_length = max_length
+
+
+class Reset:
+    """A reset in clk_1g cycles: start is the edge it acts on, release the edge L."""
+
+    def __init__(self, kind, start, release, ready_low=None):
+        self.kind = kind
+        self.start = start
+        self.release = release
+        self.ready_low = ready_low
+
+
+def channel_framers(registers):
+    owners = [set() for _ in range(CHANNELS)]
+    for framer in (OTU, FLEXO):
+        for instance in range(INSTANCES):
+            for slot in range(SLOTS):
+                config = registers.slot(framer, instance, slot)
+                if config["enable"]:
+                    owners[config["channel"]].add(framer)
+    return owners
+
+
+def channel_mapping(registers):
+    """What the byte order does for each channel: enable, engine and its slots."""
+    result = []
+    for channel in range(CHANNELS):
+        slots = []
+        for framer in (OTU, FLEXO):
+            for instance in range(INSTANCES):
+                for slot in range(SLOTS):
+                    config = registers.slot(framer, instance, slot)
+                    if config["enable"] and config["channel"] == channel:
+                        slots.append((framer, instance, slot))
+        result.append((registers.channel(channel)["enable"], tuple(slots)))
+    return result
+
+
+class DataPath:
+    """Beats to per-channel feed items, at the level of data and order."""
+
+    def __init__(self):
+        self.registers = Registers()
+        self.items = [[] for _ in range(CHANNELS)]
+        self.overruns = [[0] * INSTANCES for _ in range(2)]
+        self.align_loss = [0, 0]
+        self.slice_tags = [0] * INSTANCES
+        self.queues = [[[] for _ in range(INSTANCES)] for _ in range(2)]
+        self.counts = [[0] * INSTANCES for _ in range(2)]
+        self.locked = [False, False]
+        self.uncertain = []          # (low, high, channels or None)
+        self.optional = []           # (low, high)
+        self.dropped = []            # (low, high)
+        self.rows = [0, 0]
+        self.changes = []
+
+    def _clear_framers(self):
+        for framer in (OTU, FLEXO):
+            self.queues[framer] = [[] for _ in range(INSTANCES)]
+            self.locked[framer] = False
+
+    def _lost(self, framer, time):
+        owners = channel_framers(self.registers)
+        for channel in range(CHANNELS):
+            if framer in owners[channel] and self.registers.channel(channel)["enable"]:
+                self.items[channel].append(Item("lost", time=time))
+
+    def _all(self, kind, time):
+        for channel in range(CHANNELS):
+            self.items[channel].append(Item(kind, time=time))
+
+    def _row_state(self, time, channel):
+        for low, high in self.dropped:
+            if low <= time < high:
+                return "dropped"
+        state = "certain"
+        for low, high, channels in self.uncertain:
+            if low <= time < high and (channels is None or channel in channels):
+                state = "uncertain"
+        return state
+
+    def _row_bytes(self, registers, framer, entries, channel):
+        if not registers.channel(channel)["enable"]:
+            return []
+        data = []
+        for instance in sorted(entries):
+            entry = entries[instance]
+            for slot in range(SLOTS):
+                config = registers.slot(framer, instance, slot)
+                if entry.valid[slot] and config["enable"] and config["channel"] == channel:
+                    data.append(entry.data[slot])
+        return data
+
+    def _emit_row(self, framer, entries):
+        time = max(entry.time for entry in entries.values())
+        self.rows[framer] += 1
+        low, high = UNCERTAIN_CONFIG
+        nearby = [change for change in self.changes if change[0] - low <= time < change[0] + high]
+        for channel in range(CHANNELS):
+            candidates = [self.registers]
+            uncertain = False
+            for when, after, changed in nearby:
+                if channel in changed:
+                    uncertain = True
+                    if when >= time:
+                        candidates.append(after)
+            data = []
+            config = None
+            for registers in candidates:
+                data = self._row_bytes(registers, framer, entries, channel)
+                if data:
+                    config = registers
+                    break
+            if not data:
+                continue
+            state = self._row_state(time, channel)
+            if state == "dropped":
+                continue
+            optional = any(start <= time < end for start, end in self.optional)
+            for start in range(0, len(data), 8):
+                item = Item("data", data[start:start + 8], time, uncertain or state == "uncertain",
+                            config.channel(channel)["fcs32"], config.max_length())
+                item.optional = optional
+                self.items[channel].append(item)
+
+    def _align(self, framer, time):
+        enabled = [i for i in range(INSTANCES) if self.registers.instance_mask(framer) >> i & 1]
+        if not enabled:
+            return
+        queues = self.queues[framer]
+        while True:
+            if not self.locked[framer]:
+                for instance in enabled:
+                    while queues[instance] and not queues[instance][0].mfm:
+                        queues[instance].pop(0)
+                if all(queues[i] for i in enabled):
+                    self.locked[framer] = True
+                else:
+                    return
+            if not all(queues[i] for i in enabled):
+                return
+            entries = {i: queues[i].pop(0) for i in enabled}
+            first = entries[enabled[0]]
+            if any(e.mfm != first.mfm or e.count != first.count for e in entries.values()):
+                self.align_loss[framer] += 1
+                self.locked[framer] = False
+                self._lost(framer, time)
+                continue
+            self._emit_row(framer, entries)
+
+    def _beat(self, beat, dropping):
+        """Writes one beat; the aligner runs once all beats of the cycle are written."""
+        framer, instance = beat.framer, beat.instance
+        if framer == OTU:
+            self.slice_tags[instance] = beat.slice_tag
+        if dropping:
+            return None
+        registers = self.registers
+        if not registers.framer_enabled(framer) or not registers.instance_mask(framer) >> instance & 1:
+            return None
+        if not (registers.write_mask(framer) >> beat.tag & 1 or beat.mfm):
+            return None
+        data = [0] * SLOTS
+        valid = [False] * SLOTS
+        for slot in range(SLOTS):
+            config = registers.slot(framer, instance, slot)
+            if config["enable"] and (config["any"] or config["tag"] == beat.tag):
+                data[slot] = beat.payload[slot]
+                valid[slot] = True
+        count = 0 if beat.mfm else (self.counts[framer][instance] + 1) % 256
+        queue = self.queues[framer][instance]
+        if len(queue) >= DESKEW_DEPTH:
+            self.overruns[framer][instance] += 1
+            if self.locked[framer]:
+                self.locked[framer] = False
+                self._lost(framer, beat.cycle)
+            return framer
+        self.counts[framer][instance] = count
+        queue.append(Entry(data, valid, beat.tag, beat.mfm, count, beat.cycle))
+        return framer
+
+    def _write(self, time, address, data):
+        was_enabled = [self.registers.channel(c)["enable"] for c in range(CHANNELS)]
+        self.registers.write(address, data)
+        for channel in range(CHANNELS):
+            if was_enabled[channel] and not self.registers.channel(channel)["enable"]:
+                self.items[channel].append(Item("lost", time=time))
+
+    def _changes(self, writes, resets):
+        """Replays the writes alone to find the mapping changes and the configuration after each."""
+        events = sorted([(time, 1, (address, data)) for time, address, data in writes] +
+                        [(reset.start, 0, None) for reset in resets if reset.kind == "rst"], key=lambda e: e[:2])
+        registers = Registers()
+        changes = []
+        for time, order, payload in events:
+            if order == 0:
+                registers.reset()
+                continue
+            before = channel_mapping(registers)
+            registers.write(*payload)
+            after = channel_mapping(registers)
+            changed = {c for c in range(CHANNELS) if before[c] != after[c]}
+            if changed:
+                changes.append((time, registers.copy(), changed))
+        return changes
+
+    def run(self, beats, writes, resets, optional_windows=()):
+        """writes: (X, address, data) executed at clk_d4 edge X; resets: Reset objects."""
+        for reset in resets:
+            if reset.kind == "ingress":
+                self.uncertain.append((reset.start - UNCERTAIN_INGRESS, reset.start, None))
+            elif reset.kind == "align":
+                self.uncertain.append((reset.start - UNCERTAIN_ALIGN, reset.start, None))
+            elif reset.kind == "frame":
+                cut = min(reset.start, reset.ready_low) if reset.ready_low is not None else reset.start
+                resume = reset.release + FRAME_RESUME
+                self.uncertain.append((cut - UNCERTAIN_FRAME, reset.start, None))
+                self.dropped.append((reset.start, resume - UNCERTAIN_RESUME[0]))
+                self.uncertain.append((resume - UNCERTAIN_RESUME[0], resume + UNCERTAIN_RESUME[1], None))
+            elif reset.kind == "rst":
+                self.uncertain.append((reset.start - UNCERTAIN_RST, reset.start, None))
+        self.optional = list(optional_windows)
+        self.changes = self._changes(writes, resets)
+
+        events = []
+        for beat in beats:
+            events.append((beat.cycle, 1, beat))
+        for time, address, data in writes:
+            events.append((time, 2, (address, data)))
+        for reset in resets:
+            events.append((reset.start, 0, ("start", reset)))
+        events.sort(key=lambda event: (event[0], event[1]))
+        active = []
+        touched = set()
+        for position, (time, order, payload) in enumerate(events):
+            if order == 0:
+                reset = payload[1]
+                active.append(reset)
+                if reset.kind in ("ingress", "align"):
+                    for framer in (OTU, FLEXO):
+                        self.queues[framer] = [[] for _ in range(INSTANCES)]
+                        self._lost(framer, time)
+                        self.locked[framer] = False
+                elif reset.kind == "frame":
+                    self._all("reset", time)
+                elif reset.kind == "rst":
+                    self._all("rst", time)
+                    self._clear_framers()
+                    self.registers.reset()
+                    self.overruns = [[0] * INSTANCES for _ in range(2)]
+                    self.align_loss = [0, 0]
+                    self.slice_tags = [0] * INSTANCES
+            elif order == 2:
+                self._write(time, *payload)
+            else:
+                active = [r for r in active if time <= r.release]
+                dropping = any(r.kind in ("ingress", "align", "rst") for r in active)
+                framer = self._beat(payload, dropping)
+                if framer is not None:
+                    touched.add(framer)
+                following = events[position + 1] if position + 1 < len(events) else None
+                if following is None or following[0] != time or following[1] != 1:
+                    for framer in sorted(touched):
+                        self._align(framer, time)
+                    touched = set()
+        return self
+
+
+# EXPECTED FRAMES
+
+MUST, TRUNCATED, OPTIONAL = 0, 1, 2
+
+BOUNDARY_NONE, BOUNDARY_OPTIONAL, BOUNDARY_REQUIRED = 0, 1, 2
+
+
+class Expected:
+    """One frame as the testbench must, or may, see it on the egress."""
+
+    def __init__(self, channel, kind, status, data, boundaries, latency_start=None):
+        self.channel = channel
+        self.kind = kind
+        self.status = status
+        self.data = data
+        self.boundaries = boundaries
+        self.latency_start = latency_start
+
+
+def _decode(items, include):
+    engine = Engine()
+    sizes = []
+    item_of_word = []
+    for index, item in enumerate(items):
+        if item.kind == "data":
+            if item.uncertain and not include:
+                continue
+            engine.fcs32 = item.fcs32
+            engine.max_length = max(8, item.max_length)
+            engine.current_item = index
+            before = len(engine.outcomes)
+            engine.word(item.data, index * 64)
+            for frame in engine.outcomes[before:]:
+                frame.end_item = index
+            sizes.append(len(item.data))
+            item_of_word.append(index)
+        elif item.kind in ("lost", "reset"):
+            before = len(engine.outcomes)
+            if item.kind == "lost":
+                engine.lost(STATUS_LOST)
+            else:
+                engine.lost(STATUS_RESET, count=False)
+            for frame in engine.outcomes[before:]:
+                frame.end_item = index
+            sizes.append(99)
+            item_of_word.append(index)
+        elif item.kind == "rst":
+            before = len(engine.outcomes)
+            engine.abandon()
+            for frame in engine.outcomes[before:]:
+                frame.end_item = index
+    return {frame.start: frame for frame in engine.outcomes}, sizes, item_of_word
+
+
+def _boundaries(frame, sizes):
+    flags = []
+    for position, (data, word) in enumerate(frame.words):
+        flags.extend([BOUNDARY_NONE] * (len(data) - 1))
+        if position + 1 < len(frame.words):
+            following = frame.words[position + 1][1]
+            flags.append(BOUNDARY_OPTIONAL if sum(sizes[word:following + 1]) <= 8 else BOUNDARY_REQUIRED)
+        else:
+            flags.append(BOUNDARY_REQUIRED)
+    return flags
+
+
+def expect_channel(channel, items):
+    """Decodes with every uncertain row in and with every one out, and classes each frame."""
+    wide, wide_sizes, _ = _decode(items, True)
+    narrow, narrow_sizes, _ = _decode(items, False)
+    expected = []
+    silent = {}
+    for start in sorted(set(wide) | set(narrow)):
+        a = wide.get(start)
+        b = narrow.get(start)
+        if a is not None and a.kind == "dropped" or b is not None and b.kind == "dropped":
+            if a is None or b is None or a.kind != b.kind or a.counted != b.counted:
+                raise ValueError("channel %d: a silent drop near an uncertain event at %r" % (channel, start))
+            if a.counted is not None:
+                silent[a.counted] = silent.get(a.counted, 0) + 1
+            continue
+        reference = a if a is not None else b
+        sizes = wide_sizes if a is not None else narrow_sizes
+        first = min(x.start // 64 for x in (a, b) if x is not None)
+        last = max(getattr(x, "end_item", first) for x in (a, b) if x is not None)
+        optional = any(items[i].optional for i in range(first, last + 1))
+        if (a is not None and b is not None and a.kind == b.kind == "complete" and a.data == b.data
+                and a.status == b.status and not optional):
+            kind, status = MUST, a.status
+            if [w[0] for w in a.words] != [w[0] for w in b.words]:
+                raise ValueError("channel %d: word split differs between variants" % channel)
+        elif (a is not None and b is not None and a.kind == b.kind == "cut" and a.status == b.status
+              and not optional):
+            kind, status = TRUNCATED, a.status
+        else:
+            kind = OPTIONAL
+            status = next((x.status for x in (a, b) if x is not None and x.kind == "complete"), 0)
+            if a is not None and b is not None and len(b.data) > len(a.data):
+                reference, sizes = b, narrow_sizes
+        latency = None
+        if kind == MUST and reference.kind == "complete":
+            latency = items[reference.end_item].time
+        expected.append(Expected(channel, kind, status, list(reference.data), _boundaries(reference, sizes), latency))
+    return expected, silent

@@ -1,0 +1,211 @@
+import os
+import random
+import sys
+import unittest
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import hdlc
+from hdlc import Engine, fcs_bytes, stuff, crc_init, crc_update, crc_good
+import mcp_model as model
+from mcp_model import OTU, Beat, DataPath, Registers
+from gen_vectors import Stream
+
+
+def chunks(stream_bytes, rng, sizes=range(1, 9)):
+    position = 0
+    while position < len(stream_bytes):
+        size = rng.choice(list(sizes))
+        yield stream_bytes[position:position + size]
+        position += size
+
+
+def decode(data, fcs32, rng, max_length=2048, sizes=range(1, 9)):
+    engine = Engine(fcs32, max_length)
+    position = 0
+    for word in chunks(data, rng, sizes):
+        engine.word(word, position)
+        position += 8 * len(word)
+    return engine
+
+
+class CrcTest(unittest.TestCase):
+    def test_check_values(self):
+        text = b"123456789"
+        crc = crc_init(False)
+        for byte in text:
+            crc = crc_update(crc, byte, False)
+        self.assertEqual(crc ^ 0xFFFF, 0x906E)
+        crc = crc_init(True)
+        for byte in text:
+            crc = crc_update(crc, byte, True)
+        self.assertEqual(crc ^ 0xFFFFFFFF, 0xCBF43926)
+
+    def test_residue(self):
+        rng = random.Random(1)
+        for fcs32 in (False, True):
+            data = [rng.randrange(256) for _ in range(40)]
+            crc = crc_init(fcs32)
+            for byte in data + fcs_bytes(data, fcs32):
+                crc = crc_update(crc, byte, fcs32)
+            self.assertTrue(crc_good(crc, fcs32))
+
+    def test_stuffing(self):
+        bits = [1] * 40
+        stuffed = stuff(bits)
+        self.assertNotIn([1] * 6, [stuffed[k:k + 6] for k in range(len(stuffed) - 5)])
+        self.assertEqual(len(stuffed), 48)
+
+
+class EngineTest(unittest.TestCase):
+    def stream(self, fcs32, seed):
+        return Stream(random.Random(seed), fcs32, (6, 60))
+
+    def test_good_frames_any_word_split(self):
+        for fcs32 in (False, True):
+            for seed in range(5):
+                stream = self.stream(fcs32, seed)
+                frames = []
+                for _ in range(30):
+                    length = stream.rng.randint(6, 60)
+                    stream.good(length)
+                    frames.append(length)
+                stream.flags(4)
+                stream.align(8)
+                data = hdlc.pack_bits(stream.bits)
+                engine = decode(data, fcs32, random.Random(seed))
+                done = [f for f in engine.outcomes if f.kind == "complete"]
+                self.assertEqual([len(f.data) for f in done], frames)
+                self.assertTrue(all(f.status == hdlc.STATUS_GOOD for f in done))
+                for frame in done:
+                    self.assertTrue(all(1 <= len(w) <= 8 for w, _ in frame.words))
+                    self.assertEqual(sum((w for w, _ in frame.words), []), frame.data)
+
+    def test_errors(self):
+        stream = self.stream(False, 9)
+        stream.good(30)
+        stream.bad_fcs(30)
+        stream.good(30)
+        stream.abort(30)
+        stream.good(30)
+        stream.odd_bits(30, 3)
+        stream.good(40)
+        stream.flags(4)
+        stream.align(8)
+        engine = decode(hdlc.pack_bits(stream.bits), False, random.Random(2), sizes=(8,))
+        statuses = [f.status for f in engine.outcomes]
+        self.assertEqual(statuses, [0, 1, 0, 2, 0, 1, 0])
+
+    def test_length_limit(self):
+        stream = self.stream(True, 4)
+        stream.good(99)
+        stream.good(140)
+        stream.good(50)
+        stream.flags(4)
+        stream.align(8)
+        engine = decode(hdlc.pack_bits(stream.bits), True, random.Random(3), max_length=100, sizes=(8,))
+        self.assertEqual([(len(f.data), f.status) for f in engine.outcomes], [(99, 0), (100, 3), (50, 0)])
+
+    def test_short_frames(self):
+        stream = self.stream(False, 5)
+        stream.good(20)
+        stream.align(64, 8)
+        stream.raw([1, 2, 3])
+        stream.good(20)
+        stream.align(64, 48)
+        stream.raw([0x55, 0x00, 0x66, 0x77])
+        stream.good(20)
+        stream.flags(4)
+        stream.align(64)
+        engine = decode(hdlc.pack_bits(stream.bits), False, random.Random(4), sizes=(8,))
+        kinds = [(f.kind, f.status, len(f.data)) for f in engine.outcomes]
+        self.assertEqual(kinds[1], ("dropped", hdlc.STATUS_LENGTH, 0))
+        self.assertEqual(kinds[3], ("complete", hdlc.STATUS_LENGTH, 4))
+
+    def test_lost_word(self):
+        stream = self.stream(False, 6)
+        stream.good(60)
+        data = hdlc.pack_bits(stream.bits[:8 * 40])
+        engine = Engine(False)
+        for k in range(0, 40, 8):
+            engine.word(data[k:k + 8], 8 * k)
+        engine.lost()
+        self.assertEqual(engine.outcomes[-1].status, hdlc.STATUS_LOST)
+        self.assertEqual(engine.outcomes[-1].kind, "cut")
+
+
+class ClockTest(unittest.TestCase):
+    def test_reset_and_sync(self):
+        codes = model.clock_map(400, [(0, 40)], [48, 101], 0)
+        edges = [t for t in range(16, 400) if codes[t] & model.CLOCK_EDGE]
+        self.assertEqual(edges[:3], [16, 20, 24])
+        self.assertEqual(model.release_edges(codes), [44])
+        self.assertFalse(codes[64] & model.CLOCK_ENABLE)
+        self.assertTrue(codes[68] & model.CLOCK_ENABLE)
+        self.assertTrue(codes[112] & model.CLOCK_EDGE)
+        self.assertFalse(codes[116] & model.CLOCK_EDGE)
+        self.assertTrue(codes[117] & model.CLOCK_EDGE)
+        self.assertFalse(codes[104] & model.CLOCK_ENABLE)
+        self.assertTrue(codes[121] & model.CLOCK_ENABLE)
+
+    def test_sync_before_release_ignored(self):
+        codes = model.clock_map(200, [(0, 40)], [41], 0)
+        self.assertFalse(any(codes[t] & model.CLOCK_ENABLE for t in range(16, 200)))
+
+
+class RegisterTest(unittest.TestCase):
+    def test_masks_and_errors(self):
+        registers = Registers()
+        response, mask = registers.execute(model.command(1, model.OTU_WRITE, 0xFFFFFFFF))
+        response, mask = registers.execute(model.command(2, model.OTU_WRITE))
+        self.assertEqual(response & 0xFFFFFFFF, 0xFF0F)
+        response, mask = registers.execute(model.command(2, 0x0006))
+        self.assertTrue(response >> 51 & 1)
+        response, mask = registers.execute(model.command(1, model.ID, 5))
+        self.assertTrue(response >> 51 & 1)
+        registers.execute(model.command(1, model.CHANNEL_BASE, 0x01))
+        registers.execute(model.command(1, model.CHANNEL_BASE, 0x33))
+        response, mask = registers.execute(model.command(2, model.CHANNEL_BASE))
+        self.assertEqual(response & 0xFFFFFFFF, 0x01)
+
+
+class DataPathTest(unittest.TestCase):
+    def setup(self):
+        writes = [(1, model.CONTROL, 0x10), (1, model.OTU_WRITE, 0x0308), (1, model.CHANNEL_BASE, 0x01)]
+        for instance in range(2):
+            for slot in range(4):
+                writes.append((1, model.slot_address(OTU, instance, slot), model.slot_value(0, slot, 3)))
+        return writes
+
+    def test_rows_in_instance_order(self):
+        beats = []
+        for n in range(8):
+            for instance in (1, 0):
+                beats.append(Beat(10 + 8 * n + instance, OTU, instance, n % 4, int(n == 0), 0,
+                                  [16 * n + 4 * instance + s for s in range(4)]))
+        path = DataPath().run(beats, self.setup(), [])
+        data = [b for item in path.items[0] for b in item.data]
+        self.assertEqual(data, [16 * 3 + k for k in range(8)] + [16 * 7 + k for k in range(8)])
+
+    def test_overrun_and_lost_marker(self):
+        beats = []
+        for n in range(600):
+            for instance in (0, 1):
+                if instance == 1 and 20 <= n < 400:
+                    continue
+                beats.append(Beat(10 + 8 * n, OTU, instance, n % 4, int(n % 512 == 0), 0, [0] * 4))
+        path = DataPath().run(beats, self.setup(), [])
+        self.assertEqual(path.overruns[OTU][:2], [1, 0])
+        beats = [b for b in beats if not (b.instance == 1 and b.cycle == 10 + 8 * 512)]
+        for n in range(20, 400):
+            beats.append(Beat(10 + 8 * n, OTU, 1, n % 4, 0, 0, [0] * 4))
+        for beat in beats:
+            if beat.instance == 1 and beat.cycle == 10 + 8 * 512:
+                beat.mfm = 0
+        beats.append(Beat(10 + 8 * 512, OTU, 1, 0, 0, 0, [0] * 4))
+        path = DataPath().run(sorted(beats, key=lambda b: b.cycle), self.setup(), [])
+        self.assertEqual(path.align_loss[OTU], 1)
+
+
+if __name__ == "__main__":
+    unittest.main()

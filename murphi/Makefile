@@ -1,0 +1,3 @@
+include model.mk
+
+.DEFAULT_GOAL := model

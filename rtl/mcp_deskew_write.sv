@@ -1,0 +1,160 @@
+// Holding queue, write pointers and overrun counts of one deskew instance.
+module mcp_deskew_write (
+  input  logic        clk_1g,
+  input  logic        reset_ingress,
+  input  logic        deskew_clear_1g,
+  input  logic        strobe_d4_1g,
+  input  logic        entry_drop,              // beat was sampled while the queue was cleared
+  input  logic        otu_entry_valid,
+  input  logic [39:0] otu_entry,
+  input  logic        flexo_entry_valid,
+  input  logic [39:0] flexo_entry,
+  input  logic [6:0]  otu_head,                // clk_d2
+  input  logic [6:0]  flexo_head,              // clk_d2
+  output logic        write_enable,
+  output logic [6:0]  write_address,
+  output logic [63:0] write_data,
+  output logic [6:0]  otu_write_pointer,
+  output logic [6:0]  flexo_write_pointer,
+  output logic [1:0]  dropped,                 // framer f lost a beat at the last edge
+  output logic [5:0]  overrun_increment        // framer f in bits 3f+2:3f
+);
+
+  logic [1:0][6:0] head_seen;
+  logic [1:0][6:0] write_pointer;
+  logic [1:0][7:0] count;
+  logic [1:0][7:0] arrival_count;
+  logic [1:0]      arrive;
+  logic [1:0]      full;
+  logic [1:0][1:0] drops;
+  logic [1:0][1:0] drops_seen;
+  logic [1:0][2:0] total;
+  logic [1:0][2:0] accumulated;
+  logic [1:0][2:0] published;
+
+  logic            first_framer;
+  logic [47:0]     first;
+  logic [47:0]     flexo;
+  logic            keep;
+  logic            arrival_drop;
+
+  logic            head_valid;
+  logic            head_framer;
+  logic [47:0]     head;
+  logic            next_valid;
+  logic            next_framer;
+  logic [47:0]     next;
+
+  // READ POINTERS SEEN BY THE WRITER
+  always_ff @(posedge clk_1g) begin
+    if (deskew_clear_1g) begin
+      head_seen <= '0;
+    end else begin
+      head_seen[0] <= otu_head;
+      head_seen[1] <= flexo_head;
+    end
+  end
+
+  // BEAT COUNTS
+  // Counted over every entry that reaches the writer, dropped ones included, so that a
+  // lost beat shows as a count step at the aligned read.
+  assign arrive[0] = otu_entry_valid & ~entry_drop;
+  assign arrive[1] = flexo_entry_valid & ~entry_drop;
+  assign arrival_count[0] = otu_entry[39] ? 8'd0 : count[0];
+  assign arrival_count[1] = flexo_entry[39] ? 8'd0 : count[1];
+
+  always_ff @(posedge clk_1g) begin
+    if (deskew_clear_1g) begin
+      count <= '0;
+    end else begin
+      for (int framer = 0; framer < 2; framer++) begin
+        if (arrive[framer]) begin
+          count[framer] <= arrival_count[framer] + 8'd1;
+        end
+      end
+    end
+  end
+
+  // HOLDING QUEUE
+  // The head is written or dropped at every edge. An OTUCn entry goes ahead of a FlexO
+  // entry of the same cycle, and a FlexO entry that finds no room is dropped.
+  assign flexo = {arrival_count[1], flexo_entry};
+  assign first_framer = ~arrive[0];
+  assign first = arrive[0] ? {arrival_count[0], otu_entry} : flexo;
+  assign keep = next_valid;
+  assign arrival_drop = keep & (&arrive);
+
+  always_ff @(posedge clk_1g) begin
+    if (deskew_clear_1g) begin
+      head_valid <= 1'b0;
+      head_framer <= 1'b0;
+      next_valid <= 1'b0;
+    end else begin
+      head_valid <= keep | (|arrive);
+      head_framer <= keep ? next_framer : first_framer;
+      next_valid <= keep ? (|arrive) : (&arrive);
+    end
+  end
+
+  always_ff @(posedge clk_1g) begin
+    head <= keep ? next : first;
+    next_framer <= keep ? first_framer : 1'b1;
+    next <= (keep & arrive[0]) ? first : flexo;
+  end
+
+  // MACRO WRITE
+  for (genvar framer = 0; framer < 2; framer++) begin : g_full
+    assign full[framer] = (write_pointer[framer][5:0] == head_seen[framer][5:0]) &
+                          (write_pointer[framer][6] != head_seen[framer][6]);
+  end
+
+  assign write_enable = head_valid & ~full[head_framer];
+  assign write_address = {head_framer, write_pointer[head_framer][5:0]};
+  assign write_data = {16'h0000, head};
+
+  always_ff @(posedge clk_1g) begin
+    if (deskew_clear_1g) begin
+      write_pointer <= '0;
+    end else if (write_enable) begin
+      write_pointer[head_framer] <= write_pointer[head_framer] + 7'd1;
+    end
+  end
+
+  assign otu_write_pointer = write_pointer[0];
+  assign flexo_write_pointer = write_pointer[1];
+
+  // OVERRUN COUNTS
+  // Drops are registered before they are added, to keep the holding queue logic out of
+  // the counter path. Increments are published at clk_d4 edges and held for one clk_d4
+  // cycle.
+  assign drops[0] = {1'b0, head_valid & ~head_framer & full[0]};
+  assign drops[1] = {1'b0, head_valid & head_framer & full[1]} + {1'b0, arrival_drop};
+
+  for (genvar framer = 0; framer < 2; framer++) begin : g_count
+    logic [3:0] sum;
+
+    assign sum = {1'b0, accumulated[framer]} + {2'b00, drops_seen[framer]};
+    assign total[framer] = sum[3] ? 3'd7 : sum[2:0];
+  end
+
+  always_ff @(posedge clk_1g) begin
+    if (reset_ingress) begin
+      drops_seen <= '0;
+      accumulated <= '0;
+      published <= '0;
+    end else begin
+      drops_seen <= drops;
+      if (strobe_d4_1g) begin
+        published <= total;
+        accumulated <= '0;
+      end else begin
+        accumulated <= total;
+      end
+    end
+  end
+
+  assign dropped[0] = |drops_seen[0];
+  assign dropped[1] = |drops_seen[1];
+  assign overrun_increment = published;
+
+endmodule

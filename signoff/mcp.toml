@@ -1,0 +1,57 @@
+include = "signoff/mcp.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/mcp/synth/mcp.v"
+odb = "build/mcp/final.odb"
+gds = "build/mcp/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/mcp_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mcp_shift.sdc"]
+
+# PORTS
+# Scan data pins carry nothing in functional mode, but they are timed against clk_1g like the
+# other south pins so that no endpoint is left unconstrained.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.030, 0.400]
+output_ns = [0.0, 0.500]
+
+# MACROS
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib" }
+model = ["rtl/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib" }
+model = ["rtl/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_256x32.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_256x32.lib" }
+model = ["rtl/macros/fakeram7_256x32.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_mode = 0, scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added in placement, and scan_out is tied low in the RTL until then"
