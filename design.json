@@ -3,6 +3,7 @@
   "files": [
     "rtl/mcp_pkg.sv",
     "rtl/mcp_byte_order.sv",
+    "rtl/mcp_clock_buffer.sv",
     "rtl/mcp_clock_gate.sv",
     "rtl/mcp_clock_mux.sv",
     "rtl/mcp_clock_root.sv",

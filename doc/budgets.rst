@@ -307,14 +307,9 @@ The unit latencies in the data path sections add up to the table in section Clos
 them need care. A beat sampled at clk_1g edge ``b`` has its deskew write pointer updated three edges later. The first
 clk_d2 edge after that sees it, the feed queue is written five clk_d2 edges after that, and the engine takes the word at
 the first clk_d4 edge after the write. Counting ``b`` over the four clk_1g phases of a clk_d4 cycle, the first word is
-taken 16, 19, 18 or 17 ns after ``b``. The worst (19 ns, 4.75 clk_d4 cycles) is 0.5 cycle more than the table's first
-three lines, because a feed write that lands on a clk_d4 edge waits a whole clk_d4 cycle. With the three serialization
-cycles, four engine cycles, three queue-manager cycles and the one cycle for an earlier word with two records, the
-worst case is 63 ns, 15.75 clk_d4 cycles, against 16. That leaves a quarter of a cycle, so no stage can be added
-on this path.
-
-A closing word never needs a second egress word after the flag (section Closing latency), so no cycle beyond the one
-in the table is spent on two records.
+taken 16, 19, 18 or 17 ns after ``b``. The worst, 19 ns, comes when the feed write lands on a clk_d4 edge, where the
+reader sees it only one whole clk_d4 cycle later. These 4.75 clk_d4 cycles are the table's first three lines, so the
+feed row is budgeted at a whole clk_d4 cycle and not at half of one.
 
 Engine and egress rates
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -323,17 +318,22 @@ The workload of section Throughput offers 0.5 + 4/9 = 0.944 input words a clk_d4
 engine 1, each on one channel, so both engines run below their one word a cycle. Random content gains one stuffed zero
 in about 62 bits, so a frame of 288 bytes (the mean) with one flag takes 36.7 input words. Each frame boundary inside a
 word gives a second record, so the frame leaves as 37.7 egress words. The queue manager therefore writes and the egress
-sends 0.944 x 37.7 / 36.7 = 0.97 words a cycle. That is under the limit of one record a cycle, and above the bench's
-minimum of 0.9. The margin to one record a cycle is only 3%, so the two-record input buffers fill at frame ends
-and drain between them.
+sends 0.944 x 37.7 / 36.7 = 0.97 words a cycle, a little less where a frame ends on a word boundary. That is under the
+limit of one record a cycle. The margin is only 3%, so the two-record input buffers fill at frame ends and drain
+between them.
+
+The saturated rate in section Throughput is below one word a cycle because of the banks. The first word of a frame
+picks the bank that the egress read leaves free, but every later word alternates from there. A continuation word that
+meets the read on its bank waits a cycle, and when no other engine has a record for the free bank, that write cycle
+is lost. An offered rate under one word a cycle leaves the writer idle cycles in which such a word catches up.
 
 Narrow channels (two bytes a row, 16 channels an engine) need a context read and a write-back for every word, because
 no channel repeats inside the four engine stages. Each engine then runs at 0.5 words a cycle, one word a row a channel,
 so the two engines fill the egress with 1.0 word a cycle of 2 bytes, a quarter of the byte rate. Merging in the feed
-queue needs the channel's newest word to be still queued when its next word arrives. Words arrive one a channel a row
-in channel order, so with more channels on an engine than the 8 queue entries, the previous word has always left.
-Merging then does nothing, and the rate stays at 2 bytes a word. It raises the bytes a word only with seven or fewer
-channels on an engine and a backlog in the queue.
+queue needs the channel's newest word to be still queued, with a word ahead of it, when its next word arrives. Words
+arrive one a channel a row in channel order, so a channel's next word comes 16 words after its previous one. The
+8-entry queue has let the previous word go by then, and the rate stays at 2 bytes a word. With seven or fewer
+channels of an engine backlogged in the queue, a channel's previous word is still there and the words merge.
 
 Descriptor memory
 ~~~~~~~~~~~~~~~~~
@@ -363,6 +363,9 @@ The single port of ``mcp_descriptor_ram`` serves, for every page of four words:
 A page in and a page out cost 2 accesses in steady state and 2.5 at worst. A frame of ``w`` words in and ``w`` out at
 one word a cycle needs 2.5 ceil(w/4) / w accesses a cycle at worst, which is at most 1 for every ``w`` of 3 or more
 (0.83 at 3, 1.0 at 5, 0.63 at 8 and above). Frames of one and two words are limited to 0.4 and 0.8 words a cycle.
+Free-list accesses have the port first, and a list word serves four pages, so they take at most a quarter of an
+access a page each way. Link writes and head reads take turns on the rest, so neither the writer nor the egress is
+held off by the other on short frames.
 
 Tap rate
 --------

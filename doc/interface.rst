@@ -193,8 +193,9 @@ Top ports
      - 0
 
 All ``mgmt_*`` outputs leave from flops clocked by clk_d4. The management port is timed against the neighbour's
-divide-by-4 clock, which equals clk_d4 only after a div_sync (section Resets and phase). Every output holds its reset
-value from the first clk_d4 edge after ``rst_n`` is sampled low until the port is enabled again.
+divide-by-4 clock, which equals clk_d4 only after a div_sync (section Resets and phase). ``mgmt_in_ready`` and
+``mgmt_out_valid`` are low from the first clk_d4 edge after ``R+1`` until the port is enabled again. The other outputs
+take their reset values while the clk_d4 domain is in reset (section rst_n) and keep them until a word is loaded.
 
 Tap formats
 -----------
@@ -208,7 +209,7 @@ OTUCn beat
 A beat of slice ``k`` is one overhead row of that 100G slice: the 16 overhead bytes of the row, column 1 in byte 0 and
 column 16 in byte 15. The row tag gives the row. The marker bit is set on the row 1 beat of the frame that starts a
 multiframe, on every slice. GCC0 is row 1, bytes 10 and 11. GCC1 is row 4, bytes 0 and 1, and GCC2 row 4, bytes 2
-and 3. The slice tag is not used by the data path. The last tag seen on each slice can be read in ``SLICE_TAGS``.
+and 3. The slice tag is not used by the data path. The last tag of each slice can be read in ``SLICE_TAGS``.
 
 FlexO beat
 ~~~~~~~~~~
@@ -231,8 +232,25 @@ The framers must keep two beats of one framer on one slice or instance at least 
 send a beat about every 290 clk_1g cycles on a slice (OTUCn) and far less often on an instance (FlexO), and the
 derivation is in the specification, section Tap rate. Under this rule each instance's holding queue holds at most one
 waiting beat, and its two entries leave one in reserve. A beat that finds the holding queue full, or whose deskew
-queue is full, is dropped and counted in ``OVERRUNS`` of its framer and instance. The framer's alignment then restarts
-and every open frame of a channel of that framer ends with status 4.
+queue is full, is dropped and counted in ``OVERRUNS`` of its framer and instance. When an OTUCn and a FlexO beat
+arrive together on an instance whose holding queue has one free entry, the OTUCn beat is kept and the FlexO beat is
+the one dropped. An overrun flushes every deskew queue of the framer, its alignment restarts, and every open frame of
+a channel of that framer ends with status 4.
+
+Alignment
+~~~~~~~~~
+
+A framer is aligned (``STATUS`` bit 1 or 2) when every instance in its enable mask has a marker beat at the head of
+its deskew queue. While it hunts, the block discards the beats in front of each instance's marker. A marker that
+waits while another instance of the framer discards 16 beats (OTUCn) or 4 beats (FlexO) is stale and is discarded
+too. The instances of a framer must therefore stay fewer than 16 (OTUCn) or 4 (FlexO) written beats apart, which real
+framers keep by far.
+
+While aligned, one beat of every enabled instance is read together as a row, and the marker bits and beat counts of
+the row must agree. The beat count counts every beat that reaches an instance's deskew writer, dropped beats included,
+so a beat lost on one instance shows as a mismatch. A mismatch adds to ``ALIGN_LOSS``, the failed row is consumed
+without giving bytes, every open frame of the framer ends with status 4, and the framer hunts again from the next
+beat. A lost marker therefore realigns the framer at the next multiframe.
 
 Management ingress
 ------------------
@@ -332,7 +350,8 @@ status 7. Responses leave in command order.
    * - 47:32
      - register address of the command
    * - 31:0
-     - read data, or the write data of the command (zero when the error bit is set on a read)
+     - read data, or the write data of the command (zero when the error bit is set on a read or for an unknown
+       opcode)
 
 Egress arbitration
 ~~~~~~~~~~~~~~~~~~
@@ -410,12 +429,12 @@ Identification, control and status
    * - 0x0009
      - ``SLICE_TAGS``
      - RO
-     - [3k+2:3k] last ``otu_tap_slice`` tag seen on slice ``k``
+     - [3k+2:3k] ``otu_tap_slice`` tag of the last valid beat on slice ``k``, written or not
      - 0
-     - clk_1g
+     - clk_1g, cleared by the ingress reset
 
-``CYCLES`` counts from 0 at the clk_d4 edge that releases the clk_d4 reset and adds one at every clk_d4 edge. The
-value returned is the value at the command's execution edge. Two reads sent ``N`` commands apart, back to back with
+``CYCLES`` counts from 0 at the clk_d4 edge that releases the clk_d4 reset and adds one at every clk_d4 edge. A read
+returns the value before the increment of its execution edge. Two reads sent ``N`` commands apart, back to back with
 ``mgmt_out_ready`` held high and no frame traffic, return values ``N`` apart, which the testbench uses to check the
 divider.
 
@@ -454,9 +473,10 @@ Address ``0x0100 + 32f + 4i + s`` holds slot ``s`` (0 to 3) of instance ``i`` (0
      - take the byte from every written beat, whatever its tag
 
 A slot takes byte ``byte index`` of every written beat whose tag equals ``tag`` (or of every written beat with
-``any tag``). A slot change takes effect on the first beat at the input registers after the write (clk_1g) and on the
-first row read after the write (clk_d2). Bytes of a frame in flight then come from the new slots, and that frame will
-normally end with status 1. Other channels are not affected.
+``any tag``). A channel belongs to the framer of its enabled slots. A channel with enabled slots of both framers is a
+configuration error, and its data is undefined. A slot change takes effect on the first beat at the input registers
+after the write (clk_1g) and on the first row read after the write (clk_d2). Bytes of a frame in flight then come from
+the new slots, and that frame will normally end with status 1. Other channels are not affected.
 
 Channels
 ~~~~~~~~
@@ -489,7 +509,9 @@ Counters
 ~~~~~~~~
 
 Counters are 16 bits, saturate at 0xFFFF, are RC, and reset only with ``rst_n``. A frame counter counts when the eof
-word of the frame is taken on the egress, or when the frame is dropped without any word.
+word of the frame is taken on the egress, or when the frame is dropped without any word. A short or aborted frame is
+dropped when it had no output record before the engine word in which it ends (specification, section Delineation).
+One engine word can drop up to four short and three aborted frames of one channel, and all of them are counted.
 
 .. list-table::
    :header-rows: 1
@@ -506,10 +528,10 @@ word of the frame is taken on the egress, or when the frame is dropped without a
      - status 1
    * - 0x0400 + 8c + 2
      - ``ABORTS[c]``
-     - status 2, and aborted frames that had no byte delivered
+     - status 2, and aborted frames dropped without any word
    * - 0x0400 + 8c + 3
      - ``LENGTH[c]``
-     - status 3, and short frames dropped inside one engine word
+     - status 3, and short frames dropped without any word
    * - 0x0400 + 8c + 4
      - ``LOST[c]``
      - status 4
@@ -548,9 +570,10 @@ Let ``D`` be the first edge that samples ``rst_n`` high. The release edge ``L`` 
 domain. ``CYCLES`` is 0 after ``L``.
 
 * Taps: the first beat written is the one sampled at the input registers at ``L+1``.
-* The context and free-list sweeps write at the 32 clk_d4 edges ``L+4`` to ``L+128``, and
-  STATUS bit 3 is set at ``L+128``. The engines and the queue manager take their first word at the
-  clk_d4 edge ``L+132``. Words that reach the feed queues before then are dropped, and every channel starts in hunt.
+* The context sweeps write at the 32 clk_d4 edges ``L+4`` to ``L+128``, and the free-list sweep at the 30 clk_d4
+  edges ``L+4`` to ``L+120``. The engines and the queue manager take their first word at the clk_d4 edge ``L+132``,
+  and ``STATUS`` bit 3 is set at that edge. Words that reach the feed queues before then are dropped, and every
+  channel starts in hunt.
 * The management port stays disabled until a div_sync.
 
 div_sync
@@ -618,6 +641,9 @@ Conflicts
    * - configuration write against traffic on the same channel
      - slot and mapping changes apply from the first beat or row after the write (register map). A frame in flight may
        end with status 1. Engine and FCS type change only on a disabled channel.
+   * - OTUCn and FlexO beats on one instance in the same cycle
+     - both are written when the holding queue has two free entries. With one free entry the OTUCn beat is kept and
+       the FlexO beat is dropped as an overrun (section Tap rate rule).
    * - two engines with a word for the queue manager in the same cycle
      - one word is written a cycle, round robin between engines, preferring the engine whose word goes to the bank that
        the egress read does not use. The other waits in its input buffer.

@@ -148,7 +148,7 @@ Fault variants
      - deadlock, read wait past three edges
    * - pages
      - ``HoldAtInput``
-     - the newest word is released when the next record reaches the input
+     - the newest word is released when any next record reaches the input, an end record without bytes included
      - order, frame end and start out of step
    * - pages
      - ``KeepEndedTail``
@@ -217,14 +217,24 @@ Queue manager:
 #. When the writer links the page that the egress head is on, the head's descriptor copy is loaded, in that cycle,
    with the descriptor being written (``NoSnoop``). The egress reads a descriptor only when it moves onto a page that
    is not the tail.
-#. The old tail's descriptor is written in the cycle of the allocation, so this write has priority on the descriptor
-   port. A delayed write can land after the egress has read and released the page (``DeferredLink``).
-#. The newest stored word of a channel is held until the next record of the channel has been written, or until the
-   end record has been taken. Being at the input is not enough, because that record can be an end record with no
-   bytes, or can be cut for lack of a page, and both put the end on the held word (``HoldAtInput``).
-#. A page is released when the egress has read its last word and the page is closed, either linked to a next page
-   or holding the frame's end. A full tail page that is not yet linked is not released. With the hold rule above this
-   case does not arise.
+#. The old tail's descriptor is written in the cycle of the allocation. When the descriptor port is busy with a
+   free-list access or a head read, the record waits with its allocation, so the link is never written later than the
+   allocation. A delayed write can land after the egress has read and released the page (``DeferredLink``).
+#. Hold rule of the design: the newest stored word of a channel is released when the next record of the channel
+   with bytes is at the queue manager's input. An end record without bytes keeps the word held and marks it as the
+   end. Any record at the input is not enough, because an end record with no bytes puts the end on the held word
+   (``HoldAtInput``). A record with bytes can still meet a full buffer, and the next rule makes sure that the cut
+   then finds the word.
+#. When the egress reads the last word of an open frame's tail page, the page is kept and restarted at word 0
+   instead of released, and the record that released the word is written there. A cut for lack of a page therefore
+   always finds its newest word still stored. Every other page is released when the egress has read its last word
+   and the page is closed, either linked to a next page or holding the frame's end.
+#. The ``queue_pages`` model checks a variant of the two rules above. It releases the held word only when the next
+   record is written, so the egress never reads a full tail page that is not yet linked, and the page restart is
+   never taken. This leaves unchecked the restart of a kept tail page at word 0 and the write into it, and the window
+   in which the held word has been sent while the record that released it still waits at the input (for its bank or
+   behind another engine). These cases are left to the testbench, which compares every frame with the
+   reference model.
 #. A page is free when it is in the buffer, in the list, or in a release that waits for the buffer. A frame is cut
    only when no page is free. While the buffer is empty and the list is not, a record that needs a page waits
    (``record_ready`` low) for the list read (``EarlyFull``).

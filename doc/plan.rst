@@ -124,8 +124,8 @@ HDLC rules:
   counted.
 * At most 8 bytes of a frame are emitted a word. Whole bytes beyond 8 stay pending for the next word.
 * Maximum frame ``MAX_LENGTH`` bytes. A frame of exactly ``MAX_LENGTH`` bytes is checked as usual. The cut is made when
-  an emitted byte would pass ``MAX_LENGTH``: the frame ends after ``MAX_LENGTH`` bytes with status 3, and the engine
-  discards input until the next flag. When the limit is reached with a ninth byte waiting, the end record (0 bytes)
+  an emitted byte would pass ``MAX_LENGTH``. The frame then ends after ``MAX_LENGTH`` bytes with status 3, and the
+  engine discards input until the next flag. When the limit is reached with a ninth byte waiting, the end record (0 bytes)
   comes with the next word.
 * A lost word ends a started frame with status 4 and puts the channel in hunt.
 
@@ -224,26 +224,36 @@ Queue manager (mcp_queue_manager)
   written at the edge after the engine's output register, without waiting in the buffer.
 * Bank conflicts: the egress read and one write use the two banks in a cycle. Engines are served round robin, with an
   engine whose record goes to the free bank taken first. When the write and the read need the same bank, the read goes
-  first.
+  first. Only a frame's first word can choose its bank. The bank of every later word is fixed by the page layout, so
+  such a word waits while the egress read uses its bank.
 * Descriptors: entries 0 to 127 of ``mcp_descriptor_ram`` hold one descriptor a page. [6:0] next page, [7] end (last
   page of the frame), [9:8] last word index in the page, [21:10] byte count minus one of words 0 to 3 (3 bits each),
   [24:22] status, [25] first bank, [26] start (first page of a frame), [31:27] zero.
 * Free list: entries 128 to 159 are a circular list of free pages, four page numbers a word in bits [6:0], [14:8],
   [22:16] and [30:24]. Read and write pointers and the count are flops.
 * Free-page buffer: 8 page numbers in flops. A released page goes into it, and an allocation takes from it. When it
-  holds 7 or more, four pages are written to the free list. When it holds 1 or fewer and the list is not empty, one
-  list word (four pages) is read into it.
+  holds 7 or more, four pages are written to the free list (a spill). When it holds 1 or fewer and the list is not
+  empty, one list word (four pages) is read into it. A release into a full buffer waits until a spill gets the
+  descriptor port.
 * Per-channel state in flops: head (page, word index, copy of the head page's descriptor, valid), tail (page, word index,
   byte counts, first bank, start, end, status), and an open bit.
 * Allocation is done for a frame's first record and when a page fills. The descriptor of the old tail page is written,
-  with its link, when the channel's next page is allocated. The egress reads the descriptor of a page when it moves onto
-  it, unless the page is the tail, whose state comes from the tail flops. A page is released when the egress has read
-  its last word.
-* Hold rule: the newest stored word of a channel is held back until the next record of that channel is at the queue
-  manager's input, or its frame has ended. The end flag and status therefore ride on the last data word. An end record
-  with no bytes marks the held word. A frame that ends with no stored word gives no word.
-* Frame-buffer full: when no page is free for a record, the frame is ended on its newest stored word with status 5 and
-  its further records are dropped until its end. A frame with no stored word is dropped and counted in ``BUFFER``.
+  with its link, in the cycle in which the channel's next page is allocated. A record that needs a link waits, with
+  its allocation, until the descriptor port is free for the link write. The egress reads the descriptor of a page when
+  it moves onto it, unless the page is the tail, whose state comes from the tail flops. A page is released when the
+  egress has read its last word.
+* Hold rule: the newest stored word of a channel is held back until the next record of that channel with bytes is at
+  the queue manager's input (in the engine's output register or the input buffer), or its frame has ended. An end
+  record without bytes keeps the word held and marks it as the end. The end flag and status therefore ride on the last
+  data word. A frame that ends with no stored word gives no word.
+* Tail page kept: when the egress reads the last word of an open frame's tail page, the page is not released. It stays
+  the channel's tail and is restarted at word 0, where the record that released the word is then written. A cut for
+  lack of a page therefore always finds the frame's newest word still stored.
+* Frame-buffer full: no page is free when the free-page buffer and the free list are both empty (a page released in
+  the same cycle, or a list read on its way, counts as free). A record that needs a page then ends its frame on the
+  newest stored word with status 5, and the frame's further records are dropped until its end. A frame with no stored
+  word is dropped and counted in ``BUFFER``. While only the buffer is empty, a record that needs a page waits for the
+  list read.
 * Egress scheduler: one word a cycle, round robin over channels 0 to 31 in ascending order, starting after the channel
   served last, among the channels with an eligible word. One word is served a grant, so channels interleave word by
   word.
@@ -252,14 +262,14 @@ Queue manager (mcp_queue_manager)
 * Egress interface: credit based. The management port frees a credit each time it moves a frame word into its output
   flops, and the queue manager holds 4 credits (the size of the port's frame queue).
 * Initialization sweep: after ``rst_n`` or a frame soft reset, pages 0 to 7 go into the free-page buffer and pages 8 to
-  127 are written into list entries 128 to 157 at the first 30 clk_d4 edges after the release.
+  127 are written into list entries 128 to 157 at the 30 clk_d4 edges that follow the release edge ``L``.
+  ``sweep_done`` rises at the 30th of them and ``record_ready`` one clk_d4 edge later.
 
-Descriptor port schedule. Accesses a page: one descriptor write, at most one descriptor read, and on average at most a
-quarter of a list read and a quarter of a list write. In steady state the free-page buffer hands released pages straight
-to allocations, so list accesses stop. That is at most 2.5 accesses for a page that carries ``w`` words in and ``w`` out
-at one word a cycle, which fits when ``w`` is at least 3. One word a cycle in and out therefore holds for every frame
-of three words or more. Frames of one and two words run at 0.4 and 0.8 words a cycle at worst. When the egress keeps up,
-the head page is the tail page and no descriptor read is needed.
+Descriptor port. Free-list accesses (sweep, spill and list read) come first. Link writes and head descriptor reads
+share the rest and take turns when both wait. A page costs one descriptor write, at most one descriptor read, and on
+average at most a quarter of a list read and a quarter of a list write. When the egress keeps up, the head page is the
+tail page and no descriptor read is needed. One word a cycle in and out holds for every frame of three words or more
+(section Descriptor memory), and the rates of shorter frames are in section Throughput.
 
 Latency: 3 clk_d4 cycles from the engine's output register (frame-buffer write, scheduling and read, output flop),
 plus 1 cycle when an earlier word of the same channel row gave two records (section Closing latency).
@@ -306,7 +316,7 @@ Resets and modes
 ----------------
 
 * ``mcp_reset`` registers ``rst_n`` on clk_1g and gives each domain its own synchronous reset. ``reset_1g`` is asserted
-  from ``R+1``, ``reset_d2`` and ``reset_d4`` from the first edge of their clocks after the counter load, so all three by
+  from ``R+1``, ``reset_d2`` and ``reset_d4`` from the first edge of their clocks after ``R+1``, so all three by
   ``R+16``. All three are released at the same clk_d4 edge ``L`` (interface, section rst_n). The minimum width of 32 clk_1g
   cycles covers the counter load at ``R+12`` and two edges of every domain in reset.
 * Soft resets come from ``CONTROL`` through clk_d4 flops. They act in every clock at the same clk_d4 edge, using the
@@ -336,8 +346,8 @@ responses, words of other channels in the same feed queue or at the queue manage
      - 6 clk_d2
      - 3
    * - feed write to the next clk_d4 edge
-     - up to 1 clk_d2
-     - 0.5
+     - up to 1 clk_d4
+     - 1
    * - serialization of a 4-word channel row into one engine
      - 3 clk_d4
      - 3
@@ -352,9 +362,10 @@ responses, words of other channels in the same feed queue or at the queue manage
      - 1
    * - total
      -
-     - 15.25
+     - 15.75
 
-The closing word itself never needs two egress words after the flag. An engine word gives at most one record of the
+The worst case, 15.75 cycles, leaves 0.25 clk_d4 cycle in reserve, so no stage can be added on this path. The
+closing word itself never needs two egress words after the flag. An engine word gives at most one record of the
 closing frame (the other record belongs to the next frame), no record packs bytes of two words, and the hold rule
 releases the held earlier word as soon as the closing record is at the queue manager's input, so the held word leaves
 one cycle ahead of the eof word in the same pipeline. When an earlier word of the same channel row ended a frame, its
@@ -364,19 +375,25 @@ as contention.
 Throughput
 ----------
 
-* Per engine: one word a clk_d4 cycle on runs of one channel, one every two cycles on alternating channels. The
-  queue manager writes one record a cycle, and the egress sends one word a cycle, so the block sends at most one word a
-  clk_d4 cycle.
+* Per engine: one word a clk_d4 cycle on a run of one channel and on two alternating channels, one every two cycles
+  on 32 channels in round robin (section Delineation). The queue manager writes one record a cycle, and the egress
+  sends one word a cycle, so the block sends at most one word a clk_d4 cycle.
+* Saturated, with both engines busy, the block sends 0.88 to 0.90 words a cycle. A continuation word's bank is fixed,
+  so it waits whenever the egress read uses that bank. The workload below offers less than one word a cycle and is not
+  affected.
 * Workload run (``ENGINES`` = 2). Channel 0 on engine 0, FCS-32: slots 0 to 3 of all OTUCn slices, row 4, bytes 0 to
   3, so 32 bytes a row and four-word runs. OTUCn beats every 8 clk_1g cycles on every slice, rows 1 to 4 in turn,
   write mask row 4, so 0.5 input words a clk_d4 cycle. Channel 1 on engine 1, FCS-16: slots 0 to 3 of all FlexO
   instances, any tag, bytes 0 to 3. FlexO beats every 36 clk_1g cycles, so 0.44 input words a cycle. Frames of uniform
   random length from 64 to 512 bytes with random content, a single flag between frames, no errors. The run lasts
   20,000 clk_d4 cycles and is measured after the first 2,000.
-* Expected result: about 0.94 egress words a clk_d4 cycle, at least 0.9, with every frame good and no overrun.
-* Narrow channels (two bytes a row, 16 channels of one slice each on each engine): the engines alternate channels and
-  run at one word every two cycles. Without merging a word carries 2 bytes. With merging a word carries up to 8 bytes
-  once the feed queue holds a backlog, so the byte rate rises up to fourfold while the word rate stays at most 1.
+* Expected result: about 0.96 to 0.97 egress words a clk_d4 cycle, at least 0.9, with every frame good and no
+  overrun. Each frame boundary inside an engine word adds a second output record (section Engine and egress rates).
+* Narrow channels (two bytes a row, 16 channels of one slice each on each engine): every word needs a context read and
+  a write-back, so each engine takes one word every two cycles, and every word carries 2 bytes. Merging never happens
+  with 16 channels on an engine and an 8-entry feed queue, because each channel's previous word has left the queue
+  before its next one arrives. Merging raises the bytes a word only when seven or fewer channels of an engine are
+  backlogged in its feed queue. The testbench's backlog run uses 4 narrow channels on one engine.
 * One-word frames: at least 0.4 egress words a cycle, bounded by the descriptor port.
 
 .. include:: budgets.rst
@@ -385,7 +402,7 @@ Unit interfaces
 ---------------
 
 Configuration reaches the units as plain vectors from the register bank. Counters reach the port as one-cycle clk_d4
-strobes (units in clk_d4) or as increment values held for one clk_d4 cycle (units in clk_1g and clk_d2). Every
+strobes or counts (units in clk_d4) or as increment values held for one clk_d4 cycle (units in clk_1g and clk_d2). Every
 clk_1g or clk_d2 signal that a clk_d4 unit reads changes only at clk_d4 edges. All resets are active high.
 
 Configuration vectors from mcp_mgmt_port:
@@ -589,6 +606,11 @@ mcp_tap_select
      - in
      - clk_1g
      - clock, reset, gate test enable (``scan_en``)
+   * - ``strobe_d4_1g``
+     - 1
+     - in
+     - clk_1g
+     - the next clk_1g edge is a clk_d4 edge
    * - ``otu_tap_*``, ``flexo_tap_*``
      - as top
      - in
@@ -623,7 +645,8 @@ mcp_tap_select
      - 24
      - out
      - clk_1g
-     - last slice tag a slice
+     - tag of the last valid beat a slice, written or not. Changes only at clk_d4 edges, cleared by the ingress
+       reset
 
 mcp_deskew
 ~~~~~~~~~~
@@ -896,11 +919,21 @@ mcp_delineator (one an engine)
      - in
      - clk_d4
      - queue manager input can take the next word's records
-   * - ``drop_strobe``, ``drop_channel``, ``drop_kind``
-     - 1, 5, 1
+   * - ``drop_length``
+     - 3
      - out
      - clk_d4
-     - a frame dropped with no byte delivered, kind 0 short (``LENGTH``), 1 abort (``ABORTS``)
+     - short frames dropped by this word (0 to 4), added to ``LENGTH``
+   * - ``drop_abort``
+     - 2
+     - out
+     - clk_d4
+     - aborted frames dropped by this word (0 to 3), added to ``ABORTS``
+   * - ``drop_channel``
+     - 5
+     - out
+     - clk_d4
+     - channel of both counts. The counts are one-cycle pulses, never repeated while the pipeline stalls
    * - ``sweep_done``
      - 1
      - out
@@ -1012,11 +1045,11 @@ mcp_mgmt_port
      - in
      - clk_1g, clk_d2
      - counter increments, stable between clk_d4 edges
-   * - ``drop_strobe``, ``drop_channel``, ``drop_kind``
-     - x ENGINES
+   * - ``drop_length``, ``drop_abort``, ``drop_channel``
+     - 3, 2, 5 x ENGINES
      - in
      - clk_d4
-     - engine drops
+     - engine drop counts, engine 0 in the low bits, added to ``LENGTH`` and ``ABORTS`` of the channel
    * - ``buffer_drop_strobe``, ``buffer_drop_channel``
      - 1, 5
      - in
@@ -1081,5 +1114,6 @@ Other special cases
   on the egress with status 6. Frames that had not started on the egress are dropped silently.
 * Overruns and alignment losses end the open frames of all channels of the framer with status 4, even those channels
   whose instance did not overrun, because the framer's alignment restarts.
-* The egress scheduler never sends the held newest word of a channel before the next record of that channel, so a slow
-  channel's last word waits until its frame ends or its next word arrives.
+* The egress scheduler never sends the held newest word of a channel before the next record of that channel with
+  bytes is at the queue manager's input, so a slow channel's last word waits until its frame ends or its next word
+  arrives.

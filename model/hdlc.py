@@ -255,14 +255,16 @@ class Engine:
         self.pending.append(0)
 
     def word(self, data, position):
-        """Takes one input word whose first bit is stream bit position and returns its records."""
+        """Takes one input word whose first bit is stream bit position and returns its records.
+
+        position may also be a list with the stream bit of each byte, for a word merged from several.
+        """
         self.started_before = self.started
         records = []
-        bit_position = position
-        for byte in data:
+        for index, byte in enumerate(data):
+            first = position[index] if isinstance(position, list) else position + 8 * index
             for j in range(8):
-                self._bit((byte >> j) & 1, bit_position, records)
-                bit_position += 1
+                self._bit((byte >> j) & 1, first + j, records)
         if self.state == self.OPEN and self._committed() >= 8:
             room = 8
             if records and records[-1].frame is self.frame:

@@ -1,4 +1,4 @@
-from hdlc import Engine, STATUS_LOST, STATUS_RESET
+from hdlc import Engine, FrameOutcome, STATUS_LOST, STATUS_RESET
 
 ENGINES = 2
 CHANNELS = 32
@@ -596,8 +596,6 @@ class Expected:
 
 def _decode(items, include):
     engine = Engine()
-    sizes = []
-    item_of_word = []
     for index, item in enumerate(items):
         if item.kind == "data":
             if item.uncertain and not include:
@@ -609,8 +607,6 @@ def _decode(items, include):
             engine.word(item.data, index * 64)
             for frame in engine.outcomes[before:]:
                 frame.end_item = index
-            sizes.append(len(item.data))
-            item_of_word.append(index)
         elif item.kind in ("lost", "reset"):
             before = len(engine.outcomes)
             if item.kind == "lost":
@@ -619,32 +615,117 @@ def _decode(items, include):
                 engine.lost(STATUS_RESET, count=False)
             for frame in engine.outcomes[before:]:
                 frame.end_item = index
-            sizes.append(99)
-            item_of_word.append(index)
         elif item.kind == "rst":
             before = len(engine.outcomes)
             engine.abandon()
             for frame in engine.outcomes[before:]:
                 frame.end_item = index
-    return {frame.start: frame for frame in engine.outcomes}, sizes, item_of_word
+    return {frame.start: frame for frame in engine.outcomes}
 
 
-def _boundaries(frame, sizes):
+def _fork(engine):
+    """A copy of an engine that shares no state with it and starts a new list of outcomes."""
+    other = Engine.__new__(Engine)
+    other.__dict__.update(engine.__dict__)
+    other.pending = list(engine.pending)
+    other.outcomes = []
+    if engine.frame is not None:
+        other.frame = FrameOutcome(engine.frame.start)
+        other.frame.data = list(engine.frame.data)
+    return other
+
+
+def _state_key(engine):
+    return (engine.state, engine.ones, tuple(engine.pending), engine.tail, engine.crc, engine.length,
+            engine.started, engine.frame_start, engine.frame is None, engine.fcs32, engine.max_length)
+
+
+def _record_spans(channel, items, include):
+    """Record ends of every frame over every way the feed queue can merge the channel's words.
+
+    The feed queue merges consecutive data words of a channel while their bytes fit in 8, at times the model
+    does not know. A merged word can commit more than 8 bytes, and the ninth then opens the next record, so a
+    record can end inside a word of the unmerged decode. Returns, keyed by frame start, the byte positions at
+    which some merge order ends a record and those that some merge order carries inside a record.
+    """
+    steps = [(index, item) for index, item in enumerate(items)
+             if item.kind != "data" or include or not item.uncertain]
+    ends = {}
+    inside = {}
+    outcomes = {}
+    states = [dict() for _ in range(len(steps) + 1)]
+    first = Engine()
+    states[0][_state_key(first)] = first
+    for position, (index, item) in enumerate(steps):
+        for engine in states[position].values():
+            moves = []
+            if item.kind == "data":
+                data = []
+                starts = []
+                following = position
+                while following < len(steps):
+                    index_next, next_item = steps[following]
+                    if next_item.kind != "data" or len(data) + len(next_item.data) > 8:
+                        break
+                    if following > position and (next_item.fcs32, next_item.max_length) != (item.fcs32, item.max_length):
+                        break
+                    data += next_item.data
+                    starts += [index_next * 64 + 8 * k for k in range(len(next_item.data))]
+                    following += 1
+                    moves.append((following, list(data), list(starts)))
+            else:
+                moves.append((position + 1, None, None))
+            for target, data, starts in moves:
+                other = _fork(engine)
+                if item.kind == "data":
+                    other.fcs32 = item.fcs32
+                    other.max_length = max(8, item.max_length)
+                    try:
+                        records = other.word(data, starts)
+                    except ValueError as error:
+                        raise ValueError("channel %d: merged feed word at item %d: %s" % (channel, index, error))
+                    for record in records:
+                        if record.data:
+                            end = len(record.frame.data)
+                            ends.setdefault(record.frame.start, set()).add(end - 1)
+                            inside.setdefault(record.frame.start, set()).update(range(end - len(record.data), end - 1))
+                elif item.kind == "lost":
+                    other.lost(STATUS_LOST)
+                elif item.kind == "reset":
+                    other.lost(STATUS_RESET, count=False)
+                else:
+                    other.abandon()
+                for frame in other.outcomes:
+                    outcomes.setdefault(frame.start, set()).add((frame.kind, frame.status, frame.counted, len(frame.data)))
+                states[target].setdefault(_state_key(other), other)
+        states[position] = None
+    for start, seen in outcomes.items():
+        if len(seen) > 1:
+            raise ValueError("channel %d: the frame at %d ends differently with feed merges: %r" % (channel, start, seen))
+    return ends, inside
+
+
+def _boundaries(frame, spans):
+    ends, inside = spans
+    ending = ends.get(frame.start, set())
+    crossed = inside.get(frame.start, set())
     flags = []
-    for position, (data, word) in enumerate(frame.words):
-        flags.extend([BOUNDARY_NONE] * (len(data) - 1))
-        if position + 1 < len(frame.words):
-            following = frame.words[position + 1][1]
-            flags.append(BOUNDARY_OPTIONAL if sum(sizes[word:following + 1]) <= 8 else BOUNDARY_REQUIRED)
-        else:
+    for position in range(len(frame.data)):
+        if position == len(frame.data) - 1 or position in ending and position not in crossed:
             flags.append(BOUNDARY_REQUIRED)
+        elif position in ending:
+            flags.append(BOUNDARY_OPTIONAL)
+        else:
+            flags.append(BOUNDARY_NONE)
     return flags
 
 
 def expect_channel(channel, items):
     """Decodes with every uncertain row in and with every one out, and classes each frame."""
-    wide, wide_sizes, _ = _decode(items, True)
-    narrow, narrow_sizes, _ = _decode(items, False)
+    wide = _decode(items, True)
+    narrow = _decode(items, False)
+    wide_spans = _record_spans(channel, items, True)
+    narrow_spans = _record_spans(channel, items, False)
     expected = []
     silent = {}
     for start in sorted(set(wide) | set(narrow)):
@@ -657,14 +738,14 @@ def expect_channel(channel, items):
                 silent[a.counted] = silent.get(a.counted, 0) + 1
             continue
         reference = a if a is not None else b
-        sizes = wide_sizes if a is not None else narrow_sizes
+        spans = wide_spans if a is not None else narrow_spans
         first = min(x.start // 64 for x in (a, b) if x is not None)
         last = max(getattr(x, "end_item", first) for x in (a, b) if x is not None)
         optional = any(items[i].optional for i in range(first, last + 1))
         if (a is not None and b is not None and a.kind == b.kind == "complete" and a.data == b.data
                 and a.status == b.status and not optional):
             kind, status = MUST, a.status
-            if [w[0] for w in a.words] != [w[0] for w in b.words]:
+            if _boundaries(a, wide_spans) != _boundaries(b, narrow_spans):
                 raise ValueError("channel %d: word split differs between variants" % channel)
         elif (a is not None and b is not None and a.kind == b.kind == "cut" and a.status == b.status
               and not optional):
@@ -673,9 +754,9 @@ def expect_channel(channel, items):
             kind = OPTIONAL
             status = next((x.status for x in (a, b) if x is not None and x.kind == "complete"), 0)
             if a is not None and b is not None and len(b.data) > len(a.data):
-                reference, sizes = b, narrow_sizes
+                reference, spans = b, narrow_spans
         latency = None
         if kind == MUST and reference.kind == "complete":
             latency = items[reference.end_item].time
-        expected.append(Expected(channel, kind, status, list(reference.data), _boundaries(reference, sizes), latency))
+        expected.append(Expected(channel, kind, status, list(reference.data), _boundaries(reference, spans), latency))
     return expected, silent

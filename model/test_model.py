@@ -134,6 +134,39 @@ class EngineTest(unittest.TestCase):
         self.assertEqual(engine.outcomes[-1].kind, "cut")
 
 
+class FeedMergeTest(unittest.TestCase):
+    def test_split_of_merged_words(self):
+        stream = Stream(random.Random(8), False, (20, 80))
+        for _ in range(40):
+            stream.good(stream.rng.randint(20, 80))
+        stream.flags(4)
+        stream.align(16)
+        data = hdlc.pack_bits(stream.bits)
+        items = [model.Item("data", data[k:k + 2]) for k in range(0, len(data), 2)]
+        expected, _ = model.expect_channel(0, items)
+        frames = {tuple(frame.data): frame.boundaries for frame in expected}
+        rng = random.Random(9)
+        for _ in range(20):
+            engine = Engine(False)
+            splits = {}
+            index = 0
+            while index < len(items):
+                size = rng.choice((1, 2, 3, 4))
+                group = items[index:index + size]
+                starts = [(index + n) * 64 + 8 * k for n, item in enumerate(group) for k in range(len(item.data))]
+                for record in engine.word([b for item in group for b in item.data], starts):
+                    if record.data:
+                        splits.setdefault(record.frame.start, []).append(len(record.data))
+                index += size
+            for frame in engine.outcomes:
+                boundaries = frames[tuple(frame.data)]
+                end = 0
+                for count in splits[frame.start]:
+                    self.assertNotIn(model.BOUNDARY_REQUIRED, boundaries[end:end + count - 1])
+                    end += count
+                    self.assertNotEqual(boundaries[end - 1], model.BOUNDARY_NONE)
+
+
 class ClockTest(unittest.TestCase):
     def test_reset_and_sync(self):
         codes = model.clock_map(400, [(0, 40)], [48, 101], 0)

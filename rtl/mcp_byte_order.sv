@@ -49,9 +49,9 @@ module mcp_byte_order #(
   logic [159:0]           source_channel;
   logic [31:0]            present_slot;
   logic [31:0]            present;
-  logic [31:0][3:0]       channel_low;
-  logic [31:0][7:0]       channel_high;
-  logic [ENGINES-1:0][31:0] load_channels;
+  logic [127:0]           channel_low;           // slot k in bits 4k+3:4k
+  logic [255:0]           channel_high;          // slot k in bits 8k+7:8k
+  logic [32*ENGINES-1:0]  load_channels;
 
   logic [255:0]           slot_bytes;
   logic [31:0]            slot_valid;
@@ -133,16 +133,16 @@ module mcp_byte_order #(
   always_comb begin
     for (int k = 0; k < 32; k++) begin
       for (int q = 0; q < 4; q++) begin
-        channel_low[k][q] = present_slot[k] & (source_channel[5*k +: 2] == 2'(q));
+        channel_low[4*k+q] = present_slot[k] & (source_channel[5*k +: 2] == 2'(q));
       end
       for (int r = 0; r < 8; r++) begin
-        channel_high[k][r] = source_channel[5*k+2 +: 3] == 3'(r);
+        channel_high[8*k+r] = source_channel[5*k+2 +: 3] == 3'(r);
       end
     end
     present = '0;
     for (int c = 0; c < 32; c++) begin
       for (int k = 0; k < 32; k++) begin
-        present[c] = present[c] | (channel_low[k][c%4] & channel_high[k][c/4]);
+        present[c] = present[c] | (channel_low[4*k+c%4] & channel_high[8*k+c/4]);
       end
     end
   end
@@ -151,9 +151,9 @@ module mcp_byte_order #(
     for (int e = 0; e < ENGINES; e++) begin
       for (int c = 0; c < 32; c++) begin
         if (source_disable) begin
-          load_channels[e][c] = disable_pending[c] & (int'(engine_used[c]) == e);
+          load_channels[32*e+c] = disable_pending[c] & (int'(engine_used[c]) == e);
         end else begin
-          load_channels[e][c] = present[c] & channel_enable[c] & (int'(channel_engine[c]) == e);
+          load_channels[32*e+c] = present[c] & channel_enable[c] & (int'(channel_engine[c]) == e);
         end
       end
     end
@@ -187,7 +187,7 @@ module mcp_byte_order #(
       .slot_channel  (slot_channel),
       .row_lost      (row_lost),
       .load          (load),
-      .load_channels (load_channels[e]),
+      .load_channels (load_channels[32*e +: 32]),
       .done          (engine_done[e]),
       .word_valid    (word_valid[e]),
       .word_data     (word_data[64*e +: 64]),

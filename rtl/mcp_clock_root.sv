@@ -45,12 +45,11 @@ module mcp_clock_root (
     .clk_out  (root_clock)
   );
 
-  // The 1g tree starts at a gate of the same cell as the divided trees, so that the three insertion delays match
-  mcp_clock_gate u_gate_1g (
-    .clk         (root_clock),
-    .enable      (1'b1),
-    .test_enable (scan_mode),
-    .gated_clk   (clk_1g)
+  // The 1g tree starts at a plain clock buffer. A clock gate with its enable tied high would match the divided
+  // trees' head cell more closely, but timers then see no rising arc through it and leave the 1g registers unclocked.
+  mcp_clock_buffer u_buffer_1g (
+    .clk          (root_clock),
+    .buffered_clk (clk_1g)
   );
 
   mcp_clock_gate u_gate_d2 (

@@ -39,7 +39,7 @@ module mcp_order_emit (
   logic        last_word;
   logic [5:0]  word_base;
   logic [5:0]  remaining;
-  logic [31:0][7:0] lane_select;
+  logic [255:0] lane_select;               // slot k in bits 8k+7:8k
   logic [63:0] lanes;
   logic        advance;
 
@@ -118,13 +118,15 @@ module mcp_order_emit (
   always_comb begin
     for (int k = 0; k < 32; k++) begin
       for (int b = 0; b < 8; b++) begin
-        lane_select[k][b] = match[k] & (rank[k] == {word, 3'(b)});
+        lane_select[8*k+b] = match[k] & (rank[k] == (word_base[4:0] | b[4:0]));
       end
     end
     lanes = '0;
     for (int b = 0; b < 8; b++) begin
       for (int k = 0; k < 32; k++) begin
-        lanes[8*b +: 8] = lanes[8*b +: 8] | (slot_bytes[8*k +: 8] & {8{lane_select[k][b]}});
+        if (lane_select[8*k+b]) begin
+          lanes[8*b +: 8] = lanes[8*b +: 8] | slot_bytes[8*k +: 8];
+        end
       end
     end
   end

@@ -10,6 +10,7 @@ module mcp_tb;
   localparam int BYTE_LINES = 65536;
   localparam int RESPONSE_DEPTH = 64;
   localparam int SHADOW_DEPTH = 16;
+  localparam int RESET_LEAD = 8;
 
   // SCRIPT CODES
   localparam int OP_END = 0;
@@ -175,6 +176,7 @@ module mcp_tb;
   longint word_seen;
   bit zero_check;
   longint zero_from;
+  longint judge_from;
   longint cycles_value;
   bit cycles_armed;
   longint cycles_accept;
@@ -613,6 +615,10 @@ module mcp_tb;
           held_valid = 1'b0;
           zero_check = 1'b1;
           zero_from = cycle + 1 + 32;
+          // outputs are judged once the first rst_n has loaded the divider
+          if (judge_from > cycle + 1 + 16) begin
+            judge_from = cycle + 1 + 16;
+          end
           for (int i = 0; i < 64; i++) begin
             slot_shadow[i] = '0;
           end
@@ -738,7 +744,7 @@ module mcp_tb;
     if (^outputs === 1'bx && cycle >= zero_from) begin
       fail("management outputs unknown");
     end
-    if (outputs != last_outputs && (code & CLOCK_EDGE) == 0) begin
+    if (outputs != last_outputs && (code & CLOCK_EDGE) == 0 && cycle >= judge_from) begin
       fail("management outputs changed between clk_d4 edges");
     end
     if (outputs[78] != last_outputs[78] || word != last_outputs[77:0]) begin
@@ -756,7 +762,7 @@ module mcp_tb;
         fail("management outputs left their reset value");
       end
     end
-    if (mgmt_out_valid) begin
+    if (mgmt_out_valid && cycle >= judge_from) begin
       if (held_valid && word != held_word) begin
         fail($sformatf("offered word changed before it was taken: %h became %h", held_word, word));
       end
@@ -795,6 +801,9 @@ module mcp_tb;
     int count;
     bit in_transfer;
     bit out_transfer;
+    if (edge_cycle < judge_from) begin
+      return;
+    end
     in_transfer = mgmt_in_valid && mgmt_in_ready;
     out_transfer = mgmt_out_valid && mgmt_out_ready;
     if (in_transfer) begin
@@ -908,7 +917,7 @@ module mcp_tb;
 
   // MAIN LOOP
   initial begin
-    rst_n = 1'b0;
+    rst_n = 1'b1;
     div_sync = 1'b0;
     scan_mode = 1'b0;
     scan_en = 1'b0;
@@ -967,6 +976,7 @@ module mcp_tb;
     word_seen = 0;
     zero_check = 1'b0;
     zero_from = 1 << 30;
+    judge_from = 1 << 30;
     cycles_value = 0;
     cycles_armed = 1'b0;
     cycles_accept = 0;
@@ -991,6 +1001,10 @@ module mcp_tb;
     for (int c = 0; c < 32; c++) begin
       channel_next[c] = channel_first[c];
     end
+
+    // rst_n is sampled high before the script's first reset drives it low, as after power-up, so that the
+    // reset sequence starts from a clean edge whatever state the flops wake up in
+    repeat (RESET_LEAD) @(negedge clk_1g);
     script_step();
 
     forever begin

@@ -96,3 +96,37 @@ proc instance_center {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
+
+# OpenSTA passes no rising edge through an ICG whose enable is tied high (the 1 GHz root gate),
+# which leaves every flop behind it without a launch. The enables are freed for the session
+# and tied again before the database is saved.
+proc free_tied_gate_enables {} {
+    global tied_gate_enables
+    set tied_gate_enables {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set enable [$inst findITerm ENA]
+        set net [$enable getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [string match TIEHI* [[[$iterm getInst] getMaster] getName]]} {
+                $enable disconnect
+                lappend tied_gate_enables $enable $net
+                break
+            }
+        }
+    }
+    puts "gate enables freed for timing: [expr {[llength $tied_gate_enables] / 2}]"
+}
+
+proc restore_gate_enables {} {
+    global tied_gate_enables
+    foreach {enable net} $tied_gate_enables {
+        $enable connect $net
+    }
+    set tied_gate_enables {}
+}

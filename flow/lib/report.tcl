@@ -30,13 +30,16 @@ proc report_stage_timing {stage} {
     set channel [open $file w]
     puts $channel "SETUP BY CLOCK\n[join $summary \n]\n"
     close $channel
-    report_worst_slack -max -digits 1 >> $file
-    report_tns -max -digits 1 >> $file
-    report_worst_slack -min -digits 1 >> $file
-    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+    sta::redirect_file_append_begin $file
+    check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+    report_worst_slack -max -digits 1
+    report_tns -max -digits 1
+    report_worst_slack -min -digits 1
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
     report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
-        -fields {slew capacitance fanout} -digits 1 >> $file
-    report_checks -path_delay min -group_path_count 2 -format full_clock_expanded -digits 1 >> $file
+        -fields {slew capacitance fanout} -digits 1
+    report_checks -path_delay min -group_path_count 2 -format full_clock_expanded -digits 1
+    sta::redirect_file_end
     puts "timing report: $file"
 }
 

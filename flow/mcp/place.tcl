@@ -39,6 +39,7 @@ foreach inst [$block getInsts] {
 }
 puts "scan flops: $swapped"
 
+free_tied_gate_enables
 read_sdc $func_sdc
 set_parasitics_estimate
 set_repair_dont_use
@@ -216,6 +217,7 @@ estimate_parasitics -placement
 report_stage_timing 4_place
 report_design_area
 
+restore_gate_enables
 save_stage 4_place
 write_verilog $build/4_place.v
 save_layout_image $build/4_place.png
