@@ -36,3 +36,24 @@ $(BUILD)/synth/mcp.v: $(BUILD)/synth/inputs.sha256
 	@grep -m1 -E " cells$$" $(BUILD)/synth/cells.rpt
 
 -include flow/flow.mk
+
+# MODEL CHECKING (outside CI)
+-include murphi/model.mk
+
+# FUNCTION AND CONSTRAINT CHECKS
+# Each signoff run gets its own folder, because a run empties the folder it writes to.
+SIGNOFF ?= signoff
+SIGNOFF_OUT ?= build/signoff
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+
+.PHONY: function early test
+
+function:
+	$(SIGNOFF) run signoff/mcp.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function
+
+early: $(BUILD)/4_place.odb
+	$(SIGNOFF) run signoff/mcp.toml --early $(BUILD)/4_place.odb --out $(SIGNOFF_OUT)/early
+
+# The landing test: the function checks, the flow through placement, the early constraint run on
+# the placed database, and the floorplan rules with their failing case.
+test: function early check-floorplan check-floorplan-bad

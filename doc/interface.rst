@@ -556,7 +556,9 @@ Edges are named after the clk_1g edge that first samples an event, with a number
 rst_n
 ~~~~~
 
-``rst_n`` must be low for at least 32 consecutive clk_1g edges. Let ``R`` be the first edge that samples it low:
+``rst_n`` must be low for at least 32 consecutive clk_1g edges. It must also be sampled high on at least one clk_1g
+edge before it falls, or the divider phase stays arbitrary until the first div_sync. Let ``R`` be the first edge that
+samples it low:
 
 * At ``R+1`` the port enable (``STATUS.phase_set``) is cleared. At the next clk_d4 edge of the old phase, which is at
   most ``R+5``, ``mgmt_in_ready`` and ``mgmt_out_valid`` fall, and they stay low.

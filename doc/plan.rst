@@ -97,6 +97,9 @@ Engine feed (mcp_engine_feed)
   Otherwise the word is appended as a new entry. The reader takes at most one word a clk_d4 edge, and the writer's view
   of the read pointer is never ahead of the reader, so a word with one word ahead of it cannot be read at the edge
   that merges into it. No partial merges are made.
+* Merges depend on the timing of the reader, so the word split of a narrow channel on the egress is not fixed, and a
+  merged word that commits nine whole bytes leaves the ninth for the next word (section Delineation). The testbench
+  accepts every split that some sequence of merges gives.
 * The queue is full at 8 entries as the writer sees it. Full holds the byte order's emit stage.
 * Latency: 1 clk_d2 cycle (queue write), then up to 1 clk_d4 cycle until the engine can take the word. A write that
   lands on a clk_d4 edge is seen by the reader only at the next one.

@@ -644,9 +644,9 @@ def _record_spans(channel, items, include):
     """Record ends of every frame over every way the feed queue can merge the channel's words.
 
     The feed queue merges consecutive data words of a channel while their bytes fit in 8, at times the model
-    does not know. A merged word can commit more than 8 bytes, and the ninth then opens the next record, so a
-    record can end inside a word of the unmerged decode. Returns, keyed by frame start, the byte positions at
-    which some merge order ends a record and those that some merge order carries inside a record.
+    does not know. A merged word can commit nine bytes and leave the ninth for the next word, so a record can end
+    inside a word of the unmerged decode. Returns, keyed by frame start, the byte positions at which some merge
+    order ends a record and those that some merge order carries inside a record.
     """
     steps = [(index, item) for index, item in enumerate(items)
              if item.kind != "data" or include or not item.uncertain]

@@ -157,6 +157,7 @@ module mcp_mgmt_port #(
   ) u_counters (
     .clk_d4              (clk_d4),
     .reset_d4            (reset_d4),
+    .test_enable         (test_enable),
     .taken_valid         (taken_valid),
     .taken_channel       (taken_channel),
     .taken_status        (taken_status),
