@@ -91,9 +91,8 @@ module mcp_delineator (
   logic [2:0]     source2;
   logic           fcs32_2;
   logic           empty2;
-  logic [63:0]    body_data2;
+  logic [63:0]    body_coded2;
   logic [63:0]    body_mark2;
-  logic [63:0]    body_abort2;
   logic [6:0]     body_count2;
   logic [2:0]     lead_ones2;
   logic           has_zero2;
@@ -207,9 +206,8 @@ module mcp_delineator (
   end
 
   // STAGE 1
-  logic [63:0] body_data;
+  logic [63:0] body_coded;
   logic [63:0] body_mark;
-  logic [63:0] body_abort;
   logic [6:0]  body_count;
   logic [2:0]  lead_ones;
   logic        has_zero;
@@ -220,9 +218,8 @@ module mcp_delineator (
   mcp_delineator_destuff u_destuff (
     .data           (data1),
     .count          (count1),
-    .body_data      (body_data),
+    .body_coded     (body_coded),
     .body_mark      (body_mark),
-    .body_abort     (body_abort),
     .body_count     (body_count),
     .lead_ones      (lead_ones),
     .has_zero       (has_zero),
@@ -257,9 +254,8 @@ module mcp_delineator (
     source2 <= source1;
     fcs32_2 <= config_channels[8*channel1 + 1];
     empty2 <= (count1 == 4'd0);
-    body_data2 <= body_data;
+    body_coded2 <= body_coded;
     body_mark2 <= body_mark;
-    body_abort2 <= body_abort;
     body_count2 <= body_count;
     lead_ones2 <= lead_ones;
     has_zero2 <= has_zero;
@@ -306,9 +302,8 @@ module mcp_delineator (
 
   mcp_delineator_segment u_segment (
     .empty             (empty2),
-    .body_data         (body_data2),
+    .body_coded        (body_coded2),
     .body_mark         (body_mark2),
-    .body_abort        (body_abort2),
     .body_count        (body_count2),
     .lead_ones         (lead_ones2),
     .has_zero          (has_zero2),

@@ -34,8 +34,7 @@ module mcp_delineator_crc (
 
   // BYTE MASKS
   logic [63:0] byte_mask;
-  logic [31:0] state_mask32;
-  logic [15:0] state_mask16;
+  logic [31:0] state_used;
 
   always_comb begin
     for (int b = 0; b < 8; b++) begin
@@ -43,21 +42,17 @@ module mcp_delineator_crc (
     end
   end
 
-  assign state_mask32 = byte_mask[31:0];
-  assign state_mask16 = byte_mask[15:0];
+  assign state_used = fcs32 ? state : {16'd0, state[15:0]};
 
-  // MESSAGES
-  logic [63:0] message32;
-  logic [63:0] message16;
-  logic [63:0] window32;
-  logic [63:0] window16;
+  // MESSAGE
+  // Only one of the two registers is used for a word, so both matrices read one window.
+  logic [63:0] message;
+  logic [63:0] window;
   logic [6:0]  window_shift;
 
-  assign message32 = (data & byte_mask) ^ {32'd0, state & state_mask32};
-  assign message16 = (data & byte_mask) ^ {48'd0, state[15:0] & state_mask16};
+  assign message = (data & byte_mask) ^ {32'd0, state_used & byte_mask[31:0]};
   assign window_shift = 7'd64 - {bytes, 3'd0};
-  assign window32 = message32 << window_shift;
-  assign window16 = message16 << window_shift;
+  assign window = message << window_shift;
 
   // MATRICES
   function automatic logic [63:0] row32(input int output_bit);
@@ -85,12 +80,12 @@ module mcp_delineator_crc (
 
   for (genvar j = 0; j < 32; j++) begin : g_row32
     localparam logic [63:0] ROW = row32(j);
-    assign product32[j] = ^(window32 & ROW);
+    assign product32[j] = ^(window & ROW);
   end
 
   for (genvar j = 0; j < 16; j++) begin : g_row16
     localparam logic [63:0] ROW = row16(j);
-    assign product16[j] = ^(window16 & ROW);
+    assign product16[j] = ^(window & ROW);
   end
 
   // REGISTER BITS NOT YET SHIFTED OUT

@@ -2,9 +2,8 @@
 module mcp_delineator_destuff (
   input  logic [63:0] data,
   input  logic [3:0]  count,
-  output logic [63:0] body_data,       // kept bits after the first zero, compacted
+  output logic [63:0] body_coded,      // kept bits after the first zero, compacted, zero under a flag mark
   output logic [63:0] body_mark,       // a flag or an abort follows this kept bit
-  output logic [63:0] body_abort,      // that event is an abort
   output logic [6:0]  body_count,
   output logic [2:0]  lead_ones,       // saturated at 7
   output logic        has_zero,
@@ -63,21 +62,21 @@ module mcp_delineator_destuff (
   logic [63:0] flag;
   logic [63:0] abort;
   logic [63:0] mark;
-  logic [63:0] mark_abort;
+  logic [63:0] coded;
 
   assign body = valid & (prefix_or(zeros) << 1);
   assign kept = body & ((ones & ~run[5]) | (zeros & ~(run[4] << 1)));
   assign flag = zeros & (run[5] << 1) & (zeros << 7);
   assign abort = run[6] & (zeros << 7);
 
-  // An event is tied to the fifth one of its run, which is always kept
+  // An event is tied to the fifth one of its run, which is always kept. That bit is a one, so its
+  // data bit carries the event type instead, zero for a flag and one for an abort.
   assign mark = (flag | abort) >> 2;
-  assign mark_abort = abort >> 2;
+  assign coded = ones & ~(flag >> 2);
 
   // BYTE COMPACTION
   logic [7:0] lane_data [8];
   logic [7:0] lane_mark [8];
-  logic [7:0] lane_abort [8];
   logic [3:0] lane_count [8];
 
   for (genvar lane = 0; lane < 8; lane++) begin : g_lane
@@ -86,7 +85,6 @@ module mcp_delineator_destuff (
     logic [7:0] stage_valid [4];
     logic [7:0] stage_data [4];
     logic [7:0] stage_mark [4];
-    logic [7:0] stage_abort [4];
     logic [2:0] stage_shift [4][8];
 
     assign keep = kept[8*lane +: 8];
@@ -101,9 +99,8 @@ module mcp_delineator_destuff (
     // Elements move down by their count of dropped bits, one power of two a step, without collisions
     always_comb begin
       stage_valid[0] = keep;
-      stage_data[0] = ones[8*lane +: 8] & keep;
+      stage_data[0] = coded[8*lane +: 8] & keep;
       stage_mark[0] = mark[8*lane +: 8] & keep;
-      stage_abort[0] = mark_abort[8*lane +: 8] & keep;
       for (int j = 0; j < 8; j++) begin
         stage_shift[0][j] = shift[j];
       end
@@ -117,7 +114,6 @@ module mcp_delineator_destuff (
           stage_valid[s+1][j] = move_in || stay;
           stage_data[s+1][j] = move_in ? stage_data[s][(j + (1 << s)) % 8] : (stay && stage_data[s][j]);
           stage_mark[s+1][j] = move_in ? stage_mark[s][(j + (1 << s)) % 8] : (stay && stage_mark[s][j]);
-          stage_abort[s+1][j] = move_in ? stage_abort[s][(j + (1 << s)) % 8] : (stay && stage_abort[s][j]);
           stage_shift[s+1][j] = move_in ? stage_shift[s][(j + (1 << s)) % 8] : (stay ? stage_shift[s][j] : 3'd0);
         end
       end
@@ -125,37 +121,31 @@ module mcp_delineator_destuff (
 
     assign lane_data[lane] = stage_data[3];
     assign lane_mark[lane] = stage_mark[3];
-    assign lane_abort[lane] = stage_abort[3];
     assign lane_count[lane] = 4'd8 - 4'(shift[7]) - 4'(!keep[7]);
   end
 
   // MERGE TREE
   logic [15:0] pair_data [4];
   logic [15:0] pair_mark [4];
-  logic [15:0] pair_abort [4];
   logic [4:0]  pair_count [4];
   logic [31:0] quad_data [2];
   logic [31:0] quad_mark [2];
-  logic [31:0] quad_abort [2];
   logic [5:0]  quad_count [2];
 
   for (genvar p = 0; p < 4; p++) begin : g_pair
     assign pair_data[p] = {8'd0, lane_data[2*p]} | ({8'd0, lane_data[2*p+1]} << lane_count[2*p]);
     assign pair_mark[p] = {8'd0, lane_mark[2*p]} | ({8'd0, lane_mark[2*p+1]} << lane_count[2*p]);
-    assign pair_abort[p] = {8'd0, lane_abort[2*p]} | ({8'd0, lane_abort[2*p+1]} << lane_count[2*p]);
     assign pair_count[p] = 5'(lane_count[2*p]) + 5'(lane_count[2*p+1]);
   end
 
   for (genvar q = 0; q < 2; q++) begin : g_quad
     assign quad_data[q] = {16'd0, pair_data[2*q]} | ({16'd0, pair_data[2*q+1]} << pair_count[2*q]);
     assign quad_mark[q] = {16'd0, pair_mark[2*q]} | ({16'd0, pair_mark[2*q+1]} << pair_count[2*q]);
-    assign quad_abort[q] = {16'd0, pair_abort[2*q]} | ({16'd0, pair_abort[2*q+1]} << pair_count[2*q]);
     assign quad_count[q] = 6'(pair_count[2*q]) + 6'(pair_count[2*q+1]);
   end
 
-  assign body_data = {32'd0, quad_data[0]} | ({32'd0, quad_data[1]} << quad_count[0]);
+  assign body_coded = {32'd0, quad_data[0]} | ({32'd0, quad_data[1]} << quad_count[0]);
   assign body_mark = {32'd0, quad_mark[0]} | ({32'd0, quad_mark[1]} << quad_count[0]);
-  assign body_abort = {32'd0, quad_abort[0]} | ({32'd0, quad_abort[1]} << quad_count[0]);
   assign body_count = 7'(quad_count[0]) + 7'(quad_count[1]);
 
   // WORD ENDS

@@ -1,9 +1,8 @@
 // Splits one destuffed engine word into frame segments against the channel's stuffing context.
 module mcp_delineator_segment (
   input  logic        empty,
-  input  logic [63:0] body_data,
+  input  logic [63:0] body_coded,        // kept bits, zero under a flag mark
   input  logic [63:0] body_mark,
-  input  logic [63:0] body_abort,
   input  logic [6:0]  body_count,
   input  logic [2:0]  lead_ones,
   input  logic        has_zero,
@@ -35,20 +34,36 @@ module mcp_delineator_segment (
   output logic        zero_out
 );
 
+  // Scans in two levels, ripple within a byte lane and then across the lanes, because the stage has
+  // time to spare
   function automatic logic [63:0] prefix_or(input logic [63:0] value);
     logic [63:0] result;
-    result = value;
-    for (int step = 1; step < 64; step = step * 2) begin
-      result = result | (result << step);
+    logic        carry;
+    carry = 1'b0;
+    for (int lane = 0; lane < 8; lane++) begin
+      logic inner;
+      inner = 1'b0;
+      for (int j = 0; j < 8; j++) begin
+        inner = inner | value[8*lane + j];
+        result[8*lane + j] = inner | carry;
+      end
+      carry = carry | inner;
     end
     return result;
   endfunction
 
   function automatic logic [63:0] suffix_or(input logic [63:0] value);
     logic [63:0] result;
-    result = value;
-    for (int step = 1; step < 64; step = step * 2) begin
-      result = result | (result >> step);
+    logic        carry;
+    carry = 1'b0;
+    for (int lane = 7; lane >= 0; lane--) begin
+      logic inner;
+      inner = 1'b0;
+      for (int j = 7; j >= 0; j--) begin
+        inner = inner | value[8*lane + j];
+        result[8*lane + j] = inner | carry;
+      end
+      carry = carry | inner;
     end
     return result;
   endfunction
@@ -62,9 +77,34 @@ module mcp_delineator_segment (
     return result;
   endfunction
 
+  function automatic logic [7:0] lane_any(input logic [63:0] value);
+    logic [7:0] result;
+    for (int lane = 0; lane < 8; lane++) begin
+      result[lane] = |value[8*lane +: 8];
+    end
+    return result;
+  endfunction
+
+  // Largest step first, so that each step only builds the bits that the later steps still read
+  function automatic logic [12:0] extract(input logic [84:0] value, input logic [7:0] offset);
+    logic [84:0] result;
+    result = offset[7] ? 85'd0 : value;
+    for (int step = 6; step >= 0; step--) begin
+      result = offset[step] ? (result >> (1 << step)) : result;
+    end
+    return result[12:0];
+  endfunction
+
   function automatic logic [12:0] low_mask(input logic [3:0] bits);
     return 13'((14'd1 << bits) - 14'd1);
   endfunction
+
+  // BODY DECODE
+  logic [63:0] body_data;
+  logic [63:0] body_abort;
+
+  assign body_data = body_coded | body_mark;
+  assign body_abort = body_coded & body_mark;
 
   // HEAD OF THE WORD
   // Only the leading ones and the first zero depend on the ones carried in.
@@ -91,25 +131,31 @@ module mcp_delineator_segment (
   logic [63:0] flags;
   logic [63:0] lead_zero;
   logic [64:0] event_mark;
-  logic [64:0] event_flag;
 
   assign flags = body_mark & ~body_abort;
   assign lead_zero = body_mark & ~(body_data << 5) & ~64'h1f;
   assign event_mark = {body_mark, head_event};
-  assign event_flag = {flags, head_flag};
 
-  // Latest event before each position, the head event counting as position -1
-  logic [64:0] latest_any;
-  logic [64:0] latest_flag;
+  // Type of the latest event before each position, the head event counting as position -1. The scan
+  // ripples within a byte lane and then across the lanes.
+  logic [63:0] latest_flag;
 
   always_comb begin
-    latest_any = event_mark;
-    latest_flag = event_flag;
-    for (int step = 1; step < 65; step = step * 2) begin
-      for (int i = 64; i >= step; i--) begin
-        latest_flag[i] = latest_any[i] ? latest_flag[i] : latest_flag[i-step];
-        latest_any[i] = latest_any[i] | latest_any[i-step];
+    logic carry;
+    carry = head_flag;
+    for (int lane = 0; lane < 8; lane++) begin
+      logic inner_any;
+      logic inner_flag;
+      inner_any = 1'b0;
+      inner_flag = 1'b0;
+      for (int j = 0; j < 8; j++) begin
+        latest_flag[8*lane + j] = inner_any ? inner_flag : carry;
+        if (body_mark[8*lane + j]) begin
+          inner_any = 1'b1;
+          inner_flag = flags[8*lane + j];
+        end
       end
+      carry = inner_any ? inner_flag : carry;
     end
   end
 
@@ -141,12 +187,13 @@ module mcp_delineator_segment (
 
   assign has_byte = (lead_zero & ~near_13) | (~lead_zero & ~near_12);
   assign has_frame = (lead_zero & ~near_53) | (~lead_zero & ~near_52);
-  assign short_end = flags & latest_flag[63:0] & has_byte & ~has_frame;
-  assign abort_end = body_abort & latest_flag[63:0] & has_byte;
-  assign complete_end = flags & latest_flag[63:0] & has_frame;
+  assign short_end = flags & latest_flag & has_byte & ~has_frame;
+  assign abort_end = body_abort & latest_flag & has_byte;
+  assign complete_end = flags & latest_flag & has_frame;
 
-  assign drop_length = 2'($countones(short_end));
-  assign drop_abort = 2'($countones(abort_end));
+  // Both kinds of end are at least 13 positions apart, so a byte lane holds at most one of each
+  assign drop_length = 2'($countones(lane_any(short_end)));
+  assign drop_abort = 2'($countones(lane_any(abort_end)));
 
   // First, second and last body events
   logic [63:0] first_event;
@@ -193,20 +240,19 @@ module mcp_delineator_segment (
   logic [5:0]  head_bits;
   logic [18:0] head_stream;
   logic [4:0]  body_offset;
-  logic [82:0] stream;
+  logic [84:0] stream;
   logic [6:0]  stream_count;
   logic [6:0]  head_cut;
   logic [6:0]  body_cut;
   logic [6:0]  close_cut;
   logic [6:0]  stream_safe;
   logic [3:0]  stream_bytes;
-  logic [12:0] stream_rest;
   logic [3:0]  stream_rest_count;
 
   assign head_bits = 6'((7'd1 << head_ones) - 7'd1);
   assign head_stream = {6'd0, pending_in} | ({13'd0, head_bits} << pending_count_in);
   assign body_offset = 5'(pending_count_in) + 5'(head_count);
-  assign stream = {64'd0, head_stream} | ({19'd0, body_data} << body_offset);
+  assign stream = {66'd0, head_stream} | ({21'd0, body_data} << body_offset);
   assign stream_count = 7'(pending_count_in) + 7'(head_count) + body_count;
 
   assign head_cut = 7'(pending_count_in) + 7'(head_ones) - 7'd5 - 7'(zero_in);
@@ -222,7 +268,6 @@ module mcp_delineator_segment (
   assign close_bytes = close_end ? close_cut[6:3] : stream_bytes;
   assign close_data = stream[63:0];
 
-  assign stream_rest = 13'(stream >> {stream_bytes, 3'd0});
   assign stream_rest_count = 4'(stream_count - {stream_bytes, 3'd0});
 
   // FRAME THAT BEGINS IN THE WORD
@@ -232,7 +277,6 @@ module mcp_delineator_segment (
   logic [6:0] segment_safe;
   logic [2:0] segment_bytes;
   logic [6:0] rest_start;
-  logic [12:0] segment_rest;
   logic [3:0] segment_rest_count;
   logic       complete;
   logic [6:0] complete_start;
@@ -246,7 +290,6 @@ module mcp_delineator_segment (
   assign segment_safe = segment_count - 7'(suspect_ones) - 7'(suspect_zero);
   assign segment_bytes = segment_safe[5:3];
   assign rest_start = open_start + {1'b0, segment_bytes, 3'd0};
-  assign segment_rest = 13'(body_data >> rest_start);
   assign segment_rest_count = 4'(segment_count - {1'b0, segment_bytes, 3'd0});
 
   // A whole frame of 6 bytes or more fits in a word at most once, between its first two flags
@@ -265,23 +308,23 @@ module mcp_delineator_segment (
   assign opened = last_flag;
 
   // STUFFING CONTEXT AFTER THE WORD
-  logic event_seen;
+  // The bits left over are taken from the stream in both cases, because the body sits in the stream
+  // right after the carried bits. This needs the pending bits above the pending count to be zero,
+  // which every context that is written or forwarded keeps.
+  logic        event_seen;
+  logic [7:0]  rest_offset;
+  logic [12:0] rest;
+  logic [3:0]  rest_count;
 
   assign event_seen = head_event || any_event;
   assign open_out = event_seen ? last_flag : open_in;
   assign ones_out = empty ? ones_in : (has_zero ? end_ones : 3'd7);
   assign zero_out = open_out && suspect_zero;
 
-  always_comb begin
-    pending_out = 13'd0;
-    pending_count_out = 4'd0;
-    if (open_out && event_seen) begin
-      pending_out = segment_rest & low_mask(segment_rest_count);
-      pending_count_out = segment_rest_count;
-    end else if (open_out) begin
-      pending_out = stream_rest & low_mask(stream_rest_count);
-      pending_count_out = stream_rest_count;
-    end
-  end
+  assign rest_offset = event_seen ? 8'(body_offset) + 8'(rest_start) : {1'b0, stream_bytes, 3'd0};
+  assign rest = extract(stream, rest_offset);
+  assign rest_count = event_seen ? segment_rest_count : stream_rest_count;
+  assign pending_out = open_out ? (rest & low_mask(rest_count)) : 13'd0;
+  assign pending_count_out = open_out ? rest_count : 4'd0;
 
 endmodule
