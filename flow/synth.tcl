@@ -81,7 +81,8 @@ set constraints [open $out/abc.constr w]
 puts $constraints "set_driving_cell BUFx2_ASAP7_75t_$suffix"
 puts $constraints "set_load 3.898"
 close $constraints
-# ABC maps for delay against the clk_1g period, which the divided clocks' logic meets with room
+# ABC maps for delay against the clk_1g period. Longer targets for the divided clocks' logic, flat
+# or per clock, give no smaller netlist, so one target serves the whole block.
 abc -D 1000 -constr $out/abc.constr {*}$abc_args
 opt_clean -purge
 
