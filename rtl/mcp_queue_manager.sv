@@ -556,7 +556,13 @@ module mcp_queue_manager #(
         new_tail_start = write_start;
       end else begin
         new_tail_count = kept_count + 3'd1;
-        new_tail_bytes[3*write_index +: 3] = write_count[2:0] - 3'd1;
+        // Each field is written at a constant index. A variable part-select write becomes a shift
+        // with a negative offset in Yosys, which Verilator reads wrongly from the written netlist.
+        for (int w = 0; w < 4; w++) begin
+          if (write_index == 2'(w)) begin
+            new_tail_bytes[3*w +: 3] = write_count[2:0] - 3'd1;
+          end
+        end
       end
       if (write_start) begin
         new_tail_first = write_bank;
