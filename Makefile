@@ -57,3 +57,7 @@ early: $(BUILD)/4_place.odb
 # The landing test: the function checks, the flow through placement, the early constraint run on
 # the placed database, and the floorplan rules with their failing case.
 test: function early check-floorplan check-floorplan-bad
+
+-include flow/backend.mk
+
+-include scripts/checks.mk

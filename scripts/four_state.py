@@ -1,0 +1,167 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import os
+import re
+import shutil
+import subprocess
+import sys
+import traceback
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+BENCH = ROOT / "tests" / "cases" / "four_state_tb.sv"
+CELLS = ROOT / "tests" / "cases" / "four_state_cells.v"
+BENCH_TOP = "four_state_tb"
+MIN_EDGES = 200               # clk_d4 edges from R+32 to the end of the run
+TOOL_SECONDS = 600
+
+LINE_PATTERNS = {
+    "unknown": re.compile(r"FOUR-STATE UNKNOWN (\S+) (\S+) (\S+)"),
+    "response": re.compile(r"FOUR-STATE RESPONSE (\S+) ([0-9a-fxz]+)"),
+    "timeout": re.compile(r"FOUR-STATE TIMEOUT (.+)"),
+    "edges": re.compile(r"FOUR-STATE EDGES (\d+)"),
+    "end": re.compile(r"FOUR-STATE END (\d+)"),
+    "finish": re.compile(r"\S+:\d+: \$finish called at \d+ \(\w+\)"),
+}
+
+
+class CannotRun(Exception):
+    pass
+
+
+def run(command, log, cwd):
+    try:
+        result = subprocess.run(command, cwd=cwd, capture_output=True, text=True, timeout=TOOL_SECONDS)
+    except subprocess.TimeoutExpired:
+        raise CannotRun(f"{command[0]} timed out after {TOOL_SECONDS} s")
+    log.write_text(f"$ {' '.join(map(str, command))}\n{result.stdout}\n{result.stderr}")
+    if result.returncode != 0:
+        tail = "\n".join((result.stdout + result.stderr).strip().splitlines()[-15:])
+        raise CannotRun(f"{command[0]} failed (exit {result.returncode}), log {log}\n{tail}")
+    return result.stdout
+
+
+def source_files(work, patch):
+    design = json.loads((ROOT / "design.json").read_text())
+    files = design["files"]
+    if not files:
+        raise CannotRun("design.json lists no RTL files")
+    if patch is None:
+        return design["top"], [ROOT / name for name in files]
+
+    # PATCHED COPY
+    copy = work / "source"
+    shutil.rmtree(copy, ignore_errors=True)
+    for name in files:
+        target = copy / name
+        target.parent.mkdir(parents=True, exist_ok=True)
+        shutil.copy2(ROOT / name, target)
+    result = subprocess.run(["patch", "-p1", "--batch", "--forward", "-d", str(copy), "-i", str(patch.resolve())],
+                            capture_output=True, text=True)
+    if result.returncode != 0:
+        raise CannotRun(f"{patch} does not apply to the RTL:\n{result.stdout}{result.stderr}")
+    return design["top"], [copy / name for name in files]
+
+
+def simulate(work, patch, engines):
+    for tool in ("yosys", "iverilog", "vvp", "patch"):
+        if shutil.which(tool) is None:
+            raise CannotRun(f"{tool} is not on PATH")
+    for path in (BENCH, CELLS):
+        if not path.exists():
+            raise CannotRun(f"{path} is missing")
+    work = work.resolve()
+    work.mkdir(parents=True, exist_ok=True)
+    top, files = source_files(work, patch)
+
+    # ELABORATION
+    # Icarus 13 rejects a variable index into a packed array of arrays followed by a select
+    # (write_pointer[head_framer][5:0]), which the RTL uses. slang therefore elaborates the RTL
+    # and Icarus runs the result. slang turns if and case into multiplexers, so an unknown
+    # condition gives an unknown result where the RTL would take its else branch, and the run
+    # is more pessimistic than one on the RTL itself.
+    elaborated = work / f"{top}_elaborated.v"
+    script = work / "elaborate.ys"
+    script.write_text("\n".join([
+        f"read_verilog -lib {CELLS}",
+        f"read_slang --top {top} -G ENGINES={engines} -j 3 " + " ".join(str(path) for path in files),
+        f"hierarchy -top {top}",
+        "bwmuxmap",
+        "opt_clean",
+        f"write_verilog -noattr {elaborated}",
+    ]) + "\n")
+    run(["yosys", "-q", "-s", str(script)], work / "elaborate.log", work)
+
+    # SIMULATION
+    program = work / "four_state.vvp"
+    run(["iverilog", "-g2012", "-s", BENCH_TOP, "-o", str(program), str(elaborated), str(CELLS), str(BENCH)],
+        work / "compile.log", work)
+    return run(["vvp", "-n", str(program)], work / "simulate.log", work)
+
+
+def judge(output):
+    found = {kind: [] for kind in LINE_PATTERNS}
+    for line in output.splitlines():
+        if not line.strip():
+            continue
+        for kind, pattern in LINE_PATTERNS.items():
+            match = pattern.fullmatch(line.strip())
+            if match:
+                found[kind].append(match.groups())
+                break
+        else:
+            raise CannotRun(f"unparsed simulator line: {line}")
+    if len(found["end"]) != 1 or len(found["edges"]) != 1:
+        raise CannotRun("the bench did not reach its end")
+
+    failures = []
+    edges = int(found["edges"][0][0])
+    unknowns = int(found["end"][0][0])
+    first = {}
+    for time, name, value in found["unknown"]:
+        first.setdefault(name, (time, value))
+    for name, (time, value) in first.items():
+        failures.append(f"{name} unknown at {time} ns ({value})")
+    if unknowns > len(found["unknown"]):
+        failures.append(f"{unknowns} unknown values in all, the bench printed the first {len(found['unknown'])}")
+    for (text,) in found["timeout"]:
+        failures.append(f"time-out: {text}")
+    if not found["response"]:
+        failures.append("no response word left the egress")
+    if edges < MIN_EDGES:
+        failures.append(f"only {edges} clk_d4 edges checked, at least {MIN_EDGES} expected")
+    return edges, found["response"], failures
+
+
+def main():
+    parser = argparse.ArgumentParser(description="four-state run of the RTL after rst_n and div_sync")
+    parser.add_argument("--patch", type=Path, help="apply this patch to a copy of the RTL first")
+    parser.add_argument("--work", type=Path, default=ROOT / "build" / "checks" / "four_state")
+    arguments = parser.parse_args()
+    engines = os.environ.get("ENGINES", "2")
+
+    try:
+        output = simulate(arguments.work, arguments.patch, engines)
+        edges, responses, failures = judge(output)
+    except (CannotRun, OSError, ValueError, KeyError) as error:
+        print(f"four-state run cannot run: {error}")
+        print("FOUR-STATE ERROR")
+        return 2
+
+    source = f"RTL with {arguments.patch}" if arguments.patch else "RTL"
+    print(f"four-state run of the {source}, ENGINES={engines}: {edges} clk_d4 edges checked, "
+          f"{len(responses)} response words")
+    for failure in failures:
+        print(f"  {failure}")
+    print("FOUR-STATE FAIL" if failures else "FOUR-STATE PASS")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    # A crash is a check that could not run, never a failure of the design or a pass
+    try:
+        sys.exit(main())
+    except Exception:
+        traceback.print_exc()
+        sys.exit(2)
