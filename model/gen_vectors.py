@@ -44,6 +44,7 @@ class Stream:
         self.position = 0
         self.frames = 0
         self.switch = None
+        self.cover = None
 
     def payload(self, length):
         return [self.rng.randrange(256) for _ in range(length)]
@@ -91,9 +92,19 @@ class Stream:
             need = (need - need % 8 - 8) % modulo
         self.flags(need // 8)
 
+    def until(self, position):
+        """Flags up to the given byte of the stream."""
+        self.flags(max(0, position - len(self.bits) // 8))
+
     def extend(self):
         if self.budget is not None and len(self.bits) // 8 >= self.budget:
             self.flags(8)
+            return
+        # a long frame is placed over the byte at which the channel is disabled, so that it is cut there
+        if self.cover is not None and len(self.bits) // 8 >= self.cover - 260:
+            self.until(self.cover - 45)
+            self.good(90)
+            self.cover = None
             return
         if self.switch is not None and len(self.bits) // 8 >= self.switch[0]:
             self.fcs32 = self.switch[1]
@@ -147,11 +158,11 @@ def regular_times(start, period, count, skews=(0,) * 8):
     return [[start + skews[i] + period * n for n in range(count)] for i in range(8)]
 
 
-def check_tap_rate(beats):
+def check_tap_rate(beats, allowed=()):
     last = {}
     for beat in sorted(beats, key=lambda b: b.cycle):
         key = (beat.framer, beat.instance)
-        if key in last and beat.cycle - last[key] < 4:
+        if key in last and beat.cycle - last[key] < 4 and beat not in allowed:
             raise ValueError("tap rate rule broken at cycle %d" % beat.cycle)
         last[key] = beat.cycle
 
@@ -205,6 +216,7 @@ class Scenario:
         self.outstanding = 0
         self.streams = {}
         self.codes = None
+        self.violations = []
 
     # neighbour edges follow the phase set by the latest div_sync
     def neighbour_edge(self, cycle):
@@ -306,7 +318,7 @@ class Scenario:
 
     # model run and files
     def run_model(self, counts=True):
-        check_tap_rate(self.beats)
+        check_tap_rate(self.beats, self.violations)
         path = model.DataPath()
         path.run(sorted(self.beats, key=lambda b: b.cycle), self.writes, self.resets, self.optional)
         self.path = path
@@ -332,10 +344,11 @@ class Scenario:
                 registers.write(*payload)
         return registers
 
-    def make_streams(self, specs, margin=600, switches=None):
+    def make_streams(self, specs, margin=600, switches=None, covers=None):
         """specs: channel -> (fcs32, lengths, plan); counts each channel's bytes first so that streams end idle.
 
         switches: channel -> (cycle, fcs32), the FCS type of the frames made from the bytes of that cycle on.
+        covers: channel -> cycle, where a long frame must be open.
         """
         counting = {channel: Counting() for channel in specs}
         fill_payloads(self.beats, counting, self.registers_at)
@@ -348,20 +361,48 @@ class Scenario:
             early = {channel: Counting()}
             fill_payloads([b for b in self.beats if b.cycle < cycle], early, self.registers_at)
             self.streams[channel].switch = (early[channel].position, fcs32)
+        for channel, cycle in (covers or {}).items():
+            self.streams[channel].cover = self.bytes_before(channel, cycle)
         fill_payloads(self.beats, self.streams, self.registers_at)
 
-    def final_reads(self, channels, overruns=True):
+    def bytes_before(self, channel, cycle):
+        counting = {channel: Counting()}
+        fill_payloads([b for b in self.beats if b.cycle < cycle], counting, self.registers_at)
+        return counting[channel].position
+
+    def expected_count(self, channel, status):
+        """Frames of a channel that must end with the status, and those dropped with that count."""
+        frames = [f for f in self.expected if f.channel == channel and f.kind != model.OPTIONAL and f.status == status]
+        return len(frames) + self.silent.get((channel, status), 0)
+
+    def final_reads(self, overruns=True):
+        """Every counter of every channel, then each one cleared and read again."""
         self.wait_responses()
-        for channel in channels:
+        full = (1 << 64) - 1
+        for channel in range(model.CHANNELS):
             for counter in range(6):
                 self.read(model.counter_address(channel, counter), check=CHECK_TALLY,
                           param=(counter << 8) | channel, value=self.silent.get((channel, counter), 0))
+        others = []
         if overruns:
             for framer in (OTU, FLEXO):
                 for instance in range(8):
-                    self.read(model.OVERRUN_BASE + 8 * framer + instance,
-                              value=self.path.overruns[framer][instance], mask=(1 << 64) - 1)
-                self.read(model.ALIGN_LOSS_BASE + framer, value=self.path.align_loss[framer], mask=(1 << 64) - 1)
+                    others.append((model.OVERRUN_BASE + 8 * framer + instance, self.path.overruns[framer][instance]))
+                others.append((model.ALIGN_LOSS_BASE + framer, self.path.align_loss[framer]))
+        for address, value in others:
+            self.read(address, value=value, mask=full)
+        self.wait_responses()
+
+        for channel in range(model.CHANNELS):
+            for counter in range(6):
+                self.write(model.counter_address(channel, counter), self.rng.randrange(1 << 32))
+        for address, _ in others:
+            self.write(address, self.rng.randrange(1 << 32))
+        for channel in range(model.CHANNELS):
+            for counter in range(6):
+                self.read(model.counter_address(channel, counter), check=CHECK_TALLY, param=(counter << 8) | channel)
+        for address, _ in others:
+            self.read(address, value=0, mask=full)
         self.wait_responses()
 
     # FILES
@@ -463,7 +504,7 @@ def run_workload():
     scenario.now = max(b.cycle for b in scenario.beats)
     scenario.quiesce()
     scenario.run_model()
-    scenario.final_reads([0, 1])
+    scenario.final_reads()
     return scenario
 
 
@@ -497,16 +538,25 @@ def run_latency():
     scenario.now = max(b.cycle for b in scenario.beats)
     scenario.quiesce()
     scenario.run_model()
-    scenario.final_reads([5], overruns=False)
+    scenario.final_reads(overruns=False)
     return scenario
 
 
-def standard_channels(scenario, otu_fcs32=True, flexo_fcs32=False):
-    """Channel 0 on eight OTUCn slices (row 4, 32 bytes a row), channel 1 on eight FlexO instances."""
+def standard_channels(scenario, otu_fcs32=True, flexo_fcs32=False, split=False):
+    """Channel 0 on eight OTUCn slices (row 4, 32 bytes a row), channel 1 on eight FlexO instances.
+
+    split: slices and instances 6 and 7 carry channels 24 (engine 0) and 31 (engine 1) instead.
+    """
+    share = 6 if split else 8
     scenario.write(model.CHANNEL_BASE + 0, model.channel_value(True, otu_fcs32, 0))
     scenario.write(model.CHANNEL_BASE + 1, model.channel_value(True, flexo_fcs32, 1))
-    configure_rows(scenario, OTU, range(8), 0, tag=3)
-    configure_rows(scenario, FLEXO, range(8), 1, any_tag=True)
+    configure_rows(scenario, OTU, range(share), 0, tag=3)
+    configure_rows(scenario, FLEXO, range(share), 1, any_tag=True)
+    if split:
+        scenario.write(model.CHANNEL_BASE + 24, model.channel_value(True, False, 0))
+        scenario.write(model.CHANNEL_BASE + 31, model.channel_value(True, True, 1))
+        configure_rows(scenario, OTU, range(6, 8), 24, tag=3)
+        configure_rows(scenario, FLEXO, range(6, 8), 31, any_tag=True)
     scenario.write(model.OTU_WRITE, 0xFF08)
     scenario.write(model.FLEXO_WRITE, 0xFFFF)
 
@@ -554,8 +604,25 @@ def run_reset_ingress(name="reset_ingress", bit=1, kind="ingress"):
     scenario.make_streams({0: (True, (40, 200), []), 1: (False, (40, 200), [])})
     scenario.wait(max(b.cycle for b in scenario.beats))
     scenario.quiesce()
+
+    # a quiet ingress reset clears SLICE_TAGS, which then reads 0 from the release on
+    if kind == "ingress":
+        full = (1 << 64) - 1
+        tags = [0] * 8
+        for beat in sorted(scenario.beats, key=lambda b: b.cycle):
+            if beat.framer == OTU:
+                tags[beat.instance] = beat.slice_tag
+        scenario.read(model.SLICE_TAGS, value=sum(tag << (3 * k) for k, tag in enumerate(tags)), mask=full)
+        scenario.wait_responses()
+        # the bench's time after a quiesce is not known here, so these writes are not placed on an edge
+        quiet = scenario.write(model.CONTROL, 0x30 | bit) + 8
+        scenario.wait_responses()
+        scenario.resets.append(Reset(kind, quiet, scenario.write(model.CONTROL, 0x30) + 8))
+        for _ in range(6):
+            scenario.read(model.SLICE_TAGS, value=0, mask=full)
+        scenario.wait_responses()
     scenario.run_model()
-    scenario.final_reads([0, 1])
+    scenario.final_reads()
     return scenario
 
 
@@ -566,7 +633,7 @@ def run_reset_align():
 def run_reset_frame():
     scenario = Scenario("reset_frame", 5)
     scenario.start()
-    standard_channels(scenario)
+    standard_channels(scenario, split=True)
     scenario.setup_done()
     enable = scenario.write(model.CONTROL, 0x30, at=True)
     scenario.wait_responses()
@@ -594,18 +661,19 @@ def run_reset_frame():
     scenario.wait(release + 400)
     scenario.read(model.STATUS, mask=(1 << 64) - 1 - 0xFFFFFFFF | 0xF, value=0xF)
     scenario.beats = light_traffic(scenario, start, release + 4000)
-    scenario.make_streams({0: (True, (40, 200), []), 1: (False, (40, 200), [])})
+    scenario.make_streams({0: (True, (40, 200), []), 1: (False, (40, 200), []), 24: (False, (20, 120), []),
+                           31: (True, (20, 120), [])})
     scenario.wait(max(b.cycle for b in scenario.beats))
     scenario.quiesce()
     scenario.run_model()
-    scenario.final_reads([0, 1])
+    scenario.final_reads()
     return scenario
 
 
 def run_reset_rst():
     scenario = Scenario("reset_rst", 6)
     scenario.start()
-    standard_channels(scenario)
+    standard_channels(scenario, split=True)
     scenario.setup_done()
     enable = scenario.write(model.CONTROL, 0x30, at=True)
     scenario.wait_responses()
@@ -633,16 +701,17 @@ def run_reset_rst():
     scenario.read(model.CHANNEL_BASE)
     for counter in range(6):
         scenario.read(model.counter_address(0, counter), check=CHECK_TALLY, param=(counter << 8))
-    standard_channels(scenario)
+    standard_channels(scenario, split=True)
     scenario.wait_responses()
     again = scenario.write(model.CONTROL, 0x30, at=True)
     scenario.resets.append(Reset("rst", low, release))
     scenario.beats = light_traffic(scenario, start, again + 4000)
-    scenario.make_streams({0: (True, (40, 200), []), 1: (False, (40, 200), [])})
+    scenario.make_streams({0: (True, (40, 200), []), 1: (False, (40, 200), []), 24: (False, (20, 120), []),
+                           31: (True, (20, 120), [])})
     scenario.wait(max(b.cycle for b in scenario.beats))
     scenario.quiesce()
     scenario.run_model()
-    scenario.final_reads([0, 1])
+    scenario.final_reads()
     return scenario
 
 
@@ -745,7 +814,7 @@ def run_divsync():
     scenario.wait(max([b.cycle for b in scenario.beats] + [scenario.now]))
     scenario.quiesce()
     scenario.run_model()
-    scenario.final_reads([], overruns=False)
+    scenario.final_reads(overruns=False)
     return scenario
 
 
@@ -796,7 +865,7 @@ def run_dual_tap():
     scenario.wait(max(b.cycle for b in scenario.beats))
     scenario.quiesce()
     scenario.run_model()
-    scenario.final_reads([2, 3, 4, 9])
+    scenario.final_reads()
     return scenario
 
 
@@ -852,7 +921,7 @@ def run_backlog():
     scenario.wait(max(b.cycle for b in scenario.beats))
     scenario.quiesce()
     scenario.run_model()
-    scenario.final_reads([0, 1, 5, 8, 9, 10, 11])
+    scenario.final_reads()
     return scenario
 
 
@@ -872,9 +941,9 @@ def abort_without_byte(stream):
     stream.frames += 1
 
 
-def error_plan(rng, fcs32):
+def error_plan(rng, fcs32, repeat=2):
     steps = []
-    kinds = ["good", "fcs", "abort", "odd", "inside", "across", "long", "none"] * 2
+    kinds = ["good", "fcs", "abort", "odd", "inside", "across", "long", "none"] * repeat
     rng.shuffle(kinds)
     for kind in kinds:
         steps.append(lambda s: s.good(s.rng.randint(20, 90)))
@@ -897,29 +966,100 @@ def error_plan(rng, fcs32):
     return steps
 
 
+def segment_bits(rng, size, last_zero):
+    """size random bits as sent, stuffed, so that a run of five ones carries an extra zero on the line."""
+    bits = [rng.randrange(2) for _ in range(size)]
+    if last_zero:
+        bits[-1] = 0
+    return stuff(bits)
+
+
+def sweep(stream, kinds):
+    """Short segments closed by a flag or an abort, of every size ending at every bit of an eight-byte word.
+
+    kinds: (kind, sizes) pairs. fill: 1 to 7 bits, ignored. fill_abort: 1 to 7 bits and an abort, not counted.
+    short: 1 to 5 bytes, counted in LENGTH or ended with status 3. aborted: bytes and an abort, counted in ABORTS
+    or ended with status 2. Each next segment is the one that needs the least padding from where the stream stands.
+    """
+    rng = stream.rng
+    abort = [1] * 8 + FLAG_BITS
+    pending = []
+    for end in range(64):
+        for kind, sizes in kinds:
+            for size in sizes:
+                if kind == "fill":
+                    bits, closing = segment_bits(rng, size, False), FLAG_BITS
+                elif kind == "fill_abort":
+                    bits, closing = segment_bits(rng, size, True), abort
+                elif kind == "short":
+                    bits, closing = stuff(byte_bits(stream.payload(size))), FLAG_BITS
+                else:
+                    bits, closing = stuff(byte_bits(stream.payload(size))), abort
+                pending.append((end, bits, closing))
+
+    def padding(segment):
+        need = (segment[0] + 1 - len(segment[1]) - len(stream.bits)) % 64
+        if need % 8 and need < need % 8 + 8:
+            need += 64
+        return need
+
+    while pending:
+        segment = min(pending, key=padding)
+        pending.remove(segment)
+        end, bits, closing = segment
+        stream.align(64, (end + 1 - len(bits)) % 64)
+        stream.bits += bits + closing
+        stream.frames += 1
+    stream.flags(2)
+
+
+def segment_mix(stream, count):
+    """Short segments of random kind and size packed back to back, so that they fall at random bit positions."""
+    rng = stream.rng
+    abort = [1] * 8 + FLAG_BITS
+    for _ in range(count):
+        kind = rng.randrange(4)
+        if kind == 0:
+            bits, closing = segment_bits(rng, rng.randint(1, 7), False), FLAG_BITS
+        elif kind == 1:
+            bits, closing = segment_bits(rng, rng.randint(1, 7), True), abort
+        elif kind == 2:
+            bits, closing = stuff(byte_bits(stream.payload(rng.randint(1, 5)))), FLAG_BITS
+        else:
+            bits, closing = stuff(byte_bits(stream.payload(rng.randint(1, 3)))), abort
+        stream.bits += bits + closing
+        stream.frames += 1
+        if rng.random() < 0.3:
+            stream.fill(rng.randint(0, 7))
+
+
 def run_errors():
     scenario = Scenario("errors", 10)
     scenario.start()
-    scenario.write(model.CHANNEL_BASE + 0, model.channel_value(True, True, 0))
-    scenario.write(model.CHANNEL_BASE + 1, model.channel_value(True, False, 1))
-    scenario.write(model.CHANNEL_BASE + 2, model.channel_value(True, False, 1))
-    scenario.write(model.CHANNEL_BASE + 3, model.channel_value(True, True, 0))
-    configure_rows(scenario, OTU, range(0, 2), 0, tag=3)
-    configure_rows(scenario, OTU, range(2, 4), 2, tag=3)
-    configure_rows(scenario, FLEXO, range(0, 2), 1, any_tag=True)
-    configure_rows(scenario, FLEXO, range(2, 4), 3, any_tag=True)
+    # channel: fcs32, engine, framer, first instance
+    channels = {0: (True, 0, OTU, 0), 2: (False, 1, OTU, 2), 29: (False, 0, OTU, 4), 5: (True, 1, OTU, 6),
+                1: (False, 1, FLEXO, 0), 3: (True, 0, FLEXO, 2), 9: (False, 0, FLEXO, 4), 28: (True, 1, FLEXO, 6)}
+    for channel, (fcs32, engine, framer, first) in channels.items():
+        scenario.write(model.CHANNEL_BASE + channel, model.channel_value(True, fcs32, engine))
+        if framer == OTU:
+            configure_rows(scenario, OTU, range(first, first + 2), channel, tag=3)
+        else:
+            configure_rows(scenario, FLEXO, range(first, first + 2), channel, any_tag=True)
     scenario.write(model.OTU_WRITE, 0xFF08)
-    scenario.write(model.FLEXO_WRITE, 0x0FFF)
+    scenario.write(model.FLEXO_WRITE, 0xFFFF)
     scenario.write(model.MAX_LENGTH, 100)
     scenario.setup_done()
     enable = scenario.write(model.CONTROL, 0x30, at=True)
     scenario.wait_responses()
 
+    # every engine gets four channels of one word a row each, a row every 48 clk_1g cycles on both framers
     start = enable + 64
+    otu_period = 12
+    flexo_period = 48
     multiframe = 80
     beats_per_multiframe = 4 * multiframe
-    count = 6 * beats_per_multiframe
-    times = regular_times(start, 8, count)
+    count = 7 * beats_per_multiframe
+    times = regular_times(start, otu_period, count)
 
     # slice 3 misses the marker of the second multiframe, slice 5 goes silent in the third
     otu = framer_beats(OTU, times, multiframe=multiframe)
@@ -928,15 +1068,57 @@ def run_errors():
             beat.mfm = 0
     silent = range(2 * beats_per_multiframe + 8, 3 * beats_per_multiframe - 12)
     otu = [b for b in otu if not (b.instance == 5 and b.row in silent)]
-    flexo = framer_beats(FLEXO, regular_times(start + 2, 24, (count * 8) // 24), instances=range(4))
+
+    # FlexO instance 3 goes silent twice until the other queues overrun, and instance 2 gets a second beat one
+    # cycle after the overrun, so that two beats are dropped in consecutive cycles
+    flexo_times = regular_times(start + 2, flexo_period, count * otu_period // flexo_period)
+    flexo = framer_beats(FLEXO, flexo_times)
+    overrun_rows = []
+    for first in (40, 264):
+        flexo = [b for b in flexo if not (b.instance == 3 and first <= b.row < first + 72)]
+        overrun_rows.append(first + 64)
     scenario.beats = otu + flexo
+
+    # channel 2 on engine 1 disabled in the middle of a frame, then enabled again
+    disable_at = start + 2400
+    scenario.wait(disable_at)
+    disabled = scenario.write(model.CHANNEL_BASE + 2, model.channel_value(False, False, 1), at=True)
+    scenario.wait(disabled + 800)
+    scenario.write(model.CHANNEL_BASE + 2, model.channel_value(True, False, 1), at=True)
+    scenario.wait_responses()
+
+    # the segment sweeps run on the engine 1 channels of the last aligned OTUCn stretch
     rng = random.Random(11)
-    scenario.make_streams({channel: (fcs32, (20, 90), error_plan(rng, fcs32))
-                           for channel, fcs32 in ((0, True), (1, False), (2, False), (3, True))})
+    aligned = times[0][3 * beats_per_multiframe] + 1
+    plans = {channel: error_plan(rng, spec[0]) for channel, spec in channels.items()}
+    for channel in (1, 28):
+        plans[channel] = error_plan(rng, channels[channel][0], 1) + [lambda s: segment_mix(s, 1200)]
+    sweeps = {2: (("fill", range(1, 8)), ("fill_abort", range(1, 8))),
+              5: (("short", range(1, 6)), ("aborted", (1, 2)))}
+    for channel, kinds in sweeps.items():
+        stretch = scenario.bytes_before(channel, aligned) + 64
+        plans[channel] = (error_plan(rng, channels[channel][0], 1) + [lambda s, p=stretch: s.until(p)] +
+                          [lambda s, k=kinds: sweep(s, k)])
+    scenario.make_streams({channel: (spec[0], (20, 90), plans[channel]) for channel, spec in channels.items()},
+                          covers={2: disabled})
+    for row in overrun_rows:
+        time = flexo_times[2][row] + 1
+        extra = Beat(time, FLEXO, 2, 0, 0)
+        extra.row = 10 ** 6 + row
+        scenario.beats.append(extra)
+        scenario.violations.append(extra)
     scenario.wait(max(b.cycle for b in scenario.beats))
     scenario.quiesce()
     scenario.run_model()
-    scenario.final_reads([0, 1, 2, 3])
+
+    # the run is only worth its time when these happen
+    overruns = scenario.path.overruns[FLEXO]
+    if overruns[2] != 4 or overruns[0] != 2 or overruns[3] != 0:
+        raise ValueError("errors: FlexO overruns %r" % overruns)
+    for channel, status in ((2, 4), (9, 4), (28, 4), (1, 4), (5, 3), (29, 2), (5, 2)):
+        if scenario.expected_count(channel, status) == 0:
+            raise ValueError("errors: no frame of channel %d with status %d" % (channel, status))
+    scenario.final_reads()
     return scenario
 
 
@@ -962,8 +1144,12 @@ def run_backpressure():
     scenario.write(model.CHANNEL_BASE + 7, model.channel_value(True, False, 1))
     configure_rows(scenario, OTU, range(0, 2), 6, any_tag=True)
     configure_rows(scenario, FLEXO, range(0, 2), 7, any_tag=True)
-    scenario.write(model.OTU_WRITE, 0x030F)
-    scenario.write(model.FLEXO_WRITE, 0x03FF)
+    # the two later channels take one row in four, to keep the input below the block's saturated rate
+    configure_rows(scenario, OTU, range(2, 4), 0, tag=0)
+    configure_rows(scenario, FLEXO, range(2, 4), 14, slots=range(2), tag=0)
+    configure_rows(scenario, FLEXO, range(2, 4), 14, slots=range(2, 4), first_byte=2, tag=4)
+    scenario.write(model.OTU_WRITE, 0x0F0F)
+    scenario.write(model.FLEXO_WRITE, 0x0FFF)
     scenario.setup_done()
     enable = scenario.write(model.CONTROL, 0x30, at=True)
     scenario.wait_responses()
@@ -978,12 +1164,22 @@ def run_backpressure():
 
     # then ordinary frames with the egress held until the frame buffer is full
     slow = regular_times(ones_end + 400, 16, 1300)
-    otu = framer_beats(OTU, [burst[i] + slow[i] for i in range(8)], multiframe=8, instances=range(2))
-    flexo = framer_beats(FLEXO, [burst[i] + slow[i] for i in range(8)], instances=range(2))
+    otu = framer_beats(OTU, [burst[i] + slow[i] for i in range(8)], multiframe=8, instances=range(4))
+    flexo = framer_beats(FLEXO, [burst[i] + slow[i] for i in range(8)], instances=range(4))
     scenario.beats = otu + flexo
+
+    # two more channels join after the one-word frames and also lose frames for lack of a page
+    scenario.wait(ones_end)
+    scenario.write(model.CHANNEL_BASE + 0, model.channel_value(True, False, 0))
+    scenario.write(model.CHANNEL_BASE + 14, model.channel_value(True, True, 1))
+    # the egress is held twice, so that the buffer fills twice and open frames are cut each time
     ready_low = ones_end + 1200
     ready_high = ready_low + 8000
     scenario.wait(ready_low)
+    scenario.out_ready(0)
+    scenario.wait(ready_low + 4000)
+    scenario.out_ready(1)
+    scenario.wait(ready_low + 4400)
     scenario.out_ready(0)
     scenario.wait(ready_high)
     scenario.out_ready(1)
@@ -993,11 +1189,14 @@ def run_backpressure():
         one_word_frames(stream, 6 * 48)
         stream.flags(16)
 
-    scenario.make_streams({6: (False, (40, 300), [ones]), 7: (False, (40, 300), [ones])})
+    # the rows near the enables carry flags alone, so that every frame the bench misses was dropped for lack of a page
+    idle = [lambda s: s.flags(200)]
+    scenario.make_streams({6: (False, (40, 300), [ones]), 7: (False, (40, 300), [ones]), 0: (False, (40, 300), idle),
+                           14: (True, (40, 300), idle)})
     scenario.wait(max(b.cycle for b in scenario.beats))
     scenario.quiesce()
     scenario.run_model()
-    scenario.final_reads([6, 7])
+    scenario.final_reads()
     return scenario
 
 
@@ -1095,7 +1294,7 @@ def run_config():
     scenario.write(model.counter_address(0, model.COUNTER_GOOD), 0)
     scenario.read(model.counter_address(0, model.COUNTER_GOOD), check=CHECK_TALLY, param=0)
     scenario.run_model()
-    scenario.final_reads([0, 1])
+    scenario.final_reads()
     return scenario
 
 

@@ -269,6 +269,10 @@ UNCERTAIN_CONFIG = (48, 8)
 FRAME_RESUME = 132
 UNCERTAIN_RESUME = (64, 32)
 
+# An overrun flushes the framer's queues from its clk_d2 side, so a beat one clk_1g cycle after it still finds
+# the queues as they were. The model flushes at once and keeps the old depths for that cycle.
+FLUSH_LAG = 1
+
 
 class Beat:
     __slots__ = ("cycle", "framer", "instance", "tag", "mfm", "slice_tag", "payload", "row")
@@ -357,6 +361,7 @@ class DataPath:
         self.queues = [[[] for _ in range(INSTANCES)] for _ in range(2)]
         self.counts = [[0] * INSTANCES for _ in range(2)]
         self.locked = [False, False]
+        self.flushing = [None, None]     # (cycle, depths before the flush)
         self.uncertain = []          # (low, high, channels or None)
         self.optional = []           # (low, high)
         self.dropped = []            # (low, high)
@@ -367,6 +372,7 @@ class DataPath:
         for framer in (OTU, FLEXO):
             self.queues[framer] = [[] for _ in range(INSTANCES)]
             self.locked[framer] = False
+            self.flushing[framer] = None
 
     def _lost(self, framer, time):
         owners = channel_framers(self.registers)
@@ -478,12 +484,21 @@ class DataPath:
                 valid[slot] = True
         count = 0 if beat.mfm else (self.counts[framer][instance] + 1) % 256
         queue = self.queues[framer][instance]
-        if len(queue) >= DESKEW_DEPTH:
+        flushing = self.flushing[framer]
+        if flushing is not None and beat.cycle - flushing[0] > FLUSH_LAG:
+            self.flushing[framer] = flushing = None
+        depth = flushing[1][instance] if flushing is not None else len(queue)
+        if depth >= DESKEW_DEPTH:
             self.overruns[framer][instance] += 1
             if self.locked[framer]:
                 self.locked[framer] = False
                 self._lost(framer, beat.cycle)
+            if flushing is None:
+                self.flushing[framer] = (beat.cycle, [len(q) for q in self.queues[framer]])
+                self.queues[framer] = [[] for _ in range(INSTANCES)]
             return framer
+        if flushing is not None:
+            raise ValueError("beat at %d written while the queues of framer %d are flushed" % (beat.cycle, framer))
         self.counts[framer][instance] = count
         queue.append(Entry(data, valid, beat.tag, beat.mfm, count, beat.cycle))
         return framer
@@ -550,6 +565,7 @@ class DataPath:
                         self.queues[framer] = [[] for _ in range(INSTANCES)]
                         self._lost(framer, time)
                         self.locked[framer] = False
+                        self.flushing[framer] = None
                 elif reset.kind == "frame":
                     self._all("reset", time)
                 elif reset.kind == "rst":

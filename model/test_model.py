@@ -239,6 +239,32 @@ class DataPathTest(unittest.TestCase):
         path = DataPath().run(sorted(beats, key=lambda b: b.cycle), self.setup(), [])
         self.assertEqual(path.align_loss[OTU], 1)
 
+    def test_overrun_flush(self):
+        # FlexO, two instances, every tag written; instance 1 stops, so instance 0 fills and overruns
+        writes = [(1, model.CONTROL, 0x20), (1, model.FLEXO_WRITE, 0x03FF), (1, model.CHANNEL_BASE, 0x01)]
+        writes += [(1, model.slot_address(model.FLEXO, i, 0), model.slot_value(0, 0, any_tag=True)) for i in range(2)]
+        beats = []
+        for n in range(120):
+            for instance in (0, 1):
+                if instance == 1 and n >= 16:
+                    continue
+                beats.append(Beat(10 + 8 * n, model.FLEXO, instance, n % 8, int(n % 8 == 0), 0, [n, 0, 0, 0]))
+        overrun = 10 + 8 * (16 + 64)
+        late = Beat(overrun + 1, model.FLEXO, 0, 0, 0, 0, [0] * 4)
+        path = DataPath().run(sorted(beats + [late], key=lambda b: b.cycle), writes, [])
+        self.assertEqual(path.overruns[model.FLEXO][:2], [2, 0])
+
+        # the queues are flushed, so the markers already queued do not align the framer on stale entries
+        self.assertEqual([item.kind for item in path.items[0]].count("lost"), 1)
+        late.cycle += 1
+        path = DataPath().run(sorted(beats + [late], key=lambda b: b.cycle), writes, [])
+        self.assertEqual(path.overruns[model.FLEXO][:2], [1, 0])
+
+        # a beat that is not dropped during the flush could land on either side of it
+        other = Beat(overrun + 1, model.FLEXO, 1, 0, 0, 0, [0] * 4)
+        with self.assertRaises(ValueError):
+            DataPath().run(sorted(beats + [other], key=lambda b: b.cycle), writes, [])
+
 
 if __name__ == "__main__":
     unittest.main()

@@ -871,6 +871,9 @@ module mcp_tb;
       return;
     end
     final_frames();
+    if (failed) begin
+      return;
+    end
     if ((flags & FLAG_EXPECT_FULL) != 0 && frames_buffer_full == 0 && skipped_total() == 0) begin
       fail("the frame buffer never filled");
     end
