@@ -128,3 +128,9 @@ Bench runs are started with ``+test=NAME``, and ``make model`` runs the Murphi m
      - The response path and the egress output flops reset only with ``rst_n``. An offered word stays until taken, and
        every frame started on the egress is ended by a word with status 6.
      - ``+test=reset_frame``
+
+At commit d561896 all twelve bench runs pass under ``signoff run signoff/mcp.toml --only bench``. ``make model`` was
+run once, before the engine and queue-manager RTL settled: both models passed and each of the eleven deliberate-bug
+variants failed on the property it breaks. The queue-pages model checks a variant of the design's hold rule, as the
+model-checking notes say. The scripts of rows 7 and 10 run in ``make checks``; the clock-tree script has no built
+tree to judge yet.

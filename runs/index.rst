@@ -1,0 +1,38 @@
+====
+Runs
+====
+
+One row a flow run, newest last. WNS and TNS are setup figures at SS with OCV and the requirements' uncertainty, in
+ps, for clk_1g / clk_d2 / clk_d4; before the clock tree the clocks are ideal. A dash means the stage was not reached.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 9 10 20 10 8 8 6 15
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area
+   * - synth_first (``synth_first.rst``)
+     - 84a35e2
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 111,308 cells, 21,164 um2 (ENGINES = 2)
+   * - synth_domains (``synth_domains.rst``)
+     - 1b2a6ea
+     - synthesis
+     - +390 / +390 / +652 (no wires)
+     - 0
+     - \-
+     - \-
+     - \-
+     - 103,857 cells
