@@ -32,8 +32,8 @@ foreach library [$db getLibs] {
 set site_width [microns [$site_object getWidth]]
 set row_height [microns [$site_object getHeight]]
 set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
-set steps [expr {round(sqrt($core_target * $core_aspect) / $core_height_step)}]
-set core_height [expr {($steps | 1) * $core_height_step}]
+set steps [expr {sqrt($core_target * $core_aspect) / $core_height_step}]
+set core_height [expr {(2 * round(($steps - 1) / 2) + 1) * $core_height_step}]
 set core_width [expr {round($core_height / $core_aspect / $site_width) * $site_width}]
 puts [format "cells %.1f um2, macros %.1f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
 
@@ -152,20 +152,31 @@ foreach inst $context {
 # HALOS AND CHANNELS
 # The halo keeps standard cells off the macro edges, which leaves pin access and room for
 # hold buffers. The channels between deskew pairs carry the write buses of the east column
-# and the read buses of the west column, so they get soft blockages: the placer keeps logic
-# out of them, and repair can still put buffers there.
+# and the read buses of the west column. A narrow channel gets a soft blockage over its whole
+# length, a wide one only at its two mouths, so the placer keeps logic out of the entrances
+# and repair can still put buffers there.
 set halo [dbu $macro_halo]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         $inst setHalo $halo $halo $halo $halo 0
     }
 }
+set channel_west $west_column
+set channel_east [expr {$east_column + $deskew_width}]
 for {set pair 0} {$pair < 3} {incr pair} {
     set bottom [expr {[lindex $pair_bottoms $pair] + $deskew_height}]
     set top [lindex $pair_bottoms [expr {$pair + 1}]]
-    set blockage [odb::dbBlockage_create $block [dbu $west_column] [dbu $bottom] \
-        [dbu [expr {$east_column + $deskew_width}]] [dbu $top]]
-    $blockage setSoft
+    if {$top - $bottom < $narrow_channel} {
+        set spans [list [list $channel_west $channel_east]]
+    } else {
+        set spans [list [list $channel_west [expr {$channel_west + $channel_mouth}]] \
+            [list [expr {$channel_east - $channel_mouth}] $channel_east]]
+    }
+    foreach span $spans {
+        set blockage [odb::dbBlockage_create $block [dbu [lindex $span 0]] [dbu $bottom] \
+            [dbu [lindex $span 1]] [dbu $top]]
+        $blockage setSoft
+    }
 }
 
 # FREE EDGE SPANS

@@ -39,6 +39,22 @@ foreach inst [$block getInsts] {
 }
 puts "scan flops: $swapped"
 
+# TIE CELLS
+# Synthesis leaves one tie cell for each constant, whose net then spans the block. Each load
+# gets its own tie cell instead.
+set tie_masters {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match TIE* $master] && $master ni $tie_masters} {
+        lappend tie_masters $master
+    }
+}
+foreach master $tie_masters {
+    set port [lindex [get_lib_pins */$master/*] 0]
+    set library [get_name [get_property [get_property $port lib_cell] library]]
+    repair_tie_fanout $library/$master/[get_name $port]
+}
+
 free_tied_gate_enables
 read_sdc $func_sdc
 set_parasitics_estimate
@@ -88,13 +104,17 @@ foreach inst [$block getInsts] {
     dict lappend groups $root [list [hilbert_index $x $y $curve_order] $inst $center_x]
 }
 
-# The root counter's tree is the one whose net also clocks the divider gates.
+# The root counter's tree is the one whose net also clocks the divider gates in the clock root.
 set ordered_groups {}
+set counter_root ""
 dict for {root members} $groups {
     set root_counter 0
     foreach iterm [[$block findNet $root] getITerms] {
-        if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        set inst [$iterm getInst]
+        if {[string match ICG* [[$inst getMaster] getName]] && [regexp $clock_root_pattern [$inst getName]]
+            && [[$iterm getMTerm] getName] eq "CLK"} {
             set root_counter 1
+            set counter_root $root
         }
     }
     set mean_x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / [llength $members]}]
@@ -116,6 +136,18 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     lappend chains [lrange $sequence $start [expr {$start + $length - 1}]]
     incr start $length
 }
+
+# The output port is timed in functional mode, so each chain is turned to end at its southern
+# end, next to the scan pins. The chain that starts with the root counter keeps its direction,
+# so that a lockup latch follows the counter.
+set chains [lmap members $chains {
+    set first [lindex [instance_center [lindex $members 0 0]] 1]
+    set last [lindex [instance_center [lindex $members end 0]] 1]
+    if {$first < $last && [lindex $members 0 1] ne $counter_root} {
+        set members [lreverse $members]
+    }
+    set members
+}]
 
 # No chain may end on a flop that could be a synchronizer's first stage. Such a tail trades
 # places with the nearest earlier flop of the same tree that is not one.

@@ -1,0 +1,67 @@
+SHIFT_SDC ?= constraints/mcp_shift.sdc
+VIEWS := $(BUILD)/views
+
+.PHONY: cts route finish views eco
+
+cts: $(BUILD)/5_cts.odb
+route: $(BUILD)/6_route.odb
+finish: $(BUILD)/final.gds
+views: $(VIEWS)/mcp.lef $(VIEWS)/mcp_SS.lib $(VIEWS)/mcp_FF.lib $(VIEWS)/mcp_shift.sdc
+eco: $(BUILD)/7_eco.odb
+
+# CONTENT STAMPS
+$(STAMPS)/cts.sha256: $(BUILD)/4_place.odb $(FUNC_SDC) flow/mcp/clock.tcl $(FLOW_SETUP) FORCE
+	$(stage_stamp)
+
+$(STAMPS)/route.sha256: $(BUILD)/5_cts.odb $(FUNC_SDC) flow/mcp/route.tcl $(FLOW_SETUP) FORCE
+	$(stage_stamp)
+
+$(STAMPS)/finish.sha256: $(BUILD)/6_route.odb flow/mcp/finish.tcl $(FLOW_SETUP) FORCE
+	$(stage_stamp)
+
+$(STAMPS)/views.sha256: $(BUILD)/final.odb $(FUNC_SDC) $(SHIFT_SDC) flow/mcp/views.tcl $(FLOW_SETUP) FORCE
+	$(stage_stamp)
+
+# The ECO reads the parasitics that signoff extracted from final.odb, so it runs after a
+# signoff run and again whenever those change.
+ECO_SPEF ?= build/signoff/mcp/parasitics
+$(STAMPS)/eco.sha256: $(BUILD)/final.odb $(ECO_SPEF)/SS.spef $(ECO_SPEF)/FF.spef $(FUNC_SDC) \
+		flow/mcp/eco.tcl $(FLOW_SETUP) FORCE
+	$(stage_stamp)
+
+$(ECO_SPEF)/%.spef:
+	@echo "$@ is missing: run signoff on $(BUILD)/final.odb first"; exit 1
+
+# STAGES
+$(BUILD)/5_cts.odb: $(STAMPS)/cts.sha256
+	$(call run_stage,flow/mcp/clock.tcl,5_cts)
+
+# Detailed routing saves 6_grt.odb on the way, and stops there when global routing overflows.
+$(BUILD)/6_route.odb: $(STAMPS)/route.sha256
+	$(call run_stage,flow/mcp/route.tcl,6_route)
+
+$(BUILD)/final.odb $(BUILD)/final.gds &: $(STAMPS)/finish.sha256
+	$(call run_stage,flow/mcp/finish.tcl,final)
+
+$(BUILD)/7_eco.odb: export ECO_SPEF := $(ECO_SPEF)
+$(BUILD)/7_eco.odb: $(STAMPS)/eco.sha256
+	$(call run_stage,flow/mcp/eco.tcl,7_eco)
+
+# HAND-OFF VIEWS
+# One session a view. The timing models read the parasitics that the abstract session wrote.
+$(VIEWS)/mcp.lef: export VIEW := abstract
+$(VIEWS)/mcp.lef: $(STAMPS)/views.sha256
+	$(call run_stage,flow/mcp/views.tcl,views_abstract)
+
+$(VIEWS)/mcp_SS.lib: export VIEW := SS
+$(VIEWS)/mcp_SS.lib: $(VIEWS)/mcp.lef
+	$(call run_stage,flow/mcp/views.tcl,views_SS)
+
+$(VIEWS)/mcp_FF.lib: export VIEW := FF
+$(VIEWS)/mcp_FF.lib: $(VIEWS)/mcp.lef
+	$(call run_stage,flow/mcp/views.tcl,views_FF)
+
+$(VIEWS)/mcp_shift.sdc: export VIEW := shift
+$(VIEWS)/mcp_shift.sdc: export SHIFT_SDC := $(SHIFT_SDC)
+$(VIEWS)/mcp_shift.sdc: $(VIEWS)/mcp.lef
+	$(call run_stage,flow/mcp/views.tcl,views_shift)

@@ -1,0 +1,14 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+read_stage 6_route SS
+
+# FILL
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+report_design_area
+
+# FINAL DATABASE AND LAYOUT
+save_stage final
+write_def $build/final.def
+stream_gds $build/final.def $build/final.gds
