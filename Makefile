@@ -61,3 +61,11 @@ test: function early check-floorplan check-floorplan-bad
 -include flow/backend.mk
 
 -include scripts/checks.mk
+
+# LAYOUT PICTURE
+# doc/mcp_place.png is drawn from the placed database by these two scripts.
+.PHONY: picture
+picture: $(BUILD)/4_place.odb
+	PICTURE_DB=$(BUILD)/4_place.odb PICTURE_DATA=$(BUILD)/reports/picture.txt \
+	    $(OPENROAD) -no_init -no_splash -exit scripts/layout_picture.tcl > $(BUILD)/logs/picture.log 2>&1
+	$(PYTHON) scripts/layout_picture.py $(BUILD)/reports/picture.txt doc/mcp_place.png

@@ -36,3 +36,30 @@ ps, for clk_1g / clk_d2 / clk_d4; before the clock tree the clocks are ideal. A 
      - \-
      - \-
      - 103,857 cells
+   * - place_first (``place_lead.rst``, first column)
+     - working tree before 84a35e2
+     - placement
+     - +178 / +103 / +286
+     - 0
+     - +23.8
+     - \-
+     - \-
+     - 111,308 cells, 53.4% placed
+   * - cts_first (``cts_first.rst``)
+     - fe9e20b (scripts)
+     - clock tree, no repair
+     - -380 / +52 / +203
+     - \-
+     - -157
+     - 0 (global route)
+     - \-
+     - skew 317 ps
+   * - place_lead (``place_lead.rst``)
+     - fe9e20b
+     - placement
+     - +175 / +74 / +276
+     - 0
+     - +24.1
+     - \-
+     - \-
+     - 104,680 cells, 53.0% placed

@@ -1,0 +1,93 @@
+# mcp: management-channel processor
+
+`mcp` is the OTUCn/FlexO management-channel processor of one line port of a dual-800G coherent transport DSP, in the
+ASAP7 kit. It takes the overhead taps of the port's OTUCn framer (eight 100G slices, 1024 bits a clk_1g beat) and
+FlexO framer (eight instances, 256 bits a beat), picks the management bytes (GCC0, GCC1/GCC2, the FlexO communication
+channel and operator-assigned bytes), deskews and orders them into up to 32 channels, delineates their HDLC frames
+(flag hunt, zero-bit deletion, abort, FCS-16/FCS-32) in two engines, and sends the frames on a 64-bit valid/ready
+management egress. Configuration commands arrive on a 64-bit ingress and are answered on the egress. The block runs at
+1.0 GHz at the taps with on-block divide-by-2 and divide-by-4 clocks, and holds 13 SRAM macros.
+
+![Placed block](doc/mcp_place.png)
+
+The picture is the placed database of run `place_lead` (see `runs/`), drawn by `make picture`: macros in grey,
+standard-cell density in green, west edge on the left, the deskew macro columns beside the tap strip.
+
+## Status
+
+The design is **not signed off**. The full RTL at ENGINES = 2 passes its testbench and mutant bars, and the block is
+synthesized, floorplanned, given its power grid and placed, with 16 scan chains stitched, and placed timing meets every
+clock. The clock trees miss their insertion and skew targets so far, and routing, GDS and the hand-off views are not
+built on the block yet, so most sign-off checks have not run and no whole `signoff run` has been made.
+The open items are the unmeasured rows of the table below.
+
+| target (the specification's) | measured | run and commit |
+|---|---|---|
+| egress throughput, workload, ENGINES = 2: at least 0.9 words a clk_d4 cycle | 0.9615 | `signoff --only bench`, commit d561896 |
+| closing latency, no contention: at most 16 clk_d4 cycles | 13.25 (worst frame) | same |
+| mutants: 26 of 30 over all modules, 14 of 20 in control logic | 26 of 30, 19 of 20 | `signoff --only mutants`, commit d561896 |
+| cells: about 50,000 (an estimate) | 104,680 after synthesis | run `place_lead`, commit fe9e20b |
+| starting utilization 53%, 1.5:1 outline | 52.8% at the start, 53.0% placed, core 166.32 x 249.48 um | run `place_lead`, commit fe9e20b |
+| placed setup, within 5% of each period (clk_1g 50 ps, clk_d2 100 ps, clk_d4 200 ps) | WNS +175 / +74 / +276 ps, no failing endpoint (SS, OCV, ideal clocks) | run `place_lead`, commit fe9e20b |
+| SLVT share at most 32% of cells | 2 of 102,026 placed cells | run `place_lead` |
+| insertion delay 350 ps (clk_1g), 420 ps (divided), skew 80 ps | missed on the first trees: 255 to 572 ps, skew 317 ps | run `cts_first` (an earlier netlist) |
+| setup and hold per clock pair, both modes, SS and FF, routed | not measured: not routed | |
+| static IR drop at most 2% a rail | not measured | |
+| routing on M1 to M7 | placed database only: signal layers set to M2 to M7, supply pins on M7 | `scripts/check_floorplan.py` |
+
+ENGINES is 2. Synthesis gave 88,755 cells with one engine, 111,308 with two and 136,124 with three (`runs/synth_first.rst`,
+an earlier RTL). One engine is nearest to the 50,000-cell estimate, but it cannot carry the workload's two channels at
+0.9 words a cycle (an engine runs at about half rate on alternating channels, specification section Throughput), so
+the block keeps two. The estimate was missed because the per-channel state of the queue manager, the 210 counters of
+the management port and the bit-level engines take far more logic than the plan assumed; `runs/` records the cuts made
+so far.
+
+The locked limits give a planned size of 100,000 cells, while the requirements estimate about 50,000. The size
+check allows 1.5 times the planned figure, so the netlist passes it either way; we list the difference here rather
+than as an open item, since nothing fails on it.
+
+## Known weaknesses
+
+* The mutant check meets its bar over all modules with no margin (26 of 30). Five survivors show no effect at the ports
+  in the runs tried: a buffer-drop counter restart on channel 0, a segment-length case on engine 1, a disable of an
+  engine-1 channel, the clock root's step counter and a power-only enable of engine 0.
+* The byte order's row-ready signal is combinational from the feed queues to the deskew read pointers; it is the
+  worst clk_d2 path after placement (+74 ps) and must be watched after the clock tree.
+* Icarus 13 cannot compile some indexed selects of the RTL, so `scripts/four_state.py` simulates the RTL as Yosys
+  elaborates it, which is more pessimistic than the source.
+* The flow's placed netlist has 1,064 tie cells (constant flop inputs and the unused deskew entry bits), which are
+  still to be looked at.
+* Coverage is not in CI yet; it joins at RTL freeze.
+
+## Tools
+
+The project needs, on the PATH: the `signoff` command (the project's sign-off: only its SIGNOFF PASS signs the block
+off), Verilator 5, Yosys 0.69 with read_slang, OpenROAD with OpenSTA, Icarus Verilog 13, Python 3.11, and the ASAP7
+platform of OpenROAD-flow-scripts under `$FLOW_HOME`. `make model` also needs rumur (Debian package `rumur`) and a C
+compiler.
+
+## Use
+
+| command | what it does |
+|---|---|
+| `make test` | the landing test that CI runs: `signoff --only lock,design,bench,mutants`, synthesis, floorplan, power grid and placement, `signoff --early` on the placed database, and the floorplan and scan rules with their failing case |
+| `make synth`, `make floorplan`, `make pdn`, `make place` | the flow stages, each saving a database in `build/mcp/`; a stage is redone when the content of its inputs changes |
+| `make checks`, `make checks-bad` | the project's own checks (four-state run, scan shift, clock tree, clock pairs, cell mix) and their failing cases |
+| `make model`, `make model-bug` | the Murphi models of the engine context pipeline and the queue manager's pages, and their deliberate-bug variants (outside CI) |
+
+`make signoff` (every stage to GDS, then `signoff run signoff/mcp.toml` and the project's scripts) is not written yet,
+because the back end of the flow is not finished.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module a file; `rtl/macros/` holds the project's models of the four SRAM macros |
+| `tb/`, `model/`, `tests/cases/` | the self-checking testbench, the Python reference model with its vector generator, and the generated vectors |
+| `murphi/` | model-checking of the engine context pipeline and the queue manager's pages |
+| `constraints/` | one SDC a mode (`func`, `shift`) |
+| `flow/` | the Tcl flow library (`flow/lib/`) and the block's stage scripts (`flow/mcp/`), driven by make |
+| `scripts/` | the project's own checks |
+| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `doc/` | the specification (`plan.rst` with `budgets.rst`), the interface, the design review, model checking and integration notes |
+| `runs/` | the table of runs and a record of each run that decided something |
