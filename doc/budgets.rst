@@ -8,6 +8,10 @@ We size the block for about 50,000 cells with ``ENGINES`` = 2. Taking a sixth of
 um2) and the rest at an average of 0.07 um2, the standard cells need about 6,000 um2 (3,040 um2 of flops and 2,920 um2
 of logic). This is an estimate, and the first synthesis fixes it.
 
+The first synthesis gave far more: 104,680 cells and about 14,700 um2 of standard cells at ``ENGINES`` = 2 (run
+``place_lead``). The flow sizes the core from the synthesized area at 53%, which gives 166.32 um by 249.48 um. The
+derivations below keep the planned figures, and their positions scale with the core.
+
 The 13 macros take 7,115 um2, from the kit's LEF sizes:
 
 .. list-table::
