@@ -6,7 +6,10 @@ FLOW_THREADS ?= 8
 OPENROAD ?= openroad
 PYTHON ?= python3
 
-FLOW_SETUP := flow/mcp/setup.tcl $(sort $(wildcard flow/lib/*.tcl))
+# The stages up to placement read no back-end setting, so a change to the clock tree, routing
+# or fill settings does not place the block again.
+FRONT_SETUP := flow/mcp/setup.tcl $(filter-out flow/lib/backend.tcl,$(sort $(wildcard flow/lib/*.tcl)))
+FLOW_SETUP := $(FRONT_SETUP) flow/lib/backend.tcl flow/mcp/backend_setup.tcl
 STAMPS := $(BUILD)/stamps
 FLOW_ENV := BUILD=$(BUILD) ENGINES=$(ENGINES) NETLIST=$(NETLIST) FUNC_SDC=$(FUNC_SDC) THREADS=$(FLOW_THREADS)
 
@@ -33,13 +36,13 @@ define run_stage
 		|| { tail -n 30 $(BUILD)/logs/$(2).log; exit 1; }
 endef
 
-$(STAMPS)/floorplan.sha256: $(NETLIST) flow/mcp/floorplan.tcl $(FLOW_SETUP) FORCE
+$(STAMPS)/floorplan.sha256: $(NETLIST) flow/mcp/floorplan.tcl $(FRONT_SETUP) FORCE
 	$(stage_stamp)
 
-$(STAMPS)/pdn.sha256: $(BUILD)/2_floorplan.odb flow/mcp/pdn.tcl $(FLOW_SETUP) FORCE
+$(STAMPS)/pdn.sha256: $(BUILD)/2_floorplan.odb flow/mcp/pdn.tcl $(FRONT_SETUP) FORCE
 	$(stage_stamp)
 
-$(STAMPS)/place.sha256: $(BUILD)/3_pdn.odb $(FUNC_SDC) flow/mcp/place.tcl $(FLOW_SETUP) FORCE
+$(STAMPS)/place.sha256: $(BUILD)/3_pdn.odb $(FUNC_SDC) flow/mcp/place.tcl $(FRONT_SETUP) FORCE
 	$(stage_stamp)
 
 $(STAMPS)/floorplan_report.sha256: $(BUILD)/4_place.odb scripts/floorplan_report.tcl $(FLOW_SETUP) FORCE

@@ -1,4 +1,4 @@
-source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] backend_setup.tcl]
 
 read_stage final {SS FF}
 set block [ord::get_db_block]

@@ -1,4 +1,4 @@
-source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] backend_setup.tcl]
 
 read_stage 5_cts {SS FF}
 set ::clock_tree_built 1

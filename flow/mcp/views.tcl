@@ -1,4 +1,4 @@
-source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] backend_setup.tcl]
 
 # Each view is written in a session of its own: with both corners loaded, the fast Liberty
 # would get the slow clock-to-output and hide hold misses at the chip level.
