@@ -320,7 +320,8 @@ proc clock_sink_arrivals {scene} {
             }
         }
         if {$late ne ""} {
-            lappend arrivals [list $name $clock $early $late]
+            set iterm [sta::sta_to_db_pin $pin]
+            lappend arrivals [list $name $clock $early $late [iterm_full_name $iterm]]
         }
     }
     return $arrivals
@@ -457,4 +458,274 @@ proc stream_gds {def gds} {
         error "GDS streaming failed, see $log: $message"
     }
     puts "GDS written: $gds"
+}
+
+# TREE BALANCE
+# Clock cells are the buffers and gates of the trees. Every other clock pin below them is a sink.
+proc is_clock_tree_cell {inst} {
+    return [regexp {^(BUF|ICG|CKINV|INV)} [[$inst getMaster] getName]]
+}
+
+proc net_input_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+# Clock gates get a stronger and faster master. The wrapper's ICGx1 drove only its own
+# two-level tree, which added about 60 ps under every gate.
+proc size_clock_gates {master_name} {
+    set master [[ord::get_db] findMaster $master_name]
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]] && [[$inst getMaster] getName] ne $master_name} {
+            $inst swapMaster $master
+            incr count
+        }
+    }
+    puts "clock gates on $master_name: $count"
+}
+
+# The builder's balancing buffers (delaybuf_*) are removed, and each tree is balanced again
+# below by balance_clock_arrivals, which delays only the branches that need it.
+proc remove_balance_buffers {} {
+    set block [ord::get_db_block]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![string match delaybuf_* [$inst getName]]} {
+            continue
+        }
+        set input [[lindex [signal_inputs $inst] 0] getNet]
+        set output [[$inst getFirstOutput] getNet]
+        foreach iterm [net_input_loads $output] {
+            $iterm disconnect
+            $iterm connect $input
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        incr count
+    }
+    puts "balancing buffers removed: $count"
+}
+
+# Buffers and sinks below a net, through buffers only.
+proc buffered_subtree {net} {
+    set buffers {}
+    set sinks {}
+    set pending [list $net]
+    while {[llength $pending] > 0} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [net_input_loads $net] {
+            set inst [$iterm getInst]
+            if {[string match BUF* [[$inst getMaster] getName]]} {
+                lappend buffers $inst
+                set output [$inst getFirstOutput]
+                if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                    lappend pending [$output getNet]
+                }
+            } else {
+                lappend sinks $iterm
+            }
+        }
+    }
+    return [list $buffers $sinks]
+}
+
+# A gate with a small, compact group of sinks drives them straight, without the builder's
+# subtree, so gated sinks come about one buffer level after the free ones.
+proc collapse_gated_subtrees {max_sinks max_span} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]] || [regexp {^u_clock_root[./]} [$inst getName]]} {
+            continue
+        }
+        set output [$inst getFirstOutput]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+            continue
+        }
+        set net [$output getNet]
+        lassign [buffered_subtree $net] buffers sinks
+        if {[llength $buffers] == 0 || [llength $sinks] > $max_sinks} {
+            continue
+        }
+        set xs {}
+        set ys {}
+        foreach iterm $sinks {
+            lassign [iterm_location $iterm] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        lassign [instance_center $inst] x y
+        lappend xs $x
+        lappend ys $y
+        set span [microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                                  + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+        if {$span > $max_span} {
+            continue
+        }
+        foreach iterm $sinks {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        set outputs {}
+        foreach buffer $buffers {
+            set output [$buffer getFirstOutput]
+            if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                lappend outputs [[$output getNet] getName]
+            }
+        }
+        set outputs [lsort -unique $outputs]
+        foreach buffer [lsort -unique $buffers] {
+            odb::dbInst_destroy $buffer
+        }
+        foreach name $outputs {
+            set output [[ord::get_db_block] findNet $name]
+            if {$output ne "NULL" && [llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0} {
+                odb::dbNet_destroy $output
+            }
+        }
+        incr count
+    }
+    puts "gates driving their sinks straight: $count"
+}
+
+# Late rise arrival of every sink in one scene, keyed by the database pin's name.
+proc sink_arrival_table {scene} {
+    set table [dict create]
+    foreach entry [clock_sink_arrivals $scene] {
+        lassign $entry name clock early late db_name
+        dict set table $db_name $late
+    }
+    return $table
+}
+
+proc iterm_full_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Smallest delay that every sink below a tree cell still needs to reach the target, in ps.
+# Sinks without an arrival (the root counter) ask for nothing.
+proc needed_delay {net arrivals target needs} {
+    upvar $needs need
+    set least ""
+    foreach iterm [net_input_loads $net] {
+        set inst [$iterm getInst]
+        if {[is_clock_tree_cell $inst] && [$inst getFirstOutput] ne "NULL" && [[$inst getFirstOutput] getNet] ne "NULL"} {
+            set value [needed_delay [[$inst getFirstOutput] getNet] $arrivals $target need]
+            dict set need [$inst getName] $value
+        } else {
+            set name [iterm_full_name $iterm]
+            if {![dict exists $arrivals $name]} {
+                continue
+            }
+            set value [expr {$target - [dict get $arrivals $name]}]
+        }
+        if {$value ne "" && ($least eq "" || $value < $least)} {
+            set least $value
+        }
+    }
+    return $least
+}
+
+# Delay cells go in front of each tree cell whose whole subtree is early by more than the step,
+# highest in the tree first, so that a branch gets its delay once. The step is a measured
+# delay of one cell and is refined by a second round.
+proc insert_clock_delay {net above needs step delay_master count_name} {
+    upvar $count_name count
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $delay_master]
+    foreach iterm [net_input_loads $net] {
+        set inst [$iterm getInst]
+        if {![dict exists $needs [$inst getName]]} {
+            continue
+        }
+        set need [dict get $needs [$inst getName]]
+        if {$need eq ""} {
+            continue
+        }
+        set cells [expr {int(floor(($need - $above) * $::balance_fraction / $step))}]
+        set driven $net
+        lassign [$inst getLocation] x y
+        for {set index 0} {$index < $cells} {incr index} {
+            set name clock_delay_[incr count]
+            lappend ::balance_cells $name
+            set cell [odb::dbInst_create $block $master $name]
+            set output [odb::dbNet_create $block ${name}_out]
+            $output setSigType CLOCK
+            [lindex [signal_inputs $cell] 0] connect $driven
+            [$cell getFirstOutput] connect $output
+            $cell setLocation $x $y
+            $cell setPlacementStatus PLACED
+            set driven $output
+        }
+        if {$cells > 0} {
+            $iterm disconnect
+            $iterm connect $driven
+        }
+        insert_clock_delay [[$inst getFirstOutput] getNet] [expr {$above + $cells * $step}] $needs $step $delay_master count
+    }
+}
+
+# Each round measures every sink, sets the target at the latest one, and delays the early
+# branches. Nothing is ever made faster, so the target is the slowest branch of the trees.
+# Delay goes only below the tree heads: a later clock at a divider gate would let it take the
+# counter's next enable.
+proc balance_clock_arrivals {scene rounds tolerance step delay_master} {
+    set root [root_mux_net]
+    set count 0
+    set ::balance_cells {}
+    for {set round 1} {$round <= $rounds} {incr round} {
+        estimate_parasitics -placement
+        if {[llength $::balance_cells] > 0} {
+            set step [measured_cell_delay $::balance_cells]
+            puts [format "balance round %d: one delay cell takes %.1f ps" $round $step]
+        }
+        # The first round takes most of the delay on the estimated step, the later rounds the rest
+        set ::balance_fraction [expr {$round == 1 ? 0.7 : 1.0}]
+        set arrivals [sink_arrival_table $scene]
+        foreach iterm [net_input_loads $root] {
+            if {![is_clock_tree_cell [$iterm getInst]]} {
+                dict unset arrivals [iterm_full_name $iterm]
+            }
+        }
+        set values [dict values $arrivals]
+        set target [tcl::mathfunc::max {*}$values]
+        set low [tcl::mathfunc::min {*}$values]
+        puts [format "balance round %d: sinks %d, %.1f to %.1f ps" $round [llength $values] $low $target]
+        set needs [dict create]
+        needed_delay $root $arrivals [expr {$target - $tolerance}] needs
+        set before $count
+        foreach head [clock_tree_heads] {
+            insert_clock_delay [[$head getFirstOutput] getNet] 0 $needs $step $delay_master count
+        }
+        puts "balance round $round: delay cells added [expr {$count - $before}]"
+        if {$count == $before} {
+            break
+        }
+        detailed_placement
+    }
+}
+
+# Mean rise delay of the inserted delay cells, from input to output, in ps.
+proc measured_cell_delay {names} {
+    set total 0.0
+    set count 0
+    foreach name [lrange $names 0 199] {
+        set input [get_property [get_pins $name/A] arrival_max_rise]
+        set output [get_property [get_pins $name/Y] arrival_max_rise]
+        if {$input eq "" || $output eq ""} {
+            continue
+        }
+        set total [expr {$total + $output - $input}]
+        incr count
+    }
+    if {$count == 0} {
+        error "no timed delay cell among [llength $names]"
+    }
+    return [expr {$total / $count}]
 }

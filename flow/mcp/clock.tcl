@@ -7,6 +7,12 @@ set_parasitics_estimate
 set_wire_rc -clock -layer $clock_wire_layer
 set_repair_dont_use
 
+# CLOCK CELLS
+# Every clock gate is sized up to drive its own sinks, and the 1 GHz head buffer gets the
+# faster flavour of the root cells.
+size_clock_gates $clock_gate_master
+[[ord::get_db_block] findInst $clock_head_buffer_instance] swapMaster [[ord::get_db] findMaster $clock_head_buffer]
+
 # TREE HEADS
 set heads [clock_tree_heads]
 puts "root mux [[clock_root_mux] getName], tree heads: [lmap head $heads {$head getName}]"
@@ -39,6 +45,18 @@ drive_tree_trunks $heads
 
 # MACRO CLOCK PINS BACK ON THE TREE
 hang_macro_clocks $macro_clocks
+
+# BALANCE
+# The builder balances gated branches against free ones by delay buffers above the gates and
+# a two-level tree below each gate, which put the trees 100 to 150 ps over the window. Small
+# gated groups are driven by their gate straight, and the builder's delay buffers are replaced
+# by delay only where a branch is early.
+remove_balance_buffers
+collapse_gated_subtrees $gate_direct_sinks $gate_direct_span
+detailed_placement
+set ::clock_tree_built 1
+read_sdc $func_sdc
+balance_clock_arrivals SS $balance_rounds $balance_tolerance $balance_step $clock_delay_cell
 detailed_placement
 estimate_parasitics -placement
 report_clock_insertion 5_cts_tree SS
