@@ -55,12 +55,41 @@ early: $(BUILD)/4_place.odb
 	$(SIGNOFF) run signoff/mcp.toml --early $(BUILD)/4_place.odb --out $(SIGNOFF_OUT)/early
 
 # The landing test: the function checks, the flow through placement, the early constraint run on
-# the placed database, and the floorplan rules with their failing case.
-test: function early check-floorplan check-floorplan-bad
+# the placed database, the floorplan rules with their failing case, and code coverage.
+test: function early check-floorplan check-floorplan-bad coverage
 
 -include flow/backend.mk
 
 -include scripts/checks.mk
+
+# SIGN-OFF
+# Every step runs even when one before it failed, so that one run shows every miss. The
+# summary then sets the exit status. The failing cases take the final netlist as it stands
+# (-o), so that a flow that stopped is not started again.
+.PHONY: signoff
+signoff: THREADS = 8
+signoff: FLOW_THREADS = 8
+signoff: CHECKS = $(SIGNOFF_OUT)/checks
+signoff: SCAN_NETLIST = $(BUILD)/final.v
+signoff: FOUR_STATE_NETLIST = $(BUILD)/final.v
+signoff: CELL_MIX_DB = $(BUILD)/final.odb
+signoff: CLOCK_TREE_DB = $(BUILD)/final.odb
+signoff: CLOCK_PAIRS_DB = $(BUILD)/final.odb
+signoff: CHECK_PARASITICS = $(SIGNOFF_RUN)/parasitics
+signoff:
+	@rm -rf $(SIGNOFF_STEPS) $(SIGNOFF_OUT)/summary.txt
+	@$(call signoff_step,flow,$(MAKE) --no-print-directory views THREADS=$(THREADS) FLOW_THREADS=$(FLOW_THREADS))
+	@$(call signoff_step,signoff,$(SIGNOFF) run signoff/mcp.toml -j $(THREADS) -D build=$(BUILD) --out $(SIGNOFF_RUN))
+	@$(call signoff_step,four_state,$(RUN_FOUR_STATE))
+	@$(call signoff_step,four_state_netlist,$(RUN_FOUR_STATE_NETLIST))
+	@$(call signoff_step,scan_shift,$(RUN_SCAN_SHIFT))
+	@$(call signoff_step,clock_tree,$(RUN_CLOCK_TREE))
+	@$(call signoff_step,clock_pairs,$(RUN_CLOCK_PAIRS))
+	@$(call signoff_step,cell_mix,$(RUN_CELL_MIX))
+	@$(call signoff_step,failing_cases,$(MAKE) --no-print-directory -k checks-bad -o $(BUILD)/final.v \
+		CHECKS=$(CHECKS)/failing_cases FOUR_STATE_FAULT_NETLIST=$(BUILD)/final.v)
+	$(PYTHON) scripts/signoff_summary.py $(SIGNOFF_STEPS) $(SIGNOFF_OUT)/summary.txt \
+		flow signoff four_state four_state_netlist scan_shift clock_tree clock_pairs cell_mix failing_cases
 
 # LAYOUT PICTURE
 # doc/mcp_place.png is drawn from the placed database by these two scripts.
@@ -69,3 +98,5 @@ picture: $(BUILD)/4_place.odb
 	PICTURE_DB=$(BUILD)/4_place.odb PICTURE_DATA=$(BUILD)/reports/picture.txt \
 	    $(OPENROAD) -no_init -no_splash -exit scripts/layout_picture.tcl > $(BUILD)/logs/picture.log 2>&1
 	$(PYTHON) scripts/layout_picture.py $(BUILD)/reports/picture.txt doc/mcp_place.png
+
+-include scripts/coverage.mk

@@ -69,8 +69,8 @@ Top ports
      - 16
      - out
      - scan_clk
-     - chain outputs (tied low before scan insertion)
-     - 0
+     - chain outputs, tied low in the RTL and driven by the last flop of each chain after scan insertion
+     - undefined
    * - ``otu_tap_data``
      - 1024
      - in

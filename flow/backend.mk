@@ -19,12 +19,14 @@ $(STAMPS)/route.sha256: $(BUILD)/5_cts.odb $(FUNC_SDC) flow/mcp/route.tcl $(FLOW
 $(STAMPS)/finish.sha256: $(BUILD)/6_route.odb flow/mcp/finish.tcl $(FLOW_SETUP) FORCE
 	$(stage_stamp)
 
-$(STAMPS)/views.sha256: $(BUILD)/final.odb $(FUNC_SDC) $(SHIFT_SDC) flow/mcp/views.tcl $(FLOW_SETUP) FORCE
+$(STAMPS)/views.sha256: $(BUILD)/final.odb $(BUILD)/final.v $(FUNC_SDC) $(SHIFT_SDC) flow/mcp/views.tcl $(FLOW_SETUP) FORCE
 	$(stage_stamp)
 
 # The ECO reads the parasitics that signoff extracted from final.odb, so it runs after a
-# signoff run and again whenever those change.
-ECO_SPEF ?= build/signoff/mcp/parasitics
+# signoff run and again whenever those change. signoff writes them to parasitics/CORNER.spef
+# in its run folder.
+SIGNOFF_RUN ?= $(SIGNOFF_OUT)/mcp
+ECO_SPEF ?= $(SIGNOFF_RUN)/parasitics
 $(STAMPS)/eco.sha256: $(BUILD)/final.odb $(ECO_SPEF)/SS.spef $(ECO_SPEF)/FF.spef $(FUNC_SDC) \
 		flow/mcp/eco.tcl $(FLOW_SETUP) FORCE
 	$(stage_stamp)
@@ -40,7 +42,7 @@ $(BUILD)/5_cts.odb: $(STAMPS)/cts.sha256
 $(BUILD)/6_route.odb: $(STAMPS)/route.sha256
 	$(call run_stage,flow/mcp/route.tcl,6_route)
 
-$(BUILD)/final.odb $(BUILD)/final.gds &: $(STAMPS)/finish.sha256
+$(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/final.v &: $(STAMPS)/finish.sha256
 	$(call run_stage,flow/mcp/finish.tcl,final)
 
 $(BUILD)/7_eco.odb: export ECO_SPEF := $(ECO_SPEF)

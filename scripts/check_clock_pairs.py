@@ -17,6 +17,7 @@ MODES = {
 }
 CORNERS = ("SS", "FF")
 SESSION_SECONDS = 3600
+SPEF_UNFOUND = re.compile(r"\.spef line \d+, (.* not found)")
 
 LINE_PATTERNS = {
     "session": re.compile(r"session (\w+) (\w+)"),
@@ -35,11 +36,12 @@ class CannotRun(Exception):
     pass
 
 
-def run_session(database, mode, corner, spef, propagated, work):
+def run_session(database, mode, corner, parasitics, propagated, work):
     sdc, _ = MODES[mode]
     report = work / f"{mode}_{corner}.txt"
     log = work / f"{mode}_{corner}.log"
     report.unlink(missing_ok=True)
+    spef = parasitics / f"{corner}.spef" if parasitics else ""
     environment = dict(os.environ, DB=str(database), MODE=mode, CORNER=corner, SDC=str(sdc), REPORT=str(report),
                        SPEF=str(spef) if spef else "", PROPAGATED="1" if propagated else "0")
     try:
@@ -51,6 +53,10 @@ def run_session(database, mode, corner, spef, propagated, work):
     if result.returncode != 0 or not report.exists():
         tail = "\n".join((result.stdout + result.stderr).strip().splitlines()[-10:])
         return f"{mode} {corner}: openroad failed (exit {result.returncode}), log {log}\n{tail}"
+    # Parasitics of another database leave names unfound, and those nets would be timed without wires
+    unfound = SPEF_UNFOUND.findall(result.stdout + result.stderr)
+    if unfound:
+        return f"{mode} {corner}: {spef} names what the database lacks ({len(unfound)} warnings, first {unfound[0]}); log {log}"
     return None
 
 
@@ -85,7 +91,9 @@ def read_report(path, mode, corner):
 def main():
     parser = argparse.ArgumentParser(description="setup and hold by clock pair, in both modes at SS and FF")
     parser.add_argument("database", type=Path, nargs="?")
-    parser.add_argument("--spef", type=Path, help="parasitics for every corner (default: extracted from the routing, or estimated from placement)")
+    parser.add_argument("--parasitics", type=Path, metavar="DIR",
+                        help="signoff's parasitics folder, with SS.spef and FF.spef (default: extracted from the routing, "
+                             "or estimated from placement)")
     parser.add_argument("--ideal", action="store_true", help="ideal clocks, for a database before the clock tree")
     parser.add_argument("--work", type=Path, default=ROOT / "build" / "checks" / "clock_pairs")
     parser.add_argument("--jobs", type=int, default=3)
@@ -101,15 +109,16 @@ def main():
                 raise CannotRun("openroad is not on PATH")
             if arguments.database is None:
                 raise CannotRun("no database given")
-            for path in (arguments.database, arguments.spef):
-                if path is not None and not path.exists():
+            parasitics = arguments.parasitics.resolve() if arguments.parasitics else None
+            spefs = [parasitics / f"{corner}.spef" for corner in CORNERS] if parasitics else []
+            for path in (arguments.database, *spefs):
+                if not path.exists():
                     raise CannotRun(f"{path} is missing")
             work.mkdir(parents=True, exist_ok=True)
             database = arguments.database.resolve()
-            spef = arguments.spef.resolve() if arguments.spef else None
             with ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
-                errors = list(pool.map(lambda session: run_session(database, *session, spef, not arguments.ideal, work),
-                                       sessions))
+                errors = list(pool.map(lambda session: run_session(database, *session, parasitics, not arguments.ideal,
+                                                                   work), sessions))
             errors = [error for error in errors if error]
             if errors:
                 raise CannotRun("\n".join(errors))

@@ -20,6 +20,7 @@ MIN_SINKS = 1000
 ROOT_MODULE = "u_clock_root"
 LOCKUP_PREFIX = "scan_lockup_"
 SESSION_SECONDS = 3600
+SPEF_UNFOUND = re.compile(r"\.spef line \d+, (.* not found)")
 
 LINE_PATTERNS = {
     "session": re.compile(r"session (\w+)"),
@@ -36,12 +37,12 @@ class CannotRun(Exception):
     pass
 
 
-def run_session(database, corner, spef, work):
+def run_session(database, corner, parasitics, work):
     report = work / f"{corner}.txt"
     log = work / f"{corner}.log"
     report.unlink(missing_ok=True)
-    environment = dict(os.environ, DB=str(database), CORNER=corner, SDC=str(SDC), REPORT=str(report),
-                       SPEF=str(spef) if spef else "")
+    spef = parasitics / f"{corner}.spef" if parasitics else ""
+    environment = dict(os.environ, DB=str(database), CORNER=corner, SDC=str(SDC), REPORT=str(report), SPEF=str(spef))
     try:
         result = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", str(SCRIPT)], cwd=ROOT,
                                 env=environment, capture_output=True, text=True, timeout=SESSION_SECONDS)
@@ -51,6 +52,10 @@ def run_session(database, corner, spef, work):
     if result.returncode != 0 or not report.exists():
         tail = "\n".join((result.stdout + result.stderr).strip().splitlines()[-10:])
         return f"{corner}: openroad failed (exit {result.returncode}), log {log}\n{tail}"
+    # Parasitics of another database leave names unfound, and those nets would be timed without wires
+    unfound = SPEF_UNFOUND.findall(result.stdout + result.stderr)
+    if unfound:
+        return f"{corner}: {spef} names what the database lacks ({len(unfound)} warnings, first {unfound[0]}); log {log}"
     return None
 
 
@@ -144,15 +149,21 @@ def judge(corner, session, lines, failures):
                      f"latest {latest['name']} {latest['late']:.1f} ps, earliest {earliest['name']} {earliest['early']:.1f} ps")
         if skew > SKEW_MAX_PS:
             failures.append(f"{corner}: skew {skew:.1f} ps over {SKEW_MAX_PS:.0f} ps")
-    lines.append(f"  left out: {len(left_out)} sinks")
+    reasons = {}
     for sink, reason in left_out:
-        lines.append(f"    {sink['name']} ({sink['early']:.1f} to {sink['late']:.1f} ps): {reason}")
+        reasons.setdefault(reason, []).append(sink)
+    for reason, sinks in reasons.items():
+        lines.append(f"  left out, {len(sinks)} sink{'s' if len(sinks) != 1 else ''}: {reason}")
+        for sink in sinks:
+            lines.append(f"    {sink['name']} ({sink['early']:.1f} to {sink['late']:.1f} ps)")
 
 
 def main():
     parser = argparse.ArgumentParser(description="clock insertion delay and skew after the clock tree, at SS and FF")
     parser.add_argument("database", type=Path, nargs="?", help="a database after the clock tree, e.g. 5_cts.odb or final.odb")
-    parser.add_argument("--spef", type=Path, help="parasitics for both corners (default: extracted from the routing, or estimated from placement)")
+    parser.add_argument("--parasitics", type=Path, metavar="DIR",
+                        help="signoff's parasitics folder, with SS.spef and FF.spef (default: extracted from the routing, "
+                             "or estimated from placement)")
     parser.add_argument("--work", type=Path, default=ROOT / "build" / "checks" / "clock_tree")
     parser.add_argument("--measured", type=Path, metavar="DIR", help="judge the session reports in DIR without running openroad")
     arguments = parser.parse_args()
@@ -165,15 +176,16 @@ def main():
                 raise CannotRun("openroad is not on PATH")
             if arguments.database is None:
                 raise CannotRun("no database given")
-            for path in (arguments.database, arguments.spef):
-                if path is not None and not path.exists():
+            parasitics = arguments.parasitics.resolve() if arguments.parasitics else None
+            spefs = [parasitics / f"{corner}.spef" for corner in CORNERS] if parasitics else []
+            for path in (arguments.database, *spefs):
+                if not path.exists():
                     raise CannotRun(f"{path} is missing")
             work.mkdir(parents=True, exist_ok=True)
             database = arguments.database.resolve()
-            spef = arguments.spef.resolve() if arguments.spef else None
             with ThreadPoolExecutor(max_workers=len(CORNERS)) as pool:
-                errors = [error for error in pool.map(lambda corner: run_session(database, corner, spef, work), CORNERS)
-                          if error]
+                errors = [error for error in pool.map(lambda corner: run_session(database, corner, parasitics, work),
+                                                      CORNERS) if error]
             if errors:
                 raise CannotRun("\n".join(errors))
         sessions = {corner: read_report(report_dir / f"{corner}.txt", corner) for corner in CORNERS}

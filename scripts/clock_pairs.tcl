@@ -18,7 +18,11 @@ read_db $database
 proc load_parasitics {} {
     global spef parasitics platform
     if {$spef ne ""} {
+        # signoff writes '|' as the divider when names hold a slash, and the reader must use it
+        # too, or those names are taken for hierarchy.
+        sta::set_path_divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]
         read_spef $spef
+        sta::set_path_divider /
         set parasitics "spef $spef"
     } elseif {[routed]} {
         extract_parasitics -ext_model_file $platform/rcx_patterns.rules

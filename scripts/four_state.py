@@ -9,6 +9,8 @@ import sys
 import traceback
 from pathlib import Path
 
+import scan_shift
+
 ROOT = Path(__file__).resolve().parent.parent
 BENCH = ROOT / "tests" / "cases" / "four_state_tb.sv"
 CELLS = ROOT / "tests" / "cases" / "four_state_cells.v"
@@ -64,15 +66,43 @@ def source_files(work, patch):
     return design["top"], [copy / name for name in files]
 
 
-def simulate(work, patch, engines):
-    for tool in ("yosys", "iverilog", "vvp", "patch"):
+def netlist_files(work, netlist):
+    # Cell models are written from the kit's Liberty functions, as for the scan shift run
+    try:
+        parsed = scan_shift.Netlist(netlist)
+        masters = {master for master, _ in parsed.instances.values()}
+        cells, unknown = scan_shift.read_cells(masters)
+        used = {master for master, pins in parsed.instances.values() if pins}
+        macros = scan_shift.macro_models(unknown & used)
+    except scan_shift.CannotRun as error:
+        raise CannotRun(str(error))
+    if parsed.top != "mcp":
+        raise CannotRun(f"{netlist} holds {parsed.top}, not mcp")
+    models = work / "cells.v"
+    models.write_text("\n\n".join([cells[name].verilog() for name in sorted(cells)]
+                                   + [f"module {name} ();\nendmodule" for name in sorted(unknown - used)]) + "\n")
+    return [models, *macros, netlist.resolve()]
+
+
+def simulate(work, patch, engines, netlist):
+    tools = ("iverilog", "vvp") if netlist else ("yosys", "iverilog", "vvp", "patch")
+    for tool in tools:
         if shutil.which(tool) is None:
             raise CannotRun(f"{tool} is not on PATH")
-    for path in (BENCH, CELLS):
+    for path in (BENCH, netlist) if netlist else (BENCH, CELLS):
         if not path.exists():
             raise CannotRun(f"{path} is missing")
     work = work.resolve()
     work.mkdir(parents=True, exist_ok=True)
+
+    # NETLIST
+    # The bench watches dut.clk_d4, which the netlist keeps as the divider gate's output net.
+    if netlist:
+        program = work / "four_state.vvp"
+        run(["iverilog", "-g2012", "-s", BENCH_TOP, "-o", str(program), *map(str, netlist_files(work, netlist)),
+             str(BENCH)], work / "compile.log", work)
+        return run(["vvp", "-n", str(program)], work / "simulate.log", work)
+
     top, files = source_files(work, patch)
 
     # ELABORATION
@@ -135,23 +165,28 @@ def judge(output):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="four-state run of the RTL after rst_n and div_sync")
+    parser = argparse.ArgumentParser(description="four-state run of the RTL or a netlist after rst_n and div_sync")
     parser.add_argument("--patch", type=Path, help="apply this patch to a copy of the RTL first")
+    parser.add_argument("--netlist", type=Path, help="run this netlist of mcp (e.g. build/mcp/final.v) instead of the RTL")
     parser.add_argument("--work", type=Path, default=ROOT / "build" / "checks" / "four_state")
     arguments = parser.parse_args()
     engines = os.environ.get("ENGINES", "2")
 
     try:
-        output = simulate(arguments.work, arguments.patch, engines)
+        if arguments.patch and arguments.netlist:
+            raise CannotRun("a patch applies to the RTL, not to a netlist")
+        output = simulate(arguments.work, arguments.patch, engines, arguments.netlist)
         edges, responses, failures = judge(output)
     except (CannotRun, OSError, ValueError, KeyError) as error:
         print(f"four-state run cannot run: {error}")
         print("FOUR-STATE ERROR")
         return 2
 
-    source = f"RTL with {arguments.patch}" if arguments.patch else "RTL"
-    print(f"four-state run of the {source}, ENGINES={engines}: {edges} clk_d4 edges checked, "
-          f"{len(responses)} response words")
+    if arguments.netlist:
+        source = f"netlist {arguments.netlist}"
+    else:
+        source = f"RTL with {arguments.patch}, ENGINES={engines}" if arguments.patch else f"RTL, ENGINES={engines}"
+    print(f"four-state run of the {source}: {edges} clk_d4 edges checked, {len(responses)} response words")
     for failure in failures:
         print(f"  {failure}")
     print("FOUR-STATE FAIL" if failures else "FOUR-STATE PASS")

@@ -1,10 +1,14 @@
-include = "signoff/mcp.limits.toml"
+include = ["signoff/mcp.limits.toml", "signoff/mcp.coverage.toml"]
 design = "design.json"
 
+# make signoff passes its BUILD folder as -D build=FOLDER
+[vars]
+build = "build/mcp"
+
 [files]
-synth = "build/mcp/synth/mcp.v"
-odb = "build/mcp/final.odb"
-gds = "build/mcp/final.gds"
+synth = "$build/synth/mcp.v"
+odb = "$build/final.odb"
+gds = "$build/final.gds"
 
 # MODES
 [[mode]]

@@ -12,3 +12,6 @@ report_design_area
 save_stage final
 write_def $build/final.def
 stream_gds $build/final.def $build/final.gds
+
+# FINAL NETLIST
+write_verilog -remove_cells [concat $filler_cells $tap_cell] $build/final.v

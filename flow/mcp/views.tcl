@@ -25,7 +25,7 @@ proc read_sdc_without_drivers {sdc copy} {
 if {$view eq "abstract"} {
     read_stage final SS
     write_abstract_lef -bloat_occupied_layers $views/$design.lef
-    write_verilog -remove_cells [concat $filler_cells $tap_cell] $views/$design.v
+    file copy -force $build/final.v $views/$design.v
 
     # The kit has one extraction rule set, so the SPEF of every corner holds the same values
     define_process_corner -ext_model_index 0 X
@@ -37,7 +37,7 @@ if {$view eq "abstract"} {
     read_stage final $view
     free_tied_gate_enables
     set ::clock_tree_built 1
-    read_sdc_without_drivers $func_sdc $views/${design}_func_$view.sdc.in
+    read_sdc_without_drivers $func_sdc $build/${design}_func_$view.sdc.in
     read_spef $views/${design}_$view.spef
     write_timing_model -library_name ${design}_$view -cell_name $design $views/${design}_$view.lib
     if {$view eq "SS"} {
@@ -47,7 +47,7 @@ if {$view eq "abstract"} {
     read_stage final SS
     free_tied_gate_enables
     set ::clock_tree_built 1
-    read_sdc_without_drivers $shift_sdc $views/${design}_shift.sdc.in
+    read_sdc_without_drivers $shift_sdc $build/${design}_shift.sdc.in
     read_spef $views/${design}_SS.spef
     write_sdc -no_timestamp $views/${design}_shift.sdc
 } else {

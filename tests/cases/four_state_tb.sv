@@ -87,6 +87,8 @@ module four_state_tb;
   end
 
   // OUTPUT CHECK
+  // scan_out is not checked. Once the chains are stitched it shows the last flop of each chain in
+  // functional mode, and that can be a data register without reset.
   always @(posedge dut.clk_d4) begin
     if (armed) begin
       #0.1;
@@ -98,7 +100,6 @@ module four_state_tb;
       report("mgmt_out_status", $isunknown(mgmt_out_status), $sformatf("%b", mgmt_out_status));
       report("mgmt_out_bytes", $isunknown(mgmt_out_bytes), $sformatf("%b", mgmt_out_bytes));
       report("mgmt_out_channel", $isunknown(mgmt_out_channel), $sformatf("%b", mgmt_out_channel));
-      report("scan_out", $isunknown(scan_out), $sformatf("%b", scan_out));
     end
   end
 

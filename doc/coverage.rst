@@ -1,0 +1,147 @@
+====================
+mcp code coverage
+====================
+
+Code coverage of the RTL is measured by the signoff coverage check, from the block's own testbench. The check builds
+the bench with Verilator line and branch coverage, runs all twelve runs of design.json, merges their data and counts
+the lines and branches of the RTL, with the instances of a module counted once. Both figures must reach 90%. Constant
+functions (the CRC matrices of ``mcp_delineator_crc``) are not counted, because they are evaluated only at
+elaboration. The check fails when it cannot run, when an exclusion matches nothing, and when a ``coverage_off``
+pragma stands in the RTL.
+
+We run it with::
+
+    make coverage
+
+The target runs ``signoff run signoff/mcp.toml --only coverage`` into ``build/coverage/signoff`` and then
+``scripts/coverage_modules.py``, which merges the same run's data with ``verilator_coverage`` and prints the
+per-module table below into ``build/coverage/modules.txt``. That table leaves out the bench and the macro models, and
+it judges nothing. It counts Verilator's coverage points (a line point stands for a block of statements), so its
+totals differ from the check's line count. It fails when a run's data file is missing or a line of the data cannot be
+read. ``make test`` runs the target on every landing.
+
+Results
+-------
+
+The figures below were taken at commit ``70b5d0b``, in which the RTL, the bench and the vectors are those of commit
+``d561896``, with the exclusion of ``signoff/mcp.coverage.toml`` included in the configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - result
+     - bar
+   * - lines (signoff)
+     - 99.485 % (1545 of 1553)
+     - 90 %
+   * - branches (signoff)
+     - 98.607 % (637 of 646)
+     - 90 %
+   * - line points, design RTL only
+     - 97.8 % (355 of 363)
+     - none
+   * - branch points, design RTL only
+     - 98.2 % (532 of 542)
+     - none
+   * - wall time of ``make coverage``
+     - 44 s
+     -
+
+Without the exclusion the check reads 99.486 % of lines (1548 of 1556) and 98.457 % of branches (638 of 648).
+
+Exclusions
+----------
+
+Only code that no functional input can reach is excluded. The exclusions stand in ``signoff/mcp.coverage.toml``, each
+with its reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 30 45
+
+   * - module
+     - code
+     - reason
+   * - ``mcp_mgmt_config``
+     - ``end else if (write_control) begin`` (control group)
+     - The control group's clock gate opens only on a ``CONTROL`` write or in reset, so at every functional edge
+       outside reset ``write_control`` is high and the hold arm is never taken. It is reached only with the gate's
+       test enable in shift mode. The exclusion takes out the decision, both arms, and its three lines.
+
+Modules
+-------
+
+Every module reaches 90% of its branch points. ``mcp_delineator_crc`` shows 2 of 10 line points in the table because
+8 of its points are the constant functions, which the signoff check does not count. The lowest modules are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - module
+     - line points
+     - branch points
+   * - ``mcp_mgmt_counters``
+     - 33 of 33
+     - 44 of 48 (91.7 %)
+   * - ``mcp_deskew``
+     - 21 of 21
+     - 13 of 14 (92.9 %)
+   * - ``mcp_mgmt_config``
+     - 11 of 11
+     - 13 of 14 (92.9 %), the excluded arm
+   * - ``mcp_deskew_write``
+     - 8 of 8
+     - 30 of 32 (93.8 %)
+
+Functions not exercised
+-----------------------
+
+The branches below are reached by no run. They are real functions of the RTL, so we keep them counted. Each can be
+reached by an extension of an existing run, because the bench already has the twelve runs that the check allows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - place
+     - what no run does
+   * - ``mcp_delineator_record.sv:137``
+     - A frame that passes ``MAX_LENGTH`` in the same engine word that carries its abort, which ends it with status 3
+       instead of 2.
+   * - ``mcp_delineator_segment.sv:237``
+     - An engine word with exactly one zero bit, such as the tail of an abort followed by idle ones.
+   * - ``mcp_deskew.sv:231``
+     - An overrun restart while an aligned row waits in the row register because the byte order is stalled by a full
+       feed queue, so the row is withdrawn.
+   * - ``mcp_deskew_write.sv:102``
+     - A third entry for the holding queue while two wait. This needs OTUCn beats in consecutive clk_1g cycles, which
+       breaks the tap rate rule.
+   * - ``mcp_deskew_write.sv:137``
+     - More than seven dropped beats of one framer in one clk_d4 cycle. Only the FlexO side can drop two a clk_1g
+       cycle, so this needs beats of both taps in every clk_1g cycle, far beyond the tap rate rule.
+   * - ``mcp_mgmt_counters.sv:76``
+     - A 16-bit counter that saturates at 0xFFFF. No run counts 65,535 events on one counter.
+   * - ``mcp_mgmt_counters.sv:138``
+     - A frame dropped for lack of a page in the same clk_d4 cycle as a status-5 egress word of the same channel, so
+       that both increments of that ``BUFFER`` counter meet in one adder.
+   * - ``mcp_mgmt_counters.sv:166``, ``169``
+     - Dropped aborted or short frames of one channel reported by both engines in one cycle. A channel is on one
+       engine at a time, so this needs the channel moved to the other engine while its old engine still holds words
+       of it.
+
+The two deskew write items are reached only when a framer breaks the tap rate rule, which the interface specifies
+as an overrun. The vector generator checks the rule and lets a run break it only for the beats that the run names, as
+the errors run does for one FlexO beat, so these items fit an extension of that run.
+
+What was not run
+----------------
+
+* Toggle coverage is not reported. The check holds only emitted Verilog and RTL without procedures or branches
+  to toggles, and its run on this design gives no toggle figure.
+* Shift mode is not simulated on the RTL, so the excluded hold arm is never exercised. The scan shift of the
+  netlist is covered by the project's own scan shift check.
+* The figures hold for ``ENGINES`` = 2, the value in the RTL. Code that only other engine counts would use is not
+  measured.
