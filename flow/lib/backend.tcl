@@ -48,7 +48,7 @@ proc clock_tree_heads {} {
 # The root mux goes beside the clk_1g pin, and the tree heads and the divider counter in the
 # row above it, so the root net stays a few microns long. They are fixed there: left free,
 # they were found up to 65 um away after the tree and legalization, and the root net then
-# cost about 100 ps.
+# cost about 100 ps. Fixed cells are not legalized, so each one steps past the tap cells.
 proc place_clock_root {} {
     set block [ord::get_db_block]
     set core [$block getCoreArea]
@@ -57,6 +57,10 @@ proc place_clock_root {} {
     set pin [[$block findBTerm clk_1g] getBBox]
     set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
     set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
+    set mux_row [lindex $rows 1 1]
+    set cell_row [lindex $rows 2 1]
+    set mux_taps [tap_spans $mux_row]
+    set cell_taps [tap_spans $cell_row]
 
     set mux [clock_root_mux]
     set cells {}
@@ -65,20 +69,50 @@ proc place_clock_root {} {
             lappend cells [$iterm getInst]
         }
     }
-    place_fixed $mux $x [lindex $rows 1 1]
+    set x [clear_of_spans $x [[$mux getMaster] getWidth] $mux_taps 1]
+    place_fixed $mux $x $mux_row
     set left $x
     set right [expr {$x + [[$mux getMaster] getWidth]}]
     foreach inst $cells {
         set width [[$inst getMaster] getWidth]
         if {$right - $x <= $x - $left} {
-            place_fixed $inst $right [lindex $rows 2 1]
+            set right [clear_of_spans $right $width $cell_taps 1]
+            place_fixed $inst $right $cell_row
             set right [expr {$right + $width}]
         } else {
-            set left [expr {$left - $width}]
-            place_fixed $inst $left [lindex $rows 2 1]
+            set left [clear_of_spans [expr {$left - $width}] $width $cell_taps -1]
+            place_fixed $inst $left $cell_row
         }
     }
     puts "clock root at [format %.2f [microns $x]] um: [lmap inst [concat $mux $cells] {$inst getName}]"
+}
+
+proc tap_spans {row} {
+    set bottom [[$row getBBox] yMin]
+    set spans {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set box [$inst getBBox]
+        if {[string match TAPCELL* [[$inst getMaster] getName]] && [$box yMin] == $bottom} {
+            lappend spans [list [$box xMin] [$box xMax]]
+        }
+    }
+    return $spans
+}
+
+# Moves x right (direction 1) or left (-1) until a cell of this width at x clears every span.
+proc clear_of_spans {x width spans direction} {
+    set moved 1
+    while {$moved} {
+        set moved 0
+        foreach span $spans {
+            lassign $span low high
+            if {$x < $high && $x + $width > $low} {
+                set x [expr {$direction > 0 ? $high : $low - $width}]
+                set moved 1
+            }
+        }
+    }
+    return $x
 }
 
 proc place_fixed {inst x row} {
@@ -728,4 +762,126 @@ proc measured_cell_delay {names} {
         error "no timed delay cell among [llength $names]"
     }
     return [expr {$total / $count}]
+}
+
+# HOLD REPAIR
+# repair_timing -hold recomputes required times after every buffer, which at this size ran
+# half an hour without a single row of progress. These procs read every slack once a round,
+# then put chains of delay cells in front of the failing endpoints in one go, and measure
+# what a cell gained before the next round.
+proc hold_endpoints {margin} {
+    set slacks [dict create]
+    foreach path [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 -slack_max $margin] {
+        set name [get_full_name [get_property $path endpoint]]
+        set slack [get_property $path slack]
+        if {![dict exists $slacks $name] || $slack < [dict get $slacks $name]} {
+            dict set slacks $name $slack
+        }
+    }
+    return $slacks
+}
+
+proc finite_slack {value} {
+    if {![string is double -strict $value] || $value > 1e6} {
+        return 1e6
+    }
+    return $value
+}
+
+proc insert_delay_chain {iterm master cells prefix count_name} {
+    upvar $count_name count
+    set block [ord::get_db_block]
+    set driven [$iterm getNet]
+    lassign [iterm_location $iterm] x y
+    for {set index 0} {$index < $cells} {incr index} {
+        set name ${prefix}_[incr count]
+        set cell [odb::dbInst_create $block $master $name]
+        set output [odb::dbNet_create $block ${name}_out]
+        [lindex [signal_inputs $cell] 0] connect $driven
+        [$cell getFirstOutput] connect $output
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        set driven $output
+    }
+    $iterm disconnect
+    $iterm connect $driven
+}
+
+proc median {values} {
+    set values [lsort -real $values]
+    return [lindex $values [expr {[llength $values] / 2}]]
+}
+
+# Each round reads the hold and setup slack of every endpoint under the margin, then gives each
+# one enough cells for its need, as far as its setup slack above the reserve allows. Ports are
+# left to the report. The first round puts one cell on each endpoint to measure the gain.
+proc repair_hold_by_delay {estimate margin reserve master_name rounds} {
+    set master [[ord::get_db] findMaster $master_name]
+    set count 0
+    set gain ""
+    set cost ""
+    set previous [dict create]
+    for {set round 1} {$round <= $rounds + 1} {incr round} {
+        {*}$estimate
+        set slacks [hold_endpoints $margin]
+
+        # GAIN AND COST OF ONE CELL
+        set gains {}
+        set costs {}
+        dict for {name entry} $previous {
+            lassign $entry cells hold setup
+            set pin [get_pins $name]
+            lappend gains [expr {([finite_slack [get_property $pin slack_min]] - $hold) / $cells}]
+            lappend costs [expr {($setup - [finite_slack [get_property $pin slack_max]]) / $cells}]
+        }
+        if {[llength $gains] > 0} {
+            set gain [expr {max(1.0, [median $gains])}]
+            set cost [expr {max($gain, [median $costs])}]
+            puts [format "hold round %d: one cell gains %.1f ps of hold and costs %.1f ps of setup" $round $gain $cost]
+        }
+        puts "hold round $round: [dict size $slacks] endpoints under $margin ps"
+        if {[dict size $slacks] == 0 || $round > $rounds} {
+            break
+        }
+
+        # SLACKS BEFORE ANY EDIT
+        set plan {}
+        set ports 0
+        set tight 0
+        dict for {name slack} $slacks {
+            set pin [get_pins -quiet $name]
+            if {[llength $pin] == 0} {
+                incr ports
+                continue
+            }
+            set setup [finite_slack [get_property $pin slack_max]]
+            set need [expr {$margin - $slack}]
+            if {$gain eq ""} {
+                set cells 1
+                set room [expr {$setup - $reserve > 2 * $need ? 1 : 0}]
+            } else {
+                set cells [expr {int(ceil($need / $gain))}]
+                set room [expr {int(floor(($setup - $reserve) / $cost))}]
+            }
+            set cells [expr {min($cells, $room)}]
+            if {$cells <= 0} {
+                incr tight
+                continue
+            }
+            lappend plan [list $name $cells $slack $setup]
+        }
+
+        # EDITS
+        set previous [dict create]
+        set before $count
+        foreach entry $plan {
+            lassign $entry name cells slack setup
+            insert_delay_chain [sta::sta_to_db_pin [get_pins $name]] $master $cells hold_delay count
+            dict set previous $name [list $cells $slack $setup]
+        }
+        puts "hold round $round: [expr {$count - $before}] cells on [llength $plan] endpoints,\
+              $tight without setup room, $ports ports"
+        detailed_placement
+    }
+    puts "hold cells added: $count"
 }

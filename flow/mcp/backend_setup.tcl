@@ -14,6 +14,9 @@ set balance_rounds 4
 set balance_tolerance 10             ;# ps below the latest sink that needs no delay
 set balance_step 20                  ;# ps, first estimate of one delay cell (measured 25)
 set hold_margin 10                   ;# ps, at both corners
+set hold_delay_cell HB4xp67_ASAP7_75t_L
+set hold_setup_reserve 20            ;# ps of setup slack a hold cell may not take
+set hold_rounds 4
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set route_layer_adjustment 0.25
 set route_end_iteration 64

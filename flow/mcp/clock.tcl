@@ -69,12 +69,7 @@ estimate_parasitics -placement
 repair_timing -setup -skip_last_gasp
 unset_dont_use $hold_cells
 
-# Hold repair can stop at its buffer cap (RSZ-0060) while the tree is far from balanced. The
-# stage then keeps what was repaired, and the hold report below shows what is left.
-if {[catch {repair_timing -hold -hold_margin $hold_margin} message]} {
-    puts "hold repair stopped: $message"
-}
-detailed_placement
+repair_hold_by_delay {estimate_parasitics -placement} $hold_margin $hold_setup_reserve $hold_delay_cell $hold_rounds
 check_placement -verbose
 
 # CLOCKED TIMING

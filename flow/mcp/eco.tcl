@@ -30,20 +30,26 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
 }
 repair_timing -setup -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin
+
+# Unchanged cells are locked while the hold cells go in, so that each legalization moves only
+# new and resized cells. The hold rounds keep the sign-off parasitics of every net they did
+# not make, and time the new nets without wires.
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+repair_hold_by_delay {} $hold_margin $hold_setup_reserve $hold_delay_cell $hold_rounds
+detailed_placement
 
 set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
         lappend changed $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
     }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-    set name [$inst getName]
     if {[dict exists $before $name] && [$inst getPlacementStatus] eq "LOCKED"} {
         $inst setPlacementStatus [lindex [dict get $before $name] 2]
     }

@@ -26,7 +26,15 @@ estimate_parasitics -global_routing
 report_stage_timing 6_grt_before_repair
 global_route -start_incremental
 repair_timing -setup -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin
+
+# Each hold round reads the parasitics of the routes as they stand, so the routes of the last
+# round's cells are finished first.
+proc routed_estimate {} {
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+}
+repair_hold_by_delay routed_estimate $hold_margin $hold_setup_reserve $hold_delay_cell $hold_rounds
 detailed_placement
 restore_gate_enables
 global_route -end_incremental -verbose -congestion_report_file $build/reports/6_grt_repair_congestion.rpt
