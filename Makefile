@@ -99,4 +99,9 @@ picture: $(BUILD)/4_place.odb
 	    $(OPENROAD) -no_init -no_splash -exit scripts/layout_picture.tcl > $(BUILD)/logs/picture.log 2>&1
 	$(PYTHON) scripts/layout_picture.py $(BUILD)/reports/picture.txt doc/mcp_place.png
 
+# doc/mcp_final.png is the final layout as KLayout draws it.
+.PHONY: picture-final
+picture-final: $(BUILD)/final.gds
+	klayout -zz -r scripts/gds_picture.py -rd gds=$(BUILD)/final.gds -rd png=doc/mcp_final.png
+
 -include scripts/coverage.mk

@@ -63,3 +63,48 @@ ps, for clk_1g / clk_d2 / clk_d4; before the clock tree the clocks are ideal. A 
      - \-
      - \-
      - 104,680 cells, 53.0% placed
+   * - cts_slvt, three tries (``cts_cells.rst``)
+     - working tree after 70b5d0b
+     - clock tree, no repair
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - skew 347, 284, 236 ps
+   * - place_again (``cts_cells.rst``)
+     - 70b5d0b
+     - placement
+     - +175 / +74 / +276
+     - 0
+     - +24.1
+     - \-
+     - \-
+     - 104,680 cells, 53.0% placed
+   * - cts_nobalance, cts_balance (``cts_cells.rst``)
+     - 7fa9d46
+     - clock tree, no repair
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - skew 256 and 134 ps
+   * - cts_stalled (``cts_hold.rst``)
+     - 7fa9d46
+     - clock tree, stopped in hold repair
+     - no setup violation
+     - 0
+     - -53 (8,129 endpoints under 10 ps)
+     - \-
+     - \-
+     - \-
+   * - cts_hold (``cts_hold.rst``)
+     - df885e1
+     - clock tree with repair
+     - +81 / +47 / +227
+     - 0
+     - +10
+     - \-
+     - \-
+     - 23,553 um2, 57%, skew 138 ps

@@ -788,13 +788,18 @@ proc finite_slack {value} {
     return $value
 }
 
+# An earlier stage's cells keep their names, so each name is the next free one.
 proc insert_delay_chain {iterm master cells prefix count_name} {
     upvar $count_name count
     set block [ord::get_db_block]
     set driven [$iterm getNet]
     lassign [iterm_location $iterm] x y
     for {set index 0} {$index < $cells} {incr index} {
-        set name ${prefix}_[incr count]
+        incr count
+        set name ${prefix}_[incr ::delay_cell_index]
+        while {[$block findInst $name] ne "NULL"} {
+            set name ${prefix}_[incr ::delay_cell_index]
+        }
         set cell [odb::dbInst_create $block $master $name]
         set output [odb::dbNet_create $block ${name}_out]
         [lindex [signal_inputs $cell] 0] connect $driven
@@ -813,10 +818,11 @@ proc median {values} {
 }
 
 # Each round reads the hold and setup slack of every endpoint under the margin, then gives each
-# one enough cells for its need, as far as its setup slack above the reserve allows. Ports are
-# left to the report. The first round puts one cell on each endpoint to measure the gain.
+# one enough cells for its need, as far as its setup slack above the reserve allows. Ports and
+# pins that belong to no cell are left to the report. The first round puts one cell on each endpoint to measure the gain.
 proc repair_hold_by_delay {estimate margin reserve master_name rounds} {
     set master [[ord::get_db] findMaster $master_name]
+    set ::delay_cell_index 0
     set count 0
     set gain ""
     set cost ""
@@ -846,12 +852,12 @@ proc repair_hold_by_delay {estimate margin reserve master_name rounds} {
 
         # SLACKS BEFORE ANY EDIT
         set plan {}
-        set ports 0
+        set ports {}
         set tight 0
         dict for {name slack} $slacks {
             set pin [get_pins -quiet $name]
-            if {[llength $pin] == 0} {
-                incr ports
+            if {[llength $pin] != 1 || [sta::sta_to_db_pin $pin] eq "NULL"} {
+                lappend ports $name
                 continue
             }
             set setup [finite_slack [get_property $pin slack_max]]
@@ -880,7 +886,10 @@ proc repair_hold_by_delay {estimate margin reserve master_name rounds} {
             dict set previous $name [list $cells $slack $setup]
         }
         puts "hold round $round: [expr {$count - $before}] cells on [llength $plan] endpoints,\
-              $tight without setup room, $ports ports"
+              $tight without setup room, [llength $ports] ports or pins of no cell"
+        foreach name [lrange $ports 0 19] {
+            puts "  left: $name"
+        }
         detailed_placement
     }
     puts "hold cells added: $count"
