@@ -108,3 +108,12 @@ ps, for clk_1g / clk_d2 / clk_d4; before the clock tree the clocks are ideal. A 
      - \-
      - \-
      - 23,553 um2, 57%, skew 138 ps
+   * - route_full (``route_first.rst``)
+     - 2de6d2a
+     - detailed routing, stopped in its second iteration
+     - +74 / +15 / +195 (global route)
+     - 0
+     - +10
+     - 0 (global route)
+     - 64,076 after the first iteration
+     - 1,094,913 um of global routes

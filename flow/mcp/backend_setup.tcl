@@ -19,7 +19,7 @@ set hold_setup_reserve 20            ;# ps of setup slack a hold cell may not ta
 set hold_rounds 4
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set route_layer_adjustment 0.25
-set route_end_iteration 64
+set route_end_iteration 1             ;# first pass only: one iteration of the router takes about an hour here
 set filler_cells [concat {*}[lmap flavour $vt_flavours {
     list FILLERxp5_ASAP7_75t_$flavour FILLER_ASAP7_75t_$flavour
 }]]                                  ;# each implant row segment needs its own flavour

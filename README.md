@@ -48,35 +48,48 @@ than as an open item, since nothing fails on it.
 
 ## Known weaknesses
 
+* Detailed routing stops after the router's first iteration, which leaves tens of thousands of spacing faults and
+  shorts on M2 and M3 (`runs/route_first.rst`). One iteration takes about 40 minutes and 41 GB here, so a clean route
+  is a run of several hours of its own.
+* The clock trees are over their insertion window by up to about 190 ps and over the skew limit by about 60 ps. The
+  balancing pass evens the trees by delaying the early branches, so it trades insertion for skew
+  (`runs/cts_cells.rst`).
+* Hold repair puts delay cells at the failing endpoint alone, about 9,600 HB4 cells in all. A driver that fails many
+  endpoints gets a chain at each of them, and each cell costs about 80 ps of setup at SS.
 * The mutant check meets its bar over all modules with no margin (26 of 30). Five survivors show no effect at the ports
   in the runs tried: a buffer-drop counter restart on channel 0, a segment-length case on engine 1, a disable of an
   engine-1 channel, the clock root's step counter and a power-only enable of engine 0.
-* The byte order's row-ready signal is combinational from the feed queues to the deskew read pointers; it is the
-  worst clk_d2 path after placement (+74 ps) and must be watched after the clock tree.
+* Coverage leaves these functions unexercised: `mcp_delineator_record.sv` line 137, `mcp_delineator_segment.sv` line
+  237, `mcp_deskew.sv` line 231, `mcp_deskew_write.sv` lines 102 and 137, and `mcp_mgmt_counters.sv` lines 76, 138, 166
+  and 169 (`doc/coverage.rst`).
+* The byte order's row-ready signal is combinational from the feed queues to the deskew read pointers. It is the
+  worst clk_d2 path (+15 ps at global route).
 * Icarus 13 cannot compile some indexed selects of the RTL, so `scripts/four_state.py` simulates the RTL as Yosys
-  elaborates it, which is more pessimistic than the source.
+  elaborates it, which is more pessimistic than the source. The netlist run has no such limit, and `scan_out` is not
+  judged in it, because after scan insertion it shows chain data that has no reset.
 * The flow's placed netlist has 1,064 tie cells (constant flop inputs and the unused deskew entry bits), which are
   still to be looked at.
-* Coverage is not in CI yet; it joins at RTL freeze.
 
 ## Tools
 
 The project needs, on the PATH: the `signoff` command (the project's sign-off: only its SIGNOFF PASS signs the block
-off), Verilator 5, Yosys 0.69 with read_slang, OpenROAD with OpenSTA, Icarus Verilog 13, Python 3.11, and the ASAP7
-platform of OpenROAD-flow-scripts under `$FLOW_HOME`. `make model` also needs rumur (Debian package `rumur`) and a C
-compiler.
+off), Verilator 5, Yosys 0.69 with read_slang, OpenROAD with OpenSTA, Icarus Verilog 13, KLayout (for the layout
+picture), Python 3.11, and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`. `make model` also needs
+rumur (Debian package `rumur`) and a C compiler.
 
 ## Use
 
 | command | what it does |
 |---|---|
-| `make test` | the landing test that CI runs: `signoff --only lock,design,bench,mutants`, synthesis, floorplan, power grid and placement, `signoff --early` on the placed database, and the floorplan and scan rules with their failing case |
-| `make synth`, `make floorplan`, `make pdn`, `make place` | the flow stages, each saving a database in `build/mcp/`; a stage is redone when the content of its inputs changes |
-| `make checks`, `make checks-bad` | the project's own checks (four-state run, scan shift, clock tree, clock pairs, cell mix) and their failing cases |
+| `make test` | the landing test that CI runs: `signoff --only lock,design,bench,mutants`, synthesis, floorplan, power grid and placement, `signoff --early` on the placed database, the floorplan and scan rules with their failing case, and code coverage |
+| `make synth`, `make floorplan`, `make pdn`, `make place` | the front of the flow, each stage saving a database in `build/mcp/`; a stage is redone when the content of its inputs changes |
+| `make cts`, `make route`, `make finish`, `make views` | clock trees with timing repair, routing, fill with GDS and the final netlist, and the hand-off views (LEF, Liberty at SS and FF each from its own session, netlist, SPEF, SDC) |
+| `make eco` | timing repair on the routed database with the parasitics of a signoff run, as a scripted stage |
+| `make signoff` | every stage to the views, then `signoff run signoff/mcp.toml`, the project's own checks on the final netlist and database, their failing cases, and a summary (`build/signoff/summary.txt`); outside CI, it runs for hours |
+| `make coverage` | signoff's coverage check and a table by module |
+| `make checks`, `make checks-bad` | the project's own checks (four-state runs of the RTL and of a netlist, scan shift, clock tree, clock pairs, cell mix) and their failing cases |
+| `make picture`, `make picture-final` | the pictures of the placed database and of the final layout |
 | `make model`, `make model-bug` | the Murphi models of the engine context pipeline and the queue manager's pages, and their deliberate-bug variants (outside CI) |
-
-`make signoff` (every stage to GDS, then `signoff run signoff/mcp.toml` and the project's scripts) is not written yet,
-because the back end of the flow is not finished.
 
 ## Layout of the repository
 
