@@ -117,3 +117,12 @@ ps, for clk_1g / clk_d2 / clk_d4; before the clock tree the clocks are ideal. A 
      - 0 (global route)
      - 64,076 after the first iteration
      - 1,094,913 um of global routes
+   * - route_pass (``route_first.rst``)
+     - 1968125
+     - routed, two router iterations, fill and GDS
+     - +108 / +26 / +211 (flow extraction)
+     - 0
+     - -10 (7 clk_d4 endpoints)
+     - 0 (global route)
+     - 16,070
+     - 23,673 um2, 57%

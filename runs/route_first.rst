@@ -54,8 +54,9 @@ would take several hours, more than the session had left, and a second routing r
 Fix
 ---
 
-The router is now stopped after its first iteration (``route_end_iteration`` in ``flow/mcp/backend_setup.tcl``), so
-that the block reaches fill, GDS and a whole sign-off run with its routing faults counted. This is a first-pass
+The router is now stopped after its second iteration (``route_end_iteration`` 1 in ``flow/mcp/backend_setup.tcl``,
+since the router counts its iterations from 0), so that the block reaches fill, GDS and a whole sign-off run with its
+routing faults counted. This is a first-pass
 setting, and it must go back to the stock limit for a clean route. The clock tree database was kept: that setting is
 read only by the routing stages, so the stage's content stamp was written again by hand instead of running the tree
 again.
@@ -66,3 +67,44 @@ What is left
 * M2 and M3 carry most of the faults. Not tried yet: higher global-route adjustments on M2 and M3 so that more wire
   goes to M4 and M5, cell padding in the densest regions, and fewer cells (the block is twice the estimated size).
 * A clean route needs its own run of several hours, at 14 threads and with nothing else in memory.
+
+First-pass route
+----------------
+
+Run ``route_pass`` is ``make route FLOW_THREADS=14`` with that setting (commit 1968125), on the same clock tree
+database. Global routing and its repairs repeated the figures above exactly. The router's first iteration took 24
+minutes at 14 threads and the second 36, with a peak of 47.6 GB. The stage took 76 minutes in all.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 16070.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6
+   EOL                  0    974      0    337      0    147      0     21      0      1      0
+   Metal Spacing      137   1292      0   2617      0    248      0     35      0      2      0
+   Short                0   1069     34    691      9    221      5     29      0      0      0
+   eolKeepOut           0   5010      0   1211      0    781      0    111      0      3      0
+   [INFO DRT-0267] cpu time = 07:51:56, elapsed time = 00:36:13, memory = 41733.68 (MB), peak = 47586.04 (MB)
+
+check_antennas found no net. With the flow's own extraction, read at both corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - routed (SS and FF, OCV, extracted)
+     - clk_1g
+     - clk_d2
+     - clk_d4
+   * - setup WNS (ps)
+     - +108
+     - +26
+     - +211
+   * - hold WNS (ps)
+     - +7
+     - +5
+     - -10 (7 endpoints)
+   * - insertion at SS with OCV (ps)
+     - 373 to 477
+     - 365 to 467
+     - 383 to 536
+
+Skew over all three trees is 172 ps. Setup came out better than at global route on every clock.

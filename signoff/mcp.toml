@@ -59,3 +59,14 @@ hold = { scan_mode = 0, scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added in placement, and scan_out is tied low in the RTL until then"
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains, added where a chain changes clock tree or leaves the divider counter, so that the shifted bit is held across the skew between the trees"
+
+[[allow]]
+what = "unread_input"
+names = ["mgmt_in_data[48]", "mgmt_in_data[49]", "mgmt_in_data[50]", "mgmt_in_data[51]"]
+reason = "bits 51:48 of a command word are reserved and ignored (ports and registers, section Management ingress)"
