@@ -41,6 +41,7 @@ def run_session(database, mode, corner, parasitics, propagated, work):
     report = work / f"{mode}_{corner}.txt"
     log = work / f"{mode}_{corner}.log"
     report.unlink(missing_ok=True)
+    report.with_name(report.name + ".spef").unlink(missing_ok=True)
     spef = parasitics / f"{corner}.spef" if parasitics else ""
     environment = dict(os.environ, DB=str(database), MODE=mode, CORNER=corner, SDC=str(sdc), REPORT=str(report),
                        SPEF=str(spef) if spef else "", PROPAGATED="1" if propagated else "0")

@@ -41,6 +41,7 @@ def run_session(database, corner, parasitics, work):
     report = work / f"{corner}.txt"
     log = work / f"{corner}.log"
     report.unlink(missing_ok=True)
+    report.with_name(report.name + ".spef").unlink(missing_ok=True)
     spef = parasitics / f"{corner}.spef" if parasitics else ""
     environment = dict(os.environ, DB=str(database), CORNER=corner, SDC=str(SDC), REPORT=str(report), SPEF=str(spef))
     try:

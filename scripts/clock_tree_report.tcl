@@ -13,7 +13,7 @@ set block [ord::get_db_block]
 
 # PARASITICS AND CONSTRAINTS
 proc load_parasitics {} {
-    global spef parasitics platform
+    global spef parasitics platform report
     if {$spef ne ""} {
         # signoff writes '|' as the divider when names hold a slash, and the reader must use it
         # too, or those names are taken for hierarchy.
@@ -22,7 +22,13 @@ proc load_parasitics {} {
         sta::set_path_divider /
         set parasitics "spef $spef"
     } elseif {[routed]} {
-        extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+        # Extraction fills the database and not the timer, so the timer reads it back as SPEF
+        if {![file exists $report.spef]} {
+            define_process_corner -ext_model_index 0 X
+            extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+            write_spef $report.spef
+        }
+        read_spef $report.spef
         set parasitics extracted
     } else {
         set_parasitics_estimate
