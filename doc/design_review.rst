@@ -132,5 +132,6 @@ Bench runs are started with ``+test=NAME``, and ``make model`` runs the Murphi m
 At commit d561896 all twelve bench runs pass under ``signoff run signoff/mcp.toml --only bench``. ``make model`` was
 run once, before the engine and queue-manager RTL settled: both models passed and each of the eleven deliberate-bug
 variants failed on the property it breaks. The queue-pages model checks a variant of the design's hold rule, as the
-model-checking notes say. The scripts of rows 7 and 10 run in ``make checks``; the clock-tree script has no built
-tree to judge yet.
+model-checking notes say. The scripts of rows 7 and 10 run in ``make checks``. On the first routed database (run ``signoff_first``) the
+four-state runs of the RTL and of the final netlist pass, and the clock-tree script fails: insertion reaches 536 ps
+with OCV and skew 291 ps, so row 7's finding is still open.

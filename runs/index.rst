@@ -126,3 +126,12 @@ ps, for clk_1g / clk_d2 / clk_d4; before the clock tree the clocks are ideal. A 
      - 0 (global route)
      - 16,070
      - 23,673 um2, 57%
+   * - signoff_first (``signoff_first.rst``)
+     - 1968125 (database), 3da07ca
+     - whole signoff run, not ended when recorded
+     - +25.9 (func, SS, signoff)
+     - 0
+     - -3.5 (shift, SS)
+     - \-
+     - 588 shorts (lvs), 352 deck markers
+     - 67.8 mW, 0.93% drop

@@ -8,32 +8,42 @@ channel and operator-assigned bytes), deskews and orders them into up to 32 chan
 management egress. Configuration commands arrive on a 64-bit ingress and are answered on the egress. The block runs at
 1.0 GHz at the taps with on-block divide-by-2 and divide-by-4 clocks, and holds 13 SRAM macros.
 
-![Placed block](doc/mcp_place.png)
+![Final layout, M2 to M7](doc/mcp_final.png)
 
-The picture is the placed database of run `place_lead` (see `runs/`), drawn by `make picture`: macros in grey,
-standard-cell density in green, west edge on the left, the deskew macro columns beside the tap strip.
+The picture is the routing (M2 to M7) of the final layout of run `route_pass` (see `runs/`), drawn from its GDS by
+`make picture-final`, west edge on the left. The power grid's M6 and M7 straps cross the block; the SRAM macros are
+the dark rectangles. `doc/mcp_place.png` shows the placed block.
 
 ## Status
 
-The design is **not signed off**. The full RTL at ENGINES = 2 passes its testbench and mutant bars, and the block is
-synthesized, floorplanned, given its power grid and placed, with 16 scan chains stitched, and placed timing meets every
-clock. The clock trees miss their insertion and skew targets so far, and routing, GDS and the hand-off views are not
-built on the block yet, so most sign-off checks have not run and no whole `signoff run` has been made.
-The open items are the unmeasured rows of the table below.
+The design is **not signed off**. The block has been taken through every stage to GDS and the hand-off views, and
+through a whole `signoff run` in both modes at every corner, as a first pass. Detailed routing was stopped after two
+router iterations, so routing faults remain and the checks that judge the layout fail on them. Functional timing meets
+setup and hold at SS, TT and FF, and shift mode misses hold by a few picoseconds. The open items stand in
+`signoff/pending`, each with its figure.
+
+The RTL is frozen at commit fb9eacf, the last one that touched `rtl/`. Later RTL changes need a reason from a report,
+a review finding or a failing test.
 
 | target (the specification's) | measured | run and commit |
 |---|---|---|
 | egress throughput, workload, ENGINES = 2: at least 0.9 words a clk_d4 cycle | 0.9615 | `signoff --only bench`, commit d561896 |
 | closing latency, no contention: at most 16 clk_d4 cycles | 13.25 (worst frame) | same |
-| mutants: 26 of 30 over all modules, 14 of 20 in control logic | 26 of 30, 19 of 20 | `signoff --only mutants`, commit d561896 |
-| cells: about 50,000 (an estimate) | 104,680 after synthesis | run `place_lead`, commit fe9e20b |
-| starting utilization 53%, 1.5:1 outline | 52.8% at the start, 53.0% placed, core 166.32 x 249.48 um | run `place_lead`, commit fe9e20b |
-| placed setup, within 5% of each period (clk_1g 50 ps, clk_d2 100 ps, clk_d4 200 ps) | WNS +175 / +74 / +276 ps, no failing endpoint (SS, OCV, ideal clocks) | run `place_lead`, commit fe9e20b |
-| SLVT share at most 32% of cells | 2 of 102,026 placed cells | run `place_lead` |
-| insertion delay 350 ps (clk_1g), 420 ps (divided), skew 80 ps | missed on the first trees: 255 to 572 ps, skew 317 ps | run `cts_first` (an earlier netlist) |
-| setup and hold per clock pair, both modes, SS and FF, routed | not measured: not routed | |
-| static IR drop at most 2% a rail | not measured | |
-| routing on M1 to M7 | placed database only: signal layers set to M2 to M7, supply pins on M7 | `scripts/check_floorplan.py` |
+| mutants: 26 of 30 over all modules, 14 of 20 in control logic | 26 of 30, 19 of 20 | `signoff_first`, final database of commit 1968125 |
+| coverage: 90% of lines and branches | lines 99.5%, branches 98.6% (one stated exclusion) | `signoff_first` |
+| cells: about 50,000 (an estimate) | 104,680 after synthesis, 115,249 placed after the tree and hold repair | runs `place_again`, `route_pass`, commit 1968125 |
+| starting utilization 53%, 1.5:1 outline | 52.8% at the start, 53.0% placed, 57% routed, core 166.32 x 249.48 um | same |
+| setup and hold, both modes, SS, TT and FF, signoff's extraction | func: setup +25.9 ps (SS), hold +8.4 ps (SS), +4.4 ps (FF); shift: hold -3.5 ps on 1 endpoint (SS), -1.2 ps on 7 (FF) | `signoff_first` |
+| insertion delay 350 ps (clk_1g), 420 ps (divided) with OCV | 301 to 477, 383 to 467, 245 to 536 ps at SS (clock-gate pins counted as sinks) | `scripts/check_clock_tree.py` on the final database, commit 48b0c61 |
+| skew across all three clocks at most 80 ps | 291 ps at SS, 196 ps at FF (172 ps at SS over registers and macros alone) | same, and the routing stage's report |
+| SLVT share at most 32% of cells | 2.73% (3,144 of 115,256 cells, the clock tree cells) | `scripts/check_cell_mix.py` on the final database |
+| static IR drop at most 2% a rail | 0.93% (VDD), 0.92% (VSS) | `signoff_first` |
+| power on the workload | 67.8 mW at TT (macros from Liberty only) | `signoff_first` |
+| routing on M1 to M7 | 16,070 router faults left; signoff's DRC deck finds 12 failing rules and LVS 588 shorts | `route_pass`, `signoff_first` |
+
+`signoff_first` is `signoff run signoff/mcp.toml -j 10 -D build=build/mcp` on the final database of run `route_pass`
+(`runs/signoff_first.rst`). It was started before the scan lockup latches and the reserved command bits were listed
+for the structure check; `signoff --only structure` passed with them (commit 3da07ca).
 
 ENGINES is 2. Synthesis gave 88,755 cells with one engine, 111,308 with two and 136,124 with three (`runs/synth_first.rst`,
 an earlier RTL). One engine is nearest to the 50,000-cell estimate, but it cannot carry the workload's two channels at
