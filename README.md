@@ -22,6 +22,10 @@ router iterations, so routing faults remain and the checks that judge the layout
 setup and hold at SS, TT and FF, and shift mode misses hold by a few picoseconds. The open items stand in
 `signoff/pending`, each with its figure.
 
+`make signoff` has not yet run to the end. A run from a fresh clone of commit 2de6d2a reached the routing stage with
+the same clock tree figures as the working build and was stopped there, because two routing runs do not fit in the
+machine's 48 GB (one takes up to 47.6 GB). The stages of `signoff_first` were run one by one instead.
+
 The RTL is frozen at commit fb9eacf, the last one that touched `rtl/`. Later RTL changes need a reason from a report,
 a review finding or a failing test.
 
