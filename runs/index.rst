@@ -128,7 +128,7 @@ ps, for clk_1g / clk_d2 / clk_d4; before the clock tree the clocks are ideal. A 
      - 23,673 um2, 57%
    * - signoff_first (``signoff_first.rst``)
      - 1968125 (database), 3da07ca
-     - whole signoff run, not ended when recorded
+     - whole signoff run, SIGNOFF FAIL
      - +25.9 (func, SS, signoff)
      - 0
      - -3.5 (shift, SS)

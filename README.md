@@ -45,7 +45,8 @@ a review finding or a failing test.
 | power on the workload | 67.8 mW at TT (macros from Liberty only) | `signoff_first` |
 | routing on M1 to M7 | 16,070 router faults left; signoff's DRC deck finds 12 failing rules and LVS 588 shorts | `route_pass`, `signoff_first` |
 
-`signoff_first` is `signoff run signoff/mcp.toml -j 10 -D build=build/mcp` on the final database of run `route_pass`
+`signoff_first` ended in SIGNOFF FAIL (20 checks passed; rtl, structure, routing, drc, lvs, slack, clocks,
+electrical and record failed). It is `signoff run signoff/mcp.toml -j 10 -D build=build/mcp` on the final database of run `route_pass`
 (`runs/signoff_first.rst`). It was started before the scan lockup latches and the reserved command bits were listed
 for the structure check; `signoff --only structure` passed with them (commit 3da07ca).
 
