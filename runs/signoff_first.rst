@@ -4,9 +4,9 @@ First whole sign-off run
 Run ``signoff_first`` is ``signoff run signoff/mcp.toml -j 10 -v -D build=build/mcp`` on the final database of run
 ``route_pass`` (flow of commit 1968125, routed after two router iterations). The views were built beside it with
 ``make views``, and the project's own checks were run by hand on ``final.v`` and ``final.odb`` with the same targets
-that ``make signoff`` calls. The run had not ended when this record was written: the timing audits behind the sdc,
-constrained and exceptions checks had run for over 40 minutes, and routing, clocks, goals, faults and record had not
-reported. Those checks are unjudged here.
+that ``make signoff`` calls. The run took 80 minutes, most of it in the timing
+audits behind the sdc, constrained and exceptions checks, and ended with ``SIGNOFF FAIL mcp (not signed off): 20
+passed; failed: rtl, structure, routing, drc, lvs, slack, clocks, electrical, record``.
 
 Results
 -------
@@ -42,7 +42,20 @@ Results
      - fail (3 of 6)
      - 5 outputs, 6,585 registers and 241 macro inputs differ over random cycles; 229 RTL registers and 233 netlist
        registers have no partner
-   * - antenna, rebuilt, frozen
+   * - routing
+     - fail (4 of 34)
+     - the router's faults, cut shorts and spacing on V2 to V4 and M2 to M3 among them
+   * - clocks
+     - fail (11 of 16)
+     - port skew 397 ps at SS on the divider counter flop, which starts a scan chain; clock slew 89 ps at TT (limit
+       60) on 215 pins driven straight by clock gates
+   * - record
+     - error
+     - no row in ``runs/signoff.csv`` yet
+   * - exceptions, constrained, sdc, goals
+     - pass
+     - \-
+   * - antenna, rebuilt, frozen, levels, faults
      - N/A
      - no antenna rules in the kit; nothing listed
 
