@@ -6,7 +6,7 @@ import traceback
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-PENDING_FILES = ("tb/pending", "signoff/pending")
+PENDING_FILES = ("signoff/pending",)
 VERDICT_WORDS = ("PASS", "OPEN", "PARTIAL", "FAIL", "ERROR")
 
 # Steps that end on a verdict line, by the line's first words. The others are judged by exit status.
