@@ -65,10 +65,12 @@ test: function early check-floorplan check-floorplan-bad coverage
 # SIGN-OFF
 # Every step runs even when one before it failed, so that one run shows every miss. The
 # summary then sets the exit status. The failing cases take the final netlist as it stands
-# (-o), so that a flow that stopped is not started again.
+# (-o), so that a flow that stopped is not started again. The thread counts are fixed, since
+# placement and routing repeat exactly only at one count. The router holds 40 to 46 GB at 8
+# to 14 threads, so nothing else should run beside it on a 48 GB machine.
 .PHONY: signoff
 signoff: THREADS = 8
-signoff: FLOW_THREADS = 8
+signoff: FLOW_THREADS = 12
 signoff: CHECKS = $(SIGNOFF_OUT)/checks
 signoff: SCAN_NETLIST = $(BUILD)/final.v
 signoff: FOUR_STATE_NETLIST = $(BUILD)/final.v

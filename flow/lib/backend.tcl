@@ -769,13 +769,29 @@ proc measured_cell_delay {names} {
 # half an hour without a single row of progress. These procs read every slack once a round,
 # then put chains of delay cells in front of the failing endpoints in one go, and measure
 # what a cell gained before the next round.
-proc hold_endpoints {margin} {
+# Endpoints that an input port reaches are held to the margin plus port_extra. The flow times
+# the functional mode only, whose port budgets count from clk_1g's mean arrival; the shift
+# mode counts the same ports from the mean over all three trees, which lies later by up to
+# the skew between the trees. ::hold_extra keeps each endpoint's added need.
+proc hold_endpoints {margin {port_extra 0}} {
     set slacks [dict create]
+    set ::hold_extra [dict create]
     foreach path [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 -slack_max $margin] {
         set name [get_full_name [get_property $path endpoint]]
         set slack [get_property $path slack]
         if {![dict exists $slacks $name] || $slack < [dict get $slacks $name]} {
             dict set slacks $name $slack
+        }
+    }
+    if {$port_extra > 0} {
+        foreach path [find_timing_paths -from [all_inputs] -path_delay min -group_path_count 1000000 \
+                          -endpoint_path_count 1 -slack_max [expr {$margin + $port_extra}]] {
+            set name [get_full_name [get_property $path endpoint]]
+            set slack [get_property $path slack]
+            if {![dict exists $slacks $name] || $slack < [dict get $slacks $name]} {
+                dict set slacks $name $slack
+            }
+            dict set ::hold_extra $name $port_extra
         }
     }
     return $slacks
@@ -820,7 +836,7 @@ proc median {values} {
 # Each round reads the hold and setup slack of every endpoint under the margin, then gives each
 # one enough cells for its need, as far as its setup slack above the reserve allows. Ports and
 # pins that belong to no cell are left to the report. The first round puts one cell on each endpoint to measure the gain.
-proc repair_hold_by_delay {estimate margin reserve master_name rounds} {
+proc repair_hold_by_delay {estimate margin reserve master_name rounds {port_extra 0}} {
     set master [[ord::get_db] findMaster $master_name]
     set ::delay_cell_index 0
     set count 0
@@ -829,7 +845,7 @@ proc repair_hold_by_delay {estimate margin reserve master_name rounds} {
     set previous [dict create]
     for {set round 1} {$round <= $rounds + 1} {incr round} {
         {*}$estimate
-        set slacks [hold_endpoints $margin]
+        set slacks [hold_endpoints $margin $port_extra]
 
         # GAIN AND COST OF ONE CELL
         set gains {}
@@ -845,7 +861,8 @@ proc repair_hold_by_delay {estimate margin reserve master_name rounds} {
             set cost [expr {max($gain, [median $costs])}]
             puts [format "hold round %d: one cell gains %.1f ps of hold and costs %.1f ps of setup" $round $gain $cost]
         }
-        puts "hold round $round: [dict size $slacks] endpoints under $margin ps"
+        puts "hold round $round: [dict size $slacks] endpoints under $margin ps\
+              ([dict size $::hold_extra] reached from ports, held to [expr {$margin + $port_extra}] ps)"
         if {[dict size $slacks] == 0 || $round > $rounds} {
             break
         }
@@ -861,7 +878,8 @@ proc repair_hold_by_delay {estimate margin reserve master_name rounds} {
                 continue
             }
             set setup [finite_slack [get_property $pin slack_max]]
-            set need [expr {$margin - $slack}]
+            set extra [expr {[dict exists $::hold_extra $name] ? [dict get $::hold_extra $name] : 0}]
+            set need [expr {$margin + $extra - $slack}]
             if {$gain eq ""} {
                 set cells 1
                 set room [expr {$setup - $reserve > 2 * $need ? 1 : 0}]

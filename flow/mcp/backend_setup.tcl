@@ -7,8 +7,10 @@ set clock_head_buffer BUFx4_ASAP7_75t_SL
 set clock_head_buffer_instance u_clock_root.u_buffer_1g.u_cell
 set clock_gate_master ICGx4_ASAP7_75t_SL
 set clock_wire_layer M5              ;# trunks on M5 and above, so the estimate uses M5
-set gate_direct_sinks 40             ;# a gate drives up to this many sinks itself
-set gate_direct_span 60              ;# um, half perimeter of the gate and its sinks
+# An ICGx4 with 31 sinks over 60 um gave 78 ps of clock slew at SS and up to 89 ps at TT after
+# routing, against the 60 ps limit; 20 sinks within 40 um keep it near 50 ps.
+set gate_direct_sinks 20             ;# a gate drives up to this many sinks itself
+set gate_direct_span 40              ;# um, half perimeter of the gate and its sinks
 set clock_delay_cell BUFx4_ASAP7_75t_SL
 set balance_rounds 4
 set balance_tolerance 10             ;# ps below the latest sink that needs no delay
@@ -16,10 +18,19 @@ set balance_step 20                  ;# ps, first estimate of one delay cell (me
 set hold_margin 10                   ;# ps, at both corners
 set hold_delay_cell HB4xp67_ASAP7_75t_L
 set hold_setup_reserve 20            ;# ps of setup slack a hold cell may not take
+# The shift mode's port budgets count from the mean arrival over all three trees, which the
+# flow does not time: ports reached in shift mode missed hold by up to 3.5 ps at SS with 10 ps
+# in the flow. Endpoints that an input port reaches are held to this much more.
+set hold_port_extra 30               ;# ps
 set hold_rounds 4
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-set route_layer_adjustment 0.25
-set route_end_iteration 1             ;# first pass only: one iteration of the router takes about an hour here
+# At 0.25 on every layer, global routing put 40% on M2 and 53% on M3 against 17% on M4, and
+# the router left 16,070 faults after two iterations, three quarters on M2 and M3 over the
+# counter bank. These values move a third of the M2 and M3 wire up for 4% more wire.
+set route_layer_adjustments {M2 0.6 M3 0.55 M4 0.3 M5 0.25 M6 0.25 M7 0.25}
+set route_slew_margin 20             ;# percent of the slew limit kept free after global routing
+set route_cap_margin 10              ;# percent of the capacitance limit
+set route_end_iteration 64            ;# the router's stock limit
 set filler_cells [concat {*}[lmap flavour $vt_flavours {
     list FILLERxp5_ASAP7_75t_$flavour FILLER_ASAP7_75t_$flavour
 }]]                                  ;# each implant row segment needs its own flavour

@@ -69,7 +69,8 @@ estimate_parasitics -placement
 repair_timing -setup -skip_last_gasp
 unset_dont_use $hold_cells
 
-repair_hold_by_delay {estimate_parasitics -placement} $hold_margin $hold_setup_reserve $hold_delay_cell $hold_rounds
+repair_hold_by_delay {estimate_parasitics -placement} $hold_margin $hold_setup_reserve $hold_delay_cell $hold_rounds \
+    $hold_port_extra
 check_placement -verbose
 
 # CLOCKED TIMING

@@ -6,6 +6,9 @@ free_tied_gate_enables
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set_parasitics_estimate
+foreach {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 set_repair_dont_use
 unset_dont_use $hold_cells
 
@@ -41,7 +44,8 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus LOCKED
     }
 }
-repair_hold_by_delay {} $hold_margin $hold_setup_reserve $hold_delay_cell $hold_rounds
+repair_hold_by_delay {} $hold_margin $hold_setup_reserve $hold_delay_cell $hold_rounds \
+    $hold_port_extra
 detailed_placement
 
 set changed {}

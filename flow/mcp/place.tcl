@@ -65,9 +65,11 @@ global_placement -timing_driven -routability_driven -density $place_density
 
 # SCAN CHAINS
 # Flops are grouped by clock tree and ordered along a Hilbert curve over the core within each
-# group. The groups are laid end to end, the root counter's first, and the sequence is cut
-# into equal chains, so a chain stays in one tree except where it runs from one group into
-# the next. A lockup latch on the launching clock sits at each such step.
+# group. The groups are laid end to end and the sequence is cut into equal chains, so a chain
+# stays in one tree except where it runs from one group into the next. A lockup latch on the
+# launching clock sits at each such step. The root counter's flops go into the middle of the
+# first chain: a counter flop next to a scan port would count as a port register, whose clock
+# (taken before the tree) is far from the other port registers'.
 proc hilbert_index {x y order} {
     set side [expr {1 << $order}]
     set index 0
@@ -121,14 +123,20 @@ dict for {root members} $groups {
     lappend ordered_groups [list [expr {$root_counter ? -1e12 : $mean_x}] $root]
 }
 set sequence {}
+set counter_members {}
 foreach entry [lsort -real -index 0 $ordered_groups] {
     set root [lindex $entry 1]
     foreach member [lsort -integer -index 0 [dict get $groups $root]] {
-        lappend sequence [list [lindex $member 1] $root]
+        if {$root eq $counter_root} {
+            lappend counter_members [list [lindex $member 1] $root]
+        } else {
+            lappend sequence [list [lindex $member 1] $root]
+        }
     }
 }
-
-set flop_count [llength $sequence]
+set flop_count [expr {[llength $sequence] + [llength $counter_members]}]
+set middle [expr {($flop_count / $scan_chain_count) / 2}]
+set sequence [concat [lrange $sequence 0 [expr {$middle - 1}]] $counter_members [lrange $sequence $middle end]]
 set chains {}
 set start 0
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
@@ -138,16 +146,20 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
 }
 
 # The output port is timed in functional mode, so each chain is turned to end at its southern
-# end, next to the scan pins. The chain that starts with the root counter keeps its direction,
-# so that a lockup latch follows the counter.
+# end, next to the scan pins.
 set chains [lmap members $chains {
     set first [lindex [instance_center [lindex $members 0 0]] 1]
     set last [lindex [instance_center [lindex $members end 0]] 1]
-    if {$first < $last && [lindex $members 0 1] ne $counter_root} {
+    if {$first < $last} {
         set members [lreverse $members]
     }
     set members
 }]
+foreach members $chains {
+    if {[lindex $members 0 1] eq $counter_root || [lindex $members end 1] eq $counter_root} {
+        error "a root counter flop ends a scan chain next to a scan port"
+    }
+}
 
 # No chain may end on a flop that could be a synchronizer's first stage. Such a tail trades
 # places with the nearest earlier flop of the same tree that is not one.

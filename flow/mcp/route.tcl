@@ -10,7 +10,9 @@ unset_dont_use $hold_cells
 # GLOBAL ROUTING
 # A run that leaves overflow is saved for inspection and stops here, since detailed routing
 # cannot mend what global routing could not fit.
-set_global_routing_layer_adjustment [join $signal_layers -] $route_layer_adjustment
+foreach {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 pin_access
 if {[catch {global_route -congestion_iterations 50 -verbose \
                 -congestion_report_file $build/reports/6_grt_congestion.rpt} message]} {
@@ -25,6 +27,15 @@ free_tied_gate_enables
 estimate_parasitics -global_routing
 report_stage_timing 6_grt_before_repair
 global_route -start_incremental
+
+# SLEW AND CAPACITANCE ON GLOBAL ROUTES
+# The scan enable's buffer tree was built on placement estimates, and on its routed wires the
+# clock gates' SE pins in the counter bank broke the 320 ps slew limit at SS by up to 37 ps.
+# Its case is lifted while repair_design rebuilds it, with a margin for the routed detours.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+set_case_analysis 0 [get_ports scan_en]
+
 repair_timing -setup -skip_last_gasp
 
 # Each hold round reads the parasitics of the routes as they stand, so the routes of the last
@@ -34,7 +45,8 @@ proc routed_estimate {} {
     estimate_parasitics -global_routing
     global_route -start_incremental
 }
-repair_hold_by_delay routed_estimate $hold_margin $hold_setup_reserve $hold_delay_cell $hold_rounds
+repair_hold_by_delay routed_estimate $hold_margin $hold_setup_reserve $hold_delay_cell $hold_rounds \
+    $hold_port_extra
 detailed_placement
 restore_gate_enables
 global_route -end_incremental -verbose -congestion_report_file $build/reports/6_grt_repair_congestion.rpt
