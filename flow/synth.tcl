@@ -51,6 +51,13 @@ hierarchy -check -top mcp
 # Kit cells instantiated in the RTL (clock gates, root mux, macros) stay as written
 setattr -set keep 1 t:*_ASAP7_75t_* t:fake*
 
+# REGISTER ARRAYS
+# Unpacked arrays arrive as memories and are mapped to flops here, one word per entry. Inside synth,
+# memory_share would pack pairs of entries into wider words and memory_dff would copy read pointers
+# into the read ports, so those flops would lose the RTL names that equivalence pairs them by.
+yosys proc
+memory -nowiden -nordff
+
 # GENERIC SYNTHESIS
 # No adder map: the kit's full and half adders are slower than the gates that ABC builds.
 # No FSM extraction: state registers stay as written for scan and equivalence, and the
