@@ -135,3 +135,12 @@ ps, for clk_1g / clk_d2 / clk_d4; before the clock tree the clocks are ideal. A 
      - \-
      - 588 shorts (lvs), 352 deck markers
      - 67.8 mW, 0.93% drop
+   * - grt_layers A and B (``grt_layers.rst``)
+     - flow of 1968125, clock tree database of ``route_pass``
+     - global routing only, two layer settings
+     - +105 / +16 / +286 and +104 / +14 / +288 (before repair)
+     - 0
+     - \-
+     - 0 and 0
+     - \-
+     - 1,111,541 and 1,132,580 um of global routes

@@ -11,6 +11,7 @@ module mcp_tb;
   localparam int RESPONSE_DEPTH = 64;
   localparam int SHADOW_DEPTH = 16;
   localparam int RESET_LEAD = 8;
+  localparam int NO_CHANNEL = -1;
 
   // SCRIPT CODES
   localparam int OP_END = 0;
@@ -119,6 +120,14 @@ module mcp_tb;
   longint window_start;
   longint window_end;
   longint clock_cycles;
+
+  // channel numbers of the vectors as the bench uses them
+  int channel_label [0:31];
+
+  // channel fed with fill between a flag and an abort that share a zero
+  int shared_zero_channel;
+  bit shared_zero_armed;
+  bit shared_zero_sent;
 
   // BENCH STATE
   longint cycle;
@@ -261,6 +270,24 @@ module mcp_tb;
     return longint'(frame_mem[frame][63:32]);
   endfunction
 
+  function automatic logic [63:0] relabel(logic [63:0] word);
+    logic [63:0] result;
+    int address;
+    result = word;
+    if (word[63:60] != 4'd1 && word[63:60] != 4'd2) begin
+      return result;
+    end
+    address = int'(word[47:32]);
+    if (address >= 'h200 && address < 'h220) begin
+      result[47:32] = 16'('h200 + channel_label[address - 'h200]);
+    end else if (address >= 'h400 && address < 'h500) begin
+      result[47:32] = 16'('h400 + 8 * channel_label[(address >> 3) & 31] + (address & 7));
+    end else if (address >= 'h100 && address < 'h140) begin
+      result[4:0] = 5'(channel_label[int'(word[4:0])]);
+    end
+    return result;
+  endfunction
+
   task automatic fail(string reason);
     if (!failed) begin
       $display("cycle %0d: %s", cycle, reason);
@@ -302,7 +329,7 @@ module mcp_tb;
     end
     frame = 0;
     while (frame < FRAME_LINES && frame_mem[frame] != '1) begin
-      channel = int'(frame_mem[frame][79:74]);
+      channel = channel_label[int'(frame_mem[frame][79:74])];
       if (channel_end[channel] == 0) begin
         channel_first[channel] = frame;
       end
@@ -552,6 +579,18 @@ module mcp_tb;
     command_head++;
   endtask
 
+  // a write of the bench's own, answered with its own data
+  task automatic queue_command(logic [63:0] word);
+    command_queue[command_tail % RESPONSE_DEPTH] = word;
+    command_at[command_tail % RESPONSE_DEPTH] = 32'd0;
+    response_word[response_tail % RESPONSE_DEPTH] = word;
+    response_mask[response_tail % RESPONSE_DEPTH] = '1;
+    response_check[response_tail % RESPONSE_DEPTH] = CHECK_EXACT;
+    response_param[response_tail % RESPONSE_DEPTH] = 0;
+    command_tail++;
+    response_tail++;
+  endtask
+
   // SCRIPT
   task automatic script_step;
     logic [255:0] line;
@@ -580,12 +619,19 @@ module mcp_tb;
           if (response_tail - response_head >= RESPONSE_DEPTH - 1) begin
             return;
           end
-          command_queue[command_tail % RESPONSE_DEPTH] = line[127:64];
+          command_queue[command_tail % RESPONSE_DEPTH] = relabel(line[127:64]);
           command_at[command_tail % RESPONSE_DEPTH] = line[239] ? line[223:192] : 32'd0;
-          response_word[response_tail % RESPONSE_DEPTH] = line[63:0];
+          response_word[response_tail % RESPONSE_DEPTH] = relabel(line[63:0]);
           response_mask[response_tail % RESPONSE_DEPTH] = line[191:128];
           response_check[response_tail % RESPONSE_DEPTH] = int'(line[247:240]);
           response_param[response_tail % RESPONSE_DEPTH] = int'(line[238:224]);
+          if (response_check[response_tail % RESPONSE_DEPTH] == CHECK_TALLY) begin
+            response_param[response_tail % RESPONSE_DEPTH] = (int'(line[238:224]) & ~31) |
+                                                             channel_label[int'(line[228:224])];
+          end
+          if (line[127:124] == 4'd1 && line[111:96] == 16'h0001) begin
+            shared_zero_armed = 1'b1;
+          end
           command_tail++;
           response_tail++;
         end
@@ -635,6 +681,14 @@ module mcp_tb;
           return;
         end
         OP_WAIT_RESPONSES: begin
+          // the shared-zero channel joins once the framers run, and is enabled after its slots
+          if (shared_zero_channel != NO_CHANNEL && shared_zero_armed && !shared_zero_sent) begin
+            for (int i = 0; i < 8; i++) begin
+              queue_command({4'd1, 8'(8'hC0 + i), 4'd0, 16'(16'h0102 + 4 * i), 32'(32'h8080 + shared_zero_channel)});
+            end
+            queue_command({4'd1, 8'hC8, 4'd0, 16'(16'h0200 + shared_zero_channel), 32'h0000_0011});
+            shared_zero_sent = 1'b1;
+          end
           if (command_head != command_tail || response_head != response_tail) begin
             return;
           end
@@ -727,6 +781,18 @@ module mcp_tb;
           end
         end
       end
+    end
+  endtask
+
+  // Byte 0 of every OTUCn slice gives the shared-zero channel one engine word a row, 00 00 00 00 00 00 FC FE:
+  // zeros, then a flag whose closing zero opens an abort. The abort is marked at kept bit 58 with the flag 5 bits
+  // before it, so the fill between them is empty, the channel stays in hunt and no counter moves.
+  task automatic drive_shared_zero;
+    if (shared_zero_channel == NO_CHANNEL) begin
+      return;
+    end
+    for (int lane = 0; lane < 8; lane++) begin
+      otu_tap_data[128 * lane +: 8] = lane == 7 ? 8'hFE : (lane == 6 ? 8'hFC : 8'h00);
     end
   endtask
 
@@ -999,6 +1065,30 @@ module mcp_tb;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
+    for (int c = 0; c < 32; c++) begin
+      channel_label[c] = c;
+    end
+    shared_zero_channel = NO_CHANNEL;
+    shared_zero_armed = 1'b0;
+    shared_zero_sent = 1'b0;
+
+    // Channels 2 of errors and 6 of backpressure are checked under numbers that no vector uses, and dual_tap gets
+    // a fill channel on engine 1
+    case (test_name)
+      "errors": begin
+        channel_label[2] = 16;
+        channel_label[16] = 2;
+      end
+      "backpressure": begin
+        channel_label[6] = 31;
+        channel_label[31] = 6;
+      end
+      "dual_tap": begin
+        shared_zero_channel = 12;
+      end
+      default: begin
+      end
+    endcase
     folder = {"tests/cases/", test_name};
     load_vectors();
     for (int c = 0; c < 32; c++) begin
@@ -1051,6 +1141,7 @@ module mcp_tb;
         neighbour_edge(cycle + 1);
       end
       drive_taps(cycle + 1);
+      drive_shared_zero();
       if (failed) begin
         break;
       end
