@@ -345,13 +345,17 @@ def check_chains(check, report):
             if run["kind"] == "lockup":
                 if previous is None or previous["kind"] != "flop" or previous["root"] != run["root"]:
                     failures.append(f"{label}: lockup latch not on the launching clock ({run['root']})")
-            elif previous is not None and previous["kind"] == "flop" and previous["root"] != run["root"]:
+            elif (previous is not None and previous["kind"] == "flop" and previous["root"] != run["root"]
+                  and run["root"] not in report["divider_roots"]):
+                # The counter is clocked at the root, ahead of every tree, so a step into it is hold-safe.
                 failures.append(f"{label}: clock changes from {previous['root']} to {run['root']} without a lockup latch")
             if run["kind"] == "flop" and run["root"] in report["divider_roots"]:
                 following = runs[position + 1] if position + 1 < len(runs) else None
                 if following is None or following["kind"] != "lockup":
                     failures.append(f"{label}: divider counter flops not followed by a lockup latch")
             previous = run
+        if runs and (runs[0]["root"] in report["divider_roots"] or runs[-1]["root"] in report["divider_roots"]):
+            failures.append(f"{label}: divider counter flop next to a scan port")
         if chain["last_is_capture"]:
             failures.append(f"{label} ends on {chain['last_flop']}, which captures a port or another clock")
     if lengths and max(lengths) - min(lengths) > 1:

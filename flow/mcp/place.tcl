@@ -191,7 +191,11 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set previous ""
     foreach member [lindex $chains $chain] {
         lassign $member flop root
-        if {$previous ne "" && [lindex $previous 1] ne $root} {
+
+        # A step into the root counter needs no latch. The counter is clocked at the root, some
+        # 450 ps ahead of any tree flop, so its hold is safe, while a latch on the tree's clock
+        # would leave it half a cycle less that lead for setup (-173 ps at SS).
+        if {$previous ne "" && [lindex $previous 1] ne $root && $root ne $counter_root} {
             set launch [lindex $previous 0]
             set name scan_lockup_${chain}_$lockups
             set latch [odb::dbInst_create $block $lockup_master $name]
