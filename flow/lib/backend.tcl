@@ -62,10 +62,14 @@ proc place_clock_root {} {
     set mux_taps [tap_spans $mux_row]
     set cell_taps [tap_spans $cell_row]
 
+    # The lockup latch on the counter's clock is left to the legalizer. Each fixed cell gets a
+    # slot of twice its width, because repair may upsize a counter flop or latch in place, and
+    # the legalizer moves no fixed cell: an upsized latch abutting the mux stopped the routing
+    # stage with DPL-0033.
     set mux [clock_root_mux]
     set cells {}
     foreach iterm [[root_mux_net] getITerms] {
-        if {[$iterm isInputSignal]} {
+        if {[$iterm isInputSignal] && ![is_lockup_latch [$iterm getInst]]} {
             lappend cells [$iterm getInst]
         }
     }
@@ -74,13 +78,13 @@ proc place_clock_root {} {
     set left $x
     set right [expr {$x + [[$mux getMaster] getWidth]}]
     foreach inst $cells {
-        set width [[$inst getMaster] getWidth]
+        set slot [expr {2 * [[$inst getMaster] getWidth]}]
         if {$right - $x <= $x - $left} {
-            set right [clear_of_spans $right $width $cell_taps 1]
+            set right [clear_of_spans $right $slot $cell_taps 1]
             place_fixed $inst $right $cell_row
-            set right [expr {$right + $width}]
+            set right [expr {$right + $slot}]
         } else {
-            set left [clear_of_spans [expr {$left - $width}] $width $cell_taps -1]
+            set left [clear_of_spans [expr {$left - $slot}] $slot $cell_taps -1]
             place_fixed $inst $left $cell_row
         }
     }

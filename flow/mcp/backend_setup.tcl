@@ -26,8 +26,10 @@ set hold_rounds 4
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 # At 0.25 on every layer, global routing put 40% on M2 and 53% on M3 against 17% on M4, and
 # the router left 16,070 faults after two iterations, three quarters on M2 and M3 over the
-# counter bank. These values move a third of the M2 and M3 wire up for 4% more wire.
-set route_layer_adjustments {M2 0.6 M3 0.55 M4 0.3 M5 0.25 M6 0.25 M7 0.25}
+# counter bank. At 0.6 and 0.55 on M2 and M3, global routing of the clock tree database of
+# 78d363d needed 38 extra iterations (44 minutes) to clear overflow; these values cleared it in
+# 17 and still take a fifth of the demand off M2 and M3.
+set route_layer_adjustments {M2 0.5 M3 0.45 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set route_slew_margin 20             ;# percent of the slew limit kept free after global routing
 set route_cap_margin 10              ;# percent of the capacitance limit
 set route_end_iteration 64            ;# the router's stock limit
