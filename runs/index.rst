@@ -144,3 +144,12 @@ ps, for clk_1g / clk_d2 / clk_d4; before the clock tree the clocks are ideal. A 
      - 0 and 0
      - \-
      - 1,111,541 and 1,132,580 um of global routes
+   * - clean_78d363d (``clean_first.rst``)
+     - 78d363d, fresh clone
+     - make signoff, stopped in the routing stage (DPL-0033)
+     - -127 / -6 / +43 (global route, before repair)
+     - -133
+     - +10 (clock tree)
+     - 0 (global route, 38 extra iterations)
+     - \-
+     - 103,644 cells synthesized, 23,872 um2, 58%
