@@ -16,15 +16,20 @@ the dark rectangles. `doc/mcp_place.png` shows the placed block.
 
 ## Status
 
-The design is **not signed off**. The block has been taken through every stage to GDS and the hand-off views, and
-through a whole `signoff run` in both modes at every corner, as a first pass. Detailed routing was stopped after two
-router iterations, so routing faults remain and the checks that judge the layout fail on them. Functional timing meets
-setup and hold at SS, TT and FF, and shift mode misses hold by a few picoseconds. The open items stand in
+The design is **not signed off**. The last whole `signoff run` on a layout is `signoff_first` (the first-pass
+database of commit 1968125, `runs/signoff_first.rst`), which ended in SIGNOFF FAIL. Its misses stand in
 `signoff/pending`, each with its figure.
 
-`make signoff` has not yet run to the end. A run from a fresh clone of commit 2de6d2a reached the routing stage with
-the same clock tree figures as the working build and was stopped there, because two routing runs do not fit in the
-machine's 48 GB (one takes up to 47.6 GB). The stages of `signoff_first` were run one by one instead.
+`make signoff` has been started twice from a fresh clone with an empty build folder. The run at 78d363d stopped in the
+routing stage on a fixed clock root cell that repair had upsized (`runs/clean_first.rst`). The run at 1eba415
+(`runs/clean_second.rst`) has placed, built the clock trees, routed globally without overflow and started detailed
+routing with the router's full iteration limit; its results are recorded there as far as they came in.
+
+Since `signoff_first`, synthesis maps register arrays to flops first so that every RTL register keeps its name,
+global routing keeps M2 and M3 lighter, repair_design runs again on the global routes (the scan enable's slew), port
+endpoints get 30 ps more hold margin (shift-mode hold), the divider counter sits inside a scan chain with no lockup
+latch ahead of it (port skew and a -173 ps functional path), clock gates drive at most 20 sinks straight (clock slew),
+and the bench catches three more mutants. None of these has yet been judged by a whole signoff run on a layout.
 
 The RTL is frozen at commit fb9eacf, the last one that touched `rtl/`. Later RTL changes need a reason from a report,
 a review finding or a failing test.
@@ -33,13 +38,13 @@ a review finding or a failing test.
 |---|---|---|
 | egress throughput, workload, ENGINES = 2: at least 0.9 words a clk_d4 cycle | 0.9615 | `signoff --only bench`, commit d561896 |
 | closing latency, no contention: at most 16 clk_d4 cycles | 13.25 (worst frame) | same |
-| mutants: 26 of 30 over all modules, 14 of 20 in control logic | 26 of 30, 19 of 20 | `signoff_first`, final database of commit 1968125 |
+| mutants: 26 of 30 over all modules, 14 of 20 in control logic | 29 of 30, 19 of 20 | `signoff --only mutants -j 2` on the bench of commit 2a9375a (26 of 30 in `signoff_first`) |
 | coverage: 90% of lines and branches | lines 99.5%, branches 98.6% (one stated exclusion) | `signoff_first` |
-| cells: about 50,000 (an estimate) | 104,680 after synthesis, 115,249 placed after the tree and hold repair | runs `place_again`, `route_pass`, commit 1968125 |
-| starting utilization 53%, 1.5:1 outline | 52.8% at the start, 53.0% placed, 57% routed, core 166.32 x 249.48 um | same |
+| cells: about 50,000 (an estimate) | 103,644 after synthesis; 115,249 after the tree and hold repair in `route_pass` (104,680 synthesized) | `clean_1eba415`, commit 1eba415; `route_pass`, commit 1968125 |
+| starting utilization 53%, 1.5:1 outline | 52.7% at the start, 52.9% placed, 58% after the tree, core 166.32 x 249.48 um | `clean_1eba415` (`scripts/check_floorplan.py` on its placed database) |
 | setup and hold, both modes, SS, TT and FF, signoff's extraction | func: setup +25.9 ps (SS), hold +8.4 ps (SS), +4.4 ps (FF); shift: hold -3.5 ps on 1 endpoint (SS), -1.2 ps on 7 (FF) | `signoff_first` |
-| insertion delay 350 ps (clk_1g), 420 ps (divided) with OCV | 301 to 477, 383 to 467, 245 to 536 ps at SS (clock-gate pins counted as sinks) | `scripts/check_clock_tree.py` on the final database, commit 48b0c61 |
-| skew across all three clocks at most 80 ps | 291 ps at SS, 196 ps at FF (172 ps at SS over registers and macros alone) | same, and the routing stage's report |
+| insertion delay 350 ps (clk_1g), 420 ps (divided) with OCV | 393 to 488, 410 to 531, 405 to 545 ps at SS over registers and macros (flow's estimate at global route); 301 to 477, 383 to 467, 245 to 536 ps on `route_pass`'s final database with signoff's parasitics (clock-gate pins counted as sinks) | `clean_1eba415`, routing stage report; `scripts/check_clock_tree.py`, commit 48b0c61 |
+| skew across all three clocks at most 80 ps | 152 ps at SS over registers and macros (global route); 291 ps at SS and 196 ps at FF on `route_pass`'s final database | same |
 | SLVT share at most 32% of cells | 2.73% (3,144 of 115,256 cells, the clock tree cells) | `scripts/check_cell_mix.py` on the final database |
 | static IR drop at most 2% a rail | 0.93% (VDD), 0.92% (VSS) | `signoff_first` |
 | power on the workload | 67.8 mW at TT (macros from Liberty only) | `signoff_first` |
@@ -63,22 +68,26 @@ than as an open item, since nothing fails on it.
 
 ## Known weaknesses
 
-* Detailed routing stops after the router's first iteration, which leaves tens of thousands of spacing faults and
-  shorts on M2 and M3 (`runs/route_first.rst`). One iteration takes about 40 minutes and 41 GB here, so a clean route
-  is a run of several hours of its own.
-* The clock trees are over their insertion window by up to about 190 ps and over the skew limit by about 60 ps. The
-  balancing pass evens the trees by delaying the early branches, so it trades insertion for skew
-  (`runs/cts_cells.rst`).
-* Hold repair puts delay cells at the failing endpoint alone, about 9,600 HB4 cells in all. A driver that fails many
-  endpoints gets a chain at each of them, and each cell costs about 80 ps of setup at SS.
-* The mutant check meets its bar over all modules with no margin (26 of 30). Five survivors show no effect at the ports
-  in the runs tried: a buffer-drop counter restart on channel 0, a segment-length case on engine 1, a disable of an
-  engine-1 channel, the clock root's step counter and a power-only enable of engine 0.
+* No detailed route of the block has finished yet. `route_pass` stopped the router after two iterations, which left
+  16,070 faults, three quarters of them on M2 and M3 over the counter bank (`runs/route_first.rst`,
+  `runs/grt_layers.rst`). `clean_1eba415` routes with lighter M2 and M3 and the router's full limit of 64
+  iterations; one iteration takes 25 to 40 minutes and about 40 GB here.
+* The clock trees are over their insertion window by up to about 125 ps (545 ps against 420 on clk_d4 at global route)
+  and over the skew limit by about 70 ps. The balancing pass evens the trees by delaying the early branches, so it
+  trades insertion for skew (`runs/cts_cells.rst`).
+* Hold repair puts delay cells at the failing endpoint alone: 10,378 HB4 cells after the tree and 842 after global
+  routing in `clean_1eba415`. It allows a cell where the endpoint's setup slack covers the median cost of one cell,
+  which understates the cost in front of a macro pin with a slow slew, so clk_d2 fell from -8 to -64 ps at global
+  route (26 endpoints, `runs/clean_second.rst`). A repair that rechecks each endpoint's setup is not written yet.
+* The mutant check catches 29 of 30 over all modules. The two survivors left, the clock root's step counter while it is
+  not moving and engine 0's busy held high, change no port in the bench's traces, and by reading of the RTL every
+  reader of them is gated off in those cycles. That is an argument, not a proof.
 * Coverage leaves these functions unexercised: `mcp_delineator_record.sv` line 137, `mcp_delineator_segment.sv` line
   237, `mcp_deskew.sv` line 231, `mcp_deskew_write.sv` lines 102 and 137, and `mcp_mgmt_counters.sv` lines 76, 138, 166
   and 169 (`doc/coverage.rst`).
 * The byte order's row-ready signal is combinational from the feed queues to the deskew read pointers. It is the
-  worst clk_d2 path (+15 ps at global route).
+  worst clk_d2 path (+15 ps at global route in `route_pass`, -8 ps before repair at global route in
+  `clean_1eba415`).
 * Icarus 13 cannot compile some indexed selects of the RTL, so `scripts/four_state.py` simulates the RTL as Yosys
   elaborates it, which is more pessimistic than the source. The netlist run has no such limit, and `scan_out` is not
   judged in it, because after scan insertion it shows chain data that has no reset.
