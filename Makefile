@@ -66,8 +66,8 @@ test: function early check-floorplan check-floorplan-bad coverage
 # Every step runs even when one before it failed, so that one run shows every miss. The
 # summary then sets the exit status. The failing cases take the final netlist as it stands
 # (-o), so that a flow that stopped is not started again. The thread counts are fixed, since
-# placement and routing repeat exactly only at one count. The router holds 40 to 46 GB at 8
-# to 14 threads, so nothing else should run beside it on a 48 GB machine.
+# placement and routing repeat exactly only at one count. The router peaked at 47.8 GB at 12
+# threads, so nothing else should run beside it, and a 48 GB machine needs some swap.
 .PHONY: signoff
 signoff: THREADS = 8
 signoff: FLOW_THREADS = 12

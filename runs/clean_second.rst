@@ -56,4 +56,32 @@ cells where it went negative, is the fix; it is not written yet.
 Detailed routing and after
 --------------------------
 
-Detailed routing started at 06:48 at 12 threads.
+Detailed routing started at 06:48 at 12 threads. The first iteration took 30 minutes and left 45,650 violations,
+against 64,076 after the first iteration of ``route_full`` (``route_first.rst``), which routed the heavier M2 and M3
+of the old layer settings. M2 still carries most of them:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 45650.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+   EOL                  0   2052      0    330      0    295      0     52
+   Metal Spacing      387   1916      0   2933      0    805      0    359
+   Short                0   2480     78    954     27    639     56    422
+   eolKeepOut           0  14139      0   1242      0   1400      0    282
+   [INFO DRT-0267] cpu time = 05:39:16, elapsed time = 00:30:05, memory = 40200.49 (MB), peak = 42838.94 (MB)
+
+The second iteration took 40 minutes and left 8,172, half the 16,070 that ``route_pass`` kept after the same two
+iterations:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 8172.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+   EOL                  0    541      0     74      0    105      0     20
+   Metal Spacing      144    500      0   1142      0    189      0     54
+   Short                0    360      5    192      0    125      1     22
+   eolKeepOut           0   2850      0    302      0    495      0     96
+   [INFO DRT-0267] cpu time = 07:36:52, elapsed time = 00:40:22, memory = 42449.23 (MB), peak = 47777.84 (MB)
+
+The router's peak of 47.8 GB is at the machine's limit. A 16 GB swap file was added to the machine (outside the
+repository) during the second iteration so that a peak does not end the run; the repository does not depend on it.

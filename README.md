@@ -98,7 +98,8 @@ than as an open item, since nothing fails on it.
 
 The project needs, on the PATH: the `signoff` command (the project's sign-off: only its SIGNOFF PASS signs the block
 off), Verilator 5, Yosys 0.69 with read_slang, OpenROAD with OpenSTA, Icarus Verilog 13, KLayout (for the layout
-picture), Python 3.11, and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`. `make model` also needs
+picture), Python 3.11, and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`. Detailed routing peaked
+at 47.8 GB at 12 threads in `clean_1eba415`, so `make signoff` needs a machine with more memory than that, or swap. `make model` also needs
 rumur (Debian package `rumur`) and a C compiler.
 
 ## Use
