@@ -83,5 +83,9 @@ iterations:
    eolKeepOut           0   2850      0    302      0    495      0     96
    [INFO DRT-0267] cpu time = 07:36:52, elapsed time = 00:40:22, memory = 42449.23 (MB), peak = 47777.84 (MB)
 
+The third iteration took 30 minutes and left 6,923 (2,433 end-of-line keep-out faults on M2, 982 spacing faults on
+M3). At that pace the router needs many more iterations; the run was still routing when this record was written, at
+08:35, so it has no routed timing, fill, GDS or sign-off figures yet.
+
 The router's peak of 47.8 GB is at the machine's limit. A 16 GB swap file was added to the machine (outside the
 repository) during the second iteration so that a peak does not end the run; the repository does not depend on it.

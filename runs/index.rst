@@ -155,10 +155,10 @@ ps, for clk_1g / clk_d2 / clk_d4; before the clock tree the clocks are ideal. A 
      - 103,644 cells synthesized, 23,872 um2, 58%
    * - clean_1eba415 (``clean_second.rst``)
      - 1eba415, fresh clone
-     - make signoff, in detailed routing when this row was written (two of up to 64 router iterations done)
+     - make signoff, in detailed routing when this row was written (three of up to 64 router iterations done)
      - +80 / -64 / +117 (global route, after repair)
      - -533 (clk_d2)
      - -15.5 (1 clk_d2 endpoint, global route)
      - 0 (global route, 15 extra iterations)
-     - 45,650 and 8,172 after the first two iterations
+     - 45,650, 8,172 and 6,923 after the first three iterations
      - 103,644 cells synthesized, 23,894 um2, 58% after the tree
