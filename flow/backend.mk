@@ -1,9 +1,10 @@
 SHIFT_SDC ?= constraints/mcp_shift.sdc
 VIEWS := $(BUILD)/views
 
-.PHONY: cts route finish views eco
+.PHONY: cts grt route finish views eco
 
 cts: $(BUILD)/5_cts.odb
+grt: $(BUILD)/6_grt.odb
 route: $(BUILD)/6_route.odb
 finish: $(BUILD)/final.gds
 views: $(VIEWS)/mcp.lef $(VIEWS)/mcp_SS.lib $(VIEWS)/mcp_FF.lib $(VIEWS)/mcp_shift.sdc
@@ -13,7 +14,12 @@ eco: $(BUILD)/7_eco.odb
 $(STAMPS)/cts.sha256: $(BUILD)/4_place.odb $(FUNC_SDC) flow/mcp/clock.tcl $(FLOW_SETUP) FORCE
 	$(stage_stamp)
 
-$(STAMPS)/route.sha256: $(BUILD)/5_cts.odb $(FUNC_SDC) flow/mcp/route.tcl $(FLOW_SETUP) FORCE
+$(STAMPS)/grt.sha256: $(BUILD)/5_cts.odb $(FUNC_SDC) flow/mcp/grt.tcl $(FLOW_SETUP) FORCE
+	$(stage_stamp)
+
+# ROUTE_END_ITERATION, when set, bounds the router's iterations; the stamp holds its value.
+$(STAMPS)/route.sha256: STAGE_SETTINGS = $(if $(ROUTE_END_ITERATION),ROUTE_END_ITERATION=$(ROUTE_END_ITERATION))
+$(STAMPS)/route.sha256: $(BUILD)/6_grt.odb $(FUNC_SDC) flow/mcp/route.tcl $(FLOW_SETUP) FORCE
 	$(stage_stamp)
 
 $(STAMPS)/finish.sha256: $(BUILD)/6_route.odb flow/mcp/finish.tcl $(FLOW_SETUP) FORCE
@@ -38,7 +44,11 @@ $(ECO_SPEF)/%.spef:
 $(BUILD)/5_cts.odb: $(STAMPS)/cts.sha256
 	$(call run_stage,flow/mcp/clock.tcl,5_cts)
 
-# Detailed routing saves 6_grt.odb on the way, and stops there when global routing overflows.
+# Global routing stops at 6_grt_overflow.odb, and fails, when it leaves overflow.
+$(BUILD)/6_grt.odb: $(STAMPS)/grt.sha256
+	$(call run_stage,flow/mcp/grt.tcl,6_grt)
+
+$(BUILD)/6_route.odb: export ROUTE_END_ITERATION := $(ROUTE_END_ITERATION)
 $(BUILD)/6_route.odb: $(STAMPS)/route.sha256
 	$(call run_stage,flow/mcp/route.tcl,6_route)
 

@@ -25,7 +25,8 @@ place: $(BUILD)/4_place.odb
 # the content and not with the files' dates.
 define stage_stamp
 	@mkdir -p $(@D)
-	@set -e; { sha256sum $(filter-out FORCE,$^); echo "ENGINES=$(ENGINES)"; } > $@.new
+	@set -e; { sha256sum $(filter-out FORCE,$^); echo "ENGINES=$(ENGINES)"; \
+		$(if $(STAGE_SETTINGS),echo "$(STAGE_SETTINGS)";) } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
