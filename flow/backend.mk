@@ -18,7 +18,8 @@ $(STAMPS)/grt.sha256: $(BUILD)/5_cts.odb $(FUNC_SDC) flow/mcp/grt.tcl $(FLOW_SET
 	$(stage_stamp)
 
 # ROUTE_END_ITERATION, when set, bounds the router's iterations; the stamp holds its value.
-$(STAMPS)/route.sha256: STAGE_SETTINGS = $(if $(ROUTE_END_ITERATION),ROUTE_END_ITERATION=$(ROUTE_END_ITERATION))
+# (A target-specific setting would pass down to every stage before it, so it is named by stamp.)
+settings_route.sha256 = $(if $(ROUTE_END_ITERATION),ROUTE_END_ITERATION=$(ROUTE_END_ITERATION))
 $(STAMPS)/route.sha256: $(BUILD)/6_grt.odb $(FUNC_SDC) flow/mcp/route.tcl $(FLOW_SETUP) FORCE
 	$(stage_stamp)
 

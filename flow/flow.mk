@@ -22,11 +22,12 @@ place: $(BUILD)/4_place.odb
 # CONTENT STAMPS
 # A stage runs again only when the content of one of its inputs changes. Each stamp holds the
 # hashes of the stage's inputs and is rewritten only when they differ, so its date moves with
-# the content and not with the files' dates.
+# the content and not with the files' dates. A stage's own settings, if any, are in
+# settings_STAMPFILE and go into its stamp.
 define stage_stamp
 	@mkdir -p $(@D)
 	@set -e; { sha256sum $(filter-out FORCE,$^); echo "ENGINES=$(ENGINES)"; \
-		$(if $(STAGE_SETTINGS),echo "$(STAGE_SETTINGS)";) } > $@.new
+		$(if $(settings_$(@F)),echo "$(settings_$(@F))";) } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
