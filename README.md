@@ -78,7 +78,10 @@ than as an open item, since nothing fails on it.
 * Hold repair puts delay cells at the failing endpoint alone: 10,378 HB4 cells after the tree and 842 after global
   routing in `clean_1eba415`. It allows a cell where the endpoint's setup slack covers the median cost of one cell,
   which understates the cost in front of a macro pin with a slow slew, so clk_d2 fell from -8 to -64 ps at global
-  route (26 endpoints, `runs/clean_second.rst`). A repair that rechecks each endpoint's setup is not written yet.
+  route (26 endpoints, `runs/clean_second.rst`). Since 103d48b a trim after the repair shrinks or removes the hold
+  cell in front of each endpoint whose setup went negative; in `clean_97a5b5f` it took clk_d2 back to +0.0 ps
+  (`runs/clean_third.rst`). It acts on the global-route estimate only, and it leaves the hold at those endpoints to
+  the reports.
 * The mutant check catches 29 of 30 over all modules. The two survivors left, the clock root's step counter while it is
   not moving and engine 0's busy held high, change no port in the bench's traces, and by reading of the RTL every
   reader of them is gated off in those cycles. That is an argument, not a proof.
@@ -108,7 +111,7 @@ rumur (Debian package `rumur`) and a C compiler.
 |---|---|
 | `make test` | the landing test that CI runs: `signoff --only lock,design,bench,mutants`, synthesis, floorplan, power grid and placement, `signoff --early` on the placed database, the floorplan and scan rules with their failing case, and code coverage |
 | `make synth`, `make floorplan`, `make pdn`, `make place` | the front of the flow, each stage saving a database in `build/mcp/`; a stage is redone when the content of its inputs changes |
-| `make cts`, `make route`, `make finish`, `make views` | clock trees with timing repair, routing, fill with GDS and the final netlist, and the hand-off views (LEF, Liberty at SS and FF each from its own session, netlist, SPEF, SDC) |
+| `make cts`, `make grt`, `make route`, `make finish`, `make views` | clock trees with timing repair, global routing with the repairs on its routes, detailed routing (`ROUTE_END_ITERATION=N` stops the router after iteration N), fill with GDS and the final netlist, and the hand-off views (LEF, Liberty at SS and FF each from its own session, netlist, SPEF, SDC) |
 | `make eco` | timing repair on the routed database with the parasitics of a signoff run, as a scripted stage |
 | `make signoff` | every stage to the views, then `signoff run signoff/mcp.toml`, the project's own checks on the final netlist and database, their failing cases, and a summary (`build/signoff/summary.txt`); outside CI, it runs for hours |
 | `make coverage` | signoff's coverage check and a table by module |
