@@ -162,3 +162,12 @@ ps, for clk_1g / clk_d2 / clk_d4; before the clock tree the clocks are ideal. A 
      - 0 (global route, 15 extra iterations)
      - 45,650, 8,172 and 6,923 after the first three iterations
      - 103,644 cells synthesized, 23,894 um2, 58% after the tree
+   * - clean_97a5b5f (``clean_third.rst``)
+     - 97a5b5f, fresh clone (stages to the clock tree kept from clean_1eba415 by their content stamps)
+     - make signoff to the end, router stopped after three iterations; SIGNOFF FAIL
+     - +3.4 (func, SS, signoff); +69 / +3 / +129 (routed, flow)
+     - 0
+     - +1.2 (FF, signoff)
+     - 0 (global route, 15 extra iterations)
+     - 7,015 router faults; deck 290 markers in 9 rules; 305 shorts (lvs)
+     - 116,759 cells, 57.9%; 68.3 mW, 0.92% drop

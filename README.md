@@ -10,50 +10,47 @@ management egress. Configuration commands arrive on a 64-bit ingress and are ans
 
 ![Final layout, M2 to M7](doc/mcp_final.png)
 
-The picture is the routing (M2 to M7) of the final layout of run `route_pass` (see `runs/`), drawn from its GDS by
-`make picture-final`, west edge on the left. The power grid's M6 and M7 straps cross the block; the SRAM macros are
-the dark rectangles. `doc/mcp_place.png` shows the placed block.
+The picture is the routing (M2 to M7) of the final layout of run `clean_97a5b5f` (see `runs/`), drawn from its GDS
+with the script of `make picture-final`, west edge on the left. The power grid's M6 and M7 straps cross the block; the
+SRAM macros are the dark rectangles. `doc/mcp_place.png` shows the placed block.
 
 ## Status
 
-The design is **not signed off**. The last whole `signoff run` on a layout is `signoff_first` (the first-pass
-database of commit 1968125, `runs/signoff_first.rst`), which ended in SIGNOFF FAIL. Its misses stand in
-`signoff/pending`, each with its figure.
+The design is **not signed off**. The last whole `signoff run` on a layout is the one inside `make signoff` of run
+`clean_97a5b5f` (a fresh clone of commit 97a5b5f, `runs/clean_third.rst`), which ended in SIGNOFF FAIL: 21 checks
+passed; rtl, drc, slack and clocks failed; routing, lvs, electrical and record are open on `signoff/pending`. Of the
+failures, slack fails only because its pending row now has nothing under it (the row is removed since), clocks on
+three clock pins at TT and a pending row likewise removed, drc on nine deck rules (two new markers on M7.S.2) and four
+rows likewise removed, and rtl on the register comparison that is not yet trusted. The project's own checks passed, except the clock
+tree (insertion and skew, on the pending list) and clock pairs, which now passes so that its pending row had to go
+(`make signoff`'s summary; `runs/clean_third.rst`).
 
-`make signoff` has been started twice from a fresh clone with an empty build folder. The run at 78d363d stopped in the
-routing stage on a fixed clock root cell that repair had upsized (`runs/clean_first.rst`). The run at 1eba415
-(`runs/clean_second.rst`) has placed, built the clock trees, routed globally without overflow and started detailed
-routing with the router's full iteration limit; its results are recorded there as far as they came in.
+This is a first full pass: `make signoff` stops the router after three iterations, since each takes 25 to 35 minutes
+here, and the 7,015 faults it leaves (61% of them over the management counters' bank) are what the routing, drc and
+lvs checks find. Timing is met in both modes at every corner with signoff's parasitics of that route.
 
-Since `signoff_first`, synthesis maps register arrays to flops first so that every RTL register keeps its name,
-global routing keeps M2 and M3 lighter, repair_design runs again on the global routes (the scan enable's slew), port
-endpoints get 30 ps more hold margin (shift-mode hold), the divider counter sits inside a scan chain with no lockup
-latch ahead of it (port skew and a -173 ps functional path), clock gates drive at most 20 sinks straight (clock slew),
-and the bench catches three more mutants. None of these has yet been judged by a whole signoff run on a layout.
+The run reused the synthesis, placement and clock tree databases of `clean_1eba415` (the flow redoes a stage only
+when the content of its inputs changes, and none changed); `runs/clean_second.rst` and `runs/clean_third.rst` together
+hold the whole pass from an empty build folder.
 
 The RTL is frozen at commit fb9eacf, the last one that touched `rtl/`. Later RTL changes need a reason from a report,
 a review finding or a failing test.
 
 | target (the specification's) | measured | run and commit |
 |---|---|---|
-| egress throughput, workload, ENGINES = 2: at least 0.9 words a clk_d4 cycle | 0.9615 | `signoff --only bench`, commit d561896 |
+| egress throughput, workload, ENGINES = 2: at least 0.9 words a clk_d4 cycle | 0.9615 | `clean_97a5b5f`, commit 97a5b5f |
 | closing latency, no contention: at most 16 clk_d4 cycles | 13.25 (worst frame) | same |
-| mutants: 26 of 30 over all modules, 14 of 20 in control logic | 29 of 30, 19 of 20 | `signoff --only mutants -j 2` on the bench of commit 2a9375a (26 of 30 in `signoff_first`) |
-| coverage: 90% of lines and branches | lines 99.5%, branches 98.6% (one stated exclusion) | `signoff_first` |
-| cells: about 50,000 (an estimate) | 103,644 after synthesis; 115,249 after the tree and hold repair in `route_pass` (104,680 synthesized) | `clean_1eba415`, commit 1eba415; `route_pass`, commit 1968125 |
-| starting utilization 53%, 1.5:1 outline | 52.7% at the start, 52.9% placed, 58% after the tree, core 166.32 x 249.48 um | `clean_1eba415` (`scripts/check_floorplan.py` on its placed database) |
-| setup and hold, both modes, SS, TT and FF, signoff's extraction | func: setup +25.9 ps (SS), hold +8.4 ps (SS), +4.4 ps (FF); shift: hold -3.5 ps on 1 endpoint (SS), -1.2 ps on 7 (FF) | `signoff_first` |
-| insertion delay 350 ps (clk_1g), 420 ps (divided) with OCV | 393 to 488, 410 to 531, 405 to 545 ps at SS over registers and macros (flow's estimate at global route); 301 to 477, 383 to 467, 245 to 536 ps on `route_pass`'s final database with signoff's parasitics (clock-gate pins counted as sinks) | `clean_1eba415`, routing stage report; `scripts/check_clock_tree.py`, commit 48b0c61 |
-| skew across all three clocks at most 80 ps | 152 ps at SS over registers and macros (global route); 291 ps at SS and 196 ps at FF on `route_pass`'s final database | same |
-| SLVT share at most 32% of cells | 2.73% (3,144 of 115,256 cells, the clock tree cells) | `scripts/check_cell_mix.py` on the final database |
-| static IR drop at most 2% a rail | 0.93% (VDD), 0.92% (VSS) | `signoff_first` |
-| power on the workload | 67.8 mW at TT (macros from Liberty only) | `signoff_first` |
-| routing on M1 to M7 | 16,070 router faults left; signoff's DRC deck finds 12 failing rules and LVS 588 shorts | `route_pass`, `signoff_first` |
-
-`signoff_first` ended in SIGNOFF FAIL (20 checks passed; rtl, structure, routing, drc, lvs, slack, clocks,
-electrical and record failed). It is `signoff run signoff/mcp.toml -j 10 -D build=build/mcp` on the final database of run `route_pass`
-(`runs/signoff_first.rst`). It was started before the scan lockup latches and the reserved command bits were listed
-for the structure check; `signoff --only structure` passed with them (commit 3da07ca).
+| mutants: 26 of 30 over all modules, 14 of 20 in control logic | 29 of 30, 19 of 20 | same |
+| coverage: 90% of lines and branches | lines 99.5%, branches 98.6% (one stated exclusion) | same |
+| cells: about 50,000 (an estimate) | 103,631 after synthesis, 116,759 placed in the final database | same |
+| starting utilization 53%, 1.5:1 outline | 52.7% at the start, 52.9% placed, 57.9% final, core 166.32 x 249.48 um | `clean_1eba415` (placement), `clean_97a5b5f` (final) |
+| setup and hold, both modes, SS, TT and FF, signoff's extraction | setup +3.4 ps (func, SS); hold +22.6 ps (SS), +12.2 ps (TT), +1.2 ps (FF), the same in both modes | `clean_97a5b5f` |
+| insertion delay 350 ps (clk_1g), 420 ps (divided) with OCV | latest sink at SS 463 ps (clk_1g), 508 ps (clk_d2), 537 ps (clk_d4) | `scripts/check_clock_tree.py` with signoff's parasitics in `clean_97a5b5f` |
+| skew across all three clocks at most 80 ps | 270.8 ps at SS, 185.4 ps at FF (clock-gate pins counted as sinks); 167.9 ps at SS over registers and macros alone in the flow's routed estimate | same; routing stage report |
+| SLVT share at most 32% of cells | 3.12% (3,640 of 116,759 cells, the clock tree cells) | `scripts/check_cell_mix.py` in `clean_97a5b5f` |
+| static IR drop at most 2% a rail | 0.92% | `clean_97a5b5f` |
+| power on the workload | 68.3 mW at TT (macros from Liberty only) | `clean_97a5b5f` |
+| routing on M1 to M7 | 7,015 router faults after three iterations (5,885 by signoff's count); signoff's DRC deck fails 9 rules (290 markers) and LVS finds 305 shorts | `clean_97a5b5f` |
 
 ENGINES is 2. Synthesis gave 88,755 cells with one engine, 111,308 with two and 136,124 with three (`runs/synth_first.rst`,
 an earlier RTL). One engine is nearest to the 50,000-cell estimate, but it cannot carry the workload's two channels at
@@ -68,12 +65,18 @@ than as an open item, since nothing fails on it.
 
 ## Known weaknesses
 
-* No detailed route of the block has finished yet. `route_pass` stopped the router after two iterations, which left
-  16,070 faults, three quarters of them on M2 and M3 over the counter bank (`runs/route_first.rst`,
-  `runs/grt_layers.rst`). `clean_1eba415` routes with lighter M2 and M3 and the router's full limit of 64
-  iterations; one iteration takes 25 to 40 minutes and about 40 GB here.
-* The clock trees are over their insertion window by up to about 125 ps (545 ps against 420 on clk_d4 at global route)
-  and over the skew limit by about 70 ps. The balancing pass evens the trees by delaying the early branches, so it
+* No detailed route of the block is clean. `make signoff` stops the router after three iterations (25 to 35 minutes
+  and about 40 GB each here), which in `clean_97a5b5f` left 7,015 faults; 4,281 of them (61%) lie in a 40 x 120 um
+  window over the management counters' bank (x 60 to 100, y 20 to 140 um, 11.6% of the core), whose cell area is
+  no denser than the block's (58.5% against 58%), so the cause is its wiring demand, not its cell density
+  (`scripts/drc_bins.py`, `runs/clean_third.rst`). Spreading that bank (padding, or a lower density there) is the next
+  step, judged at global route and after the router's first iteration.
+* The register comparison of signoff's rtl check is not trusted yet: 50 RTL registers (the queue manager's
+  `return_here`, a wire that feeds a clock gate's enable, among them) and 50 netlist registers (the queue manager's
+  `tail_count` bits of some channels among them) find no partner, and 2,433 registers differ. equiv proves the final
+  netlist equal to the synthesised one and gatesim passes on both; the names have not been traced yet.
+* The clock trees are over their insertion window by up to about 120 ps (537 ps against 420 on clk_d4 in the routed
+  estimate of `clean_97a5b5f`) and over the skew limit by about 90 ps (167.9 ps). The balancing pass evens the trees by delaying the early branches, so it
   trades insertion for skew (`runs/cts_cells.rst`).
 * Hold repair puts delay cells at the failing endpoint alone: 10,378 HB4 cells after the tree and 842 after global
   routing in `clean_1eba415`. It allows a cell where the endpoint's setup slack covers the median cost of one cell,
