@@ -171,3 +171,12 @@ ps, for clk_1g / clk_d2 / clk_d4; before the clock tree the clocks are ideal. A 
      - 0 (global route, 15 extra iterations)
      - 7,015 router faults; deck 290 markers in 9 rules; 305 shorts (lvs)
      - 116,759 cells, 57.9%; 68.3 mW, 0.92% drop
+   * - pad_bank (``pad_bank.rst``)
+     - bdff223 with padding on the counter bank (not committed)
+     - placement; stopped in the clock tree stage
+     - +173 / +85 / +278 (placement, unchanged)
+     - 0
+     - \-
+     - \-
+     - \-
+     - the bank's window unchanged: padding is not read by global placement
