@@ -18,7 +18,7 @@ used in ``clean_third.rst``:
 
 .. code-block:: text
 
-   clean_97a5b5f 4_place.odb: cell area 2434 um2 (50.7%), 11,087 cells of no module name, 2,842 of u_counters
+   clean_97a5b5f 4_place.odb (made in clean_1eba415): cell area 2434 um2 (50.7%), 11,087 cells of no module name, 2,842 of u_counters
    pad_bank      4_place.odb: cell area 2435 um2 (50.7%), 11,090 cells of no module name, 2,843 of u_counters
 
 So global placement does not read set_placement_padding here (only the detailed placer does), and the padding moved
