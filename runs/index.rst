@@ -180,3 +180,12 @@ ps, for clk_1g / clk_d2 / clk_d4; before the clock tree the clocks are ideal. A 
      - \-
      - \-
      - the bank's window unchanged: padding is not read by global placement
+   * - bank_blockage (``pad_bank.rst``, second try)
+     - bdff223 with a 45% partial blockage over the counter bank during global placement (not committed)
+     - placement only
+     - +171 / +58 / +270 (placement)
+     - 0
+     - \-
+     - \-
+     - \-
+     - the bank's window from 50.7% to 23.8% cell area

@@ -69,8 +69,9 @@ than as an open item, since nothing fails on it.
   and about 40 GB each here), which in `clean_97a5b5f` left 7,015 faults; 4,281 of them (61%) lie in a 40 x 120 um
   window over the management counters' bank (x 60 to 100, y 20 to 140 um, 11.6% of the core), whose cell area is
   no denser than the block's (58.5% against 58%), so the cause is its wiring demand, not its cell density
-  (`scripts/drc_bins.py`, `runs/clean_third.rst`). Spreading that bank (padding, or a lower density there) is the next
-  step, judged at global route and after the router's first iteration.
+  (`scripts/drc_bins.py`, `runs/clean_third.rst`). Cell padding on the bank moved nothing (global placement does not read
+  it); a partial placement blockage during global placement halved the bank's cell area in that window for 27 ps of
+  clk_d2 setup at placement (`runs/pad_bank.rst`). Its effect on the router is not measured yet.
 * The register comparison of signoff's rtl check is not trusted yet: 50 RTL registers (the queue manager's
   `return_here`, a wire that feeds a clock gate's enable, among them) and 50 netlist registers (the queue manager's
   `tail_count` bits of some channels among them) find no partner, and 2,433 registers differ. equiv proves the final
