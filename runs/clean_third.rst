@@ -203,3 +203,8 @@ Own checks
 * The failing cases of every own check failed as they must.
 
 This is the first ``make signoff`` that ran every step to the end. Its misses are each on ``signoff/pending``.
+
+After the pending list was brought up to date, ``signoff run signoff/mcp.toml --only lock,drc -j 12 -D
+build=build/mcp`` on the same final database (commit 2afa021) gave lock PASS and drc OPEN (9 failing rules, each on its
+pending row): ``SIGNOFF PARTIAL``. slack, clocks and rtl were not run again, so their removed rows are not yet seen to
+pass.
