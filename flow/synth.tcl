@@ -59,10 +59,34 @@ yosys proc
 memory -nowiden -nordff
 
 # GENERIC SYNTHESIS
+# These are the steps of synth -noabc -nofsm, with -keepdc on every optimization. Without it,
+# opt_merge joins flops that load the same data (u_deskew.last_pick into read_framer) and
+# opt_dff replaces a flop without reset whose input is constant (held_sof[1] of each queue
+# input) by that constant, so the RTL comparison finds no partner for them.
 # No adder map: the kit's full and half adders are slower than the gates that ABC builds.
 # No FSM extraction: state registers stay as written for scan and equivalence, and the
 # extraction enumerates every input combination of a register with wide arbiter controls.
-synth -top mcp -noabc -nofsm
+hierarchy -check -top mcp
+yosys proc
+opt_expr -keepdc
+opt_clean
+check
+opt -nodffe -nosdff -keepdc
+opt -keepdc
+wreduce -keepdc
+peepopt
+opt_clean
+alumacc
+share
+opt -keepdc
+memory -nomap
+opt_clean
+opt -fast -full -keepdc
+memory_map
+opt -full -keepdc
+techmap
+opt -fast -keepdc
+check
 
 # REGISTER NAMES
 # Flops are named after the nets they drive while the hierarchy stands, so that they take the
@@ -70,7 +94,7 @@ synth -top mcp -noabc -nofsm
 splitnets
 yosys rename -wire -suffix _reg t:*DFF*
 flatten
-opt -purge
+opt -purge -keepdc
 
 # FLOPS
 # DFFHQx4 has no scan twin, so every flop goes to DFFHQN, which SDFH replaces at scan insertion.
