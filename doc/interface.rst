@@ -513,6 +513,11 @@ word of the frame is taken on the egress, or when the frame is dropped without a
 dropped when it had no output record before the engine word in which it ends (specification, section Delineation).
 One engine word can drop up to four short and three aborted frames of one channel, and all of them are counted.
 
+Every counting event is registered at the counter bank before it is added, so a count lands on the clk_d4 edge after
+the edge that takes the eof word (the counting edge). A read executed at the take edge or at the counting edge returns
+the value before the count, and a read one edge later returns the count. A clearing write executed at the counting
+edge leaves 0, while one executed at the take edge comes before the count, so the counter then reads 1.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 22 56
@@ -658,6 +663,6 @@ Conflicts
    * - soft reset during traffic
      - as in section Soft resets.
    * - read of a counter at the edge it counts
-     - the read returns the value before the count. A clearing write at the edge a count arrives leaves 0.
+     - the read returns the value before the count. A clearing write at the counting edge leaves 0 (section Counters).
    * - order of frame words of different channels
      - free. The testbench checks order within each channel only.

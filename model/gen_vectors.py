@@ -1298,6 +1298,294 @@ def run_config():
     return scenario
 
 
+def sections(scenario, channel, steps):
+    """Plan steps placed from given cycles on: each (cycle, step) starts at the channel's first byte of that cycle."""
+    plan = []
+    for cycle, step in steps:
+        position = scenario.bytes_before(channel, cycle)
+        plan.append(lambda s, p=position: s.until(p))
+        plan.append(step)
+    return plan
+
+
+def delivered_errors(stream, count):
+    """Short and aborted frames that reach the egress, each between good frames."""
+    for _ in range(count):
+        stream.good(stream.rng.randint(8, 24))
+        kind = stream.rng.randrange(3)
+        if kind == 0:
+            short_across(stream)
+        elif kind == 1:
+            stream.abort(stream.rng.randint(12, 30))
+        else:
+            stream.bad_fcs(stream.rng.randint(8, 24))
+
+
+def run_count_bursts():
+    scenario = Scenario("count_bursts", 14)
+    scenario.start()
+    scenario.write(model.CHANNEL_BASE + 3, model.channel_value(True, False, 0))
+    scenario.write(model.CHANNEL_BASE + 4, model.channel_value(True, True, 1))
+    configure_rows(scenario, OTU, range(8), 3, any_tag=True)
+    configure_rows(scenario, FLEXO, range(8), 4, any_tag=True)
+    scenario.write(model.OTU_WRITE, 0xFF0F)
+    scenario.write(model.FLEXO_WRITE, 0xFFFF)
+    scenario.setup_done()
+    enable = scenario.write(model.CONTROL, 0x30, at=True)
+    scenario.wait_responses()
+
+    # 32-byte rows at the tap limit in bursts, so that each engine takes a word of its one channel every cycle
+    start = enable + 64
+    rows = 16
+    gap = 400
+    bursts = 10
+    otu_times = burst_times(start, bursts, rows, gap, scenario.rng, slack=(0,))
+    flexo_times = burst_times(start + 1, bursts, rows, gap, scenario.rng, slack=(0,))
+    scenario.beats = framer_beats(OTU, otu_times, multiframe=8) + framer_beats(FLEXO, flexo_times)
+    firsts = [otu_times[0][rows * b] for b in range(bursts)]
+
+    # one-word frames, words of dropped segments and errors that reach the egress, a burst each
+    def ones(stream):
+        one_word_frames(stream, 4 * rows - 4)
+
+    def mix(stream):
+        segment_mix(stream, 140)
+
+    kinds = [ones, mix, ones, lambda s: delivered_errors(s, 12), ones, mix, ones, mix, ones, mix]
+    plan_otu = sections(scenario, 3, [(firsts[b], kinds[b]) for b in range(bursts)])
+    plan_flexo = sections(scenario, 4, [(flexo_times[0][rows * b], kinds[(b + 1) % bursts]) for b in range(bursts)])
+    scenario.make_streams({3: (False, (20, 60), plan_otu), 4: (True, (20, 60), plan_flexo)})
+
+    # the egress is held during two bursts of one-word frames, and its release sends their ends back to back
+    for burst in (2, 6):
+        scenario.wait(firsts[burst] + 40)
+        scenario.out_ready(0)
+        scenario.wait(firsts[burst] + 300)
+        scenario.out_ready(1)
+    scenario.wait(max(b.cycle for b in scenario.beats))
+    scenario.quiesce()
+    scenario.run_model()
+    for channel, status in ((3, 0), (3, 2), (3, 3), (4, 2), (4, 3)):
+        if scenario.expected_count(channel, status) == 0:
+            raise ValueError("count_bursts: no frame of channel %d with status %d" % (channel, status))
+    for channel in (3, 4):
+        for status in (2, 3):
+            if scenario.silent.get((channel, status), 0) < 30:
+                raise ValueError("count_bursts: few dropped frames of channel %d with status %d" % (channel, status))
+    scenario.final_reads()
+    return scenario
+
+
+def run_count_engines():
+    scenario = Scenario("count_engines", 15)
+    scenario.start()
+    scenario.write(model.CHANNEL_BASE + 0, model.channel_value(True, False, 0))
+    scenario.write(model.CHANNEL_BASE + 1, model.channel_value(True, True, 1))
+    configure_rows(scenario, OTU, range(4), 0, any_tag=True)
+    configure_rows(scenario, OTU, range(4, 8), 1, any_tag=True)
+    scenario.write(model.OTU_WRITE, 0xFF0F)
+    scenario.setup_done()
+    enable = scenario.write(model.CONTROL, 0x10, at=True)
+    scenario.wait_responses()
+
+    # each row gives both channels two words in the same cycles, one channel an engine
+    start = enable + 64
+    rows = 24
+    bursts = 8
+    otu_times = burst_times(start, bursts, rows, 300, scenario.rng, slack=(0,))
+    scenario.beats = framer_beats(OTU, otu_times, multiframe=8)
+    firsts = [otu_times[0][rows * b] for b in range(bursts)]
+
+    def mix(stream):
+        segment_mix(stream, 160)
+
+    def errors(stream):
+        delivered_errors(stream, 4)
+        segment_mix(stream, 80)
+
+    kinds = [mix, errors, mix, mix, errors, mix, errors, mix]
+    plans = {channel: sections(scenario, channel, [(firsts[b], kinds[b]) for b in range(bursts)]) for channel in (0, 1)}
+    scenario.make_streams({0: (False, (20, 60), plans[0]), 1: (True, (20, 60), plans[1])})
+    scenario.wait(max(b.cycle for b in scenario.beats))
+    scenario.quiesce()
+    scenario.run_model()
+    for channel in (0, 1):
+        for status in (2, 3):
+            if scenario.expected_count(channel, status) - scenario.silent.get((channel, status), 0) == 0:
+                raise ValueError("count_engines: no frame of channel %d delivered with status %d" % (channel, status))
+            if scenario.silent.get((channel, status), 0) < 60:
+                raise ValueError("count_engines: few dropped frames of channel %d with status %d" % (channel, status))
+    scenario.final_reads()
+    return scenario
+
+
+def held_command(scenario, take, word, **options):
+    """Sends a command executed at clk_d4 edge take, the only edge at which mgmt_out_ready is high."""
+    scenario.wait(take - 7)
+    scenario.out_ready(1)
+    scenario.wait(take - 4)
+    execute = scenario.command(word, at=True, **options)
+    scenario.wait(take - 3)
+    scenario.out_ready(0)
+    if execute != take:
+        raise ValueError("command executed at %d, not at %d" % (execute, take))
+
+
+def run_count_edges():
+    scenario = Scenario("count_edges", 16)
+    scenario.start()
+    channel = 7
+    scenario.write(model.CHANNEL_BASE + channel, model.channel_value(True, False, 0))
+    configure_rows(scenario, OTU, range(2), channel, any_tag=True)
+    scenario.write(model.OTU_WRITE, 0x030F)
+    scenario.setup_done()
+    enable = scenario.write(model.CONTROL, 0x10, at=True)
+    scenario.wait_responses()
+
+    # eight bytes a row, so that a one-word frame fills the row it is placed in
+    start = enable + 64
+    scenario.beats = framer_beats(OTU, regular_times(start, 16, 560), multiframe=8, instances=range(2))
+    warm = 20
+    singles = [start + 1600 + 1200 * k for k in range(5)]
+
+    def ones(count):
+        return lambda s: one_word_frames(s, count)
+
+    plan = sections(scenario, channel, [(start + 64, ones(warm))] + [(t, ones(1)) for t in singles])
+    scenario.make_streams({channel: (False, (20, 60), plan + [lambda s: s.flags(4000)])})
+    good = model.counter_address(channel, model.COUNTER_GOOD)
+    full = (1 << 64) - 1
+
+    # Each single frame waits in the output flops until its take edge, the only edge at which mgmt_out_ready is
+    # high. The counter bank registers the count first, so it lands one clk_d4 edge later (the counting edge).
+    def hold(single):
+        scenario.wait(single - 100)
+        scenario.out_ready(0)
+        return scenario.neighbour_edge(single + 400)
+
+    def after_take(take, execute, word, **options):
+        scenario.wait(take - 7)
+        scenario.out_ready(1)
+        scenario.wait(take - 3)
+        scenario.out_ready(0)
+        scenario.wait(execute - 7)
+        executed = scenario.command(word, at=True, **options)
+        if executed != execute:
+            raise ValueError("command executed at %d, not at %d" % (executed, execute))
+
+    def release(take, value):
+        scenario.wait(take + 100)
+        scenario.out_ready(1)
+        scenario.read(good, value=value, mask=full)
+        scenario.wait_responses()
+
+    scenario.wait(singles[0] - 200)
+    scenario.read(good, value=warm, mask=full)
+    scenario.wait_responses()
+
+    # read at the take edge
+    take = hold(singles[0])
+    held_command(scenario, take, command(OPCODE_READ, good, tag=0x31), value=warm, mask=full)
+    release(take, warm + 1)
+
+    # read at the counting edge
+    take = hold(singles[1])
+    after_take(take, take + 4, command(OPCODE_READ, good, tag=0x32), value=warm + 1, mask=full)
+    release(take, warm + 2)
+
+    # read one edge after the counting edge
+    take = hold(singles[2])
+    after_take(take, take + 8, command(OPCODE_READ, good, tag=0x33), value=warm + 3, mask=full)
+    release(take, warm + 3)
+
+    # clearing write at the counting edge
+    take = hold(singles[3])
+    after_take(take, take + 4, command(OPCODE_WRITE, good, 0x5A5A, tag=0x34))
+    release(take, 0)
+
+    # clearing write at the take edge
+    take = hold(singles[4])
+    held_command(scenario, take, command(OPCODE_WRITE, good, 0xA5A5, tag=0x35))
+    release(take, 1)
+
+    scenario.wait(max(b.cycle for b in scenario.beats))
+    scenario.quiesce()
+    scenario.run_model()
+    scenario.final_reads()
+    return scenario
+
+
+def run_overrun_realign():
+    scenario = Scenario("overrun_realign", 17)
+    scenario.start()
+    scenario.write(model.CHANNEL_BASE + 5, model.channel_value(True, False, 0))
+    scenario.write(model.CHANNEL_BASE + 6, model.channel_value(True, True, 1))
+    scenario.write(model.CHANNEL_BASE + 8, model.channel_value(True, False, 1))
+    configure_rows(scenario, OTU, range(8), 5, slots=range(1), any_tag=True)
+    configure_rows(scenario, OTU, range(1, 8), 6, slots=range(1, 2), first_byte=1, any_tag=True)
+    configure_rows(scenario, FLEXO, range(8), 8, slots=range(1), any_tag=True)
+    scenario.write(model.OTU_WRITE, 0xFF0F)
+    scenario.write(model.FLEXO_WRITE, 0xFFFF)
+    scenario.setup_done()
+    enable = scenario.write(model.CONTROL, 0x30, at=True)
+    scenario.wait_responses()
+
+    # slice 0 leads the others by ten beats
+    start = enable + 64
+    period = 8
+    lead = 10
+    count = 320
+    times = regular_times(start + lead * period, period, count)
+    times[0] = [time - lead * period for time in times[0]]
+
+    # the other slices miss beats 101 to 160, so slice 0 fills its queue and loses beat 165
+    last = 100
+    silent = range(last + 1, last + 61)
+    for instance in range(1, 8):
+        for n in silent:
+            times[instance][n] = None
+    otu = framer_beats(OTU, times, multiframe=8)
+    flexo = framer_beats(FLEXO, regular_times(start + 3, 40, count * period // 40))
+    scenario.beats = otu + flexo
+    lost_at = times[0][last + 65]
+    marker = times[1][192]
+    scenario.make_streams({5: (False, (20, 60), []), 6: (True, (20, 60), []), 8: (False, (20, 60), [])})
+
+    # The egress is held from before the gap until after the next marker, so that frames ended before the gap
+    # still wait in the frame buffer when it comes. Back pressure never reaches the deskew queues.
+    status_mask = (1 << 64) - 1 - 0xFFFFFFFF | 0xF
+    scenario.wait(times[1][last - 24])
+    scenario.out_ready(0)
+    # OTUCn hunts between the gap and the marker, FlexO stays aligned
+    scenario.wait((lost_at + marker) // 2)
+    scenario.read(model.STATUS, mask=status_mask, value=0xD)
+    scenario.wait(marker + 200)
+    scenario.read(model.STATUS, mask=status_mask, value=0xF)
+    scenario.wait(marker + 600)
+    scenario.out_ready(1)
+    scenario.wait_responses()
+    scenario.wait(max(b.cycle for b in scenario.beats))
+    scenario.quiesce()
+    scenario.run_model()
+
+    # A lost word ends a frame on its last delivered byte, so the frames open at the gap must end exactly there
+    path = scenario.path
+    if path.overruns[OTU] != [1, 0, 0, 0, 0, 0, 0, 0] or any(path.overruns[FLEXO]) or path.align_loss != [0, 0]:
+        raise ValueError("overrun_realign: overruns %r, alignment losses %r" % (path.overruns, path.align_loss))
+    damaged = [f for f in scenario.expected if f.status == hdlc.STATUS_LOST]
+    if sorted(f.channel for f in damaged) != [5, 6] or any(f.kind != model.TRUNCATED for f in damaged):
+        raise ValueError("overrun_realign: frames ended at the gap %r" % [(f.channel, f.kind) for f in damaged])
+    for frame in damaged:
+        frame.kind = model.MUST
+    for channel in (5, 6):
+        after = [f for f in scenario.expected if f.channel == channel and f.kind == model.MUST and f.status == 0
+                 and f.latency_start is not None and f.latency_start > marker]
+        if not after:
+            raise ValueError("overrun_realign: no good frame of channel %d after the marker" % channel)
+    scenario.final_reads()
+    return scenario
+
+
 RUNS = {
     "workload": run_workload,
     "latency": run_latency,
@@ -1311,6 +1599,10 @@ RUNS = {
     "errors": run_errors,
     "backpressure": run_backpressure,
     "config": run_config,
+    "count_bursts": run_count_bursts,
+    "count_engines": run_count_engines,
+    "count_edges": run_count_edges,
+    "overrun_realign": run_overrun_realign,
 }
 
 

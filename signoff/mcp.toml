@@ -53,6 +53,15 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_256x32.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_256x32.lib" }
 model = ["rtl/macros/fakeram7_256x32.sv"]
 
+# BENCH
+# design.json holds the twelve runs that the bench check allows, so these runs of the same testbench count
+# for coverage and mutants only
+[[extra_bench]]
+top = "mcp_tb"
+files = ["tb/mcp_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=count_bursts", "+test=count_engines", "+test=count_edges", "+test=overrun_realign"]
+
 # SCAN
 [[inserted]]
 hold = { scan_mode = 0, scan_en = 0 }
