@@ -89,6 +89,89 @@ length returns its data inverted. The chain lengths are listed with the hand-off
 Hand-off views
 --------------
 
-``make views`` writes the GDS, an abstract LEF, Liberty at SS and at FF (each written in its own timing session),
-the final netlist, SPEF for each corner and the SDC for the chip owner, and the per-clock-pair timing report gives
-setup and hold for each clock pair in both modes at both corners.
+``make views`` writes every view from the final database into ``views/`` under the build folder. The abstract
+session writes the layout, both netlists and the parasitics, and each corner then has a timing session of its own,
+so that no figure of one corner reaches the other's model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - file
+     - content
+   * - ``mcp.gds``
+     - the filled layout, as streamed by the flow's finishing stage
+   * - ``mcp.lef``
+     - the abstract: outline, every signal pin with its layer and shape as placed, ``VDD`` and ``VSS`` on the M7
+       straps, and an obstruction over the whole block on M1 to M7
+   * - ``mcp_SS.lib``, ``mcp_FF.lib``
+     - the timing models: setup and hold of every input against the ``clk_1g`` pin, clock-to-output of every output,
+       the insertion delay of ``clk_1g`` (``min_clock_tree_path``, ``max_clock_tree_path``), pin capacitances, the
+       outline's area and the leakage at that corner
+   * - ``mcp.v``
+     - the final netlist, for simulation and timing
+   * - ``mcp_lvs.v``
+     - the same netlist with supply connections and the tap and fill cells, for the chip's LVS
+   * - ``mcp_SS.spef``, ``mcp_FF.spef``
+     - parasitics of the routed block; the kit has one extraction rule set, so both files hold the same values
+   * - ``mcp_func_SS.sdc``, ``mcp_func_FF.sdc``, ``mcp_shift_SS.sdc``, ``mcp_shift_FF.sdc``
+     - the chip owner's constraints for each mode and corner: clocks at the block's pins and the port budgets,
+       nothing inside the block
+
+The per-clock-pair report comes from ``make signoff`` (``checks/clock_pairs/clock_pairs.rpt`` in its output folder),
+with setup and hold for every pair of clk_1g, clk_d2 and clk_d4 in functional mode and for scan_clk in shift mode,
+at SS and FF.
+
+Reading the timing models
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Every arc relates to ``clk_1g``, including those of the management port, whose registers run on clk_d4. A
+  Liberty model can't carry the block's own divided clock, so the chip must time the management port from the
+  neighbour's clk_d4 to the ``clk_1g`` pin with a multicycle path of 4 (setup) and 3 (hold), which is what the
+  block's clk_d4 registers see after div_sync.
+* The model writer leaves the timing derates out, so the figures are the corner's delays without the block's OCV
+  (5% on cells and wires, 10% on the SRAMs). On the final database of run ``clean_97a5b5f`` at SS, for the sampled
+  ports, this made every figure more favourable than the block's own timing: setup at the pins by 18 to 64 ps, hold
+  by 18 to 34 ps, clock-to-output by 30 to 41 ps and the latest insertion delay by 25 to 28 ps. With the derates left
+  out of STA too, the two agreed within 1.2 ps. Until the models carry the derate, the chip must add it for the
+  ``mcp`` instance.
+* The models have no driver on the inputs. The chip's own drivers take their place.
+* An output has one clock-to-output table, the latest. The chip's hold check on the management outputs therefore
+  sees the latest delay at the fast corner too.
+* The leakage is the cell libraries' figure at that corner, with the SRAMs' typical figure, so it is an estimate.
+  The workload power is in the power section.
+
+Reading the chip owner's constraints
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block was closed with its port budgets counted from the mean clock arrival at its own registers. At the pins
+that arrival becomes each clock's latency (``set_clock_latency``), so the budgets keep the values of the port
+timing table. ``clk_d4`` is a virtual clock, the control-plane neighbour's divide-by-4 clock, in phase with the
+block's clk_d4 after div_sync. The mean arrivals of the final database of run ``clean_97a5b5f`` were:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - clock
+     - SS (ps)
+     - FF (ps)
+   * - clk_1g registers
+     - 413.9
+     - 282.7
+   * - clk_d4 registers
+     - 469.5
+     - 316.5
+   * - scan_clk, every register (shift mode)
+     - 417.2
+     - 283.5
+
+Checks of the views
+~~~~~~~~~~~~~~~~~~~
+
+``make check-views`` compares the views with the final database. The abstract's pins must equal the placed pins
+in name, direction, layer, shape and edge, and they must meet the floorplan's pin rules (taps west in slice order,
+management port east, clock, control and scan pins south, supply pins on M7 only). Every routing layer must be
+blocked over the core. Each Liberty arc must equal STA on the final database at the same corner within 1 ps or
+0.5%, with the generated clocks of the functional constraints, no input driver and the outputs' 10 fF load. The same
+holds for pin capacitance and leakage. ``make check-views-bad`` shows both checks rejecting a faulty case.

@@ -7,7 +7,7 @@ cts: $(BUILD)/5_cts.odb
 grt: $(BUILD)/6_grt.odb
 route: $(BUILD)/6_route.odb
 finish: $(BUILD)/final.gds
-views: $(VIEWS)/mcp.lef $(VIEWS)/mcp_SS.lib $(VIEWS)/mcp_FF.lib $(VIEWS)/mcp_shift.sdc
+views: $(VIEWS)/mcp.lef $(VIEWS)/mcp_SS.lib $(VIEWS)/mcp_FF.lib
 eco: $(BUILD)/7_eco.odb
 
 # CONTENT STAMPS
@@ -26,7 +26,7 @@ $(STAMPS)/route.sha256: $(BUILD)/6_grt.odb $(FUNC_SDC) flow/mcp/route.tcl $(FLOW
 $(STAMPS)/finish.sha256: $(BUILD)/6_route.odb flow/mcp/finish.tcl $(FLOW_SETUP) FORCE
 	$(stage_stamp)
 
-$(STAMPS)/views.sha256: $(BUILD)/final.odb $(BUILD)/final.v $(FUNC_SDC) $(SHIFT_SDC) flow/mcp/views.tcl $(FLOW_SETUP) FORCE
+$(STAMPS)/views.sha256: $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/final.v $(FUNC_SDC) $(SHIFT_SDC) flow/mcp/views.tcl $(FLOW_SETUP) FORCE
 	$(stage_stamp)
 
 # The ECO reads the parasitics that signoff extracted from final.odb, so it runs after a
@@ -61,20 +61,42 @@ $(BUILD)/7_eco.odb: $(STAMPS)/eco.sha256
 	$(call run_stage,flow/mcp/eco.tcl,7_eco)
 
 # HAND-OFF VIEWS
-# One session a view. The timing models read the parasitics that the abstract session wrote.
+# One session a view. The abstract session also writes the GDS, both netlists and the SPEF,
+# which the timing models read. Each corner's session writes its Liberty and the chip owner's
+# constraints of both modes.
 $(VIEWS)/mcp.lef: export VIEW := abstract
 $(VIEWS)/mcp.lef: $(STAMPS)/views.sha256
 	$(call run_stage,flow/mcp/views.tcl,views_abstract)
 
 $(VIEWS)/mcp_SS.lib: export VIEW := SS
+$(VIEWS)/mcp_SS.lib: export SHIFT_SDC := $(SHIFT_SDC)
 $(VIEWS)/mcp_SS.lib: $(VIEWS)/mcp.lef
 	$(call run_stage,flow/mcp/views.tcl,views_SS)
 
 $(VIEWS)/mcp_FF.lib: export VIEW := FF
-$(VIEWS)/mcp_FF.lib: $(VIEWS)/mcp.lef
+$(VIEWS)/mcp_FF.lib: export SHIFT_SDC := $(SHIFT_SDC)
+$(VIEWS)/mcp_FF.lib: $(VIEWS)/mcp_SS.lib
 	$(call run_stage,flow/mcp/views.tcl,views_FF)
 
-$(VIEWS)/mcp_shift.sdc: export VIEW := shift
-$(VIEWS)/mcp_shift.sdc: export SHIFT_SDC := $(SHIFT_SDC)
-$(VIEWS)/mcp_shift.sdc: $(VIEWS)/mcp.lef
-	$(call run_stage,flow/mcp/views.tcl,views_shift)
+# VIEW CHECKS
+# The Liberty models against STA on the final database at the same corner, and the
+# abstract's pins against the placed database and the pin sides. VIEWS_PARASITICS names
+# signoff's parasitics folder; without it the views' own SPEF is read.
+VIEWS_PARASITICS ?=
+.PHONY: check-views check-views-bad
+
+$(BUILD)/reports/floorplan_final.json: export DB := $(BUILD)/final.odb
+$(BUILD)/reports/floorplan_final.json: export REPORT := $(BUILD)/reports/floorplan_final.json
+$(BUILD)/reports/floorplan_final.json: $(STAMPS)/views.sha256 scripts/floorplan_report.tcl
+	$(call run_stage,scripts/floorplan_report.tcl,floorplan_final)
+
+check-views: $(VIEWS)/mcp_FF.lib $(BUILD)/reports/floorplan_final.json
+	$(PYTHON) scripts/check_views_abstract.py $(VIEWS)/mcp.lef $(BUILD)/reports/floorplan_final.json
+	$(PYTHON) scripts/check_views_liberty.py $(VIEWS) --database $(BUILD)/final.odb \
+		$(if $(VIEWS_PARASITICS),--parasitics $(VIEWS_PARASITICS)) --work $(BUILD)/checks/views_liberty
+
+check-views-bad:
+	$(call expect_failure,views_liberty_bad,$(PYTHON) scripts/check_views_liberty.py tests/cases/views_liberty_bad \
+		--measured tests/cases/views_liberty_bad --corners SS --work $(CHECKS)/views_liberty_bad,SS div_sync rise setup: model)
+	$(call expect_failure,views_abstract_bad,$(PYTHON) scripts/check_views_abstract.py tests/cases/views_abstract_bad/mcp.lef \
+		tests/cases/views_abstract_bad/floorplan.json,mgmt_out_valid on the west edge, expected east)
