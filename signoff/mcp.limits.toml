@@ -78,3 +78,7 @@ min = 0.9
 [[goal]]
 figure = "bench_max_eof_latency_cycles"
 max = 16
+
+[[goal]]
+figure = "die_area_um2"
+max = 42400
