@@ -3,7 +3,8 @@ mcp code coverage
 ====================
 
 Code coverage of the RTL is measured by the signoff coverage check, from the block's own testbench. The check builds
-the bench with Verilator line and branch coverage, runs all twelve runs of design.json, merges their data and counts
+the bench with Verilator line and branch coverage, runs the twelve runs of design.json and the four extra runs of
+``signoff/mcp.toml`` (counter collisions, counting edges, realignment after an overrun), merges their data and counts
 the lines and branches of the RTL, with the instances of a module counted once. Both figures must reach 90%. Constant
 functions (the CRC matrices of ``mcp_delineator_crc``) are not counted, because they are evaluated only at
 elaboration. The check fails when it cannot run, when an exclusion matches nothing, and when a ``coverage_off``
@@ -23,8 +24,9 @@ read. ``make test`` runs the target on every landing.
 Results
 -------
 
-The figures below were taken at commit ``70b5d0b``, in which the RTL, the bench and the vectors are those of commit
-``d561896``, with the exclusion of ``signoff/mcp.coverage.toml`` included in the configuration.
+The figures below were taken with the counter bank of the run record "Routing demand over the counter bank" and the
+sixteen runs (``signoff run --only lock,design,bench,coverage``, run ``cov_bank``), with the exclusion of
+``signoff/mcp.coverage.toml`` included in the configuration.
 
 .. list-table::
    :header-rows: 1
@@ -34,22 +36,23 @@ The figures below were taken at commit ``70b5d0b``, in which the RTL, the bench 
      - result
      - bar
    * - lines (signoff)
-     - 99.485 % (1545 of 1553)
+     - 99.481 %
      - 90 %
    * - branches (signoff)
-     - 98.607 % (637 of 646)
+     - 98.594 %
      - 90 %
    * - line points, design RTL only
-     - 97.8 % (355 of 363)
+     - 97.8 % (351 of 359)
      - none
    * - branch points, design RTL only
-     - 98.2 % (532 of 542)
+     - 98.1 % (526 of 536)
      - none
-   * - wall time of ``make coverage``
-     - 44 s
+   * - wall time of the coverage check, 3 cores
+     - 114 s
      -
 
-Without the exclusion the check reads 99.486 % of lines (1548 of 1556) and 98.457 % of branches (638 of 648).
+Without the exclusion the check read 99.486 % of lines (1548 of 1556) and 98.457 % of branches (638 of 648) at
+commit ``70b5d0b``, before the counter-bank change; it was not run again without it.
 
 Exclusions
 ----------
@@ -122,12 +125,12 @@ reached by an extension of an existing run, because the bench already has the tw
    * - ``mcp_deskew_write.sv:137``
      - More than seven dropped beats of one framer in one clk_d4 cycle. Only the FlexO side can drop two a clk_1g
        cycle, so this needs beats of both taps in every clk_1g cycle, far beyond the tap rate rule.
-   * - ``mcp_mgmt_counters.sv:76``
+   * - ``mcp_mgmt_counters.sv:70``
      - A 16-bit counter that saturates at 0xFFFF. No run counts 65,535 events on one counter.
-   * - ``mcp_mgmt_counters.sv:138``
+   * - ``mcp_mgmt_counters.sv:131``
      - A frame dropped for lack of a page in the same clk_d4 cycle as a status-5 egress word of the same channel, so
-       that both increments of that ``BUFFER`` counter meet in one adder.
-   * - ``mcp_mgmt_counters.sv:166``, ``169``
+       that both increments of that ``BUFFER`` counter meet in its adder.
+   * - ``mcp_mgmt_counters.sv:146``, ``149``
      - Dropped aborted or short frames of one channel reported by both engines in one cycle. A channel is on one
        engine at a time, so this needs the channel moved to the other engine while its old engine still holds words
        of it.

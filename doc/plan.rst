@@ -286,6 +286,13 @@ Management port (mcp_mgmt_port)
   and framer masks near the tap strip, channels near the byte order and engines, control near the clock root). Their
   clock gates open on a write to the group, or while the domain reset is asserted.
 * Counters are in the port. Units send increment strobes or increment values on clk_d4 edges (section Unit interfaces).
+  The port registers every event before it is counted. GOOD, FCS_ERRORS and LOST are counted only by the egress, one
+  at a time, so these 96 counters share one saturating adder whose base is selected by the egress word. ABORTS, LENGTH
+  and BUFFER can be counted by the egress, an engine and the queue manager in one cycle, so each of these 96 counters
+  adds its own increment. Sources that name one counter in one cycle are merged into the increment of the first of
+  them (egress, then engines in order, then the queue manager). No counter value travels to a shared adder and back
+  for the engines, which in ``clean_97a5b5f`` carried the largest share of the wiring over the bank (run record
+  "Routing demand over the counter bank"). Every counter has its own clock gate and a zero flag that a clear sets.
 * Frame queue of 4 words, credit based, filled by the queue manager.
 * Egress arbitration between the response queue and the frame queue as in the interface, section Egress arbitration.
 * Output flops: every ``mgmt_*`` output, ``mgmt_in_ready`` included, is a flop. ``mgmt_in_ready`` and

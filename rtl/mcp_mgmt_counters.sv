@@ -58,17 +58,11 @@ module mcp_mgmt_counters #(
   logic        abort_valid [ENGINES];
   logic        abort_load [ENGINES];
   logic [4:0]  abort_increment [ENGINES];
-  logic [15:0] abort_base [ENGINES];
-  logic [15:0] abort_sum [ENGINES];
   logic        length_valid [ENGINES];
   logic        length_load [ENGINES];
   logic [4:0]  length_increment [ENGINES];
-  logic [15:0] length_base [ENGINES];
-  logic [15:0] length_sum [ENGINES];
 
   logic        buffer_load;
-  logic [15:0] buffer_base;
-  logic [15:0] buffer_sum;
 
   function automatic logic [15:0] saturated(input logic [15:0] value, input logic [4:0] increment);
     logic [16:0] sum;
@@ -104,11 +98,10 @@ module mcp_mgmt_counters #(
     buffer_drop_channel_q <= buffer_drop_channel;
   end
 
-  // SHARED ADDERS
-  // Each source counts for one channel a cycle, so it has one saturating adder, and only the counter it
-  // names is clocked. The egress word comes first, then the engines in order, then the queue manager.
-  // Sources that name the same counter in one cycle are added in the path of the first of them, and the
-  // later ones leave it alone.
+  // SOURCE MERGING
+  // Each source counts for one channel a cycle. The egress word comes first, then the engines in order,
+  // then the queue manager. Sources that name the same counter in one cycle are added into the increment
+  // of the first of them, and the later ones leave it alone.
   always_comb begin
     for (int k = 0; k < 6; k++) begin
       for (int c = 0; c < 32; c++) begin
@@ -140,20 +133,7 @@ module mcp_mgmt_counters #(
     end
   end
 
-  always_comb begin
-    taken_base = '0;
-    for (int k = 0; k < 6; k++) begin
-      for (int c = 0; c < 32; c++) begin
-        if (taken_hit[k][c] && !frame_zero[k][c]) begin
-          taken_base = taken_base | frame_count[k][c];
-        end
-      end
-    end
-  end
-
-  assign taken_sum = saturated(taken_base, taken_increment);
-
-  for (genvar e = 0; e < ENGINES; e++) begin : g_engine_adder
+  for (genvar e = 0; e < ENGINES; e++) begin : g_engine_merge
     always_comb begin
       abort_load[e] = abort_valid[e] && !(taken_q && taken_status_q == STATUS_ABORT
                                           && taken_channel_q == drop_channel_q[5*e +: 5]);
@@ -176,39 +156,30 @@ module mcp_mgmt_counters #(
         end
       end
     end
-
-    always_comb begin
-      abort_base[e] = '0;
-      length_base[e] = '0;
-      for (int c = 0; c < 32; c++) begin
-        if (engine_select[e][c] && !frame_zero[ABORT][c]) begin
-          abort_base[e] = abort_base[e] | frame_count[ABORT][c];
-        end
-        if (engine_select[e][c] && !frame_zero[LENGTH][c]) begin
-          length_base[e] = length_base[e] | frame_count[LENGTH][c];
-        end
-      end
-    end
-
-    assign abort_sum[e] = saturated(abort_base[e], abort_increment[e]);
-    assign length_sum[e] = saturated(length_base[e], length_increment[e]);
   end
 
   assign buffer_load = buffer_drop_q && !(taken_q && taken_status_q == STATUS_BUFFER
                                           && taken_channel_q == buffer_drop_channel_q);
 
+  // EGRESS ADDER
+  // GOOD, FCS_ERRORS and LOST are counted only by the egress and always by one, so they share one
+  // adder whose sum goes to the 96 counters of these kinds.
   always_comb begin
-    buffer_base = '0;
-    for (int c = 0; c < 32; c++) begin
-      if (buffer_drop_channel_q == 5'(c) && !frame_zero[BUFFER][c]) begin
-        buffer_base = buffer_base | frame_count[BUFFER][c];
+    taken_base = '0;
+    for (int k = 0; k < 6; k++) begin
+      for (int c = 0; c < 32; c++) begin
+        if (k != ABORT && k != LENGTH && k != BUFFER && taken_hit[k][c] && !frame_zero[k][c]) begin
+          taken_base = taken_base | frame_count[k][c];
+        end
       end
     end
   end
 
-  assign buffer_sum = saturated(buffer_base, 5'd1);
+  assign taken_sum = saturated(taken_base, 5'd1);
 
   // FRAME COUNTERS
+  // ABORTS, LENGTH and BUFFER can be counted by several sources in one cycle. Each of these counters
+  // adds its own increment, so no multiplexer carries their values to a shared adder and back.
   for (genvar k = 0; k < 6; k++) begin : g_kind
     for (genvar c = 0; c < 32; c++) begin : g_channel
       logic        load;
@@ -217,25 +188,32 @@ module mcp_mgmt_counters #(
       logic [15:0] next;
       logic [15:0] count;
 
-      // Sum of the one source that loads this counter. The egress alone counts the other kinds, so
-      // their flops take its sum without a select.
-      always_comb begin
-        load = taken_hit[k][c];
-        next = (k == ABORT || k == LENGTH || k == BUFFER) && !taken_hit[k][c] ? 16'd0 : taken_sum;
-        for (int e = 0; e < ENGINES; e++) begin
-          if (k == ABORT && abort_load[e] && engine_select[e][c]) begin
-            load = 1'b1;
-            next = next | abort_sum[e];
+      if (k == ABORT || k == LENGTH || k == BUFFER) begin : g_own_adder
+        logic [4:0] increment;
+
+        always_comb begin
+          load = taken_hit[k][c];
+          increment = taken_hit[k][c] ? taken_increment : 5'd0;
+          for (int e = 0; e < ENGINES; e++) begin
+            if (k == ABORT && abort_load[e] && engine_select[e][c]) begin
+              load = 1'b1;
+              increment = increment | abort_increment[e];
+            end
+            if (k == LENGTH && length_load[e] && engine_select[e][c]) begin
+              load = 1'b1;
+              increment = increment | length_increment[e];
+            end
           end
-          if (k == LENGTH && length_load[e] && engine_select[e][c]) begin
+          if (k == BUFFER && buffer_load && buffer_drop_channel_q == 5'(c)) begin
             load = 1'b1;
-            next = next | length_sum[e];
+            increment = increment | 5'd1;
           end
         end
-        if (k == BUFFER && buffer_load && buffer_drop_channel_q == 5'(c)) begin
-          load = 1'b1;
-          next = next | buffer_sum;
-        end
+
+        assign next = saturated(frame_zero[k][c] ? 16'd0 : count, increment);
+      end else begin : g_shared_adder
+        assign load = taken_hit[k][c];
+        assign next = taken_sum;
       end
 
       assign clear = clear_frame && address[7:3] == 5'(c) && address[2:0] == 3'(k);

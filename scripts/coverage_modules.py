@@ -6,6 +6,7 @@ import re
 import shutil
 import subprocess
 import sys
+import tomllib
 
 HEADER = "# SystemC::Coverage-3"
 POINT = re.compile(r"C '(.*)' (\d+)$")
@@ -16,10 +17,13 @@ class Unreadable(Exception):
     pass
 
 
-def run_names(design):
+def run_names(design, config):
     names = []
     for entry in design["bench"]["plusargs"]:
         names.append(",".join(argument.lstrip("+") for argument in entry.split()))
+    for bench in config.get("extra_bench", []):
+        for entry in bench["plusargs"]:
+            names.append(",".join(argument.lstrip("+") for argument in entry.split()))
     return names
 
 
@@ -138,6 +142,8 @@ def main():
     parser = argparse.ArgumentParser(description="Per-module line and branch points of a coverage run")
     parser.add_argument("data", type=pathlib.Path, help="folder with one .dat file a bench run")
     parser.add_argument("--design", type=pathlib.Path, default=pathlib.Path("design.json"))
+    parser.add_argument("--config", type=pathlib.Path, default=pathlib.Path("signoff/mcp.toml"),
+                        help="the signoff configuration, whose extra_bench runs count too")
     parser.add_argument("--work", type=pathlib.Path, default=pathlib.Path("build/coverage"))
     arguments = parser.parse_args()
 
@@ -145,12 +151,13 @@ def main():
         if not arguments.data.is_dir():
             raise Unreadable(f"{arguments.data}: no such folder")
         design = json.loads(arguments.design.read_text())
-        runs = run_names(design)
+        config = tomllib.loads(arguments.config.read_text())
+        runs = run_names(design, config)
         files = find_data(arguments.data, runs)
         merged = arguments.work / "merged.dat"
         merge(files, merged)
         text = report(read_points(merged, pathlib.Path.cwd().resolve()), design_modules(design), runs)
-    except (Unreadable, OSError, KeyError, ValueError) as error:
+    except (Unreadable, OSError, KeyError, ValueError, tomllib.TOMLDecodeError) as error:
         print(f"coverage_modules: {error}", file=sys.stderr)
         return 2
 
