@@ -198,8 +198,169 @@ room but must stay inside the same window because the skew counts all three cloc
   divided sink far past 420 ps. They are left out of the skew group with that reason, and a lockup latch follows them
   in their scan chain. The crossing strobes come from their own copies of the phase on the clk_1g leaves, which are in the
   skew group.
-* The project's clock script measures insertion and skew over every sink, macros included, because signoff counts only
-  the registers of one level.
+* Insertion and skew are taken at the clock pins of registers and macros. A clock gate is a cell of the tree, and its
+  enable is held by its clock-gating check, so its clock pin is not a sink. The project's clock script measures
+  insertion and skew over every such sink, macros included, because signoff counts only the registers of one level.
+
+Distribution
+~~~~~~~~~~~~
+
+The three clocks are distributed by trunks of one shape, written in the clock script and found by query, with a
+short local structure under every tap. Every register and macro clock pin sits behind the same cell sequence:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - stage
+     - cell
+     - placement and load
+   * - root mux
+     - AO22x2 (SLVT)
+     - beside the clk_1g pin; drives the three heads and the divider counter
+   * - head
+     - ICGx4 (clk_d2, clk_d4), BUFx6f (clk_1g)
+     - in the row above the mux; drives the first spine segment
+   * - spine
+     - one BUFx12f
+     - halfway from the root to the core centre (x 84, y 63)
+   * - trunk legs
+     - three BUFx12f
+     - one at the start of every leg of the H-tree forks at depths 0, 1 and 2
+   * - tap buffer
+     - BUFx12f, with twins on the same leg where a tap has more than six drivers
+     - at the centre of its tap (4 x 4 taps, 42 x 62 um each); the last fork has no buffer of its own
+   * - tap driver
+     - BUFx12f
+     - at the centre of a compact group of at most 10 gates
+   * - gate
+     - ICGx4
+     - one per branch: the design's gate, a copy of it on every further tap its sinks reach, or a gate with its
+       enable tied high on a free branch; a gated group within 30 um stays whole on its nearest tap
+   * - leaf buffer
+     - BUFx8 (BUFx12f for a macro clock pin)
+     - at most 12 sinks and at most 3 leaves a gate; a macro clock pin has a gate and a leaf of its own
+
+Every leg of the H-tree starts at a buffer of its own, so a buffer drives one straight leg and a fork's loads are the
+same whichever of its branches a clock uses. Each clock keeps only the branches that lead to taps with its sinks:
+clk_1g uses 7 taps, clk_d2 9 and clk_d4 16. The three trees are the same tree, 2 um apart. Every tap is 283 um of
+trunk away from the root, which is the distance to the farthest tap, so the trunk adds no skew of its own.
+
+Stage budget
+~~~~~~~~~~~~
+
+The figures below are the latest path (clk_d4, the counter bank) at SS as the clock-tree stage estimates it, with
+every clock wire taken on M5 (19.3 ohm/um).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - stage
+     - nominal ps
+     - late ps (x 1.05)
+     - sum, late ps
+   * - root mux
+     - 43.6
+     - 45.8
+     - 45.8
+   * - root gate, first spine segment
+     - 35.4
+     - 37.2
+     - 83.0
+   * - spine buffer, second segment
+     - 32.9
+     - 34.5
+     - 117.5
+   * - centre leg (42 um)
+     - 32.1
+     - 33.7
+     - 151.2
+   * - depth-1 leg (62 um)
+     - 26.4
+     - 27.7
+     - 178.9
+   * - depth-2 leg and last fork (21 + 31 um)
+     - 33.6
+     - 35.3
+     - 214.2
+   * - tap buffer
+     - 39.4
+     - 41.4
+     - 255.6
+   * - tap driver
+     - 30.0
+     - 31.5
+     - 287.1
+   * - gate
+     - 33.8
+     - 35.5
+     - 322.6
+   * - leaf buffer and wire
+     - 36.7
+     - 38.5
+     - 361.1
+
+The window that the specification leaves is narrow. With 5% OCV the latest clk_1g sink must stay at or below 333 ps
+nominal (350 / 1.05), and for 80 ps of skew the earliest sink must stay at or above (1.05 x 330 - 80) / 0.95 = 280.5 ps
+nominal when the latest is at 330 ps. The skew is taken as the latest late arrival less the earliest early arrival over
+all three clocks, with no credit for the path that they share, both in the flow's report and in the clock-tree check.
+
+Against this the built tree gives (run ``cts_trunks``, the clock-tree stage alone on the placed database of
+``clean_1eba415``, flow's estimate):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - clock
+     - earliest, early ps
+     - latest, late ps
+     - limit ps
+     - sinks
+   * - clk_1g
+     - 252.0
+     - 346.4
+     - 350
+     - 3,366
+   * - clk_d2
+     - 230.7
+     - 350.2
+     - 420
+     - 2,757
+   * - clk_d4
+     - 234.2
+     - 361.1
+     - 420
+     - 9,991
+   * - all
+     - 230.7
+     - 361.1
+     - skew 80
+     - skew 130.4
+
+Insertion is inside its limits on every clock, and the skew is not. The trunk holds its match: the tap buffers' inputs
+arrive between 209 and 229 ps (late), within 6 to 13 ps inside one clock. clk_d4 is the latest because its dense taps
+hang up to six tap buffers on their last fork. Most of the spread sits under the taps. Gate clock pins arrive from
+247 to 298 ps (late), of which 28 ps is the spread of the tap buffer outputs (a tap carries 1 to 18 drivers) and the
+rest the drivers' loads and wires. From a gate's output to its latest sink takes 20 to 44 ps.
+
+* The estimate takes every clock wire on M5. With M6 resistance on the clock wires the same tree read 19 ps less at the
+  latest sink. The trunk is meant for M6 and M7 (11.9 and 12.5 ohm/um), but the clock layers are M4 to M7, so the
+  router may still put legs on M4 and M5.
+* In the flow's session, which loads both corners, the early arrival of the divided clocks at SS leaves out most of the
+  root gate's delay (1.8 ps early against 37.2 ps late on ICGx4). A session with only the SS corner (the clock-tree
+  check) does not show this, so the flow's skew figure is too high by up to about 35 ps where the earliest sink is a
+  divided one.
+
+Trunk and power grid
+~~~~~~~~~~~~~~~~~~~~
+
+The M6 straps are pairs of 0.288 um at a 5.4 um pitch, which leaves 4.73 um (73 tracks) between pairs. The M7 straps
+are pairs at a 10.8 um pitch, which leaves 9.87 um (154 tracks). With the global router's adjustment of 0.25 on both
+layers, 55 M6 and 115 M7 tracks stay usable in every gap. A leg needs one track, or three with a rule of double width
+and spacing, so the three clocks' legs fit in one gap of either layer.
+
 
 Crossings
 ---------

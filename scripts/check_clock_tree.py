@@ -100,6 +100,9 @@ def judge(corner, session, lines, failures):
         if at_root and sink["kind"] == "gate":
             left_out.append((sink, "clock gate at the root, the head of its own tree"))
             continue
+        if sink["kind"] == "gate":
+            left_out.append((sink, "clock gate, a cell of the tree whose enable is held by its clock-gating check"))
+            continue
         if sink["head"] == root and sink["kind"] == "register" and name.startswith(LOCKUP_PREFIX):
             left_out.append((sink, "lockup latch after the divider counter in its scan chain, on the counter's clock"))
             continue

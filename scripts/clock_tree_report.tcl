@@ -11,6 +11,9 @@ read_liberties $corner
 read_db $database
 set block [ord::get_db_block]
 
+# Gates of free branches have their enables tied high, which passes no rising edge in the timer
+free_tied_gate_enables
+
 # PARASITICS AND CONSTRAINTS
 proc load_parasitics {} {
     global spef parasitics platform report

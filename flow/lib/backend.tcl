@@ -125,102 +125,7 @@ proc place_fixed {inst x row} {
     $inst setPlacementStatus FIRM
 }
 
-# Buffers between the root mux and the tree heads or the divider counter, which the tree
-# builder adds when it balances the root against the leaves.
-proc root_level_buffers {} {
-    global clock_root_pattern
-    set buffers {}
-    set sinks {}
-    set pending [list [root_mux_net]]
-    while {[llength $pending] > 0} {
-        set net [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            set inst [$iterm getInst]
-            set dummy [expr {[$inst getFirstOutput] eq "NULL" || [[$inst getFirstOutput] getNet] eq "NULL"}]
-            if {([string match BUF* [[$inst getMaster] getName]] || $dummy) && ![regexp $clock_root_pattern [$inst getName]]} {
-                lappend buffers $inst
-                if {!$dummy} {
-                    lappend pending [[$inst getFirstOutput] getNet]
-                }
-            } else {
-                lappend sinks $iterm
-            }
-        }
-    }
-    return [list $buffers $sinks]
-}
-
-# The heads and the counter go straight back onto the mux output, and the buffers go.
-proc strip_root_buffers {} {
-    set block [ord::get_db_block]
-    set root [root_mux_net]
-    lassign [root_level_buffers] buffers sinks
-    foreach iterm $sinks {
-        $iterm disconnect
-        $iterm connect $root
-    }
-    foreach inst $buffers {
-        set output [$inst getFirstOutput]
-        if {$output ne "NULL"} {
-            set output [$output getNet]
-        }
-        odb::dbInst_destroy $inst
-        if {$output ne "NULL" && [llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0} {
-            odb::dbNet_destroy $output
-        }
-    }
-    puts "root buffers removed: [llength $buffers], sinks on the root mux: [lmap iterm $sinks {
-        format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]
-    }]"
-}
-
-# The tree builder puts each tree's first buffers at the middle of their sinks, so a head at
-# the south edge would drive the whole trunk, and the net repair would string weak buffers
-# along it (about 125 ps). A strong buffer beside each head drives the trunk instead.
-proc drive_tree_trunks {heads} {
-    global clock_root_buffer
-    set block [ord::get_db_block]
-    set master [[ord::get_db] findMaster $clock_root_buffer]
-    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-    set index 0
-    foreach head $heads {
-        set net [[$head getFirstOutput] getNet]
-        set loads [lmap iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set iterm
-        }]
-        set name clock_trunk_$index
-        set buffer [odb::dbInst_create $block $master $name]
-        set trunk [odb::dbNet_create $block ${name}_out]
-        $trunk setSigType CLOCK
-        foreach iterm $loads {
-            $iterm disconnect
-            $iterm connect $trunk
-        }
-        [lindex [signal_inputs $buffer] 0] connect $net
-        [$buffer getFirstOutput] connect $trunk
-        lassign [$head getLocation] x y
-        $buffer setLocation $x [expr {$y + $row_height}]
-        $buffer setPlacementStatus PLACED
-        puts "trunk of [$head getName] on $name, [llength $loads] loads"
-        incr index
-    }
-}
-
 # MACRO CLOCK PINS
-# Clock pins of the macros, as the Liberty marks them.
-proc macro_clock_pins {} {
-    set found {}
-    foreach pin [macro_clock_sta_pins] {
-        lappend found [sta::sta_to_db_pin $pin]
-    }
-    return $found
-}
-
 proc macro_clock_sta_pins {} {
     set masters {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -240,85 +145,12 @@ proc macro_clock_sta_pins {} {
     return $found
 }
 
-# Drivers of the leaf nets below a clock net, followed through buffers and inverters. A leaf
-# net reaches a register clock pin, not only clock gates.
-proc clock_tree_leaves {net} {
-    set leaves {}
-    set pending [list $net]
-    while {[llength $pending] > 0} {
-        set net [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        if {$net eq "NULL"} {
-            continue
-        }
-        set leaf 0
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {[regexp {^(BUF|INV|CKINV)} $master]} {
-                lappend pending [[$inst getFirstOutput] getNet]
-            } elseif {![string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
-                set leaf 1
-            }
-        }
-        if {$leaf} {
-            foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal]} {
-                    lappend leaves [$iterm getInst]
-                }
-            }
-        }
-    }
-    return $leaves
-}
-
 proc iterm_location {iterm} {
     set average [$iterm getAvgXY]
     if {[lindex $average 0]} {
         return [lrange $average 1 2]
     }
     return [instance_center [$iterm getInst]]
-}
-
-# Each macro clock pin gets a buffer of its own, a twin of the nearest leaf buffer of its
-# tree, beside that leaf and driven from the same net. The macro is then clocked at the level
-# of that leaf's registers, and the leaf keeps its own load.
-proc hang_macro_clocks {pins_and_nets} {
-    set block [ord::get_db_block]
-    set count 0
-    foreach {iterm net} $pins_and_nets {
-        set leaves [clock_tree_leaves $net]
-        if {[llength $leaves] == 0} {
-            error "no leaf buffer below [$net getName] for [[$iterm getInst] getName]"
-        }
-        lassign [iterm_location $iterm] pin_x pin_y
-        set best ""
-        foreach leaf $leaves {
-            lassign [instance_center $leaf] x y
-            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-            if {$best eq "" || $distance < [lindex $best 0]} {
-                set best [list $distance $leaf]
-            }
-        }
-        lassign $best distance leaf
-        set name macro_clock_buffer_$count
-        set buffer [odb::dbInst_create $block [$leaf getMaster] $name]
-        [lindex [signal_inputs $buffer] 0] connect [[lindex [signal_inputs $leaf] 0] getNet]
-        set output [odb::dbNet_create $block ${name}_out]
-        $output setSigType CLOCK
-        [$buffer getFirstOutput] connect $output
-        $iterm connect $output
-        lassign [$leaf getLocation] x y
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        puts [format "macro clock %s/%s on %s, twin of %s, %.1f um away" [[$iterm getInst] getName] \
-            [[$iterm getMTerm] getName] $name [$leaf getName] [microns $distance]]
-        incr count
-    }
-    puts "macro clock pins on buffers of their own: $count"
 }
 
 # CLOCK ARRIVALS
@@ -498,12 +330,7 @@ proc stream_gds {def gds} {
     puts "GDS written: $gds"
 }
 
-# TREE BALANCE
-# Clock cells are the buffers and gates of the trees. Every other clock pin below them is a sink.
-proc is_clock_tree_cell {inst} {
-    return [regexp {^(BUF|ICG|CKINV|INV)} [[$inst getMaster] getName]]
-}
-
+# CLOCK TREE CELLS
 proc net_input_loads {net} {
     set loads {}
     foreach iterm [$net getITerms] {
@@ -514,8 +341,8 @@ proc net_input_loads {net} {
     return $loads
 }
 
-# Clock gates get a stronger and faster master. The wrapper's ICGx1 drove only its own
-# two-level tree, which added about 60 ps under every gate.
+# Clock gates get a stronger and faster master. The wrapper's ICGx1 is too weak to drive its
+# buffer level.
 proc size_clock_gates {master_name} {
     set master [[ord::get_db] findMaster $master_name]
     set count 0
@@ -528,244 +355,8 @@ proc size_clock_gates {master_name} {
     puts "clock gates on $master_name: $count"
 }
 
-# The builder's balancing buffers (delaybuf_*) are removed, and each tree is balanced again
-# below by balance_clock_arrivals, which delays only the branches that need it.
-proc remove_balance_buffers {} {
-    set block [ord::get_db_block]
-    set count 0
-    foreach inst [$block getInsts] {
-        if {![string match delaybuf_* [$inst getName]]} {
-            continue
-        }
-        set input [[lindex [signal_inputs $inst] 0] getNet]
-        set output [[$inst getFirstOutput] getNet]
-        foreach iterm [net_input_loads $output] {
-            $iterm disconnect
-            $iterm connect $input
-        }
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $output
-        incr count
-    }
-    puts "balancing buffers removed: $count"
-}
-
-# Buffers and sinks below a net, through buffers only.
-proc buffered_subtree {net} {
-    set buffers {}
-    set sinks {}
-    set pending [list $net]
-    while {[llength $pending] > 0} {
-        set net [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        foreach iterm [net_input_loads $net] {
-            set inst [$iterm getInst]
-            if {[string match BUF* [[$inst getMaster] getName]]} {
-                lappend buffers $inst
-                set output [$inst getFirstOutput]
-                if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-                    lappend pending [$output getNet]
-                }
-            } else {
-                lappend sinks $iterm
-            }
-        }
-    }
-    return [list $buffers $sinks]
-}
-
-# A gate with a small, compact group of sinks drives them straight, without the builder's
-# subtree, so gated sinks come about one buffer level after the free ones.
-proc collapse_gated_subtrees {max_sinks max_span} {
-    set count 0
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![string match ICG* [[$inst getMaster] getName]] || [regexp {^u_clock_root[./]} [$inst getName]]} {
-            continue
-        }
-        set output [$inst getFirstOutput]
-        if {$output eq "NULL" || [$output getNet] eq "NULL"} {
-            continue
-        }
-        set net [$output getNet]
-        lassign [buffered_subtree $net] buffers sinks
-        if {[llength $buffers] == 0 || [llength $sinks] > $max_sinks} {
-            continue
-        }
-        set xs {}
-        set ys {}
-        foreach iterm $sinks {
-            lassign [iterm_location $iterm] x y
-            lappend xs $x
-            lappend ys $y
-        }
-        lassign [instance_center $inst] x y
-        lappend xs $x
-        lappend ys $y
-        set span [microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
-                                  + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
-        if {$span > $max_span} {
-            continue
-        }
-        foreach iterm $sinks {
-            $iterm disconnect
-            $iterm connect $net
-        }
-        set outputs {}
-        foreach buffer $buffers {
-            set output [$buffer getFirstOutput]
-            if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-                lappend outputs [[$output getNet] getName]
-            }
-        }
-        set outputs [lsort -unique $outputs]
-        foreach buffer [lsort -unique $buffers] {
-            odb::dbInst_destroy $buffer
-        }
-        foreach name $outputs {
-            set output [[ord::get_db_block] findNet $name]
-            if {$output ne "NULL" && [llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0} {
-                odb::dbNet_destroy $output
-            }
-        }
-        incr count
-    }
-    puts "gates driving their sinks straight: $count"
-}
-
-# Late rise arrival of every sink in one scene, keyed by the database pin's name.
-proc sink_arrival_table {scene} {
-    set table [dict create]
-    foreach entry [clock_sink_arrivals $scene] {
-        lassign $entry name clock early late db_name
-        dict set table $db_name $late
-    }
-    return $table
-}
-
 proc iterm_full_name {iterm} {
     return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
-
-# Smallest delay that every sink below a tree cell still needs to reach the target, in ps.
-# Sinks without an arrival (the root counter) ask for nothing.
-proc needed_delay {net arrivals target needs} {
-    upvar $needs need
-    set least ""
-    foreach iterm [net_input_loads $net] {
-        set inst [$iterm getInst]
-        if {[is_clock_tree_cell $inst] && [$inst getFirstOutput] ne "NULL" && [[$inst getFirstOutput] getNet] ne "NULL"} {
-            set value [needed_delay [[$inst getFirstOutput] getNet] $arrivals $target need]
-            dict set need [$inst getName] $value
-        } else {
-            set name [iterm_full_name $iterm]
-            if {![dict exists $arrivals $name]} {
-                continue
-            }
-            set value [expr {$target - [dict get $arrivals $name]}]
-        }
-        if {$value ne "" && ($least eq "" || $value < $least)} {
-            set least $value
-        }
-    }
-    return $least
-}
-
-# Delay cells go in front of each tree cell whose whole subtree is early by more than the step,
-# highest in the tree first, so that a branch gets its delay once. The step is a measured
-# delay of one cell and is refined by a second round.
-proc insert_clock_delay {net above needs step delay_master count_name} {
-    upvar $count_name count
-    set block [ord::get_db_block]
-    set master [[ord::get_db] findMaster $delay_master]
-    foreach iterm [net_input_loads $net] {
-        set inst [$iterm getInst]
-        if {![dict exists $needs [$inst getName]]} {
-            continue
-        }
-        set need [dict get $needs [$inst getName]]
-        if {$need eq ""} {
-            continue
-        }
-        set cells [expr {int(floor(($need - $above) * $::balance_fraction / $step))}]
-        set driven $net
-        lassign [$inst getLocation] x y
-        for {set index 0} {$index < $cells} {incr index} {
-            set name clock_delay_[incr count]
-            lappend ::balance_cells $name
-            set cell [odb::dbInst_create $block $master $name]
-            set output [odb::dbNet_create $block ${name}_out]
-            $output setSigType CLOCK
-            [lindex [signal_inputs $cell] 0] connect $driven
-            [$cell getFirstOutput] connect $output
-            $cell setLocation $x $y
-            $cell setPlacementStatus PLACED
-            set driven $output
-        }
-        if {$cells > 0} {
-            $iterm disconnect
-            $iterm connect $driven
-        }
-        insert_clock_delay [[$inst getFirstOutput] getNet] [expr {$above + $cells * $step}] $needs $step $delay_master count
-    }
-}
-
-# Each round measures every sink, sets the target at the latest one, and delays the early
-# branches. Nothing is ever made faster, so the target is the slowest branch of the trees.
-# Delay goes only below the tree heads: a later clock at a divider gate would let it take the
-# counter's next enable.
-proc balance_clock_arrivals {scene rounds tolerance step delay_master} {
-    set root [root_mux_net]
-    set count 0
-    set ::balance_cells {}
-    for {set round 1} {$round <= $rounds} {incr round} {
-        estimate_parasitics -placement
-        if {[llength $::balance_cells] > 0} {
-            set step [measured_cell_delay $::balance_cells]
-            puts [format "balance round %d: one delay cell takes %.1f ps" $round $step]
-        }
-        # The first round takes most of the delay on the estimated step, the later rounds the rest
-        set ::balance_fraction [expr {$round == 1 ? 0.7 : 1.0}]
-        set arrivals [sink_arrival_table $scene]
-        foreach iterm [net_input_loads $root] {
-            if {![is_clock_tree_cell [$iterm getInst]]} {
-                dict unset arrivals [iterm_full_name $iterm]
-            }
-        }
-        set values [dict values $arrivals]
-        set target [tcl::mathfunc::max {*}$values]
-        set low [tcl::mathfunc::min {*}$values]
-        puts [format "balance round %d: sinks %d, %.1f to %.1f ps" $round [llength $values] $low $target]
-        set needs [dict create]
-        needed_delay $root $arrivals [expr {$target - $tolerance}] needs
-        set before $count
-        foreach head [clock_tree_heads] {
-            insert_clock_delay [[$head getFirstOutput] getNet] 0 $needs $step $delay_master count
-        }
-        puts "balance round $round: delay cells added [expr {$count - $before}]"
-        if {$count == $before} {
-            break
-        }
-        detailed_placement
-    }
-}
-
-# Mean rise delay of the inserted delay cells, from input to output, in ps.
-proc measured_cell_delay {names} {
-    set total 0.0
-    set count 0
-    foreach name [lrange $names 0 199] {
-        set input [get_property [get_pins $name/A] arrival_max_rise]
-        set output [get_property [get_pins $name/Y] arrival_max_rise]
-        if {$input eq "" || $output eq ""} {
-            continue
-        }
-        set total [expr {$total + $output - $input}]
-        incr count
-    }
-    if {$count == 0} {
-        error "no timed delay cell among [llength $names]"
-    }
-    return [expr {$total / $count}]
 }
 
 # HOLD REPAIR
@@ -916,3 +507,523 @@ proc repair_hold_by_delay {estimate margin reserve master_name rounds {port_extr
     }
     puts "hold cells added: $count"
 }
+
+# CLOCK TRUNKS
+# Each clock leaves its head on a trunk of one shape: a spine from the root to the core centre,
+# then an H-tree whose leaves are the taps. Every tap of every clock sees the same buffer count
+# and wire length, so the trunks add no skew of their own.
+
+proc new_clock_net {name} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $net setSigType CLOCK
+    return $net
+}
+
+# A cell centred on a point, on the row below it, moved sideways out of any macro
+proc place_clock_cell {inst x y} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set x [expr {max([$core xMin], min([$core xMax] - $width, $x - $width / 2))}]
+    set y [expr {max([$core yMin], min([$core yMax] - $height, $y - $height / 2))}]
+    set y [expr {[$core yMin] + (($y - [$core yMin]) / $height) * $height}]
+    foreach macro [clock_macro_boxes] {
+        lassign $macro low_x low_y high_x high_y
+        if {$x + $width > $low_x && $x < $high_x && $y + $height > $low_y && $y < $high_y} {
+            if {$x + $width / 2 - $low_x < $high_x - $x - $width / 2 && $low_x - $width > [$core xMin]} {
+                set x [expr {$low_x - $width}]
+            } else {
+                set x $high_x
+            }
+        }
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
+# Macro outlines with their halo, in database units
+proc clock_macro_boxes {} {
+    global macro_halo
+    if {[info exists ::clock_macro_box_cache]} {
+        return $::clock_macro_box_cache
+    }
+    set halo [dbu $macro_halo]
+    set boxes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                               [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+        }
+    }
+    set ::clock_macro_box_cache $boxes
+    return $boxes
+}
+
+proc clock_buffer {name master_name input_net x y} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+    [lindex [signal_inputs $inst] 0] connect $input_net
+    set output [new_clock_net ${name}_out]
+    [$inst getFirstOutput] connect $output
+    place_clock_cell $inst $x $y
+    return $output
+}
+
+# Leaf points of the H-tree over the core, in the order of their branch paths
+proc trunk_leaves {splits} {
+    set core [[ord::get_db_block] getCoreArea]
+    set boxes [list [list "" [$core xMin] [$core yMin] [$core xMax] [$core yMax]]]
+    foreach axis $splits {
+        set next {}
+        foreach box $boxes {
+            lassign $box path low_x low_y high_x high_y
+            if {$axis eq "x"} {
+                set middle [expr {($low_x + $high_x) / 2}]
+                lappend next [list ${path}0 $low_x $low_y $middle $high_y] [list ${path}1 $middle $low_y $high_x $high_y]
+            } else {
+                set middle [expr {($low_y + $high_y) / 2}]
+                lappend next [list ${path}0 $low_x $low_y $high_x $middle] [list ${path}1 $low_x $middle $high_x $high_y]
+            }
+        }
+        set boxes $next
+    }
+    return [lmap box $boxes {
+        lassign $box path low_x low_y high_x high_y
+        list $path [expr {($low_x + $high_x) / 2}] [expr {($low_y + $high_y) / 2}]
+    }]
+}
+
+# Each branch of the H-tree starts at a buffer of its own at the branch point, so a buffer
+# drives one straight leg and the loads of one fork stay equal whichever branches are in use.
+# The last fork is not buffered: its legs run to a tap buffer at the centre of each tap, so the
+# tap's local load does not sit behind a leg. Forks at depths not in trunk_leg_depths are
+# branch points of their parent's net. Branches that lead to no used tap are left out.
+# Returns {path net} for the used taps.
+proc trunk_branches {prefix box depth path input_net splits used master offset} {
+    lassign $box low_x low_y high_x high_y
+    set x [expr {($low_x + $high_x) / 2}]
+    set y [expr {($low_y + $high_y) / 2}]
+    if {$depth == [llength $splits]} {
+        return [list [list $path [clock_buffer ${prefix}_$path $master $input_net [expr {$x + $offset}] $y]]]
+    }
+    if {[lindex $splits $depth] eq "x"} {
+        set middle [expr {($low_x + $high_x) / 2}]
+        set halves [list [list $low_x $low_y $middle $high_y] [list $middle $low_y $high_x $high_y]]
+    } else {
+        set middle [expr {($low_y + $high_y) / 2}]
+        set halves [list [list $low_x $low_y $high_x $middle] [list $low_x $middle $high_x $high_y]]
+    }
+    set taps {}
+    foreach half $halves side {0 1} {
+        if {[lsearch -glob $used $path$side*] < 0} {
+            continue
+        }
+        set net $input_net
+        if {$depth in $::trunk_leg_depths} {
+            set net [clock_buffer ${prefix}_$path${side}_leg $master $input_net [expr {$x + $offset}] $y]
+        }
+        lappend taps {*}[trunk_branches $prefix $half [expr {$depth + 1}] $path$side $net $splits $used $master $offset]
+    }
+    return $taps
+}
+
+# The head drives the first spine segment itself. Spine buffers split the way from the head to
+# the core centre into equal segments, and the H-tree starts at the centre.
+proc build_clock_trunk {prefix head splits used segments master offset} {
+    set core [[ord::get_db_block] getCoreArea]
+    set net [[$head getFirstOutput] getNet]
+    set loads [net_input_loads $net]
+    lassign [instance_center $head] head_x head_y
+    set center_x [expr {([$core xMin] + [$core xMax]) / 2 + $offset}]
+    set center_y [expr {([$core yMin] + [$core yMax]) / 2}]
+    set spine_net [new_clock_net ${prefix}_spine0]
+    [$head getFirstOutput] disconnect
+    [$head getFirstOutput] connect $spine_net
+    set driven $spine_net
+    for {set index 1} {$index < $segments} {incr index} {
+        set y [expr {$head_y + ($center_y - $head_y) * $index / $segments}]
+        set driven [clock_buffer ${prefix}_spine$index $master $driven $center_x $y]
+    }
+    set box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+    set taps [trunk_branches $prefix $box 0 "" $driven $splits $used $master $offset]
+    # the head's old net keeps its loads until they are handed to their taps
+    [$head getFirstOutput] disconnect
+    [$head getFirstOutput] connect $net
+    set ::trunk_entry([$head getName]) $spine_net
+    puts "trunk $prefix from [$head getName]: [llength $taps] taps"
+    return $taps
+}
+
+# LOCAL GROUPS
+# A group is a gate with its sinks, or the sinks straight on the head net. Sinks are {iterm x y}.
+proc clock_sink_points {net} {
+    set points {}
+    foreach iterm [net_input_loads $net] {
+        lassign [iterm_location $iterm] x y
+        lappend points [list $iterm $x $y]
+    }
+    return $points
+}
+
+proc nearest_tap {x y taps} {
+    set best ""
+    set index 0
+    foreach tap $taps {
+        lassign $tap net tap_x tap_y
+        set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $index]
+        }
+        incr index
+    }
+    return [lindex $best 1]
+}
+
+proc points_center {points} {
+    set sum_x 0
+    set sum_y 0
+    foreach point $points {
+        set sum_x [expr {$sum_x + [lindex $point 1]}]
+        set sum_y [expr {$sum_y + [lindex $point 2]}]
+    }
+    set count [llength $points]
+    return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+proc points_span {points} {
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                  + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+# Splits points into ceil(n / size) clusters of near-equal count, by halving along the longer side
+proc bisect_points {points size} {
+    set count [llength $points]
+    set parts [expr {($count + $size - 1) / $size}]
+    if {$parts <= 1} {
+        return [list $points]
+    }
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$wide ? 1 : 2}] $points]
+    set first [expr {$parts / 2}]
+    set cut [expr {($count * $first + $parts / 2) / $parts}]
+    return [concat [bisect_points [lrange $sorted 0 [expr {$cut - 1}]] [expr {($cut + $first - 1) / $first}]] \
+                   [bisect_points [lrange $sorted $cut end] [expr {($count - $cut + $parts - $first - 1) / ($parts - $first)}]]]
+}
+
+# Sinks of one clock, split by tap: {tap gate points}, where gate is the original gate or "" for
+# the sinks on the head net. A compact gated group stays whole on the tap nearest its centre.
+proc clock_tap_parts {head taps compact_span} {
+    set parts {}
+    set head_net [[$head getFirstOutput] getNet]
+    set free {}
+    foreach iterm [net_input_loads $head_net] {
+        set inst [$iterm getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            set points [clock_sink_points [[$inst getFirstOutput] getNet]]
+            if {[llength $points] == 0} {
+                continue
+            }
+            if {[points_span $points] <= [dbu $compact_span]} {
+                set tap [nearest_tap {*}[points_center $points] $taps]
+                lappend parts [list $tap $inst $points]
+                continue
+            }
+            set split [dict create]
+            foreach point $points {
+                dict lappend split [nearest_tap [lindex $point 1] [lindex $point 2] $taps] $point
+            }
+            dict for {tap subset} $split {
+                lappend parts [list $tap $inst $subset]
+            }
+        } else {
+            lassign [iterm_location $iterm] x y
+            dict lappend free [nearest_tap $x $y $taps] [list $iterm $x $y]
+        }
+    }
+    dict for {tap subset} $free {
+        lappend parts [list $tap "" $subset]
+    }
+    return $parts
+}
+
+# GATES AND THE BUFFER LEVEL
+# Every part gets gates of its own on its tap net, each driving at most max_buffers leaf buffers
+# of at most fanout sinks. A macro clock pin gets a leaf buffer of its own. Sinks on the head net
+# get gates with the enable tied high, so that every sink sits behind the same cells.
+proc tie_cell {master_name name x y} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+    set net [odb::dbNet_create $block ${name}_out]
+    [$inst getFirstOutput] connect $net
+    place_clock_cell $inst $x $y
+    return $net
+}
+
+# The first copy of a gate is the gate itself, moved onto its tap and kept under its own name
+proc local_gate {original name tap_net x y} {
+    global clock_gate_master tie_high_cell tie_low_cell
+    set block [ord::get_db_block]
+    if {$original ne "" && ![dict exists $::reused_gates [$original getName]]} {
+        dict set ::reused_gates [$original getName] 1
+        [$original findITerm CLK] disconnect
+        [$original findITerm CLK] connect $tap_net
+        place_clock_cell $original $x $y
+        return [[$original findITerm GCLK] getNet]
+    }
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster $clock_gate_master] $name]
+    if {$original ne ""} {
+        foreach pin {ENA SE} {
+            [$gate findITerm $pin] connect [[$original findITerm $pin] getNet]
+        }
+    } else {
+        [$gate findITerm ENA] connect [tie_cell $tie_high_cell ${name}_enable $x $y]
+        [$gate findITerm SE] connect [tie_cell $tie_low_cell ${name}_test $x $y]
+    }
+    [$gate findITerm CLK] connect $tap_net
+    set output [new_clock_net ${name}_out]
+    [$gate findITerm GCLK] connect $output
+    place_clock_cell $gate $x $y
+    return $output
+}
+
+proc build_tap_part {prefix tap_net original points} {
+    global leaf_fanout gate_max_buffers leaf_buffer macro_leaf_buffer
+    set macros {}
+    set registers {}
+    foreach point $points {
+        if {[[[[lindex $point 0] getInst] getMaster] isBlock]} {
+            lappend macros [list $point]
+        } else {
+            lappend registers $point
+        }
+    }
+    set groups [lmap macro $macros {list [list $macro {*}[points_center $macro]]}]
+    if {[llength $registers] > 0} {
+        set clusters [bisect_points $registers $leaf_fanout]
+        set gates [expr {([llength $clusters] + $gate_max_buffers - 1) / $gate_max_buffers}]
+        set centers [lmap cluster $clusters {list $cluster {*}[points_center $cluster]}]
+        lappend groups {*}[bisect_points $centers [expr {([llength $clusters] + $gates - 1) / $gates}]]
+    }
+    set index 0
+    foreach group $groups {
+        set name ${prefix}_gate$index
+        set net [local_gate $original $name $tap_net {*}[points_center $group]]
+        set leaf_index 0
+        foreach entry $group {
+            lassign $entry cluster x y
+            set master [expr {[llength $cluster] == 1 && [[[[lindex $cluster 0 0] getInst] getMaster] isBlock]
+                              ? $macro_leaf_buffer : $leaf_buffer}]
+            set leaf [clock_buffer ${name}_leaf$leaf_index $master $net $x $y]
+            foreach point $cluster {
+                set iterm [lindex $point 0]
+                $iterm disconnect
+                $iterm connect $leaf
+            }
+            incr leaf_index
+        }
+        incr index
+    }
+    return $index
+}
+
+# TAP DRIVERS
+# A tap drives its gates through one level of buffers, each driving a compact group of at most
+# tap_group gates. Every tap has the level, so every gate is equally deep below its tap. Where a
+# tap has more than tap_fanout drivers, its buffer gets twins on the same leg, each driving a
+# share of them.
+proc build_tap_drivers {tap_net} {
+    global tap_group tap_fanout tap_driver
+    set tap_buffer [driver_inst $tap_net]
+    set drivers {}
+    set index 0
+    foreach group [bisect_points [clock_sink_points $tap_net] $tap_group] {
+        set net [clock_buffer [$tap_net getName]_drive$index $tap_driver $tap_net {*}[points_center $group]]
+        foreach point $group {
+            set iterm [lindex $point 0]
+            $iterm disconnect
+            $iterm connect $net
+        }
+        incr index
+    }
+    set leg [[lindex [signal_inputs $tap_buffer] 0] getNet]
+    set twin 0
+    foreach group [lrange [bisect_points [clock_sink_points $tap_net] $tap_fanout] 1 end] {
+        set net [clock_buffer [$tap_buffer getName]_twin[incr twin] [[$tap_buffer getMaster] getName] $leg {*}[instance_center $tap_buffer]]
+        dict set ::clock_tap_names [$net getName] [dict get $::clock_tap_names [$tap_net getName]]
+        foreach point $group {
+            set iterm [lindex $point 0]
+            $iterm disconnect
+            $iterm connect $net
+        }
+    }
+    return $index
+}
+
+# Builds every clock's trunk and its local gates and leaf buffers, and returns the tap nets.
+# Taps are the leaves of one H-tree, so a tap of any clock has the same place and path.
+proc build_clock_distribution {heads splits segments compact_span} {
+    global trunk_buffer trunk_offset
+    set tap_nets {}
+    set ::clock_tap_names [dict create]
+    set ::reused_gates [dict create]
+    set leaves [trunk_leaves $splits]
+    set points [lmap leaf $leaves {list "" [lindex $leaf 1] [lindex $leaf 2]}]
+    set clock_index 0
+    foreach head $heads {
+        set prefix clock_trunk_[lindex {a b c d} $clock_index]
+        set parts [clock_tap_parts $head $points $compact_span]
+        set used [lsort -unique [lmap part $parts {lindex $leaves [lindex $part 0] 0}]]
+        set offset [dbu [expr {$clock_index * $trunk_offset}]]
+        set taps [build_clock_trunk $prefix $head $splits $used $segments $trunk_buffer $offset]
+        set tap_of [dict create {*}[concat {*}$taps]]
+        set count 0
+        foreach part $parts {
+            lassign $part tap original sinks
+            set path [lindex $leaves $tap 0]
+            set tap_net [dict get $tap_of $path]
+            set gate_name [expr {$original eq "" ? "${prefix}_free" : [$original getName]}]
+            incr count [build_tap_part ${gate_name}_t$path $tap_net $original $sinks]
+            if {[$tap_net getName] ni $tap_nets} {
+                lappend tap_nets [$tap_net getName]
+            }
+            dict set ::clock_tap_names [$tap_net getName] "[$head getName] $path"
+        }
+        # the head now drives the spine alone
+        set old [[$head getFirstOutput] getNet]
+        [$head getFirstOutput] disconnect
+        [$head getFirstOutput] connect $::trunk_entry([$head getName])
+        if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
+            odb::dbNet_destroy $old
+        }
+        set drivers 0
+        foreach tap $taps {
+            incr drivers [build_tap_drivers [lindex $tap 1]]
+        }
+        puts "clock [$head getName]: [llength $parts] parts on [llength $used] taps, $drivers tap drivers, $count local gates"
+        incr clock_index
+    }
+    return $tap_nets
+}
+
+# TAP REPORT
+# Latency of every sink and the slew at every local gate's output, grouped by tap and by gate,
+# so that a spread is traced to its branch. A tap is a trunk leaf net; a sink's gate is the first
+# clock gate above it.
+proc pin_arrivals {pin scene} {
+    get_property $pin arrival_max_rise
+    set early ""
+    set late ""
+    foreach vertex [$pin vertices] {
+        foreach min_max {min max} {
+            set iterator [$vertex path_iterator rise $min_max]
+            while {[$iterator has_next]} {
+                set path [$iterator next]
+                if {![regexp {^\S+ (\S+) } [$path tag] -> tag_scene] || $tag_scene ne $scene} {
+                    continue
+                }
+                set arrival [expr {[$path arrival] * 1e12}]
+                if {$min_max eq "min"} {
+                    set early [expr {$early eq "" ? $arrival : min($early, $arrival)}]
+                } else {
+                    set late [expr {$late eq "" ? $arrival : max($late, $arrival)}]
+                }
+            }
+            $iterator finish
+        }
+    }
+    return [list $early $late]
+}
+
+proc driver_inst {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+# Gate and tap net above a sink's clock pin
+proc sink_branch {iterm} {
+    set gate ""
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        if {[dict exists $::clock_tap_names [$net getName]]} {
+            return [list $gate [$net getName]]
+        }
+        set inst [driver_inst $net]
+        if {$inst eq ""} {
+            break
+        }
+        if {$gate eq "" && [string match ICG* [[$inst getMaster] getName]]} {
+            set gate $inst
+            set net [[$inst findITerm CLK] getNet]
+        } else {
+            set net [[lindex [signal_inputs $inst] 0] getNet]
+        }
+    }
+    return [list $gate ""]
+}
+
+proc report_clock_taps {stage scene} {
+    global build
+    set taps [dict create]
+    set gates [dict create]
+    set sink_lines [list "" "SINKS" [format "%-24s %9s %9s  %-50s %s" tap "min ps" "max ps" gate sink]]
+    foreach entry [clock_sink_arrivals $scene] {
+        lassign $entry name clock early late
+        set iterm [sta::sta_to_db_pin [get_pins $name]]
+        lassign [sink_branch $iterm] gate tap
+        if {$tap eq ""} {
+            lappend sink_lines [format "%-24s %9.1f %9.1f  %-50s %s" none $early $late - $name]
+            continue
+        }
+        lappend sink_lines [format "%-24s %9.1f %9.1f  %-50s %s" $tap $early $late \
+            [expr {$gate eq "" ? "-" : [$gate getName]}] $name]
+        dict lappend taps $tap [list $early $late]
+        if {$gate ne ""} {
+            dict lappend gates [$gate getName] [list $early $late $tap]
+        }
+    }
+    set lines [list "TAPS" [format "%-24s %-30s %6s %6s %9s %9s %9s %9s" tap clock gates sinks "tap ps" "min ps" "max ps" "spread"]]
+    dict for {tap members} $taps {
+        set tap_net [[ord::get_db_block] findNet $tap]
+        set driver [driver_inst $tap_net]
+        lassign [pin_arrivals [get_pins [$driver getName]/Y] $scene] tap_early tap_late
+        set gate_count [llength [lsort -unique [lmap iterm [net_input_loads $tap_net] {$iterm getInst}]]]
+        set low [tcl::mathfunc::min {*}[lmap member $members {lindex $member 0}]]
+        set high [tcl::mathfunc::max {*}[lmap member $members {lindex $member 1}]]
+        lappend lines [format "%-24s %-30s %6d %6d %9.1f %9.1f %9.1f %9.1f" $tap [lindex [dict get $::clock_tap_names $tap] 0] \
+            $gate_count [llength $members] $tap_late $low $high [expr {$high - $low}]]
+    }
+    lappend lines "" "GATES" [format "%-24s %6s %6s %9s %9s %9s %9s %9s  %s" tap leaves sinks "clk ps" "gclk ps" "slew ps" "min ps" "max ps" gate]
+    set rows {}
+    dict for {name members} $gates {
+        set gate [[ord::get_db_block] findInst $name]
+        lassign [pin_arrivals [get_pins $name/CLK] $scene] clock_early clock_late
+        lassign [pin_arrivals [get_pins $name/GCLK] $scene] gated_early gated_late
+        set slew [get_property [get_pins $name/GCLK] slew_max_rise]
+        set leaves [llength [net_input_loads [[$gate getFirstOutput] getNet]]]
+        set low [tcl::mathfunc::min {*}[lmap member $members {lindex $member 0}]]
+        set high [tcl::mathfunc::max {*}[lmap member $members {lindex $member 1}]]
+        lappend rows [list $high [format "%-24s %6d %6d %9.1f %9.1f %9.1f %9.1f %9.1f  %s" [lindex $members 0 2] $leaves \
+            [llength $members] $clock_late $gated_late $slew $low $high $name]]
+    }
+    foreach row [lsort -real -decreasing -index 0 $rows] {
+        lappend lines [lindex $row 1]
+    }
+    file mkdir $build/reports
+    set channel [open $build/reports/${stage}_taps.rpt w]
+    puts $channel [join [concat $lines $sink_lines] \n]
+    close $channel
+    puts [join [lrange $lines 0 [expr {[dict size $taps] + 1}]] \n]
+    puts "tap and gate report: $build/reports/${stage}_taps.rpt"
+}
+

@@ -1,20 +1,26 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 # CLOCK TREE, ROUTING AND FILL
-set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
-set clock_root_buffer BUFx24_ASAP7_75t_SL
-set clock_head_buffer BUFx4_ASAP7_75t_SL
+# The clock distribution and its budget are derived in the plan, section Clock tree.
+set clock_head_buffer BUFx6f_ASAP7_75t_SL    ;# the clk_1g head, nearest in delay to the divider gates
 set clock_head_buffer_instance u_clock_root.u_buffer_1g.u_cell
 set clock_gate_master ICGx4_ASAP7_75t_SL
-set clock_wire_layer M5              ;# trunks on M5 and above, so the estimate uses M5
-# An ICGx4 with 31 sinks over 60 um gave 78 ps of clock slew at SS and up to 89 ps at TT after
-# routing, against the 60 ps limit; 20 sinks within 40 um keep it near 50 ps.
-set gate_direct_sinks 20             ;# a gate drives up to this many sinks itself
-set gate_direct_span 40              ;# um, half perimeter of the gate and its sinks
-set clock_delay_cell BUFx4_ASAP7_75t_SL
-set balance_rounds 4
-set balance_tolerance 10             ;# ps below the latest sink that needs no delay
-set balance_step 20                  ;# ps, first estimate of one delay cell (measured 25)
+set clock_wire_layer M5              ;# the estimate takes every clock wire on M5, the trunk's worst case
+set trunk_splits {x y x y}           ;# H-tree of 4 x 4 taps over the core
+set trunk_leg_depths {0 1 2}         ;# forks whose legs start at a buffer of their own
+set trunk_segments 2                 ;# spine segments from the root to the core centre
+set trunk_buffer BUFx12f_ASAP7_75t_SL
+set trunk_offset 2.0                 ;# um between the three clocks' trunk cells
+set tap_driver BUFx12f_ASAP7_75t_SL
+set tap_group 10                     ;# gates a tap driver
+set tap_fanout 6                     ;# tap drivers a tap buffer
+set gate_compact_span 30             ;# um, half perimeter of a gated group kept on one tap
+set gate_max_buffers 3               ;# leaf buffers a gate
+set leaf_fanout 12                   ;# sinks a leaf buffer
+set leaf_buffer BUFx8_ASAP7_75t_SL
+set macro_leaf_buffer BUFx12f_ASAP7_75t_SL
+set tie_high_cell TIEHIx1_ASAP7_75t_SL
+set tie_low_cell TIELOx1_ASAP7_75t_SL
 set hold_margin 10                   ;# ps, at both corners
 set hold_delay_cell HB4xp67_ASAP7_75t_L
 set hold_setup_reserve 20            ;# ps of setup slack a hold cell may not take
