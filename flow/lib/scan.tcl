@@ -26,6 +26,20 @@ proc signal_inputs {inst} {
 # Tree root of a clock pin: the clock is followed back through buffers, inverters and clock
 # gates until a net that a port or the clock root module drives. Flops of one root share a
 # tree, and each divided clock, the 1 GHz tree and the root counter have their own.
+# The clock gate that drives a flop's clock pin, or "" for a flop on an ungated net.
+proc clock_gate_driver {clock_iterm} {
+    set net [$clock_iterm getNet]
+    if {$net eq "NULL"} {
+        return ""
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
 proc clock_root_net {clock_iterm} {
     global clock_root_pattern
     set net [$clock_iterm getNet]

@@ -65,11 +65,14 @@ global_placement -timing_driven -routability_driven -density $place_density
 
 # SCAN CHAINS
 # Flops are grouped by clock tree and ordered along a Hilbert curve over the core within each
-# group. The groups are laid end to end and the sequence is cut into equal chains, so a chain
-# stays in one tree except where it runs from one group into the next. A lockup latch on the
-# launching clock sits at each such step. The root counter's flops go into the middle of the
-# first chain: a counter flop next to a scan port would count as a port register, whose clock
-# (taken before the tree) is far from the other port registers'.
+# group. The flops behind one clock gate stay together, at the place of their gate on the curve:
+# a shift step between two gated groups is timed across the skew of two gate branches, and in
+# clean_97a5b5f such steps in the counter bank (a gate a counter) took 1,365 of the 1,655 hold
+# cells over the bank. The groups are laid end to end and the sequence is cut into equal chains,
+# so a chain stays in one tree except where it runs from one group into the next. A lockup
+# latch on the launching clock sits at each such step. The root counter's flops go into the
+# middle of the first chain: a counter flop next to a scan port would count as a port register,
+# whose clock (taken before the tree) is far from the other port registers'.
 proc hilbert_index {x y order} {
     set side [expr {1 << $order}]
     set index 0
@@ -92,6 +95,7 @@ set core [$block getCoreArea]
 set curve_order 10
 set cell_size [expr {max([$core dx], [$core dy]) / double(1 << $curve_order) + 1}]
 set groups [dict create]
+set gate_indices [dict create]
 foreach inst [$block getInsts] {
     if {![is_scan_flop $inst]} {
         continue
@@ -103,7 +107,18 @@ foreach inst [$block getInsts] {
     if {$root eq ""} {
         error "no clock tree root found for [$inst getName]"
     }
-    dict lappend groups $root [list [hilbert_index $x $y $curve_order] $inst $center_x]
+    set index [hilbert_index $x $y $curve_order]
+    set gate_index $index
+    set gate [clock_gate_driver [$inst findITerm CLK]]
+    if {$gate ne ""} {
+        if {![dict exists $gate_indices $gate]} {
+            lassign [instance_center $gate] gate_x gate_y
+            dict set gate_indices $gate [hilbert_index [expr {int(($gate_x - [$core xMin]) / $cell_size)}] \
+                                             [expr {int(($gate_y - [$core yMin]) / $cell_size)}] $curve_order]
+        }
+        set gate_index [dict get $gate_indices $gate]
+    }
+    dict lappend groups $root [list $gate_index $inst $center_x $index]
 }
 
 # The root counter's tree is the one whose net also clocks the divider gates in the clock root.
@@ -126,7 +141,7 @@ set sequence {}
 set counter_members {}
 foreach entry [lsort -real -index 0 $ordered_groups] {
     set root [lindex $entry 1]
-    foreach member [lsort -integer -index 0 [dict get $groups $root]] {
+    foreach member [lsort -integer -index 0 [lsort -integer -index 3 [dict get $groups $root]]] {
         if {$root eq $counter_root} {
             lappend counter_members [list [lindex $member 1] $root]
         } else {
