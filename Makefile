@@ -45,17 +45,20 @@ $(BUILD)/synth/mcp.v: $(BUILD)/synth/inputs.sha256
 SIGNOFF ?= signoff
 SIGNOFF_OUT ?= build/signoff
 FUNCTION_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_JOBS ?= 4
 
 .PHONY: function early test
 
 function:
-	$(SIGNOFF) run signoff/mcp.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function
+	$(SIGNOFF) run signoff/mcp.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/function
 
 early: $(BUILD)/4_place.odb
 	$(SIGNOFF) run signoff/mcp.toml --early $(BUILD)/4_place.odb --out $(SIGNOFF_OUT)/early
 
 # The landing test: the function checks, the flow through placement, the early constraint run on
-# the placed database, the floorplan rules with their failing case, and code coverage.
+# the placed database, the floorplan rules with their failing case, and code coverage. The function
+# checks, coverage and the flow share nothing, so CI runs them side by side (make -j) with their
+# cores split between them: FLOW_THREADS for the flow and SIGNOFF_JOBS for each signoff run.
 test: function early check-floorplan check-floorplan-bad coverage
 
 -include flow/backend.mk

@@ -113,7 +113,7 @@ rumur (Debian package `rumur`) and a C compiler.
 
 | command | what it does |
 |---|---|
-| `make test` | the landing test that CI runs: `signoff --only lock,design,bench,mutants`, synthesis, floorplan, power grid and placement, `signoff --early` on the placed database, the floorplan and scan rules with their failing case, and code coverage |
+| `make test` | the landing test: `signoff --only lock,design,bench,mutants`, synthesis, floorplan, power grid and placement, `signoff --early` on the placed database, the floorplan and scan rules with their failing case, and code coverage. CI runs it as `make -j 4 --output-sync=target test FLOW_THREADS=7 THREADS=7 SIGNOFF_JOBS=4`, so that the function checks, coverage and the flow run side by side |
 | `make synth`, `make floorplan`, `make pdn`, `make place` | the front of the flow, each stage saving a database in `build/mcp/`; a stage is redone when the content of its inputs changes |
 | `make cts`, `make grt`, `make route`, `make finish`, `make views` | clock trees with timing repair, global routing with the repairs on its routes, detailed routing (`ROUTE_END_ITERATION=N` stops the router after iteration N), fill with GDS and the final netlist, and the hand-off views (LEF, Liberty at SS and FF each from its own session, netlist, SPEF, SDC) |
 | `make eco` | timing repair on the routed database with the parasitics of a signoff run, as a scripted stage |
