@@ -128,10 +128,83 @@ Bench runs are started with ``+test=NAME``, and ``make model`` runs the Murphi m
      - The response path and the egress output flops reset only with ``rst_n``. An offered word stays until taken, and
        every frame started on the egress is ended by a word with status 6.
      - ``+test=reset_frame``
+   * - 17
+     - An instance leads the others of its framer by ten beats, the egress is held, and the instance loses one beat
+       in an overrun. The wrong frames could be ended and the instances could stay misaligned.
+     - medium
+     - None needed. The overrun flushes every deskew queue of the framer and ends only the frames open at the gap,
+       each at its last delivered byte with status 4, and the framer realigns on the next marker, because the lead
+       stays under the 16-beat limit of the tap rate rule.
+     - ``+test=overrun_realign``
+
+Closure plan
+------------
+
+The plan for closing the clock trees and the route was reviewed in the same way, against the requirements and the
+figures of the first full pass (``clean_97a5b5f``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 18
+     - The tree budget summed to 280 to 340 ps, not 285 to 330: a 230 to 280 ps tree behind a 50 ps root, plus 5 to
+       10 ps for the divider gate. With 5% OCV that is 340 x 1.05 - 280 x 0.95 = 91 ps of skew, and 357 ps on
+       clk_1g.
+     - high
+     - One head cell a clock at the root, and a stage budget of trunk, tap and local tree derived in the budgets
+       document (section Clock tree), summed late and early. Neither the flow's report nor the clock-tree check
+       credits the shared path.
+     - Run ``cts_trunks``: insertion inside its limits on every clock at the clock-tree stage; skew 130 ps, still
+       over 80 (open).
+   * - 19
+     - Matched trunks fix only distance, about 110 of the 256 ps spread. An ICGx1 driving 46 flops takes about
+       180 ps, one driving 8 flops about 60 ps and an ungated leaf buffer about 30 ps, so sinks under one tap
+       differ by about 150 ps.
+     - high
+     - The same cell sequence below every tap: a driver level, one gate a branch (tied high where the branch is
+       ungated, copied onto each tap that its sinks reach) and one leaf buffer level of at most 12 sinks. No gate
+       drives flops straight.
+     - Run ``cts_trunks``, per-tap report ``5_cts_tree_taps.rpt``: gate clock pins at 247 to 298 ps, 20 to 44 ps
+       from a gate to its latest sink. The spread left under the taps is the open part of row 18.
+   * - 20
+     - A counter-bank fix that registers the base or the sum without a bypass counts one for two one-word frames of
+       one channel in consecutive cycles. Per-counter adders for all 192 counters cost about 1,000 um2 of a die that
+       can't grow, and moving the counts into RAM breaks the macro list.
+     - high
+     - The ABORTS, LENGTH and BUFFER counters add their own merged increment; GOOD, FCS_ERRORS and LOST keep the shared
+       egress adder. Update capacity, merging of same-counter sources, saturation, the register map and the outcome
+       of a read during a count stay as they were, and the module's area is unchanged.
+     - ``+test=count_bursts``, ``+test=count_engines``, ``+test=count_edges``; a Yosys proof of the old and new
+       module; run record "Routing demand over the counter bank". Both engines dropping frames of one channel in
+       one cycle happens only across an engine move, which no run reaches (proof only).
+   * - 21
+     - The register comparison (2,433 registers without a partner) was planned after the physical work. Had
+       synthesis lost queue state, the trunks, hold repair and a route of 25 to 35 minutes an iteration would all
+       be redone.
+     - high
+     - The comparison was traced first: synthesis merged two equal flops and replaced a constant-input flop, which
+       left the comparison without partners. Synthesis keeps both now, and the netlist was settled before the
+       physical pass.
+     - signoff's rtl check on a database of the new netlist: 16,131 of 16,132 registers and every macro input
+       proved, one undecided, no difference over 64 runs of 20,000 cycles.
+   * - 22
+     - A clearing write executed at the clk_d4 edge that takes an eof word left the counter at 1, where the
+       interface seemed to promise 0; the interface did not say on which edge a count lands.
+     - low
+     - The interface now states the counting edge (the edge after the take, since every event is registered at the
+       bank) and the outcome of a read or a clear at each edge.
+     - ``+test=count_edges`` (first failed at cycle 3635 against the unclear text; passes against the stated one)
 
 At commit d561896 all twelve bench runs pass under ``signoff run signoff/mcp.toml --only bench``. ``make model`` was
 run once, before the engine and queue-manager RTL settled: both models passed and each of the eleven deliberate-bug
 variants failed on the property it breaks. The queue-pages model checks a variant of the design's hold rule, as the
 model-checking notes say. The scripts of rows 7 and 10 run in ``make checks``. On the first routed database (run ``signoff_first``) the
 four-state runs of the RTL and of the final netlist pass, and the clock-tree script fails: insertion reaches 536 ps
-with OCV and skew 291 ps, so row 7's finding is still open.
+with OCV and skew 291 ps, so row 7's finding is still open. At commit 12a0627 the twelve bench runs and the four
+extra runs of rows 17, 20 and 22 pass (run ``cov_bank``, ``signoff run --only lock,design,bench,coverage``).
