@@ -189,3 +189,30 @@ ps, for clk_1g / clk_d2 / clk_d4; before the clock tree the clocks are ideal. A 
      - \-
      - \-
      - the bank's window from 50.7% to 23.8% cell area
+   * - place_adjust (``place_adjust.rst``)
+     - 1984a40 with the routing layer adjustments ahead of global placement (not committed)
+     - global route (router stopped in pin access)
+     - +60 / +38 / +58 (global route, after repair)
+     - 0
+     - +10 (flow)
+     - 0 (12 extra iterations)
+     - \-
+     - window over the bank 48.4% against 52.6%
+   * - bank_demand (``bank_demand.rst``)
+     - databases of clean_97a5b5f; the fix in 12a0627
+     - analysis of the bank's nets; module synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - module 2,518.7 um2 (was 2,520.5); full synthesis 104,269 cells
+   * - cts_trunks (``cts_trunks.rst``)
+     - 139649a (clock script), placed database of clean_1eba415
+     - clock tree
+     - +144 / +40 / +160
+     - 0
+     - +10 (flow)
+     - \-
+     - \-
+     - 23,206 um2, 56%; insertion 346 / 350 / 361 ps, skew 130.4 ps; 6,862 hold cells
