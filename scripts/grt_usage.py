@@ -2,6 +2,7 @@
 # Run as: openroad -python -no_splash scripts/grt_usage.py DATABASE [--cells PATTERN | --window X0 X1 Y0 Y1]
 import argparse
 import fnmatch
+import os
 import sys
 
 from openroad import Design, Tech
@@ -84,5 +85,9 @@ def main():
     return 0
 
 
+# openroad's Python prints a traceback for SystemExit, so the status is left with os._exit
 if __name__ == "__main__":
-    sys.exit(main())
+    status = main()
+    sys.stdout.flush()
+    sys.stderr.flush()
+    os._exit(status)
