@@ -30,8 +30,11 @@ save_stage 6_route
 
 # ROUTED TIMING
 # The database is saved first, because extraction drops the router's patches. The kit has one
-# rule set, so both corners read the same parasitics.
+# rule set, so both corners read the same parasitics. The constraints are read again once the
+# gate enables are free: read before, the gates tied high (191 with the scripted distribution)
+# left clk_d2 without a path and 3,000 sinks without a clock in pass_3565eff.
 free_tied_gate_enables
+read_sdc $func_sdc
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_route.spef
