@@ -114,3 +114,44 @@ counted (commit 139649a).
 Next: equalize the loads under the taps (drivers a tap, tap buffer and driver sizes by load) and read the skew in a
 session of one corner. Not checked in this run: global and detailed routing of the trunks, the FF corner in the flow's
 report, clock slew at TT, and the signoff checks on the 529 copied or tied-high gates (equivalence, scan).
+
+Second try: sizing under the taps (``cts_sizing``, not committed)
+-----------------------------------------------------------------
+
+A scratch clone then read the skew in sessions of one corner, and sized the cells under each tap by load: from the
+tap buffers down to the leaves, each cell took the master that brought the latest sink below it closest to 343 ps
+without passing it (weaker masters on early branches, down to small LVT buffers and gates; a stronger one only where
+it lowered the latest sink under its parent), with the cell's nets estimated again after each swap (without that,
+the timer read a swapped driver's sinks 16 ps early). The clock-tree stage alone on the same placed database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (SS with OCV, clock wires on M5)
+     - ``cts_trunks``
+     - ``cts_sizing``
+   * - skew, session of SS alone
+     - 109.1 ps
+     - 79.5 ps
+   * - skew, session of FF alone
+     - 69.8 ps
+     - 52.1 ps
+   * - skew, flow's two-corner report
+     - 130.4 ps
+     - 105.5 ps
+   * - latest clk_1g sink, before and after timing repair
+     - 346.4 ps
+     - 349.7 and 357.2 ps
+   * - hold cells; setup WNS 1g / d2 / d4
+     - 6,862; +144 / +40 / +160
+     - 7,194; +161 / -14 (1 endpoint) / +148
+   * - stage time at 4 threads
+     - 16 min
+     - 40 min (22 for the sizing)
+
+The one-corner reading showed the flow's fault: with both corners loaded, the divided clocks' delay through the root
+gate is taken once, early from FF and late from SS (38.2 and 81.9 ps in both scenes, against 68.8 and 81.9 in a
+session of SS alone), so the flow reads them about 30 ps early at SS and about 39 ps late at FF. The sizing met the
+skew at the stage but not the insertion after repair: a weakened gate's load grew during repair (its slew from 56 to
+63 ps) and the latest clk_1g sink went 7 ps over. It is left out of the flow until the clock cells are held in place
+through repair and the slew limit under the taps is kept in the sizing.
