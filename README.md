@@ -17,40 +17,44 @@ SRAM macros are the dark rectangles. `doc/mcp_place.png` shows the placed block.
 ## Status
 
 The design is **not signed off**. The last whole `signoff run` on a layout is the one inside `make signoff` of run
-`clean_97a5b5f` (a fresh clone of commit 97a5b5f, `runs/clean_third.rst`), which ended in SIGNOFF FAIL: 21 checks
-passed; rtl, drc, slack and clocks failed; routing, lvs, electrical and record are open on `signoff/pending`. Of the
-failures, slack fails only because its pending row now has nothing under it (the row is removed since), clocks on
-three clock pins at TT and a pending row likewise removed, drc on nine deck rules (two new markers on M7.S.2) and four
-rows likewise removed, and rtl on the register comparison that is not yet trusted. The project's own checks passed, except the clock
-tree (insertion and skew, on the pending list) and clock pairs, which now passes so that its pending row had to go
-(`make signoff`'s summary; `runs/clean_third.rst`).
+`clean_97a5b5f` (a fresh clone of commit 97a5b5f, `runs/clean_third.rst`), which ended in SIGNOFF FAIL. Its router
+was stopped after three iterations with 7,015 faults, 61% of them over the management counters' bank, and those are
+what the routing, drc and lvs checks found. Timing was met in both modes at every corner with signoff's parasitics.
 
-This is a first full pass: `make signoff` stops the router after three iterations, since each takes 25 to 35 minutes
-here, and the 7,015 faults it leaves (61% of them over the management counters' bank) are what the routing, drc and
-lvs checks find. Timing is met in both modes at every corner with signoff's parasitics of that route.
+Since then the netlist and the clock distribution have changed, and no full `make signoff` has run on them yet:
 
-The run reused the synthesis, placement and clock tree databases of `clean_1eba415` (the flow redoes a stage only
-when the content of its inputs changes, and none changed); `runs/clean_second.rst` and `runs/clean_third.rst` together
-hold the whole pass from an empty build folder.
+* Synthesis keeps equal flops and flops with a constant input (`-keepdc`). The register comparison of signoff's rtl
+  check then paired every register: 16,131 of 16,132 proved and every macro input, with one undecided, on a database
+  of the new netlist (commit 90b1583). Its pending rows are removed, and a routed run must confirm it.
+* The counter bank's ABORTS, LENGTH and BUFFER counters add their own increment, so no counter value travels to an
+  engine's adder and back (`runs/bank_demand.rst`, commit 12a0627), and the scan order keeps the flops of one clock
+  gate together (commit 115d945).
+* The clock trees are built by the clock script as matched H-tree trunks to 16 taps with one gate and one leaf level
+  under each tap (`runs/cts_trunks.rst`, budgets document section Clock tree, commit 139649a). Insertion is now inside
+  its limits at the clock-tree stage; skew is not.
 
-The RTL is frozen at commit fb9eacf, the last one that touched `rtl/`. Later RTL changes need a reason from a report,
-a review finding or a failing test.
+Run `pass_3565eff` (`runs/pass_3565eff.rst`) took these changes through global and detailed routing; its figures are
+in the table where they are the newest.
+
+The RTL is frozen at commit fb9eacf. The one later RTL change, the counter bank of 12a0627, has its reason in
+`runs/bank_demand.rst` and the design review's row 20.
 
 | target (the specification's) | measured | run and commit |
 |---|---|---|
 | egress throughput, workload, ENGINES = 2: at least 0.9 words a clk_d4 cycle | 0.9615 | `clean_97a5b5f`, commit 97a5b5f |
 | closing latency, no contention: at most 16 clk_d4 cycles | 13.25 (worst frame) | same |
+| divider phases after div_sync equal to the reference model | `divsync` passes on the RTL (signoff's bench check) and on the final netlist from three random starts and from all ones (its gatesim check) | `clean_97a5b5f` |
 | mutants: 26 of 30 over all modules, 14 of 20 in control logic | 29 of 30, 19 of 20 | same |
 | coverage: 90% of lines and branches | lines 99.5%, branches 98.6% (one stated exclusion) | same |
-| cells: about 50,000 (an estimate) | 103,631 after synthesis, 116,759 placed in the final database | same |
+| cells: about 50,000 (an estimate) | 104,577 after synthesis (`pass_3565eff`, commit 3565eff); 116,759 in the final database of `clean_97a5b5f` | as named |
 | starting utilization 53%, 1.5:1 outline | 52.7% at the start, 52.9% placed, 57.9% final, core 166.32 x 249.48 um | `clean_1eba415` (placement), `clean_97a5b5f` (final) |
 | setup and hold, both modes, SS, TT and FF, signoff's extraction | setup +3.4 ps (func, SS); hold +22.6 ps (SS), +12.2 ps (TT), +1.2 ps (FF), the same in both modes | `clean_97a5b5f` |
-| insertion delay 350 ps (clk_1g), 420 ps (divided) with OCV | latest sink at SS 463 ps (clk_1g), 508 ps (clk_d2), 537 ps (clk_d4) | `scripts/check_clock_tree.py` with signoff's parasitics in `clean_97a5b5f` |
-| skew across all three clocks at most 80 ps | 270.8 ps at SS, 185.4 ps at FF (clock-gate pins counted as sinks); 167.9 ps at SS over registers and macros alone in the flow's routed estimate | same; routing stage report |
+| insertion delay 350 ps (clk_1g), 420 ps (divided) with OCV | latest sink at SS 348.5 ps (clk_1g), 351.4 ps (clk_d2), 370.0 ps (clk_d4) on the route after two router iterations, flow's extraction; signoff's reading not yet made | `pass_3565eff`, commit 3565eff (routed report read again with bd04d18's order) |
+| skew across all three clocks at most 80 ps | 143.8 ps at SS on the same route in the flow's two-corner session, which reads about 30 ps high; 109.1 ps at SS in a session of one corner at the clock-tree stage (`cts_trunks`); 79.5 ps there with sizing under the taps, which then lost 7 ps of clk_1g insertion in repair (`cts_sizing`, not in the flow) | `pass_3565eff`; `runs/cts_trunks.rst` |
 | SLVT share at most 32% of cells | 3.12% (3,640 of 116,759 cells, the clock tree cells) | `scripts/check_cell_mix.py` in `clean_97a5b5f` |
 | static IR drop at most 2% a rail | 0.92% | `clean_97a5b5f` |
 | power on the workload | 68.3 mW at TT (macros from Liberty only) | `clean_97a5b5f` |
-| routing on M1 to M7 | 7,015 router faults after three iterations (5,885 by signoff's count); signoff's DRC deck fails 9 rules (290 markers) and LVS finds 305 shorts | `clean_97a5b5f` |
+| routing on M1 to M7 | 3,936 router faults after two iterations, 20% of them over the counter bank (7,015 after three in `clean_97a5b5f`, 61% there, with 290 DRC markers and 305 LVS shorts) | `pass_3565eff`; `clean_97a5b5f` |
 
 ENGINES is 2. Synthesis gave 88,755 cells with one engine, 111,308 with two and 136,124 with three (`runs/synth_first.rst`,
 an earlier RTL). One engine is nearest to the 50,000-cell estimate, but it cannot carry the workload's two channels at
@@ -65,33 +69,36 @@ than as an open item, since nothing fails on it.
 
 ## Known weaknesses
 
-* No detailed route of the block is clean. `make signoff` stops the router after three iterations (25 to 35 minutes
-  and about 40 GB each here), which in `clean_97a5b5f` left 7,015 faults; 4,281 of them (61%) lie in a 40 x 120 um
-  window over the management counters' bank (x 60 to 100, y 20 to 140 um, 11.6% of the core), whose cell area is
-  no denser than the block's (58.5% against 58%), so the cause is its wiring demand, not its cell density
-  (`scripts/drc_bins.py`, `runs/clean_third.rst`). Cell padding on the bank moved nothing (global placement does not read
-  it); a partial placement blockage during global placement halved the bank's cell area in that window for 27 ps of
-  clk_d2 setup at placement (`runs/pad_bank.rst`). Its effect on the router is not measured yet.
-* The register comparison of signoff's rtl check is not trusted yet: 50 RTL registers (the queue manager's
-  `return_here`, a wire that feeds a clock gate's enable, among them) and 50 netlist registers (the queue manager's
-  `tail_count` bits of some channels among them) find no partner, and 2,433 registers differ. equiv proves the final
-  netlist equal to the synthesised one and gatesim passes on both; the names have not been traced yet.
-* The clock trees are over their insertion window by up to about 120 ps (537 ps against 420 on clk_d4 in the routed
-  estimate of `clean_97a5b5f`) and over the skew limit by about 90 ps (167.9 ps). The balancing pass evens the trees by delaying the early branches, so it
-  trades insertion for skew (`runs/cts_cells.rst`).
-* Hold repair puts delay cells at the failing endpoint alone: 10,378 HB4 cells after the tree and 842 after global
-  routing in `clean_1eba415`. It allows a cell where the endpoint's setup slack covers the median cost of one cell,
-  which understates the cost in front of a macro pin with a slow slew, so clk_d2 fell from -8 to -64 ps at global
-  route (26 endpoints, `runs/clean_second.rst`). Since 103d48b a trim after the repair shrinks or removes the hold
-  cell in front of each endpoint whose setup went negative; in `clean_97a5b5f` it took clk_d2 back to +0.0 ps
-  (`runs/clean_third.rst`). It acts on the global-route estimate only, and it leaves the hold at those endpoints to
-  the reports.
+* No detailed route of the block is clean, and `make signoff` still stops the router after three iterations. In
+  `clean_97a5b5f` 61% of the 7,015 faults left lay over the counter bank, whose wiring, not its cell density, was the
+  cause (`runs/bank_demand.rst`). The bank's RTL and scan order were changed for it; their effect on the router is
+  in `runs/pass_3565eff.rst`. Global placement with the routing layer adjustments moved the bank by little
+  (`runs/place_adjust.rst`).
+* Clock skew is over its limit. With the scripted distribution, insertion is inside its limits at the clock-tree
+  stage, but the spread under the taps leaves about 110 ps of skew at SS read in a session of one corner (130 to 137 ps
+  in the flow's report, which loads both corners and then gives the divided clocks' root gate about 35 ps too little
+  early delay at SS). The same two-corner fault makes the flow repair hold at FF against divided-clock captures that
+  read about 39 ps late (`runs/cts_trunks.rst`).
+* The clock distribution copies a gate onto each tap its sinks reach and ties high the gates of free branches (529
+  cells on the placed database of `clean_1eba415`). signoff's equivalence, rtl and scan checks have not yet run on a
+  layout with them.
+* The hand-off timing models leave out the 5% OCV derates (write_timing_model ignores them), so
+  `scripts/check_views_liberty.py` fails against STA with the derates on `clean_97a5b5f`; without derates in STA too,
+  the sampled arcs agreed within 1.2 ps. A model output has one clock-to-output table, the latest, so the chip's hold
+  check on the management outputs sees the latest delay. The Liberty check has been run on 28 sampled inputs, every
+  output and the clock pins, not on every input (about 40 minutes a corner), and it is not part of `make signoff`.
+* Hold repair puts delay cells at the failing endpoint alone; a trim after the repair on the global routes shrinks or
+  removes the cell in front of an endpoint whose setup went negative (`runs/clean_third.rst`).
+* The bench cannot reach both engines dropping frames of one channel in one cycle, which happens only across an
+  engine move; a Yosys proof of the counter bank covers that merge (design review, row 20).
+* `make test` took 45 minutes on this machine with a 12-thread flow run beside it (its flow niced), against the
+  requirements' aim of 20 minutes; placement is its longest part.
 * The mutant check catches 29 of 30 over all modules. The two survivors left, the clock root's step counter while it is
   not moving and engine 0's busy held high, change no port in the bench's traces, and by reading of the RTL every
   reader of them is gated off in those cycles. That is an argument, not a proof.
 * Coverage leaves these functions unexercised: `mcp_delineator_record.sv` line 137, `mcp_delineator_segment.sv` line
-  237, `mcp_deskew.sv` line 231, `mcp_deskew_write.sv` lines 102 and 137, and `mcp_mgmt_counters.sv` lines 76, 138, 166
-  and 169 (`doc/coverage.rst`).
+  237, `mcp_deskew.sv` line 231, `mcp_deskew_write.sv` lines 102 and 137, and `mcp_mgmt_counters.sv` lines 70, 131, 146
+  and 149 (`doc/coverage.rst`).
 * The byte order's row-ready signal is combinational from the feed queues to the deskew read pointers. It is the
   worst clk_d2 path (+15 ps at global route in `route_pass`, -8 ps before repair at global route in
   `clean_1eba415`).
