@@ -49,8 +49,9 @@ The RTL is frozen at commit fb9eacf. The one later RTL change, the counter bank 
 | cells: about 50,000 (an estimate) | 104,577 after synthesis (`pass_3565eff`, commit 3565eff); 116,759 in the final database of `clean_97a5b5f` | as named |
 | starting utilization 53%, 1.5:1 outline | 52.7% at the start, 52.9% placed, 57.9% final, core 166.32 x 249.48 um | `clean_1eba415` (placement), `clean_97a5b5f` (final) |
 | setup and hold, both modes, SS, TT and FF, signoff's extraction | setup +3.4 ps (func, SS); hold +22.6 ps (SS), +12.2 ps (TT), +1.2 ps (FF), the same in both modes | `clean_97a5b5f` |
-| insertion delay 350 ps (clk_1g), 420 ps (divided) with OCV | latest sink at SS 348.5 ps (clk_1g), 351.4 ps (clk_d2), 370.0 ps (clk_d4) on the route after two router iterations, flow's extraction; signoff's reading not yet made | `pass_3565eff`, commit 3565eff (routed report read again with bd04d18's order) |
-| skew across all three clocks at most 80 ps | 143.8 ps at SS on the same route in the flow's two-corner session, which reads about 30 ps high; 109.1 ps at SS in a session of one corner at the clock-tree stage (`cts_trunks`); 79.5 ps there with sizing under the taps, which then lost 7 ps of clk_1g insertion in repair (`cts_sizing`, not in the flow) | `pass_3565eff`; `runs/cts_trunks.rst` |
+| setup and hold on the new netlist and clock distribution | setup met in both modes at every corner; hold -1.6 ps at FF at one deskew RAM address pin, both modes (no ECO yet) | signoff's slack check on `pass_3565eff` (two router iterations) |
+| insertion delay 350 ps (clk_1g), 420 ps (divided) with OCV | latest sink at SS 348.6 ps (clk_1g), 351.4 ps (clk_d2), 369.9 ps (clk_d4): met | `scripts/check_clock_tree.py` with signoff's parasitics of `pass_3565eff` (route after two router iterations, commit 3565eff) |
+| skew across all three clocks at most 80 ps | 113.4 ps at SS (missed), 77.3 ps at FF; at the clock-tree stage, sizing under the taps gave 79.5 ps at SS but lost 7 ps of clk_1g insertion in repair (`cts_sizing`, not in the flow) | same; `runs/cts_trunks.rst` |
 | SLVT share at most 32% of cells | 3.12% (3,640 of 116,759 cells, the clock tree cells) | `scripts/check_cell_mix.py` in `clean_97a5b5f` |
 | static IR drop at most 2% a rail | 0.92% | `clean_97a5b5f` |
 | power on the workload | 68.3 mW at TT (macros from Liberty only) | `clean_97a5b5f` |
@@ -74,14 +75,14 @@ than as an open item, since nothing fails on it.
   cause (`runs/bank_demand.rst`). The bank's RTL and scan order were changed for it; their effect on the router is
   in `runs/pass_3565eff.rst`. Global placement with the routing layer adjustments moved the bank by little
   (`runs/place_adjust.rst`).
-* Clock skew is over its limit. With the scripted distribution, insertion is inside its limits at the clock-tree
-  stage, but the spread under the taps leaves about 110 ps of skew at SS read in a session of one corner (130 to 137 ps
-  in the flow's report, which loads both corners and then gives the divided clocks' root gate about 35 ps too little
-  early delay at SS). The same two-corner fault makes the flow repair hold at FF against divided-clock captures that
-  read about 39 ps late (`runs/cts_trunks.rst`).
-* The clock distribution copies a gate onto each tap its sinks reach and ties high the gates of free branches (529
-  cells on the placed database of `clean_1eba415`). signoff's equivalence, rtl and scan checks have not yet run on a
-  layout with them.
+* Clock skew is over its limit: 113.4 ps at SS with signoff's parasitics on the route of `pass_3565eff`, while
+  insertion is inside its limits there. The spread lies under the clock taps (`runs/cts_trunks.rst`). The flow's own
+  report loads both corners and then gives the divided clocks' root gate about 30 ps too little early delay at SS,
+  so it reads the skew high (143.8 ps on the same route); the same fault makes the flow repair hold at FF against
+  divided-clock captures that read about 39 ps late.
+* The clock distribution copies a gate onto each tap its sinks reach and ties high the gates of free branches. On
+  `pass_3565eff`, signoff's equiv, rtl, structure and crossings checks pass with them; the scan shift script has not
+  run on that database.
 * The hand-off timing models leave out the 5% OCV derates (write_timing_model ignores them), so
   `scripts/check_views_liberty.py` fails against STA with the derates on `clean_97a5b5f`; without derates in STA too,
   the sampled arcs agreed within 1.2 ps. A model output has one clock-to-output table, the latest, so the chip's hold
