@@ -216,3 +216,12 @@ ps, for clk_1g / clk_d2 / clk_d4; before the clock tree the clocks are ideal. A 
      - \-
      - \-
      - 23,206 um2, 56%; insertion 346 / 350 / 361 ps, skew 130.4 ps; 6,862 hold cells
+   * - pass_3565eff (``pass_3565eff.rst``)
+     - 3565eff, fresh clone, empty build folder (routed report read again with bd04d18's order)
+     - detailed route, two router iterations; signoff subset
+     - +168 / +40 / +142 (routed, flow); setup met in signoff's slack check
+     - 0
+     - -1.6 (FF, signoff, one endpoint)
+     - 0 (global route, 2 extra iterations)
+     - 3,936 router faults (20% over the bank)
+     - 104,577 cells synthesized; 22,978 um2, 55% after the tree; 5,148 + 183 hold cells
