@@ -123,5 +123,42 @@ which reads the divided clocks about 30 ps early at SS (``cts_trunks.rst``); a o
 Hold is -2 ps at one clk_1g endpoint in this estimate (repair had left every endpoint at +10 ps or more on the
 global routes); the ECO stage is meant for such misses and has not run.
 
-Not checked in this run: signoff as a whole (a subset follows below where it ran), DRC and LVS, the FF corner alone,
-the clock-tree check script.
+Signoff on the two-iteration route
+----------------------------------
+
+``make finish`` made the final database of this route, and ``signoff run signoff/mcp.toml --only lock,equiv,rtl,
+structure,crossings,parasitics,slack,clocks,electrical -j 4`` ran on it:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  structure    7 of 7 items passed, 38 s
+   PASS  crossings    2 of 2 items passed, 84 s
+   PASS  equiv        6 of 6 items passed, 391 s
+   PASS  rtl          6 of 6 items passed, 489 s
+   FAIL  electrical   13 of 14 items passed, 516 s
+           fail pending/slew/*: nothing fails under the pending row mcp:electrical:slew/*: remove the row
+   PASS  parasitics   3 of 3 items passed, 522 s
+   FAIL  slack        34 of 36 items passed, 524 s
+           fail hold/func/FF: -0.001608 ns (at least 0), u_deskew.g_write[4].u_write.write_pointer[0]_reg/QN to
+           g_deskew[4].u_deskew_ram.u_macro/waddr_in[0]; 1 of 33726 endpoints miss, by 0.001608 ns in all
+           fail hold/shift/FF: the same endpoint
+   FAIL  clocks       16 of 17 items passed, 2957 s
+           fail pending/slew/*: nothing fails under the pending row mcp:clocks:slew/*: remove the row
+   figures: period_ns=1 setup_slack_ns=0.039999 hold_slack_ns=-0.001608
+
+The register comparison and equivalence pass with the copied and tied-high clock gates. Clock slew, signal slew and
+capacitance pass, so their pending rows are removed; setup passes at every corner in both modes; hold misses by
+1.6 ps at one deskew RAM address pin at FF, now on the pending list. The clock-tree script with signoff's parasitics
+of this run:
+
+.. code-block:: text
+
+   SS  clk_1g 257.8-348.6, clk_d2 256.6-351.4, clk_d4 264.2-369.9 ps; skew 113.4 ps (limit 80)
+   FF  clk_1g 173.8-239.2, clk_d2 174.4-237.6, clk_d4 179.1-251.1 ps; skew 77.3 ps
+   CLOCK TREE FAIL   (SS skew)
+
+Insertion is met on all three clocks; skew is met at FF and missed by 33 ps at SS.
+
+Not checked on this route: DRC, LVS, routing, antenna, power and IR, the bench checks on its netlist, the scan shift
+and four-state scripts, the cell mix.
