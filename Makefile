@@ -69,17 +69,12 @@ test: function early check-floorplan check-floorplan-bad coverage
 # Every step runs even when one before it failed, so that one run shows every miss. The
 # summary then sets the exit status. The failing cases take the final netlist as it stands
 # (-o), so that a flow that stopped is not started again. The thread counts are fixed, since
-# placement and routing repeat exactly only at one count. The router peaked at 47.8 GB at 12
-# threads, so nothing else should run beside it, and a 48 GB machine needs some swap.
-# The router is stopped after its third iteration (it counts from 0) in this first full pass:
-# on the clean run of 1eba415 each iteration took 30 to 40 minutes and the third still left
-# 6,923 faults, so a pass to the stock limit does not end within a working session. The faults
-# it leaves are signoff's to list (routing, drc, lvs); ROUTE_END_ITERATION= (empty) routes to
-# the stock limit.
+# placement and routing repeat exactly only at one count.
+# The router runs to its stock limit: in pass_3565eff it reached 0 faults after seven iterations in
+# 40 minutes at 12 threads, with a peak of 20 GB (runs/pass_3565eff.rst).
 .PHONY: signoff
 signoff: THREADS = 12
 signoff: FLOW_THREADS = 12
-signoff: ROUTE_END_ITERATION ?= 2
 signoff: CHECKS = $(SIGNOFF_OUT)/checks
 signoff: SCAN_NETLIST = $(BUILD)/final.v
 signoff: FOUR_STATE_NETLIST = $(BUILD)/final.v
@@ -89,8 +84,7 @@ signoff: CLOCK_PAIRS_DB = $(BUILD)/final.odb
 signoff: CHECK_PARASITICS = $(SIGNOFF_RUN)/parasitics
 signoff:
 	@rm -rf $(SIGNOFF_STEPS) $(SIGNOFF_OUT)/summary.txt
-	@$(call signoff_step,flow,$(MAKE) --no-print-directory views THREADS=$(THREADS) FLOW_THREADS=$(FLOW_THREADS) \
-		ROUTE_END_ITERATION=$(ROUTE_END_ITERATION))
+	@$(call signoff_step,flow,$(MAKE) --no-print-directory views THREADS=$(THREADS) FLOW_THREADS=$(FLOW_THREADS))
 	@$(call signoff_step,signoff,$(SIGNOFF) run signoff/mcp.toml -j $(THREADS) -D build=$(BUILD) --out $(SIGNOFF_RUN))
 	@$(call signoff_step,four_state,$(RUN_FOUR_STATE))
 	@$(call signoff_step,four_state_netlist,$(RUN_FOUR_STATE_NETLIST))

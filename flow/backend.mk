@@ -50,6 +50,10 @@ $(BUILD)/6_grt.odb: $(STAMPS)/grt.sha256
 	$(call run_stage,flow/mcp/grt.tcl,6_grt)
 
 $(BUILD)/6_route.odb: export ROUTE_END_ITERATION := $(ROUTE_END_ITERATION)
+# glibc gives each router thread an arena of its own. With four arenas the router peaked at 20 GB
+# in pass_3565eff, against 43.7 GB in clean_97a5b5f without the limit; that run also had twice
+# the faults, so the two effects are not separated.
+$(BUILD)/6_route.odb: export MALLOC_ARENA_MAX := 4
 $(BUILD)/6_route.odb: $(STAMPS)/route.sha256
 	$(call run_stage,flow/mcp/route.tcl,6_route)
 
