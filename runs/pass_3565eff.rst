@@ -123,6 +123,26 @@ which reads the divided clocks about 30 ps early at SS (``cts_trunks.rst``); a o
 Hold is -2 ps at one clk_1g endpoint in this estimate (repair had left every endpoint at +10 ps or more on the
 global routes); the ECO stage is meant for such misses and has not run.
 
+Route to the stock limit
+------------------------
+
+The router then ran again from the same global route, with the stock limit of 64 iterations (``make route
+ROUTE_END_ITERATION=`` in the same clone at bd04d18, 12 threads, ``MALLOC_ARENA_MAX=4``). Its first two iterations
+repeated the ones above exactly, and it converged:
+
+.. code-block:: text
+
+   iteration 0            32,952
+   iteration 1             3,936
+   iteration 2             2,718
+   iteration 3                70
+   iterations 4 and 5         13   (guide tiles)
+   iteration 6                 0   (stubborn tiles)
+   [INFO DRT-0267] cpu time = 06:08:37, elapsed time = 00:40:20, memory = 18145.04 (MB), peak = 20023.40 (MB)
+
+So ``make signoff`` now routes to the stock limit. Fill, signoff and the project's scripts have not run on this
+converged route; its DRC and LVS are the first things the next full run will show.
+
 Signoff on the two-iteration route
 ----------------------------------
 

@@ -55,7 +55,7 @@ The RTL is frozen at commit fb9eacf. The one later RTL change, the counter bank 
 | SLVT share at most 32% of cells | 3.12% (3,640 of 116,759 cells, the clock tree cells) | `scripts/check_cell_mix.py` in `clean_97a5b5f` |
 | static IR drop at most 2% a rail | 0.92% | `clean_97a5b5f` |
 | power on the workload | 68.3 mW at TT (macros from Liberty only) | `clean_97a5b5f` |
-| routing on M1 to M7 | 3,936 router faults after two iterations, 20% of them over the counter bank (7,015 after three in `clean_97a5b5f`, 61% there, with 290 DRC markers and 305 LVS shorts) | `pass_3565eff`; `clean_97a5b5f` |
+| routing on M1 to M7 | 0 router faults after seven iterations (40 minutes at 12 threads, peak 20 GB); DRC and LVS not yet run on that route (290 markers and 305 shorts on `clean_97a5b5f`'s unconverged route) | `pass_3565eff` (route at bd04d18); `clean_97a5b5f` |
 
 ENGINES is 2. Synthesis gave 88,755 cells with one engine, 111,308 with two and 136,124 with three (`runs/synth_first.rst`,
 an earlier RTL). One engine is nearest to the 50,000-cell estimate, but it cannot carry the workload's two channels at
@@ -70,11 +70,9 @@ than as an open item, since nothing fails on it.
 
 ## Known weaknesses
 
-* No detailed route of the block is clean, and `make signoff` still stops the router after three iterations. In
-  `clean_97a5b5f` 61% of the 7,015 faults left lay over the counter bank, whose wiring, not its cell density, was the
-  cause (`runs/bank_demand.rst`). The bank's RTL and scan order were changed for it; their effect on the router is
-  in `runs/pass_3565eff.rst`. Global placement with the routing layer adjustments moved the bank by little
-  (`runs/place_adjust.rst`).
+* The detailed route of `pass_3565eff` converged (0 router faults), but no fill, DRC or LVS has run on it, and
+  no full `make signoff` has run since `clean_97a5b5f`. The counter bank's wiring, which held 61% of that run's
+  faults, was cut at its cause (`runs/bank_demand.rst`).
 * Clock skew is over its limit: 113.4 ps at SS with signoff's parasitics on the route of `pass_3565eff`, while
   insertion is inside its limits there. The spread lies under the clock taps (`runs/cts_trunks.rst`). The flow's own
   report loads both corners and then gives the divided clocks' root gate about 30 ps too little early delay at SS,
