@@ -218,10 +218,10 @@ ps, for clk_1g / clk_d2 / clk_d4; before the clock tree the clocks are ideal. A 
      - 23,206 um2, 56%; insertion 346 / 350 / 361 ps, skew 130.4 ps; 6,862 hold cells
    * - pass_3565eff (``pass_3565eff.rst``)
      - 3565eff, fresh clone, empty build folder (routed report read again with bd04d18's order)
-     - detailed route, two router iterations; signoff subset
+     - detailed route: two iterations with a signoff subset, then to the stock limit (0 faults, seven iterations)
      - +168 / +40 / +142 (routed, flow); setup met in signoff's slack check
      - 0
      - -1.6 (FF, signoff, one endpoint)
      - 0 (global route, 2 extra iterations)
-     - 3,936 router faults (20% over the bank)
+     - 3,936 router faults after two iterations (20% over the bank); 0 after seven
      - 104,577 cells synthesized; 22,978 um2, 55% after the tree; 5,148 + 183 hold cells
