@@ -140,6 +140,16 @@ repeated the ones above exactly, and it converged:
    iteration 6                 0   (stubborn tiles)
    [INFO DRT-0267] cpu time = 06:08:37, elapsed time = 00:40:20, memory = 18145.04 (MB), peak = 20023.40 (MB)
 
+The route stage's own timing on the converged route (flow's extraction, both corners in one session, read after
+the gate enables are freed):
+
+.. code-block:: text
+
+   clk_1g     WNS     0.166 ns      hold WNS    -0.000 ns  failing endpoints 1
+   clk_d2     WNS     0.040 ns      hold WNS     0.003 ns
+   clk_d4     WNS     0.143 ns      hold WNS     0.002 ns
+   all                    226.2     370.1     143.9        (insertion min, max and skew, ps)
+
 So ``make signoff`` now routes to the stock limit. Fill, signoff and the project's scripts have not run on this
 converged route; its DRC and LVS are the first things the next full run will show.
 
