@@ -225,3 +225,12 @@ ps, for clk_1g / clk_d2 / clk_d4; before the clock tree the clocks are ideal. A 
      - 0 (global route, 2 extra iterations)
      - 3,936 router faults after two iterations (20% over the bank); 0 after seven
      - 104,577 cells synthesized; 22,978 um2, 55% after the tree; 5,148 + 183 hold cells
+   * - cts_sizing_held (``cts_sizing_held.rst``)
+     - 4225436 with an uncommitted clock-script change, scratch clone, 3 threads
+     - global route
+     - +173 / +4 / +165 (global route)
+     - 0
+     - +10 (flow)
+     - 0
+     - \-
+     - 22,920 um2 after the tree; skew 80.6 ps at the stage, 87.4 ps at global route (SS, one corner); 5,224 + 126 hold cells
