@@ -72,6 +72,10 @@ test: function early check-floorplan check-floorplan-bad coverage
 # placement and routing repeat exactly only at one count.
 # The router runs to its stock limit: in pass_3565eff it reached 0 faults after seven iterations in
 # 40 minutes at 12 threads, with a peak of 20 GB (runs/pass_3565eff.rst).
+SIGNOFF_RUN ?= $(SIGNOFF_OUT)/mcp
+# SIGNOFF_RECORD=--record makes the run write its figures to runs/signoff.csv, which later runs
+# compare against; the record check of that run itself has nothing to compare.
+SIGNOFF_RECORD ?=
 .PHONY: signoff
 signoff: THREADS = 12
 signoff: FLOW_THREADS = 12
@@ -85,17 +89,20 @@ signoff: CHECK_PARASITICS = $(SIGNOFF_RUN)/parasitics
 signoff:
 	@rm -rf $(SIGNOFF_STEPS) $(SIGNOFF_OUT)/summary.txt
 	@$(call signoff_step,flow,$(MAKE) --no-print-directory views THREADS=$(THREADS) FLOW_THREADS=$(FLOW_THREADS))
-	@$(call signoff_step,signoff,$(SIGNOFF) run signoff/mcp.toml -j $(THREADS) -D build=$(BUILD) --out $(SIGNOFF_RUN))
+	@$(call signoff_step,signoff,$(SIGNOFF) run signoff/mcp.toml $(SIGNOFF_RECORD) -j $(THREADS) -D build=$(BUILD) --out $(SIGNOFF_RUN))
 	@$(call signoff_step,four_state,$(RUN_FOUR_STATE))
 	@$(call signoff_step,four_state_netlist,$(RUN_FOUR_STATE_NETLIST))
 	@$(call signoff_step,scan_shift,$(RUN_SCAN_SHIFT))
 	@$(call signoff_step,clock_tree,$(RUN_CLOCK_TREE))
 	@$(call signoff_step,clock_pairs,$(RUN_CLOCK_PAIRS))
 	@$(call signoff_step,cell_mix,$(RUN_CELL_MIX))
+	@$(call signoff_step,views_abstract,$(RUN_VIEWS_ABSTRACT))
+	@$(call signoff_step,views_liberty,$(RUN_VIEWS_LIBERTY))
 	@$(call signoff_step,failing_cases,$(MAKE) --no-print-directory -k checks-bad -o $(BUILD)/final.v \
 		CHECKS=$(CHECKS)/failing_cases FOUR_STATE_FAULT_NETLIST=$(BUILD)/final.v)
 	$(PYTHON) scripts/signoff_summary.py $(SIGNOFF_STEPS) $(SIGNOFF_OUT)/summary.txt \
-		flow signoff four_state four_state_netlist scan_shift clock_tree clock_pairs cell_mix failing_cases
+		flow signoff four_state four_state_netlist scan_shift clock_tree clock_pairs cell_mix views_abstract views_liberty \
+		failing_cases
 
 # LAYOUT PICTURE
 # doc/mcp_place.png is drawn from the placed database by these two scripts.

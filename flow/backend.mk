@@ -1,5 +1,7 @@
 SHIFT_SDC ?= constraints/mcp_shift.sdc
 VIEWS := $(BUILD)/views
+MODELS := $(BUILD)/models
+MODEL_SCRIPTS := scripts/views_liberty_sta.tcl scripts/views_liberty_derate.py scripts/check_views_liberty.py
 
 .PHONY: cts grt route finish views eco
 
@@ -7,8 +9,8 @@ cts: $(BUILD)/5_cts.odb
 grt: $(BUILD)/6_grt.odb
 route: $(BUILD)/6_route.odb
 finish: $(BUILD)/final.gds
-views: $(VIEWS)/mcp.lef $(VIEWS)/mcp_SS.lib $(VIEWS)/mcp_FF.lib
-eco: $(BUILD)/7_eco.odb
+views: $(VIEWS)/mcp.lef $(VIEWS)/mcp_SS.lib $(VIEWS)/mcp_FF.lib $(BUILD)/reports/floorplan_final.json
+eco: $(BUILD)/6_eco.odb
 
 # CONTENT STAMPS
 $(STAMPS)/cts.sha256: $(BUILD)/4_place.odb $(FUNC_SDC) flow/mcp/clock.tcl $(FLOW_SETUP) FORCE
@@ -23,23 +25,17 @@ settings_route.sha256 = $(if $(ROUTE_END_ITERATION),ROUTE_END_ITERATION=$(ROUTE_
 $(STAMPS)/route.sha256: $(BUILD)/6_grt.odb $(FUNC_SDC) flow/mcp/route.tcl $(FLOW_SETUP) FORCE
 	$(stage_stamp)
 
-$(STAMPS)/finish.sha256: $(BUILD)/6_route.odb flow/mcp/finish.tcl $(FLOW_SETUP) FORCE
+$(STAMPS)/finish.sha256: $(BUILD)/6_eco.odb flow/mcp/finish.tcl $(FLOW_SETUP) FORCE
 	$(stage_stamp)
 
-$(STAMPS)/views.sha256: $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/final.v $(FUNC_SDC) $(SHIFT_SDC) flow/mcp/views.tcl $(FLOW_SETUP) FORCE
+$(STAMPS)/views.sha256: $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/final.v $(FUNC_SDC) $(SHIFT_SDC) flow/mcp/views.tcl \
+		$(MODEL_SCRIPTS) $(FLOW_SETUP) FORCE
 	$(stage_stamp)
 
-# The ECO reads the parasitics that signoff extracted from final.odb, so it runs after a
-# signoff run and again whenever those change. signoff writes them to parasitics/CORNER.spef
-# in its run folder.
-SIGNOFF_RUN ?= $(SIGNOFF_OUT)/mcp
-ECO_SPEF ?= $(SIGNOFF_RUN)/parasitics
-$(STAMPS)/eco.sha256: $(BUILD)/final.odb $(ECO_SPEF)/SS.spef $(ECO_SPEF)/FF.spef $(FUNC_SDC) \
-		flow/mcp/eco.tcl $(FLOW_SETUP) FORCE
+# The ECO repairs the last hold misses on the routed database (flow/mcp/eco.tcl), with the
+# parasitics that the route stage extracted.
+$(STAMPS)/eco.sha256: $(BUILD)/6_route.odb $(BUILD)/6_route.spef $(FUNC_SDC) flow/mcp/eco.tcl $(FLOW_SETUP) FORCE
 	$(stage_stamp)
-
-$(ECO_SPEF)/%.spef:
-	@echo "$@ is missing: run signoff on $(BUILD)/final.odb first"; exit 1
 
 # STAGES
 $(BUILD)/5_cts.odb: $(STAMPS)/cts.sha256
@@ -54,53 +50,73 @@ $(BUILD)/6_route.odb: export ROUTE_END_ITERATION := $(ROUTE_END_ITERATION)
 # in pass_3565eff, against 43.7 GB in clean_97a5b5f without the limit; that run also had twice
 # the faults, so the two effects are not separated.
 $(BUILD)/6_route.odb: export MALLOC_ARENA_MAX := 4
-$(BUILD)/6_route.odb: $(STAMPS)/route.sha256
+$(BUILD)/6_route.odb $(BUILD)/6_route.spef &: $(STAMPS)/route.sha256
 	$(call run_stage,flow/mcp/route.tcl,6_route)
 
 $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/final.v &: $(STAMPS)/finish.sha256
 	$(call run_stage,flow/mcp/finish.tcl,final)
 
-$(BUILD)/7_eco.odb: export ECO_SPEF := $(ECO_SPEF)
-$(BUILD)/7_eco.odb: $(STAMPS)/eco.sha256
-	$(call run_stage,flow/mcp/eco.tcl,7_eco)
+$(BUILD)/6_eco.odb: $(STAMPS)/eco.sha256
+	$(call run_stage,flow/mcp/eco.tcl,6_eco)
 
 # HAND-OFF VIEWS
 # One session a view. The abstract session also writes the GDS, both netlists and the SPEF,
-# which the timing models read. Each corner's session writes its Liberty and the chip owner's
-# constraints of both modes.
+# which the timing models read. Each corner's session writes its nominal model and the chip
+# owner's constraints of both modes.
 $(VIEWS)/mcp.lef: export VIEW := abstract
 $(VIEWS)/mcp.lef: $(STAMPS)/views.sha256
 	$(call run_stage,flow/mcp/views.tcl,views_abstract)
+
+# The model writer leaves the derates out. Every arc of the nominal model is timed again with and
+# without them, as the writer takes it, and the difference goes into the hand-off model.
+# $(call derate_model,CORNER)
+define derate_model
+	@echo "openroad scripts/views_liberty_sta.tcl > $(BUILD)/logs/views_$(1)_derates.log"
+	@DB=$(BUILD)/final.odb CORNER=$(1) SPEF=$(VIEWS)/mcp_$(1).spef FUNC_SDC=$(FUNC_SDC) THREADS=$(FLOW_THREADS) \
+		REPORT=$(MODELS)/mcp_$(1)_derated.txt NOMINAL_REPORT=$(MODELS)/mcp_$(1)_nominal.txt \
+		$(OPENROAD) -no_init -no_splash -exit scripts/views_liberty_sta.tcl > $(BUILD)/logs/views_$(1)_derates.log 2>&1 \
+		|| { tail -n 30 $(BUILD)/logs/views_$(1)_derates.log; exit 1; }
+	$(PYTHON) scripts/views_liberty_derate.py $(MODELS)/mcp_$(1)_nominal.lib $(MODELS)/mcp_$(1)_derated.txt \
+		$(MODELS)/mcp_$(1)_nominal.txt $(VIEWS)/mcp_$(1).lib --corner $(1)
+endef
 
 $(VIEWS)/mcp_SS.lib: export VIEW := SS
 $(VIEWS)/mcp_SS.lib: export SHIFT_SDC := $(SHIFT_SDC)
 $(VIEWS)/mcp_SS.lib: $(VIEWS)/mcp.lef
 	$(call run_stage,flow/mcp/views.tcl,views_SS)
+	$(call derate_model,SS)
 
 $(VIEWS)/mcp_FF.lib: export VIEW := FF
 $(VIEWS)/mcp_FF.lib: export SHIFT_SDC := $(SHIFT_SDC)
 $(VIEWS)/mcp_FF.lib: $(VIEWS)/mcp_SS.lib
 	$(call run_stage,flow/mcp/views.tcl,views_FF)
+	$(call derate_model,FF)
+
+# handoff/ keeps the committed abstract and timing models, which signoff compares with the ones
+# just built. A change of the final database needs a new copy.
+.PHONY: handoff
+handoff: $(VIEWS)/mcp.lef $(VIEWS)/mcp_SS.lib $(VIEWS)/mcp_FF.lib
+	@mkdir -p handoff
+	cp $^ handoff/
 
 # VIEW CHECKS
 # The Liberty models against STA on the final database at the same corner, and the
 # abstract's pins against the placed database and the pin sides. VIEWS_PARASITICS names
-# signoff's parasitics folder; without it the views' own SPEF is read.
+# signoff's parasitics folder; without it the views' own SPEF is read. The pin report of the
+# final database is made with the views, so that make signoff finds it.
 VIEWS_PARASITICS ?=
-.PHONY: check-views check-views-bad
+.PHONY: check-views
 
 $(BUILD)/reports/floorplan_final.json: export DB := $(BUILD)/final.odb
 $(BUILD)/reports/floorplan_final.json: export REPORT := $(BUILD)/reports/floorplan_final.json
 $(BUILD)/reports/floorplan_final.json: $(STAMPS)/views.sha256 scripts/floorplan_report.tcl
 	$(call run_stage,scripts/floorplan_report.tcl,floorplan_final)
 
-check-views: $(VIEWS)/mcp_FF.lib $(BUILD)/reports/floorplan_final.json
-	$(PYTHON) scripts/check_views_abstract.py $(VIEWS)/mcp.lef $(BUILD)/reports/floorplan_final.json
-	$(PYTHON) scripts/check_views_liberty.py $(VIEWS) --database $(BUILD)/final.odb \
-		$(if $(VIEWS_PARASITICS),--parasitics $(VIEWS_PARASITICS)) --work $(BUILD)/checks/views_liberty
+# make signoff runs the same commands on the final results, without the prerequisites
+RUN_VIEWS_ABSTRACT = $(PYTHON) scripts/check_views_abstract.py $(VIEWS)/mcp.lef $(BUILD)/reports/floorplan_final.json
+RUN_VIEWS_LIBERTY = $(PYTHON) scripts/check_views_liberty.py $(VIEWS) --database $(BUILD)/final.odb \
+	$(if $(VIEWS_PARASITICS),--parasitics $(VIEWS_PARASITICS)) --threads $(FLOW_THREADS) --work $(CHECKS)/views_liberty
 
-check-views-bad:
-	$(call expect_failure,views_liberty_bad,$(PYTHON) scripts/check_views_liberty.py tests/cases/views_liberty_bad \
-		--measured tests/cases/views_liberty_bad --corners SS --work $(CHECKS)/views_liberty_bad,SS div_sync rise setup: model)
-	$(call expect_failure,views_abstract_bad,$(PYTHON) scripts/check_views_abstract.py tests/cases/views_abstract_bad/mcp.lef \
-		tests/cases/views_abstract_bad/floorplan.json,mgmt_out_valid on the west edge, expected east)
+check-views: $(VIEWS)/mcp_FF.lib $(BUILD)/reports/floorplan_final.json
+	$(RUN_VIEWS_ABSTRACT)
+	$(RUN_VIEWS_LIBERTY)

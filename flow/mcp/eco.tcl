@@ -1,91 +1,96 @@
 source [file join [file dirname [info script]] backend_setup.tcl]
 
-read_stage final {SS FF}
+# ROUTED TIMING
+# The route stage's extraction uses the rule file and corner setting that signoff uses, so
+# the ECO reads its SPEF rather than extracting again (extraction drops the router's patches).
+read_stage 6_route {SS FF}
 set block [ord::get_db_block]
 free_tied_gate_enables
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set_parasitics_estimate
-foreach {layer adjustment} $route_layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-set_repair_dont_use
-unset_dont_use $hold_cells
+read_spef -corner SS $build/6_route.spef
+read_spef -corner FF $build/6_route.spef
+report_stage_timing 6_eco_before
+report_hold_by_clock 6_eco_before
 
-# SIGN-OFF PARASITICS
-set spef_folder [env_or ECO_SPEF build/signoff/mcp/parasitics]
-foreach corner {SS FF} {
-    if {![file exists $spef_folder/$corner.spef]} {
-        error "no sign-off parasitics at $spef_folder/$corner.spef"
+# HOLD REPAIR BY THRESHOLD VOLTAGE
+# The last hold misses are mended by swapping cells of their data paths to the RVT flavour of
+# the same cell, which has the same footprint and pins, so no wire changes. A hold cell would
+# need a new route, and in the first trial the router stopped on a pin of an untouched scan
+# flop without an access point (DRT-1231). A swap stands only while the setup slack through
+# the cell keeps the flow's reserve.
+set eco_hold_margin 4                ;# ps
+set eco_flavour R
+
+proc slower_master {inst} {
+    global eco_flavour
+    set name [[$inst getMaster] getName]
+    if {![regsub {_ASAP7_75t_L$} $name "_ASAP7_75t_$eco_flavour" slower]} {
+        return ""
     }
-    read_spef -corner $corner $spef_folder/$corner.spef
-}
-report_stage_timing 7_eco_before
-report_hold_by_clock 7_eco_before
-
-# REPAIR
-# Cells are recorded before repair, so that only new and resized cells move in legalization
-# and only the nets of cells that changed or moved are routed again.
-remove_fillers
-global_route -start_incremental
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
-}
-repair_timing -setup -skip_last_gasp
-
-# Unchanged cells are locked while the hold cells go in, so that each legalization moves only
-# new and resized cells. The hold rounds keep the sign-off parasitics of every net they did
-# not make, and time the new nets without wires.
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
+    if {[get_lib_cells -quiet */$slower] eq ""} {
+        return ""
     }
+    return $slower
 }
-repair_hold_by_delay {} $hold_margin $hold_setup_reserve $hold_delay_cell $hold_rounds \
-    $hold_port_extra
-detailed_placement
 
-set changed {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-        lappend changed $inst
-    }
-    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus [lindex [dict get $before $name] 2]
-    }
+proc pin_slack {pin kind} {
+    return [finite_slack [get_property $pin $kind]]
 }
-puts "cells added or resized: [llength $changed]"
 
-# Nets of changed cells lose their wires, and the router takes them again.
-set rerouted 0
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} {
+# Cells of an endpoint's worst hold path, the endpoint's side first
+proc hold_path_cells {endpoint} {
+    set cells {}
+    set path [lindex [find_timing_paths -path_delay min -to $endpoint -group_path_count 1] 0]
+    foreach point [lreverse [get_property $path points]] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} {
             continue
         }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr rerouted
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL"} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            lappend cells [list $inst $pin]
         }
     }
+    return $cells
 }
-puts "nets unrouted for the ECO: $rerouted"
-restore_gate_enables
-global_route -end_incremental -congestion_report_file $build/reports/7_eco_congestion.rpt
-detailed_route \
-    -droute_end_iter $route_end_iteration -output_drc $build/reports/7_eco_drc.rpt -verbose 1
-puts "detailed routing violations: [drt::detailed_route_num_drvs]"
 
-# FILL AND LAYOUT
-filler_placement $filler_cells
-global_connect
-check_placement -verbose
-save_stage 7_eco
-write_def $build/7_eco.def
-stream_gds $build/7_eco.def $build/7_eco.gds
+set swaps 0
+set slacks [hold_endpoints $eco_hold_margin]
+puts "hold endpoints under $eco_hold_margin ps: [dict size $slacks]"
+dict for {name slack} $slacks {
+    set endpoint [get_pins $name]
+    foreach entry [hold_path_cells $endpoint] {
+        if {[pin_slack $endpoint slack_min] >= $eco_hold_margin} {
+            break
+        }
+        lassign $entry inst output
+        set slower [slower_master $inst]
+        if {$slower eq ""} {
+            continue
+        }
+        set master [[$inst getMaster] getName]
+        set hold [pin_slack $endpoint slack_min]
+        replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$slower] 0]
+        set setup [pin_slack $output slack_max]
+        if {$setup < $hold_setup_reserve || [pin_slack $endpoint slack_min] <= $hold} {
+            replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$master] 0]
+            continue
+        }
+        incr swaps
+        puts [format "swap %s %s -> %s: hold at %s %.1f -> %.1f ps, setup through it %.1f ps" \
+            [$inst getName] $master $slower $name $hold [pin_slack $endpoint slack_min] $setup]
+    }
+}
+puts "cells swapped to the slower flavour: $swaps"
+set left [hold_endpoints 0]
+puts "hold endpoints still under 0 ps: [dict size $left]"
+report_stage_timing 6_eco
+report_hold_by_clock 6_eco
+restore_gate_enables
+save_stage 6_eco

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] backend_setup.tcl]
 
-read_stage 6_route SS
+read_stage 6_eco SS
 
 # FILL
 filler_placement $filler_cells
