@@ -105,9 +105,9 @@ so that no figure of one corner reaches the other's model.
      - the abstract: outline, every signal pin with its layer and shape as placed, ``VDD`` and ``VSS`` on the M7
        straps, and an obstruction over the whole block on M1 to M7
    * - ``mcp_SS.lib``, ``mcp_FF.lib``
-     - the timing models: setup and hold of every input against the ``clk_1g`` pin, clock-to-output of every output,
-       the insertion delay of ``clk_1g`` (``min_clock_tree_path``, ``max_clock_tree_path``), pin capacitances, the
-       outline's area and the leakage at that corner
+     - the timing models with the block's OCV: setup and hold of every input against the ``clk_1g`` pin,
+       clock-to-output of every output, the insertion delay of ``clk_1g`` (``min_clock_tree_path``,
+       ``max_clock_tree_path``), pin capacitances, the outline's area and the leakage at that corner
    * - ``mcp.v``
      - the final netlist, for simulation and timing
    * - ``mcp_lvs.v``
@@ -122,6 +122,10 @@ The per-clock-pair report comes from ``make signoff`` (``checks/clock_pairs/cloc
 with setup and hold for every pair of clk_1g, clk_d2 and clk_d4 in functional mode and for scan_clk in shift mode,
 at SS and FF.
 
+The abstract and both timing models are also kept in the repository under ``handoff/``. ``make handoff`` copies
+them there from the build folder, and signoff checks on every run that they equal the views just built (Liberty
+figures within 1% or 0.5 ps). A change to the final database therefore needs a new copy.
+
 Reading the timing models
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -129,17 +133,52 @@ Reading the timing models
   Liberty model can't carry the block's own divided clock, so the chip must time the management port from the
   neighbour's clk_d4 to the ``clk_1g`` pin with a multicycle path of 4 (setup) and 3 (hold), which is what the
   block's clk_d4 registers see after div_sync.
-* The model writer leaves the timing derates out, so the figures are the corner's delays without the block's OCV
-  (5% on cells and wires, 10% on the SRAMs). On the final database of run ``clean_97a5b5f`` at SS, for the sampled
-  ports, this made every figure more favourable than the block's own timing: setup at the pins by 18 to 64 ps, hold
-  by 18 to 34 ps, clock-to-output by 30 to 41 ps and the latest insertion delay by 25 to 28 ps. With the derates left
-  out of STA too, the two agreed within 1.2 ps. Until the models carry the derate, the chip must add it for the
-  ``mcp`` instance.
+* The models carry the block's OCV (5% on cells and wires, 10% on the SRAMs). The model writer leaves the timing
+  derates out, so each corner's model is written without them first. Every arc is then timed again on the final
+  database at the same corner, with and without the derates, the way the writer takes it, and the difference is
+  added to the writer's figure. A clock-to-output table is scaled by the ratio of the two instead, because every
+  stage of an output path is a cell or a wire with the same derate, so the ratio holds at every load. The chip
+  must therefore leave the ``mcp`` instance out of its own derates (a derate of 1.0, early and late, on the
+  instance), or the block's OCV is counted twice.
+* The writer indexes a clock-to-output table by the whole load on the block's output driver, while the chip's timer
+  gives it only the load outside the block. Each table is therefore read again at the chip's load plus the block's
+  own wire on that output.
 * The models have no driver on the inputs. The chip's own drivers take their place.
 * An output has one clock-to-output table, the latest. The chip's hold check on the management outputs therefore
   sees the latest delay at the fast corner too.
 * The leakage is the cell libraries' figure at that corner, with the SRAMs' typical figure, so it is an estimate.
   The workload power is in the power section.
+
+On the final database built from commit 4225436 the derates changed the figures by these amounts, so a model
+without them was optimistic by as much.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - figure
+     - SS (ps)
+     - FF (ps)
+   * - setup at the tap, control and scan pins
+     - +14.5 to +28.2
+     - +9.7 to +17.6
+   * - setup at the management inputs
+     - +20.6 to +51.7
+     - +13.3 to +30.2
+   * - hold at every input pin
+     - +14.8 to +28.9
+     - +10.0 to +18.0
+   * - clock-to-output
+     - +23.9 to +31.3
+     - +14.9 to +18.5
+   * - latest insertion delay
+     - +17.5 to +18.0
+     - +11.9 to +12.6
+   * - earliest insertion delay
+     - \-1.8 to \-1.6
+     - \-1.1 to \-0.9
+
+The block's own wire on an output is 0.07 to 0.22 fF there, which was worth up to 1.1 ps of clock-to-output.
 
 Reading the chip owner's constraints
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -169,9 +208,21 @@ block's clk_d4 after div_sync. The mean arrivals of the final database of run ``
 Checks of the views
 ~~~~~~~~~~~~~~~~~~~
 
-``make check-views`` compares the views with the final database. The abstract's pins must equal the placed pins
-in name, direction, layer, shape and edge, and they must meet the floorplan's pin rules (taps west in slice order,
+``make check-views`` compares the views with the final database, and ``make signoff`` runs the same two checks
+as its steps ``views_abstract`` and ``views_liberty``. The abstract's pins must equal the placed pins in name,
+direction, layer, shape and edge, and they must meet the floorplan's pin rules (taps west in slice order,
 management port east, clock, control and scan pins south, supply pins on M7 only). Every routing layer must be
-blocked over the core. Each Liberty arc must equal STA on the final database at the same corner within 1 ps or
-0.5%, with the generated clocks of the functional constraints, no input driver and the outputs' 10 fF load. The same
-holds for pin capacitance and leakage. ``make check-views-bad`` shows both checks rejecting a faulty case.
+blocked over the core.
+
+Each Liberty arc must equal STA on the final database at the same corner within 1 ps or 0.5%, timed as the model
+is written: ``clk_1g`` followed through the divider gates to every register, the derates of the functional
+constraints, no input driver and the outputs' 10 fF load. The same holds for pin capacitance and leakage. One STA
+session a corner times every input at once, with each port and edge in a path group of its own.
+
+On the final database built from commit 4225436 every one of the 6,020 arcs a corner agreed. Setup, hold and
+insertion delay agreed within 0.01 ps at both corners, and clock-to-output was 0.29 to 0.75 ps under STA. The
+session took about 90 s a corner at three threads. The check gives the same figures with signoff's parasitics,
+whose SPEF equals the views' own apart from its header.
+
+``make check-views-bad`` shows both checks rejecting a faulty case, and the failing cases of ``make signoff``
+include it.

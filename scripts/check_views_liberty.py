@@ -1,11 +1,11 @@
 #!/usr/bin/env python3
 import argparse
-import fnmatch
 import os
 import re
 import shutil
 import subprocess
 import sys
+import time
 import traceback
 from pathlib import Path
 
@@ -26,12 +26,14 @@ REPORT_PATTERNS = {
     "session": re.compile(r"session (\w+)"),
     "database": re.compile(r"database (\S+)"),
     "parasitics": re.compile(r"parasitics (\S+)"),
-    "input": re.compile(r"input (\S+) (rise|fall) (setup|hold) (-?[\d.]+) (\d+)"),
+    "derates": re.compile(r"derates (on|off)"),
+    "input": re.compile(r"input (\S+) (rise|fall) (setup|hold) (-?[\d.]+) (\S+)"),
     "input_none": re.compile(r"input (\S+) (rise|fall) (setup|hold) none"),
     "capacitance": re.compile(r"capacitance (\S+) (-?[\d.]+)"),
     "output": re.compile(r"output (\S+) (rise|fall) (max|min) (-?[\d.]+)"),
     "output_none": re.compile(r"output (\S+) (rise|fall) (max|min) none"),
     "load": re.compile(r"load (\S+) (-?[\d.]+)"),
+    "net": re.compile(r"net (\S+) (-?[\d.]+)"),
     "insertion": re.compile(r"insertion (rise|fall) (min|max) (-?[\d.]+)"),
     "leakage": re.compile(r"leakage ([\d.eE+-]+)"),
     "units": re.compile(r"units ([\d.eE+-]+) ([\d.eE+-]+)"),
@@ -159,12 +161,14 @@ def model_figures(path, loads):
 
 
 # STATIC TIMING
-def run_session(database, corner, spef, work, ports):
+def run_session(database, corner, spef, work, threads, constraints):
     report = work / f"{corner}.txt"
     log = work / f"{corner}.log"
     report.unlink(missing_ok=True)
-    environment = dict(os.environ, THREADS="2", DB=str(database), CORNER=corner, SPEF=str(spef), REPORT=str(report),
-                       FUNC_SDC=str(FUNC_SDC), PORTS=" ".join(ports))
+    environment = dict(os.environ, THREADS=str(threads), DB=str(database), CORNER=corner, SPEF=str(spef),
+                       REPORT=str(report), FUNC_SDC=str(constraints))
+    environment.pop("NOMINAL_REPORT", None)
+    start = time.monotonic()
     try:
         result = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", str(SCRIPT)], cwd=ROOT,
                                 env=environment, capture_output=True, text=True, timeout=SESSION_SECONDS)
@@ -177,12 +181,13 @@ def run_session(database, corner, spef, work, ports):
     unfound = re.findall(r"\.spef line \d+, (.* not found)", result.stdout + result.stderr)
     if unfound:
         raise CannotRun(f"{corner}: {spef} names what the database lacks ({len(unfound)} warnings, first {unfound[0]})")
+    return time.monotonic() - start
 
 
-def read_report(path, corner):
+def read_report(path, corner, derates="on"):
     if not path.exists():
         raise CannotRun(f"{path} is missing")
-    session = {"figures": {}, "capacitances": {}, "loads": {}, "none": []}
+    session = {"figures": {}, "capacitances": {}, "loads": {}, "nets": {}, "none": []}
     for line in path.read_text().splitlines():
         for kind, pattern in REPORT_PATTERNS.items():
             match = pattern.fullmatch(line.strip())
@@ -203,15 +208,19 @@ def read_report(path, corner):
             session["capacitances"][groups[0]] = float(groups[1])
         elif kind == "load":
             session["loads"][groups[0]] = float(groups[1])
+        elif kind == "net":
+            session["nets"][groups[0]] = float(groups[1])
         elif kind == "leakage":
             session["leakage"] = float(groups[0])
         else:
             session[kind] = groups
-    for key in ("session", "units", "end", "leakage"):
+    for key in ("session", "derates", "units", "end", "leakage"):
         if key not in session:
             raise CannotRun(f"{path} has no '{key}' line")
     if session["session"][0] != corner:
         raise CannotRun(f"{path} is the report of {session['session'][0]}")
+    if session["derates"][0] != derates:
+        raise CannotRun(f"{path} was timed with the derates {session['derates'][0]}, expected {derates}")
     time_unit, capacitance_unit = (float(value) for value in session["units"])
     if abs(time_unit / 1e-12 - 1) > 0.01 or abs(capacitance_unit / 1e-15 - 1) > 0.01:
         raise CannotRun(f"{path}: units {time_unit} s and {capacitance_unit} F, expected ps and fF")
@@ -223,12 +232,9 @@ def label(key):
     return f"{pin} {transition} {check}" if kind != "insertion" else f"{pin} insertion {check} {transition}"
 
 
-def compare(corner, liberty, session, lines, failures, ports):
+def compare(corner, liberty, session, lines, failures):
     loads = session["loads"]
     model, capacitances, leakage = model_figures(liberty, loads)
-    if ports:
-        model = {key: value for key, value in model.items()
-                 if key[0] != "input" or any(fnmatch.fnmatchcase(key[1], pattern.replace("[", "[[]")) for pattern in ports)}
     # The model has one clock-to-output figure, the latest, so only the latest is compared
     timing = {key: value for key, value in session["figures"].items() if not (key[0] == "output" and key[3] == "min")}
     for key in sorted(set(model) | set(timing)):
@@ -265,8 +271,8 @@ def main():
     parser.add_argument("--work", type=Path, default=ROOT / "build" / "checks" / "views_liberty")
     parser.add_argument("--measured", type=Path, metavar="DIR", help="judge the STA reports in DIR without running openroad")
     parser.add_argument("--corners", nargs="+", choices=CORNERS, default=list(CORNERS))
-    parser.add_argument("--ports", nargs="+", default=[], metavar="PATTERN",
-                        help="judge the input arcs of these ports only (default: every port)")
+    parser.add_argument("--constraints", type=Path, default=FUNC_SDC, help="the functional mode's SDC")
+    parser.add_argument("--threads", type=int, default=2)
     arguments = parser.parse_args()
     corners = arguments.corners
     views = arguments.views.resolve()
@@ -290,13 +296,15 @@ def main():
             work.mkdir(parents=True, exist_ok=True)
             # One corner at a time: each session holds the whole routed block
             for corner in corners:
-                run_session(database, corner, spefs[corner], work, arguments.ports)
+                seconds = run_session(database, corner, spefs[corner], work, arguments.threads,
+                                      arguments.constraints.resolve())
+                print(f"{corner}: STA session {seconds:.0f} s")
         sessions = {corner: read_report(report_dir / f"{corner}.txt", corner) for corner in corners}
         work.mkdir(parents=True, exist_ok=True)
         lines = []
         failures = []
         for corner in corners:
-            compare(corner, libraries[corner], sessions[corner], lines, failures, arguments.ports)
+            compare(corner, libraries[corner], sessions[corner], lines, failures)
     except (CannotRun, OSError, ValueError, KeyError) as error:
         print(f"views liberty cannot run: {error}")
         print("VIEWS LIBERTY ERROR")
@@ -318,13 +326,18 @@ def main():
             (f"{worst[4]:+.2f} ps ({label(worst[1])})" if worst else "none") + \
             f", {none} port transitions without paths, leakage {sessions[corner]['leakage'] * 1e3:.3f} mW"
         print(text)
+        for figure, keys in (("setup", ("input", "setup")), ("hold", ("input", "hold")), ("clock-to-output", ("output", "max")),
+                             ("insertion", ("insertion", "min", "max"))):
+            subset = [line for line in own if line[1][0] == keys[0] and line[1][3] in keys[1:]]
+            if subset:
+                low, high = min(subset, key=lambda line: line[4]), max(subset, key=lambda line: line[4])
+                print(f"  {figure:16} {len(subset):5} arcs, model - STA {low[4]:+.2f} ps ({label(low[1])}) "
+                      f"to {high[4]:+.2f} ps ({label(high[1])})")
     for failure in failures[:40]:
         print(f"  {failure}")
     if len(failures) > 40:
         print(f"  ... {len(failures) - 40} more")
     print(f"table: {work / 'views_liberty.rpt'}")
-    if arguments.ports:
-        print(f"input arcs of {' '.join(arguments.ports)} only")
     print("VIEWS LIBERTY FAIL" if failures else "VIEWS LIBERTY PASS")
     return 1 if failures else 0
 

@@ -18,11 +18,11 @@ PARASITICS_OPTION = $(if $(CHECK_PARASITICS),--parasitics $(CHECK_PARASITICS))
 .PHONY: checks checks-bad \
 	check-four-state check-four-state-bad check-four-state-netlist check-four-state-netlist-bad \
 	check-scan-shift check-scan-shift-bad check-clock-tree check-clock-tree-bad \
-	check-clock-pairs check-clock-pairs-bad check-cell-mix check-cell-mix-bad
+	check-clock-pairs check-clock-pairs-bad check-cell-mix check-cell-mix-bad check-views-bad
 
 checks: check-four-state check-four-state-netlist check-scan-shift check-clock-tree check-clock-pairs check-cell-mix
 checks-bad: check-four-state-bad check-four-state-netlist-bad check-scan-shift-bad check-clock-tree-bad \
-	check-clock-pairs-bad check-cell-mix-bad
+	check-clock-pairs-bad check-cell-mix-bad check-views-bad
 
 # CHECK COMMANDS
 # make signoff runs the same commands on the final results, without the prerequisites.
@@ -98,6 +98,15 @@ check-cell-mix: $(CELL_MIX_DB)
 
 check-cell-mix-bad:
 	$(call expect_failure,cell_mix_bad,$(PYTHON) scripts/check_cell_mix.py --measured tests/cases/cell_mix_bad.txt,SLVT share .* over 32%)
+
+# HAND-OFF VIEWS
+# The Liberty case is an SS model whose div_sync setup is 25 ps over STA's figure, and the
+# abstract case has mgmt_out_valid on the west edge.
+check-views-bad:
+	$(call expect_failure,views_liberty_bad,$(PYTHON) scripts/check_views_liberty.py tests/cases/views_liberty_bad \
+		--measured tests/cases/views_liberty_bad --corners SS --work $(CHECKS)/views_liberty_bad,SS div_sync rise setup: model)
+	$(call expect_failure,views_abstract_bad,$(PYTHON) scripts/check_views_abstract.py tests/cases/views_abstract_bad/mcp.lef \
+		tests/cases/views_abstract_bad/floorplan.json,mgmt_out_valid on the west edge, expected east)
 
 # SIGN-OFF STEPS
 # $(call signoff_step,NAME,COMMAND) shows and keeps the output of COMMAND and records its exit

@@ -18,6 +18,8 @@ VERDICT_LINES = {
     "clock_tree": "CLOCK TREE",
     "clock_pairs": "CLOCK PAIRS",
     "cell_mix": "CELL MIX",
+    "views_abstract": "VIEWS ABSTRACT",
+    "views_liberty": "VIEWS LIBERTY",
 }
 OWN_CHECKS = set(VERDICT_LINES) - {"signoff"}
 

@@ -79,3 +79,17 @@ reason = "lockup latches of the scan chains, added where a chain changes clock t
 what = "unread_input"
 names = ["mgmt_in_data[48]", "mgmt_in_data[49]", "mgmt_in_data[50]", "mgmt_in_data[51]"]
 reason = "bits 51:48 of a command word are reserved and ignored (ports and registers, section Management ingress)"
+
+# HAND-OFF VIEWS
+# make handoff copies the abstract and the timing models of the final database into handoff/
+[[rebuilt]]
+committed = "handoff/mcp.lef"
+built = "$build/views/mcp.lef"
+
+[[rebuilt]]
+committed = "handoff/mcp_SS.lib"
+built = "$build/views/mcp_SS.lib"
+
+[[rebuilt]]
+committed = "handoff/mcp_FF.lib"
+built = "$build/views/mcp_FF.lib"

@@ -69,7 +69,11 @@ if {$view eq "abstract"} {
     # sets its own, and driving cells because it would count one into every arc.
     read_sdc [sdc_without $func_sdc $build/${design}_model_$corner.sdc.in \
         {set_driving_cell set_input_delay set_output_delay at_mean_arrival create_generated_clock clk_d2 clk_d4}]
-    set model $views/${design}_$corner.lib
+
+    # The writer leaves the derates out. This model is nominal, and scripts/views_liberty_derate.py
+    # adds to each arc what STA gives with the derates, in a session of its own.
+    file mkdir $build/models
+    set model $build/models/${design}_${corner}_nominal.lib
     write_timing_model -library_name ${design}_$corner -cell_name $design $model
 
     # Leakage of the whole block at this corner, in the model's unit (pW)
