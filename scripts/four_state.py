@@ -96,11 +96,16 @@ def simulate(work, patch, engines, netlist):
     work.mkdir(parents=True, exist_ok=True)
 
     # NETLIST
-    # The bench watches dut.clk_d4, which the netlist keeps as the divider gate's output net.
+    # The bench watches the divide-by-4 clock, which in the netlist is the net on the divider gate's
+    # output. The clock script renames that net to its trunk's, so it is looked up there.
     if netlist:
+        gate = re.search(r"\\u_clock_root\.u_gate_d4\.u_cell\s*\((.*?)\);", netlist.read_text(), re.S)
+        output = re.search(r"\.GCLK\(\s*(\\\S+ |\w+)\s*\)", gate.group(1)) if gate else None
+        if not output:
+            raise CannotRun(f"{netlist} has no divider gate u_clock_root.u_gate_d4.u_cell with a GCLK net")
         program = work / "four_state.vvp"
-        run(["iverilog", "-g2012", "-s", BENCH_TOP, "-o", str(program), *map(str, netlist_files(work, netlist)),
-             str(BENCH)], work / "compile.log", work)
+        run(["iverilog", "-g2012", "-s", BENCH_TOP, f"-DDIVIDED_CLOCK=dut.{output.group(1).strip()}",
+             "-o", str(program), *map(str, netlist_files(work, netlist)), str(BENCH)], work / "compile.log", work)
         return run(["vvp", "-n", str(program)], work / "simulate.log", work)
 
     top, files = source_files(work, patch)

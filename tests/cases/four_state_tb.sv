@@ -1,6 +1,11 @@
 // Four-state bench: rst_n, div_sync and one register read, with every control output checked for unknown bits.
 `timescale 1ns/1ps
 
+// The netlist's name for the divide-by-4 clock is given by the script
+`ifndef DIVIDED_CLOCK
+`define DIVIDED_CLOCK dut.clk_d4
+`endif
+
 module four_state_tb;
 
   localparam int RESET_CYCLES = 40;
@@ -82,14 +87,14 @@ module four_state_tb;
       armed <= 1'b1;
     end
     if (armed) begin
-      report("clk_d4", $isunknown(dut.clk_d4), $sformatf("%b", dut.clk_d4));
+      report("clk_d4", $isunknown(`DIVIDED_CLOCK), $sformatf("%b", `DIVIDED_CLOCK));
     end
   end
 
   // OUTPUT CHECK
   // scan_out is not checked. Once the chains are stitched it shows the last flop of each chain in
   // functional mode, and that can be a data register without reset.
-  always @(posedge dut.clk_d4) begin
+  always @(posedge `DIVIDED_CLOCK) begin
     if (armed) begin
       #0.1;
       edges++;
@@ -104,7 +109,7 @@ module four_state_tb;
   end
 
   // RESPONSE
-  always @(posedge dut.clk_d4) begin
+  always @(posedge `DIVIDED_CLOCK) begin
     if (mgmt_out_valid === 1'b1 && mgmt_out_channel === 6'd63) begin
       $display("FOUR-STATE RESPONSE %0t %h", $realtime, mgmt_out_data);
     end
@@ -132,7 +137,7 @@ module four_state_tb;
         mgmt_in_data = READ_STATUS;
         mgmt_in_valid = 1'b1;
         do begin
-          @(posedge dut.clk_d4);
+          @(posedge `DIVIDED_CLOCK);
         end while (mgmt_in_ready !== 1'b1);
         @(negedge clk_1g);
         mgmt_in_valid = 1'b0;
