@@ -51,6 +51,10 @@ proc routed {} {
 
 load_parasitics
 set ::clock_tree_built $propagated
+
+# OpenSTA passes no edge through a clock gate whose enable is tied high, which would leave the
+# free branches of the scripted distribution without a clock. The enables are freed first.
+free_tied_gate_enables
 read_sdc $sdc
 load_parasitics
 
