@@ -112,9 +112,11 @@ picture: $(BUILD)/4_place.odb
 	    $(OPENROAD) -no_init -no_splash -exit scripts/layout_picture.tcl > $(BUILD)/logs/picture.log 2>&1
 	$(PYTHON) scripts/layout_picture.py $(BUILD)/reports/picture.txt doc/mcp_place.png
 
-# doc/mcp_final.png is the final layout as KLayout draws it.
+# doc/mcp_final.png is the final database drawn the same way, with the clock trunks.
 .PHONY: picture-final
-picture-final: $(BUILD)/final.gds
-	klayout -zz -r scripts/gds_picture.py -rd gds=$(BUILD)/final.gds -rd png=doc/mcp_final.png
+picture-final: $(BUILD)/final.odb
+	PICTURE_DB=$(BUILD)/final.odb PICTURE_DATA=$(BUILD)/reports/picture_final.txt \
+	    $(OPENROAD) -no_init -no_splash -exit scripts/layout_picture.tcl > $(BUILD)/logs/picture_final.log 2>&1
+	$(PYTHON) scripts/layout_picture.py $(BUILD)/reports/picture_final.txt doc/mcp_final.png
 
 -include scripts/coverage.mk

@@ -208,3 +208,10 @@ model-checking notes say. The scripts of rows 7 and 10 run in ``make checks``. O
 four-state runs of the RTL and of the final netlist pass, and the clock-tree script fails: insertion reaches 536 ps
 with OCV and skew 291 ps, so row 7's finding is still open. At commit 12a0627 the twelve bench runs and the four
 extra runs of rows 17, 20 and 22 pass (run ``cov_bank``, ``signoff run --only lock,design,bench,coverage``).
+
+Run ``clean_4225436`` (``make signoff`` from an empty build folder, commit 4225436 with the ECO stage of dd2b86f) is
+the latest result for every row. Its signoff run passes the bench check (sixteen runs, the twelve of the design and the
+four extra runs of rows 17, 20 and 22), gatesim on the final netlist, equivalence, the register comparison, and
+timing in both modes at SS, TT and FF. Rows 18 and 19 stay open there: the clock-tree script reads the skew over the
+three clocks above 80 ps on the routed database, and a third approach (run ``cts_sizing_held``) reached 87.4 ps at
+global route.

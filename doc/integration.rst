@@ -149,8 +149,10 @@ Reading the timing models
 * The leakage is the cell libraries' figure at that corner, with the SRAMs' typical figure, so it is an estimate.
   The workload power is in the power section.
 
-On the final database built from commit 4225436 the derates changed the figures by these amounts, so a model
-without them was optimistic by as much.
+On the final database of run ``clean_4225436`` before its ECO stage, the derates changed the figures by these amounts,
+so a model without them was optimistic by as much. On the signed database of the same run the ranges over all arcs
+were +14.5 to +51.7 ps on inputs, +24.3 to +31.5 ps on outputs and -1.8 to +18.0 ps on insertion at SS, and
++9.7 to +30.2, +15.2 to +18.6 and -1.1 to +12.6 ps at FF.
 
 .. list-table::
    :header-rows: 1
@@ -186,7 +188,7 @@ Reading the chip owner's constraints
 The block was closed with its port budgets counted from the mean clock arrival at its own registers. At the pins
 that arrival becomes each clock's latency (``set_clock_latency``), so the budgets keep the values of the port
 timing table. ``clk_d4`` is a virtual clock, the control-plane neighbour's divide-by-4 clock, in phase with the
-block's clk_d4 after div_sync. The mean arrivals of the final database of run ``clean_97a5b5f`` were:
+block's clk_d4 after div_sync. The mean arrivals of the final database of run ``clean_4225436`` were:
 
 .. list-table::
    :header-rows: 1
@@ -196,14 +198,14 @@ block's clk_d4 after div_sync. The mean arrivals of the final database of run ``
      - SS (ps)
      - FF (ps)
    * - clk_1g registers
-     - 413.9
-     - 282.7
+     - 301.8
+     - 205.0
    * - clk_d4 registers
-     - 469.5
-     - 316.5
+     - 312.3
+     - 212.2
    * - scan_clk, every register (shift mode)
-     - 417.2
-     - 283.5
+     - 299.2
+     - 202.6
 
 Checks of the views
 ~~~~~~~~~~~~~~~~~~~
@@ -219,7 +221,7 @@ is written: ``clk_1g`` followed through the divider gates to every register, the
 constraints, no input driver and the outputs' 10 fF load. The same holds for pin capacitance and leakage. One STA
 session a corner times every input at once, with each port and edge in a path group of its own.
 
-On the final database built from commit 4225436 every one of the 6,020 arcs a corner agreed. Setup, hold and
+On the final database of run ``clean_4225436`` before its ECO stage every one of the 6,020 arcs a corner agreed. Setup, hold and
 insertion delay agreed within 0.01 ps at both corners, and clock-to-output was 0.29 to 0.75 ps under STA. The
 session took about 90 s a corner at three threads. The check gives the same figures with signoff's parasitics,
 whose SPEF equals the views' own apart from its header.

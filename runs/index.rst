@@ -234,3 +234,21 @@ ps, for clk_1g / clk_d2 / clk_d4; before the clock tree the clocks are ideal. A 
      - 0
      - \-
      - 22,920 um2 after the tree; skew 80.6 ps at the stage, 87.4 ps at global route (SS, one corner); 5,224 + 126 hold cells
+   * - clean_4225436 (``clean_4225436.rst``)
+     - 4225436, fresh clone, empty build folder; continued at 5275c75 from its route with the ECO stage
+     - signoff (make signoff, all stages to the views)
+     - +40.2 (signoff, func SS)
+     - 0
+     - +5.8 (FF, signoff)
+     - 0 (global route)
+     - 0 router faults, signoff drc and lvs pass
+     - 104,564 cells synthesized; 110,131 placed; 23,009 um2, 55.5% final; skew 113.5 ps at SS (missed)
+   * - routing_only (``clean_4225436.rst``)
+     - 5275c75 database with the routing row removed from the pending list
+     - signoff --only routing
+     - \-
+     - \-
+     - \-
+     - \-
+     - routing 6 of 6 items pass
+     - \-
