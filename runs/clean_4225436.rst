@@ -147,10 +147,20 @@ The project's checks in the same ``make signoff``:
    VIEWS ABSTRACT PASS
    VIEWS LIBERTY PASS         6,020 arcs a corner, setup, hold and insertion within 0.01 ps, outputs -0.29 to -0.75 ps
 
+The failing cases all rejected their faulty inputs except ``four_state_netlist_bad``, which stopped on the same
+missing net (exit 2, not 1). The summary of this second start (99 minutes):
+
+.. code-block:: text
+
+   flow PASS, signoff FAIL (routing row), four_state PASS, four_state_netlist ERROR, scan_shift PASS,
+   clock_tree OPEN (pending), clock_pairs FAIL, cell_mix PASS, views_abstract PASS, views_liberty PASS,
+   failing_cases FAIL (four_state_netlist_bad)
+   SIGN-OFF SUMMARY FAIL, not passed: signoff four_state_netlist clock_tree clock_pairs failing_cases
+
 Three of these are faults of our scripts, not of the design. The clock script names the divider gate's output net
 after its trunk, so the four-state bench could not find ``dut.clk_d4`` in the final netlist; the script now finds the
-net on the gate's output (0eb5d68), and on the same netlist it passes with 240 clk_d4 edges while its failing case
-(reset cut) still fails. The clock-pair script read the constraints with the 191 tied-high gate enables in place,
+net on the gate's output (0eb5d68), and on the same netlist it passes with 240 clk_d4 edges, and its failing case
+(reset cut) now fails as it must, with ``mgmt_in_ready unknown``. The clock-pair script read the constraints with the 191 tied-high gate enables in place,
 and OpenSTA passes no edge through such a gate, so clk_d2 had no paths and the clock-gating checks in shift mode were
 read against the wrong arrivals. With the enables freed first (as the flow does), the same database gives
 CLOCK PAIRS PASS: every clk_d2 pair has paths, and shift hold reads +7 ps at SS and +4 ps at FF (commit 5f4564c;

@@ -8,54 +8,55 @@ channel and operator-assigned bytes), deskews and orders them into up to 32 chan
 management egress. Configuration commands arrive on a 64-bit ingress and are answered on the egress. The block runs at
 1.0 GHz at the taps with on-block divide-by-2 and divide-by-4 clocks, and holds 13 SRAM macros.
 
-![Final layout, M2 to M7](doc/mcp_final.png)
+![Final layout](doc/mcp_final.png)
 
-The picture is the routing (M2 to M7) of the final layout of run `clean_97a5b5f` (see `runs/`), drawn from its GDS
-with the script of `make picture-final`, west edge on the left. The power grid's M6 and M7 straps cross the block; the
-SRAM macros are the dark rectangles. `doc/mcp_place.png` shows the placed block.
+The picture is the final database of run `clean_4225436` (`runs/clean_4225436.rst`), drawn by `make picture-final`
+with the west edge on the left: the SRAM macros in grey, standard-cell density in green, and the three clock trunks
+from the root at the south edge to their 16 taps (clk_1g yellow, clk_d2 magenta, clk_d4 blue).
 
 ## Status
 
-The design is **not signed off**. The last whole `signoff run` on a layout is the one inside `make signoff` of run
-`clean_97a5b5f` (a fresh clone of commit 97a5b5f, `runs/clean_third.rst`), which ended in SIGNOFF FAIL. Its router
-was stopped after three iterations with 7,015 faults, 61% of them over the management counters' bank, and those are
-what the routing, drc and lvs checks found. Timing was met in both modes at every corner with signoff's parasitics.
+The design is **not signed off**. Run `clean_4225436` is `make signoff` from an empty build folder in a fresh clone
+(commit 4225436, continued from its routed database at commit 5275c75 once the ECO stage was in; the record says
+how). Its signoff run passed 28 checks, among them DRC, LVS, routing's own items, equivalence, the register
+comparison, IR drop, power, the bench on the final netlist, and setup and hold in both modes at SS, TT and FF with
+signoff's parasitics. It printed SIGNOFF FAIL for one reason only: the routing check passed every item but found
+nothing under a pending row that we had added for markers that the router's own checker shows on the route, and
+which signoff's routing check does not count. The row is removed now. A release run on the same database, started
+before the removal, shows the same routing result, and a routing-only run after the removal passed all 6 items (`runs/clean_4225436.rst`). Of the project's own
+checks in that run, scan shift, four-state on the RTL, cell mix and both view checks passed; the four-state run of
+the final netlist and the clock-pair script failed on faults of the scripts themselves (a renamed clock net, tied
+gate enables), which are fixed and pass by hand on the same database; and the clock-tree check failed on the skew.
 
-Since then the netlist and the clock distribution have changed, and no full `make signoff` has run on them yet:
-
-* Synthesis keeps equal flops and flops with a constant input (`-keepdc`). The register comparison of signoff's rtl
-  check then paired every register: 16,131 of 16,132 proved and every macro input, with one undecided, on a database
-  of the new netlist (commit 90b1583). Its pending rows are removed, and a routed run must confirm it.
-* The counter bank's ABORTS, LENGTH and BUFFER counters add their own increment, so no counter value travels to an
-  engine's adder and back (`runs/bank_demand.rst`, commit 12a0627), and the scan order keeps the flops of one clock
-  gate together (commit 115d945).
-* The clock trees are built by the clock script as matched H-tree trunks to 16 taps with one gate and one leaf level
-  under each tap (`runs/cts_trunks.rst`, budgets document section Clock tree, commit 139649a). Insertion is now inside
-  its limits at the clock-tree stage; skew is not.
-
-Run `pass_3565eff` (`runs/pass_3565eff.rst`) took these changes through global and detailed routing; its figures are
-in the table where they are the newest.
+What keeps the block from sign-off is the clock skew. The insertion delays are inside their limits, but the skew
+over the three clocks is 113.5 ps at SS against 80 ps (76.2 ps at FF). Three approaches have missed it (the tree
+builder with balance padding, the matched trunks of the scripted distribution, and sizing under the taps with the
+clock cells held, 87.4 ps at global route), so it stays on the pending list with its cause: the latest sinks are the
+counter bank's clk_d4 taps, whose load sizing cannot speed up (`runs/cts_sizing_held.rst`).
 
 The RTL is frozen at commit fb9eacf. The one later RTL change, the counter bank of 12a0627, has its reason in
 `runs/bank_demand.rst` and the design review's row 20.
 
-| target (the specification's) | measured | run and commit |
+Every figure below is from run `clean_4225436` (commit 4225436 with the ECO stage of dd2b86f) unless the row says
+otherwise.
+
+| target (the specification's) | measured | source |
 |---|---|---|
-| egress throughput, workload, ENGINES = 2: at least 0.9 words a clk_d4 cycle | 0.9615 | `clean_97a5b5f`, commit 97a5b5f |
+| egress throughput, workload, ENGINES = 2: at least 0.9 words a clk_d4 cycle | 0.9615 | signoff bench check |
 | closing latency, no contention: at most 16 clk_d4 cycles | 13.25 (worst frame) | same |
-| divider phases after div_sync equal to the reference model | `divsync` passes on the RTL (signoff's bench check) and on the final netlist from three random starts and from all ones (its gatesim check) | `clean_97a5b5f` |
-| mutants: 26 of 30 over all modules, 14 of 20 in control logic | 29 of 30, 19 of 20 | same |
-| coverage: 90% of lines and branches | lines 99.5%, branches 98.6% (one stated exclusion) | same |
-| cells: about 50,000 (an estimate) | 104,577 after synthesis (`pass_3565eff`, commit 3565eff); 116,759 in the final database of `clean_97a5b5f` | as named |
-| starting utilization 53%, 1.5:1 outline | 52.7% at the start, 52.9% placed, 57.9% final, core 166.32 x 249.48 um | `clean_1eba415` (placement), `clean_97a5b5f` (final) |
-| setup and hold, both modes, SS, TT and FF, signoff's extraction | setup +3.4 ps (func, SS); hold +22.6 ps (SS), +12.2 ps (TT), +1.2 ps (FF), the same in both modes | `clean_97a5b5f` |
-| setup and hold on the new netlist and clock distribution | setup met in both modes at every corner; hold -1.6 ps at FF at one deskew RAM address pin, both modes (no ECO yet) | signoff's slack check on `pass_3565eff` (two router iterations) |
-| insertion delay 350 ps (clk_1g), 420 ps (divided) with OCV | latest sink at SS 348.6 ps (clk_1g), 351.4 ps (clk_d2), 369.9 ps (clk_d4): met | `scripts/check_clock_tree.py` with signoff's parasitics of `pass_3565eff` (route after two router iterations, commit 3565eff) |
-| skew across all three clocks at most 80 ps | 113.4 ps at SS (missed), 77.3 ps at FF; at the clock-tree stage, sizing under the taps gave 79.5 ps at SS but lost 7 ps of clk_1g insertion in repair (`cts_sizing`, not in the flow) | same; `runs/cts_trunks.rst` |
-| SLVT share at most 32% of cells | 3.12% (3,640 of 116,759 cells, the clock tree cells) | `scripts/check_cell_mix.py` in `clean_97a5b5f` |
-| static IR drop at most 2% a rail | 0.92% | `clean_97a5b5f` |
-| power on the workload | 68.3 mW at TT (macros from Liberty only) | `clean_97a5b5f` |
-| routing on M1 to M7 | 0 router faults after seven iterations (40 minutes at 12 threads, peak 20 GB); DRC and LVS not yet run on that route (290 markers and 305 shorts on `clean_97a5b5f`'s unconverged route) | `pass_3565eff` (route at bd04d18); `clean_97a5b5f` |
+| divider phases after div_sync equal to the reference model | `divsync` passes on the RTL (bench check) and on the final netlist (gatesim check, 24 of 24 items) | signoff |
+| mutants: 26 of 30 over all modules, 14 of 20 in control logic | 93.3% over all modules, 95.0% in control logic | signoff mutants check |
+| coverage: 90% of lines and branches | lines 99.5%, branches 98.6% (one stated exclusion) | signoff coverage check |
+| cells: about 50,000 (an estimate) | 104,564 after synthesis, 110,131 placed cells in the final database | signoff size and layout figures |
+| starting utilization 53%, 1.5:1 outline | 53% placed, 55.5% final, die 168.48 x 251.64 um (42,396 um2, goal at most 42,400) | flow and signoff |
+| setup and hold, both modes, SS, TT and FF, signoff's extraction | setup +40.2 ps (func, SS); hold +28.5 ps (SS), +16.3 ps (TT), +5.8 ps (FF) in func, +14.5 / +12.2 / +5.8 ps in shift | signoff slack check, 36 of 36 |
+| insertion delay 350 ps (clk_1g), 420 ps (divided) with OCV | latest sink at SS 348.2 ps (clk_1g), 351.4 ps (clk_d2), 370.1 ps (clk_d4): met | `scripts/check_clock_tree.py` with signoff's parasitics |
+| skew across all three clocks at most 80 ps | 113.5 ps at SS (**missed**), 76.2 ps at FF | same |
+| SLVT share at most 32% of cells | 2.80% (3,087 of 110,131 cells) | `scripts/check_cell_mix.py` |
+| static IR drop at most 2% a rail | 0.92% (6.4 mV) | signoff ir check |
+| power on the workload | 65.7 mW at TT, of which 51.0 mW in the SRAMs (typical-only models, so an estimate) | signoff power check |
+| routing on M1 to M7, DRC and LVS | 0 router faults after seven iterations (36 min at 12 threads, peak 20.2 GB); DRC: no marker outside the stock block's rule classes; LVS: pass | signoff routing, drc and lvs checks |
+| hand-off views | LEF, Liberty at SS and FF with the block's OCV, netlists, SPEF and SDC; abstract and Liberty checks pass; the committed LEF and models equal the rebuilt ones | `make views`, `views_abstract`, `views_liberty`, signoff rebuilt check |
 
 ENGINES is 2. Synthesis gave 88,755 cells with one engine, 111,308 with two and 136,124 with three (`runs/synth_first.rst`,
 an earlier RTL). One engine is nearest to the 50,000-cell estimate, but it cannot carry the workload's two channels at
@@ -68,33 +69,69 @@ The locked limits give a planned size of 100,000 cells, while the requirements e
 check allows 1.5 times the planned figure, so the netlist passes it either way; we list the difference here rather
 than as an open item, since nothing fails on it.
 
+## Release 1.0
+
+Release 1.0 is made **as not signed off**. Its layout and views are those of run `clean_4225436`: the netlist and
+flow of commit 4225436 with the ECO stage of commit dd2b86f, whose database the committed views in `handoff/`
+describe. Later commits change only the project's checks, records and documents.
+
+* Listed miss: the clock skew over the three clocks, 113.5 ps at SS against 80 ps (pending row `clock_tree`). Every
+  other target in the table above is met.
+* `signoff run signoff/mcp.toml --release` on the database of `clean_4225436`: RELEASE_VERDICT
+* The hand-off is in the build folder after `make signoff`, under `build/mcp/views/`: `mcp.gds`, `mcp.lef`,
+  `mcp_SS.lib` and `mcp_FF.lib` (with the block's OCV), `mcp.v` and `mcp_lvs.v`, `mcp_SS.spef` and `mcp_FF.spef`,
+  and the chip owner's SDC of both modes at both corners. `doc/integration.rst` says how to read them, and
+  `runs/clock_pairs.rst` holds the setup and hold of every clock pair.
+
+To rebuild every view from a clean checkout:
+
+    git clone <this repository> mcp && cd mcp
+    mkdir -p /var/cache/mcp-build && ln -s /var/cache/mcp-build build    # an empty build folder
+    make signoff      # every stage, the views, signoff and the project's checks: about 3.5 hours at 12 threads
+    make views        # already made by make signoff; redone only when the final database changes
+    make handoff      # copies the LEF and the two models into handoff/ for signoff's rebuilt check
+
+Run `clean_4225436` was made this way, from a fresh clone and an empty build folder, and its figures are the ones in
+the table. What differed from what the documents then said: the four-state run of the final netlist could not start
+(the clock script had renamed the net that the bench watched), the clock-pair script misread the clk_d2 pairs and
+shift hold, and our own pending row for routing made signoff's routing check fail although every one of its items
+passed. The first two are fixed and pass on the same database by hand; the row is removed.
+
 ## Known weaknesses
 
-* The detailed route of `pass_3565eff` converged (0 router faults), but no fill, DRC or LVS has run on it, and
-  no full `make signoff` has run since `clean_97a5b5f`. The counter bank's wiring, which held 61% of that run's
-  faults, was cut at its cause (`runs/bank_demand.rst`).
-* Clock skew is over its limit: 113.4 ps at SS with signoff's parasitics on the route of `pass_3565eff`, while
-  insertion is inside its limits there. The spread lies under the clock taps (`runs/cts_trunks.rst`). The flow's own
-  report loads both corners and then gives the divided clocks' root gate about 30 ps too little early delay at SS,
-  so it reads the skew high (143.8 ps on the same route); the same fault makes the flow repair hold at FF against
-  divided-clock captures that read about 39 ps late.
-* The clock distribution copies a gate onto each tap its sinks reach and ties high the gates of free branches. On
-  `pass_3565eff`, signoff's equiv, rtl, structure and crossings checks pass with them; the scan shift script has not
-  run on that database.
-* The hand-off timing models leave out the 5% OCV derates (write_timing_model ignores them), so
-  `scripts/check_views_liberty.py` fails against STA with the derates on `clean_97a5b5f`; without derates in STA too,
-  the sampled arcs agreed within 1.2 ps. A model output has one clock-to-output table, the latest, so the chip's hold
-  check on the management outputs sees the latest delay. The Liberty check has been run on 28 sampled inputs, every
-  output and the clock pins, not on every input (about 40 minutes a corner), and it is not part of `make signoff`.
+* Clock skew is over its limit (113.5 ps at SS on `clean_4225436`), after three approaches; see the status above.
+  The flow's own two-corner sessions also misread the divided clocks (the root gate's early delay is computed once
+  across corners), about 30 ps early at SS and 39 ps late at FF, so the flow's skew report reads high and its hold
+  repair at FF over-repairs divided-clock captures. Skew is judged by `scripts/check_clock_tree.py`, which reads one
+  corner at a time.
+* The router reported 0 faults, but its own checker (`drt::check_drc`) on the saved route finds 56 markers in the
+  west 45 um strip with signoff's GCell grid and 142 with the router's own 0.57 um grid (end-of-line keep-out,
+  end-of-line spacing, metal and corner spacing on M2 to M5). Signoff's routing check and the DRC deck pass, so they
+  are not counted there; the cause is not found yet.
+* The ECO stage repairs hold only by swapping data-path cells to the RVT twin of the same cell. It can't mend a miss
+  that the swaps on its worst path can't cover; the stage then says how many endpoints are left, and signoff judges.
+  Delay cells with an incremental route stopped twice on DRT-1231 at a pin that no change had touched.
+* The global-route stage reads the constraints before it frees the tied gate enables, so its "before repair" report
+  reads clk_d2 without paths; the final report of the stage, read after the enables are freed once more, has them.
+  Whether the setup repair of that stage saw clk_d2 is not checked (clk_d2 ends it at +17 ps).
+* `scripts/check_clock_pairs.py` read every clk_d2 pair as "no paths" and shift hold at -190 ps in `clean_4225436`,
+  because it read the constraints with the tied gate enables in place. Fixed in 5f4564c; on the same database it
+  passes (`runs/clock_pairs.rst`), but not yet inside a `make signoff`.
+* The four-state run of the final netlist could not start in `clean_4225436` (the clock script renames the net that
+  the bench watched); fixed in 0eb5d68 and passed by hand on the same netlist, with its failing case still failing.
+* The hand-off models carry the OCV as shifts of each arc (inputs, insertion) and as a ratio of each clock-to-output
+  table, taken at the one load the check uses (10 fF). An output has one clock-to-output table, the latest, so the
+  chip's hold check on the management outputs sees the latest delay.
 * Hold repair puts delay cells at the failing endpoint alone; a trim after the repair on the global routes shrinks or
   removes the cell in front of an endpoint whose setup went negative (`runs/clean_third.rst`).
 * The bench cannot reach both engines dropping frames of one channel in one cycle, which happens only across an
   engine move; a Yosys proof of the counter bank covers that merge (design review, row 20).
 * `make test` took 45 minutes on this machine with a 12-thread flow run beside it (its flow niced), against the
   requirements' aim of 20 minutes; placement is its longest part.
-* The mutant check catches 29 of 30 over all modules. The two survivors left, the clock root's step counter while it is
-  not moving and engine 0's busy held high, change no port in the bench's traces, and by reading of the RTL every
-  reader of them is gated off in those cycles. That is an argument, not a proof.
+* The mutant check passes (93.3% over all modules, 95.0% in control logic) with three survivors that no bench run
+  catches yet: the counter bank's overrun load with one overrun bit stuck at 0 (`mcp_mgmt_counters.sv` line 253),
+  the clock root's step counter while it is not moving, and engine 0's busy held high. The first is new with the
+  counter-bank change and needs a bench case; the other two change no port in the bench's traces.
 * Coverage leaves these functions unexercised: `mcp_delineator_record.sv` line 137, `mcp_delineator_segment.sv` line
   237, `mcp_deskew.sv` line 231, `mcp_deskew_write.sv` lines 102 and 137, and `mcp_mgmt_counters.sv` lines 70, 131, 146
   and 149 (`doc/coverage.rst`).
@@ -112,8 +149,9 @@ than as an open item, since nothing fails on it.
 The project needs, on the PATH: the `signoff` command (the project's sign-off: only its SIGNOFF PASS signs the block
 off), Verilator 5, Yosys 0.69 with read_slang, OpenROAD with OpenSTA, Icarus Verilog 13, KLayout (for the layout
 picture), Python 3.11, and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`. Detailed routing peaked
-at 47.8 GB at 12 threads in `clean_1eba415`, so `make signoff` needs a machine with more memory than that, or swap. `make model` also needs
-rumur (Debian package `rumur`) and a C compiler.
+at 20.2 GB at 12 threads in `clean_4225436` (with glibc held to four malloc arenas, which the route stage sets), so
+`make signoff` wants about 24 GB free or some swap. `make model` also needs rumur (Debian package `rumur`) and a C
+compiler.
 
 ## Use
 
@@ -122,11 +160,12 @@ rumur (Debian package `rumur`) and a C compiler.
 | `make test` | the landing test: `signoff --only lock,design,bench,mutants`, synthesis, floorplan, power grid and placement, `signoff --early` on the placed database, the floorplan and scan rules with their failing case, and code coverage. CI runs it as `make -j 4 --output-sync=target test FLOW_THREADS=7 THREADS=7 SIGNOFF_JOBS=4`, so that the function checks, coverage and the flow run side by side |
 | `make synth`, `make floorplan`, `make pdn`, `make place` | the front of the flow, each stage saving a database in `build/mcp/`; a stage is redone when the content of its inputs changes |
 | `make cts`, `make grt`, `make route`, `make finish`, `make views` | clock trees with timing repair, global routing with the repairs on its routes, detailed routing (`ROUTE_END_ITERATION=N` stops the router after iteration N), fill with GDS and the final netlist, and the hand-off views (LEF, Liberty at SS and FF each from its own session, netlist, SPEF, SDC) |
-| `make eco` | timing repair on the routed database with the parasitics of a signoff run, as a scripted stage |
+| `make eco` | the ECO stage on the routed database: hold misses under 4 ps are mended by swapping cells of their paths to the RVT twin of the same cell, so no wire changes; `make finish` and `make signoff` run it |
+| `make handoff` | copies the built LEF and the two timing models into `handoff/`, which signoff compares with the views that each run builds |
 | `make signoff` | every stage to the views, then `signoff run signoff/mcp.toml`, the project's own checks on the final netlist and database, their failing cases, and a summary (`build/signoff/summary.txt`); outside CI, it runs for hours |
 | `make coverage` | signoff's coverage check and a table by module |
 | `make checks`, `make checks-bad` | the project's own checks (four-state runs of the RTL and of a netlist, scan shift, clock tree, clock pairs, cell mix) and their failing cases |
-| `make picture`, `make picture-final` | the pictures of the placed database and of the final layout |
+| `make picture`, `make picture-final` | the pictures of the placed and of the final database (`doc/mcp_place.png`, `doc/mcp_final.png`) |
 | `make model`, `make model-bug` | the Murphi models of the engine context pipeline and the queue manager's pages, and their deliberate-bug variants (outside CI) |
 
 ## Layout of the repository
@@ -141,4 +180,5 @@ rumur (Debian package `rumur`) and a C compiler.
 | `scripts/` | the project's own checks |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | the specification (`plan.rst` with `budgets.rst`), the interface, the design review, model checking and integration notes |
-| `runs/` | the table of runs and a record of each run that decided something |
+| `runs/` | the table of runs, a record of each run that decided something, and `signoff.csv`, the figures that signoff's record check compares with |
+| `handoff/` | the committed abstract and timing models, generated by `make views` and `make handoff` |
