@@ -131,7 +131,8 @@ Signoff
 The one failure is ours: while the check ran we had listed the routing check as open, because the router's own
 checker finds markers on the saved route (next section), and the check does not count them, so it asked for the row
 to go. The row is removed. A release run on the same database (``signoff run --release -j 3``, started before the
-removal) gave the same routing result, and a routing-only run after the removal (``signoff run --only routing``) passed 6 of 6 items. The LVS
+removal, 1 h 45 min) passed 29 checks under the release bars, the record check among them (19 of 19 against the file
+that the main run had just written), and failed only on the same row, and a routing-only run after the removal (``signoff run --only routing``) passed 6 of 6 items. The LVS
 shorts and DRC markers of ``clean_97a5b5f`` came with its unfinished route and are gone with the converged one.
 
 The project's checks in the same ``make signoff``:

@@ -252,3 +252,12 @@ ps, for clk_1g / clk_d2 / clk_d4; before the clock tree the clocks are ideal. A 
      - \-
      - routing 6 of 6 items pass
      - \-
+   * - release_4225436 (``clean_4225436.rst``)
+     - the final database of clean_4225436, before the routing row was removed
+     - signoff --release
+     - +40.2 (func SS)
+     - 0
+     - +5.8 (FF)
+     - \-
+     - drc and lvs pass
+     - 29 checks pass; routing fails only on the stale pending row
