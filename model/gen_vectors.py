@@ -1586,6 +1586,72 @@ def run_overrun_realign():
     return scenario
 
 
+def run_overrun_every():
+    scenario = Scenario("overrun_every", 18)
+    scenario.start()
+    scenario.write(model.OTU_WRITE, 0xFF0F)
+    scenario.write(model.FLEXO_WRITE, 0xFFFF)
+    scenario.setup_done()
+    enable = scenario.write(model.CONTROL, 0x30, at=True)
+    scenario.wait_responses()
+
+    # Both framers beat every 8 cycles, FlexO 4 cycles after OTUCn. In stretch k the instances other than k % 8
+    # go silent until instance k % 8 fills its queue and loses one beat. From stretch 8 on an extra beat comes one
+    # cycle before that beat and both are lost. The pair is placed on the clk_d4 phase at which the two losses
+    # reach the counter bank in one clk_d4 cycle, as an increment of 2; one cycle later they would split into
+    # two increments of 1 and the totals would not change.
+    start = enable + 64
+    period = 8
+    stretch = 160
+    silence = 72
+    first = 32
+    count = first + 16 * stretch
+    times = [regular_times(start, period, count), regular_times(start + 4, period, count)]
+    lost_at = []
+    for k in range(16):
+        filling = k % 8
+        begin = first + stretch * k
+        for framer in (OTU, FLEXO):
+            for instance in range(8):
+                if instance != filling:
+                    for n in range(begin, begin + silence):
+                        times[framer][instance][n] = None
+        lost_at.append(times[OTU][filling][begin + model.DESKEW_DEPTH])
+    scenario.beats = framer_beats(OTU, times[OTU], multiframe=8) + framer_beats(FLEXO, times[FLEXO])
+    regular = {(b.framer, b.instance, b.cycle): b for b in scenario.beats}
+    for k in range(8, 16):
+        begin = first + stretch * k
+        for framer in (OTU, FLEXO):
+            lost = times[framer][k % 8][begin + model.DESKEW_DEPTH]
+            extra = Beat(lost - 1, framer, k % 8, 0, 0)
+            extra.row = 10 ** 6 + k
+            scenario.beats.append(extra)
+            scenario.violations.append(regular[(framer, k % 8, lost)])
+
+    # every counter reads 1 between the single losses and the double ones
+    full = (1 << 64) - 1
+    middle = lost_at[7] + (lost_at[8] - lost_at[7]) // 2
+    scenario.wait(middle)
+    for framer in (OTU, FLEXO):
+        for instance in range(8):
+            scenario.read(model.OVERRUN_BASE + 8 * framer + instance, value=1, mask=full)
+    scenario.wait_responses()
+    if scenario.now >= lost_at[8] - 200:
+        raise ValueError("overrun_every: middle reads end at %d, too near the next loss" % scenario.now)
+
+    scenario.wait(max(b.cycle for b in scenario.beats))
+    scenario.quiesce()
+    early = model.DataPath()
+    early.run(sorted([b for b in scenario.beats if b.cycle < middle], key=lambda b: b.cycle), scenario.writes, [])
+    scenario.run_model()
+    path = scenario.path
+    if early.overruns != [[1] * 8, [1] * 8] or path.overruns != [[3] * 8, [3] * 8] or path.align_loss != [0, 0]:
+        raise ValueError("overrun_every: overruns %r then %r, alignment losses %r" % (
+            early.overruns, path.overruns, path.align_loss))
+    scenario.final_reads()
+    return scenario
+
+
 RUNS = {
     "workload": run_workload,
     "latency": run_latency,
@@ -1603,6 +1669,7 @@ RUNS = {
     "count_engines": run_count_engines,
     "count_edges": run_count_edges,
     "overrun_realign": run_overrun_realign,
+    "overrun_every": run_overrun_every,
 }
 
 

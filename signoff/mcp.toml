@@ -60,7 +60,7 @@ model = ["rtl/macros/fakeram7_256x32.sv"]
 top = "mcp_tb"
 files = ["tb/mcp_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=count_bursts", "+test=count_engines", "+test=count_edges", "+test=overrun_realign"]
+plusargs = ["+test=count_bursts", "+test=count_engines", "+test=count_edges", "+test=overrun_realign", "+test=overrun_every"]
 
 # SCAN
 [[inserted]]

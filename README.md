@@ -131,10 +131,13 @@ passed. The first two are fixed and pass on the same database by hand; the row i
   engine move; a Yosys proof of the counter bank covers that merge (design review, row 20).
 * `make test` took 45 minutes on this machine with a 12-thread flow run beside it (its flow niced), against the
   requirements' aim of 20 minutes; placement is its longest part.
-* The mutant check passes (93.3% over all modules, 95.0% in control logic) with three survivors that no bench run
-  catches yet: the counter bank's overrun load with one overrun bit stuck at 0 (`mcp_mgmt_counters.sv` line 253),
-  the clock root's step counter while it is not moving, and engine 0's busy held high. The first is new with the
-  counter-bank change and needs a bench case; the other two change no port in the bench's traces.
+* The mutant check passed in `clean_4225436` at 93.3% over all modules and 95.0% in control logic, with three
+  survivors. The first, the counter bank's overrun load with one event bit stuck at 0 (`mcp_mgmt_counters.sv` line
+  253), is caught since by a new bench run, `overrun_every`, which makes each of the 16 overrun counters count single
+  and double losses (`signoff --only lock,design,bench,mutants` on the RTL: 29 of 30 caught). That run is an extra
+  run, so a release, which counts only the design's own twelve runs, still counts the survivor. The other two, the
+  clock root's step counter while it is not moving and engine 0's busy held high, change no port in the bench's
+  traces.
 * Coverage leaves these functions unexercised: `mcp_delineator_record.sv` line 137, `mcp_delineator_segment.sv` line
   237, `mcp_deskew.sv` line 231, `mcp_deskew_write.sv` lines 102 and 137, and `mcp_mgmt_counters.sv` lines 70, 131, 146
   and 149 (`doc/coverage.rst`).
