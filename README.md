@@ -129,8 +129,8 @@ passed. The first two are fixed and pass on the same database by hand; the row i
   removes the cell in front of an endpoint whose setup went negative (`runs/clean_third.rst`).
 * The bench cannot reach both engines dropping frames of one channel in one cycle, which happens only across an
   engine move; a Yosys proof of the counter bank covers that merge (design review, row 20).
-* `make test` took 45 minutes on this machine with a 12-thread flow run beside it (its flow niced), against the
-  requirements' aim of 20 minutes; placement is its longest part.
+* `make test` took 41 minutes from a fresh clone with an empty HOME and build folder (`.ci/run`, with a release run
+  of 3 threads beside it), against the requirements' aim of 20 minutes; placement is its longest part.
 * The mutant check passed in `clean_4225436` at 93.3% over all modules and 95.0% in control logic, with three
   survivors. The first, the counter bank's overrun load with one event bit stuck at 0 (`mcp_mgmt_counters.sv` line
   253), is caught since by a new bench run, `overrun_every`, which makes each of the 16 overrun counters count single
