@@ -3,13 +3,14 @@ VIEWS := $(BUILD)/views
 MODELS := $(BUILD)/models
 MODEL_SCRIPTS := scripts/views_liberty_sta.tcl scripts/views_liberty_derate.py scripts/check_views_liberty.py
 
-.PHONY: cts grt route finish views eco
+.PHONY: cts grt route skew finish views eco
 
 cts: $(BUILD)/5_cts.odb
 grt: $(BUILD)/6_grt.odb
 route: $(BUILD)/6_route.odb
 finish: $(BUILD)/final.gds
 views: $(VIEWS)/mcp.lef $(VIEWS)/mcp_SS.lib $(VIEWS)/mcp_FF.lib $(BUILD)/reports/floorplan_final.json
+skew: $(BUILD)/6_skew.odb
 eco: $(BUILD)/6_eco.odb
 
 # CONTENT STAMPS
@@ -32,9 +33,13 @@ $(STAMPS)/views.sha256: $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/final.v $
 		$(MODEL_SCRIPTS) $(FLOW_SETUP) FORCE
 	$(stage_stamp)
 
-# The ECO repairs the last hold misses on the routed database (flow/mcp/eco.tcl), with the
-# parasitics that the route stage extracted.
-$(STAMPS)/eco.sha256: $(BUILD)/6_route.odb $(BUILD)/6_route.spef $(FUNC_SDC) flow/mcp/eco.tcl $(FLOW_SETUP) FORCE
+# The skew stage balances the clock trees on the routed database by threshold voltage
+# (flow/mcp/skew.tcl), and the ECO then repairs the last hold misses (flow/mcp/eco.tcl). Neither
+# changes a wire, so both read the parasitics that the route stage extracted.
+$(STAMPS)/skew.sha256: $(BUILD)/6_route.odb $(BUILD)/6_route.spef $(FUNC_SDC) flow/mcp/skew.tcl $(FLOW_SETUP) FORCE
+	$(stage_stamp)
+
+$(STAMPS)/eco.sha256: $(BUILD)/6_skew.odb $(BUILD)/6_route.spef $(FUNC_SDC) flow/mcp/eco.tcl $(FLOW_SETUP) FORCE
 	$(stage_stamp)
 
 # STAGES
@@ -55,6 +60,9 @@ $(BUILD)/6_route.odb $(BUILD)/6_route.spef &: $(STAMPS)/route.sha256
 
 $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/final.v &: $(STAMPS)/finish.sha256
 	$(call run_stage,flow/mcp/finish.tcl,final)
+
+$(BUILD)/6_skew.odb: $(STAMPS)/skew.sha256
+	$(call run_stage,flow/mcp/skew.tcl,6_skew)
 
 $(BUILD)/6_eco.odb: $(STAMPS)/eco.sha256
 	$(call run_stage,flow/mcp/eco.tcl,6_eco)

@@ -156,6 +156,7 @@ proc iterm_location {iterm} {
 # CLOCK ARRIVALS
 # Rise arrivals of the clock at each sink in one scene, as {pin clock early late} in ps. A
 # path's tag names its scene, so one session with both corners can still report the slow one.
+# A session with one corner loaded names its only scene "default", and its paths are taken too.
 proc clock_sink_arrivals {scene} {
     set pins [concat [all_registers -clock_pins] [macro_clock_sta_pins]]
     set seen [dict create]
@@ -175,7 +176,7 @@ proc clock_sink_arrivals {scene} {
                 set iterator [$vertex path_iterator rise $min_max]
                 while {[$iterator has_next]} {
                     set path [$iterator next]
-                    if {![regexp {^\S+ (\S+) \S+ (\S+) } [$path tag] -> tag_scene tag_clock] || $tag_scene ne $scene} {
+                    if {![regexp {^\S+ (\S+) \S+ (\S+) } [$path tag] -> tag_scene tag_clock] || ($tag_scene ne $scene && $tag_scene ne "default")} {
                         continue
                     }
                     set arrival [expr {[$path arrival] * 1e12}]
@@ -925,7 +926,7 @@ proc pin_arrivals {pin scene} {
             set iterator [$vertex path_iterator rise $min_max]
             while {[$iterator has_next]} {
                 set path [$iterator next]
-                if {![regexp {^\S+ (\S+) } [$path tag] -> tag_scene] || $tag_scene ne $scene} {
+                if {![regexp {^\S+ (\S+) } [$path tag] -> tag_scene] || ($tag_scene ne $scene && $tag_scene ne "default")} {
                     continue
                 }
                 set arrival [expr {[$path arrival] * 1e12}]
@@ -1027,3 +1028,164 @@ proc report_clock_taps {stage scene} {
     puts "tap and gate report: $build/reports/${stage}_taps.rpt"
 }
 
+# BALANCE BY THRESHOLD VOLTAGE
+# The SLVT, LVT and RVT flavours of a cell share one layout, so a clock cell moved to a slower
+# flavour changes no placement and no route. An early branch is slowed this way, from the tree
+# heads down, until its earliest sink reaches the floor, as long as its latest sink stays under
+# the cap of its clock. It serves on a routed database as well as on placement estimates.
+# clock_flavour_order (backend_setup.tcl) lists the flavours from the fastest.
+
+# Clock cells under the tree heads, top first: {inst depth clock_head}
+proc clock_tree_cells {} {
+    set cells {}
+    foreach head [clock_tree_heads] {
+        set current [list $head]
+        set depth 0
+        while {[llength $current] > 0} {
+            set next {}
+            foreach inst $current {
+                foreach iterm [net_input_loads [[$inst getFirstOutput] getNet]] {
+                    set load [$iterm getInst]
+                    if {[regexp {^(BUF|ICG)} [[$load getMaster] getName]]} {
+                        lappend next $load
+                        lappend cells [list $load [expr {$depth + 1}] [$head getName]]
+                    }
+                }
+            }
+            set current $next
+            incr depth
+        }
+    }
+    return $cells
+}
+
+# Sink pins (register and macro clock pins) below every clock cell
+proc clock_sinks_under {cells} {
+    set below [dict create]
+    foreach entry [lsort -integer -decreasing -index 1 $cells] {
+        set inst [lindex $entry 0]
+        set pins {}
+        foreach iterm [net_input_loads [[$inst getFirstOutput] getNet]] {
+            set load [$iterm getInst]
+            if {[dict exists $below [$load getName]]} {
+                lappend pins {*}[dict get $below [$load getName]]
+            } elseif {![regexp {^(BUF|ICG)} [[$load getMaster] getName]]} {
+                lappend pins [get_pins [iterm_full_name $iterm]]
+            }
+        }
+        dict set below [$inst getName] $pins
+    }
+    return $below
+}
+
+proc sink_window {pins} {
+    set early ""
+    set late ""
+    foreach pin $pins {
+        set min [get_property $pin arrival_min_rise]
+        set max [get_property $pin arrival_max_rise]
+        if {$min eq "" || $max eq ""} {
+            continue
+        }
+        set early [expr {$early eq "" ? $min : min($early, $min)}]
+        set late [expr {$late eq "" ? $max : max($late, $max)}]
+    }
+    return [list $early $late]
+}
+
+proc flavour_master {master flavour} {
+    if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> stem]} {
+        return ""
+    }
+    set found [[ord::get_db] findMaster $stem$flavour]
+    return [expr {$found eq "NULL" ? "" : "$stem$flavour"}]
+}
+
+# floor: ps that every sink's early arrival should reach. caps: dict from head instance name to
+# the latest arrival allowed under that head. estimate: 1 where parasitics come from placement.
+proc balance_clock_flavours {floor caps estimate} {
+    global clock_flavour_order
+    set cells [clock_tree_cells]
+    set below [clock_sinks_under $cells]
+    set slowed 0
+    set steps 0
+    set ::clock_flavour_swaps {}
+    foreach entry $cells {
+        lassign $entry inst depth head
+        set pins [dict get $below [$inst getName]]
+        if {[llength $pins] == 0} {
+            continue
+        }
+        lassign [sink_window $pins] early late
+        if {$early eq "" || $early >= $floor} {
+            continue
+        }
+        set cap [dict get $caps $head]
+        set original [[$inst getMaster] getName]
+        if {![regexp {_(SL|L|R)$} $original -> flavour]} {
+            continue
+        }
+        set kept $original
+        foreach slower [lrange $clock_flavour_order [expr {[lsearch $clock_flavour_order $flavour] + 1}] end] {
+            set candidate [flavour_master $original $slower]
+            if {$candidate eq ""} {
+                break
+            }
+            swap_flavour $inst $candidate $estimate
+            lassign [sink_window $pins] early late
+            if {$late > $cap} {
+                swap_flavour $inst $kept $estimate
+                break
+            }
+            set kept $candidate
+            incr steps
+            if {$early >= $floor} {
+                break
+            }
+        }
+        if {$kept ne $original} {
+            incr slowed
+            lassign [sink_window $pins] early late
+            lappend ::clock_flavour_swaps [format "%-60s %-24s %-24s %6d %8.1f %8.1f" [$inst getName] $original $kept \
+                [llength $pins] $early $late]
+        }
+    }
+    puts "flavour balance: floor [format %.1f $floor] ps, [llength $cells] clock cells, $slowed slowed in $steps steps"
+    return $slowed
+}
+
+proc swap_flavour {inst master estimate} {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    if {$estimate} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ([$iterm isInputSignal] || [$iterm isOutputSignal])} {
+                est::estimate_parasitic_net [get_nets [$net getName]]
+            }
+        }
+    }
+}
+
+# Floor and caps from the sinks as they stand: the latest sink of all bounds every tree, the
+# insertion limits bound each tree, and the floor lies the skew target below the latest sink.
+proc clock_flavour_limits {limits skew_target} {
+    set all_late 0
+    set caps [dict create]
+    set cells [clock_tree_cells]
+    set below [clock_sinks_under $cells]
+    foreach head [clock_tree_heads] {
+        set pins {}
+        foreach entry $cells {
+            if {[lindex $entry 2] eq [$head getName] && [lindex $entry 1] == 1} {
+                lappend pins {*}[dict get $below [[lindex $entry 0] getName]]
+            }
+        }
+        lassign [sink_window $pins] early late
+        set all_late [expr {max($all_late, $late)}]
+        dict set caps [$head getName] [dict get $limits [$head getName]]
+    }
+    dict for {name cap} $caps {
+        dict set caps $name [expr {min($cap, $all_late)}]
+    }
+    return [list [expr {$all_late - $skew_target}] $caps]
+}

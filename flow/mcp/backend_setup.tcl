@@ -19,6 +19,16 @@ set gate_max_buffers 3               ;# leaf buffers a gate
 set leaf_fanout 12                   ;# sinks a leaf buffer
 set leaf_buffer BUFx8_ASAP7_75t_SL
 set macro_leaf_buffer BUFx12f_ASAP7_75t_SL
+# SKEW ON THE ROUTED DATABASE (flow/mcp/skew.tcl)
+set clock_flavour_order {SL L R}     ;# flavours of one layout, the fastest first
+set skew_target 77                   ;# ps over the three clocks at SS with OCV, limit 80
+# Latest sink allowed under each tree head, in ps at SS with OCV. The limits are 350 ps for
+# clk_1g and 420 ps for the divided clocks.
+set skew_insertion_caps {
+    u_clock_root.u_buffer_1g.u_cell 348.5
+    u_clock_root.u_gate_d2.u_cell   415
+    u_clock_root.u_gate_d4.u_cell   415
+}
 set tie_high_cell TIEHIx1_ASAP7_75t_SL
 set tie_low_cell TIELOx1_ASAP7_75t_SL
 set hold_margin 10                   ;# ps, at both corners

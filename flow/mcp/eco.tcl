@@ -3,7 +3,8 @@ source [file join [file dirname [info script]] backend_setup.tcl]
 # ROUTED TIMING
 # The route stage's extraction uses the rule file and corner setting that signoff uses, so
 # the ECO reads its SPEF rather than extracting again (extraction drops the router's patches).
-read_stage 6_route {SS FF}
+# The skew stage before it changed flavours only, and no wire.
+read_stage 6_skew {SS FF}
 set block [ord::get_db_block]
 free_tied_gate_enables
 set ::clock_tree_built 1
