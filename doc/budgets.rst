@@ -353,6 +353,28 @@ rest the drivers' loads and wires. From a gate's output to its latest sink takes
   check) does not show this, so the flow's skew figure is too high by up to about 35 ps where the earliest sink is a
   divided one.
 
+Balance on the routed database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The structure leaves the heavy branches late (the counter bank's clk_d4 taps: six tap drivers, ten gates a driver,
+three leaves a gate) and the light ones early (a clk_d2 tap with three sinks), and its cells on the heavy branches are
+already the strongest SLVT ones. So the skew is closed from below, on the routed database, by a stage of its own
+(flow/mcp/skew.tcl, between the route and the ECO). Each clock buffer and gate, from the tree heads down, takes the
+slowest of its SLVT, LVT and RVT flavours that keeps every sink below it under its clock's cap, and stops once its
+earliest sink reaches the floor. The flavours share one layout, so no cell moves and no wire changes, and the stage
+reads the route stage's SPEF, which gives the same figures as sign-off's parasitics.
+
+* Floor: the latest sink of all less 77 ps, 3 ps inside the limit.
+* Caps: 348.5 ps on clk_1g (limit 350) and 415 ps on the divided clocks (limit 420), or the latest sink of all if
+  lower.
+* One corner (SS) is loaded, for the reason in the bullet above.
+
+On the route of ``clean_4225436`` the stage moved 320 of 2,700 clock cells and took the skew from 113.5 to 78.0 ps at
+SS and from 76.2 to 64.2 ps at FF, with insertion at 348.4, 369.5 and 369.8 ps (run ``skew_flavours``). The skew is
+then bound by clk_1g: its earliest sinks can't rise further without its latest passing the cap. A balance at the
+clock-tree stage, before repair and routing, read 70 to 76 ps there (same run) and is the next step if that margin
+runs out.
+
 Trunk and power grid
 ~~~~~~~~~~~~~~~~~~~~
 

@@ -39,7 +39,8 @@ $(STAMPS)/views.sha256: $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/final.v $
 $(STAMPS)/skew.sha256: $(BUILD)/6_route.odb $(BUILD)/6_route.spef $(FUNC_SDC) flow/mcp/skew.tcl $(FLOW_SETUP) FORCE
 	$(stage_stamp)
 
-$(STAMPS)/eco.sha256: $(BUILD)/6_skew.odb $(BUILD)/6_route.spef $(FUNC_SDC) flow/mcp/eco.tcl $(FLOW_SETUP) FORCE
+$(STAMPS)/eco.sha256: $(BUILD)/6_skew.odb $(BUILD)/6_route.spef $(FUNC_SDC) $(SHIFT_SDC) flow/mcp/eco.tcl \
+		flow/mcp/eco_shift.tcl $(FLOW_SETUP) FORCE
 	$(stage_stamp)
 
 # STAGES

@@ -1,19 +1,37 @@
 source [file join [file dirname [info script]] backend_setup.tcl]
 
+# MODES
+# The ECO mends hold in each mode in a session of its own. This script's session takes the
+# functional mode on the skew stage's database and saves 6_eco_func; it then starts a session
+# of flow/mcp/eco_shift.tcl, which takes scan shift mode on that database and saves 6_eco.
+# Shift mode needs its own pass because its port budgets count from the mean arrival over all
+# three trees: the skew stage delays the clocks of the early branches, among them those of
+# the chains' first flops, whose scan inputs come from the scan_in ports. On the route of
+# clean_4225436 one such endpoint then missed hold in shift mode by 9.5 ps at SS (run
+# skew_flavours).
+if {![info exists eco_mode]} {
+    set eco_mode func
+}
+set shift_sdc [env_or SHIFT_SDC constraints/mcp_shift.sdc]
+set eco_input [dict get {func 6_skew shift 6_eco_func} $eco_mode]
+set eco_output [dict get {func 6_eco_func shift 6_eco} $eco_mode]
+set eco_reports [dict get {func 6_eco shift 6_eco_shift} $eco_mode]
+set eco_sdc [expr {$eco_mode eq "func" ? $func_sdc : $shift_sdc}]
+
 # ROUTED TIMING
 # The route stage's extraction uses the rule file and corner setting that signoff uses, so
 # the ECO reads its SPEF rather than extracting again (extraction drops the router's patches).
 # The skew stage before it changed flavours only, and no wire.
-read_stage 6_skew {SS FF}
+read_stage $eco_input {SS FF}
 set block [ord::get_db_block]
 free_tied_gate_enables
 set ::clock_tree_built 1
-read_sdc $func_sdc
+read_sdc $eco_sdc
 set_parasitics_estimate
 read_spef -corner SS $build/6_route.spef
 read_spef -corner FF $build/6_route.spef
-report_stage_timing 6_eco_before
-report_hold_by_clock 6_eco_before
+report_stage_timing ${eco_reports}_before
+report_hold_by_clock ${eco_reports}_before
 
 # HOLD REPAIR BY THRESHOLD VOLTAGE
 # The last hold misses are mended by swapping cells of their data paths to the RVT flavour of
@@ -34,6 +52,36 @@ proc slower_master {inst} {
         return ""
     }
     return $slower
+}
+
+# In shift mode a cell is mended only where its output reaches scan inputs alone, directly or
+# through buffers and delay cells that do the same, so that no functional path gets slower.
+proc scan_only_cell {inst} {
+    set name [$inst getName]
+    if {[info exists ::scan_only($name)]} {
+        return $::scan_only($name)
+    }
+    set ::scan_only($name) 0
+    set net [[$inst getFirstOutput] getNet]
+    set loads [net_input_loads $net]
+    set only [expr {[llength $loads] > 0}]
+    foreach iterm $loads {
+        set load [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SI" && [string match SDF* [[$load getMaster] getName]]} {
+            continue
+        }
+        if {![regexp {^(BUF|HB)} [[$load getMaster] getName]] || ![scan_only_cell $load]} {
+            set only 0
+            break
+        }
+    }
+    set ::scan_only($name) $only
+    return $only
+}
+
+proc eco_may_change {inst} {
+    global eco_mode
+    return [expr {$eco_mode eq "func" || [scan_only_cell $inst]}]
 }
 
 proc pin_slack {pin kind} {
@@ -72,7 +120,7 @@ dict for {name slack} $slacks {
         }
         lassign $entry inst output
         set slower [slower_master $inst]
-        if {$slower eq ""} {
+        if {$slower eq "" || ![eco_may_change $inst]} {
             continue
         }
         set master [[$inst getMaster] getName]
@@ -91,7 +139,12 @@ dict for {name slack} $slacks {
 puts "cells swapped to the slower flavour: $swaps"
 set left [hold_endpoints 0]
 puts "hold endpoints still under 0 ps: [dict size $left]"
-report_stage_timing 6_eco
-report_hold_by_clock 6_eco
+report_stage_timing $eco_reports
+report_hold_by_clock $eco_reports
 restore_gate_enables
-save_stage 6_eco
+save_stage $eco_output
+
+if {$eco_mode eq "func"} {
+    exec [info nameofexecutable] -no_init -no_splash -exit [file join [file dirname [info script]] eco_shift.tcl] \
+        >@ stdout 2>@ stderr
+}
