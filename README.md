@@ -166,7 +166,8 @@ compiler.
 | `make test` | the landing test: `signoff --only lock,design,bench,mutants`, synthesis, floorplan, power grid and placement, `signoff --early` on the placed database, the floorplan and scan rules with their failing case, and code coverage. CI runs it as `make -j 4 --output-sync=target test FLOW_THREADS=7 THREADS=7 SIGNOFF_JOBS=4`, so that the function checks, coverage and the flow run side by side |
 | `make synth`, `make floorplan`, `make pdn`, `make place` | the front of the flow, each stage saving a database in `build/mcp/`; a stage is redone when the content of its inputs changes |
 | `make cts`, `make grt`, `make route`, `make finish`, `make views` | clock trees with timing repair, global routing with the repairs on its routes, detailed routing (`ROUTE_END_ITERATION=N` stops the router after iteration N), fill with GDS and the final netlist, and the hand-off views (LEF, Liberty at SS and FF each from its own session, netlist, SPEF, SDC) |
-| `make eco` | the ECO stage on the routed database: hold misses under 4 ps are mended by swapping cells of their paths to the RVT twin of the same cell, so no wire changes; `make finish` and `make signoff` run it |
+| `make skew` | the skew stage on the routed database: clock buffers and gates of the early branches move to a slower flavour of the same layout (SLVT, LVT, RVT) until the three trees meet the skew target, with each tree's latest sink held under its cap; no cell moves and no wire changes (budgets, section Balance on the routed database) |
+| `make eco` | the ECO stage after the skew stage, one session a mode (functional, then scan shift): hold misses under 4 ps are mended by swapping cells of their paths to the RVT twin of the same cell, so no wire changes; in shift mode only cells that feed scan inputs alone; `make finish` and `make signoff` run it |
 | `make handoff` | copies the built LEF and the two timing models into `handoff/`, which signoff compares with the views that each run builds |
 | `make signoff` | every stage to the views, then `signoff run signoff/mcp.toml`, the project's own checks on the final netlist and database, their failing cases, and a summary (`build/signoff/summary.txt`); outside CI, it runs for hours |
 | `make coverage` | signoff's coverage check and a table by module |
