@@ -1108,6 +1108,7 @@ proc balance_clock_flavours {floor caps estimate} {
     set cells [clock_tree_cells]
     set below [clock_sinks_under $cells]
     set slowed 0
+    set sped 0
     set steps 0
     set ::clock_flavour_swaps {}
     foreach entry $cells {
@@ -1117,12 +1118,39 @@ proc balance_clock_flavours {floor caps estimate} {
             continue
         }
         lassign [sink_window $pins] early late
-        if {$early eq "" || $early >= $floor} {
+        if {$early eq ""} {
             continue
         }
         set cap [dict get $caps $head]
         set original [[$inst getMaster] getName]
         if {![regexp {_(SL|L|R)$} $original -> flavour]} {
+            continue
+        }
+        # A cell slowed earlier (at the clock-tree stage) whose branch now ends over the cap goes
+        # back towards the fastest flavour.
+        if {$late > $cap} {
+            set kept $original
+            foreach faster [lreverse [lrange $clock_flavour_order 0 [expr {[lsearch $clock_flavour_order $flavour] - 1}]]] {
+                set candidate [flavour_master $original $faster]
+                if {$candidate eq ""} {
+                    break
+                }
+                swap_flavour $inst $candidate $estimate
+                set kept $candidate
+                incr steps
+                lassign [sink_window $pins] early late
+                if {$late <= $cap} {
+                    break
+                }
+            }
+            if {$kept ne $original} {
+                incr sped
+                lappend ::clock_flavour_swaps [format "%-60s %-24s %-24s %6d %8.1f %8.1f" [$inst getName] $original $kept \
+                    [llength $pins] $early $late]
+            }
+            continue
+        }
+        if {$early >= $floor} {
             continue
         }
         set kept $original
@@ -1150,7 +1178,8 @@ proc balance_clock_flavours {floor caps estimate} {
                 [llength $pins] $early $late]
         }
     }
-    puts "flavour balance: floor [format %.1f $floor] ps, [llength $cells] clock cells, $slowed slowed in $steps steps"
+    puts "flavour balance: floor [format %.1f $floor] ps, [llength $cells] clock cells, $slowed slowed and $sped sped up\
+          in $steps steps"
     return $slowed
 }
 
