@@ -261,3 +261,30 @@ ps, for clk_1g / clk_d2 / clk_d4; before the clock tree the clocks are ideal. A 
      - \-
      - drc and lvs pass
      - 29 checks pass; routing fails only on the stale pending row
+   * - skew_flavours (``skew_flavours.rst``)
+     - d44783c, bdfde1e (scratch, on the databases of clean_4225436)
+     - skew stage, ECO, finish; sign-off checks slack, lvs, drc, electrical
+     - +40.2 (func SS)
+     - 0
+     - +2.1 (shift SS)
+     - \-
+     - drc and lvs pass
+     - skew 113.5 to 78.0 ps at SS on the route of clean_4225436
+   * - clean_d44783c (``clean_d44783c.rst``)
+     - d44783c, with bdfde1e from the ECO on
+     - signoff (make signoff from an empty build folder)
+     - +166 / +15 / +100 at global route; +47.9 (signoff)
+     - 0
+     - +4.1 (signoff)
+     - none
+     - drc and lvs pass
+     - SIGNOFF PASS, 29 checks; own checks pass but clock_tree (skew 94.1 ps at SS)
+   * - cts_flavours (``skew_flavours.rst``, last section)
+     - scratch on bdfde1e
+     - route and skew stage
+     - +169 / +10 / +131 at global route
+     - 0
+     - \-
+     - none
+     - 0 router faults
+     - skew 70.3 at the tree, 78.9 at global route, 90.1 after the skew stage

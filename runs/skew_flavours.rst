@@ -165,3 +165,47 @@ sign-off session had not ended when this was written.
 
 Not run here: the other sign-off checks on this scratch database, and the stages up to the route, which
 ``make signoff`` repeats from an empty folder (run ``clean_d44783c``).
+
+Balance at the clock-tree stage, routed (scratch)
+-------------------------------------------------
+
+After ``clean_d44783c`` missed, the clock-tree stage was run again in a scratch folder on the placed database of
+``clean_4225436`` with ``gate_max_buffers`` 2, ``tap_group`` 8 and the flavour balance in a session of SS alone (caps
+340 and 410 ps, target 70 ps), then timing repair, global routing (3 threads) and detailed routing (4 threads), and
+the skew stage. Nothing of it is in the flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - clk_1g (ps)
+     - clk_d2 (ps)
+     - clk_d4 (ps)
+     - skew (ps)
+   * - clock-tree stage, after the balance
+     - 283.9-339.9
+     - 285.1-352.9
+     - 284.5-354.2
+     - 70.3
+   * - global route (SS alone)
+     - 288.6-352.7
+     - 290.8-366.5
+     - 288.3-367.2
+     - 78.9
+   * - route SPEF, before the skew stage
+     - 283.1-352.2
+     - 284.7-362.1
+     - 287.8-380.8
+     - 97.7
+   * - after the skew stage (207 slowed, 3 sped up)
+     - 290.5-348.9
+     - 303.9-378.2
+     - 303.9-380.5
+     - 90.1
+
+5,252 hold cells after the tree (5,148 in the flow), 162 on the global routes; setup at global route +169 / +10 /
++131 ps; the router reached 0 faults in seven iterations. The counter bank's clk_d4 taps gained 13.6 ps from the
+global routes to the routed SPEF here, 3 ps in ``clean_4225436`` and about 4 ps in ``clean_d44783c`` (after 15 ps
+more at global route). That late end, which no flavour can speed up, is what the skew stage can't meet: the next
+step is structural, to give the counter bank's taps shorter nets (more taps or own legs over the bank, and tap
+drivers with fewer, closer gates), so that their latest sink stays some 15 ps under the others whatever the route.
