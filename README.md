@@ -16,46 +16,47 @@ from the root at the south edge to their 16 taps (clk_1g yellow, clk_d2 magenta,
 
 ## Status
 
-The design is **not signed off**. Run `clean_4225436` is `make signoff` from an empty build folder in a fresh clone
-(commit 4225436, continued from its routed database at commit 5275c75 once the ECO stage was in; the record says
-how). Its signoff run passed 28 checks, among them DRC, LVS, routing's own items, equivalence, the register
-comparison, IR drop, power, the bench on the final netlist, and setup and hold in both modes at SS, TT and FF with
-signoff's parasitics. It printed SIGNOFF FAIL for one reason only: the routing check passed every item but found
-nothing under a pending row that we had added for markers that the router's own checker shows on the route, and
-which signoff's routing check does not count. The row is removed now. A release run on the same database, started
-before the removal, shows the same routing result, and a routing-only run after the removal passed all 6 items (`runs/clean_4225436.rst`). Of the project's own
-checks in that run, scan shift, four-state on the RTL, cell mix and both view checks passed; the four-state run of
-the final netlist and the clock-pair script failed on faults of the scripts themselves (a renamed clock net, tied
-gate enables), which are fixed and pass by hand on the same database; and the clock-tree check failed on the skew.
+The design is **not signed off**: one target, the clock skew over the three clocks, is missed. Run `clean_d44783c`
+is `make signoff` from an empty build folder in a fresh clone (`runs/clean_d44783c.rst` says how it was started and
+which commits were pulled in before their stages ran). Its signoff run printed **SIGNOFF PASS** (29 checks passed,
+among them DRC, LVS, routing, equivalence, the register comparison, IR drop, power, the bench and gatesim on the final
+netlist, setup and hold in both modes at SS, TT and FF with signoff's parasitics, and the rebuilt views). Every
+project check passed except the clock-tree check, which stays open on the pending list: skew 94.1 ps at SS against
+80 ps (76.6 ps at FF), insertion inside its limits.
 
-What keeps the block from sign-off is the clock skew. The insertion delays are inside their limits, but the skew
-over the three clocks is 113.5 ps at SS against 80 ps (76.2 ps at FF). Three approaches have missed it (the tree
-builder with balance padding, the matched trunks of the scripted distribution, and sizing under the taps with the
-clock cells held, 87.4 ps at global route), so it stays on the pending list with its cause: the latest sinks are the
-counter bank's clk_d4 taps, whose load sizing cannot speed up (`runs/cts_sizing_held.rst`).
+This session added a skew stage on the routed database (`flow/mcp/skew.tcl`): the clock cells of the early branches
+take slower flavours of the same layout (SLVT, LVT, RVT), so no cell moves and no wire changes. On the route of
+`clean_4225436` it took the skew from 113.5 to 78.0 ps at SS, and signoff's slack, DRC, LVS and electrical checks
+passed on that scratch database (`runs/skew_flavours.rst`). On the route of `clean_d44783c` it took 136.0 to
+94.1 ps: that route ended the counter bank's clk_d4 taps at 384.9 ps, 15 ps later than the earlier route, and the
+stage can only slow branches, while clk_1g's earliest sink can't rise further under its 350 ps cap. The flow also
+turned out not to repeat a route at a fixed thread count (two placed cells differed, and the routes followed). A
+balance at the clock-tree stage, tried on a scratch route, reached 70.3 ps at the tree but 90.1 ps after routing, for
+the same reason. What is left is structural: shorter nets under the counter bank's taps, so that their latest sink
+stays well under the others whatever the route (four approaches so far: `runs/cts_trunks.rst`,
+`runs/cts_sizing_held.rst`, `runs/skew_flavours.rst`, `runs/clean_d44783c.rst`).
 
 The RTL is frozen at commit fb9eacf. The one later RTL change, the counter bank of 12a0627, has its reason in
 `runs/bank_demand.rst` and the design review's row 20.
 
-Every figure below is from run `clean_4225436` (commit 4225436 with the ECO stage of dd2b86f) unless the row says
-otherwise.
+Every figure below is from run `clean_d44783c` unless the row says otherwise.
 
 | target (the specification's) | measured | source |
 |---|---|---|
 | egress throughput, workload, ENGINES = 2: at least 0.9 words a clk_d4 cycle | 0.9615 | signoff bench check |
 | closing latency, no contention: at most 16 clk_d4 cycles | 13.25 (worst frame) | same |
 | divider phases after div_sync equal to the reference model | `divsync` passes on the RTL (bench check) and on the final netlist (gatesim check, 24 of 24 items) | signoff |
-| mutants: 26 of 30 over all modules, 14 of 20 in control logic | 93.3% over all modules, 95.0% in control logic | signoff mutants check |
+| mutants: 26 of 30 over all modules, 14 of 20 in control logic | 96.7% over all modules, 95.0% in control logic (with the extra run `overrun_every`) | signoff mutants check |
 | coverage: 90% of lines and branches | lines 99.5%, branches 98.6% (one stated exclusion) | signoff coverage check |
-| cells: about 50,000 (an estimate) | 104,564 after synthesis, 110,131 placed cells in the final database | signoff size and layout figures |
+| cells: about 50,000 (an estimate) | 104,564 after synthesis, 110,134 placed cells in the final database | signoff size and layout figures |
 | starting utilization 53%, 1.5:1 outline | 53% placed, 55.5% final, die 168.48 x 251.64 um (42,396 um2, goal at most 42,400) | flow and signoff |
-| setup and hold, both modes, SS, TT and FF, signoff's extraction | setup +40.2 ps (func, SS); hold +28.5 ps (SS), +16.3 ps (TT), +5.8 ps (FF) in func, +14.5 / +12.2 / +5.8 ps in shift | signoff slack check, 36 of 36 |
-| insertion delay 350 ps (clk_1g), 420 ps (divided) with OCV | latest sink at SS 348.2 ps (clk_1g), 351.4 ps (clk_d2), 370.1 ps (clk_d4): met | `scripts/check_clock_tree.py` with signoff's parasitics |
-| skew across all three clocks at most 80 ps | 113.5 ps at SS (**missed**), 76.2 ps at FF | same |
-| SLVT share at most 32% of cells | 2.80% (3,087 of 110,131 cells) | `scripts/check_cell_mix.py` |
+| setup and hold, both modes, SS, TT and FF, signoff's extraction | setup +47.9 ps (func, SS); hold +11.9 ps (SS), +7.3 ps (TT), +4.1 ps (FF), the same worst figures in both modes | signoff slack check, 36 of 36 |
+| insertion delay 350 ps (clk_1g), 420 ps (divided) with OCV | latest sink at SS 348.5 ps (clk_1g), 384.9 ps (clk_d2), 384.6 ps (clk_d4): met | `scripts/check_clock_tree.py` with signoff's parasitics |
+| skew across all three clocks at most 80 ps | 94.1 ps at SS (**missed**, pending row `clock_tree`), 76.6 ps at FF; 78.0 ps at SS on the route of `clean_4225436` with the same skew stage (scratch, `runs/skew_flavours.rst`) | same |
+| SLVT share at most 32% of cells | 2.44% (2,690 of 110,134 cells) | `scripts/check_cell_mix.py` |
 | static IR drop at most 2% a rail | 0.92% (6.4 mV) | signoff ir check |
-| power on the workload | 65.7 mW at TT, of which 51.0 mW in the SRAMs (typical-only models, so an estimate) | signoff power check |
-| routing on M1 to M7, DRC and LVS | 0 router faults after seven iterations (36 min at 12 threads, peak 20.2 GB); DRC: no marker outside the stock block's rule classes; LVS: pass | signoff routing, drc and lvs checks |
+| power on the workload | 65.4 mW at TT, of which 51.0 mW in the SRAMs (typical-only models, so an estimate) | signoff power check |
+| routing on M1 to M7, DRC and LVS | 0 router faults after seven iterations (42 min at 12 threads, peak 20.2 GB); DRC: no marker outside the stock block's rule classes; LVS: pass | signoff routing, drc and lvs checks |
 | hand-off views | LEF, Liberty at SS and FF with the block's OCV, netlists, SPEF and SDC; abstract and Liberty checks pass; the committed LEF and models equal the rebuilt ones | `make views`, `views_abstract`, `views_liberty`, signoff rebuilt check |
 
 ENGINES is 2. Synthesis gave 88,755 cells with one engine, 111,308 with two and 136,124 with three (`runs/synth_first.rst`,
@@ -70,6 +71,10 @@ check allows 1.5 times the planned figure, so the netlist passes it either way; 
 than as an open item, since nothing fails on it.
 
 ## Release 1.0
+
+Since the release, `handoff/` holds the abstract and models of run `clean_d44783c` (its skew stage changed the clock
+cells' flavours), which that run's rebuilt check compared with the views it built (3 of 3). The release notes below
+describe release 1.0 as it was made.
 
 Release 1.0 is made **as not signed off**. Its layout and views are those of run `clean_4225436`: the netlist and
 flow of commit 4225436 with the ECO stage of commit dd2b86f, whose database the committed views in `handoff/`
@@ -102,7 +107,14 @@ passed. The first two are fixed and pass on the same database by hand; the row i
 
 ## Known weaknesses
 
-* Clock skew is over its limit (113.5 ps at SS on `clean_4225436`), after three approaches; see the status above.
+* Clock skew is over its limit (94.1 ps at SS on `clean_d44783c`), after four approaches; see the status above. The
+  skew stage only slows branches, and when the target can't be met it still raises the divided clocks to its floor,
+  which adds hold risk and no skew. The flow does not repeat a route exactly at a fixed thread count (`runs/clean_d44783c.rst`).
+* The skew stage moves the clocks of the chains' first flops, whose scan inputs come from ports; the ECO's shift
+  session mends them by flavour only. On the scratch pass over `clean_4225436`'s route one such endpoint ended at
+  +2.1 ps of shift hold at SS (`runs/skew_flavours.rst`); in `clean_d44783c` none needed it.
+* The figure in the picture above is still the final database of `clean_4225436`; `make picture-final` was not run
+  on `clean_d44783c`.
   The flow's own two-corner sessions also misread the divided clocks (the root gate's early delay is computed once
   across corners), about 30 ps early at SS and 39 ps late at FF, so the flow's skew report reads high and its hold
   repair at FF over-repairs divided-clock captures. Skew is judged by `scripts/check_clock_tree.py`, which reads one
@@ -117,11 +129,9 @@ passed. The first two are fixed and pass on the same database by hand; the row i
 * The global-route stage reads the constraints before it frees the tied gate enables, so its "before repair" report
   reads clk_d2 without paths; the final report of the stage, read after the enables are freed once more, has them.
   Whether the setup repair of that stage saw clk_d2 is not checked (clk_d2 ends it at +17 ps).
-* `scripts/check_clock_pairs.py` read every clk_d2 pair as "no paths" and shift hold at -190 ps in `clean_4225436`,
-  because it read the constraints with the tied gate enables in place. Fixed in 5f4564c; on the same database it
-  passes (`runs/clock_pairs.rst`), but not yet inside a `make signoff`.
-* The four-state run of the final netlist could not start in `clean_4225436` (the clock script renames the net that
-  the bench watched); fixed in 0eb5d68 and passed by hand on the same netlist, with its failing case still failing.
+* `scripts/check_clock_pairs.py` and the four-state run of the final netlist failed in `clean_4225436` on faults of
+  the scripts (tied gate enables, a renamed clock net); both are fixed and passed inside `make signoff` in
+  `clean_d44783c`, with their failing cases still failing.
 * The hand-off models carry the OCV as shifts of each arc (inputs, insertion) and as a ratio of each clock-to-output
   table, taken at the one load the check uses (10 fF). An output has one clock-to-output table, the latest, so the
   chip's hold check on the management outputs sees the latest delay.
