@@ -215,3 +215,10 @@ four extra runs of rows 17, 20 and 22), gatesim on the final netlist, equivalenc
 timing in both modes at SS, TT and FF. Rows 18 and 19 stay open there: the clock-tree script reads the skew over the
 three clocks above 80 ps on the routed database, and a third approach (run ``cts_sizing_held``) reached 87.4 ps at
 global route.
+
+Run ``clean_d44783c`` (``make signoff`` from an empty build folder, with the skew stage on the routed database and the
+ECO's shift-mode session) printed SIGNOFF PASS, and every project script passed except the clock-tree check. Rows 18
+and 19 stay open there: the skew stage (slower flavours of the same layout on the early branches) reached 78.0 ps at
+SS on the route of ``clean_4225436`` (run ``skew_flavours``) but 94.1 ps on its own route, where the counter bank's
+clk_d4 taps ended 15 ps later; a balance at the clock-tree stage read 70.3 ps there and 90.1 ps after routing
+(``skew_flavours.rst``, last section). The next step is the structure under the counter bank's taps.
