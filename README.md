@@ -39,7 +39,7 @@ stays well under the others whatever the route (four approaches so far: `runs/ct
 The RTL is frozen at commit fb9eacf. The one later RTL change, the counter bank of 12a0627, has its reason in
 `runs/bank_demand.rst` and the design review's row 20.
 
-Every figure below is from run `clean_d44783c` unless the row says otherwise.
+Every figure below is from run `clean_d44783c` (commit d44783c, with bdfde1e from the ECO stage on and c3a6604 for the pending row; `runs/clean_d44783c.rst`) unless the row says otherwise.
 
 | target (the specification's) | measured | source |
 |---|---|---|
