@@ -52,13 +52,17 @@ SIGNOFF_JOBS ?= 4
 function:
 	$(SIGNOFF) run signoff/mcp.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/function
 
-early: $(BUILD)/4_place.odb
-	$(SIGNOFF) run signoff/mcp.toml --early $(BUILD)/4_place.odb --out $(SIGNOFF_OUT)/early
+early: $(BUILD)/4_global.odb
+	$(SIGNOFF) run signoff/mcp.toml --early $(BUILD)/4_global.odb -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/early
 
-# The landing test: the function checks, the flow through placement, the early constraint run on
-# the placed database, the floorplan rules with their failing case, and code coverage. The function
-# checks, coverage and the flow share nothing, so CI runs them side by side (make -j) with their
-# cores split between them: FLOW_THREADS for the flow and SIGNOFF_JOBS for each signoff run.
+# The landing test: the function checks, the flow through global placement with the scan chains
+# and port buffers (4_global.odb), the early constraint run on that database, the floorplan and
+# scan rules with their failing case, and code coverage. The function checks, coverage and the
+# flow share nothing, so CI runs them side by side (make -j) with their cores split between them:
+# FLOW_THREADS for the flow and SIGNOFF_JOBS for each signoff run.
+# The cells of 4_global.odb are not legalized, so the rule that no cell stands inside a macro
+# halo is left to the final placement. The placement stage holds 4_place.odb to every rule,
+# that one included, and only make signoff runs that stage.
 test: function early check-floorplan check-floorplan-bad coverage
 
 -include flow/backend.mk

@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import argparse
 import json
 import re
 import sys
@@ -131,7 +132,7 @@ def check_utilization(check, report):
     check.rule("utilization", failures, f"starting {start_text}, placed {placed:.3f}")
 
 
-def check_macros(check, report):
+def check_macros(check, report, legalized):
     core = report["core"]
     settings = report["settings"]
     macros = report["macros"]
@@ -174,9 +175,11 @@ def check_macros(check, report):
         halo = macro["halo"]
         if halo is None or min(halo) < settings["macro_halo"] - EPSILON:
             failures.append(f"{macro['name']} halo {halo}, expected {settings['macro_halo']} um")
-    if report["halo_intrusions"] != 0:
+    # Global placement leaves cells overlapping the halos until legalization moves them out.
+    if legalized and report["halo_intrusions"] != 0:
         failures.append(f"{report['halo_intrusions']} standard cells inside macro halos")
-    check.rule("keep-outs", failures, f"halo {settings['macro_halo']} um, cells inside halos {report['halo_intrusions']}")
+    cells = f"cells inside halos {report['halo_intrusions']}" + ("" if legalized else ", judged after legalization")
+    check.rule("keep-outs", failures, f"halo {settings['macro_halo']} um, {cells}")
 
     failures = []
     for macro in macros:
@@ -393,17 +396,19 @@ def check_routing(check, report, limits):
 
 
 def main():
-    if len(sys.argv) != 2:
-        print("usage: check_floorplan.py REPORT.json", file=sys.stderr)
-        return 2
+    parser = argparse.ArgumentParser()
+    parser.add_argument("report", type=Path)
+    parser.add_argument("--global-placement", action="store_true",
+                        help="the database is not legalized yet: cells inside macro halos are not counted")
+    arguments = parser.parse_args()
     check = Check()
     try:
-        report = json.loads(Path(sys.argv[1]).read_text())
+        report = json.loads(arguments.report.read_text())
         limits = tomllib.loads(LIMITS.read_text())
         for step in (lambda: check_settings(check, report, limits),
                      lambda: check_outline(check, report),
                      lambda: check_utilization(check, report),
-                     lambda: check_macros(check, report),
+                     lambda: check_macros(check, report, not arguments.global_placement),
                      lambda: check_ports(check, report, limits),
                      lambda: check_chains(check, report),
                      lambda: check_routing(check, report, limits)):

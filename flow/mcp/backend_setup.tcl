@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+source $flow_root/lib/backend.tcl
 
 # CLOCK TREE, ROUTING AND FILL
 # The clock distribution and its budget are derived in the plan, section Clock tree.

@@ -1,6 +1,10 @@
 set flow_root [file dirname [file dirname [file normalize [info script]]]]
+# The back-end procs are read by backend_setup.tcl only. Read here, any edit of them changed the
+# placement: optimize_mirroring gave another result in a session that had read another version.
 foreach library [lsort [glob $flow_root/lib/*.tcl]] {
-    source $library
+    if {[file tail $library] ne "backend.tcl"} {
+        source $library
+    }
 }
 
 # DESIGN
