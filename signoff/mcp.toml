@@ -1,3 +1,7 @@
+# The timing audit of the functional mode at SS ended about 56 minutes into run clean_4225436, near
+# the 60-minute time-out, and ran out of it on a slower machine. Three times every time-out leaves
+# room for the block's size on any machine of this kind.
+patience = 3
 include = ["signoff/mcp.limits.toml", "signoff/mcp.coverage.toml"]
 design = "design.json"
 
