@@ -145,9 +145,16 @@ passed. The first two are fixed and pass on the same database by hand; the row i
   survivors. The first, the counter bank's overrun load with one event bit stuck at 0 (`mcp_mgmt_counters.sv` line
   253), is caught since by a new bench run, `overrun_every`, which makes each of the 16 overrun counters count single
   and double losses (`signoff --only lock,design,bench,mutants` on the RTL: 29 of 30 caught). That run is an extra
-  run, so a release, which counts only the design's own twelve runs, still counts the survivor. The other two, the
-  clock root's step counter while it is not moving and engine 0's busy held high, change no port in the bench's
-  traces.
+  run, so a release, which counts only the design's own twelve runs, still counts the survivor. The other two change
+  no port under any input, so no test can catch them (proved for the first, argued from the RTL for the second);
+  signoff's own proof of the whole block runs out of time on both. Mutant 21 holds bit 3 of the clock root's step counter at 1 while no phase move is in progress
+  (`mcp_clock_root.sv` line 102). Nothing reads the step count then, and every div_sync loads it with 1 before it
+  is read again. A Yosys and SymbiYosys equivalence of the clock root with and without the mutant, from a start of
+  zeros with all inputs free, passes (PDR), and the same mutation on the moving arm fails it (`tests/mutant21/run.sh`). Mutant 107 holds engine 0's busy term high (`mcp_delineator.sv` line
+  137), so the engine's stage clocks also run while the pipeline is empty. With scan_en low, such an edge sets no
+  valid bit and loads only data registers of empty stages. Every reader of them (context memory, queue input, drop
+  counters) is qualified by a valid bit, a memory enable or a nonzero drop count. A formal proof of this one was
+  tried on the engine with its queue input and did not finish.
 * Coverage leaves these functions unexercised: `mcp_delineator_record.sv` line 137, `mcp_delineator_segment.sv` line
   237, `mcp_deskew.sv` line 231, `mcp_deskew_write.sv` lines 102 and 137, and `mcp_mgmt_counters.sv` lines 70, 131, 146
   and 149 (`doc/coverage.rst`).
