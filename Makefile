@@ -99,13 +99,15 @@ signoff:
 	@$(call signoff_step,scan_shift,$(RUN_SCAN_SHIFT))
 	@$(call signoff_step,clock_tree,$(RUN_CLOCK_TREE))
 	@$(call signoff_step,clock_pairs,$(RUN_CLOCK_PAIRS))
+	@$(call signoff_step,clock_drift,$(RUN_CLOCK_DRIFT))
 	@$(call signoff_step,cell_mix,$(RUN_CELL_MIX))
 	@$(call signoff_step,views_abstract,$(RUN_VIEWS_ABSTRACT))
 	@$(call signoff_step,views_liberty,$(RUN_VIEWS_LIBERTY))
 	@$(call signoff_step,failing_cases,$(MAKE) --no-print-directory -k checks-bad -o $(BUILD)/final.v \
 		CHECKS=$(CHECKS)/failing_cases FOUR_STATE_FAULT_NETLIST=$(BUILD)/final.v)
 	$(PYTHON) scripts/signoff_summary.py $(SIGNOFF_STEPS) $(SIGNOFF_OUT)/summary.txt \
-		flow signoff four_state four_state_netlist scan_shift clock_tree clock_pairs cell_mix views_abstract views_liberty \
+		flow signoff four_state four_state_netlist scan_shift clock_tree clock_pairs clock_drift cell_mix views_abstract \
+		views_liberty \
 		failing_cases
 
 # LAYOUT PICTURE

@@ -3,10 +3,11 @@ VIEWS := $(BUILD)/views
 MODELS := $(BUILD)/models
 MODEL_SCRIPTS := scripts/views_liberty_sta.tcl scripts/views_liberty_derate.py scripts/check_views_liberty.py
 
-.PHONY: cts grt route skew finish views eco
+.PHONY: cts grt balance route skew finish views eco
 
 cts: $(BUILD)/5_cts.odb
 grt: $(BUILD)/6_grt.odb
+balance: $(BUILD)/6_balance.odb
 route: $(BUILD)/6_route.odb
 finish: $(BUILD)/final.gds
 views: $(VIEWS)/mcp.lef $(VIEWS)/mcp_SS.lib $(VIEWS)/mcp_FF.lib $(BUILD)/reports/floorplan_final.json
@@ -23,7 +24,10 @@ $(STAMPS)/grt.sha256: $(BUILD)/5_cts.odb $(FUNC_SDC) flow/mcp/grt.tcl $(FLOW_SET
 # ROUTE_END_ITERATION, when set, bounds the router's iterations; the stamp holds its value.
 # (A target-specific setting would pass down to every stage before it, so it is named by stamp.)
 settings_route.sha256 = $(if $(ROUTE_END_ITERATION),ROUTE_END_ITERATION=$(ROUTE_END_ITERATION))
-$(STAMPS)/route.sha256: $(BUILD)/6_grt.odb $(FUNC_SDC) flow/mcp/route.tcl $(FLOW_SETUP) FORCE
+$(STAMPS)/balance.sha256: $(BUILD)/6_grt.odb $(BUILD)/6_grt.spef $(FUNC_SDC) flow/mcp/balance.tcl $(FLOW_SETUP) FORCE
+	$(stage_stamp)
+
+$(STAMPS)/route.sha256: $(BUILD)/6_balance.odb $(FUNC_SDC) flow/mcp/route.tcl $(FLOW_SETUP) FORCE
 	$(stage_stamp)
 
 $(STAMPS)/finish.sha256: $(BUILD)/6_eco.odb flow/mcp/finish.tcl $(FLOW_SETUP) FORCE
@@ -48,8 +52,13 @@ $(BUILD)/5_cts.odb: $(STAMPS)/cts.sha256
 	$(call run_stage,flow/mcp/clock.tcl,5_cts)
 
 # Global routing stops at 6_grt_overflow.odb, and fails, when it leaves overflow.
-$(BUILD)/6_grt.odb: $(STAMPS)/grt.sha256
+$(BUILD)/6_grt.odb $(BUILD)/6_grt.spef &: $(STAMPS)/grt.sha256
 	$(call run_stage,flow/mcp/grt.tcl,6_grt)
+
+# The clock trees are balanced on the global routes' parasitics in a session of their own
+# (flow/mcp/balance.tcl), which changes no cell's place.
+$(BUILD)/6_balance.odb: $(STAMPS)/balance.sha256
+	$(call run_stage,flow/mcp/balance.tcl,6_balance)
 
 $(BUILD)/6_route.odb: export ROUTE_END_ITERATION := $(ROUTE_END_ITERATION)
 # glibc gives each router thread an arena of its own. With four arenas the router peaked at 20 GB

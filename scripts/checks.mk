@@ -22,7 +22,7 @@ PARASITICS_OPTION = $(if $(CHECK_PARASITICS),--parasitics $(CHECK_PARASITICS))
 
 checks: check-four-state check-four-state-netlist check-scan-shift check-clock-tree check-clock-pairs check-cell-mix
 checks-bad: check-four-state-bad check-four-state-netlist-bad check-scan-shift-bad check-clock-tree-bad \
-	check-clock-pairs-bad check-cell-mix-bad check-views-bad
+	check-clock-pairs-bad check-cell-mix-bad check-views-bad check-clock-drift-bad
 
 # CHECK COMMANDS
 # make signoff runs the same commands on the final results, without the prerequisites.
@@ -33,6 +33,7 @@ RUN_SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py $(SCAN_NETLIST) --work $(CHECKS
 RUN_CLOCK_TREE = $(PYTHON) scripts/check_clock_tree.py $(CLOCK_TREE_DB) $(PARASITICS_OPTION) --work $(CHECKS)/clock_tree
 RUN_CLOCK_PAIRS = $(PYTHON) scripts/check_clock_pairs.py $(CLOCK_PAIRS_DB) $(PARASITICS_OPTION) --jobs $(CHECK_JOBS) \
 	--work $(CHECKS)/clock_pairs
+RUN_CLOCK_DRIFT = $(PYTHON) scripts/clock_drift.py $(BUILD)/reports --out $(CHECKS)/clock_drift.txt
 RUN_CELL_MIX = $(PYTHON) scripts/check_cell_mix.py $(CELL_MIX_DB) --report $(CHECKS)/cell_mix/cell_mix.txt
 
 # FAILING CASES
@@ -83,6 +84,11 @@ check-clock-tree: $(CLOCK_TREE_DB)
 check-clock-tree-bad:
 	$(call expect_failure,clock_tree_bad,$(PYTHON) scripts/check_clock_tree.py --measured tests/cases/clock_tree_bad \
 		--work $(CHECKS)/clock_tree_bad,SS: clk_1g insertion .* over 350 ps)
+
+# CLOCK DRIFT BY STAGE
+# The case has a tap line of the routed stage that can't be read.
+check-clock-drift-bad:
+	$(call expect_failure,clock_drift_bad,$(PYTHON) scripts/clock_drift.py tests/cases/clock_drift_bad,unparsed tap line)
 
 # CLOCK PAIRS
 check-clock-pairs: $(CLOCK_PAIRS_DB)

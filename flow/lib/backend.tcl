@@ -607,7 +607,9 @@ proc trunk_branches {prefix box depth path input_net splits used master offset} 
     set x [expr {($low_x + $high_x) / 2}]
     set y [expr {($low_y + $high_y) / 2}]
     if {$depth == [llength $splits]} {
-        return [list [list $path [clock_buffer ${prefix}_$path $master $input_net [expr {$x + $offset}] $y]]]
+        set tap [clock_buffer ${prefix}_$path $master $input_net [expr {$x + $offset}] $y]
+        lappend ::clock_trunk_nets $tap
+        return [list [list $path $tap]]
     }
     if {[lindex $splits $depth] eq "x"} {
         set middle [expr {($low_x + $high_x) / 2}]
@@ -624,6 +626,7 @@ proc trunk_branches {prefix box depth path input_net splits used master offset} 
         set net $input_net
         if {$depth in $::trunk_leg_depths} {
             set net [clock_buffer ${prefix}_$path${side}_leg $master $input_net [expr {$x + $offset}] $y]
+            lappend ::clock_trunk_nets $net
         }
         lappend taps {*}[trunk_branches $prefix $half [expr {$depth + 1}] $path$side $net $splits $used $master $offset]
     }
@@ -640,12 +643,14 @@ proc build_clock_trunk {prefix head splits used segments master offset} {
     set center_x [expr {([$core xMin] + [$core xMax]) / 2 + $offset}]
     set center_y [expr {([$core yMin] + [$core yMax]) / 2}]
     set spine_net [new_clock_net ${prefix}_spine0]
+    lappend ::clock_trunk_nets $spine_net
     [$head getFirstOutput] disconnect
     [$head getFirstOutput] connect $spine_net
     set driven $spine_net
     for {set index 1} {$index < $segments} {incr index} {
         set y [expr {$head_y + ($center_y - $head_y) * $index / $segments}]
         set driven [clock_buffer ${prefix}_spine$index $master $driven $center_x $y]
+        lappend ::clock_trunk_nets $driven
     }
     set box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
     set taps [trunk_branches $prefix $box 0 "" $driven $splits $used $master $offset]
@@ -837,15 +842,16 @@ proc build_tap_part {prefix tap_net original points} {
 # TAP DRIVERS
 # A tap drives its gates through one level of buffers, each driving a compact group of at most
 # tap_group gates. Every tap has the level, so every gate is equally deep below its tap. Where a
-# tap has more than tap_fanout drivers, its buffer gets twins on the same leg, each driving a
-# share of them.
+# tap has more than tap_fanout drivers, its buffer gets twins, each driving a share of them. A
+# twin hangs on a leg buffer of its own beside the depth-2 leg buffer, on the depth-1 leg, so
+# the fork at the tap keeps the inputs of a light tap and the path keeps its number of stages.
 proc build_tap_drivers {tap_net} {
     global tap_group tap_fanout tap_driver
     set tap_buffer [driver_inst $tap_net]
-    set drivers {}
     set index 0
     foreach group [bisect_points [clock_sink_points $tap_net] $tap_group] {
         set net [clock_buffer [$tap_net getName]_drive$index $tap_driver $tap_net {*}[points_center $group]]
+        lappend ::clock_trunk_nets $net
         foreach point $group {
             set iterm [lindex $point 0]
             $iterm disconnect
@@ -853,10 +859,20 @@ proc build_tap_drivers {tap_net} {
         }
         incr index
     }
-    set leg [[lindex [signal_inputs $tap_buffer] 0] getNet]
+    set fork [[lindex [signal_inputs $tap_buffer] 0] getNet]
+    set leg_buffer [driver_inst $fork]
+    if {![string match BUF* [[$leg_buffer getMaster] getName]]} {
+        error "tap [$tap_net getName] is not fed by a leg buffer"
+    }
+    set leg [[lindex [signal_inputs $leg_buffer] 0] getNet]
     set twin 0
     foreach group [lrange [bisect_points [clock_sink_points $tap_net] $tap_fanout] 1 end] {
-        set net [clock_buffer [$tap_buffer getName]_twin[incr twin] [[$tap_buffer getMaster] getName] $leg {*}[instance_center $tap_buffer]]
+        incr twin
+        set twin_leg [clock_buffer [$tap_buffer getName]_twin${twin}_leg [[$leg_buffer getMaster] getName] $leg \
+                          {*}[instance_center $leg_buffer]]
+        set net [clock_buffer [$tap_buffer getName]_twin$twin [[$tap_buffer getMaster] getName] $twin_leg \
+                     {*}[instance_center $tap_buffer]]
+        lappend ::clock_trunk_nets $twin_leg $net
         dict set ::clock_tap_names [$net getName] [dict get $::clock_tap_names [$tap_net getName]]
         foreach point $group {
             set iterm [lindex $point 0]
@@ -867,12 +883,27 @@ proc build_tap_drivers {tap_net} {
     return $index
 }
 
+# TRUNK ROUTING RULE
+# The spine, legs, tap nets and tap-driver nets get twice the width and spacing on the trunk
+# layers. Their layers are set for global routing (route_clock_trunks).
+proc apply_clock_trunk_rule {} {
+    global clock_trunk_rule clock_trunk_layers
+    set range [join $clock_trunk_layers :]
+    create_ndr -name $clock_trunk_rule -width [list $range *2] -spacing [list $range *2]
+    set rule [[ord::get_db_block] findNonDefaultRule $clock_trunk_rule]
+    foreach net [lsort -unique $::clock_trunk_nets] {
+        $net setNonDefaultRule $rule
+    }
+    puts "clock nets on rule $clock_trunk_rule: [llength [lsort -unique $::clock_trunk_nets]]"
+}
+
 # Builds every clock's trunk and its local gates and leaf buffers, and returns the tap nets.
 # Taps are the leaves of one H-tree, so a tap of any clock has the same place and path.
 proc build_clock_distribution {heads splits segments compact_span} {
     global trunk_buffer trunk_offset
     set tap_nets {}
     set ::clock_tap_names [dict create]
+    set ::clock_trunk_nets {}
     set ::reused_gates [dict create]
     set leaves [trunk_leaves $splits]
     set points [lmap leaf $leaves {list "" [lindex $leaf 1] [lindex $leaf 2]}]
@@ -973,8 +1004,21 @@ proc sink_branch {iterm} {
     return [list $gate ""]
 }
 
+# Tap nets by name, for the sessions after the clock-tree stage
+proc find_clock_tap_names {} {
+    set ::clock_tap_names [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[regexp {^(clock_trunk_[a-d])_([01]{4})(_twin[0-9]+)?_out$} [$net getName] -> prefix path]} {
+            dict set ::clock_tap_names [$net getName] "$prefix $path"
+        }
+    }
+}
+
 proc report_clock_taps {stage scene} {
     global build
+    if {![info exists ::clock_tap_names]} {
+        find_clock_tap_names
+    }
     set taps [dict create]
     set gates [dict create]
     set sink_lines [list "" "SINKS" [format "%-24s %9s %9s  %-50s %s" tap "min ps" "max ps" gate sink]]
@@ -1103,14 +1147,19 @@ proc flavour_master {master flavour} {
 
 # floor: ps that every sink's early arrival should reach. caps: dict from head instance name to
 # the latest arrival allowed under that head. estimate: 1 where parasitics come from placement.
-proc balance_clock_flavours {floor caps estimate} {
+proc balance_clock_flavours {floor caps estimate {heads {}}} {
     global clock_flavour_order
     set cells [clock_tree_cells]
+    if {[llength $heads] > 0} {
+        set cells [lmap entry $cells {
+            if {[lindex $entry 2] ni $heads} continue
+            set entry
+        }]
+    }
     set below [clock_sinks_under $cells]
     set slowed 0
     set sped 0
     set steps 0
-    set ::clock_flavour_swaps {}
     foreach entry $cells {
         lassign $entry inst depth head
         set pins [dict get $below [$inst getName]]
@@ -1181,6 +1230,55 @@ proc balance_clock_flavours {floor caps estimate} {
     puts "flavour balance: floor [format %.1f $floor] ps, [llength $cells] clock cells, $slowed slowed and $sped sped up\
           in $steps steps"
     return $slowed
+}
+
+# The lead tree (clk_1g, whose cap is the tightest) is balanced first. The other trees are
+# raised no further than its earliest sink, since the skew cannot gain from it.
+proc balance_clock_trees {limits target lead estimate} {
+    set ::clock_flavour_swaps {}
+    lassign [clock_flavour_limits $limits $target] floor caps
+    balance_clock_flavours $floor $caps $estimate [list $lead]
+    set cells [clock_tree_cells]
+    set below [clock_sinks_under $cells]
+    set pins {}
+    foreach entry $cells {
+        if {[lindex $entry 2] eq $lead && [lindex $entry 1] == 1} {
+            lappend pins {*}[dict get $below [[lindex $entry 0] getName]]
+        }
+    }
+    set lead_early [lindex [sink_window $pins] 0]
+    set others [lmap head [clock_tree_heads] {
+        if {[$head getName] eq $lead} continue
+        $head getName
+    }]
+    set other_floor [expr {min($floor, $lead_early)}]
+    puts [format "lead tree %s: earliest sink %.1f ps, floor for the others %.1f ps" $lead $lead_early $other_floor]
+    balance_clock_flavours $other_floor $caps $estimate $others
+    return [list $floor $other_floor]
+}
+
+# A one-corner SS session on a database and its parasitics, saved as the output stage, with the
+# insertion and tap reports before and after and the list of moved cells
+proc clock_balance_stage {input parasitics output limits target} {
+    global func_sdc build clock_lead_head
+    read_stage $input SS
+    free_tied_gate_enables
+    set ::clock_tree_built 1
+    read_sdc $func_sdc
+    read_spef $parasitics
+    report_clock_insertion ${output}_before SS
+    report_clock_taps ${output}_before SS
+    lassign [balance_clock_trees $limits $target $clock_lead_head 0] floor other_floor
+    report_clock_insertion $output SS
+    report_clock_taps $output SS
+    set channel [open $build/reports/${output}_swaps.rpt w]
+    puts $channel "# Clock cells moved to another flavour at SS: cell, old master, new master, sinks below,\n# earliest\
+        and latest sink below after the move (ps, with OCV). Floor [format %.1f $floor] ps on the lead tree,\
+        [format %.1f $other_floor] ps on the others."
+    puts $channel [join $::clock_flavour_swaps \n]
+    close $channel
+    restore_gate_enables
+    save_stage $output
 }
 
 proc swap_flavour {inst master estimate} {

@@ -13,15 +13,32 @@ set trunk_segments 2                 ;# spine segments from the root to the core
 set trunk_buffer BUFx12f_ASAP7_75t_SL
 set trunk_offset 2.0                 ;# um between the three clocks' trunk cells
 set tap_driver BUFx12f_ASAP7_75t_SL
-set tap_group 10                     ;# gates a tap driver
-set tap_fanout 6                     ;# tap drivers a tap buffer
+set clock_trunk_rule clock_trunk      ;# twice the width and spacing
+set clock_trunk_layers {M6 M7}
+# Global routing gives the clock layer range to every clock net that drives no register, so the
+# trunks, taps, tap drivers and gate outputs take M6 and M7. The leaf nets take the signal layers.
+set clock_layers $clock_trunk_layers
+# Five gates a driver and four drivers a tap buffer level the counter bank's taps. In one-corner
+# SS readings on global routes of one placement (runs/clock_levels.rst), ten and six left the
+# latest sink at 373.0 ps and five and four at 342.0 ps, with the trunk rule below on both.
+set tap_group 5                      ;# gates a tap driver
+set tap_fanout 4                     ;# tap drivers a tap buffer
 set gate_compact_span 30             ;# um, half perimeter of a gated group kept on one tap
 set gate_max_buffers 3               ;# leaf buffers a gate
 set leaf_fanout 12                   ;# sinks a leaf buffer
 set leaf_buffer BUFx8_ASAP7_75t_SL
 set macro_leaf_buffer BUFx12f_ASAP7_75t_SL
-# SKEW ON THE ROUTED DATABASE (flow/mcp/skew.tcl)
+# CLOCK BALANCE ON THE GLOBAL ROUTES (flow/mcp/balance.tcl)
+# The targets leave 12 ps of skew and 8 ps on clk_1g for the drift to the detailed route.
 set clock_flavour_order {SL L R}     ;# flavours of one layout, the fastest first
+set clock_lead_head u_clock_root.u_buffer_1g.u_cell
+set balance_target 68
+set balance_caps {
+    u_clock_root.u_buffer_1g.u_cell 342
+    u_clock_root.u_gate_d2.u_cell   360
+    u_clock_root.u_gate_d4.u_cell   360
+}
+# SKEW ON THE ROUTED DATABASE (flow/mcp/skew.tcl)
 set skew_target 77                   ;# ps over the three clocks at SS with OCV, limit 80
 # Latest sink allowed under each tree head, in ps at SS with OCV. The limits are 350 ps for
 # clk_1g and 420 ps for the divided clocks.

@@ -23,6 +23,7 @@ place_clock_root
 # nets it added a root buffer and up to two levels, 45 ps at the latest clk_1g sink.
 set tap_nets [build_clock_distribution $heads $trunk_splits $trunk_segments $gate_compact_span]
 puts "tap nets: [llength $tap_nets]"
+apply_clock_trunk_rule
 
 # The new gates of free branches have their enables tied high, and are freed for timing too
 restore_gate_enables

@@ -120,7 +120,16 @@ global_route -end_incremental -verbose -congestion_report_file $build/reports/6_
 check_placement -verbose
 
 free_tied_gate_enables
-estimate_parasitics -global_routing
+estimate_parasitics -global_routing -spef_file $build/6_grt.spef
+# With a scene a corner the estimate is written to a file a scene. Both corners take the same
+# layer RC, so the SS file serves the balance.
+if {[file exists $build/6_grt_SS.spef]} {
+    file rename -force $build/6_grt_SS.spef $build/6_grt.spef
+    file delete $build/6_grt_FF.spef
+}
+if {![file exists $build/6_grt.spef]} {
+    error "global-route parasitics were not written to $build/6_grt.spef"
+}
 report_stage_timing 6_grt
 report_hold_by_clock 6_grt
 report_clock_insertion 6_grt SS

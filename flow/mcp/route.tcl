@@ -1,9 +1,9 @@
 source [file join [file dirname [info script]] backend_setup.tcl]
 
 # DETAILED ROUTING
-# From the globally routed database, whose guides the router reads. ROUTE_END_ITERATION, when
+# From the globally routed database after the clock balance, whose guides the router reads. ROUTE_END_ITERATION, when
 # set, bounds the router's iterations (it counts from 0); the stage's stamp holds its value.
-read_stage 6_grt {SS FF}
+read_stage 6_balance {SS FF}
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set_parasitics_estimate
