@@ -228,11 +228,12 @@ short local structure under every tap. Every register and macro clock pin sits b
      - three BUFx12f
      - one at the start of every leg of the H-tree forks at depths 0, 1 and 2
    * - tap buffer
-     - BUFx12f, with twins on the same leg where a tap has more than six drivers
+     - BUFx12f, with parallel twins where a tap has more than four drivers, each twin on a leg buffer of its own
+       beside the depth-2 leg buffer
      - at the centre of its tap (4 x 4 taps, 42 x 62 um each); the last fork has no buffer of its own
    * - tap driver
      - BUFx12f
-     - at the centre of a compact group of at most 10 gates
+     - at the centre of a compact group of at most 5 gates
    * - gate
      - ICGx4
      - one per branch: the design's gate, a copy of it on every further tap its sinks reach, or a gate with its
@@ -348,10 +349,11 @@ rest the drivers' loads and wires. From a gate's output to its latest sink takes
 * The estimate takes every clock wire on M5. With M6 resistance on the clock wires the same tree read 19 ps less at the
   latest sink. The trunk is meant for M6 and M7 (11.9 and 12.5 ohm/um), but the clock layers are M4 to M7, so the
   router may still put legs on M4 and M5.
-* In the flow's session, which loads both corners, the early arrival of the divided clocks at SS leaves out most of the
-  root gate's delay (1.8 ps early against 37.2 ps late on ICGx4). A session with only the SS corner (the clock-tree
-  check) does not show this, so the flow's skew figure is too high by up to about 35 ps where the earliest sink is a
-  divided one.
+* In the flow's sessions, which load both corners in one timing mode, the early arrival of the divided clocks at SS
+  leaves out most of the root gate's delay (1.8 ps early against 37.2 ps late on ICGx4). The tool computes a
+  generated clock's source latency once a mode, early over both corners and late over both, so clk_d2 and clk_d4 take
+  FF's early and SS's late source latency at either corner (``tests/two_corner``, run ``two_corner``). A session with
+  one corner (the clock-tree check, the balance and skew stages) reads them right.
 
 Balance on the routed database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -374,6 +376,79 @@ SS and from 76.2 to 64.2 ps at FF, with insertion at 348.4, 369.5 and 369.8 ps (
 then bound by clk_1g: its earliest sinks can't rise further without its latest passing the cap. A balance at the
 clock-tree stage, before repair and routing, read 70 to 76 ps there (same run) and is the next step if that margin
 runs out.
+
+Levelled taps and the trunk rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The counter bank's clk_d4 taps set the latest sink on every route so far, and their nets moved most from one stage to
+the next. The distribution therefore carries three changes (``runs/clock_levels.rst``):
+
+* A tap driver takes at most five gates and a tap buffer at most four drivers. A tap with more drivers gets parallel
+  tap buffers, each on a leg buffer of its own beside the depth-2 leg buffer, so that every path keeps ten cells.
+* The spine, legs, tap nets and tap-driver nets carry a rule of twice the width and spacing on M6 and M7, and global
+  routing gives every clock net that drives no register the layers M6 and M7. Leaf nets take the signal layers.
+* The flavour balance of the section above runs first on the global routes' parasitics, to at most 68 ps with clk_1g
+  at most 342 ps and the divided clocks at most 360 ps, and again on the routed database as a trim. clk_1g is balanced
+  first, and the divided clocks are raised no further than its earliest sink.
+
+On the global routes of one placement the latest sink came to 342.0 ps against 373.0 ps with the earlier tree, and
+the balance took the skew from 111.0 to 67.9 ps, with clk_1g at 278.3 to 341.9 ps. The stage table of the latest
+clk_d4 sink on those routes is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - stage
+     - master
+     - late ps, stage
+     - late ps, sum
+   * - root mux
+     - AO22x2
+     - 46.3
+     - 46.3
+   * - root gate, first spine segment
+     - ICGx4
+     - 38.9
+     - 85.2
+   * - spine buffer, second segment
+     - BUFx12f
+     - 28.6
+     - 113.8
+   * - centre leg
+     - BUFx12f
+     - 26.2
+     - 140.1
+   * - depth-1 leg (13 inputs on its fork)
+     - BUFx12f
+     - 28.2
+     - 168.3
+   * - depth-2 leg and last fork
+     - BUFx12f
+     - 46.3
+     - 214.6
+   * - tap buffer
+     - BUFx12f
+     - 31.5
+     - 246.1
+   * - tap driver (4 gates)
+     - BUFx12f
+     - 25.9
+     - 272.0
+   * - gate (3 leaves)
+     - ICGx4
+     - 32.7
+     - 304.7
+   * - leaf buffer (12 sinks) and wire
+     - BUFx8
+     - 41.3
+     - 346.0
+
+clk_1g's latest sink on the same routes passes the same ten cells and ends at 308.6 ps. The clock-tree stage's
+estimate, which takes every clock wire on M5 at one width, reads 340.9 ps for it and 387.8 ps for the latest clk_d4
+sink. The twin legs share the depth-1 leg of their quadrant, so that fork carries up to 13 inputs where a light one
+carries two, and it costs the quadrant about 15 ps at the tap buffers. It is the largest spread left before the
+balance.
 
 Trunk and power grid
 ~~~~~~~~~~~~~~~~~~~~

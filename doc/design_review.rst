@@ -222,3 +222,71 @@ and 19 stay open there: the skew stage (slower flavours of the same layout on th
 SS on the route of ``clean_4225436`` (run ``skew_flavours``) but 94.1 ps on its own route, where the counter bank's
 clk_d4 taps ended 15 ps later; a balance at the clock-tree stage read 70.3 ps there and 90.1 ps after routing
 (``skew_flavours.rst``, last section). The next step is the structure under the counter bank's taps.
+
+Second revision of the clock distribution
+-----------------------------------------
+
+The revision for the routed skew (levelled taps, a wider rule for the trunk on M6 and M7, the balance on the global
+routes, a repeatable placement) was reviewed in the same way, against the requirements and the clock stages of three
+routes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 23
+     - Targets set at the clock-tree stage leave 10 to 16 ps for the drift to the route, but the sinks already moved
+       13 to 20 ps from the clock-tree estimate to the global route, where a routing rule changes nothing. The drift
+       was also counted as the router's alone.
+     - high
+     - The balance runs on the global routes' parasitics (at most 68 ps, clk_1g at most 342 ps, divided clocks at most
+       360 ps) and again on the route as a trim. Insertion and skew are reported by clock and by tap at the clock
+       tree, the global route and the route, so the drift of each stage is known.
+     - Run ``levels_scratch``: 111.0 to 67.9 ps at global route; ``scripts/clock_drift.py`` on the stages of that run
+       (``runs/clock_levels.rst``).
+   * - 24
+     - A leg buffer in front of every tap buffer keeps as many inputs on the fork and adds a stage of 15 to 26 ps to
+       the heavy tap, 40 to 55 ps behind a light one, and puts clk_1g at 356 to 368 ps.
+     - high
+     - Parallel tap buffers at the tap buffer's depth, each on a leg buffer of its own beside the depth-2 leg buffer,
+       so every path keeps ten cells; the stage table is redone for the heaviest tap.
+     - Stage table in the budgets document (section Levelled taps and the trunk rule): ten cells on the latest path
+       of each clock; clk_1g's latest sink at 340.9 ps by the clock-tree estimate and 308.6 ps on the global routes.
+   * - 25
+     - The fallback, divider gates copied at each tap, adds an ICG stage of about 34 ps to the divided clocks only,
+       about 120 ps of skew, or about 384 ps on clk_1g with a matching gate.
+     - high
+     - The three gates of a tap take the tap buffer's place and the root gates go, so no stage is added; its stage
+       table is reviewed before it is built.
+     - Not built; no stage table yet (open).
+   * - 26
+     - Six tap drivers a tap buffer was the setting of the day, and a check at the tap-driver inputs sits above most
+       of the spread (23 ps at the tap buffers, 35 ps at the gate clock pins, 67 ps at the sinks).
+     - medium
+     - The levelling is judged at the gate clock pins of every tap, and the counter bank's taps get at most four
+       drivers a tap buffer and five gates a driver.
+     - Per-tap and per-gate report of the clock-tree stage and the global route (``5_cts_tree_taps.rpt``,
+       ``6_balance_before_taps.rpt`` of run ``levels_scratch``).
+   * - 27
+     - The built tree was reviewed from the requirements, the specification and its figures alone, by a review
+       session that had no part in building it. Its main case: the twin legs of a quadrant share its depth-1 leg, so
+       that fork carries up to 13 inputs against two on a light one; the stage behind it takes 46.3 ps against 28 to
+       33 ps, and that quadrant holds the latest sink, 19 ps after the others. After the balance the skew (67.9 ps)
+       and clk_1g (341.9 ps) each sit 0.1 ps inside their targets, so the route may take the skew to 78 to 84 ps.
+       Medium: hold after the balance is judged at SS only, and the 1 ns crossings see up to about 68 ps of skew
+       against the 20 ps of local skew in the crossing budget.
+     - high
+     - Open. A stronger buffer on the heavy depth-1 leg was worse at global route (354.9 ps). Next: spread the twin
+       legs over more depth-1 buffers so that no fork is heavier than a light one, and judge it at global route.
+       The ECO repairs hold at both corners on the routed database after the trim.
+     - Run ``levels_scratch`` (``runs/clock_levels.rst``): the routed skew after the trim.
+
+Run ``levels_scratch`` (the flow of commit 1cace33 on the placement of d44783c, through the route, the trim and the
+ECO) is the latest result for rows 23 to 27. Rows 23, 24 and 26 have their reports and stage tables there. The skew
+after the trim is 76.7 ps at SS and 81.5 ps at FF, so rows 18 and 19 stay open, and with them row 27. Row 25 stays
+open until a stage table of the fallback exists.

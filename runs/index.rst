@@ -288,3 +288,21 @@ ps, for clk_1g / clk_d2 / clk_d4; before the clock tree the clocks are ideal. A 
      - none
      - 0 router faults
      - skew 70.3 at the tree, 78.9 at global route, 90.1 after the skew stage
+   * - place_repeat (``place_repeat.rst``)
+     - 4225436, d44783c
+     - placement, global route
+     - +166 / +15 / +100 and +174 / +17 / +136 at global route
+     - 0
+     - \-
+     - none
+     - \-
+     - two placements of one netlist, differing in the mirroring step only
+   * - levels_scratch (``clock_levels.rst``)
+     - scratch on 1cace33, placement of d44783c
+     - route, trim and ECO
+     - +138 / +13 / +96 at global route
+     - 0
+     - \-
+     - none
+     - 0 router faults
+     - skew 111.0 to 67.9 ps at global route, 90.3 to 76.7 ps on the route at SS; 81.5 ps at FF

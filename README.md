@@ -24,17 +24,29 @@ netlist, setup and hold in both modes at SS, TT and FF with signoff's parasitics
 project check passed except the clock-tree check, which stays open on the pending list: skew 94.1 ps at SS against
 80 ps (76.6 ps at FF), insertion inside its limits.
 
-This session added a skew stage on the routed database (`flow/mcp/skew.tcl`): the clock cells of the early branches
-take slower flavours of the same layout (SLVT, LVT, RVT), so no cell moves and no wire changes. On the route of
-`clean_4225436` it took the skew from 113.5 to 78.0 ps at SS, and signoff's slack, DRC, LVS and electrical checks
-passed on that scratch database (`runs/skew_flavours.rst`). On the route of `clean_d44783c` it took 136.0 to
-94.1 ps: that route ended the counter bank's clk_d4 taps at 384.9 ps, 15 ps later than the earlier route, and the
-stage can only slow branches, while clk_1g's earliest sink can't rise further under its 350 ps cap. The flow also
-turned out not to repeat a route at a fixed thread count (two placed cells differed, and the routes followed). A
-balance at the clock-tree stage, tried on a scratch route, reached 70.3 ps at the tree but 90.1 ps after routing, for
-the same reason. What is left is structural: shorter nets under the counter bank's taps, so that their latest sink
-stays well under the others whatever the route (four approaches so far: `runs/cts_trunks.rst`,
-`runs/cts_sizing_held.rst`, `runs/skew_flavours.rst`, `runs/clean_d44783c.rst`).
+Two later changes on the routed skew have not yet been through a full run at one commit:
+
+* The second revision of the clock distribution (`runs/clock_levels.rst`, `doc/budgets.rst` section Levelled taps and
+  the trunk rule): tap drivers of at most five gates, tap buffers of at most four drivers with twins on leg buffers of
+  their own, a rule of twice the width and spacing on M6 and M7 for the trunk, tap and tap-driver nets, and the
+  flavour balance on the global routes (`flow/mcp/balance.tcl`) ahead of the trim on the routed database
+  (`flow/mcp/skew.tcl`). On the placement of d44783c (run `levels_scratch`) the global routes ended the latest sink at
+  346.0 ps against 373.0 ps with the earlier tree, and the balance took the skew at SS from 111.0 to 67.9 ps. After
+  the detailed route the skew was 90.3 ps and the trim took it to 76.7 ps at SS (76.8 ps by
+  `scripts/check_clock_tree.py`), but 81.5 ps at FF, which the balance does not judge. The latest sinks moved up to
+  19.8 ps from the global route to the route, against an aim of 8 ps, and a review of the built tree found the twin
+  legs' shared fork the largest spread left (design review, row 27).
+* Placement in two stages, so that CI stops after global placement, and a placement that no longer depends on the
+  back-end scripts. The difference between the placements of `clean_4225436` and `clean_d44783c` came from the
+  mirroring step, whose result followed the back-end procs that the placement session had read
+  (`runs/place_repeat.rst`). The README's earlier claim that the flow does not repeat at a fixed thread count was
+  wrong.
+
+Not done yet for release 1.1: a `make signoff` at one commit from an empty build folder with this flow, the skew at
+FF, the fallback of the plan (not needed unless the revision misses after the FF balance), the release run and the
+picture of that run's final database. The patience of signoff's tools is set to three times their time-outs
+(`signoff/mcp.toml`), since the functional-mode audit at SS ran out of its 60 minutes on a slower machine; its time in
+a signing run is not yet measured.
 
 The RTL is frozen at commit fb9eacf. The one later RTL change, the counter bank of 12a0627, has its reason in
 `runs/bank_demand.rst` and the design review's row 20.
@@ -95,7 +107,7 @@ To rebuild every view from a clean checkout:
 
     git clone <this repository> mcp && cd mcp
     mkdir -p /var/cache/mcp-build && ln -s /var/cache/mcp-build build    # an empty build folder
-    make signoff      # every stage, the views, signoff and the project's checks: about 3.5 hours at 12 threads
+    make signoff      # every stage, the views, signoff and the project's checks: 4 h 38 min at 12 threads on a0fdd4c
     make views        # already made by make signoff; redone only when the final database changes
     make handoff      # copies the LEF and the two models into handoff/ for signoff's rebuilt check
 
@@ -107,22 +119,26 @@ passed. The first two are fixed and pass on the same database by hand; the row i
 
 ## Known weaknesses
 
-* Clock skew is over its limit (94.1 ps at SS on `clean_d44783c`), after four approaches; see the status above. The
-  skew stage only slows branches, and when the target can't be met it still raises the divided clocks to its floor,
-  which adds hold risk and no skew. The flow does not repeat a route exactly at a fixed thread count (`runs/clean_d44783c.rst`).
+* Clock skew is over its limit (94.1 ps at SS on `clean_d44783c`); see the status above. The balance and the trim
+  only slow branches. They no longer raise the divided clocks above clk_1g's earliest sink. In the revised tree the
+  twin legs share their quadrant's depth-1 leg, whose fork then carries up to 13 inputs against two on a light one,
+  and that quadrant holds the latest sink, about 19 ps after the others at global route (`runs/clock_levels.rst`).
 * The skew stage moves the clocks of the chains' first flops, whose scan inputs come from ports; the ECO's shift
   session mends them by flavour only. On the scratch pass over `clean_4225436`'s route one such endpoint ended at
   +2.1 ps of shift hold at SS (`runs/skew_flavours.rst`); in `clean_d44783c` none needed it.
 * The figure in the picture above is still the final database of `clean_4225436`; `make picture-final` was not run
   on `clean_d44783c`.
-  The flow's own two-corner sessions also misread the divided clocks (the root gate's early delay is computed once
-  across corners), about 30 ps early at SS and 39 ps late at FF, so the flow's skew report reads high and its hold
-  repair at FF over-repairs divided-clock captures. Skew is judged by `scripts/check_clock_tree.py`, which reads one
-  corner at a time.
+* The flow's two-corner sessions misread the divided clocks. The tool computes a generated clock's source latency
+  once a timing mode, early over both corners and late over both, so at SS clk_d2 and clk_d4 take FF's early latency
+  and at FF SS's late one (`tests/two_corner/run.sh` shows it on five cells). The flow's hold repair at FF therefore
+  over-repairs divided-clock captures, and its two-corner skew report reads high. A mode a corner gave right figures
+  on the small case, but on a database read with `read_db` it left every sink of the first mode unclocked, so the flow
+  still loads both corners in one mode. Skew is judged in one-corner sessions: the balance and trim stages and
+  `scripts/check_clock_tree.py`.
 * The router reported 0 faults, but its own checker (`drt::check_drc`) on the saved route finds 56 markers in the
   west 45 um strip with signoff's GCell grid and 142 with the router's own 0.57 um grid (end-of-line keep-out,
   end-of-line spacing, metal and corner spacing on M2 to M5). Signoff's routing check and the DRC deck pass, so they
-  are not counted there; the cause is not found yet.
+  are not counted there; the cause is not found yet and they stay listed as unexplained.
 * The ECO stage repairs hold only by swapping data-path cells to the RVT twin of the same cell. It can't mend a miss
   that the swaps on its worst path can't cover; the stage then says how many endpoints are left, and signoff judges.
   Delay cells with an incremental route stopped twice on DRT-1231 at a pin that no change had touched.
@@ -135,12 +151,18 @@ passed. The first two are fixed and pass on the same database by hand; the row i
 * The hand-off models carry the OCV as shifts of each arc (inputs, insertion) and as a ratio of each clock-to-output
   table, taken at the one load the check uses (10 fF). An output has one clock-to-output table, the latest, so the
   chip's hold check on the management outputs sees the latest delay.
+* Of the 5,331 hold cells on `clean_d44783c`'s placement and flow (5,498 with the revised tree), 3,193 stand on port
+  paths (tap and management inputs), whose budgets count from the mean clock arrival at the port registers and which
+  the flow holds 30 ps above the margin; they do not depend on the skew (`runs/two_corner.rst`). The rest did not
+  drop with the revised tree, because the clock-tree estimate still takes every clock wire on M5 and the hold repair
+  at FF reads the divided clocks with SS's latency.
 * Hold repair puts delay cells at the failing endpoint alone; a trim after the repair on the global routes shrinks or
   removes the cell in front of an endpoint whose setup went negative (`runs/clean_third.rst`).
 * The bench cannot reach both engines dropping frames of one channel in one cycle, which happens only across an
   engine move; a Yosys proof of the counter bank covers that merge (design review, row 20).
-* `make test` took 41 minutes from a fresh clone with an empty HOME and build folder (`.ci/run`, with a release run
-  of 3 threads beside it), against the requirements' aim of 20 minutes; placement is its longest part.
+* `make test` through `.ci/run` took 33.4 minutes with an empty HOME and build folder at commit 4e7e2f5 (CI stops
+  after global placement), against the requirements' aim of 20 minutes. Global placement alone took 29.0 minutes of
+  it at 7 threads, with other runs loading the machine.
 * The mutant check passed in `clean_4225436` at 93.3% over all modules and 95.0% in control logic, with three
   survivors. The first, the counter bank's overrun load with one event bit stuck at 0 (`mcp_mgmt_counters.sv` line
   253), is caught since by a new bench run, `overrun_every`, which makes each of the 16 overrun counters count single
