@@ -180,7 +180,20 @@ the rule, and 87% of it lies on M6 and M7:
 The route stage's own report, in its two-corner session, counted 10,531 sinks as unclocked and read setup at
 +268 / +301 / +350 ps; the one-corner sessions after it read every sink clocked. The cause was not looked for, and no
 stage decides on that report. The ECO's two-corner session read hold at -1 / -33 / -19 ps (1, 329 and 96 failing
-endpoints) before its swaps; the ECO had not ended when this record was written.
+endpoints) before its swaps, swapped 1,145 cells to RVT and ended at +4 / -22 / -14 ps (0, 130 and 61 failing), with
+setup +144 / +25 / +172 ps; its shift session needed no swap (+5 ps). That session reads FF hold into the divided
+clocks with SS's late source latency (``two_corner.rst``), so these misses are an upper bound. ``scripts/check_clock_pairs.py`` on the ECO's database, with the route's
+parasitics and a session for each mode and corner, passes: the worst hold is +4 ps (func, FF, clk_d4 to clk_d4) and
++5 ps in shift mode, so the 191 misses were the misread.
+
+The trim at FF
+--------------
+
+The FF miss comes from a clk_d2 branch (earliest FF sink ``g_engine[1].u_feed.entry_data[357]_reg/CLK``, 172.3 ps)
+whose early arrival at SS is above the floor, so the SS trim leaves it alone. A trim with a target of 72 ps instead of
+77 on the same route gave 71.9 ps at SS (clk_1g 287.3 to 348.4 ps) and 80.6 ps at FF, with that sink at 173.2 ps: a
+tighter SS target does not reach it. The trim needs a reading at FF as well (a second one-corner session, or the
+mode a corner of ``two_corner.rst``); that is not built.
 
 Not checked
 -----------

@@ -39,7 +39,7 @@ Two later changes on the routed skew have not yet been through a full run at one
 * Placement in two stages, so that CI stops after global placement, and a placement that no longer depends on the
   back-end scripts. The difference between the placements of `clean_4225436` and `clean_d44783c` came from the
   mirroring step, whose result followed the back-end procs that the placement session had read
-  (`runs/place_repeat.rst`). The README's earlier claim that the flow does not repeat at a fixed thread count was
+  (`runs/place_repeat.rst`). The earlier statement here that the flow does not repeat at a fixed thread count was
   wrong.
 
 Not done yet for release 1.1: a `make signoff` at one commit from an empty build folder with this flow, the skew at
