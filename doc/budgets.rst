@@ -371,6 +371,23 @@ reads the route stage's SPEF, which gives the same figures as sign-off's parasit
   lower.
 * One corner (SS) is loaded, for the reason in the bullet above.
 
+The SS order of the sinks is not the FF order: cell delays shrink more than wire delays from SS to FF, so a branch of
+mostly cells reads relatively earlier at FF. After the SS trim on the route of ``levels_scratch`` the skew was 76.7 ps
+at SS and 81.5 ps at FF, with a clk_d2 sink earliest at FF that the SS trim did not see as early. The stage therefore
+runs four one-corner sessions (``flow/mcp/skew.tcl``):
+
+* the SS trim as above, which also writes each clock cell's branch window at SS;
+* an FF trim to 76 ps: a cell whose branch starts before the FF floor takes a slower flavour, as long as its branch
+  stays under the latest sink of all at FF, and its latest sink at SS, estimated as the SS figure plus the FF change
+  times the branch's SS-to-FF insertion ratio times 1.25, stays under its clock's cap and under the latest sink of all
+  at SS;
+* the SS trim again, which corrects any estimate of the FF trim that was short (it found nothing to do on
+  ``levels_scratch``);
+* a report of the result at FF.
+
+On the route of ``levels_scratch`` the FF trim moved 9 cells and the four sessions gave 76.7 ps at SS and 76.0 ps at FF
+(``scripts/check_clock_tree.py``: 76.8 and 75.9 ps), run ``skew_ff_scratch`` in ``runs/clock_forks_ff.rst``.
+
 On the route of ``clean_4225436`` the stage moved 320 of 2,700 clock cells and took the skew from 113.5 to 78.0 ps at
 SS and from 76.2 to 64.2 ps at FF, with insertion at 348.4, 369.5 and 369.8 ps (run ``skew_flavours``). The skew is
 then bound by clk_1g: its earliest sinks can't rise further without its latest passing the cap. A balance at the

@@ -71,8 +71,12 @@ $(BUILD)/6_route.odb $(BUILD)/6_route.spef &: $(STAMPS)/route.sha256
 $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/final.v &: $(STAMPS)/finish.sha256
 	$(call run_stage,flow/mcp/finish.tcl,final)
 
+# Four sessions, one corner each (flow/mcp/skew.tcl): SS trim, FF trim, SS trim, FF report.
 $(BUILD)/6_skew.odb: $(STAMPS)/skew.sha256
-	$(call run_stage,flow/mcp/skew.tcl,6_skew)
+	$(call run_stage,flow/mcp/skew.tcl,6_skew_ss,SKEW_PASS=ss)
+	$(call run_stage,flow/mcp/skew.tcl,6_skew_ff,SKEW_PASS=ff)
+	$(call run_stage,flow/mcp/skew.tcl,6_skew,SKEW_PASS=final)
+	$(call run_stage,flow/mcp/skew.tcl,6_skew_report,SKEW_PASS=report)
 
 $(BUILD)/6_eco.odb: $(STAMPS)/eco.sha256
 	$(call run_stage,flow/mcp/eco.tcl,6_eco)

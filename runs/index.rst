@@ -306,3 +306,21 @@ ps, for clk_1g / clk_d2 / clk_d4; before the clock tree the clocks are ideal. A 
      - none
      - 0 router faults
      - skew 111.0 to 67.9 ps at global route, 90.3 to 76.7 ps on the route at SS; 81.5 ps at FF
+   * - skew_ff_scratch (``clock_forks_ff.rst``)
+     - scratch on the working tree of the commit that adds the record, route of levels_scratch
+     - skew stage
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - skew 76.7 ps at SS and 76.0 ps at FF after the four sessions (81.5 ps at FF after the SS trim alone)
+   * - forks_scratch (``clock_forks_ff.rst``)
+     - scratch on the working tree of the commit that adds the record, placement of d44783c
+     - balance
+     - +131 / +18 / +153 at global route
+     - 0
+     - +10
+     - none
+     - \-
+     - latest sink 341.5 ps at global route (346.0 before); balance to 67.9 ps with clk_1g at 340.9 ps

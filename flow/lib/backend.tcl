@@ -883,6 +883,57 @@ proc build_tap_drivers {tap_net} {
     return $index
 }
 
+# TWIN FORKS
+# The twin legs of a quadrant first hang on its depth-1 leg, beside its two depth-2 legs, so a
+# quadrant with many twins loaded that fork with up to 13 inputs against 2 on a quadrant without
+# them (levels_scratch: 46.3 ps for the stage against 28 to 33 ps at global route, and the
+# quadrant latest by 19 ps; design review row 27). Here they move onto twin forks: buffers of the
+# depth-1 leg buffer's master at its place, on its input net, each driving at most twin_fork_fanout
+# twin legs, split evenly. A path through a twin keeps its ten cells, and no depth-1 fork carries
+# more than twin_fork_fanout inputs. The depth-0 legs gain one input a twin fork.
+proc spread_twin_legs {prefix} {
+    global twin_fork_fanout
+    set block [ord::get_db_block]
+    set forks 0
+    set moved 0
+    set names {}
+    foreach inst [$block getInsts] {
+        if {[regexp "^${prefix}_\[01\]{2}_leg\$" [$inst getName]]} {
+            lappend names [$inst getName]
+        }
+    }
+    foreach name [lsort $names] {
+        set leg_buffer [$block findInst $name]
+        set leg [[$leg_buffer getFirstOutput] getNet]
+        set twins {}
+        foreach iterm [net_input_loads $leg] {
+            if {[regexp {_twin[0-9]+_leg$} [[$iterm getInst] getName]]} {
+                lassign [iterm_location $iterm] x y
+                lappend twins [list $iterm $x $y]
+            }
+        }
+        if {[llength $twins] == 0} {
+            continue
+        }
+        set input [[lindex [signal_inputs $leg_buffer] 0] getNet]
+        set index 0
+        foreach group [bisect_points $twins $twin_fork_fanout] {
+            set net [clock_buffer [$leg_buffer getName]_twinfork$index [[$leg_buffer getMaster] getName] $input \
+                         {*}[instance_center $leg_buffer]]
+            lappend ::clock_trunk_nets $net
+            foreach point $group {
+                set iterm [lindex $point 0]
+                $iterm disconnect
+                $iterm connect $net
+                incr moved
+            }
+            incr index
+            incr forks
+        }
+    }
+    puts "trunk $prefix: $moved twin legs on $forks twin forks"
+}
+
 # TRUNK ROUTING RULE
 # The spine, legs, tap nets and tap-driver nets get twice the width and spacing on the trunk
 # layers. Their layers are set for global routing (route_clock_trunks).
@@ -938,6 +989,7 @@ proc build_clock_distribution {heads splits segments compact_span} {
         foreach tap $taps {
             incr drivers [build_tap_drivers [lindex $tap 1]]
         }
+        spread_twin_legs $prefix
         puts "clock [$head getName]: [llength $parts] parts on [llength $used] taps, $drivers tap drivers, $count local gates"
         incr clock_index
     }
@@ -1258,27 +1310,209 @@ proc balance_clock_trees {limits target lead estimate} {
 }
 
 # A one-corner SS session on a database and its parasitics, saved as the output stage, with the
-# insertion and tap reports before and after and the list of moved cells
-proc clock_balance_stage {input parasitics output limits target} {
+# insertion and tap reports before and after (named after the output unless given) and the list
+# of moved cells. With a windows file, the branch windows after the balance are written there.
+proc clock_balance_stage {input parasitics output limits target {before ""} {after ""} {windows ""}} {
     global func_sdc build clock_lead_head
+    if {$before eq ""} {
+        set before ${output}_before
+    }
+    if {$after eq ""} {
+        set after $output
+    }
     read_stage $input SS
     free_tied_gate_enables
     set ::clock_tree_built 1
     read_sdc $func_sdc
     read_spef $parasitics
-    report_clock_insertion ${output}_before SS
-    report_clock_taps ${output}_before SS
+    report_clock_insertion $before SS
+    report_clock_taps $before SS
     lassign [balance_clock_trees $limits $target $clock_lead_head 0] floor other_floor
-    report_clock_insertion $output SS
-    report_clock_taps $output SS
-    set channel [open $build/reports/${output}_swaps.rpt w]
+    report_clock_insertion $after SS
+    report_clock_taps $after SS
+    set channel [open $build/reports/${after}_swaps.rpt w]
     puts $channel "# Clock cells moved to another flavour at SS: cell, old master, new master, sinks below,\n# earliest\
         and latest sink below after the move (ps, with OCV). Floor [format %.1f $floor] ps on the lead tree,\
         [format %.1f $other_floor] ps on the others."
     puts $channel [join $::clock_flavour_swaps \n]
     close $channel
+    if {$windows ne ""} {
+        write_clock_windows $windows
+    }
     restore_gate_enables
     save_stage $output
+}
+
+# The same in a one-corner FF session: the FF pass of the skew stage (balance_clock_fast_corner).
+# Without a target it only reports, as the named stage at FF.
+proc clock_fast_stage {input parasitics output limits ss_windows target ss_margin} {
+    global func_sdc build
+    read_stage $input FF
+    free_tied_gate_enables
+    set ::clock_tree_built 1
+    read_sdc $func_sdc
+    read_spef $parasitics
+    if {$target eq ""} {
+        report_clock_insertion ${output}_FF FF
+        report_clock_taps ${output}_FF FF
+        restore_gate_enables
+        return
+    }
+    report_clock_insertion ${output}_before FF
+    report_clock_taps ${output}_before FF
+    balance_clock_fast_corner $ss_windows $limits $target $ss_margin
+    report_clock_insertion $output FF
+    report_clock_taps $output FF
+    set channel [open $build/reports/${output}_swaps.rpt w]
+    puts $channel "# Clock cells moved to another flavour at FF: cell, old master, new master, sinks below,\n# earliest\
+        and latest sink below after the move at FF, and the latest at SS as estimated (ps, with OCV)."
+    puts $channel [join $::clock_flavour_swaps \n]
+    close $channel
+    restore_gate_enables
+    save_stage $output
+}
+
+# Branch windows of every clock cell as they stand (ps, with OCV), one line a cell: name, early,
+# late, head. The first line holds the latest sink of all. The FF pass of the skew stage reads
+# the SS session's file to bound what a swap may add at SS.
+proc write_clock_windows {file} {
+    set cells [clock_tree_cells]
+    set below [clock_sinks_under $cells]
+    set channel [open $file w]
+    set all_late 0
+    set lines {}
+    foreach entry $cells {
+        lassign $entry inst depth head
+        lassign [sink_window [dict get $below [$inst getName]]] early late
+        if {$early eq ""} {
+            continue
+        }
+        set all_late [expr {max($all_late, $late)}]
+        lappend lines [format "%s %.3f %.3f %s" [$inst getName] $early $late $head]
+    }
+    puts $channel [format "all_late %.3f" $all_late]
+    puts $channel [join $lines \n]
+    close $channel
+}
+
+proc read_clock_windows {file} {
+    set windows [dict create]
+    set all_late ""
+    set channel [open $file r]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^all_late (\S+)$} $line -> value]} {
+            set all_late $value
+        } elseif {[regexp {^(\S+) (\S+) (\S+) (\S+)$} $line -> name early late head]} {
+            dict set windows $name [list $early $late $head]
+        } elseif {[string trim $line] ne ""} {
+            close $channel
+            error "clock windows $file: unparsed line '$line'"
+        }
+    }
+    close $channel
+    if {$all_late eq "" || [dict size $windows] == 0} {
+        error "clock windows $file: no latest sink or no cells"
+    }
+    return [list $all_late $windows]
+}
+
+# The FF pass of the skew stage, in a one-corner FF session. The SS trim sees the sinks in their SS
+# order; at FF cell delays shrink more than wire delays, so another branch can hold the earliest
+# sink and the FF skew can exceed the SS one (levels_scratch: 76.7 ps at SS, 81.5 ps at FF). Cells
+# whose branch starts earlier than the FF floor move to a slower flavour, each move bounded:
+#   - the branch's latest sink at FF stays at or under the latest sink of all at FF;
+#   - its latest sink at SS, estimated as the SS session's figure plus ratio times the FF change
+#     (ratio = the branch's SS over FF insertion, times ss_margin), stays under the SS cap of its
+#     tree and under the latest sink of all at SS, so the SS skew cannot grow from the top.
+# The SS trim then runs again on the result, and corrects any estimate that was short.
+proc balance_clock_fast_corner {ss_windows_file caps ff_target ss_margin} {
+    global clock_flavour_order
+    set ::clock_flavour_swaps {}
+    lassign [read_clock_windows $ss_windows_file] ss_all_late ss_windows
+    set cells [clock_tree_cells]
+    set below [clock_sinks_under $cells]
+    set all_pins {}
+    foreach head [clock_tree_heads] {
+        foreach entry $cells {
+            if {[lindex $entry 2] eq [$head getName] && [lindex $entry 1] == 1} {
+                lappend all_pins {*}[dict get $below [[lindex $entry 0] getName]]
+            }
+        }
+    }
+    lassign [sink_window $all_pins] ff_all_early ff_all_late
+    set floor [expr {$ff_all_late - $ff_target}]
+    puts [format "FF pass: sinks %.1f to %.1f ps at FF (%.1f ps), floor %.1f ps; latest sink at SS %.1f ps" \
+        $ff_all_early $ff_all_late [expr {$ff_all_late - $ff_all_early}] $floor $ss_all_late]
+    # FF latest of every branch before any move, the reference for the SS estimate
+    set start [dict create]
+    foreach entry $cells {
+        set name [[lindex $entry 0] getName]
+        lassign [sink_window [dict get $below $name]] early late
+        if {$early ne ""} {
+            dict set start $name $late
+        }
+    }
+    set slowed 0
+    set steps 0
+    set unknown 0
+    foreach entry $cells {
+        lassign $entry inst depth head
+        set name [$inst getName]
+        if {![dict exists $start $name]} {
+            continue
+        }
+        if {![dict exists $ss_windows $name]} {
+            incr unknown
+            continue
+        }
+        set pins [dict get $below $name]
+        lassign [sink_window $pins] early late
+        if {$early >= $floor} {
+            continue
+        }
+        lassign [dict get $ss_windows $name] ss_early ss_late
+        set ff_start [dict get $start $name]
+        set ratio [expr {$ss_margin * $ss_late / $ff_start}]
+        set ss_bound [expr {min([dict get $caps $head], $ss_all_late)}]
+        set original [[$inst getMaster] getName]
+        if {![regexp {_(SL|L|R)$} $original -> flavour]} {
+            continue
+        }
+        set kept $original
+        set kept_ss $ss_late
+        foreach slower [lrange $clock_flavour_order [expr {[lsearch $clock_flavour_order $flavour] + 1}] end] {
+            set candidate [flavour_master $original $slower]
+            if {$candidate eq ""} {
+                break
+            }
+            swap_flavour $inst $candidate 0
+            lassign [sink_window $pins] early late
+            set ss_estimate [expr {$ss_late + $ratio * ($late - $ff_start)}]
+            if {$late > $ff_all_late || $ss_estimate > $ss_bound} {
+                swap_flavour $inst $kept 0
+                break
+            }
+            set kept $candidate
+            set kept_ss $ss_estimate
+            incr steps
+            if {$early >= $floor} {
+                break
+            }
+        }
+        if {$kept ne $original} {
+            incr slowed
+            lassign [sink_window $pins] early late
+            lappend ::clock_flavour_swaps [format "%-60s %-24s %-24s %6d %8.1f %8.1f %8.1f" $name $original $kept \
+                [llength $pins] $early $late $kept_ss]
+        }
+    }
+    if {$unknown > 0} {
+        error "FF pass: $unknown clock cells have no window in $ss_windows_file"
+    }
+    lassign [sink_window $all_pins] ff_all_early ff_all_late
+    puts [format "FF pass: %d cells slowed in %d steps; sinks %.1f to %.1f ps at FF (%.1f ps)" $slowed $steps \
+        $ff_all_early $ff_all_late [expr {$ff_all_late - $ff_all_early}]]
+    return $slowed
 }
 
 proc swap_flavour {inst master estimate} {

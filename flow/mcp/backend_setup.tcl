@@ -23,6 +23,7 @@ set clock_layers $clock_trunk_layers
 # latest sink at 373.0 ps and five and four at 342.0 ps, with the trunk rule below on both.
 set tap_group 5                      ;# gates a tap driver
 set tap_fanout 4                     ;# tap drivers a tap buffer
+set twin_fork_fanout 4               ;# twin legs a twin fork (flow/lib/backend.tcl, spread_twin_legs)
 set gate_compact_span 30             ;# um, half perimeter of a gated group kept on one tap
 set gate_max_buffers 3               ;# leaf buffers a gate
 set leaf_fanout 12                   ;# sinks a leaf buffer
@@ -40,6 +41,10 @@ set balance_caps {
 }
 # SKEW ON THE ROUTED DATABASE (flow/mcp/skew.tcl)
 set skew_target 77                   ;# ps over the three clocks at SS with OCV, limit 80
+set skew_target_ff 76                ;# ps over the three clocks at FF with OCV, limit 80
+# The FF pass estimates a move's SS delay as its FF delay times the branch's SS over FF insertion,
+# times this margin (cell delays scale more between the corners than wire delays).
+set skew_ss_margin 1.25
 # Latest sink allowed under each tree head, in ps at SS with OCV. The limits are 350 ps for
 # clk_1g and 420 ps for the divided clocks.
 set skew_insertion_caps {
