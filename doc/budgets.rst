@@ -229,7 +229,8 @@ short local structure under every tap. Every register and macro clock pin sits b
      - one at the start of every leg of the H-tree forks at depths 0, 1 and 2
    * - tap buffer
      - BUFx12f, with parallel twins where a tap has more than four drivers, each twin on a leg buffer of its own
-       beside the depth-2 leg buffer
+       beside the depth-2 leg buffer; the twin legs hang on twin forks, buffers beside the depth-1 leg buffer on its
+       input net, at most four twin legs each
      - at the centre of its tap (4 x 4 taps, 42 x 62 um each); the last fork has no buffer of its own
    * - tap driver
      - BUFx12f
@@ -402,8 +403,12 @@ the next. The distribution therefore carries three changes (``runs/clock_levels.
 
 * A tap driver takes at most five gates and a tap buffer at most four drivers. A tap with more drivers gets parallel
   tap buffers, each on a leg buffer of its own beside the depth-2 leg buffer, so that every path keeps ten cells.
-* The spine, legs, tap nets and tap-driver nets carry a rule of twice the width and spacing on M6 and M7, and global
-  routing gives every clock net that drives no register the layers M6 and M7. Leaf nets take the signal layers.
+* The spine, legs, tap nets and tap-driver nets carry a rule of twice the spacing on M6 and M7, and global
+  routing gives every clock net that drives no register the layers M6 and M7. Leaf nets take the signal layers. The
+  rule first had twice the width as well, which is not a legal width there: the deck forbids even multiples of the
+  minimum width on M6 and M7, and the technology's width table allows 1, 5, 9, 13 and 17 times it. The signing run
+  ``sign_a4f307b`` failed signoff's DRC on it; its route, extracted again at the layers' own width, read 77.1 ps of
+  skew at SS against 76.4 ps, so the width bought almost nothing (``runs/sign_a4f307b.rst``).
 * The flavour balance of the section above runs first on the global routes' parasitics, to at most 68 ps with clk_1g
   at most 342 ps and the divided clocks at most 360 ps, and again on the routed database as a trim. clk_1g is balanced
   first, and the divided clocks are raised no further than its earliest sink.
@@ -463,9 +468,61 @@ clk_d4 sink on those routes is:
 
 clk_1g's latest sink on the same routes passes the same ten cells and ends at 308.6 ps. The clock-tree stage's
 estimate, which takes every clock wire on M5 at one width, reads 340.9 ps for it and 387.8 ps for the latest clk_d4
-sink. The twin legs share the depth-1 leg of their quadrant, so that fork carries up to 13 inputs where a light one
-carries two, and it costs the quadrant about 15 ps at the tap buffers. It is the largest spread left before the
-balance.
+sink. The twin legs shared the depth-1 leg of their quadrant, so that fork carried up to 13 inputs where a light one
+carries two, and it cost the quadrant about 15 ps at the tap buffers (design review row 27). The twin legs now hang on
+twin forks of their own (at most four twin legs each, beside the depth-1 leg buffer, on its input net), so no depth-1
+fork carries more than four inputs and the depth-0 legs of clk_d4 carry five and six. On the same placement the
+clock-tree estimate gives clk_1g 339.9 ps and clk_d4 362.3 ps, and the global route 341.5 ps for the latest sink, now
+in a quadrant without twins (run ``forks_scratch``, ``runs/clock_forks_ff.rst``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - stage (latest clk_d4 sink, global route, twin forks)
+     - master
+     - late ps, stage
+     - late ps, sum
+   * - root mux
+     - AO22x2
+     - 46.3
+     - 46.3
+   * - root gate, first spine segment
+     - ICGx4
+     - 38.9
+     - 85.1
+   * - spine buffer, second segment
+     - BUFx12f
+     - 28.7
+     - 113.8
+   * - centre leg (5 inputs on its fork)
+     - BUFx12f
+     - 27.9
+     - 141.7
+   * - depth-1 leg (2 inputs on its fork)
+     - BUFx12f
+     - 29.1
+     - 170.8
+   * - depth-2 leg and last fork
+     - BUFx12f
+     - 44.2
+     - 214.9
+   * - tap buffer
+     - BUFx12f
+     - 29.2
+     - 244.2
+   * - tap driver (4 gates)
+     - BUFx12f
+     - 28.6
+     - 272.8
+   * - gate (3 leaves)
+     - ICGx4
+     - 31.9
+     - 304.7
+   * - leaf buffer (12 sinks) and wire
+     - BUFx8
+     - 36.8
+     - 341.5
 
 Trunk and power grid
 ~~~~~~~~~~~~~~~~~~~~
@@ -534,6 +591,12 @@ overrun increments are the one exception. They cross about 110 um from the strip
 with buffering and the counters' adders uses about 400 ps of the 698 ps. Hold at a crossing must cover 8 ps of
 uncertainty, the 28 ps of OCV, the 20 ps of local skew and the hold time, about 70 ps, so hold repair will add delay
 cells where a crossing flop feeds its capture flop directly.
+
+The 20 ps of local skew is the plan's figure for two flops side by side. The flavour balance (section Balance on the
+routed database) lifts early branches wherever they stand, so two flops of a crossing can sit on branches up to the
+whole skew apart, 80 ps at most, and the logic left shrinks by up to 60 ps, on setup or on hold. This table has not
+been reworked for it; every crossing path is timed with the built trees by signoff's slack check at every corner, and
+``scripts/check_clock_pairs.py`` reports setup and hold by clock pair on the final database.
 
 Port budgets
 ------------

@@ -935,12 +935,17 @@ proc spread_twin_legs {prefix} {
 }
 
 # TRUNK ROUTING RULE
-# The spine, legs, tap nets and tap-driver nets get twice the width and spacing on the trunk
-# layers. Their layers are set for global routing (route_clock_trunks).
+# The spine, legs, tap nets and tap-driver nets get twice the spacing on the trunk layers, at the
+# layers' own width. Twice the width is not a legal width on M6 and M7: the deck forbids an even
+# multiple of the minimum width (M6.W.3, M7.W.3) and the technology's width table allows 1, 5, 9,
+# 13 and 17 times it. On the route of sign_a4f307b, 280 and 21 markers of those rules in 89 of
+# 442 windows came from this rule at twice the width; the same route extracted at the layers'
+# width read 77.1 ps of skew at SS against 76.4 ps (runs/sign_a4f307b.rst). Their layers are set
+# for global routing (route_clock_trunks).
 proc apply_clock_trunk_rule {} {
     global clock_trunk_rule clock_trunk_layers
     set range [join $clock_trunk_layers :]
-    create_ndr -name $clock_trunk_rule -width [list $range *2] -spacing [list $range *2]
+    create_ndr -name $clock_trunk_rule -spacing [list $range *2]
     set rule [[ord::get_db_block] findNonDefaultRule $clock_trunk_rule]
     foreach net [lsort -unique $::clock_trunk_nets] {
         $net setNonDefaultRule $rule

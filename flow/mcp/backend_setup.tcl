@@ -13,7 +13,7 @@ set trunk_segments 2                 ;# spine segments from the root to the core
 set trunk_buffer BUFx12f_ASAP7_75t_SL
 set trunk_offset 2.0                 ;# um between the three clocks' trunk cells
 set tap_driver BUFx12f_ASAP7_75t_SL
-set clock_trunk_rule clock_trunk      ;# twice the width and spacing
+set clock_trunk_rule clock_trunk      ;# twice the spacing on the trunk layers, at their own width
 set clock_trunk_layers {M6 M7}
 # Global routing gives the clock layer range to every clock net that drives no register, so the
 # trunks, taps, tap drivers and gate outputs take M6 and M7. The leaf nets take the signal layers.
