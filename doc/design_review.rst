@@ -281,12 +281,22 @@ routes.
        Medium: hold after the balance is judged at SS only, and the 1 ns crossings see up to about 68 ps of skew
        against the 20 ps of local skew in the crossing budget.
      - high
-     - Open. A stronger buffer on the heavy depth-1 leg was worse at global route (354.9 ps). Next: spread the twin
-       legs over more depth-1 buffers so that no fork is heavier than a light one, and judge it at global route.
-       The ECO repairs hold at both corners on the routed database after the trim.
-     - Run ``levels_scratch`` (``runs/clock_levels.rst``): the routed skew after the trim.
+     - A stronger buffer on the heavy depth-1 leg was worse at global route (354.9 ps). The twin legs now hang on
+       twin forks beside the depth-1 leg buffer, at most four each, so no depth-1 fork carries more than four inputs.
+       The skew stage also trims at FF, bounded by the SS windows. The ECO repairs hold at both corners on the routed
+       database after the trim. The crossing budget's 20 ps of local skew is not reworked here (open).
+     - Run ``forks_scratch`` (``runs/clock_forks_ff.rst``): latest sink 341.5 ps at global route (346.0), balance
+       margins on clk_1g 1.1 ps (0.1). Run ``skew_ff_scratch``: 76.7 ps at SS and 76.0 ps at FF on the route of
+       ``levels_scratch``. The routed result with both is the signing run's.
+
+Run ``sign_a4f307b`` (``make signoff`` at a4f307b from an empty build folder, with the twin forks and the FF pass of
+the skew stage) is the latest result for rows 18, 19, 23, 24, 26 and 27: skew 76.3 ps at SS and 62.5 ps at FF by
+``scripts/check_clock_tree.py`` with signoff's parasitics, clk_1g's latest sink 347.6 ps, so rows 18 and 19 are met on
+that route. Its signoff failed DRC on the trunk rule's width (twice the minimum width is not legal on M6 and M7); the
+rule now has twice the spacing alone, which is not yet routed (``runs/sign_a4f307b.rst``). Row 25 stays open (the
+fallback was not needed on that route and was not built).
 
 Run ``levels_scratch`` (the flow of commit 1cace33 on the placement of d44783c, through the route, the trim and the
-ECO) is the latest result for rows 23 to 27. Rows 23, 24 and 26 have their reports and stage tables there. The skew
+ECO) was the result for rows 23 to 27 before it. Rows 23, 24 and 26 have their reports and stage tables there. The skew
 after the trim is 76.7 ps at SS and 81.5 ps at FF, so rows 18 and 19 stay open, and with them row 27. Row 25 stays
 open until a stage table of the fallback exists.

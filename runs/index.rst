@@ -324,3 +324,12 @@ ps, for clk_1g / clk_d2 / clk_d4; before the clock tree the clocks are ideal. A 
      - none
      - \-
      - latest sink 341.5 ps at global route (346.0 before); balance to 67.9 ps with clk_1g at 340.9 ps
+   * - sign_a4f307b (``sign_a4f307b.rst``)
+     - a4f307b, fresh clone, empty build folder
+     - signoff
+     - +62.1 (func, SS; signoff)
+     - 0
+     - +4.2 (FF)
+     - none
+     - 0 router faults; signoff DRC: 301 markers of M6.W.3 and M7.W.3 in 89 windows (trunk rule's width)
+     - SIGNOFF FAIL (drc, rebuilt); skew 76.3 ps at SS and 62.5 ps at FF, every own check passed

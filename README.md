@@ -10,66 +10,71 @@ management egress. Configuration commands arrive on a 64-bit ingress and are ans
 
 ![Final layout](doc/mcp_final.png)
 
-The picture is the final database of run `clean_4225436` (`runs/clean_4225436.rst`), drawn by `make picture-final`
+The picture is the final database of run `sign_a4f307b` (`runs/sign_a4f307b.rst`), drawn by `make picture-final`
 with the west edge on the left: the SRAM macros in grey, standard-cell density in green, and the three clock trunks
 from the root at the south edge to their 16 taps (clk_1g yellow, clk_d2 magenta, clk_d4 blue).
 
 ## Status
 
-The design is **not signed off**: one target, the clock skew over the three clocks, is missed. Run `clean_d44783c`
-is `make signoff` from an empty build folder in a fresh clone (`runs/clean_d44783c.rst` says how it was started and
-which commits were pulled in before their stages ran). Its signoff run printed **SIGNOFF PASS** (29 checks passed,
-among them DRC, LVS, routing, equivalence, the register comparison, IR drop, power, the bench and gatesim on the final
-netlist, setup and hold in both modes at SS, TT and FF with signoff's parasitics, and the rebuilt views). Every
-project check passed except the clock-tree check, which stays open on the pending list: skew 94.1 ps at SS against
-80 ps (76.6 ps at FF), insertion inside its limits.
+The design is **not signed off**. Run `sign_a4f307b` is `make signoff SIGNOFF_RECORD=--record` at commit a4f307b in a
+fresh clone with an empty build folder, at 12 threads, with nothing pulled in while it ran (`runs/sign_a4f307b.rst`
+says what else touched its build folder). It took 4 hours 51 minutes. Signoff printed **SIGNOFF FAIL**: 26 checks
+passed, among them LVS, routing, equivalence, the register comparison, IR drop, power, the bench and gatesim on the
+final netlist, and setup and hold in both modes at SS, TT and FF with signoff's parasitics; the timing audit of the
+functional mode at SS took 42 minutes, inside its time-out. Two checks failed:
 
-Two later changes on the routed skew have not yet been through a full run at one commit:
+* `drc`: 280 markers of M6.W.3 and 21 of M7.W.3 in the 89 windows that the deck ran on. They lie on the clock trunk
+  nets, whose routing rule had twice the width on M6 and M7, and twice the minimum width is not a legal width there
+  (the technology's width table allows 1, 5, 9, 13 and 17 times it). The rule now keeps twice the spacing at the
+  layers' own width. The same route extracted at that width read 77.1 ps of skew at SS against 76.4 ps, but the fix
+  has **not been routed or checked by signoff yet**: the next step is the signing run at the commit that holds it.
+* `rebuilt`: `handoff/` still holds the views of `clean_d44783c`. `make handoff` was not run after this run, because
+  its layout fails DRC.
 
-* The second revision of the clock distribution (`runs/clock_levels.rst`, `doc/budgets.rst` section Levelled taps and
-  the trunk rule): tap drivers of at most five gates, tap buffers of at most four drivers with twins on leg buffers of
-  their own, a rule of twice the width and spacing on M6 and M7 for the trunk, tap and tap-driver nets, and the
-  flavour balance on the global routes (`flow/mcp/balance.tcl`) ahead of the trim on the routed database
-  (`flow/mcp/skew.tcl`). On the placement of d44783c (run `levels_scratch`) the global routes ended the latest sink at
-  346.0 ps against 373.0 ps with the earlier tree, and the balance took the skew at SS from 111.0 to 67.9 ps. After
-  the detailed route the skew was 90.3 ps and the trim took it to 76.7 ps at SS (76.8 ps by
-  `scripts/check_clock_tree.py`), but 81.5 ps at FF, which the balance does not judge. The latest sinks moved up to
-  19.8 ps from the global route to the route, against an aim of 8 ps, and a review of the built tree found the twin
-  legs' shared fork the largest spread left (design review, row 27).
-* Placement in two stages, so that CI stops after global placement, and a placement that no longer depends on the
-  back-end scripts. The difference between the placements of `clean_4225436` and `clean_d44783c` came from the
-  mirroring step, whose result followed the back-end procs that the placement session had read
-  (`runs/place_repeat.rst`). The earlier statement here that the flow does not repeat at a fixed thread count was
-  wrong.
+Every project check passed in that run, the clock-tree check included: skew over the three clocks **76.3 ps at SS and
+62.5 ps at FF** against 80 ps (`scripts/check_clock_tree.py` with signoff's parasitics), so the skew target that
+release 1.0 missed is met on this route. What changed for it since release 1.0 (budgets document, sections Levelled
+taps and the trunk rule, and Balance on the routed database):
 
-Not done yet for release 1.1: a `make signoff` at one commit from an empty build folder with this flow, the skew at
-FF, the fallback of the plan (not needed unless the revision misses after the FF balance), the release run and the
-picture of that run's final database. The patience of signoff's tools is set to three times their time-outs
-(`signoff/mcp.toml`), since the functional-mode audit at SS ran out of its 60 minutes on a slower machine; its time in
-a signing run is not yet measured.
+* the second revision of the clock distribution (`runs/clock_levels.rst`): tap drivers of at most five gates, tap
+  buffers of at most four drivers with twins on leg buffers of their own, the trunk, tap and tap-driver nets on M6 and
+  M7 with a rule of their own, and the flavour balance on the global routes (`flow/mcp/balance.tcl`);
+* twin forks (`runs/clock_forks_ff.rst`): the twin legs of a quadrant hang on depth-1 buffers of their own, at most
+  four each, so no depth-1 fork carries more than four inputs (13 before, design review row 27);
+* the skew stage in four one-corner sessions: the SS trim, an FF trim bounded by the SS windows, the SS trim again,
+  and an FF report (on `levels_scratch`'s route the FF skew went from 81.5 to 76.0 ps);
+* placement in two stages, so that CI stops after global placement, and a placement that no longer depends on the
+  back-end scripts (`runs/place_repeat.rst`). This run's clock tree and global route gave the scratch run
+  `forks_scratch`'s figures exactly, on the placement of d44783c.
+
+The latest sinks still move up to 15.5 ps from the global route to the route (7 of 64 taps over the 8 ps aim), and
+the fallback of the plan (design review row 25) was not built, since the revision met the skew without it.
+
+Not done for release 1.1: a signing run with SIGNOFF PASS, `make handoff` after it, the release run and the release
+section. The patience of signoff's tools is three times their time-outs (`signoff/mcp.toml`).
 
 The RTL is frozen at commit fb9eacf. The one later RTL change, the counter bank of 12a0627, has its reason in
 `runs/bank_demand.rst` and the design review's row 20.
 
-Every figure below is from run `clean_d44783c` (commit d44783c, with bdfde1e from the ECO stage on and c3a6604 for the pending row; `runs/clean_d44783c.rst`) unless the row says otherwise.
+Every figure below is from run `sign_a4f307b` (commit a4f307b, `runs/sign_a4f307b.rst`) unless the row says otherwise.
 
 | target (the specification's) | measured | source |
 |---|---|---|
 | egress throughput, workload, ENGINES = 2: at least 0.9 words a clk_d4 cycle | 0.9615 | signoff bench check |
 | closing latency, no contention: at most 16 clk_d4 cycles | 13.25 (worst frame) | same |
 | divider phases after div_sync equal to the reference model | `divsync` passes on the RTL (bench check) and on the final netlist (gatesim check, 24 of 24 items) | signoff |
-| mutants: 26 of 30 over all modules, 14 of 20 in control logic | 96.7% over all modules, 95.0% in control logic (with the extra run `overrun_every`) | signoff mutants check |
+| mutants: 26 of 30 over all modules, 14 of 20 in control logic | 96.7% over all modules, 95.0% in control logic (with the extra run `overrun_every`; 93.3% by the design's own bench alone) | signoff mutants check |
 | coverage: 90% of lines and branches | lines 99.5%, branches 98.6% (one stated exclusion) | signoff coverage check |
-| cells: about 50,000 (an estimate) | 104,564 after synthesis, 110,134 placed cells in the final database | signoff size and layout figures |
-| starting utilization 53%, 1.5:1 outline | 53% placed, 55.5% final, die 168.48 x 251.64 um (42,396 um2, goal at most 42,400) | flow and signoff |
-| setup and hold, both modes, SS, TT and FF, signoff's extraction | setup +47.9 ps (func, SS); hold +11.9 ps (SS), +7.3 ps (TT), +4.1 ps (FF), the same worst figures in both modes | signoff slack check, 36 of 36 |
-| insertion delay 350 ps (clk_1g), 420 ps (divided) with OCV | latest sink at SS 348.5 ps (clk_1g), 384.9 ps (clk_d2), 384.6 ps (clk_d4): met | `scripts/check_clock_tree.py` with signoff's parasitics |
-| skew across all three clocks at most 80 ps | 94.1 ps at SS (**missed**, pending row `clock_tree`), 76.6 ps at FF; 78.0 ps at SS on the route of `clean_4225436` with the same skew stage (scratch, `runs/skew_flavours.rst`) | same |
-| SLVT share at most 32% of cells | 2.44% (2,690 of 110,134 cells) | `scripts/check_cell_mix.py` |
+| cells: about 50,000 (an estimate) | 104,564 after synthesis, 110,420 placed cells in the final database | signoff size and layout figures |
+| starting utilization 53%, 1.5:1 outline | 53% placed, 55.6% final, die 168.48 x 251.64 um (42,396 um2, goal at most 42,400) | flow and signoff |
+| setup and hold, both modes, SS, TT and FF, signoff's extraction | setup +62.1 ps (func, SS); hold +12.8 ps (SS), +8.1 ps (TT), +4.2 ps (FF), the same worst hold in both modes | signoff slack check, 36 of 36 |
+| insertion delay 350 ps (clk_1g), 420 ps (divided) with OCV | latest sink at SS 347.6 ps (clk_1g), 347.5 ps (clk_d2), 353.5 ps (clk_d4): met | `scripts/check_clock_tree.py` with signoff's parasitics |
+| skew across all three clocks at most 80 ps | 76.3 ps at SS, 62.5 ps at FF: met | same |
+| SLVT share at most 32% of cells | 2.81% (3,102 of 110,420 cells) | `scripts/check_cell_mix.py` |
 | static IR drop at most 2% a rail | 0.92% (6.4 mV) | signoff ir check |
-| power on the workload | 65.4 mW at TT, of which 51.0 mW in the SRAMs (typical-only models, so an estimate) | signoff power check |
-| routing on M1 to M7, DRC and LVS | 0 router faults after seven iterations (42 min at 12 threads, peak 20.2 GB); DRC: no marker outside the stock block's rule classes; LVS: pass | signoff routing, drc and lvs checks |
-| hand-off views | LEF, Liberty at SS and FF with the block's OCV, netlists, SPEF and SDC; abstract and Liberty checks pass; the committed LEF and models equal the rebuilt ones | `make views`, `views_abstract`, `views_liberty`, signoff rebuilt check |
+| power on the workload | 65.9 mW at TT, of which 51.0 mW in the SRAMs (typical-only models, so an estimate) | signoff power check |
+| routing on M1 to M7, DRC and LVS | 0 router faults after 50 iterations (77 min at 12 threads, peak 21.3 GB); **DRC failed**: 301 markers of M6.W.3 and M7.W.3 on the trunk rule's width, fixed in the flow and not yet rerun; LVS: pass | signoff routing, drc and lvs checks |
+| hand-off views | LEF, Liberty at SS and FF with the block's OCV, netlists, SPEF and SDC built; abstract and Liberty checks pass; `handoff/` not refreshed from this run (rebuilt check fails) | `make views`, `views_abstract`, `views_liberty`, signoff rebuilt check |
 
 ENGINES is 2. Synthesis gave 88,755 cells with one engine, 111,308 with two and 136,124 with three (`runs/synth_first.rst`,
 an earlier RTL). One engine is nearest to the 50,000-cell estimate, but it cannot carry the workload's two channels at
@@ -93,7 +98,7 @@ flow of commit 4225436 with the ECO stage of commit dd2b86f, whose database the 
 describe. Later commits change only the project's checks, records and documents.
 
 * Listed miss: the clock skew over the three clocks, 113.5 ps at SS against 80 ps (pending row `clock_tree`). Every
-  other target in the table above is met.
+  other target was met on that run.
 * `signoff run signoff/mcp.toml --release` on the database of `clean_4225436`, started before the routing row was
   removed: SIGNOFF FAIL with 29 checks passed under the release bars (record 19 of 19 among them) and routing failed
   only on that row; after its removal the routing check passed alone (6 of 6). So every check of the command passes on
@@ -107,7 +112,7 @@ To rebuild every view from a clean checkout:
 
     git clone <this repository> mcp && cd mcp
     mkdir -p /var/cache/mcp-build && ln -s /var/cache/mcp-build build    # an empty build folder
-    make signoff      # every stage, the views, signoff and the project's checks: 4 h 38 min at 12 threads on a0fdd4c
+    make signoff      # every stage, the views, signoff and the project's checks: 4 h 51 min at 12 threads on a4f307b
     make views        # already made by make signoff; redone only when the final database changes
     make handoff      # copies the LEF and the two models into handoff/ for signoff's rebuilt check
 
@@ -119,15 +124,16 @@ passed. The first two are fixed and pass on the same database by hand; the row i
 
 ## Known weaknesses
 
-* Clock skew is over its limit (94.1 ps at SS on `clean_d44783c`); see the status above. The balance and the trim
-  only slow branches. They no longer raise the divided clocks above clk_1g's earliest sink. In the revised tree the
-  twin legs share their quadrant's depth-1 leg, whose fork then carries up to 13 inputs against two on a light one,
-  and that quadrant holds the latest sink, about 19 ps after the others at global route (`runs/clock_levels.rst`).
+* The skew is met on one route (`sign_a4f307b`: 76.3 ps at SS, 62.5 ps at FF), with 3.7 ps to spare at SS, while the
+  latest sinks drift up to 15.5 ps from the global route to the route. The trim only slows branches, and clk_1g's
+  latest sink stands 2.4 ps under its 350 ps limit, so a route that ends the counter bank's taps later than this one
+  can still miss. The route with the corrected trunk rule has not been made.
+* The trunk rule first had twice the width on M6 and M7, which the kit does not allow; the router routed it without a
+  fault, and only signoff's DRC showed it, in `sign_a4f307b`. The corrected rule (twice the spacing) is unrouted.
 * The skew stage moves the clocks of the chains' first flops, whose scan inputs come from ports; the ECO's shift
   session mends them by flavour only. On the scratch pass over `clean_4225436`'s route one such endpoint ended at
   +2.1 ps of shift hold at SS (`runs/skew_flavours.rst`); in `clean_d44783c` none needed it.
-* The figure in the picture above is still the final database of `clean_4225436`; `make picture-final` was not run
-  on `clean_d44783c`.
+* The picture above is the final database of `sign_a4f307b`, whose layout fails DRC on the trunk rule.
 * The flow's two-corner sessions misread the divided clocks. The tool computes a generated clock's source latency
   once a timing mode, early over both corners and late over both, so at SS clk_d2 and clk_d4 take FF's early latency
   and at FF SS's late one (`tests/two_corner/run.sh` shows it on five cells). The flow's hold repair at FF therefore
@@ -194,7 +200,7 @@ passed. The first two are fixed and pass on the same database by hand; the row i
 The project needs, on the PATH: the `signoff` command (the project's sign-off: only its SIGNOFF PASS signs the block
 off), Verilator 5, Yosys 0.69 with read_slang, OpenROAD with OpenSTA, Icarus Verilog 13, KLayout (for the layout
 picture), Python 3.11, and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`. Detailed routing peaked
-at 20.2 GB at 12 threads in `clean_4225436` (with glibc held to four malloc arenas, which the route stage sets), so
+at 21.3 GB at 12 threads in `sign_a4f307b` (with glibc held to four malloc arenas, which the route stage sets), so
 `make signoff` wants about 24 GB free or some swap. `make model` also needs rumur (Debian package `rumur`) and a C
 compiler.
 
@@ -205,7 +211,7 @@ compiler.
 | `make test` | the landing test: `signoff --only lock,design,bench,mutants`, synthesis, floorplan, power grid and placement, `signoff --early` on the placed database, the floorplan and scan rules with their failing case, and code coverage. CI runs it as `make -j 4 --output-sync=target test FLOW_THREADS=7 THREADS=7 SIGNOFF_JOBS=4`, so that the function checks, coverage and the flow run side by side |
 | `make synth`, `make floorplan`, `make pdn`, `make place` | the front of the flow, each stage saving a database in `build/mcp/`; a stage is redone when the content of its inputs changes |
 | `make cts`, `make grt`, `make route`, `make finish`, `make views` | clock trees with timing repair, global routing with the repairs on its routes, detailed routing (`ROUTE_END_ITERATION=N` stops the router after iteration N), fill with GDS and the final netlist, and the hand-off views (LEF, Liberty at SS and FF each from its own session, netlist, SPEF, SDC) |
-| `make skew` | the skew stage on the routed database: clock buffers and gates of the early branches move to a slower flavour of the same layout (SLVT, LVT, RVT) until the three trees meet the skew target, with each tree's latest sink held under its cap; no cell moves and no wire changes (budgets, section Balance on the routed database) |
+| `make skew` | the skew stage on the routed database, four one-corner sessions (SS trim, FF trim bounded by the SS windows, SS trim, FF report): clock buffers and gates of the early branches move to a slower flavour of the same layout (SLVT, LVT, RVT) until the three trees meet the skew target at each corner, with each tree's latest sink held under its cap; no cell moves and no wire changes (budgets, section Balance on the routed database) |
 | `make eco` | the ECO stage after the skew stage, one session a mode (functional, then scan shift): hold misses under 4 ps are mended by swapping cells of their paths to the RVT twin of the same cell, so no wire changes; in shift mode only cells that feed scan inputs alone; `make finish` and `make signoff` run it |
 | `make handoff` | copies the built LEF and the two timing models into `handoff/`, which signoff compares with the views that each run builds |
 | `make signoff` | every stage to the views, then `signoff run signoff/mcp.toml`, the project's own checks on the final netlist and database, their failing cases, and a summary (`build/signoff/summary.txt`); outside CI, it runs for hours |
