@@ -160,8 +160,13 @@ clk_d4 to clk_d4 638, clk_d2 to clk_d2 304, clk_d2 to clk_d4 255, clk_1g to clk_
 clk_d4 144, clk_d2 to clk_1g 56. 3,044 of them stand on port paths; the rest did not drop, for the reasons in that
 record.
 
+The clock-tree stage of commit 18881b3 (the corrected rule) was run once on this run's placed database, 12 threads,
+scratch build folder: it ended without error, with 326 nets on ``clock_trunk`` at 32 nm width and 64 nm spacing on M6
+and M7, and the same tree figures as this run (5,316 hold cells, latest sinks 339.9 / 346.4 / 362.3 ps), since its
+estimate does not read the rule's width.
+
 Not checked
 -----------
 
-The fixed rule has not been routed. DRC ran, as signoff draws them, on 89 of 442 windows; the count of markers over
+The fixed rule has not been through global or detailed routing. DRC ran, as signoff draws them, on 89 of 442 windows; the count of markers over
 the whole die is not known.
