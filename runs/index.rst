@@ -333,3 +333,13 @@ ps, for clk_1g / clk_d2 / clk_d4; before the clock tree the clocks are ideal. A 
      - none
      - 0 router faults; signoff DRC: 301 markers of M6.W.3 and M7.W.3 in 89 windows (trunk rule's width)
      - SIGNOFF FAIL (drc, rebuilt); skew 76.3 ps at SS and 62.5 ps at FF, every own check passed
+   * - tap_drift (``tap_drift.rst``)
+     - analysis of sign_a4f307b's databases, no flow run
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - drift up to +15.5 ps: two clk_d4 trunk legs routed on M5 instead of M7 (+12.5 to +13.6 ps), and the estimate's
+       trunk R and C off the extraction (+2 to +12 ps)

@@ -125,7 +125,9 @@ passed. The first two are fixed and pass on the same database by hand; the row i
 ## Known weaknesses
 
 * The skew is met on one route (`sign_a4f307b`: 76.3 ps at SS, 62.5 ps at FF), with 3.7 ps to spare at SS, while the
-  latest sinks drift up to 15.5 ps from the global route to the route. The trim only slows branches, and clk_1g's
+  latest sinks drift up to 15.5 ps from the global route to the route. Most of that drift comes from two clk_d4 trunk
+  legs that the router put on M5 instead of M7, the rest from the estimate's trunk resistance and capacitance, which
+  differ from the extraction (`runs/tap_drift.rst`). The trim only slows branches, and clk_1g's
   latest sink stands 2.4 ps under its 350 ps limit, so a route that ends the counter bank's taps later than this one
   can still miss. The route with the corrected trunk rule has not been made.
 * The trunk rule first had twice the width on M6 and M7, which the kit does not allow; the router routed it without a
