@@ -179,7 +179,8 @@ strip (x under 45.5 um) it gives 56 markers with the 2.43 um GCell grid that sig
 own 0.57 um grid (86 end-of-line keep-out, 25 metal spacing, 16 corner spacing, 13 end-of-line spacing, 2 minimum
 width; 63 on M2, 59 on M3, 15 on M4, 5 on M5). The count depends on the grid, so the markers sit where the checker's
 regions cut the wires, but we have not shown whether they are real. Signoff's routing check lists them and does not
-count them, and the DRC deck passes.
+count them, and the DRC deck passes. Later analysis on the route of ``sign_a4f307b`` (``checker_markers.rst``) traced
+every such marker to the checker's tiling.
 
 
 Not checked
@@ -187,5 +188,5 @@ Not checked
 
 * The four-state netlist run and the clock-pair script passed by hand on this database, not inside a ``make signoff``.
 * No one-corner skew reading at global route, and no routed check of the third skew approach.
-* The router-checker markers above are not explained.
+* The router-checker markers above were not explained on this route; ``checker_markers.rst`` traces them on a later one.
 * ``make test`` was not run again; the changes since its last run touch only the back end and the project's checks.

@@ -343,3 +343,12 @@ ps, for clk_1g / clk_d2 / clk_d4; before the clock tree the clocks are ideal. A 
      - \-
      - drift up to +15.5 ps: two clk_d4 trunk legs routed on M5 instead of M7 (+12.5 to +13.6 ps), and the estimate's
        trunk R and C off the extraction (+2 to +12 ps)
+   * - checker_markers (``checker_markers.rst``)
+     - analysis of sign_a4f307b's route, no flow run
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 242 distinct checker markers on five GCell grids, none a rule break
+     - every marker of a bare ``drt::check_drc`` lies on a tile's 2.0 um reach

@@ -143,10 +143,11 @@ passed. The first two are fixed and pass on the same database by hand; the row i
   on the small case, but on a database read with `read_db` it left every sink of the first mode unclocked, so the flow
   still loads both corners in one mode. Skew is judged in one-corner sessions: the balance and trim stages and
   `scripts/check_clock_tree.py`.
-* The router reported 0 faults, but its own checker (`drt::check_drc`) on the saved route finds 56 markers in the
-  west 45 um strip with signoff's GCell grid and 142 with the router's own 0.57 um grid (end-of-line keep-out,
-  end-of-line spacing, metal and corner spacing on M2 to M5). Signoff's routing check and the DRC deck pass, so they
-  are not counted there; the cause is not found yet and they stay listed as unexplained.
+* The router reports 0 faults, but its own checker (`drt::check_drc`) on the saved route finds markers whose count
+  follows its GCell grid (47 in the west strip with signoff's grid and 98 with the router's on `sign_a4f307b`). Each
+  of them lies along the 2.0 um reach of one of the checker's tiles, where a tile reads via pads and patches without
+  the wire under them; the layout breaks no rule there (`runs/checker_markers.rst`). The tile sizes are inferred from
+  runs of the checker, not from its source.
 * The ECO stage repairs hold only by swapping data-path cells to the RVT twin of the same cell. It can't mend a miss
   that the swaps on its worst path can't cover; the stage then says how many endpoints are left, and signoff judges.
   Delay cells with an incremental route stopped twice on DRT-1231 at a pin that no change had touched.
