@@ -408,7 +408,9 @@ the next. The distribution therefore carries three changes (``runs/clock_levels.
   rule first had twice the width as well, which is not a legal width there: the deck forbids even multiples of the
   minimum width on M6 and M7, and the technology's width table allows 1, 5, 9, 13 and 17 times it. The signing run
   ``sign_a4f307b`` failed signoff's DRC on it; its route, extracted again at the layers' own width, read 77.1 ps of
-  skew at SS against 76.4 ps, so the width bought almost nothing (``runs/sign_a4f307b.rst``).
+  skew at SS against 76.4 ps, so the width bought almost nothing (``runs/sign_a4f307b.rst``). At the layers' own
+  width the signing run ``sign_b338a54`` kept every trunk net on M6 and M7 (none has more than 10 um on M4 and M5)
+  and passed signoff's DRC (``runs/sign_b338a54.rst``).
 * The flavour balance of the section above runs first on the global routes' parasitics, to at most 68 ps with clk_1g
   at most 342 ps and the divided clocks at most 360 ps, and again on the routed database as a trim. clk_1g is balanced
   first, and the divided clocks are raised no further than its earliest sink.

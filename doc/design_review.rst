@@ -289,6 +289,15 @@ routes.
        margins on clk_1g 1.1 ps (0.1). Run ``skew_ff_scratch``: 76.7 ps at SS and 76.0 ps at FF on the route of
        ``levels_scratch``. The routed result with both is the signing run's.
 
+Run ``sign_b338a54`` (``make signoff`` at b338a54 from an empty build folder, with the trunk rule at the layers' own
+width) is the latest result for rows 18, 19, 23, 24, 26 and 27: skew 76.8 ps at SS and 61.0 ps at FF by
+``scripts/check_clock_tree.py`` with signoff's parasitics, clk_1g's latest sink 337.9 ps, and signoff's DRC passes, so
+rows 18 and 19 are met; the release run on its database printed SIGNOFF PASS (``runs/sign_b338a54.rst``). Row 23's aim of 8 ps of drift from the global route to the route
+is missed on every tap: the estimate takes the layer table's capacitance on the rule's wires, so all 64 taps came 10 to
+29 ps earlier on the route (``runs/tap_drift.rst``), and the balance on the global routes ended at 80.3 ps against its
+68 ps target there; the trim on the route met the limit. Row 25 stays open (the fallback was not needed and was not
+built), and so does the crossing budget's local skew of row 27.
+
 Run ``sign_a4f307b`` (``make signoff`` at a4f307b from an empty build folder, with the twin forks and the FF pass of
 the skew stage) is the latest result for rows 18, 19, 23, 24, 26 and 27: skew 76.3 ps at SS and 62.5 ps at FF by
 ``scripts/check_clock_tree.py`` with signoff's parasitics, clk_1g's latest sink 347.6 ps, so rows 18 and 19 are met on

@@ -352,3 +352,13 @@ ps, for clk_1g / clk_d2 / clk_d4; before the clock tree the clocks are ideal. A 
      - \-
      - 242 distinct checker markers on five GCell grids, none a rule break
      - every marker of a bare ``drt::check_drc`` lies on a tile's 2.0 um reach
+   * - sign_b338a54 (``sign_b338a54.rst``)
+     - b338a54, fresh clone, empty build folder; release run at 40060c4
+     - signoff, release
+     - +61.5 (func, SS; signoff)
+     - 0
+     - +1.3 (shift, FF)
+     - none
+     - 0 router faults after 7 iterations; signoff DRC pass
+     - SIGNOFF FAIL on rebuilt alone in the run; after make handoff, the release run: SIGNOFF PASS (30 passed); skew
+       76.8 ps at SS and 61.0 ps at FF, every own check passed

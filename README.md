@@ -10,53 +10,49 @@ management egress. Configuration commands arrive on a 64-bit ingress and are ans
 
 ![Final layout](doc/mcp_final.png)
 
-The picture is the final database of run `sign_a4f307b` (`runs/sign_a4f307b.rst`), drawn by `make picture-final`
+The picture is the final database of run `sign_b338a54` (`runs/sign_b338a54.rst`), drawn by `make picture-final`
 with the west edge on the left: the SRAM macros in grey, standard-cell density in green, and the three clock trunks
 from the root at the south edge to their 16 taps (clk_1g yellow, clk_d2 magenta, clk_d4 blue).
 
 ## Status
 
-The design is **not signed off**. Run `sign_a4f307b` is `make signoff SIGNOFF_RECORD=--record` at commit a4f307b in a
-fresh clone with an empty build folder, at 12 threads, with nothing pulled in while it ran (`runs/sign_a4f307b.rst`
-says what else touched its build folder). It took 4 hours 51 minutes. Signoff printed **SIGNOFF FAIL**: 26 checks
-passed, among them LVS, routing, equivalence, the register comparison, IR drop, power, the bench and gatesim on the
-final netlist, and setup and hold in both modes at SS, TT and FF with signoff's parasitics; the timing audit of the
-functional mode at SS took 42 minutes, inside its time-out. Two checks failed:
+The design is **signed off** at release 1.1. `signoff run signoff/mcp.toml --release` on the final database of run
+`sign_b338a54` printed **SIGNOFF PASS mcp: 30 passed; not applicable: frozen, antenna, levels, faults**, with the
+lock compared, `handoff/` equal to the views that run built (rebuilt 3 of 3) and its figures equal to
+`runs/signoff.csv` (record 19 of 19). Every project check of the run passed, the clock-tree check included.
 
-* `drc`: 280 markers of M6.W.3 and 21 of M7.W.3 in the 89 windows that the deck ran on. They lie on the clock trunk
-  nets, whose routing rule had twice the width on M6 and M7, and twice the minimum width is not a legal width there
-  (the technology's width table allows 1, 5, 9, 13 and 17 times it). The rule now keeps twice the spacing at the
-  layers' own width. The same route extracted at that width read 77.1 ps of skew at SS against 76.4 ps, but the fix
-  has **not been routed or checked by signoff yet**: the next step is the signing run at the commit that holds it.
-* `rebuilt`: `handoff/` still holds the views of `clean_d44783c`. `make handoff` was not run after this run, because
-  its layout fails DRC.
+Run `sign_b338a54` is `make signoff SIGNOFF_RECORD=--record` at commit b338a54 in a fresh clone with an empty build
+folder, at 12 threads, with nothing pulled into the clone or copied into it while it ran. It took 3 hours 50 minutes.
+Signoff printed SIGNOFF FAIL on its `rebuilt` check alone, with 27 checks passed: `handoff/` still held the views of
+an earlier run, which any run with a new layout fails. Every project check passed, the clock-tree check included.
+`make handoff` was then run on that run's views and committed as its own step (cfdb900), with the figures the run
+recorded (40060c4), and `signoff run signoff/mcp.toml --release` on the run's database gave the verdict above. The
+timing audit of the functional mode at SS took 41 minutes in the run, inside its time-out; the patience of signoff's
+tools is three times their time-outs (`signoff/mcp.toml`).
 
-Every project check passed in that run, the clock-tree check included: skew over the three clocks **76.3 ps at SS and
-62.5 ps at FF** against 80 ps (`scripts/check_clock_tree.py` with signoff's parasitics), so the skew target that
-release 1.0 missed is met on this route. What changed for it since release 1.0 (budgets document, sections Levelled
-taps and the trunk rule, and Balance on the routed database):
+The skew over the three clocks is **76.8 ps at SS and 61.0 ps at FF** against 80 ps (`scripts/check_clock_tree.py`
+with signoff's parasitics), with clk_1g's latest sink at 337.9 ps against 350 ps. What changed for it since release
+1.0 (budgets document, sections Levelled taps and the trunk rule, and Balance on the routed database):
 
 * the second revision of the clock distribution (`runs/clock_levels.rst`): tap drivers of at most five gates, tap
   buffers of at most four drivers with twins on leg buffers of their own, the trunk, tap and tap-driver nets on M6 and
-  M7 with a rule of their own, and the flavour balance on the global routes (`flow/mcp/balance.tcl`);
+  M7 with a rule of twice the spacing, and the flavour balance on the global routes (`flow/mcp/balance.tcl`);
 * twin forks (`runs/clock_forks_ff.rst`): the twin legs of a quadrant hang on depth-1 buffers of their own, at most
   four each, so no depth-1 fork carries more than four inputs (13 before, design review row 27);
 * the skew stage in four one-corner sessions: the SS trim, an FF trim bounded by the SS windows, the SS trim again,
-  and an FF report (on `levels_scratch`'s route the FF skew went from 81.5 to 76.0 ps);
+  and an FF report;
+* the trunk rule at the layers' own width (twice the width failed signoff's DRC in `sign_a4f307b`): the router kept
+  every trunk net on M6 and M7 (no trunk net has more than 10 um on M4 and M5, 29 did before) and routed in 7
+  iterations;
 * placement in two stages, so that CI stops after global placement, and a placement that no longer depends on the
-  back-end scripts (`runs/place_repeat.rst`). This run's clock tree and global route gave the scratch run
-  `forks_scratch`'s figures exactly, on the placement of d44783c.
+  back-end scripts (`runs/place_repeat.rst`). This run placed the netlist exactly as `sign_a4f307b` did.
 
-The latest sinks still move up to 15.5 ps from the global route to the route (7 of 64 taps over the 8 ps aim), and
-the fallback of the plan (design review row 25) was not built, since the revision met the skew without it.
-
-Not done for release 1.1: a signing run with SIGNOFF PASS, `make handoff` after it, the release run and the release
-section. The patience of signoff's tools is three times their time-outs (`signoff/mcp.toml`).
+The fallback of the plan (design review row 25) was not built, since the revision met the skew without it.
 
 The RTL is frozen at commit fb9eacf. The one later RTL change, the counter bank of 12a0627, has its reason in
 `runs/bank_demand.rst` and the design review's row 20.
 
-Every figure below is from run `sign_a4f307b` (commit a4f307b, `runs/sign_a4f307b.rst`) unless the row says otherwise.
+Every figure below is from run `sign_b338a54` (commit b338a54, `runs/sign_b338a54.rst`) unless the row says otherwise.
 
 | target (the specification's) | measured | source |
 |---|---|---|
@@ -65,16 +61,16 @@ Every figure below is from run `sign_a4f307b` (commit a4f307b, `runs/sign_a4f307
 | divider phases after div_sync equal to the reference model | `divsync` passes on the RTL (bench check) and on the final netlist (gatesim check, 24 of 24 items) | signoff |
 | mutants: 26 of 30 over all modules, 14 of 20 in control logic | 96.7% over all modules, 95.0% in control logic (with the extra run `overrun_every`; 93.3% by the design's own bench alone) | signoff mutants check |
 | coverage: 90% of lines and branches | lines 99.5%, branches 98.6% (one stated exclusion) | signoff coverage check |
-| cells: about 50,000 (an estimate) | 104,564 after synthesis, 110,420 placed cells in the final database | signoff size and layout figures |
+| cells: about 50,000 (an estimate) | 104,564 after synthesis, 110,559 placed cells in the final database | signoff size and layout figures |
 | starting utilization 53%, 1.5:1 outline | 53% placed, 55.6% final, die 168.48 x 251.64 um (42,396 um2, goal at most 42,400) | flow and signoff |
-| setup and hold, both modes, SS, TT and FF, signoff's extraction | setup +62.1 ps (func, SS); hold +12.8 ps (SS), +8.1 ps (TT), +4.2 ps (FF), the same worst hold in both modes | signoff slack check, 36 of 36 |
-| insertion delay 350 ps (clk_1g), 420 ps (divided) with OCV | latest sink at SS 347.6 ps (clk_1g), 347.5 ps (clk_d2), 353.5 ps (clk_d4): met | `scripts/check_clock_tree.py` with signoff's parasitics |
-| skew across all three clocks at most 80 ps | 76.3 ps at SS, 62.5 ps at FF: met | same |
-| SLVT share at most 32% of cells | 2.81% (3,102 of 110,420 cells) | `scripts/check_cell_mix.py` |
-| static IR drop at most 2% a rail | 0.92% (6.4 mV) | signoff ir check |
+| setup and hold, both modes, SS, TT and FF, signoff's extraction | setup +61.5 ps (func, SS); hold +9.1 ps (SS), +6.8 ps (TT), +4.6 ps (FF) in the functional mode, +1.3 ps in shift mode at FF (a tap input) | signoff slack check, 36 of 36 |
+| insertion delay 350 ps (clk_1g), 420 ps (divided) with OCV | latest sink at SS 337.9 ps (clk_1g), 341.3 ps (clk_d2), 347.2 ps (clk_d4): met | `scripts/check_clock_tree.py` with signoff's parasitics |
+| skew across all three clocks at most 80 ps | 76.8 ps at SS, 61.0 ps at FF: met | same |
+| SLVT share at most 32% of cells | 2.67% (2,954 of 110,559 cells) | `scripts/check_cell_mix.py` |
+| static IR drop at most 2% a rail | 0.92% (6.4 mV, VSS), 0.88% (VDD) | signoff ir check |
 | power on the workload | 65.9 mW at TT, of which 51.0 mW in the SRAMs (typical-only models, so an estimate) | signoff power check |
-| routing on M1 to M7, DRC and LVS | 0 router faults after 50 iterations (77 min at 12 threads, peak 21.3 GB); **DRC failed**: 301 markers of M6.W.3 and M7.W.3 on the trunk rule's width, fixed in the flow and not yet rerun; LVS: pass | signoff routing, drc and lvs checks |
-| hand-off views | LEF, Liberty at SS and FF with the block's OCV, netlists, SPEF and SDC built; abstract and Liberty checks pass; `handoff/` not refreshed from this run (rebuilt check fails) | `make views`, `views_abstract`, `views_liberty`, signoff rebuilt check |
+| routing on M1 to M7, DRC and LVS | 0 router faults after 7 iterations (55 min at 12 threads, peak 20.1 GB); DRC pass on the 89 windows that signoff drew; LVS pass | signoff routing, drc and lvs checks |
+| hand-off views | LEF, Liberty at SS and FF with the block's OCV, netlists, SPEF and SDC built; abstract and Liberty checks pass; `handoff/` holds this run's views (rebuilt check 3 of 3 in the release run) | `make views`, `views_abstract`, `views_liberty`, signoff rebuilt check |
 
 ENGINES is 2. Synthesis gave 88,755 cells with one engine, 111,308 with two and 136,124 with three (`runs/synth_first.rst`,
 an earlier RTL). One engine is nearest to the 50,000-cell estimate, but it cannot carry the workload's two channels at
@@ -87,11 +83,44 @@ The locked limits give a planned size of 100,000 cells, while the requirements e
 check allows 1.5 times the planned figure, so the netlist passes it either way; we list the difference here rather
 than as an open item, since nothing fails on it.
 
+## Release 1.1
+
+Release 1.1 is the layout of run `sign_b338a54`: the netlist, flow and constraints of commit b338a54, built by `make
+signoff` from a fresh clone with an empty build folder, with `handoff/` refreshed from that run at commit cfdb900.
+The commits after b338a54 change only `handoff/`, the records, the documents and the layout picture. The table under
+Status holds the targets against that run's figures alone.
+
+The release run is `signoff run signoff/mcp.toml --release -j 12 -D build=<the run's build folder> --out
+build/signoff/release` from the checkout at 40060c4 (cfdb900 with the run's recorded figures), on the unchanged build
+folder of `sign_b338a54`. It took 60 minutes (the timing audit of the functional mode at SS 45 of them) and printed:
+
+    SIGNOFF PASS mcp: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Not applicable: `frozen` (the configuration freezes no block), `antenna` (the kit has no antenna rules), `levels` (no
+hardened block) and `faults` (no fault case is listed). `runs/sign_b338a54.rst` has both runs' lines.
+
+The hand-off is in the build folder after `make signoff`, under `build/mcp/views/`: `mcp.gds`, `mcp.lef`,
+`mcp_SS.lib` and `mcp_FF.lib` (with the block's OCV, each written in a session of its own corner), `mcp.v` and
+`mcp_lvs.v`, `mcp_SS.spef` and `mcp_FF.spef`, and the chip owner's SDC of both modes at both corners. `handoff/`
+holds the abstract and the two models of this run, which signoff's rebuilt check compares with every new build.
+`doc/integration.rst` says how to read them, and `runs/clock_pairs.rst` holds the setup and hold of every clock pair.
+
+To rebuild every view from a clean checkout:
+
+    git clone <this repository> mcp && cd mcp && git checkout 40060c4
+    mkdir -p /var/cache/mcp-build && ln -s /var/cache/mcp-build build    # an empty build folder
+    make signoff      # every stage, the views, signoff and the project's checks: 3 h 50 min at 12 threads
+    make handoff      # only where signoff's rebuilt check finds the views changed
+    signoff run signoff/mcp.toml --release -j 12 -D build=build/mcp --out build/signoff/release
+
+At a fixed thread count the flow repeats: the placed database of `sign_b338a54` is byte for byte that of
+`sign_a4f307b`, and their clock trees gave the same figures (`runs/place_repeat.rst` has the cause of the one
+earlier difference). A second build of b338a54 through the route has not been made.
+
 ## Release 1.0
 
-Since the release, `handoff/` holds the abstract and models of run `clean_d44783c` (its skew stage changed the clock
-cells' flavours), which that run's rebuilt check compared with the views it built (3 of 3). The release notes below
-describe release 1.0 as it was made.
+Since release 1.1, `handoff/` holds the abstract and models of run `sign_b338a54`. The release notes below describe
+release 1.0 as it was made.
 
 Release 1.0 is made **as not signed off**. Its layout and views are those of run `clean_4225436`: the netlist and
 flow of commit 4225436 with the ECO stage of commit dd2b86f, whose database the committed views in `handoff/`
@@ -112,7 +141,7 @@ To rebuild every view from a clean checkout:
 
     git clone <this repository> mcp && cd mcp
     mkdir -p /var/cache/mcp-build && ln -s /var/cache/mcp-build build    # an empty build folder
-    make signoff      # every stage, the views, signoff and the project's checks: 4 h 51 min at 12 threads on a4f307b
+    make signoff      # every stage, the views, signoff and the project's checks
     make views        # already made by make signoff; redone only when the final database changes
     make handoff      # copies the LEF and the two models into handoff/ for signoff's rebuilt check
 
@@ -124,18 +153,20 @@ passed. The first two are fixed and pass on the same database by hand; the row i
 
 ## Known weaknesses
 
-* The skew is met on one route (`sign_a4f307b`: 76.3 ps at SS, 62.5 ps at FF), with 3.7 ps to spare at SS, while the
-  latest sinks drift up to 15.5 ps from the global route to the route. Most of that drift comes from two clk_d4 trunk
-  legs that the router put on M5 instead of M7, the rest from the estimate's trunk resistance and capacitance, which
-  differ from the extraction (`runs/tap_drift.rst`). The trim only slows branches, and clk_1g's
-  latest sink stands 2.4 ps under its 350 ps limit, so a route that ends the counter bank's taps later than this one
-  can still miss. The route with the corrected trunk rule has not been made.
-* The trunk rule first had twice the width on M6 and M7, which the kit does not allow; the router routed it without a
-  fault, and only signoff's DRC showed it, in `sign_a4f307b`. The corrected rule (twice the spacing) is unrouted.
+* The skew is met with 3.2 ps to spare at SS (76.8 ps in `sign_b338a54`). The balance on the global routes reads the
+  trunk wires slow, because the estimate takes the layer table's capacitance on M6 and M7, about 40% over what the
+  extraction gives at the rule's double spacing (`runs/tap_drift.rst`). Every tap therefore came out 10 to 29 ps
+  earlier on the route than on the estimate, so the 8 ps drift aim is missed on all 64 taps. The balance reached only
+  80.3 ps against its 68 ps aim on that estimate, and the skew stage on the route took 84.6 ps to 76.8 ps. The trim
+  only slows branches; clk_1g's latest sink stands 12.1 ps under its 350 ps limit. An estimate with the rule's own
+  capacitance is not built.
+* The router routed a rule of twice the minimum width on M6 and M7, which the kit does not allow, without a fault;
+  only signoff's DRC showed it (`sign_a4f307b`). The rule now has the layers' own width.
+* Shift-mode hold at FF is +1.3 ps, the thinnest margin of the block, on a path from a tap input (`otu_tap_data[256]`)
+  into the tap selection.
 * The skew stage moves the clocks of the chains' first flops, whose scan inputs come from ports; the ECO's shift
   session mends them by flavour only. On the scratch pass over `clean_4225436`'s route one such endpoint ended at
-  +2.1 ps of shift hold at SS (`runs/skew_flavours.rst`); in `clean_d44783c` none needed it.
-* The picture above is the final database of `sign_a4f307b`, whose layout fails DRC on the trunk rule.
+  +2.1 ps of shift hold at SS (`runs/skew_flavours.rst`).
 * The flow's two-corner sessions misread the divided clocks. The tool computes a generated clock's source latency
   once a timing mode, early over both corners and late over both, so at SS clk_d2 and clk_d4 take FF's early latency
   and at FF SS's late one (`tests/two_corner/run.sh` shows it on five cells). The flow's hold repair at FF therefore
@@ -160,8 +191,8 @@ passed. The first two are fixed and pass on the same database by hand; the row i
 * The hand-off models carry the OCV as shifts of each arc (inputs, insertion) and as a ratio of each clock-to-output
   table, taken at the one load the check uses (10 fF). An output has one clock-to-output table, the latest, so the
   chip's hold check on the management outputs sees the latest delay.
-* Of the 5,331 hold cells on `clean_d44783c`'s placement and flow (5,498 with the revised tree), 3,193 stand on port
-  paths (tap and management inputs), whose budgets count from the mean clock arrival at the port registers and which
+* Of the 5,522 hold cells of `sign_b338a54` at global route (5,331 on `clean_d44783c` before the revised tree), 3,096
+  stand on port paths (tap and management inputs), whose budgets count from the mean clock arrival at the port registers and which
   the flow holds 30 ps above the margin; they do not depend on the skew (`runs/two_corner.rst`). The rest did not
   drop with the revised tree, because the clock-tree estimate still takes every clock wire on M5 and the hold repair
   at FF reads the divided clocks with SS's latency.
@@ -203,7 +234,7 @@ passed. The first two are fixed and pass on the same database by hand; the row i
 The project needs, on the PATH: the `signoff` command (the project's sign-off: only its SIGNOFF PASS signs the block
 off), Verilator 5, Yosys 0.69 with read_slang, OpenROAD with OpenSTA, Icarus Verilog 13, KLayout (for the layout
 picture), Python 3.11, and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`. Detailed routing peaked
-at 21.3 GB at 12 threads in `sign_a4f307b` (with glibc held to four malloc arenas, which the route stage sets), so
+at 21.3 GB at 12 threads in `sign_a4f307b` and 20.1 GB in `sign_b338a54` (with glibc held to four malloc arenas, which the route stage sets), so
 `make signoff` wants about 24 GB free or some swap. `make model` also needs rumur (Debian package `rumur`) and a C
 compiler.
 
