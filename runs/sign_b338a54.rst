@@ -201,5 +201,5 @@ Not checked
 * The drift of every tap is over the 8 ps aim (10 to 29 ps early); a lower estimate of the rule's capacitance for the
   balance was not built or tried.
 * The fallback of the plan was not built, since the skew was met without it.
-* ``make test`` through ``.ci/run`` was not run again in this session; the commits since its last pass change only
-  ``handoff/``, records and documents.
+* ``make test`` through ``.ci/run`` was run once after the release commit (0c9f6d9, fresh clone, empty HOME): it passed
+  in 39.7 minutes.

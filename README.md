@@ -200,9 +200,10 @@ passed. The first two are fixed and pass on the same database by hand; the row i
   removes the cell in front of an endpoint whose setup went negative (`runs/clean_third.rst`).
 * The bench cannot reach both engines dropping frames of one channel in one cycle, which happens only across an
   engine move; a Yosys proof of the counter bank covers that merge (design review, row 20).
-* `make test` through `.ci/run` took 34.5 minutes from a fresh clone of 5654006 with an empty HOME and build folder
-  (CI stops after global placement), against the requirements' aim of 20 minutes. Global placement alone took about
-  29 minutes of it at 7 threads (33.4 minutes in all at 4e7e2f5 with other runs loading the machine).
+* `make test` through `.ci/run` took 39.7 minutes from a fresh clone of 0c9f6d9 with an empty HOME and build folder
+  (CI stops after global placement), against the requirements' aim of 20 minutes; it was 34.5 minutes at 5654006.
+  Global placement is most of it: its routability mode runs 21 rounds of congestion estimates on the
+  block (27 minutes at 12 threads in `sign_b338a54`).
 * The mutant check passed in `clean_4225436` at 93.3% over all modules and 95.0% in control logic, with three
   survivors. The first, the counter bank's overrun load with one event bit stuck at 0 (`mcp_mgmt_counters.sv` line
   253), is caught since by a new bench run, `overrun_every`, which makes each of the 16 overrun counters count single
