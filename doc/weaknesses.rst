@@ -1,0 +1,235 @@
+================
+Known weaknesses
+================
+
+The block is signed off at release 1.1 (run ``sign_b338a54``). The entries below are what remains thin, faulty or
+unchecked, each with the run or record that holds its detail.
+
+Size against the estimate
+-------------------------
+
+ENGINES is 2. Synthesis of an earlier RTL gave these counts (``runs/synth_first.rst``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - ENGINES
+     - cells after synthesis
+   * - 1
+     - 88,755
+   * - 2
+     - 111,308
+   * - 3
+     - 136,124
+
+One engine is nearest to the 50,000-cell estimate, but it cannot carry the workload's two channels at 0.9 words a
+cycle, because an engine runs at about half rate on alternating channels (specification, section Throughput). The
+block therefore keeps two. The estimate was missed because the per-channel state of the queue manager, the 210
+counters of the management port and the bit-level engines take far more logic than the plan assumed. ``runs/``
+records the cuts made so far.
+
+The locked limits give a planned size of 100,000 cells, while the requirements estimate about 50,000. The size check
+allows 1.5 times the planned figure, so the netlist passes it either way. We list the difference here rather than as
+an open item, since nothing fails on it.
+
+Clock tree
+----------
+
+Skew margin and tap drift
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The skew is met with 3.2 ps to spare at SS (76.8 ps in ``sign_b338a54``). The balance on the global routes reads the
+trunk wires slow, because the estimate takes the layer table's capacitance on M6 and M7, about 40% over what the
+extraction gives at the rule's double spacing (``runs/tap_drift.rst``). Every tap therefore came out 10 to 29 ps
+earlier on the route than on the estimate, so the 8 ps drift aim is missed on all 64 taps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - step
+     - skew at SS
+     - aim
+   * - balance, on the global-route estimate
+     - 80.3 ps
+     - 68 ps
+   * - route, before the skew stage
+     - 84.6 ps
+     -
+   * - route, after the skew stage
+     - 76.8 ps
+     -
+
+The trim only slows branches, and clk_1g's latest sink stands 12.1 ps under its 350 ps limit. An estimate with the
+rule's own capacitance is not built.
+
+Trunk rule width
+~~~~~~~~~~~~~~~~
+
+The router routed a rule of twice the minimum width on M6 and M7, which the kit does not allow, without a fault. Only
+signoff's DRC showed it (``sign_a4f307b``). The rule now has the layers' own width.
+
+First flops of the scan chains
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The skew stage moves the clocks of the chains' first flops, whose scan inputs come from ports. The ECO's shift session
+mends them by flavour only. On the scratch pass over the route of ``clean_4225436`` one such endpoint ended at +2.1 ps
+of shift hold at SS (``runs/skew_flavours.rst``).
+
+Divided clocks in two-corner sessions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow's two-corner sessions misread the divided clocks. The tool computes a generated clock's source latency once
+for each timing mode, early over both corners and late over both. At SS, clk_d2 and clk_d4 therefore take FF's early
+latency, and at FF they take SS's late one (``tests/two_corner/run.sh`` shows it on five cells). As a result the
+flow's hold repair at FF over-repairs divided-clock captures, and its two-corner skew report reads high.
+
+A timing mode for each corner gave right figures on the small case. On a database read with ``read_db``, however, it
+left every sink of the first mode unclocked, so the flow still loads both corners in one mode. Skew is judged in
+one-corner sessions, which are the balance and trim stages and ``scripts/check_clock_tree.py``.
+
+Hold
+----
+
+Shift-mode hold
+~~~~~~~~~~~~~~~
+
+Shift-mode hold at FF is +1.3 ps in ``sign_b338a54``, the thinnest margin of the block. It is on a path from a tap
+input (``otu_tap_data[256]``) into the tap selection.
+
+Hold cells
+~~~~~~~~~~
+
+``sign_b338a54`` has 5,522 hold cells at global route (``clean_d44783c`` had 5,331 before the revised tree). Of them,
+3,096 stand on port paths (tap and management inputs). The budgets of these paths count from the mean clock arrival
+at the port registers, and the flow holds them 30 ps above the margin. They do not depend on the skew
+(``runs/two_corner.rst``). The rest did not drop with the revised tree, because the clock-tree estimate still takes
+every clock wire on M5 and the hold repair at FF reads the divided clocks with SS's latency.
+
+Hold repair puts delay cells at the failing endpoint alone. A trim after the repair on the global routes shrinks or
+removes the cell in front of an endpoint whose setup went negative (``runs/clean_third.rst``).
+
+ECO stage
+~~~~~~~~~
+
+The ECO stage repairs hold only by swapping data-path cells to the RVT twin of the same cell. It cannot mend a miss
+that the swaps on its worst path cannot cover. The stage then says how many endpoints are left, and signoff judges.
+Delay cells with an incremental route stopped twice on DRT-1231 at a pin that no change had touched.
+
+Constraints at the global route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The global-route stage reads the constraints before it frees the tied gate enables, so its "before repair" report
+reads clk_d2 without paths. The final report of the stage is read after the enables are freed once more, and it has
+them. Whether the setup repair of that stage saw clk_d2 is not checked (clk_d2 ends it at +17 ps).
+
+Routing and paths
+-----------------
+
+Markers of the router's checker
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The router reports 0 faults, but its own checker (``drt::check_drc``) on the saved route finds markers whose count
+follows its GCell grid. On ``sign_a4f307b`` it found 47 in the west strip with signoff's grid and 98 with the
+router's. Each of them lies along the 2.0 um reach of one of the checker's tiles, where a tile reads via pads and
+patches without the wire under them. The layout breaks no rule there (``runs/checker_markers.rst``). The tile sizes
+are inferred from runs of the checker, not from its source.
+
+Row-ready path of the byte order
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The byte order's row-ready signal is combinational from the feed queues to the deskew read pointers. It is the worst
+clk_d2 path, at +15 ps at global route in ``route_pass`` and -8 ps before repair at global route in ``clean_1eba415``.
+
+Hand-off models
+---------------
+
+The hand-off models carry the OCV as shifts of each arc (inputs, insertion) and as a ratio of each clock-to-output
+table, taken at the one load that the check uses (10 fF). An output has one clock-to-output table, the latest, so the
+chip's hold check on the management outputs sees the latest delay.
+
+Verification
+------------
+
+Script faults in clean_4225436
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/check_clock_pairs.py`` and the four-state run of the final netlist failed in ``clean_4225436`` on faults of
+the scripts (tied gate enables, a renamed clock net). Both are fixed and passed inside ``make signoff`` in
+``clean_d44783c``, and their failing cases still fail.
+
+Engine drops in one cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench cannot reach both engines dropping frames of one channel in one cycle, which happens only across an engine
+move. A Yosys proof of the counter bank covers that merge (design review, row 20).
+
+Mutants
+~~~~~~~
+
+The mutant check passed in ``clean_4225436`` at 93.3% over all modules and 95.0% in control logic, with three
+survivors.
+
+* The counter bank's overrun load with one event bit stuck at 0 (``mcp_mgmt_counters.sv`` line 253) is caught since
+  by a new bench run, ``overrun_every``. It makes each of the 16 overrun counters count single and double losses, and
+  ``signoff --only lock,design,bench,mutants`` on the RTL catches 29 of 30. That run is an extra run, so a release,
+  which counts only the design's own twelve runs, still counts the survivor.
+* Mutant 21 holds bit 3 of the clock root's step counter at 1 while no phase move is in progress
+  (``mcp_clock_root.sv`` line 102). Nothing reads the step count then, and every div_sync loads it with 1 before it is
+  read again. A Yosys and SymbiYosys equivalence of the clock root with and without the mutant, from a start of zeros
+  with all inputs free, passes (PDR). The same mutation on the moving arm fails it (``tests/mutant21/run.sh``).
+* Mutant 107 holds engine 0's busy term high (``mcp_delineator.sv`` line 137), so the engine's stage clocks also run
+  while the pipeline is empty. With scan_en low, such an edge sets no valid bit and loads only data registers of empty
+  stages. Every reader of them (context memory, queue input, drop counters) is qualified by a valid bit, a memory
+  enable or a nonzero drop count. A formal proof of this one was tried on the engine with its queue input and did not
+  finish.
+
+Mutants 21 and 107 change no port under any input, so no test can catch them. This is proved for mutant 21 and argued
+from the RTL for mutant 107. Signoff's own proof of the whole block runs out of time on both.
+
+Coverage
+~~~~~~~~
+
+Coverage leaves these functions unexercised (``doc/coverage.rst``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - file
+     - line
+   * - ``mcp_delineator_record.sv``
+     - 137
+   * - ``mcp_delineator_segment.sv``
+     - 237
+   * - ``mcp_deskew.sv``
+     - 231
+   * - ``mcp_deskew_write.sv``
+     - 102, 137
+   * - ``mcp_mgmt_counters.sv``
+     - 70, 131, 146, 149
+
+Four-state simulation
+~~~~~~~~~~~~~~~~~~~~~
+
+Icarus 13 cannot compile some indexed selects of the RTL, so ``scripts/four_state.py`` simulates the RTL as Yosys
+elaborates it, which is more pessimistic than the source. The netlist run has no such limit. ``scan_out`` is not
+judged in it, because after scan insertion it shows chain data that has no reset.
+
+Flow
+----
+
+Tie cells
+~~~~~~~~~
+
+The flow's placed netlist has 1,064 tie cells (constant flop inputs and the unused deskew entry bits), which are
+still to be looked at.
+
+CI time
+~~~~~~~
+
+``make test`` through ``.ci/run`` took 39.7 minutes from a fresh clone of 0c9f6d9 with an empty HOME and build folder,
+against the aim of 20 minutes. CI stops after global placement. The time was 34.5 minutes at 5654006. Global placement
+is most of it. Its routability mode runs 21 rounds of congestion estimates on the block (27 minutes at 12
+threads in ``sign_b338a54``).
