@@ -23,11 +23,13 @@ module mcp_byte_order #(
   input  logic [ENGINES-1:0]     word_ready
 );
 
+  localparam int ENGINE_BITS = (ENGINES > 2) ? 2 : 1;  // bits of an engine number
+
   logic [1:0]             lost_pending;
   logic [31:0]            disable_pending;
   logic                   disable_any;
   logic [31:0]            enable_seen;
-  logic [31:0][1:0]       engine_used;
+  logic [31:0][ENGINE_BITS-1:0] engine_used;
 
   logic [31:0]            channel_enable;
   logic [31:0][1:0]       channel_engine;
@@ -86,7 +88,7 @@ module mcp_byte_order #(
       disable_any <= |disable_next;
       for (int c = 0; c < 32; c++) begin
         if (channel_enable[c] & ~disable_pending[c]) begin
-          engine_used[c] <= channel_engine[c];
+          engine_used[c] <= ENGINE_BITS'(channel_engine[c]);
         end
       end
     end

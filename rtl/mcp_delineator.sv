@@ -243,6 +243,13 @@ module mcp_delineator (
     context1 <= context4;
   end
 
+  // The first bit of a word is never a body bit, so at most 63 bits are kept. A mark falls on the
+  // fifth one of its run, after at least four kept bits, and the two bits after it are never kept.
+  assign body_coded2[63] = 1'b0;
+  assign body_mark2[63:61] = '0;
+  assign body_mark2[3:0] = '0;
+  assign body_count2[6] = 1'b0;
+
   always_ff @(posedge pipe_clock) begin
     if (reset_frame) begin
       valid2 <= 1'b0;
@@ -254,9 +261,9 @@ module mcp_delineator (
     source2 <= source1;
     fcs32_2 <= config_channels[8*channel1 + 1];
     empty2 <= (count1 == 4'd0);
-    body_coded2 <= body_coded;
-    body_mark2 <= body_mark;
-    body_count2 <= body_count;
+    body_coded2[62:0] <= body_coded[62:0];
+    body_mark2[60:4] <= body_mark[60:4];
+    body_count2[5:0] <= body_count[5:0];
     lead_ones2 <= lead_ones;
     has_zero2 <= has_zero;
     end_ones2 <= end_ones;
@@ -335,6 +342,11 @@ module mcp_delineator (
     .zero_out          (zero_out)
   );
 
+  // A frame that opens in a word has at most 63 of its bits, so at most 7 whole bytes, and its
+  // eighth byte is never read
+  assign open_data3[63:56] = '0;
+  assign open_bytes3[3] = 1'b0;
+
   always_ff @(posedge pipe_clock) begin
     if (reset_frame) begin
       valid3 <= 1'b0;
@@ -351,8 +363,8 @@ module mcp_delineator (
     close_end3 <= close_end;
     close_abort3 <= close_abort;
     close_partial3 <= close_partial;
-    open_data3 <= open_data;
-    open_bytes3 <= open_bytes;
+    open_data3[55:0] <= open_data[55:0];
+    open_bytes3[2:0] <= open_bytes[2:0];
     open_valid3 <= open_valid;
     open_end3 <= open_end;
     open_partial3 <= open_partial;
@@ -439,6 +451,12 @@ module mcp_delineator (
   );
 
   // STAGE 4
+  // The open record always starts a frame, has at most 7 bytes and ends GOOD or with an FCS error
+  assign record_data[127:120] = '0;
+  assign record_count[7] = 1'b0;
+  assign record_sof[1] = 1'b1;
+  assign record_status[5:4] = '0;
+
   always_ff @(posedge pipe_clock) begin
     if (reset_frame) begin
       valid4 <= 1'b0;
@@ -448,11 +466,11 @@ module mcp_delineator (
       record_valid <= stage_valid;
     end
     record_channel <= channel3;
-    record_data <= stage_data;
-    record_count <= stage_count;
-    record_sof <= stage_sof;
+    record_data[119:0] <= stage_data[119:0];
+    record_count[6:0] <= stage_count[6:0];
+    record_sof[0] <= stage_sof[0];
     record_eof <= stage_eof;
-    record_status <= stage_status;
+    record_status[3:0] <= stage_status[3:0];
     context4.open <= context3.open;
     context4.ones <= context3.ones;
     context4.pending <= context3.pending;

@@ -137,13 +137,18 @@ module mcp_deskew_write (
     assign total[framer] = sum[3] ? 3'd7 : sum[2:0];
   end
 
+  // The OTUCn framer drops at most one beat a cycle, so its upper bit takes no flop
+  assign drops_seen[0][1] = 1'b0;
+
   always_ff @(posedge clk_1g) begin
     if (reset_ingress) begin
-      drops_seen <= '0;
+      drops_seen[0][0] <= 1'b0;
+      drops_seen[1] <= '0;
       accumulated <= '0;
       published <= '0;
     end else begin
-      drops_seen <= drops;
+      drops_seen[0][0] <= drops[0][0];
+      drops_seen[1] <= drops[1];
       if (strobe_d4_1g) begin
         published <= total;
         accumulated <= '0;

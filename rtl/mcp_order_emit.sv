@@ -20,7 +20,7 @@ module mcp_order_emit (
   logic        busy;
   logic [4:0]  channel;
   logic [1:0]  word;
-  logic [31:0] rest;                         // channels of the row after the current one
+  logic [31:1] rest;                         // channels of the row after the current one, never channel 0
   logic        rest_any;
 
   logic [31:0] match;
@@ -138,9 +138,9 @@ module mcp_order_emit (
   assign load_first = lowest(load_channels);
   assign load_index = index_of(load_first);
   assign load_rest = load_channels & ~load_first;
-  assign rest_first = lowest(rest);
+  assign rest_first = lowest({rest, 1'b0});
   assign rest_index = index_of(rest_first);
-  assign rest_next = rest & ~rest_first;
+  assign rest_next = {rest, 1'b0} & ~rest_first;
 
   always_ff @(posedge clk_d2) begin
     if (reset_align) begin
@@ -153,13 +153,13 @@ module mcp_order_emit (
       busy <= |load_channels;
       channel <= load_index;
       word <= '0;
-      rest <= load_rest;
+      rest <= load_rest[31:1];
       rest_any <= |load_rest;
     end else if (advance & last_word) begin
       busy <= rest_any;
       channel <= rest_index;
       word <= '0;
-      rest <= rest_next;
+      rest <= rest_next[31:1];
       rest_any <= |rest_next;
     end else if (advance) begin
       word <= word + 2'd1;

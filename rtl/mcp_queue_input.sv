@@ -91,13 +91,20 @@ module mcp_queue_input (
     .gated_clk   (held_clock)
   );
 
+  // The engine's open record always starts a frame, has at most 7 bytes and ends GOOD or with an
+  // FCS error, so these bits of it are constant
+  assign held_data[127:120] = '0;
+  assign held_count[7] = 1'b0;
+  assign held_sof[1] = 1'b1;
+  assign held_status[5:4] = '0;
+
   always_ff @(posedge held_clock) begin
     held_channel <= record_channel;
-    held_data <= record_data;
-    held_count <= record_count;
-    held_sof <= record_sof;
+    held_data[119:0] <= record_data[119:0];
+    held_count[6:0] <= record_count[6:0];
+    held_sof[0] <= record_sof[0];
     held_eof <= record_eof;
-    held_status <= record_status;
+    held_status[3:0] <= record_status[3:0];
   end
 
   // RECORDS WAITING A CHANNEL

@@ -51,7 +51,14 @@ module mcp_tap_instance #(
   );
 
   always_ff @(posedge entry_clock) begin
-    entry <= {beat_mfm, tag, take, slot_bytes};
+    entry[39] <= beat_mfm;
+    entry[36 +: TAG_BITS] <= beat_tag;
+    entry[35:0] <= {take, slot_bytes};
+  end
+
+  // Tag bits above the framer's own width are zero and take no flop
+  if (TAG_BITS < 3) begin : g_tag_pad
+    assign entry[38 -: 3 - TAG_BITS] = '0;
   end
 
   always_ff @(posedge clk_1g) begin

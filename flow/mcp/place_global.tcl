@@ -41,7 +41,8 @@ puts "scan flops: $swapped"
 
 # TIE CELLS
 # Synthesis leaves one tie cell for each constant, whose net then spans the block. Each load
-# gets its own tie cell instead.
+# gets its own tie cell here, so that global placement puts it beside its load, and neighbours
+# share one again after global placement (TIE CELL SHARING below).
 set tie_masters {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
@@ -265,7 +266,76 @@ foreach bterm [$block getBTerms] {
 }
 
 
+# TIE CELL SHARING
+# A tie cell drives at most 8 loads, each within 10 um (Manhattan) of it. The load is then at
+# most 8 pins of about 0.6 fF and 80 um of wire (13.9 fF at the kit's 0.173 fF/um), 18.7 fF, well
+# inside the 46.08 fF that an x1 output may drive at SS. No timing check covers a tie net, so
+# it is held to that figure. Loads are grouped in tiles of 5 um, and the tie cell that stays
+# moves to the centroid of its group, so no load is more than 10 um from it. This runs after
+# the gate enables are tied again, so that their ties are shared too.
+restore_gate_enables
+set tie_fanout 8
+set tie_tile [expr {5.0 * [$block getDbUnitsPerMicron]}]
+foreach master $tie_masters {
+    set pin [get_name [lindex [get_lib_pins */$master/*] 0]]
+    set tiles [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $master} {
+            continue
+        }
+        set output [$inst findITerm $pin]
+        set net [$output getNet]
+        if {$net ne "NULL" && [llength [$net getBTerms]] > 0} {
+            continue
+        }
+
+        # The scan outputs' own tie cells are left without a load once the chains drive the ports
+        if {$net eq "NULL" || [llength [$net getITerms]] == 1} {
+            odb::dbInst_destroy $inst
+            if {$net ne "NULL"} {
+                odb::dbNet_destroy $net
+            }
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {$iterm eq $output} {
+                continue
+            }
+            lassign [instance_center [$iterm getInst]] x y
+            dict lappend tiles [list [expr {int($x / $tie_tile)}] [expr {int($y / $tie_tile)}]] [list $iterm $inst $x $y]
+        }
+    }
+    set before [llength [lsort -unique [concat {*}[lmap {tile loads} $tiles {lmap load $loads {lindex $load 1}}]]]]
+    set after 0
+    dict for {tile loads} $tiles {
+        set loads [lsort -integer -index 3 [lsort -integer -index 2 $loads]]
+        for {set first 0} {$first < [llength $loads]} {incr first $tie_fanout} {
+            set group [lrange $loads $first [expr {$first + $tie_fanout - 1}]]
+            set keep [lindex $group 0 1]
+            set keep_net [[$keep findITerm $pin] getNet]
+            foreach load $group {
+                lassign $load iterm tie
+                if {$tie eq $keep} {
+                    continue
+                }
+                set old_net [$iterm getNet]
+                $iterm disconnect
+                $iterm connect $keep_net
+                if {[llength [$old_net getITerms]] == 1} {
+                    odb::dbInst_destroy $tie
+                    odb::dbNet_destroy $old_net
+                }
+            }
+            set center_x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group]))}]
+            set center_y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 3}]] / double([llength $group]))}]
+            $keep setLocation [expr {$center_x - [[$keep getMaster] getWidth] / 2}] [expr {$center_y - [[$keep getMaster] getHeight] / 2}]
+            $keep setPlacementStatus PLACED
+            incr after
+        }
+    }
+    puts "tie cells $master: $before before sharing, $after after"
+}
+
 # Cells still overlap here, and the lockup latches sit on their launching flops: place.tcl
 # repairs and legalizes this database.
-restore_gate_enables
 save_stage 4_global
