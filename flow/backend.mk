@@ -18,7 +18,7 @@ eco: $(BUILD)/6_eco.odb
 $(STAMPS)/cts.sha256: $(BUILD)/4_place.odb $(FUNC_SDC) flow/mcp/clock.tcl $(FLOW_SETUP) FORCE
 	$(stage_stamp)
 
-$(STAMPS)/grt.sha256: $(BUILD)/5_cts.odb $(FUNC_SDC) flow/mcp/grt.tcl $(FLOW_SETUP) FORCE
+$(STAMPS)/grt.sha256: $(BUILD)/5_cts.odb $(FUNC_SDC) $(SHIFT_SDC) flow/mcp/grt.tcl flow/mcp/hold.tcl $(FLOW_SETUP) FORCE
 	$(stage_stamp)
 
 # ROUTE_END_ITERATION, when set, bounds the router's iterations; the stamp holds its value.
@@ -51,9 +51,14 @@ $(STAMPS)/eco.sha256: $(BUILD)/6_skew.odb $(BUILD)/6_route.spef $(FUNC_SDC) $(SH
 $(BUILD)/5_cts.odb: $(STAMPS)/cts.sha256
 	$(call run_stage,flow/mcp/clock.tcl,5_cts)
 
-# Global routing stops at 6_grt_overflow.odb, and fails, when it leaves overflow.
+# Global routing stops at 6_grt_overflow.odb, and fails, when it leaves overflow. Three hold
+# sessions follow (flow/mcp/hold.tcl): shift mode, then the functional mode at FF, then at SS.
+$(BUILD)/6_grt.odb $(BUILD)/6_grt.spef: export SHIFT_SDC := $(SHIFT_SDC)
 $(BUILD)/6_grt.odb $(BUILD)/6_grt.spef &: $(STAMPS)/grt.sha256
 	$(call run_stage,flow/mcp/grt.tcl,6_grt)
+	$(call run_stage,flow/mcp/hold.tcl,6_grt_shift,HOLD_PASS=shift)
+	$(call run_stage,flow/mcp/hold.tcl,6_grt_ff,HOLD_PASS=ff)
+	$(call run_stage,flow/mcp/hold.tcl,6_grt_ss,HOLD_PASS=ss)
 
 # The clock trees are balanced on the global routes' parasitics in a session of their own
 # (flow/mcp/balance.tcl), which changes no cell's place.

@@ -9,18 +9,27 @@ set_parasitics_estimate
 estimate_parasitics -placement
 
 # HOLD CELLS BEFORE EACH ENDPOINT
-# A hold cell counts for the register or macro pin that its chain of hold cells ends at.
+# A hold cell counts for the register or macro pin that its chain of hold cells ends at. Its
+# name gives the repair pass that added it (hold_delay_PASS_N).
 set block [ord::get_db_block]
 set cells_at [dict create]
+set area_at [dict create]
+set by_pass [dict create]
+set by_master [dict create]
 foreach inst [$block getInsts] {
-    if {![string match hold_delay_* [$inst getName]]} {
+    set name [$inst getName]
+    if {![string match hold_delay_* $name]} {
         continue
     }
+    set master [$inst getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    set pass [expr {[regexp {^hold_delay_([a-z]+)_\d+$} $name -> pass] ? $pass : "earlier"}]
+    dict incr by_pass $pass
+    dict incr by_master [$master getName]
     set net [[$inst getFirstOutput] getNet]
     for {set depth 0} {$depth < 64} {incr depth} {
-        set loads [net_input_loads $net]
         set next ""
-        foreach load $loads {
+        foreach load [net_input_loads $net] {
             if {[string match hold_delay_* [[$load getInst] getName]]} {
                 set next [$load getInst]
             }
@@ -32,14 +41,16 @@ foreach inst [$block getInsts] {
     }
     foreach load [net_input_loads $net] {
         if {![string match hold_delay_* [[$load getInst] getName]]} {
-            dict incr cells_at [string map {\\ ""} [iterm_full_name $load]]
+            set pin [string map {\\ ""} [iterm_full_name $load]]
+            dict incr cells_at $pin
+            dict set area_at $pin [expr {([dict exists $area_at $pin] ? [dict get $area_at $pin] : 0) + $area}]
         }
     }
 }
 
 # CLOCK PAIR OF EACH ENDPOINT
 set pairs [dict create]
-set unmatched 0
+set pair_area [dict create]
 foreach path [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 -slack_max 1e6] {
     set pin [string map {\\ ""} [get_full_name [get_property $path endpoint]]]
     if {![dict exists $cells_at $pin]} {
@@ -53,19 +64,33 @@ foreach path [find_timing_paths -path_delay min -group_path_count 1000000 -endpo
     }
     set capture [expr {$capture eq "" ? "none" : [get_name $capture]}]
     dict incr pairs "$launch $capture" [dict get $cells_at $pin]
+    dict set pair_area "$launch $capture" [expr {([dict exists $pair_area "$launch $capture"] ? \
+        [dict get $pair_area "$launch $capture"] : 0) + [dict get $area_at $pin]}]
     dict unset cells_at $pin
 }
+
+# REPORT
 set total 0
-set lines [list [format "%-10s %-10s %8s" launch capture cells]]
+set total_area 0.0
+set lines [list [format "%-10s %-10s %8s %10s" launch capture cells um2]]
 foreach key [lsort [dict keys $pairs]] {
-    lappend lines [format "%-10s %-10s %8d" {*}$key [dict get $pairs $key]]
+    lappend lines [format "%-10s %-10s %8d %10.1f" {*}$key [dict get $pairs $key] [dict get $pair_area $key]]
     incr total [dict get $pairs $key]
+    set total_area [expr {$total_area + [dict get $pair_area $key]}]
 }
 set left 0
 dict for {pin count} $cells_at {
     incr left $count
 }
-lappend lines [format "%-21s %8d" "by pair" $total] [format "%-21s %8d" "endpoint without path" $left]
+lappend lines [format "%-21s %8d %10.1f" "by pair" $total $total_area] [format "%-21s %8d" "endpoint without path" $left]
+lappend lines "" [format "%-21s %8s" pass cells]
+foreach pass [lsort [dict keys $by_pass]] {
+    lappend lines [format "%-21s %8d" $pass [dict get $by_pass $pass]]
+}
+lappend lines "" [format "%-21s %8s" master cells]
+foreach master [lsort [dict keys $by_master]] {
+    lappend lines [format "%-21s %8d" $master [dict get $by_master $master]]
+}
 set channel [open $::env(REPORT) w]
 puts $channel [join $lines \n]
 close $channel

@@ -363,31 +363,20 @@ proc iterm_full_name {iterm} {
 # HOLD REPAIR
 # repair_timing -hold recomputes required times after every buffer, which at this size ran
 # half an hour without a single row of progress. These procs read every slack once a round,
-# then put chains of delay cells in front of the failing endpoints in one go, and measure
-# what a cell gained before the next round.
-# Endpoints that an input port reaches are held to the margin plus port_extra. The flow times
-# the functional mode only, whose port budgets count from clk_1g's mean arrival; the shift
-# mode counts the same ports from the mean over all three trees, which lies later by up to
-# the skew between the trees. ::hold_extra keeps each endpoint's added need.
-proc hold_endpoints {margin {port_extra 0}} {
+# then put chains of hold cells in front of the failing endpoints in one go, and measure
+# what the cells gained before the next round.
+# Each repair session holds one corner of the functional mode, or the shift mode, because with
+# both corners in one mode the divided clocks take FF's early and SS's late source latency at
+# either corner (runs/two_corner.rst). A session without the SS corner takes each endpoint's
+# setup slack at SS from the file that the session before it wrote, less the SS delay of the
+# cells that it adds there.
+proc hold_endpoints {margin} {
     set slacks [dict create]
-    set ::hold_extra [dict create]
     foreach path [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 -slack_max $margin] {
         set name [get_full_name [get_property $path endpoint]]
         set slack [get_property $path slack]
         if {![dict exists $slacks $name] || $slack < [dict get $slacks $name]} {
             dict set slacks $name $slack
-        }
-    }
-    if {$port_extra > 0} {
-        foreach path [find_timing_paths -from [all_inputs] -path_delay min -group_path_count 1000000 \
-                          -endpoint_path_count 1 -slack_max [expr {$margin + $port_extra}]] {
-            set name [get_full_name [get_property $path endpoint]]
-            set slack [get_property $path slack]
-            if {![dict exists $slacks $name] || $slack < [dict get $slacks $name]} {
-                dict set slacks $name $slack
-            }
-            dict set ::hold_extra $name $port_extra
         }
     }
     return $slacks
@@ -400,19 +389,47 @@ proc finite_slack {value} {
     return $value
 }
 
+# SETUP SLACK AT SS
+# One line an endpoint: pin name and setup slack in ps. Endpoints above the limit are left out
+# and read as unlimited.
+proc write_setup_slacks {file {limit 500}} {
+    set channel [open $file w]
+    set count 0
+    foreach path [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max $limit] {
+        puts $channel "[get_full_name [get_property $path endpoint]] [get_property $path slack]"
+        incr count
+    }
+    close $channel
+    puts "setup slacks written: $count endpoints under $limit ps, $file"
+}
+
+proc read_setup_slacks {file} {
+    set slacks [dict create]
+    set channel [open $file]
+    while {[gets $channel line] >= 0} {
+        if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} {
+            error "unreadable line in $file: $line"
+        }
+        dict set slacks {*}$line
+    }
+    close $channel
+    return $slacks
+}
+
 # An earlier stage's cells keep their names, so each name is the next free one.
-proc insert_delay_chain {iterm master cells prefix count_name} {
+proc insert_delay_chain {iterm masters prefix count_name} {
     upvar $count_name count
     set block [ord::get_db_block]
+    set db [ord::get_db]
     set driven [$iterm getNet]
     lassign [iterm_location $iterm] x y
-    for {set index 0} {$index < $cells} {incr index} {
+    foreach master $masters {
         incr count
         set name ${prefix}_[incr ::delay_cell_index]
         while {[$block findInst $name] ne "NULL"} {
             set name ${prefix}_[incr ::delay_cell_index]
         }
-        set cell [odb::dbInst_create $block $master $name]
+        set cell [odb::dbInst_create $block [$db findMaster $master] $name]
         set output [odb::dbNet_create $block ${name}_out]
         [lindex [signal_inputs $cell] 0] connect $driven
         [$cell getFirstOutput] connect $output
@@ -429,41 +446,89 @@ proc median {values} {
     return [lindex $values [expr {[llength $values] / 2}]]
 }
 
-# Each round reads the hold and setup slack of every endpoint under the margin, then gives each
-# one enough cells for its need, as far as its setup slack above the reserve allows. Ports and
-# pins that belong to no cell are left to the report. The first round puts one cell on each endpoint to measure the gain.
-proc repair_hold_by_delay {estimate margin reserve master_name rounds {port_extra 0}} {
-    set master [[ord::get_db] findMaster $master_name]
+# The fewest cells that cover a need: the largest cell while the need exceeds it, then the
+# smallest that covers the rest. gains is a list of master and gain pairs, smallest first.
+proc hold_chain {need gains} {
+    set chain {}
+    lassign [lindex $gains end] largest largest_gain
+    while {$need > $largest_gain} {
+        lappend chain $largest
+        set need [expr {$need - $largest_gain}]
+    }
+    foreach entry $gains {
+        lassign $entry master gain
+        if {$gain >= $need} {
+            lappend chain $master
+            break
+        }
+    }
+    return $chain
+}
+
+proc chain_sum {chain values} {
+    set sum 0.0
+    foreach master $chain {
+        set sum [expr {$sum + [dict get $values $master]}]
+    }
+    return $sum
+}
+
+# The hold cell that drives a pin directly, or an empty string
+proc driving_hold_cell {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+        return ""
+    }
+    set cell [[$net getFirstOutput] getInst]
+    return [expr {[string match hold_delay_* [$cell getName]] ? $cell : ""}]
+}
+
+proc master_area {master} {
+    return [get_property [lindex [get_lib_cells */$master] 0] area]
+}
+
+# Each round reads the hold slack of every endpoint under the margin and covers its need, as
+# far as its setup slack at SS above the reserve allows. Where a hold cell already drives the
+# endpoint, that cell is first swapped for a larger one, and new cells cover only what the
+# largest cannot. The gains are the Liberty figures at first, scaled after each round by the
+# median of gained over planned hold. With setup_file, the SS setup slack comes from that file
+# and is written back less the SS delay of the new cells, otherwise from this session, which
+# must then hold SS. Ports and pins that belong to no cell are left to the report.
+proc repair_hold {estimate margin reserve rounds prefix gains costs {setup_file ""}} {
+    set db [ord::get_db]
     set ::delay_cell_index 0
     set count 0
-    set gain ""
-    set cost ""
+    set swaps 0
+    set area 0.0
+    set scale 1.0
+    set setup_slacks [expr {$setup_file eq "" ? "" : [read_setup_slacks $setup_file]}]
     set previous [dict create]
+    set sorted [lsort -real -index 1 [lmap {master gain} $gains {list $master $gain}]]
     for {set round 1} {$round <= $rounds + 1} {incr round} {
         {*}$estimate
-        set slacks [hold_endpoints $margin $port_extra]
+        set slacks [hold_endpoints $margin]
 
-        # GAIN AND COST OF ONE CELL
-        set gains {}
-        set costs {}
+        # GAIN OF THE LAST ROUND
+        set ratios {}
         dict for {name entry} $previous {
-            lassign $entry cells hold setup
-            set pin [get_pins $name]
-            lappend gains [expr {([finite_slack [get_property $pin slack_min]] - $hold) / $cells}]
-            lappend costs [expr {($setup - [finite_slack [get_property $pin slack_max]]) / $cells}]
+            lassign $entry planned hold
+            set now [finite_slack [get_property [get_pins $name] slack_min]]
+            lappend ratios [expr {($now - $hold) / $planned}]
         }
-        if {[llength $gains] > 0} {
-            set gain [expr {max(1.0, [median $gains])}]
-            set cost [expr {max($gain, [median $costs])}]
-            puts [format "hold round %d: one cell gains %.1f ps of hold and costs %.1f ps of setup" $round $gain $cost]
+        if {[llength $ratios] > 0} {
+            set scale [expr {min(1.5, max(0.5, $scale * [median $ratios]))}]
+            puts [format "hold round %d: cells gained %.2f of the planned hold, gains scaled by %.2f" \
+                      $round [median $ratios] $scale]
         }
-        puts "hold round $round: [dict size $slacks] endpoints under $margin ps\
-              ([dict size $::hold_extra] reached from ports, held to [expr {$margin + $port_extra}] ps)"
+        puts "hold round $round: [dict size $slacks] endpoints under $margin ps"
         if {[dict size $slacks] == 0 || $round > $rounds} {
             break
         }
+        set scaled [lmap entry $sorted {list [lindex $entry 0] [expr {[lindex $entry 1] * $scale}]}]
+        set scaled_gains [dict create {*}[join $scaled]]
+        lassign [lindex $scaled end] largest largest_gain
 
-        # SLACKS BEFORE ANY EDIT
+        # PLAN
         set plan {}
         set ports {}
         set tight 0
@@ -473,40 +538,146 @@ proc repair_hold_by_delay {estimate margin reserve master_name rounds {port_extr
                 lappend ports $name
                 continue
             }
-            set setup [finite_slack [get_property $pin slack_max]]
-            set extra [expr {[dict exists $::hold_extra $name] ? [dict get $::hold_extra $name] : 0}]
-            set need [expr {$margin + $extra - $slack}]
-            if {$gain eq ""} {
-                set cells 1
-                set room [expr {$setup - $reserve > 2 * $need ? 1 : 0}]
+            if {$setup_file eq ""} {
+                set setup [finite_slack [get_property $pin slack_max]]
+            } elseif {[dict exists $setup_slacks $name]} {
+                set setup [dict get $setup_slacks $name]
             } else {
-                set cells [expr {int(ceil($need / $gain))}]
-                set room [expr {int(floor(($setup - $reserve) / $cost))}]
+                set setup 1e6
             }
-            set cells [expr {min($cells, $room)}]
-            if {$cells <= 0} {
+            set room [expr {$setup - $reserve}]
+            set need [expr {$margin - $slack}]
+
+            # A larger master for the cell that drives the endpoint
+            set cell [driving_hold_cell [sta::sta_to_db_pin $pin]]
+            set swap ""
+            set planned 0.0
+            if {$cell ne "" && [dict exists $scaled_gains [[$cell getMaster] getName]]} {
+                set current [[$cell getMaster] getName]
+                set current_gain [dict get $scaled_gains $current]
+                foreach entry $scaled {
+                    lassign $entry master gain
+                    if {$gain > $current_gain && ($gain - $current_gain >= $need || $master eq $largest)} {
+                        set extra [expr {[dict get $costs $master] - [dict get $costs $current]}]
+                        if {$extra <= $room} {
+                            set swap $master
+                            set room [expr {$room - $extra}]
+                            set need [expr {$need - ($gain - $current_gain)}]
+                            set planned [expr {$gain - $current_gain}]
+                        }
+                        break
+                    }
+                }
+            }
+
+            set chain [expr {$need > 0 ? [hold_chain $need $scaled] : {}}]
+            while {[llength $chain] > 0 && [chain_sum $chain $costs] > $room} {
+                set chain [lrange $chain 0 end-1]
+            }
+            if {$swap eq "" && [llength $chain] == 0} {
                 incr tight
                 continue
             }
-            lappend plan [list $name $cells $slack $setup]
+            set planned [expr {$planned + [chain_sum $chain $scaled_gains]}]
+            lappend plan [list $name $cell $swap $chain $planned $slack [expr {$setup - $reserve - $room}]]
         }
 
         # EDITS
         set previous [dict create]
         set before $count
+        set swaps_before $swaps
         foreach entry $plan {
-            lassign $entry name cells slack setup
-            insert_delay_chain [sta::sta_to_db_pin [get_pins $name]] $master $cells hold_delay count
-            dict set previous $name [list $cells $slack $setup]
+            lassign $entry name cell swap chain planned slack spent
+            if {$swap ne ""} {
+                set area [expr {$area + [master_area $swap] - [master_area [[$cell getMaster] getName]]}]
+                $cell swapMaster [$db findMaster $swap]
+                incr swaps
+            }
+            if {[llength $chain] > 0} {
+                insert_delay_chain [sta::sta_to_db_pin [get_pins $name]] $chain $prefix count
+            }
+            foreach master $chain {
+                set area [expr {$area + [master_area $master]}]
+            }
+            dict set previous $name [list $planned $slack]
+            if {$setup_file ne "" && [dict exists $setup_slacks $name]} {
+                dict set setup_slacks $name [expr {[dict get $setup_slacks $name] - $spent - [chain_sum $chain $costs]}]
+            }
         }
-        puts "hold round $round: [expr {$count - $before}] cells on [llength $plan] endpoints,\
-              $tight without setup room, [llength $ports] ports or pins of no cell"
+        puts "hold round $round: [expr {$count - $before}] cells and [expr {$swaps - $swaps_before}] larger masters\
+              on [llength $plan] endpoints, $tight without setup room, [llength $ports] ports or pins of no cell"
         foreach name [lrange $ports 0 19] {
             puts "  left: $name"
         }
         detailed_placement
     }
-    puts "hold cells added: $count"
+    if {$setup_file ne ""} {
+        set channel [open $setup_file w]
+        dict for {name slack} $setup_slacks {
+            puts $channel "$name $slack"
+        }
+        close $channel
+    }
+    puts [format "hold cells added: %d, larger masters: %d, area added: %.1f um2" $count $swaps $area]
+}
+
+# HOLD CELLS THAT COST TOO MUCH SETUP
+# Repair plans with each cell's nominal setup cost, and at macro data pins a cell costs more:
+# after global routing of the clock tree database of 1eba415, one HB4 cell of 137.6 ps at SS in
+# front of a deskew RAM's read enable took clk_d2 from -8 to -64 ps on 26 endpoints. Each pass
+# reads the setup slack of every endpoint below the floor, and where the endpoint is driven by
+# a hold cell, swaps that cell for the next smaller one, or takes it out once it is the
+# smallest. Hold at those endpoints is then left to the reports.
+proc trim_hold_cells {estimate floor passes} {
+    global hold_cells
+    set db [ord::get_db]
+    set smaller [lreverse [lsort $hold_cells]]   ;# HB4 first, HB1 last
+    for {set pass 1} {$pass <= $passes} {incr pass} {
+        {*}$estimate
+        set swapped 0
+        set removed 0
+        set endpoints 0
+        foreach path [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
+                          -slack_max $floor] {
+            set iterm [sta::sta_to_db_pin [get_property $path endpoint]]
+            if {$iterm eq "NULL"} {
+                continue
+            }
+            incr endpoints
+            set net [$iterm getNet]
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} {
+                continue
+            }
+            set cell [$driver getInst]
+            if {![string match hold_delay_* [$cell getName]]} {
+                continue
+            }
+            set index [lsearch -exact $smaller [[$cell getMaster] getName]]
+            if {$index < 0} {
+                continue
+            }
+            if {$index < [llength $smaller] - 1} {
+                $cell swapMaster [$db findMaster [lindex $smaller [expr {$index + 1}]]]
+                incr swapped
+            } else {
+                set input [[lindex [signal_inputs $cell] 0] getNet]
+                foreach load [net_input_loads $net] {
+                    $load disconnect
+                    $load connect $input
+                }
+                odb::dbInst_destroy $cell
+                odb::dbNet_destroy $net
+                incr removed
+            }
+        }
+        puts "hold trim pass $pass: $endpoints endpoints under $floor ps of setup,\
+              $swapped hold cells made smaller, $removed taken out"
+        if {$swapped + $removed == 0} {
+            return
+        }
+    }
+    {*}$estimate
 }
 
 # CLOCK TRUNKS

@@ -54,15 +54,21 @@ set skew_insertion_caps {
 }
 set tie_high_cell TIEHIx1_ASAP7_75t_SL
 set tie_low_cell TIELOx1_ASAP7_75t_SL
-set hold_margin 10                   ;# ps, at both corners
-set hold_delay_cell HB4xp67_ASAP7_75t_L
-set hold_setup_reserve 20            ;# ps of setup slack a hold cell may not take
-# The shift mode's port budgets count from the mean arrival over all three trees, which the
-# flow does not time: ports reached in shift mode missed hold by up to 3.5 ps at SS with 10 ps
-# in the flow. Endpoints that an input port reaches are held to this much more.
-set hold_port_extra 30               ;# ps
+set hold_margin 10                   ;# ps, at both corners and in both modes
+set hold_setup_reserve 20            ;# ps of setup slack at SS a hold cell may not take
 set hold_rounds 4
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+# Hold gained and setup spent by one cell, from the kit's Liberty at 20 ps input slew and 1 fF
+# load: the faster edge with the early derate (0.95) at the session's corner for the gain, the
+# slower edge at SS with the late derate (1.05) for the cost. Repair scales the gains by what
+# its first round measured.
+set hold_cell_gains {
+    FF {HB1xp67_ASAP7_75t_L 14.3 HB2xp67_ASAP7_75t_L 20.8 HB3xp67_ASAP7_75t_L 27.1 HB4xp67_ASAP7_75t_L 33.7}
+    SS {HB1xp67_ASAP7_75t_L 25.7 HB2xp67_ASAP7_75t_L 35.9 HB3xp67_ASAP7_75t_L 46.8 HB4xp67_ASAP7_75t_L 58.7}
+}
+set hold_cell_costs {HB1xp67_ASAP7_75t_L 29.5 HB2xp67_ASAP7_75t_L 45.2 HB3xp67_ASAP7_75t_L 62.7 HB4xp67_ASAP7_75t_L 82.2}
+set hold_trim_floor 0                ;# ps of setup slack at SS
+set hold_trim_passes 6
 # At 0.25 on every layer, global routing put 40% on M2 and 53% on M3 against 17% on M4, and
 # the router left 16,070 faults after two iterations, three quarters on M2 and M3 over the
 # counter bank. At 0.6 and 0.55 on M2 and M3, global routing of the clock tree database of

@@ -40,16 +40,15 @@ estimate_parasitics -placement
 report_clock_insertion 5_cts_tree SS
 report_clock_taps 5_cts_tree SS
 
-# TIMING REPAIR
-# Port budgets follow the tree, so the constraints are read again once it is built.
+# SETUP REPAIR
+# Port budgets follow the tree, so the constraints are read again once it is built. Hold is
+# left to the global routes (flow/mcp/hold.tcl): against them this estimate reads the clk_d4
+# sinks 17 ps later than clk_1g's, and each sink by up to 8 ps (standard deviation) apart,
+# whatever single wire RC it takes (runs/hold_cells.rst).
 set ::clock_tree_built 1
 read_sdc $func_sdc
 estimate_parasitics -placement
 repair_timing -setup -skip_last_gasp
-unset_dont_use $hold_cells
-
-repair_hold_by_delay {estimate_parasitics -placement} $hold_margin $hold_setup_reserve $hold_delay_cell $hold_rounds \
-    $hold_port_extra
 check_placement -verbose
 
 # CLOCKED TIMING
