@@ -44,7 +44,7 @@ $(STAMPS)/skew.sha256: $(BUILD)/6_route.odb $(BUILD)/6_route.spef $(FUNC_SDC) fl
 	$(stage_stamp)
 
 $(STAMPS)/eco.sha256: $(BUILD)/6_skew.odb $(BUILD)/6_route.spef $(FUNC_SDC) $(SHIFT_SDC) flow/mcp/eco.tcl \
-		flow/mcp/eco_shift.tcl $(FLOW_SETUP) FORCE
+		$(FLOW_SETUP) FORCE
 	$(stage_stamp)
 
 # STAGES
@@ -83,8 +83,13 @@ $(BUILD)/6_skew.odb: $(STAMPS)/skew.sha256
 	$(call run_stage,flow/mcp/skew.tcl,6_skew,SKEW_PASS=final)
 	$(call run_stage,flow/mcp/skew.tcl,6_skew_report,SKEW_PASS=report)
 
+# Four sessions (flow/mcp/eco.tcl): the FF misses' candidate cells, SS, FF, shift mode.
+$(BUILD)/6_eco.odb: export SHIFT_SDC := $(SHIFT_SDC)
 $(BUILD)/6_eco.odb: $(STAMPS)/eco.sha256
-	$(call run_stage,flow/mcp/eco.tcl,6_eco)
+	$(call run_stage,flow/mcp/eco.tcl,6_eco_list,ECO_PASS=list)
+	$(call run_stage,flow/mcp/eco.tcl,6_eco_ss,ECO_PASS=ss)
+	$(call run_stage,flow/mcp/eco.tcl,6_eco,ECO_PASS=ff)
+	$(call run_stage,flow/mcp/eco.tcl,6_eco_shift,ECO_PASS=shift)
 
 # HAND-OFF VIEWS
 # One session a view. The abstract session also writes the GDS, both netlists and the SPEF,

@@ -1,35 +1,50 @@
 source [file join [file dirname [info script]] backend_setup.tcl]
 
-# MODES
-# The ECO mends hold in each mode in a session of its own. This script's session takes the
-# functional mode on the skew stage's database and saves 6_eco_func; it then starts a session
-# of flow/mcp/eco_shift.tcl, which takes scan shift mode on that database and saves 6_eco.
+# PASSES
+# The ECO mends hold in sessions of their own, one corner each for the functional mode, because
+# with both corners in one mode the divided clocks take FF's early and SS's late source latency
+# (runs/two_corner.rst), and then the scan shift mode at both corners.
+#   list   functional at FF: the cells that could mend each endpoint under the margin
+#   ss     functional at SS: mends SS, and tries every listed cell's swap against setup at SS
+#   ff     functional at FF: mends FF with the swaps that kept setup at SS
+#   shift  shift mode at SS and FF
 # Shift mode needs its own pass because its port budgets count from the mean arrival over all
 # three trees: the skew stage delays the clocks of the early branches, among them those of
 # the chains' first flops, whose scan inputs come from the scan_in ports. On the route of
 # clean_4225436 one such endpoint then missed hold in shift mode by 9.5 ps at SS (run
 # skew_flavours).
-if {![info exists eco_mode]} {
-    set eco_mode func
+set eco_pass [env_or ECO_PASS ""]
+set eco_passes {
+    list  {6_skew    ""          FF      func  6_eco_list}
+    ss    {6_skew    6_eco_ss    SS      func  6_eco_ss}
+    ff    {6_eco_ss  6_eco_func  FF      func  6_eco}
+    shift {6_eco_func 6_eco      {SS FF} shift 6_eco_shift}
 }
-set shift_sdc [env_or SHIFT_SDC constraints/mcp_shift.sdc]
-set eco_input [dict get {func 6_skew shift 6_eco_func} $eco_mode]
-set eco_output [dict get {func 6_eco_func shift 6_eco} $eco_mode]
-set eco_reports [dict get {func 6_eco shift 6_eco_shift} $eco_mode]
-set eco_sdc [expr {$eco_mode eq "func" ? $func_sdc : $shift_sdc}]
+if {![dict exists $eco_passes $eco_pass]} {
+    error "ECO_PASS must be one of [dict keys $eco_passes], not '$eco_pass'"
+}
+lassign [dict get $eco_passes $eco_pass] eco_input eco_output eco_corners eco_mode eco_reports
+set eco_sdc [expr {$eco_mode eq "func" ? $func_sdc : [env_or SHIFT_SDC constraints/mcp_shift.sdc]}]
+set candidates_file $build/6_eco_candidates.txt
+set allowed_file $build/6_eco_allowed.txt
 
 # ROUTED TIMING
 # The route stage's extraction uses the rule file and corner setting that signoff uses, so
 # the ECO reads its SPEF rather than extracting again (extraction drops the router's patches).
 # The skew stage before it changed flavours only, and no wire.
-read_stage $eco_input {SS FF}
+read_stage $eco_input $eco_corners
 set block [ord::get_db_block]
 free_tied_gate_enables
 set ::clock_tree_built 1
 read_sdc $eco_sdc
 set_parasitics_estimate
-read_spef -corner SS $build/6_route.spef
-read_spef -corner FF $build/6_route.spef
+if {[llength $eco_corners] == 1} {
+    read_spef $build/6_route.spef
+} else {
+    foreach corner $eco_corners {
+        read_spef -corner $corner $build/6_route.spef
+    }
+}
 report_stage_timing ${eco_reports}_before
 report_hold_by_clock ${eco_reports}_before
 
@@ -109,6 +124,65 @@ proc hold_path_cells {endpoint} {
     return $cells
 }
 
+# LIST PASS
+# The cells of the worst hold path of each endpoint under the margin at FF, where a swap may go
+if {$eco_pass eq "list"} {
+    set candidates [dict create]
+    set slacks [hold_endpoints $eco_hold_margin]
+    puts "hold endpoints under $eco_hold_margin ps at FF: [dict size $slacks]"
+    dict for {name slack} $slacks {
+        foreach entry [hold_path_cells [get_pins $name]] {
+            set inst [lindex $entry 0]
+            if {[slower_master $inst] ne "" && [eco_may_change $inst]} {
+                dict set candidates [$inst getName] 1
+            }
+        }
+    }
+    set channel [open $candidates_file w]
+    puts $channel [join [dict keys $candidates] \n]
+    close $channel
+    puts "swap candidates: [dict size $candidates]"
+    exit
+}
+
+# SETUP AT SS OF EACH LISTED SWAP
+# The FF pass cannot read setup at SS, so each listed cell is swapped here alone and kept on the
+# allowed list if the setup slack through it stays above the reserve.
+if {$eco_pass eq "ss"} {
+    set channel [open $candidates_file]
+    set names [split [string trim [read $channel]] \n]
+    close $channel
+    set allowed {}
+    foreach name $names {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "listed cell $name is not in the database"
+        }
+        set output [get_pins [iterm_full_name [$inst getFirstOutput]]]
+        set master [[$inst getMaster] getName]
+        replace_cell [get_cells $name] [lindex [get_lib_cells */[slower_master $inst]] 0]
+        if {[pin_slack $output slack_max] >= $hold_setup_reserve} {
+            lappend allowed $name
+        }
+        replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+    }
+    set channel [open $allowed_file w]
+    puts $channel [join $allowed \n]
+    close $channel
+    puts "swaps that keep setup at SS: [llength $allowed] of [llength $names]"
+}
+if {$eco_pass eq "ff"} {
+    set channel [open $allowed_file]
+    set allowed [dict create]
+    foreach name [split [string trim [read $channel]] \n] {
+        dict set allowed $name 1
+    }
+    close $channel
+}
+
+# SWAPS
+# At SS and in shift mode the setup slack through the cell is read in the session. At FF a
+# swap must be on the list that the SS pass allowed.
 set swaps 0
 set slacks [hold_endpoints $eco_hold_margin]
 puts "hold endpoints under $eco_hold_margin ps: [dict size $slacks]"
@@ -126,14 +200,15 @@ dict for {name slack} $slacks {
         set master [[$inst getMaster] getName]
         set hold [pin_slack $endpoint slack_min]
         replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$slower] 0]
-        set setup [pin_slack $output slack_max]
+        set setup [expr {$eco_pass eq "ff" ? ([dict exists $allowed [$inst getName]] ? 1e6 : -1e6) \
+                             : [pin_slack $output slack_max]}]
         if {$setup < $hold_setup_reserve || [pin_slack $endpoint slack_min] <= $hold} {
             replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$master] 0]
             continue
         }
         incr swaps
-        puts [format "swap %s %s -> %s: hold at %s %.1f -> %.1f ps, setup through it %.1f ps" \
-            [$inst getName] $master $slower $name $hold [pin_slack $endpoint slack_min] $setup]
+        puts [format "swap %s %s -> %s: hold at %s %.1f -> %.1f ps" \
+            [$inst getName] $master $slower $name $hold [pin_slack $endpoint slack_min]]
     }
 }
 puts "cells swapped to the slower flavour: $swaps"
@@ -144,7 +219,3 @@ report_hold_by_clock $eco_reports
 restore_gate_enables
 save_stage $eco_output
 
-if {$eco_mode eq "func"} {
-    exec [info nameofexecutable] -no_init -no_splash -exit [file join [file dirname [info script]] eco_shift.tcl] \
-        >@ stdout 2>@ stderr
-}
