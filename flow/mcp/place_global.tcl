@@ -61,8 +61,63 @@ read_sdc $func_sdc
 set_parasitics_estimate
 set_repair_dont_use
 
+# SYNTHESIS BUFFERS
+# The first timing-driven round of global placement takes out nearly every buffer that synthesis
+# left, one by one on a single core, which took 20 of the stage's 26 minutes on the netlist of
+# sign_b338a54. They are removed here in one pass instead. The clock root's buffer stays,
+# because the clock trees start at it.
+set synthesis_buffers [lmap inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]] || [regexp $clock_root_pattern [$inst getName]]} {
+        continue
+    }
+    $inst getName
+}]
+if {[llength $synthesis_buffers] > 0} {
+    remove_buffers {*}$synthesis_buffers
+}
+
+# FRAME BANK BUS STRIP
+# Both frame banks face west with their ports on one line, and between them that line runs
+# through open core. The placer puts the bus drivers on it, from either side, which gives each
+# bus net a box narrower than a routing tile. Its congestion estimate then stacks both buses into
+# one tile column at twice that column's capacity, where inflating cells cannot change it, so
+# the estimate stays above the routability target through every round. Cells are kept out of a
+# strip on each side of the line, as wide as one bank's bus needs on the vertical layers at the
+# two thirds of their tracks that global routing leaves (adjustments M3 0.45, M5 and M7 0.25).
+# The strip holds for global placement only.
+set banks [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} \
+    [lmap inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
+        set inst
+    }]]
+if {[llength $banks] != 2} {
+    error "expected 2 frame banks, found [llength $banks]"
+}
+set bus_wires 0
+foreach mterm [[[lindex $banks 0] getMaster] getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL"} {
+        incr bus_wires
+    }
+}
+set tech [$db getTech]
+set lowest [[$tech findLayer [lindex $signal_layers 0]] getRoutingLevel]
+set highest [[$tech findLayer [lindex $signal_layers 1]] getRoutingLevel]
+set tracks_per_micron 0.0
+foreach layer [$tech getLayers] {
+    set level [$layer getRoutingLevel]
+    if {$level >= $lowest && $level <= $highest && [$layer getDirection] eq "VERTICAL"} {
+        set tracks_per_micron [expr {$tracks_per_micron + 1.0 / [microns [$layer getPitch]]}]
+    }
+}
+set bus_width [expr {$bus_wires / ($tracks_per_micron * 2.0 / 3.0)}]
+set bank_edge [[[lindex $banks 0] getBBox] xMin]
+set bus_strip [odb::dbBlockage_create $block [expr {$bank_edge - [dbu $bus_width]}] \
+    [[[lindex $banks 0] getBBox] yMax] [expr {$bank_edge + [dbu $bus_width]}] [[[lindex $banks 1] getBBox] yMin]]
+puts [format "bank bus strip: %d wires, %.2f um each side" $bus_wires $bus_width]
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density
+odb::dbBlockage_destroy $bus_strip
 
 # SCAN CHAINS
 # Flops are grouped by clock tree and ordered along a Hilbert curve over the core within each
