@@ -370,13 +370,27 @@ proc iterm_full_name {iterm} {
 # either corner (runs/two_corner.rst). A session without the SS corner takes each endpoint's
 # setup slack at SS from the file that the session before it wrote, less the SS delay of the
 # cells that it adds there.
-proc hold_endpoints {margin} {
+# Endpoints that an input port reaches are held to the margin plus port_extra, and
+# ::hold_extra keeps each one's added need.
+proc hold_endpoints {margin {port_extra 0}} {
     set slacks [dict create]
+    set ::hold_extra [dict create]
     foreach path [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 -slack_max $margin] {
         set name [get_full_name [get_property $path endpoint]]
         set slack [get_property $path slack]
         if {![dict exists $slacks $name] || $slack < [dict get $slacks $name]} {
             dict set slacks $name $slack
+        }
+    }
+    if {$port_extra > 0} {
+        foreach path [find_timing_paths -from [all_inputs] -path_delay min -group_path_count 1000000 \
+                          -endpoint_path_count 1 -slack_max [expr {$margin + $port_extra}]] {
+            set name [get_full_name [get_property $path endpoint]]
+            set slack [get_property $path slack]
+            if {![dict exists $slacks $name] || $slack < [dict get $slacks $name]} {
+                dict set slacks $name $slack
+            }
+            dict set ::hold_extra $name $port_extra
         }
     }
     return $slacks
@@ -494,7 +508,7 @@ proc master_area {master} {
 # median of gained over planned hold. With setup_file, the SS setup slack comes from that file
 # and is written back less the SS delay of the new cells, otherwise from this session, which
 # must then hold SS. Ports and pins that belong to no cell are left to the report.
-proc repair_hold {estimate margin reserve rounds prefix gains costs {setup_file ""}} {
+proc repair_hold {estimate margin port_extra reserve rounds prefix gains costs {setup_file ""}} {
     set db [ord::get_db]
     set ::delay_cell_index 0
     set count 0
@@ -506,7 +520,7 @@ proc repair_hold {estimate margin reserve rounds prefix gains costs {setup_file 
     set sorted [lsort -real -index 1 [lmap {master gain} $gains {list $master $gain}]]
     for {set round 1} {$round <= $rounds + 1} {incr round} {
         {*}$estimate
-        set slacks [hold_endpoints $margin]
+        set slacks [hold_endpoints $margin $port_extra]
 
         # GAIN OF THE LAST ROUND
         set ratios {}
@@ -520,7 +534,8 @@ proc repair_hold {estimate margin reserve rounds prefix gains costs {setup_file 
             puts [format "hold round %d: cells gained %.2f of the planned hold, gains scaled by %.2f" \
                       $round [median $ratios] $scale]
         }
-        puts "hold round $round: [dict size $slacks] endpoints under $margin ps"
+        puts "hold round $round: [dict size $slacks] endpoints under $margin ps\
+              ([dict size $::hold_extra] reached from ports, held to [expr {$margin + $port_extra}] ps)"
         if {[dict size $slacks] == 0 || $round > $rounds} {
             break
         }
@@ -546,7 +561,8 @@ proc repair_hold {estimate margin reserve rounds prefix gains costs {setup_file 
                 set setup 1e6
             }
             set room [expr {$setup - $reserve}]
-            set need [expr {$margin - $slack}]
+            set extra [expr {[dict exists $::hold_extra $name] ? [dict get $::hold_extra $name] : 0}]
+            set need [expr {$margin + $extra - $slack}]
 
             # A larger master for the cell that drives the endpoint
             set cell [driving_hold_cell [sta::sta_to_db_pin $pin]]

@@ -56,6 +56,11 @@ set tie_high_cell TIEHIx1_ASAP7_75t_SL
 set tie_low_cell TIELOx1_ASAP7_75t_SL
 set hold_margin 10                   ;# ps, at both corners and in both modes
 set hold_setup_reserve 20            ;# ps of setup slack at SS a hold cell may not take
+# Port paths count from a reference register at the mean arrival of their clock, and after the
+# global route the route's drift and the skew stage's trims moved their hold slack at SS by up to
+# 25.5 ps (mean 8.3, 90% within 23.1) in run sign_4f47d60, where the RVT swaps of the ECO gain
+# about 7 ps on an input buffer. Endpoints that a port reaches are held this much more.
+set hold_port_extra 20               ;# ps
 set hold_rounds 4
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 # Hold gained and setup spent by one cell, from the kit's Liberty at 20 ps input slew and 1 fF

@@ -51,11 +51,12 @@ set gains [dict get $hold_cell_gains [expr {"FF" in $corners ? "FF" : "SS"}]]
 set prefix hold_delay_$hold_pass
 set setup_file $build/6_grt_setup.txt
 if {$corners eq "SS"} {
-    repair_hold routed_estimate $hold_margin $hold_setup_reserve $hold_rounds $prefix $gains $hold_cell_costs
+    repair_hold routed_estimate $hold_margin $hold_port_extra $hold_setup_reserve $hold_rounds $prefix $gains \
+        $hold_cell_costs
     trim_hold_cells routed_estimate $hold_trim_floor $hold_trim_passes
 } else {
-    repair_hold routed_estimate $hold_margin $hold_setup_reserve $hold_rounds $prefix $gains $hold_cell_costs \
-        $setup_file
+    repair_hold routed_estimate $hold_margin $hold_port_extra $hold_setup_reserve $hold_rounds $prefix $gains \
+        $hold_cell_costs $setup_file
 }
 detailed_placement
 check_placement -verbose
