@@ -24,6 +24,43 @@ proc read_lefs {} {
     }
 }
 
+# The kit's clock gates carry the condition "(ENA) + (!ENA * SE)" on their clock arcs, and with
+# scan_en held at 1 in shift mode OpenSTA then passed no clock through any gate whose enable is
+# not constant: in sign_4f47d60 the flow's shift session saw 42 tap registers with a path from
+# their pins where signoff saw 1,368 missing hold. The flow reads a copy without the condition on
+# those arcs. The copy is written once into the build folder, under a temporary name first.
+proc clock_gate_liberty {file} {
+    global build
+    set copy [file join [file normalize $build] liberty [file tail $file]]
+    if {[file exists $copy]} {
+        return $copy
+    }
+    file mkdir [file dirname $copy]
+    set channel [open $file]
+    set lines [split [read $channel] \n]
+    close $channel
+    set kept {}
+    set removed 0
+    set previous ""
+    foreach line $lines {
+        if {[string trim $line] eq {when : "(ENA) + (!ENA * SE)";} && [string match "*timing_type : combinational*" $previous]} {
+            incr removed
+        } else {
+            lappend kept $line
+        }
+        set previous $line
+    }
+    if {$removed == 0} {
+        error "no clock gate arc condition found in $file"
+    }
+    set temporary $copy.[pid]
+    set channel [open $temporary w]
+    puts -nonewline $channel [join $kept \n]
+    close $channel
+    file rename -force $temporary $copy
+    return $copy
+}
+
 # Corners are the kit's names (SS, TT, FF). The macros have a typical view only, which
 # serves every corner and carries its own derate in the constraints.
 proc read_liberties {corners} {
@@ -38,8 +75,8 @@ proc read_liberties {corners} {
         foreach flavour $vt_flavours {
             set vt [dict get {L LVT SL SLVT R RVT} $flavour]
             foreach group {AO INVBUF OA SEQ SIMPLE} {
-                set found [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]]
-                lappend files [lindex $found 0]
+                set found [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] 0]
+                lappend files [expr {$group eq "SEQ" ? [clock_gate_liberty $found] : $found}]
             }
         }
         foreach master $macro_masters {
