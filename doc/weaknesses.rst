@@ -80,14 +80,11 @@ of shift hold at SS (``runs/skew_flavours.rst``).
 Divided clocks in two-corner sessions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The flow's two-corner sessions misread the divided clocks. The tool computes a generated clock's source latency once
-for each timing mode, early over both corners and late over both. At SS, clk_d2 and clk_d4 therefore take FF's early
-latency, and at FF they take SS's late one (``tests/two_corner/run.sh`` shows it on five cells). As a result the
-flow's hold repair at FF over-repairs divided-clock captures, and its two-corner skew report reads high.
-
-A timing mode for each corner gave right figures on the small case. On a database read with ``read_db``, however, it
-left every sink of the first mode unclocked, so the flow still loads both corners in one mode. Skew is judged in
-one-corner sessions, which are the balance and trim stages and ``scripts/check_clock_tree.py``.
+The tool computes a generated clock's source latency once for each timing mode, early over its corners and late over
+them. With SS and FF in one mode, clk_d2 and clk_d4 therefore take FF's early latency at SS and SS's late one at FF
+(``tests/two_corner/run.sh`` shows it on five cells). The hold repair and the ECO now run one corner a session. The
+clock-tree, global-route and route stages still load both corners for their setup repair and reports, so their hold
+reports at FF and their setup into divided clocks at SS read pessimistic. Skew is judged in one-corner sessions.
 
 Hold
 ----
@@ -101,14 +98,15 @@ input (``otu_tap_data[256]``) into the tap selection.
 Hold cells
 ~~~~~~~~~~
 
-``sign_b338a54`` has 5,522 hold cells at global route (``clean_d44783c`` had 5,331 before the revised tree). Of them,
-3,096 stand on port paths (tap and management inputs). The budgets of these paths count from the mean clock arrival
-at the port registers, and the flow holds them 30 ps above the margin. They do not depend on the skew
-(``runs/two_corner.rst``). The rest did not drop with the revised tree, because the clock-tree estimate still takes
-every clock wire on M5 and the hold repair at FF reads the divided clocks with SS's latency.
-
-Hold repair puts delay cells at the failing endpoint alone. A trim after the repair on the global routes shrinks or
-removes the cell in front of an endpoint whose setup went negative (``runs/clean_third.rst``).
+``sign_b338a54`` has 5,522 hold cells, all HB4. The release 1.2 flow repairs hold on the global routes alone, one
+session a mode and corner, with HB1 to HB4 sized to each need (``runs/hold_cells.rst``). Its first signing run,
+``sign_4f47d60``, added 3,142 cells and missed hold on port paths (``runs/sign_4f47d60.rst``). Its shift session had
+not timed the registers behind functional clock gates, and the route and the skew stage moved port-path hold by up
+to 25.5 ps at SS after the global route. With both fixed, the hold sessions on that run's global routes add 5,376
+cells (466.7 um2), all in the shift session, 1,651 of its 3,088 endpoints on tap inputs. The shift mode counts the
+tap inputs from 0 ps minimum input delay, where the specification gives 30 ps for the taps. With 30 ps in shift mode
+the same session added 4,182 cells in its first round. That budget is the constraint's choice and is not changed
+here. The flow with both fixes has not been routed yet.
 
 ECO stage
 ~~~~~~~~~
@@ -223,13 +221,16 @@ Flow
 Tie cells
 ~~~~~~~~~
 
-The flow's placed netlist has 1,064 tie cells (constant flop inputs and the unused deskew entry bits), which are
-still to be looked at.
+Tie cells are shared after global placement, at most 8 loads within 10 um of each
+(``runs/constant_registers.rst``). The clock-tree stage still gives each new clock gate its own tie cells, 189 of
+each constant in ``sign_4f47d60`` (378 of its 507 tie cells, against 1,453 in ``sign_b338a54``), which the rule
+does not cover.
 
 CI time
 ~~~~~~~
 
-``make test`` through ``.ci/run`` took 39.7 minutes from a fresh clone of 0c9f6d9 with an empty HOME and build folder,
-against the aim of 20 minutes. CI stops after global placement. The time was 34.5 minutes at 5654006. Global placement
-is most of it. Its routability mode runs 21 rounds of congestion estimates on the block (27 minutes at 12
-threads in ``sign_b338a54``).
+``make test`` through ``.ci/run`` passed in 12.0 minutes from a fresh clone of 4f47d60 with an empty HOME and build
+folder, while ``make signoff`` ran beside it on the same machine. It was 39.7 minutes at 0c9f6d9, when global
+placement took 27 of them: its first timing-driven round took out the synthesis buffers one by one, and its
+routability rounds never reached their target because of one tile column at the frame banks' pins
+(``runs/place_rounds.rst``). The mutants check (11.7 minutes) is now the longest step.

@@ -20,8 +20,14 @@ Fixes
 * Three sessions follow the global route and its setup repair: shift mode at SS and FF, the functional mode at FF
   alone, and the functional mode at SS alone. A one-corner session reads the divided clocks with that corner's own
   latency. The shift session times the shift mode's port budgets with the reference that the constraints take for
-  signoff (``at_mean_arrival scan_clk``), so ``hold_port_extra`` is gone. A session without SS takes each endpoint's
-  SS setup slack from the file that the setup repair wrote and spends it as it adds cells.
+  signoff (``at_mean_arrival scan_clk``). A session without SS takes each endpoint's SS setup slack from the file
+  that the setup repair wrote and spends it as it adds cells.
+* Every session reads the kit's clock gates without the condition on their clock arcs, as signoff does. Without it
+  the shift session timed no register behind a functional clock gate (``sign_4f47d60.rst``).
+* Port endpoints are held 20 ps above the margin (``hold_port_extra``). The trial below had no such extra, and the
+  signing run ``sign_4f47d60`` then missed hold on port paths after the route (``sign_4f47d60.rst``): their slack
+  moved by up to 25.5 ps at SS from the global route to the end, since the route's drift and the skew stage's trims
+  move the capture clock and not the reference.
 * The global router keeps its routes in memory only. A new session without them gave other parasitics
   (``estimate_parasitics -global_routing`` read clk_d2's setup slack at SS as 8.4 ps against 34.4 ps from the stage's
   SPEF), so each session writes the routes to a file (``::grt::write_segments``) that the next one reads back. With
@@ -174,9 +180,11 @@ zero at almost every one of them. Before repair, at FF: 1,070 of the 1,114 endpo
 two of them. The port classes now take 1,613 cells for 1,605 endpoints under the margin, each chain sized to its own
 need. They stay above half of the total because of that spread, which the clock distribution sets.
 
-The shift mode's port budgets, timed in the shift session, count from the mean scan_clk arrival with a minimum input
-delay of 0 ps. Few tap registers have a shift-mode path from their pin (42 of the OTUCn tap, 16 of the FlexO tap),
-and 16 of those were under the margin.
+The shift mode's port budgets count from the mean scan_clk arrival with a minimum input delay of 0 ps. In the trial
+and in ``sign_4f47d60`` the flow's shift session saw only 42 tap registers of the OTUCn tap and 16 of the FlexO tap
+with a path from their pins, because OpenSTA passed no clock through a clock gate whose arc condition held an
+unknown enable (``sign_4f47d60.rst``). Signoff then found 1,368 tap inputs missing hold in shift mode at FF. The flow
+now reads the clock gates without that condition, as signoff does, so the shift session repairs those paths too.
 
 Register classes. A register-to-register path needs cells where the capture clock comes later than the launch clock by
 more than the clock-to-output and wire delay less the uncertainty, the hold time and the margin. By endpoint pin, the
@@ -184,16 +192,67 @@ more than the clock-to-output and wire delay less the uncertainty, the hold time
 macro input pins, whose example models ask for a hold time of 50 ps. In the shift session 388 of its 520 cells went
 to macro pins.
 
+Signing run and the port extra
+------------------------------
+
+``sign_4f47d60`` built the flow above on its own placement (the RTL without constant registers and the new global
+placement): 3,142 hold cells (214.9 um2) in the three sessions, 586 in shift mode, 1,663 at FF and 893 at SS, with
+577 swaps to a larger master. On that placement the port paths bind at SS rather than at FF. With the port extra of
+20 ps, the same sessions on that run's global-route database add 3,416 cells (256.9 um2): 597 in shift mode, 2,802
+at FF and 17 at SS, with 788 swaps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - ``sign_b338a54``
+     - ``sign_4f47d60``
+     - with the port extra
+   * - port to clk_1g
+     - 2,603
+     - 1,300
+     - 1,382
+   * - port to clk_d4
+     - 491
+     - 241
+     - 434
+   * - other pairs
+     - 2,428
+     - 1,601
+     - 1,600
+   * - all, cells
+     - 5,522
+     - 3,142
+     - 3,416
+   * - all, um2
+     - 563.6
+     - 214.9
+     - 256.9
+
+Shift mode timed right
+----------------------
+
+With the clock gates read as signoff reads them (``sign_4f47d60.rst``), the shift session on that run's global
+routes finds 3,088 endpoints under the margin, 1,651 of them tap inputs held to 30 ps, and adds 5,376 cells (466.7
+um2, 131 swaps to a larger master). The FF and SS sessions then add none. A tap input in shift mode counts from the
+mean scan_clk arrival with a minimum input delay of 0 ps, where the functional mode has 30 ps, so it needs about
+30 ps more than in the functional mode and mostly takes two cells. The other 1,437 endpoints are scan inputs and
+macro pins under the 10 ps margin. As a measure of the budget's weight, the same session with 30 ps on the tap
+inputs in shift mode (a scratch copy of the constraints, not the project's) found 3,071 endpoints and put 4,182
+cells on them in its first round. The shift constraints are not changed.
+
 Aim
 ---
 
-The aim was at most half of 5,522, 2,761 cells. ``hold_dev`` has 2,971, 54% of them, with 39% of the area. The port
-classes are at their derived need (above). The rest is the scan inputs and macro pins of the register classes, which
-were not reworked: chain order along the clock skew, and a hold time of 50 ps on the macro pins.
+The aim was at most half of 5,522, 2,761 cells. It is not met. The flow that times every mode as signoff does adds
+5,376 cells on the global routes of ``sign_4f47d60``, 3% fewer than ``sign_b338a54`` with 17% less area. The count is
+set by the shift mode's tap budgets and by the 20 ps that port paths lose after the global route, whose cause, the
+trunk estimate on the global routes (``tap_drift.rst``), is not fixed. The register classes were not reworked either:
+chain order along the clock skew, and a hold time of 50 ps on the macro pins.
 
 Not run
 -------
 
-* The numbers after are from a trial on ``sign_b338a54``'s placement and RTL, not from a signing run.
-* The ECO after the route still reads SS and FF in one session, so at FF it sees the divided clocks as before. It
-  swaps flavours only and adds no cell.
+* The port extra and the clock-gate reading were run on the global routes of ``sign_4f47d60`` alone, not through
+  the route and signoff.
+* The ECO now runs one session a corner (``flow/mcp/eco.tcl``).

@@ -362,3 +362,50 @@ ps, for clk_1g / clk_d2 / clk_d4; before the clock tree the clocks are ideal. A 
      - 0 router faults after 7 iterations; signoff DRC pass
      - SIGNOFF FAIL on rebuilt alone in the run; after make handoff, the release run: SIGNOFF PASS (30 passed); skew
        76.8 ps at SS and 61.0 ps at FF, every own check passed
+   * - rounds_base, rounds_final (``place_rounds.rst``)
+     - 2830a59 and the change of 4f47d60, from sign_b338a54's pdn database, 4 threads
+     - detailed placement
+     - +168 / +63 / +253, then +167 / +15 / +251 (ideal clocks)
+     - 0
+     - \-
+     - placer's congestion 1.4175, then 0.999
+     - \-
+     - global placement 26.1 min, then 5.1 min; 21 routability rounds, then 4
+   * - hold_dev (``hold_cells.rst``)
+     - working tree of 6f0ee83 on sign_b338a54's placement, 5 threads
+     - global route and its hold sessions
+     - +155 / +28 / +225 (SS alone)
+     - 0
+     - +10 at FF, +26 at SS, +10 shift
+     - none
+     - \-
+     - 2,971 hold cells, 218.0 um2, against 5,522 and 563.6 um2
+   * - constant_registers (``constant_registers.rst``)
+     - analysis of 2830a59's synthesis, and the RTL of eaddf1b
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 94 constant register bits found, 134 flops removed; 104,577 to 103,043 cells; tie cells 1,071 to 158 on
+       sign_b338a54's placement
+   * - macro_power (``macro_power.rst``)
+     - analysis of sign_b338a54's power check
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - macros 51.0 mW, of which 37.39 mW from the example models (35.64 on clock pins) and 13.60 mW added from the
+       limits' macro figures
+   * - sign_4f47d60 (``sign_4f47d60.rst``)
+     - 4f47d60, fresh clone, empty build folder, locked files beside it
+     - signoff (still running when recorded)
+     - +28 (clk_d2, route SPEF, SS); func SS setup met in signoff
+     - 0
+     - -5.9 (func, SS, 42 endpoints); -35.2 (shift, SS, 1,048 endpoints)
+     - none
+     - 0 router faults; signoff DRC pass
+     - 3,142 hold cells; skew 76.9 ps at SS after the skew stage; fails slack (hold) and rebuilt

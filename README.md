@@ -47,6 +47,27 @@ Every figure below is from run `sign_b338a54` unless the row says otherwise.
 
 [Known weaknesses](doc/weaknesses.rst), section Size against the estimate, explains the cell count.
 
+## Release 1.2 (in progress)
+
+Release 1.2 takes back area and power from the signed-off block with every target of release 1.1 kept. Its flow is
+at HEAD and is not signed off yet:
+
+* 134 flops whose input could only be constant are out of the RTL, and tie cells are shared by a stated rule
+  ([runs/constant_registers.rst](runs/constant_registers.rst)).
+* Hold is repaired on the global routes alone, in one session a mode and corner, with the smallest cells that cover
+  each need, and the ECO runs one session a corner ([runs/hold_cells.rst](runs/hold_cells.rst)).
+* Global placement takes about 7 minutes instead of 27 ([runs/place_rounds.rst](runs/place_rounds.rst)).
+* The macro power is split by pin and access ([runs/macro_power.rst](runs/macro_power.rst)). Nearly all of it is
+  charged on the clock pins by the example models, so gating the macro clocks is proposed, not built.
+
+The first signing run, `sign_4f47d60` ([record](runs/sign_4f47d60.rst)), routed clean and met setup and skew (76.9 ps
+at SS) with 3,142 hold cells against 5,522, but missed hold on port paths: at SS by 5.9 ps on 42 endpoints, and in
+shift mode on 1,368 tap inputs at FF. The flow's shift session had not seen those tap registers, because OpenSTA
+passed no clock through the kit's clock gates under the shift mode's constants (commit 7738ad0 reads them as
+signoff does), and the route and the skew stage moved port-path hold by up to 25.5 ps after the global route (commit
+9775ddc holds port endpoints 20 ps above the margin). On that run's global routes the hold sessions now add 5,376
+cells (466.7 um2), nearly all for the shift mode. The next signing run is at HEAD.
+
 ## Release 1.1
 
 Release 1.1 is the layout of run `sign_b338a54`, built from commit b338a54, with `handoff/` refreshed from that run at
@@ -71,14 +92,12 @@ further entries on the flow and the tools.
 * The skew has 3.2 ps to spare at SS, and every tap came out 10 to 29 ps earlier on the route than on the estimate
   (Skew margin and tap drift).
 * Shift-mode hold at FF is +1.3 ps on a tap input (Shift-mode hold).
-* 3,096 of the 5,522 hold cells are on port paths held 30 ps above the margin (Hold cells).
-* Two-corner sessions misread the divided clocks, so hold repair at FF over-repairs (Divided clocks in two-corner
-  sessions).
+* Release 1.2 is not signed off: its first signing run missed hold on port paths, and with shift mode timed right
+  the hold cells are back near release 1.1's count (Hold cells).
 * Two mutants survive because they change no port under any input, and a release still counts the overrun survivor
   (Mutants).
 * Coverage leaves some functions unexercised (Coverage).
-* The placed netlist has 1,064 tie cells still to be looked at (Tie cells).
-* `make test` through `.ci/run` took 39.7 minutes against the 20-minute aim (CI time).
+* The clock-tree stage gives each new clock gate its own tie cells (Tie cells).
 
 ## Tools
 
@@ -92,10 +111,10 @@ Python 3.11. The ASAP7 platform of OpenROAD-flow-scripts must be under `$FLOW_HO
 
 | command | what it does |
 |---|---|
-| `make test` | the landing test: `signoff --only lock,design,bench,mutants`, synthesis to placement, `signoff --early` on the placed database, the floorplan and scan rules with their failing case, and coverage. CI runs it as `make -j 4 --output-sync=target test FLOW_THREADS=7 THREADS=7 SIGNOFF_JOBS=4` |
-| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `finish`, `views` | the flow's stages, each saving a database in `build/mcp/` and redone when its inputs change. `cts` and `grt` repair timing, `ROUTE_END_ITERATION=N` stops the router after iteration N, `finish` adds fill, GDS and the final netlist, and `views` writes the hand-off views |
+| `make test` | the landing test: `signoff --only lock,design,bench,mutants`, synthesis to placement, `signoff --early` on the placed database, the floorplan and scan rules with their failing case, and coverage. CI runs it as `make -j 4 --output-sync=target test FLOW_THREADS=7 THREADS=7 SIGNOFF_JOBS=4`, which passed in 12.0 minutes from a fresh clone of 4f47d60 with an empty HOME (CI time) |
+| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `finish`, `views` | the flow's stages, each saving a database in `build/mcp/` and redone when its inputs change. `cts` repairs setup. `grt` repairs slew and setup, then hold in three sessions (shift mode, functional at FF, functional at SS). `ROUTE_END_ITERATION=N` stops the router after iteration N, `finish` adds fill, GDS and the final netlist, and `views` writes the hand-off views |
 | `make skew` | the skew stage on the routed database, in four one-corner sessions (budgets document, section Balance on the routed database) |
-| `make eco` | the ECO stage after the skew stage, one session a mode. Hold misses under 4 ps are mended by swaps to the RVT twin of each cell, in shift mode only on cells that feed scan inputs alone |
+| `make eco` | the ECO stage after the skew stage, in one session a corner for the functional mode and one for shift mode. Hold misses under 4 ps are mended by swaps to the RVT twin of each cell, in shift mode only on cells that feed scan inputs alone |
 | `make handoff` | copies the built LEF and both timing models into `handoff/` for signoff's rebuilt check |
 | `make signoff` | every stage, `signoff run signoff/mcp.toml`, the project's own checks on the final netlist and database, their failing cases, and a summary (`build/signoff/summary.txt`). It runs for hours, outside CI |
 | `make coverage` | signoff's coverage check and a table by module |
