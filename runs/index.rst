@@ -402,7 +402,7 @@ ps, for clk_1g / clk_d2 / clk_d4; before the clock tree the clocks are ideal. A 
        limits' macro figures
    * - sign_4f47d60 (``sign_4f47d60.rst``)
      - 4f47d60, fresh clone, empty build folder, locked files beside it
-     - signoff (still running when recorded)
+     - signoff: FAIL on slack (hold) and rebuilt, 27 passed
      - +28 (clk_d2, route SPEF, SS); func SS setup met in signoff
      - 0
      - -5.9 (func, SS, 42 endpoints); -35.2 (shift, SS, 1,048 endpoints)

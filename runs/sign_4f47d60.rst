@@ -54,10 +54,66 @@ Stage by stage
      - 20:39
      - views at SS and FF
    * - signoff
-     - (see below)
-     -
+     - 21:35
+     - SIGNOFF FAIL on slack (hold) and rebuilt, 27 passed; timing audit 48 minutes
 
 The flow to the views took 2 hours 13 minutes, against 2 hours 33 minutes in ``sign_b338a54``.
+
+Signoff's verdict
+-----------------
+
+.. code-block:: text
+
+   SIGNOFF FAIL mcp (not signed off): 27 passed; failed: slack, rebuilt; not applicable: frozen, antenna, levels, faults, record
+   PASS  equiv        6 of 6 items passed, 541 s
+   PASS  rtl          7 of 7 items passed, 835 s
+   PASS  drc          3 of 3 items passed, 840 s
+   PASS  ir           2 of 2 items passed, 936 s
+   PASS  routing      6 of 6 items passed, 3082 s
+
+Rebuilt fails because ``handoff/`` holds the views of ``sign_b338a54``, as in every run with a new layout. The run
+wrote its figures to the clone's ``runs/signoff.csv``; they are not taken into the repository, since the run failed.
+Figures against ``sign_b338a54`` (signoff's report):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``sign_b338a54``
+     - ``sign_4f47d60``
+   * - cells after synthesis, placed cells
+     - 104,564, 110,559
+     - 103,030, 105,516
+   * - registers
+     - 16,130
+     - 15,996
+   * - cell area, utilization
+     - 15,797 um2, 55.6%
+     - 15,178 um2, 55.1%
+   * - setup, functional, SS / TT / FF
+     - +61.5 / +219.9 / +265.3 ps
+     - +27.7 / +269.4 / +311.2 ps
+   * - hold, functional, SS / TT / FF
+     - +9.1 / +6.8 / +4.6 ps
+     - -5.9 / +1.1 / +4.2 ps
+   * - hold, shift, SS / TT / FF
+     - +9.1 / +6.8 / +1.3 ps
+     - -35.2 / -27.9 / -24.4 ps
+   * - latest clock arrival (signoff)
+     - 305.7 ps
+     - 313.8 ps
+   * - power at TT: total, macros, clock, sequential, combinational, leakage
+     - 65.9, 51.0, 5.57, 5.33, 4.00, 1.93 mW
+     - 65.1, 51.0, 5.46, 5.28, 3.42, 1.92 mW
+   * - static IR drop
+     - 0.92%
+     - 0.93%
+   * - wire
+     - 861,002 um
+     - 800,069 um
+   * - hold cells, tie cells
+     - 5,522, 1,453
+     - 3,142, 507
 
 Signoff's slack check
 ---------------------
@@ -149,6 +205,7 @@ Not done
 --------
 
 * The flow was not routed again with either fix.
-* The signoff run was still going when this record was written; its remaining checks are not in this record.
+* The project's own checks of the run (scan shift, clock tree, clock pairs, cell mix, views) were still running when
+  this record was written, and are not in it.
 * The cause on the estimate's side, the layer table's capacitance on the trunk's double-spaced M6 and M7 wires
   (``tap_drift.rst``), is not fixed.
