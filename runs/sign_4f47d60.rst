@@ -71,6 +71,10 @@ Signoff's verdict
    PASS  ir           2 of 2 items passed, 936 s
    PASS  routing      6 of 6 items passed, 3082 s
 
+The project's checks: four-state (RTL and netlist), scan shift, clock tree (skew 76.9 ps at SS and 74.8 ps at FF
+with signoff's parasitics, clk_1g latest 343.3 ps), cell mix and both view checks pass. Clock pairs fails on the same
+hold misses as the slack check.
+
 Rebuilt fails because ``handoff/`` holds the views of ``sign_b338a54``, as in every run with a new layout. The run
 wrote its figures to the clone's ``runs/signoff.csv``; they are not taken into the repository, since the run failed.
 Figures against ``sign_b338a54`` (signoff's report):
@@ -205,7 +209,6 @@ Not done
 --------
 
 * The flow was not routed again with either fix.
-* The project's own checks of the run (scan shift, clock tree, clock pairs, cell mix, views) were still running when
-  this record was written, and are not in it.
+* The failing cases of the project's checks were still running when this record was written.
 * The cause on the estimate's side, the layer table's capacitance on the trunk's double-spaced M6 and M7 wires
   (``tap_drift.rst``), is not fixed.
