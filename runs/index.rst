@@ -409,3 +409,12 @@ ps, for clk_1g / clk_d2 / clk_d4; before the clock tree the clocks are ideal. A 
      - none
      - 0 router faults; signoff DRC pass
      - 3,142 hold cells; skew 76.9 ps at SS after the skew stage; fails slack (hold) and rebuilt
+   * - sign_718bda0 (``sign_718bda0.rst``)
+     - 718bda0, fresh clone, empty build folder, locked files beside it
+     - signoff: FAIL on electrical (slew) and rebuilt, 27 passed
+     - +156 / +43 / +202 (route SPEF, SS); func SS setup +43.3 in signoff
+     - 0
+     - +12.5 (SS), +3.6 (FF), both modes, in signoff
+     - none
+     - 0 router faults; signoff DRC pass
+     - 4,881 hold cells (407.7 um2); skew 75.9 ps at SS; scan enable slew 343.8 ps at FF against 320
