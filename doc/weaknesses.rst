@@ -102,11 +102,24 @@ Hold cells
 session a mode and corner, with HB1 to HB4 sized to each need (``runs/hold_cells.rst``). Its first signing run,
 ``sign_4f47d60``, added 3,142 cells and missed hold on port paths (``runs/sign_4f47d60.rst``). Its shift session had
 not timed the registers behind functional clock gates, and the route and the skew stage moved port-path hold by up
-to 25.5 ps at SS after the global route. With both fixed, the hold sessions on that run's global routes add 5,376
-cells (466.7 um2), all in the shift session, 1,651 of its 3,088 endpoints on tap inputs. The shift mode counts the
+to 25.5 ps at SS after the global route. With both fixed, the second signing run, ``sign_718bda0``, met hold in
+every mode and corner with 4,881 cells (407.7 um2), all from the shift session, 2,995 of them on the OTUCn and FlexO
+tap inputs (``runs/sign_718bda0.rst``). The aim of half of release 1.1's count is missed. The shift mode counts the
 tap inputs from 0 ps minimum input delay, where the specification gives 30 ps for the taps. With 30 ps in shift mode
-the same session added 4,182 cells in its first round. That budget is the constraint's choice and is not changed
-here. The flow with both fixes has not been routed yet.
+the shift session on ``sign_4f47d60``'s global routes added 4,182 cells in its first round against 4,877. The 0 ps follows the locked limits, whose shift-mode entry
+gives every port an input budget of 0.0 to 5.0 ns, so the constraints keep it; the specification's 30 ps for the taps
+is not mode-bound and would take about 1,200 of those cells, and the difference is listed as a question on the limits
+rather than changed here.
+
+Slew on high-fanout nets
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+In ``sign_718bda0`` the scan enable's last buffer nets (BUFx24, 60 to 100 SE pins each) broke the 320 ps slew limit at
+FF by up to 23.8 ps on signoff's parasitics, after the global-route repair had left them at 212 ps or less at SS with
+20% of margin. Nets of 64 loads or more reached up to 2.14 times their global-route slew; nets of up to 32 loads at
+most 1.08 times (``runs/sign_718bda0.rst``). The placement and global-route repairs now cap fanout at 32 (``runs/fanout_cap.rst``);
+no routed run has that cap yet. The flow itself reads slew only at the global route, and no stage after the detailed
+route checks it at FF.
 
 ECO stage
 ~~~~~~~~~

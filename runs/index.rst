@@ -418,3 +418,12 @@ ps, for clk_1g / clk_d2 / clk_d4; before the clock tree the clocks are ideal. A 
      - none
      - 0 router faults; signoff DRC pass
      - 4,881 hold cells (407.7 um2); skew 75.9 ps at SS; scan enable slew 343.8 ps at FF against 320
+   * - fanout_cap (``fanout_cap.rst``)
+     - the commit that lands it, on sign_718bda0's databases
+     - hold sessions on the global routes
+     - +129 / +4 / +144 (global routes, SS)
+     - 0
+     - +10 (FF and shift, global routes)
+     - none
+     - \-
+     - fanout capped at 32: 1,396 buffers at placement; worst slew 254 ps at SS on the global routes; 4,979 hold cells

@@ -49,6 +49,9 @@ set ::clock_tree_built 1
 read_sdc $func_sdc
 estimate_parasitics -placement
 repair_timing -setup -skip_last_gasp
+# New buffers of the repair are placed where it made them; without legalization the
+# check stopped on five of them once the placement capped fanout (runs/fanout_cap.rst).
+detailed_placement
 check_placement -verbose
 
 # CLOCKED TIMING

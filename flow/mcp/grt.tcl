@@ -35,6 +35,16 @@ global_route -start_incremental
 # The scan enable's buffer tree was built on placement estimates, and on its routed wires the
 # clock gates' SE pins in the counter bank broke the 320 ps slew limit at SS by up to 37 ps.
 # Its case is lifted while repair_design rebuilds it, with a margin for the routed detours.
+# The repair also caps every net's fanout. In run sign_718bda0 the nets of more than 48 loads
+# came out of the detailed route with up to 2.14 times the slew that the global routes gave
+# them (FF on signoff's parasitics against SS on the global routes), and the scan enable's
+# BUFx24 nets of 60 to 100 SE pins broke the 320 ps limit at FF by up to 24 ps, with 20% of
+# margin here. Their pins are close together and load the net more than its wire, and the
+# router joins them in longer series runs than the global route's Steiner trees: the driver
+# saw 1.21 kohm of resistance against 0.69. The nets of up to 32 loads stayed within 1.08
+# times their global-route slew (runs/sign_718bda0.rst). The placement stage caps fanout
+# already; the cap here holds it for any net that the stages since have joined.
+set_max_fanout $max_fanout [current_design]
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 set_case_analysis 0 [get_ports scan_en]

@@ -64,3 +64,8 @@ set clock_root_pattern {^u_clock_root[./]}
 # ROUTING
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}
+
+# REPAIR
+# Loads a net, at placement and again at the global route: above 48 loads the detailed route gave
+# nets up to 2.14 times the slew that the global routes read (runs/sign_718bda0.rst).
+set max_fanout 32

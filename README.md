@@ -60,13 +60,19 @@ at HEAD and is not signed off yet:
 * The macro power is split by pin and access ([runs/macro_power.rst](runs/macro_power.rst)). Nearly all of it is
   charged on the clock pins by the example models, so gating the macro clocks is proposed, not built.
 
-The first signing run, `sign_4f47d60` ([record](runs/sign_4f47d60.rst)), routed clean and met setup and skew (76.9 ps
-at SS) with 3,142 hold cells against 5,522, but missed hold on port paths: at SS by 5.9 ps on 42 endpoints, and in
-shift mode on 1,368 tap inputs at FF. The flow's shift session had not seen those tap registers, because OpenSTA
-passed no clock through the kit's clock gates under the shift mode's constants (commit 7738ad0 reads them as
-signoff does), and the route and the skew stage moved port-path hold by up to 25.5 ps after the global route (commit
-9775ddc holds port endpoints 20 ps above the margin). On that run's global routes the hold sessions now add 5,376
-cells (466.7 um2), nearly all for the shift mode. The next signing run is at HEAD.
+The first signing run, `sign_4f47d60` ([record](runs/sign_4f47d60.rst)), missed hold on port paths: the flow's
+shift session had not timed the registers behind functional clock gates (the flow now reads the gates' Liberty as
+signoff does), and the route moved port-path hold by up to 25.5 ps after the global route (port endpoints are now held
+20 ps above the margin).
+
+The second, `sign_718bda0` ([record](runs/sign_718bda0.rst)), at commit 718bda0 with both fixes, met setup and hold
+in every mode and corner in signoff's slack check (setup +43.3 ps at SS, hold +12.5 / +7.5 / +3.6 ps at SS / TT / FF),
+skew 75.9 ps at SS and 66.0 ps at FF, with 4,881 hold cells (407.7 um2) against 5,522 (563.6 um2) and 107,291 placed
+cells against 110,559. It failed signoff's electrical check: the scan enable's last BUFx24 nets, of 60 to 100 SE pins
+each, broke the 320 ps slew limit by up to 23.8 ps at FF. Nets of that fanout came out of the route with up to 2.14
+times their global-route slew, nets of up to 32 loads with at most 1.08 times it, so the placement and global-route
+repairs now cap fanout at 32 ([trial](runs/fanout_cap.rst), judged on the global routes: worst slew 254 ps at SS).
+The next signing run is at HEAD.
 
 ## Release 1.1
 
@@ -92,8 +98,9 @@ further entries on the flow and the tools.
 * The skew has 3.2 ps to spare at SS, and every tap came out 10 to 29 ps earlier on the route than on the estimate
   (Skew margin and tap drift).
 * Shift-mode hold at FF is +1.3 ps on a tap input (Shift-mode hold).
-* Release 1.2 is not signed off: its first signing run missed hold on port paths, and with shift mode timed right
-  the hold cells are back near release 1.1's count (Hold cells).
+* Release 1.2 is not signed off: its second signing run met timing but missed the slew limit on the scan enable,
+  and its 4,881 hold cells miss the aim of half of release 1.1's 5,522, since the shift mode's tap budgets (0 ps
+  minimum input delay in the locked limits) take 2,995 of them (Hold cells).
 * Two mutants survive because they change no port under any input, and a release still counts the overrun survivor
   (Mutants).
 * Coverage leaves some functions unexercised (Coverage).
