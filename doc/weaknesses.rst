@@ -106,7 +106,8 @@ to 25.5 ps at SS after the global route. With both fixed, the second signing run
 every mode and corner with 4,881 cells (407.7 um2), all from the shift session, 2,995 of them on the OTUCn and FlexO
 tap inputs (``runs/sign_718bda0.rst``). The aim of half of release 1.1's count is missed. The shift mode counts the
 tap inputs from 0 ps minimum input delay, where the specification gives 30 ps for the taps. With 30 ps in shift mode
-the shift session on ``sign_4f47d60``'s global routes added 4,182 cells in its first round against 4,877. The 0 ps follows the locked limits, whose shift-mode entry
+the shift session on ``sign_4f47d60``'s global routes added 4,182 cells in its first round, against 5,376 in all
+with 0 ps. The 0 ps follows the locked limits, whose shift-mode entry
 gives every port an input budget of 0.0 to 5.0 ns, so the constraints keep it; the specification's 30 ps for the taps
 is not mode-bound and would take about 1,200 of those cells, and the difference is listed as a question on the limits
 rather than changed here.

@@ -213,10 +213,11 @@ Every cell came from the shift session: once it times the registers behind the c
 every hold path, and the functional sessions at FF and SS find nothing under their margins. The tap inputs take
 2,995 cells. In shift mode they count from the mean scan_clk arrival with a minimum input delay of 0 ps, which the
 locked limits give every port in that mode (input 0.0 to 5.0 ns), where the functional mode has the specification's
-30 ps for the taps. With 30 ps in shift mode the same session put 4,182 cells in its first round on the global routes
-of ``sign_4f47d60`` against 4,877 here. The aim of half of release 1.1's count (2,761) is missed: the register
-pairs, which the two-corner reading over-repaired in release 1.1, fell from 2,426 to 1,428 cells, and the port classes, which are 71% of the
-total, stay at their need under that budget.
+30 ps for the taps. On the global routes of ``sign_4f47d60`` the shift session added 5,376 cells with 0 ps, and
+with 30 ps 4,182 in its first round. The aim of half of release 1.1's count (2,761) is missed. The register pairs,
+which the two-corner reading over-repaired in release 1.1, fell from 2,426 to 1,428 cells. The port classes take
+3,453 cells, 71% of the total, under the shift mode's budget; their need by register is derived in
+``runs/hold_cells.rst`` for the functional mode only, and was not derived for the shift mode.
 
 Slew on the scan enable
 -----------------------

@@ -101,6 +101,8 @@ further entries on the flow and the tools.
 * Release 1.2 is not signed off: its second signing run met timing but missed the slew limit on the scan enable,
   and its 4,881 hold cells miss the aim of half of release 1.1's 5,522, since the shift mode's tap budgets (0 ps
   minimum input delay in the locked limits) take 2,995 of them (Hold cells).
+* The fanout cap that should mend the scan enable's slew is judged on the global routes only; no routed run has it
+  yet, and no flow stage reads slew at FF after the detailed route (Slew on high-fanout nets).
 * Two mutants survive because they change no port under any input, and a release still counts the overrun survivor
   (Mutants).
 * Coverage leaves some functions unexercised (Coverage).
@@ -118,7 +120,7 @@ Python 3.11. The ASAP7 platform of OpenROAD-flow-scripts must be under `$FLOW_HO
 
 | command | what it does |
 |---|---|
-| `make test` | the landing test: `signoff --only lock,design,bench,mutants`, synthesis to placement, `signoff --early` on the placed database, the floorplan and scan rules with their failing case, and coverage. CI runs it as `make -j 4 --output-sync=target test FLOW_THREADS=7 THREADS=7 SIGNOFF_JOBS=4`, which passed in 11.7 minutes from a fresh clone of ecb0695 with an empty HOME (CI time) |
+| `make test` | the landing test: `signoff --only lock,design,bench,mutants`, synthesis to placement, `signoff --early` on the placed database, the floorplan and scan rules with their failing case, and coverage. CI runs it as `make -j 4 --output-sync=target test FLOW_THREADS=7 THREADS=7 SIGNOFF_JOBS=4`, which passed in 11.8 minutes from a fresh clone of 5b04d79 with an empty HOME (CI time) |
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `finish`, `views` | the flow's stages, each saving a database in `build/mcp/` and redone when its inputs change. `cts` repairs setup. `grt` repairs slew and setup, then hold in three sessions (shift mode, functional at FF, functional at SS). `ROUTE_END_ITERATION=N` stops the router after iteration N, `finish` adds fill, GDS and the final netlist, and `views` writes the hand-off views |
 | `make skew` | the skew stage on the routed database, in four one-corner sessions (budgets document, section Balance on the routed database) |
 | `make eco` | the ECO stage after the skew stage, in one session a corner for the functional mode and one for shift mode. Hold misses under 4 ps are mended by swaps to the RVT twin of each cell, in shift mode only on cells that feed scan inputs alone |
