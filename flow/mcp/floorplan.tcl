@@ -31,11 +31,24 @@ foreach library [$db getLibs] {
 }
 set site_width [microns [$site_object getWidth]]
 set row_height [microns [$site_object getHeight]]
-set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
-set steps [expr {sqrt($core_target * $core_aspect) / $core_height_step}]
-set core_height [expr {(2 * round(($steps - 1) / 2) + 1) * $core_height_step}]
-set core_width [expr {round($core_height / $core_aspect / $site_width) * $site_width}]
-puts [format "cells %.1f um2, macros %.1f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
+if {[llength $core_size] == 2} {
+    lassign $core_size core_width core_height
+} else {
+    set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
+    set steps [expr {sqrt($core_target * $core_aspect) / $core_height_step}]
+    set core_height [expr {(2 * round(($steps - 1) / 2) + 1) * $core_height_step}]
+    set core_width [expr {round($core_height / $core_aspect / $site_width) * $site_width}]
+}
+set height_steps [expr {$core_height / $core_height_step}]
+set width_sites [expr {$core_width / $site_width}]
+if {abs($height_steps - round($height_steps)) > 1e-6 || int(round($height_steps)) % 2 == 0 \
+        || abs($width_sites - round($width_sites)) > 1e-6} {
+    error "core $core_width x $core_height um: the height must be an odd multiple of $core_height_step um\
+           and the width a whole number of $site_width um sites"
+}
+puts [format "cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, starting utilization %.3f" \
+    $cell_area $macro_area $core_width $core_height \
+    [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 set x0 $core_margin
 set y0 $core_margin

@@ -43,10 +43,11 @@ global_route -start_incremental
 # router joins them in longer series runs than the global route's Steiner trees: the driver
 # saw 1.21 kohm of resistance against 0.69. The nets of up to 32 loads stayed within 1.08
 # times their global-route slew (runs/sign_718bda0.rst). The placement stage caps fanout
-# already; the cap here holds it for any net that the stages since have joined.
+# already; the cap here holds it for any net that the stages since have joined, and so does the
+# length limit (flow/mcp/setup.tcl).
 set_max_fanout $max_fanout [current_design]
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin -max_wire_length $max_wire_length
 set_case_analysis 0 [get_ports scan_en]
 
 repair_timing -setup -skip_last_gasp

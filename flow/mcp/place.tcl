@@ -10,11 +10,12 @@ set_repair_dont_use
 # Repair leaves nets under case analysis alone, and the scan enable reaches every flop, so
 # its case is lifted while repair builds its buffer tree. Fanout is capped here, on placement
 # estimates: the same cap at the global route alone took over half an hour, since each buffer
-# that it added routed its nets again (runs/fanout_cap.rst).
+# that it added routed its nets again (runs/fanout_cap.rst). Nets are also held to a length
+# that keeps the slew limit on any signal layer (flow/mcp/setup.tcl).
 estimate_parasitics -placement
 set_max_fanout $max_fanout [current_design]
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -max_wire_length $max_wire_length
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 optimize_mirroring

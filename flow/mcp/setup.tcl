@@ -29,6 +29,14 @@ set site asap7sc7p5t
 # FLOORPLAN
 set core_utilization 0.53
 set core_aspect 1.5                  ;# height over width, long edges west and east
+# Release 1.2 keeps the outline of release 1.1: the core that the flow sized from release 1.1's
+# synthesized area at 53% (14,725.5 um2 of cells and 7,115 um2 of macros). Release 1.2's netlist
+# has 202 um2 fewer cells (the constant registers and tie cells that it takes out), so the
+# same core starts at 52.2%, within the floorplan rule's one point of 53%; sized from its own
+# area it would be 164.86 by 247.32 um. With the core, the macro and pin places and the clock
+# distribution, which scale with it, stay those of release 1.1. An empty value sizes the core
+# from the netlist.
+set core_size {166.32 249.48}        ;# um, width and height
 # Macro pins must sit on M4 tracks (48 nm). Unmirrored macros flush with the north edge are on
 # track when the core top is on the 48 nm grid, and mirrored ones flush with the south edge
 # when the core bottom is 24 nm off it. A margin of 1.08 um and a core height of an odd
@@ -69,3 +77,12 @@ set clock_layers {M4 M7}
 # Loads a net, at placement and again at the global route: above 48 loads the detailed route gave
 # nets up to 2.14 times the slew that the global routes read (runs/sign_718bda0.rst).
 set max_fanout 32
+# Length of a net from its driver, at placement and again at the global route. The repair's own
+# limit for the slew limit at SS on the kit's mean signal RC (rsz::find_max_wire_length) is
+# 151 um, and M2, the most resistive signal layer (46 ohm and 0.185 fF a micron against 32 and
+# 0.173 for the mean), takes slew at a given length 1.52 times higher, so the same slew holds
+# to 151 / sqrt(1.52) = 122 um on any layer. In run sign_859a57b the 167 um net from scan_in[11]'s
+# input buffer to the first flop of chain 11 sat on M6 and M7 until the shift session's hold cell
+# at the flop had it routed again on M3 and M2, and signoff read 334 ps at the hold cell's input
+# against the 320 ps limit.
+set max_wire_length 120              ;# um
