@@ -9,8 +9,10 @@ um2) and the rest at an average of 0.07 um2, the standard cells need about 6,000
 of logic). This is an estimate, and the first synthesis fixes it.
 
 The first synthesis gave far more: 104,680 cells and about 14,700 um2 of standard cells at ``ENGINES`` = 2 (run
-``place_lead``). The flow sizes the core from the synthesized area at 53%, which gives 166.32 um by 249.48 um. The
-derivations below keep the planned figures, and their positions scale with the core.
+``place_lead``). The flow sized the core from the synthesized area at 53%, which gave 166.32 um by 249.48 um in
+release 1.1. Release 1.2 keeps that core (``core_size`` in the flow's settings): its netlist has 202 um2 fewer cells,
+so the same core starts at 52.2%, within the floorplan rule's one point of 53%. The derivations below keep the planned
+figures, and their positions scale with the core.
 
 The 13 macros take 7,115 um2, from the kit's LEF sizes:
 

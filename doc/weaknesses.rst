@@ -112,15 +112,31 @@ gives every port an input budget of 0.0 to 5.0 ns, so the constraints keep it; t
 is not mode-bound and would take about 1,200 of those cells, and the difference is listed as a question on the limits
 rather than changed here.
 
-Slew on high-fanout nets
-~~~~~~~~~~~~~~~~~~~~~~~~
+Slew on high-fanout nets and long nets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 In ``sign_718bda0`` the scan enable's last buffer nets (BUFx24, 60 to 100 SE pins each) broke the 320 ps slew limit at
 FF by up to 23.8 ps on signoff's parasitics, after the global-route repair had left them at 212 ps or less at SS with
 20% of margin. Nets of 64 loads or more reached up to 2.14 times their global-route slew; nets of up to 32 loads at
-most 1.08 times (``runs/sign_718bda0.rst``). The placement and global-route repairs now cap fanout at 32 (``runs/fanout_cap.rst``);
-no routed run has that cap yet. The flow itself reads slew only at the global route, and no stage after the detailed
-route checks it at FF.
+most 1.08 times (``runs/sign_718bda0.rst``). The placement and global-route repairs cap fanout at 32
+(``runs/fanout_cap.rst``), and in ``sign_859a57b`` no net of 22 loads or more came out of the route above 265.2 ps at
+SS.
+
+That run missed the limit on one pin instead: the 167 um net from ``scan_in[11]``'s input buffer, which the global
+router moved from M6 and M7 to M3 and M2 when the shift session's hold cell had it routed again, read 333.8 ps at SS
+(``runs/sign_859a57b.rst``). The repairs now hold nets to 120 um (f79a9f5); no routed run has that limit yet. The hold
+sessions do not repair slew after their cells, since ``repair_design`` stops on EST-0104 in a session whose cells
+were added through odb, and nothing after the global route repairs slew: the route and ECO stages list pins over the
+limit in their timing reports (``report_check_types -max_slew``) and go on.
+
+Outline
+~~~~~~~
+
+The release 1.2 runs up to ``sign_859a57b`` sized the core from their own netlist, 164.86 x 247.32 um (die 167.022 x
+249.48 um), against the job's rule that release 1.1's outline stays (166.32 x 249.48 um core, 168.48 x 251.64 um die).
+f79a9f5 fixes the core at release 1.1's size; the same core then starts at 52.2% rather than 53%, within the
+floorplan rule's tolerance of one point, since release 1.2 has fewer cells. A core at 53% and release 1.1's outline
+cannot both hold with the smaller netlist.
 
 ECO stage
 ~~~~~~~~~

@@ -427,3 +427,13 @@ ps, for clk_1g / clk_d2 / clk_d4; before the clock tree the clocks are ideal. A 
      - none
      - \-
      - fanout capped at 32: 1,396 buffers at placement; worst slew 254 ps at SS on the global routes; 4,979 hold cells
+   * - sign_859a57b (``sign_859a57b.rst``)
+     - 859a57b, fresh clone, empty build folder, locked files beside it
+     - signoff: FAIL on electrical (slew, one pin) and rebuilt, 27 passed
+     - +149 / +41 / +103 (route SPEF, SS); func SS setup +40.5 in signoff
+     - 0
+     - +14.9 (SS), +4.1 (FF), both modes, in signoff
+     - none
+     - 0 router faults; signoff DRC pass
+     - 109,531 placed cells, 15,511 um2; fanout cap held (worst 265.2 ps at SS on nets of 22 loads or more); one hold
+       cell's input on the 167 um scan_in[11] net at 333.8 ps at SS against 320

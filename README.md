@@ -71,8 +71,17 @@ skew 75.9 ps at SS and 66.0 ps at FF, with 4,881 hold cells (407.7 um2) against 
 cells against 110,559. It failed signoff's electrical check: the scan enable's last BUFx24 nets, of 60 to 100 SE pins
 each, broke the 320 ps slew limit by up to 23.8 ps at FF. Nets of that fanout came out of the route with up to 2.14
 times their global-route slew, nets of up to 32 loads with at most 1.08 times it, so the placement and global-route
-repairs now cap fanout at 32 ([trial](runs/fanout_cap.rst), judged on the global routes: worst slew 254 ps at SS).
-The next signing run is at HEAD.
+repairs now cap fanout at 32 ([trial](runs/fanout_cap.rst)).
+
+The third, `sign_859a57b` ([record](runs/sign_859a57b.rst)), with the cap, met setup and hold in every mode and corner
+again (setup +40.5 ps at SS, hold +14.9 / +9.0 / +4.1 ps), skew 76.8 ps at SS and 64.1 ps at FF, and no net of 22
+loads or more came out above 265.2 ps. It failed electrical on one pin: the 167 um net from `scan_in[11]`'s input
+buffer, which the global router moved from M6 and M7 to M3 and M2 when the shift session's hold cell had it routed
+again, read 333.8 ps at SS against 320. Commit f79a9f5 holds every net to 120 um in the placement and global-route
+repairs, and puts the core back at release 1.1's 166.32 x 249.48 um: the runs since `sign_4f47d60` had sized it from
+the smaller netlist (164.86 x 247.32 um), where the job keeps the outline. The same core starts at 52.2%, within the
+floorplan rule's one point of 53%. A signing run at f79a9f5 was started after these records; its result is not in
+this commit.
 
 ## Release 1.1
 
@@ -98,11 +107,13 @@ further entries on the flow and the tools.
 * The skew has 3.2 ps to spare at SS, and every tap came out 10 to 29 ps earlier on the route than on the estimate
   (Skew margin and tap drift).
 * Shift-mode hold at FF is +1.3 ps on a tap input (Shift-mode hold).
-* Release 1.2 is not signed off: its second signing run met timing but missed the slew limit on the scan enable,
-  and its 4,881 hold cells miss the aim of half of release 1.1's 5,522, since the shift mode's tap budgets (0 ps
-  minimum input delay in the locked limits) take 2,995 of them (Hold cells).
-* The fanout cap that should mend the scan enable's slew is judged on the global routes only; no routed run has it
-  yet, and no flow stage reads slew at FF after the detailed route (Slew on high-fanout nets).
+* Release 1.2 is not signed off: its second and third signing runs met timing but missed the slew limit. Their hold
+  cells (4,881 and 4,979) miss the aim of half of release 1.1's 5,522, since the shift mode's tap budgets (0 ps
+  minimum input delay in the locked limits) take about 3,000 of them (Hold cells).
+* The fanout cap held on the route of `sign_859a57b`; the 120 um length limit that should mend its one slew miss has
+  no routed run yet, and no stage after the global route repairs slew (Slew on high-fanout nets and long nets).
+* Release 1.2's signing runs so far had a core 1.5 um narrower and 2.2 um shorter than release 1.1's; f79a9f5 puts it
+  back, at 52.2% starting utilization (Outline).
 * Two mutants survive because they change no port under any input, and a release still counts the overrun survivor
   (Mutants).
 * Coverage leaves some functions unexercised (Coverage).
