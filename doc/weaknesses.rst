@@ -259,8 +259,9 @@ does not cover.
 CI time
 ~~~~~~~
 
-``make test`` through ``.ci/run`` passed in 12.0 minutes from a fresh clone of 4f47d60 and in 11.7 minutes from one of
-ecb0695, each with an empty HOME and build folder, while ``make signoff`` ran beside it on the same machine. It was 39.7 minutes at 0c9f6d9, when global
+``make test`` through ``.ci/run`` passed in 12.0 minutes from a fresh clone of 4f47d60, in 11.7 minutes from one of
+ecb0695, in 11.8 minutes from one of 5b04d79 and in 12.0 minutes from one of f79a9f5, each with an empty HOME and
+build folder; beside the first, second and last, ``make signoff`` ran on the same machine. It was 39.7 minutes at 0c9f6d9, when global
 placement took 27 of them: its first timing-driven round took out the synthesis buffers one by one, and its
 routability rounds never reached their target because of one tile column at the frame banks' pins
 (``runs/place_rounds.rst``). The mutants check (11.7 minutes) is now the longest step.
