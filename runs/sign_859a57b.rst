@@ -106,6 +106,25 @@ Figures against ``sign_718bda0`` (signoff's report):
      - 343.8 ps at FF, 49 pins at FF and 5 at SS
      - 333.8 ps at SS, 1 pin
 
+Hold cells in the final database by clock pair (``scripts/hold_cells_by_pair.tcl``, the launch and capture clocks of
+each endpoint's worst functional hold path at FF): all 4,979 from the shift session, 433.5 um2 (1,162 HB1, 414 HB2,
+773 HB3 and 2,619 HB4 in LVT, and 11 HB1 that the ECO swapped to RVT).
+
+.. code-block:: text
+
+   launch     capture       cells        um2
+   clk_1g     clk_1g          600       45.5
+   clk_1g     clk_d2           18        1.1
+   clk_1g     clk_d4           69        5.5
+   clk_d2     clk_1g           37        2.3
+   clk_d2     clk_d2          138        8.5
+   clk_d2     clk_d4          103        6.6
+   clk_d4     clk_d4          615       38.1
+   port       clk_1g         2899      279.6
+   port       clk_d2            1        0.1
+   port       clk_d4          499       46.4
+   by pair                   4979      433.5
+
 The fanout cap cost 2,240 placed cells (mostly the 1,396 placement buffers and the global route's 1,234) and 137 um2.
 
 The one slew miss
