@@ -370,9 +370,10 @@ proc iterm_full_name {iterm} {
 # either corner (runs/two_corner.rst). A session without the SS corner takes each endpoint's
 # setup slack at SS from the file that the session before it wrote, less the SS delay of the
 # cells that it adds there.
-# Endpoints that an input port reaches are held to the margin plus port_extra, and
-# ::hold_extra keeps each one's added need.
-proc hold_endpoints {margin {port_extra 0}} {
+# port_extras pairs a port pattern with an extra margin: endpoints that those ports reach are
+# held to the margin plus the largest extra of the patterns that reach them, and ::hold_extra
+# keeps each one's added need.
+proc hold_endpoints {margin {port_extras {}}} {
     set slacks [dict create]
     set ::hold_extra [dict create]
     foreach path [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 -slack_max $margin] {
@@ -382,15 +383,21 @@ proc hold_endpoints {margin {port_extra 0}} {
             dict set slacks $name $slack
         }
     }
-    if {$port_extra > 0} {
-        foreach path [find_timing_paths -from [all_inputs] -path_delay min -group_path_count 1000000 \
-                          -endpoint_path_count 1 -slack_max [expr {$margin + $port_extra}]] {
+    foreach {pattern extra} $port_extras {
+        set ports [get_ports -quiet $pattern]
+        if {[llength $ports] == 0} {
+            error "hold_endpoints: no port matches $pattern"
+        }
+        foreach path [find_timing_paths -from $ports -path_delay min -group_path_count 1000000 \
+                          -endpoint_path_count 1 -slack_max [expr {$margin + $extra}]] {
             set name [get_full_name [get_property $path endpoint]]
             set slack [get_property $path slack]
             if {![dict exists $slacks $name] || $slack < [dict get $slacks $name]} {
                 dict set slacks $name $slack
             }
-            dict set ::hold_extra $name $port_extra
+            if {![dict exists $::hold_extra $name] || $extra > [dict get $::hold_extra $name]} {
+                dict set ::hold_extra $name $extra
+            }
         }
     }
     return $slacks
@@ -508,7 +515,7 @@ proc master_area {master} {
 # median of gained over planned hold. With setup_file, the SS setup slack comes from that file
 # and is written back less the SS delay of the new cells, otherwise from this session, which
 # must then hold SS. Ports and pins that belong to no cell are left to the report.
-proc repair_hold {estimate margin port_extra reserve rounds prefix gains costs {setup_file ""}} {
+proc repair_hold {estimate margin port_extras reserve rounds prefix gains costs {setup_file ""}} {
     set db [ord::get_db]
     set ::delay_cell_index 0
     set count 0
@@ -520,7 +527,7 @@ proc repair_hold {estimate margin port_extra reserve rounds prefix gains costs {
     set sorted [lsort -real -index 1 [lmap {master gain} $gains {list $master $gain}]]
     for {set round 1} {$round <= $rounds + 1} {incr round} {
         {*}$estimate
-        set slacks [hold_endpoints $margin $port_extra]
+        set slacks [hold_endpoints $margin $port_extras]
 
         # GAIN OF THE LAST ROUND
         set ratios {}
@@ -535,7 +542,7 @@ proc repair_hold {estimate margin port_extra reserve rounds prefix gains costs {
                       $round [median $ratios] $scale]
         }
         puts "hold round $round: [dict size $slacks] endpoints under $margin ps\
-              ([dict size $::hold_extra] reached from ports, held to [expr {$margin + $port_extra}] ps)"
+              ([dict size $::hold_extra] reached from ports, held the more by $port_extras ps)"
         if {[dict size $slacks] == 0 || $round > $rounds} {
             break
         }

@@ -60,7 +60,15 @@ set hold_setup_reserve 20            ;# ps of setup slack at SS a hold cell may 
 # global route the route's drift and the skew stage's trims moved their hold slack at SS by up to
 # 25.5 ps (mean 8.3, 90% within 23.1) in run sign_4f47d60, where the RVT swaps of the ECO gain
 # about 7 ps on an input buffer. Endpoints that a port reaches are held this much more.
-set hold_port_extra 20               ;# ps
+# The chains' first flops sit on early branches, which the skew stage slows the most: in run
+# sign_f79a9f5 the path from scan_in[2] to the first flop of chain 2 went from at least 30 ps of
+# hold slack in shift mode on the global routes to -17 ps at SS after the route and the skew
+# stage's trunk swaps on clk_1g, more than the RVT swap of its input buffer made up. The sixteen
+# scan inputs are held 70 ps more, the 47 ps seen there and the 20 ps kept for any port path.
+set hold_port_extra {
+    scan_in* 70
+    *        20
+}                                    ;# port pattern and ps
 set hold_rounds 4
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 # Hold gained and setup spent by one cell, from the kit's Liberty at 20 ps input slew and 1 fF
