@@ -248,9 +248,10 @@ framers keep by far.
 
 While aligned, one beat of every enabled instance is read together as a row, and the marker bits and beat counts of
 the row must agree. The beat count counts every beat that reaches an instance's deskew writer, dropped beats included,
-so a beat lost on one instance shows as a mismatch. A mismatch adds to ``ALIGN_LOSS``, the failed row is consumed
-without giving bytes, every open frame of the framer ends with status 4, and the framer hunts again from the next
-beat. A lost marker therefore realigns the framer at the next multiframe.
+so a beat dropped on one instance shows as a mismatch. A beat that the framer never sends reaches no writer and is
+seen only at the next marker, whose row mismatches. The framer realigns on the marker after it. A mismatch adds to
+``ALIGN_LOSS``, the failed row is consumed without giving bytes, every open frame of the framer ends with status 4,
+and the framer hunts again from the next beat. A lost marker therefore realigns the framer at the next multiframe.
 
 Management ingress
 ------------------
@@ -274,11 +275,11 @@ A command is one 64-bit word.
    * - 31:0
      - write data (ignored for a read)
 
-``mgmt_in_ready`` is a flop. It is high only while all of these hold: ``rst_n`` has ended, the phase is set
-(``STATUS.phase_set``), and the command queue (4 entries) has at least two free entries. A command is executed in
-arrival order, one a clk_d4 cycle, at the first edge at which the response queue (2 entries) has room. A write takes
-effect at its execution edge. Commands that arrive while responses wait are queued and never lost, because ready falls
-before the queue is full.
+``mgmt_in_ready`` is a flop. It is high in the cycle after each clk_d4 edge that leaves at least two entries of the
+command queue (4 entries) free, while the phase is set (``STATUS.phase_set``). A command is executed in arrival order,
+one a clk_d4 cycle, at the first edge at which the response queue (2 entries) has room. A command executes at an edge
+only when fewer than two responses were queued before that edge. A write takes effect at its execution edge. Commands
+that arrive while responses wait are queued and never lost, because ready falls before the queue is full.
 
 Management egress
 -----------------
@@ -305,13 +306,16 @@ phase is set, except after ``rst_n``.
      - FCS correct
    * - 1
      - FCS error
-     - FCS wrong, or the content between the flags is not a whole number of bytes
+     - FCS wrong, or the content between the flags is not a whole number of bytes (the bits after the last whole
+       byte are not delivered)
    * - 2
      - abort
-     - seven or more consecutive ones inside the frame
+     - seven or more consecutive ones inside the frame. The frame carries the whole bytes received before the run of
+       ones
    * - 3
      - length
-     - shorter than 6 bytes, or longer than ``MAX_LENGTH`` (the frame is cut at ``MAX_LENGTH`` bytes)
+     - shorter than 6 bytes, or longer than ``MAX_LENGTH`` (the frame is cut at ``MAX_LENGTH`` bytes), also when the
+       content is not whole bytes
    * - 4
      - overrun
      - input of the channel was lost (deskew overrun, alignment loss or restart, channel disabled)
@@ -367,7 +371,8 @@ Register map
 Registers are 32 bits wide. Bits not listed read as zero and ignore writes. Every register lives in clk_d4 in the
 management port and is reset only by ``rst_n``. A write executed at clk_d4 edge ``X`` changes the register at ``X``.
 Logic in clk_d4 uses the new value from the next clk_d4 edge, logic in clk_d2 from the first clk_d2 edge after ``X``,
-and logic in clk_1g from the first clk_1g edge after ``X``. Exceptions are noted in the tables.
+and logic in clk_1g from the first clk_1g edge after ``X``. Exceptions are noted in the tables. ``STATUS`` and
+``SLICE_TAGS`` return the values registered at the clk_d4 edge before the read's execution edge.
 
 Access types: RW read and write, RO read only, RC read, and a write of any value clears it.
 
@@ -405,7 +410,8 @@ Identification, control and status
    * - 0x0003
      - ``MAX_LENGTH``
      - RW
-     - [15:0] longest frame in bytes, FCS included (values below 8 act as 8)
+     - [15:0] longest frame in bytes, FCS included (values below 8 act as 8). A frame that already holds more bytes
+       than a lowered value ends with status 3 and the bytes it has, at its next engine word that brings it bytes
      - 2048
      - clk_d4
    * - 0x0004
@@ -440,14 +446,15 @@ divider.
 
 A beat is written into the deskew queue when its row (OTUCn) or frame number (FlexO) is in the write mask, or when it
 carries the marker. A slice or instance that is not in the enable mask takes no part in alignment and its slots give
-no bytes. Changing ``OTU_WRITE``, ``FLEXO_WRITE`` or the framer enables while the framer is aligned breaks the
-lockstep of its instances. This is seen as an alignment loss and is allowed.
+no bytes. A framer whose enable mask is empty is never aligned and gives no bytes. Changing ``OTU_WRITE``,
+``FLEXO_WRITE`` or the framer enables while the framer is aligned breaks the lockstep of its instances. This is seen
+as an alignment loss and is allowed.
 
 Selection slots
 ~~~~~~~~~~~~~~~
 
 Address ``0x0100 + 32f + 4i + s`` holds slot ``s`` (0 to 3) of instance ``i`` (0 to 7) of framer ``f`` (0 OTUCn,
-1 FlexO). Reset value 0 (slot off). Used in clk_1g (selection) and clk_d2 (byte order).
+1 FlexO), RW. Reset value 0 (slot off). Used in clk_1g (selection) and clk_d2 (byte order).
 
 .. list-table::
    :header-rows: 1
@@ -481,7 +488,8 @@ the new slots, and that frame will normally end with status 1. Other channels ar
 Channels
 ~~~~~~~~
 
-Address ``0x0200 + c`` holds channel ``c`` (0 to 31). Reset value 0. Used in clk_d2 (byte order) and clk_d4 (engines).
+Address ``0x0200 + c`` holds channel ``c`` (0 to 31), RW. Reset value 0. Used in clk_d2 (byte order) and clk_d4
+(engines).
 
 .. list-table::
    :header-rows: 1
@@ -566,7 +574,8 @@ edge before it falls, or the divider phase stays arbitrary until the first div_s
 samples it low:
 
 * At ``R+1`` the port enable (``STATUS.phase_set``) is cleared. At the next clk_d4 edge of the old phase, which is at
-  most ``R+5``, ``mgmt_in_ready`` and ``mgmt_out_valid`` fall, and they stay low.
+  most ``R+5``, ``mgmt_in_ready`` and ``mgmt_out_valid`` fall, and they stay low. A command taken at or after ``R``
+  gets no response.
 * At ``R+12`` the divider counter is loaded, so that clk_d4 rises at ``R+16`` and every fourth edge after it. clk_d2
   rises at ``R+14``, ``R+16`` and every second edge after it. Before ``R+12`` the divided clocks are unknown in a
   four-state simulation.
@@ -577,10 +586,11 @@ Let ``D`` be the first edge that samples ``rst_n`` high. The release edge ``L`` 
 domain. ``CYCLES`` is 0 after ``L``.
 
 * Taps: the first beat written is the one sampled at the input registers at ``L+1``.
-* The context sweeps write at the 32 clk_d4 edges ``L+4`` to ``L+128``, and the free-list sweep at the 30 clk_d4
-  edges ``L+4`` to ``L+120``. The engines and the queue manager take their first word at the clk_d4 edge ``L+132``,
-  and ``STATUS`` bit 3 is set at that edge. Words that reach the feed queues before then are dropped, and every
-  channel starts in hunt.
+* The context sweeps write at the first 32 clk_d4 edges after ``L``, and the free-list sweep at the first 30. The
+  engines and the queue manager take their first word at the 33rd clk_d4 edge after ``L``, and ``STATUS`` bit 3 is set
+  at that edge. These are ``L+4`` to ``L+128``, ``L+4`` to ``L+120`` and ``L+132`` when no clk_d4 cycle is stretched,
+  but the div_sync that must follow ``rst_n`` may stretch one. Words that reach the feed queues before then are
+  dropped, and every channel starts in hunt.
 * The management port stays disabled until a div_sync.
 
 div_sync
@@ -607,7 +617,8 @@ The three soft reset bits of ``CONTROL`` are levels. A write executed at clk_d4 
 domain into reset from the clk_d4 edge ``X+8`` (two clk_d4 cycles later) on, in all three clocks at that same edge. A
 write that clears it releases the domain at the clk_d4 edge ``L = X+8`` counted from that write's execution edge. The
 configuration registers, the counters, the command path and the response path reset only with ``rst_n``, so
-``mgmt_in_ready`` is not affected by a soft reset.
+``mgmt_in_ready`` is not affected by a soft reset. The reset is asserted at ``X+8``, so the domain's flops take their
+reset values at their next edge, and ``STATUS`` bit 3 reads 0 from a read executed at ``X+20``.
 
 .. list-table::
    :header-rows: 1
@@ -628,9 +639,14 @@ configuration registers, the counters, the command path and the response path re
    * - frame (clk_d4)
      - feed queues (both pointers), engines, queue manager and its frame buffer state, and the frame words waiting in
        the management port. The word in the output flops stays until taken. Every frame that was started on the egress
-       and not ended is ended by one word with status 6. Stored words that had not left are dropped without a count.
+       and not ended is ended by one word with status 6. A frame counts as started when its sof word was loaded into
+       the output flops at or before the clk_d4 edge ``X+8``. Stored words that had not left are dropped without a
+       count.
      - engines and queue manager take their first word at ``L+132`` after the sweep. Commands are taken
        throughout.
+
+When the frame reset acts at the same edge as an ingress or alignment reset, or earlier, the frames started on the
+egress end with status 6.
 
 The two sides of a two-clock queue enter and leave reset at the same clk_d4 edge. Its write side drops input until
 the read side has left reset and ended its sweep. No transfer is accepted while the logic behind the port is in

@@ -130,7 +130,8 @@ HDLC rules:
   an emitted byte would pass ``MAX_LENGTH``. The frame then ends after ``MAX_LENGTH`` bytes with status 3, and the
   engine discards input until the next flag. When the limit is reached with a ninth byte waiting, the end record (0 bytes)
   comes with the next word.
-* A lost word ends a started frame with status 4 and puts the channel in hunt.
+* A lost word ends a started frame with status 4 and puts the channel in hunt. Whether an opening flag that begins
+  before the first bits taken after a lost word, a soft reset or a re-enable is found is free.
 
 Output records. For each input word the engine emits up to two records, never packing bytes of two input words into
 one record. A record holds channel, data (byte 0 first), byte count (0 to 8), sof, eof and status.

@@ -23,10 +23,11 @@ ENGINES is 2. Synthesis of an earlier RTL gave these counts (``runs/synth_first.
    * - 3
      - 136,124
 
-One engine is nearest to the 50,000-cell estimate, but it cannot carry the workload's two channels at 0.9 words a
-cycle, because an engine runs at about half rate on alternating channels (specification, section Throughput). The
-block therefore keeps two. The estimate was missed because the per-channel state of the queue manager, the 210
-counters of the management port and the bit-level engines take far more logic than the plan assumed. ``runs/``
+One engine is nearest to the 50,000-cell estimate. It takes one word a cycle on a run of one channel or on two
+alternating channels, but one word every two cycles once more channels interleave (specification, section Throughput),
+so with many busy channels it would hold the egress to half its rate, where two engines send 0.88 to 0.90 words a
+cycle. The block therefore keeps two. The estimate was missed because the per-channel state of the queue manager, the
+210 counters of the management port and the bit-level engines take far more logic than the plan assumed. ``runs/``
 records the cuts made so far.
 
 The locked limits give a planned size of 100,000 cells, while the requirements estimate about 50,000. The size check
