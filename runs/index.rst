@@ -437,3 +437,12 @@ ps, for clk_1g / clk_d2 / clk_d4; before the clock tree the clocks are ideal. A 
      - 0 router faults; signoff DRC pass
      - 109,531 placed cells, 15,511 um2; fanout cap held (worst 265.2 ps at SS on nets of 22 loads or more); one hold
        cell's input on the 167 um scan_in[11] net at 333.8 ps at SS against 320
+   * - sign_f79a9f5 (``sign_f79a9f5.rst``)
+     - f79a9f5, fresh clone, empty build folder, locked files beside it
+     - signoff: FAIL on slack (hold, shift, SS) and rebuilt; the rest not read before the machine was replaced
+     - +158 / +31 / +210 (route SPEF, SS)
+     - 0
+     - -1.3 (shift, SS) in signoff
+     - none
+     - 0 router faults
+     - 4,836 hold cells (387.3 um2); skew 76.7 ps at SS and 75.6 at FF after the skew stage; electrical passed
