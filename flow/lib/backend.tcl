@@ -542,7 +542,7 @@ proc repair_hold {estimate margin port_extras reserve rounds prefix gains costs 
                       $round [median $ratios] $scale]
         }
         puts "hold round $round: [dict size $slacks] endpoints under $margin ps\
-              ([dict size $::hold_extra] reached from ports, held the more by $port_extras ps)"
+              ([dict size $::hold_extra] reached from ports, held the more by [join $port_extras " "] ps)"
         if {[dict size $slacks] == 0 || $round > $rounds} {
             break
         }
