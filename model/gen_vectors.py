@@ -979,7 +979,7 @@ def sweep(stream, kinds):
 
     kinds: (kind, sizes) pairs. fill: 1 to 7 bits, ignored. fill_abort: 1 to 7 bits and an abort, not counted.
     short: 1 to 5 bytes, counted in LENGTH or ended with status 3. aborted: bytes and an abort, counted in ABORTS
-    or ended with status 2. Each next segment is the one that needs the least padding from where the stream stands.
+    or ended with status 2.
     """
     rng = stream.rng
     abort = [1] * 8 + FLAG_BITS
@@ -996,7 +996,14 @@ def sweep(stream, kinds):
                 else:
                     bits, closing = stuff(byte_bits(stream.payload(size))), abort
                 pending.append((end, bits, closing))
+    place_segments(stream, pending)
 
+
+def place_segments(stream, pending):
+    """Places (end, bits, closing) segments with their last bit on bit end of an eight-byte word.
+
+    Each next segment is the one that needs the least padding from where the stream stands.
+    """
     def padding(segment):
         need = (segment[0] + 1 - len(segment[1]) - len(stream.bits)) % 64
         if need % 8 and need < need % 8 + 8:
@@ -1079,11 +1086,12 @@ def run_errors():
         overrun_rows.append(first + 64)
     scenario.beats = otu + flexo
 
-    # channel 2 on engine 1 disabled in the middle of a frame, then enabled again
+    # Channel 2 on engine 1 is disabled in the middle of a frame, then enabled again. The rows around the enable
+    # may or may not be taken, so it is placed where their filler bytes hold no segment that a counter would count.
     disable_at = start + 2400
     scenario.wait(disable_at)
     disabled = scenario.write(model.CHANNEL_BASE + 2, model.channel_value(False, False, 1), at=True)
-    scenario.wait(disabled + 800)
+    scenario.wait(disabled + 848)
     scenario.write(model.CHANNEL_BASE + 2, model.channel_value(True, False, 1), at=True)
     scenario.wait_responses()
 
@@ -1652,6 +1660,411 @@ def run_overrun_every():
     return scenario
 
 
+def quiet_bits(rng, size):
+    """size data bits that end in a zero and hold no run of five ones, so that none is stuffed."""
+    while True:
+        bits = [rng.randrange(2) for _ in range(size - 1)] + [0]
+        if stuff(bits) == bits:
+            return bits
+
+
+def run_abort_zero():
+    scenario = Scenario("abort_zero", 19)
+    scenario.start()
+    channel = 3
+    scenario.write(model.CHANNEL_BASE + channel, model.channel_value(True, False, 0))
+    configure_rows(scenario, FLEXO, range(2), channel, any_tag=True)
+    scenario.write(model.FLEXO_WRITE, 0x03FF)
+    scenario.setup_done()
+    enable = scenario.write(model.CONTROL, 0x20, at=True)
+    scenario.wait_responses()
+
+    # Segments closed by a run of ones, with the zero before the run on every bit of an engine word. The zero is
+    # frame content: 8 bits before the run are an aborted frame, 7 bits are fill.
+    rng = random.Random(20)
+    start = enable + 64
+    period = 40
+    counted = []
+    fill = []
+    frames = []
+    for end in range(64):
+        for _ in range(2):
+            counted.append((end, quiet_bits(rng, 8), [1] * rng.randint(7, 10) + FLAG_BITS))
+        fill.append((end, quiet_bits(rng, 7), [1] * rng.randint(7, 10) + FLAG_BITS))
+        data = [rng.randrange(256) for _ in range(19)] + [rng.randrange(128)]
+        frames.append((end, stuff(byte_bits(data)), [1] * 8 + FLAG_BITS))
+    rows = sum(len(bits) + len(closing) + 80 for _, bits, closing in counted + fill) // 64
+    read_at = start + period * (rows + 40)
+    frames_at = read_at + 1200
+    rows += sum(len(bits) + len(closing) + 80 for _, bits, closing in frames) // 64
+    count = rows + 120
+    scenario.beats = framer_beats(FLEXO, regular_times(start, period, count), instances=range(2))
+    plan = sections(scenario, channel, [(start + 4 * period, lambda s: place_segments(s, counted + fill)),
+                                        (frames_at, lambda s: place_segments(s, list(frames)))])
+    scenario.make_streams({channel: (False, (20, 60), plan + [lambda s: s.flags(4000)])})
+
+    # ABORTS after the short segments alone, before the whole frames begin
+    early = model.DataPath()
+    early.run(sorted([b for b in scenario.beats if b.cycle < read_at], key=lambda b: b.cycle), scenario.writes, [])
+    early_frames, early_silent = model.expect_channel(channel, early.items[channel])
+    if early_frames or early_silent != {hdlc.STATUS_ABORT: len(counted)}:
+        raise ValueError("abort_zero: %d frames and %r dropped before the read" % (len(early_frames), early_silent))
+    scenario.wait(read_at)
+    scenario.read(model.counter_address(channel, model.COUNTER_ABORTS), check=CHECK_TALLY,
+                  param=(model.COUNTER_ABORTS << 8) | channel, value=len(counted))
+    scenario.wait_responses()
+
+    scenario.wait(max(b.cycle for b in scenario.beats))
+    scenario.quiesce()
+    scenario.run_model()
+    whole = [f for f in scenario.expected if f.channel == channel and f.status == hdlc.STATUS_ABORT]
+    if len(whole) != len(frames) or any(f.kind != model.MUST or len(f.data) != 20 for f in whole):
+        raise ValueError("abort_zero: aborted frames %r" % [(f.kind, len(f.data)) for f in whole])
+    scenario.final_reads()
+    return scenario
+
+
+def run_reset_counts():
+    scenario = Scenario("reset_counts", 21)
+    scenario.start()
+    scenario.write(model.OTU_WRITE, 0xFF0F)
+    scenario.write(model.FLEXO_WRITE, 0xFFFF)
+    scenario.setup_done()
+    enable = scenario.write(model.CONTROL, 0x30, at=True)
+    scenario.wait_responses()
+
+    # Instances 0 to 6 of both framers fill their queues while instance 7 is silent. The beat that finds them full
+    # is sampled 4 to 7 clk_1g cycles before the ingress reset acts, so its drop is counted in the clk_d4 cycle that
+    # ends where the reset acts.
+    period = 4
+    fill = model.DESKEW_DEPTH + 1
+    round_start = enable + 64
+    for otu_lead, flexo_lead in ((7, 5), (6, 4), (5, 7), (4, 6)):
+        set_at = round_start + period * fill + 40
+        start, release = soft_reset(scenario, 1, set_at, set_at + 200)
+        scenario.resets.append(Reset("ingress", start, release))
+        for framer, lead in ((OTU, otu_lead), (FLEXO, flexo_lead)):
+            first = start - lead - period * (fill - 1)
+            times = [[first + period * n for n in range(fill)] if i < 7 else [] for i in range(8)]
+            scenario.beats += framer_beats(framer, times, multiframe=8)
+        round_start = release + 200
+
+    # Both framers are aligned, with OTUCn beats 2 clk_1g cycles before a clk_d4 edge and FlexO beats 4 cycles
+    # after them. In each round one instance of one framer sends a marker row without its marker, and the alignment
+    # reset acts 10 clk_1g cycles after that beat, so the mismatch is found in the clk_d4 cycle before it acts.
+    align_start = scenario.neighbour_edge(round_start) - 2
+    beats_per_multiframe = 32
+    rounds = 4
+    count = beats_per_multiframe * (2 * rounds + 1) + 8
+    otu = framer_beats(OTU, regular_times(align_start, 8, count), multiframe=8)
+    flexo = framer_beats(FLEXO, regular_times(align_start + 4, 8, count))
+    for k in range(rounds):
+        beats = otu if k % 2 == 0 else flexo
+        row = beats_per_multiframe * (2 * k + 1)
+        unmarked = next(b for b in beats if b.instance == 3 + 2 * (k % 2) and b.row == row)
+        unmarked.mfm = 0
+        start, release = soft_reset(scenario, 2, unmarked.cycle - 2, unmarked.cycle + 120)
+        if start != unmarked.cycle + 10:
+            raise ValueError("reset_counts: alignment reset at %d for the marker row at %d" % (start, unmarked.cycle))
+        scenario.resets.append(Reset("align", start, release))
+    scenario.beats += otu + flexo
+
+    scenario.wait(max(b.cycle for b in scenario.beats))
+    scenario.quiesce()
+    scenario.run_model()
+    path = scenario.path
+    if path.overruns != [[4] * 7 + [0]] * 2 or path.align_loss != [2, 2]:
+        raise ValueError("reset_counts: overruns %r, alignment losses %r" % (path.overruns, path.align_loss))
+    scenario.final_reads()
+    return scenario
+
+
+
+def run_channel_move():
+    scenario = Scenario("channel_move", 19)
+    scenario.start()
+    scenario.write(model.CHANNEL_BASE + 0, model.channel_value(True, True, 0))
+    configure_rows(scenario, OTU, range(4), 0, tag=3)
+    for channel in range(1, 5):
+        scenario.write(model.CHANNEL_BASE + channel, model.channel_value(True, False, 0))
+        configure_rows(scenario, OTU, [3 + channel], channel, slots=range(2), tag=3)
+    scenario.write(model.OTU_WRITE, 0xFF08)
+    scenario.setup_done()
+    enable = scenario.write(model.CONTROL, 0x10, at=True)
+    scenario.wait_responses()
+
+    # a row 4 beat about every 74 cycles gives engine 0 two words of channel 0 and one of each other channel
+    start = enable + 64
+    rng = scenario.rng
+    times = burst_times(start, 1, 4000, 0, rng, slack=(14, 15))
+    scenario.beats = framer_beats(OTU, times, multiframe=8)
+    rows = [time for n, time in enumerate(times[0]) if n % 4 == 3]
+
+    # Channel 0 moves between the engines by a disable and an enable on consecutive clk_d4 edges. Each move to
+    # engine 1 has its disable a given number of cycles after the beats of a row, every number from 0 to 15. A row
+    # 3 to 8 cycles old reaches the byte order just behind the lost word, so those delays are tried twice. The
+    # disables keep fcs32 set, so that no FCS type change takes part.
+    moves = []
+    time = start + 1000
+    delays = list(range(16)) + list(range(3, 9))
+    rng.shuffle(delays)
+    phase = scenario.neighbour_edge(time) % 4
+    for k in range(2 * len(delays)):
+        delay = delays[k // 2] if k % 2 == 0 else rng.randrange(74)
+        row = next(r for r in rows if r >= time and (r + delay - phase) % 4 == 0)
+        scenario.wait(row + delay - 4)
+        disabled = scenario.write(model.CHANNEL_BASE + 0, model.channel_value(False, True, 0), at=True)
+        engine = 1 if k % 2 == 0 else 0
+        enabled = scenario.write(model.CHANNEL_BASE + 0, model.channel_value(True, True, engine), at=True)
+        if disabled != row + delay or enabled != disabled + 4:
+            raise ValueError("channel_move: disable at %d and enable at %d for a row at %d" % (disabled, enabled, row))
+        moves.append(disabled)
+        time = disabled + rng.randrange(600, 1001)
+    scenario.wait_responses()
+    scenario.beats = [b for b in scenario.beats if b.cycle < moves[-1] + 1500]
+
+    scenario.make_streams({0: (True, (6, 14), []), 1: (False, (6, 40), []), 2: (False, (6, 40), []),
+                           3: (False, (6, 40), []), 4: (False, (6, 40), [])})
+    scenario.wait(max(b.cycle for b in scenario.beats))
+    scenario.quiesce()
+    scenario.run_model()
+    near = [f for f in scenario.expected if f.channel == 0 and f.kind != model.MUST]
+    if len(near) < len(moves):
+        raise ValueError("channel_move: %d frames of channel 0 near %d moves" % (len(near), len(moves)))
+    if scenario.expected_count(0, hdlc.STATUS_GOOD) < 500:
+        raise ValueError("channel_move: few good frames of channel 0")
+    scenario.final_reads()
+    return scenario
+
+
+def closing_frame(flag_byte, fcs32_after, closed):
+    """Six-byte frames with one flag between them up to a frame whose closing flag is the given byte of the
+    channel, sent without stuffing so that the byte is exact. The frames after it take the next FCS type."""
+    def build(stream):
+        while len(stream.bits) // 8 + 24 < flag_byte:
+            stream.good(6)
+        stream.align(8)
+        if len(stream.bits) // 8 > flag_byte - 6:
+            raise ValueError("no room for the frame that closes on byte %d" % flag_byte)
+        stream.until(flag_byte - 6)
+        while True:
+            data = stream.payload(2 if stream.fcs32 else 4)
+            data += fcs_bytes(data, stream.fcs32)
+            bits = byte_bits(data)
+            if stuff(bits) == bits:
+                break
+        stream.bits += bits + FLAG_BITS
+        stream.frames += 1
+        closed.append(data)
+        stream.fcs32 = fcs32_after
+    return build
+
+
+def run_disable_fcs():
+    scenario = Scenario("disable_fcs", 20)
+    scenario.start()
+    scenario.write(model.CHANNEL_BASE + 0, model.channel_value(True, True, 0))
+    configure_rows(scenario, FLEXO, [0], 0, any_tag=True)
+    scenario.setup_done()
+    enable = scenario.write(model.CONTROL, 0x20, at=True)
+    scenario.wait_responses()
+
+    # four bytes of channel 0 a FlexO beat, the beats 48 and 49 cycles apart in turn, so that the disables below
+    # meet every clk_d4 phase
+    start = enable + 64
+    beat_times = []
+    time = start
+    for n in range(560):
+        beat_times.append(time)
+        time += 48 + n % 2
+    times = [beat_times] * 8
+    scenario.beats = framer_beats(FLEXO, times)
+    rng = scenario.rng
+    phase = scenario.neighbour_edge(start) % 4
+
+    # Each disable executes 4 to 12 cycles after a beat whose bytes close a frame, every delay once for each kind
+    # of move, and the flag is at a random byte of the beat. The channel is enabled again with its FCS type 30 to
+    # 39 cycles after the beat, or at the next clk_d4 edge with FCS-16 and then back with FCS-32.
+    delays = list(range(4, 13))
+    moves = [(0x00, 0x03, False, delay, rng.randrange(4)) for delay in rng.sample(delays, len(delays))]
+    for to_fcs16, to_fcs32 in zip(rng.sample(delays, len(delays)), rng.sample(delays, len(delays))):
+        moves += [(0x02, 0x01, True, to_fcs16, rng.randrange(4)), (0x00, 0x03, True, to_fcs32, rng.randrange(4))]
+    plan = []
+    closed = []
+    beat = 24
+    for disable_value, enable_value, next_edge, delay, place in moves:
+        beat += 12
+        while (times[0][beat] + delay - phase) % 4:
+            beat += 1
+        closing = times[0][beat]
+        flag_byte = scenario.bytes_before(0, closing) + place
+        plan.append(closing_frame(flag_byte, bool(enable_value & 2), closed))
+        scenario.wait(closing + delay - 4)
+        disabled = scenario.write(model.CHANNEL_BASE + 0, disable_value, at=True)
+        if disabled != closing + delay:
+            raise ValueError("disable_fcs: disable at %d for a beat at %d" % (disabled, closing))
+        if not next_edge:
+            scenario.wait(closing + rng.randrange(30, 37) - 4)
+        enabled = scenario.write(model.CHANNEL_BASE + 0, enable_value, at=True)
+        if enabled + 8 >= times[0][beat + 1]:
+            raise ValueError("disable_fcs: enable at %d too near the next beat" % enabled)
+        scenario.wait_responses()
+    scenario.beats = [b for b in scenario.beats if b.cycle < closing + 2000]
+    scenario.make_streams({0: (True, (6, 6), plan)}, margin=64)
+    scenario.wait(max(b.cycle for b in scenario.beats))
+    scenario.quiesce()
+    scenario.run_model()
+
+    # each closed frame may be lost with the disable, but when it comes it is whole and good
+    if len(closed) != len(moves):
+        raise ValueError("disable_fcs: %d frames closed before %d disables" % (len(closed), len(moves)))
+    for data in closed:
+        frames = [f for f in scenario.expected if f.channel == 0 and f.data == data]
+        if len(frames) != 1 or frames[0].status != hdlc.STATUS_GOOD:
+            raise ValueError("disable_fcs: closed frame %r expected as %r" % (
+                data, [(f.kind, f.status) for f in frames]))
+    scenario.final_reads()
+    return scenario
+
+
+def release_on(scenario, bit, set_at, release, enables):
+    """A soft reset whose release edge L is the given clk_1g edge."""
+    start, actual = soft_reset(scenario, bit, set_at, release - 12, enables)
+    if actual != release:
+        raise ValueError("%s: release at %d, not at %d" % (scenario.name, actual, release))
+    return start
+
+
+def run_sparse_hunt():
+    scenario = Scenario("sparse_hunt", 19)
+    scenario.start()
+    scenario.write(model.CHANNEL_BASE + 0, model.channel_value(True, False, 0))
+    configure_rows(scenario, FLEXO, range(2), 0, any_tag=True)
+    scenario.write(model.FLEXO_WRITE, 0xFF02)
+    scenario.setup_done()
+    enable = scenario.write(model.CONTROL, 0x20, at=True)
+    scenario.wait_responses()
+
+    # A FlexO multiframe writes two beats, its marker and frame 1. Instance 1 is sampled two cycles after the
+    # others, so a release edge on the others' marker leaves instance 1 alone with a marker of that multiframe.
+    start = enable + 64
+    period = 40
+    multiframe = 8 * period
+    span = 16
+    releases = [start + 8 * multiframe, start + (8 + span) * multiframe]
+    count = (8 + 2 * span + 2) * 8
+    skews = (0, 2, 0, 0, 0, 0, 0, 0)
+    scenario.beats = framer_beats(FLEXO, regular_times(start, period, count, skews))
+
+    status = (1 << 64) - 1 - 0xFFFFFFFF | 0xF
+    for bit, kind, release in ((1, "ingress", releases[0]), (2, "align", releases[1])):
+        begin = release_on(scenario, bit, release - 200, release, 0x20)
+        scenario.resets.append(Reset(kind, begin, release))
+
+        # hunting until the next marker of every instance, aligned after it
+        scenario.wait(release + multiframe // 2)
+        scenario.read(model.STATUS, mask=status, value=0x9)
+        scenario.wait(release + multiframe + 200)
+        scenario.read(model.STATUS, mask=status, value=0xD)
+        scenario.wait_responses()
+
+    scenario.make_streams({0: (False, (6, 40), [])}, margin=60)
+    scenario.wait(max(b.cycle for b in scenario.beats))
+    scenario.quiesce()
+    scenario.run_model()
+
+    path = scenario.path
+    if path.align_loss != [0, 0] or any(path.overruns[FLEXO]):
+        raise ValueError("sparse_hunt: alignment losses %r, overruns %r" % (path.align_loss, path.overruns))
+    for release in releases:
+        good = [f for f in scenario.expected if f.kind == model.MUST and f.status == 0 and
+                release + multiframe < f.latency_start < release + 8 * multiframe]
+        if len(good) < 2:
+            raise ValueError("sparse_hunt: %d good frames after the release at %d" % (len(good), release))
+    scenario.final_reads()
+    return scenario
+
+
+def frames_until(position):
+    """Frames of the stream's own lengths, then flags up to the given byte."""
+    def build(stream):
+        shortest, longest = stream.lengths
+        while True:
+            # stuffing adds at most one bit in five, and the closing flag one byte
+            room = (position - len(stream.bits) // 8 - 1) * 5 // 6
+            if room < shortest:
+                break
+            stream.good(stream.rng.randint(shortest, min(longest, room)))
+        stream.until(position)
+    return build
+
+
+def run_lockstep_change():
+    scenario = Scenario("lockstep_change", 20)
+    scenario.start()
+    scenario.write(model.CHANNEL_BASE + 0, model.channel_value(True, True, 0))
+    configure_rows(scenario, OTU, range(8), 0, slots=range(1), first_byte=5, tag=3)
+    scenario.write(model.OTU_WRITE, 0xFF09)
+    scenario.setup_done()
+    enable = scenario.write(model.CONTROL, 0x10, at=True)
+    scenario.wait_responses()
+
+    # slice k trails slice 0 by 15k cycles, about three written beats for slice 7
+    start = enable + 64
+    period = 20
+    frames = 64
+    multiframe = 4 * frames * period
+    skews = tuple(15 * k for k in range(8))
+    times = regular_times(start, period, 3 * 4 * frames, skews)
+    scenario.beats = framer_beats(OTU, times, multiframe=frames)
+
+    # a change about 3,000 cycles before the next marker: the write mask, then the framer enable off and on
+    status = (1 << 64) - 1 - 0xFFFFFFFF | 0xF
+    full = (1 << 64) - 1
+    changes = []
+    scenario.wait(start + 2100)
+    changes.append(scenario.write(model.OTU_WRITE, 0xFF08, at=True))
+    scenario.wait_responses()
+    scenario.wait(changes[-1] + 320)
+    scenario.read(model.STATUS, mask=status, value=0x9)
+    scenario.read(model.ALIGN_LOSS_BASE + OTU, value=1, mask=full)
+    scenario.wait_responses()
+
+    scenario.wait(start + multiframe + 2100)
+    changes.append(scenario.write(model.CONTROL, 0x00, at=True))
+    scenario.wait_responses()
+    scenario.wait(changes[-1] + 200)
+    enabled = scenario.write(model.CONTROL, 0x10, at=True)
+    scenario.wait_responses()
+    scenario.wait(enabled + 320)
+    scenario.read(model.STATUS, mask=status, value=0x9)
+    scenario.read(model.ALIGN_LOSS_BASE + OTU, value=2, mask=full)
+    scenario.wait_responses()
+
+    # a long frame is open at each change
+    plan = []
+    for change in changes:
+        position = scenario.bytes_before(0, change)
+        plan += [frames_until(position - 45), lambda s: s.good(90)]
+    scenario.make_streams({0: (True, (20, 80), plan)}, margin=60)
+    scenario.wait(max(b.cycle for b in scenario.beats))
+    scenario.quiesce()
+    scenario.run_model()
+
+    path = scenario.path
+    if path.align_loss != [2, 0] or any(path.overruns[OTU]):
+        raise ValueError("lockstep_change: alignment losses %r, overruns %r" % (path.align_loss, path.overruns))
+    cut = [f for f in scenario.expected if f.status == hdlc.STATUS_LOST]
+    if len(cut) != 2 or any(f.kind != model.TRUNCATED for f in cut):
+        raise ValueError("lockstep_change: frames cut at the changes %r" % [(f.kind, len(f.data)) for f in cut])
+    for marker in (start + multiframe, start + 2 * multiframe):
+        good = [f for f in scenario.expected if f.kind == model.MUST and f.status == 0 and
+                marker < f.latency_start < marker + multiframe]
+        if len(good) < 2:
+            raise ValueError("lockstep_change: %d good frames after the marker at %d" % (len(good), marker))
+    scenario.final_reads()
+    return scenario
+
 RUNS = {
     "workload": run_workload,
     "latency": run_latency,
@@ -1670,6 +2083,12 @@ RUNS = {
     "count_edges": run_count_edges,
     "overrun_realign": run_overrun_realign,
     "overrun_every": run_overrun_every,
+    "channel_move": run_channel_move,
+    "disable_fcs": run_disable_fcs,
+    "abort_zero": run_abort_zero,
+    "reset_counts": run_reset_counts,
+    "sparse_hunt": run_sparse_hunt,
+    "lockstep_change": run_lockstep_change,
 }
 
 

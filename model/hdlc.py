@@ -213,7 +213,11 @@ class Engine:
 
     def _abort(self, records):
         if self.state == self.OPEN:
+            # The abort is the run of ones alone, so a data zero before it is kept as frame content, unlike the
+            # zero that opens a flag
             data_bits = self._committed()
+            if self.tail and self.pending[-self.tail] == 0:
+                data_bits += 1
             del self.pending[data_bits:]
             self.tail = 0
             if self.started_before:

@@ -273,6 +273,10 @@ UNCERTAIN_RESUME = (64, 32)
 # the queues as they were. The model flushes at once and keeps the old depths for that cycle.
 FLUSH_LAG = 1
 
+# A waiting marker is stale once another instance of its framer passes this many beats in the hunt, written or
+# not, so that a sparse write mask cannot pair markers of different multiframes.
+STALE_BEATS = (16, 4)
+
 
 class Beat:
     __slots__ = ("cycle", "framer", "instance", "tag", "mfm", "slice_tag", "payload", "row")
@@ -301,7 +305,7 @@ class Entry:
 
 
 class Item:
-    __slots__ = ("kind", "data", "time", "uncertain", "optional", "fcs32", "max_length")
+    __slots__ = ("kind", "data", "time", "uncertain", "optional", "fcs32", "max_length", "early", "late", "anchor")
 
     def __init__(self, kind, data=None, time=0, uncertain=False, fcs32=False, max_length=2048):
         self.kind = kind
@@ -311,6 +315,9 @@ class Item:
         self.optional = False
         self.fcs32 = fcs32
         self.max_length = max_length
+        self.early = False           # has a late copy
+        self.late = False            # copy of an early item, after the lost word
+        self.anchor = None           # the early item whose stream bits a late copy carries
 
 
 class Reset:
@@ -332,6 +339,11 @@ def channel_framers(registers):
                 if config["enable"]:
                     owners[config["channel"]].add(framer)
     return owners
+
+
+def lockstep_of(registers, framer):
+    """What every instance of an aligned framer must see alike: framer enable, write mask and instance enables."""
+    return registers.framer_enabled(framer), registers.write_mask(framer), registers.instance_mask(framer)
 
 
 def channel_mapping(registers):
@@ -361,17 +373,20 @@ class DataPath:
         self.queues = [[[] for _ in range(INSTANCES)] for _ in range(2)]
         self.counts = [[0] * INSTANCES for _ in range(2)]
         self.locked = [False, False]
+        self.passed = [[0] * INSTANCES for _ in range(2)]
         self.flushing = [None, None]     # (cycle, depths before the flush)
         self.uncertain = []          # (low, high, channels or None)
         self.optional = []           # (low, high)
         self.dropped = []            # (low, high)
         self.rows = [0, 0]
         self.changes = []
+        self.late = {}               # channel -> late copies waiting for its next disable
 
     def _clear_framers(self):
         for framer in (OTU, FLEXO):
             self.queues[framer] = [[] for _ in range(INSTANCES)]
             self.locked[framer] = False
+            self.passed[framer] = [0] * INSTANCES
             self.flushing[framer] = None
 
     def _lost(self, framer, time):
@@ -432,26 +447,87 @@ class DataPath:
             if state == "dropped":
                 continue
             optional = any(start <= time < end for start, end in self.optional)
+            early = []
             for start in range(0, len(data), 8):
                 item = Item("data", data[start:start + 8], time, uncertain or state == "uncertain",
                             config.channel(channel)["fcs32"], config.max_length())
                 item.optional = optional
                 self.items[channel].append(item)
+                early.append(item)
+            if config is self.registers:
+                self._late_copies(channel, framer, entries, nearby, time, early)
+
+    def _late_copies(self, channel, framer, entries, nearby, time, early):
+        """A row taken before a disable may reach the byte order only after the enable that follows it.
+
+        Its bytes then come after the lost word, with the configuration of that enable. The copies wait for the
+        next disable of the channel and are decoded in place of the early items in a variant of their own.
+        """
+        disabled = False
+        for when, after, changed in nearby:
+            if channel not in changed or when < time:
+                continue
+            if not after.channel(channel)["enable"]:
+                disabled = True
+                continue
+            if not disabled:
+                continue
+            data = self._row_bytes(after, framer, entries, channel)
+            if data != [b for item in early for b in item.data]:
+                return
+            for item in early:
+                copy = Item("data", item.data, item.time, False, after.channel(channel)["fcs32"], after.max_length())
+                copy.optional = item.optional
+                copy.late = True
+                copy.anchor = item
+                item.early = True
+                self.late.setdefault(channel, []).append(copy)
+            return
+
+    def _enabled(self, framer):
+        return [i for i in range(INSTANCES) if self.registers.instance_mask(framer) >> i & 1]
+
+    def _waiting(self, framer, enabled):
+        return [i for i in enabled if self.queues[framer][i] and self.queues[framer][i][0].mfm]
+
+    def _pass(self, framer, instance):
+        """A beat outside the write mask, passed by an instance that hunts in front of its marker."""
+        queue = self.queues[framer][instance]
+        if self.locked[framer] or any(entry.mfm for entry in queue):
+            return
+        if self._waiting(framer, self._enabled(framer)):
+            self.passed[framer][instance] += 1
+
+    def _hunt(self, framer, enabled):
+        """Discards the entries in front of the markers; True once every enabled instance waits at one."""
+        queues = self.queues[framer]
+        while True:
+            for instance in enabled:
+                while queues[instance] and not queues[instance][0].mfm:
+                    queues[instance].pop(0)
+                    if self._waiting(framer, enabled):
+                        self.passed[framer][instance] += 1
+            waiting = self._waiting(framer, enabled)
+            if not waiting or len(waiting) == len(enabled):
+                self.passed[framer] = [0] * INSTANCES
+                self.locked[framer] = bool(waiting)
+                return self.locked[framer]
+            if max(self.passed[framer]) < STALE_BEATS[framer]:
+                return False
+
+            # stale markers
+            for instance in waiting:
+                queues[instance].pop(0)
+            self.passed[framer] = [0] * INSTANCES
 
     def _align(self, framer, time):
-        enabled = [i for i in range(INSTANCES) if self.registers.instance_mask(framer) >> i & 1]
+        enabled = self._enabled(framer)
         if not enabled:
             return
         queues = self.queues[framer]
         while True:
-            if not self.locked[framer]:
-                for instance in enabled:
-                    while queues[instance] and not queues[instance][0].mfm:
-                        queues[instance].pop(0)
-                if all(queues[i] for i in enabled):
-                    self.locked[framer] = True
-                else:
-                    return
+            if not self.locked[framer] and not self._hunt(framer, enabled):
+                return
             if not all(queues[i] for i in enabled):
                 return
             entries = {i: queues[i].pop(0) for i in enabled}
@@ -474,7 +550,8 @@ class DataPath:
         if not registers.framer_enabled(framer) or not registers.instance_mask(framer) >> instance & 1:
             return None
         if not (registers.write_mask(framer) >> beat.tag & 1 or beat.mfm):
-            return None
+            self._pass(framer, instance)
+            return framer
         data = [0] * SLOTS
         valid = [False] * SLOTS
         for slot in range(SLOTS):
@@ -496,6 +573,7 @@ class DataPath:
             if flushing is None:
                 self.flushing[framer] = (beat.cycle, [len(q) for q in self.queues[framer]])
                 self.queues[framer] = [[] for _ in range(INSTANCES)]
+                self.passed[framer] = [0] * INSTANCES
             return framer
         if flushing is not None:
             raise ValueError("beat at %d written while the queues of framer %d are flushed" % (beat.cycle, framer))
@@ -505,10 +583,37 @@ class DataPath:
 
     def _write(self, time, address, data):
         was_enabled = [self.registers.channel(c)["enable"] for c in range(CHANNELS)]
+        lockstep = [lockstep_of(self.registers, framer) for framer in (OTU, FLEXO)]
         self.registers.write(address, data)
         for channel in range(CHANNELS):
             if was_enabled[channel] and not self.registers.channel(channel)["enable"]:
                 self.items[channel].append(Item("lost", time=time))
+                self.items[channel] += self.late.pop(channel, [])
+
+        # a write mask or enable change breaks the lockstep of an aligned framer
+        for framer in (OTU, FLEXO):
+            if self.locked[framer] and lockstep_of(self.registers, framer) != lockstep[framer]:
+                self.align_loss[framer] += 1
+                self.locked[framer] = False
+                self.passed[framer] = [0] * INSTANCES
+                self._lost(framer, time)
+
+    def _lockstep_changes(self, writes, resets):
+        """Rows just before a write mask or enable change may be read before or after the loss it brings."""
+        events = sorted([(time, 1, (address, data)) for time, address, data in writes] +
+                        [(reset.start, 0, None) for reset in resets if reset.kind == "rst"], key=lambda e: e[:2])
+        registers = Registers()
+        for time, order, payload in events:
+            if order == 0:
+                registers.reset()
+                continue
+            before = [lockstep_of(registers, framer) for framer in (OTU, FLEXO)]
+            registers.write(*payload)
+            owners = channel_framers(registers)
+            for framer in (OTU, FLEXO):
+                if lockstep_of(registers, framer) != before[framer]:
+                    channels = {c for c in range(CHANNELS) if framer in owners[c]}
+                    self.uncertain.append((time - UNCERTAIN_ALIGN, time, channels))
 
     def _changes(self, writes, resets):
         """Replays the writes alone to find the mapping changes and the configuration after each."""
@@ -545,6 +650,7 @@ class DataPath:
                 self.uncertain.append((reset.start - UNCERTAIN_RST, reset.start, None))
         self.optional = list(optional_windows)
         self.changes = self._changes(writes, resets)
+        self._lockstep_changes(writes, resets)
 
         events = []
         for beat in beats:
@@ -565,6 +671,7 @@ class DataPath:
                         self.queues[framer] = [[] for _ in range(INSTANCES)]
                         self._lost(framer, time)
                         self.locked[framer] = False
+                        self.passed[framer] = [0] * INSTANCES
                         self.flushing[framer] = None
                 elif reset.kind == "frame":
                     self._all("reset", time)
@@ -572,6 +679,7 @@ class DataPath:
                     self._all("rst", time)
                     self._clear_framers()
                     self.registers.reset()
+                    self.late = {}
                     self.overruns = [[0] * INSTANCES for _ in range(2)]
                     self.align_loss = [0, 0]
                     self.slice_tags = [0] * INSTANCES
@@ -610,17 +718,28 @@ class Expected:
         self.latency_start = latency_start
 
 
-def _decode(items, include):
+def _skipped(item, include, late):
+    return (item.uncertain and not include) or (item.late and not late) or (item.early and late)
+
+
+def _anchors(items):
+    """Item index that gives each item its stream bit positions: a late copy keeps its early item's bits."""
+    index_of = {id(item): index for index, item in enumerate(items)}
+    return [index_of[id(item.anchor)] if item.late else index for index, item in enumerate(items)]
+
+
+def _decode(items, include, late=False):
     engine = Engine()
+    anchors = _anchors(items)
     for index, item in enumerate(items):
         if item.kind == "data":
-            if item.uncertain and not include:
+            if _skipped(item, include, late):
                 continue
             engine.fcs32 = item.fcs32
             engine.max_length = max(8, item.max_length)
             engine.current_item = index
             before = len(engine.outcomes)
-            engine.word(item.data, index * 64)
+            engine.word(item.data, anchors[index] * 64)
             for frame in engine.outcomes[before:]:
                 frame.end_item = index
         elif item.kind in ("lost", "reset"):
@@ -656,7 +775,7 @@ def _state_key(engine):
             engine.started, engine.frame_start, engine.frame is None, engine.fcs32, engine.max_length)
 
 
-def _record_spans(channel, items, include):
+def _record_spans(channel, items, include, late=False):
     """Record ends of every frame over every way the feed queue can merge the channel's words.
 
     The feed queue merges consecutive data words of a channel while their bytes fit in 8, at times the model
@@ -664,8 +783,9 @@ def _record_spans(channel, items, include):
     inside a word of the unmerged decode. Returns, keyed by frame start, the byte positions at which some merge
     order ends a record and those that some merge order carries inside a record.
     """
+    anchors = _anchors(items)
     steps = [(index, item) for index, item in enumerate(items)
-             if item.kind != "data" or include or not item.uncertain]
+             if item.kind != "data" or not _skipped(item, include, late)]
     ends = {}
     inside = {}
     outcomes = {}
@@ -686,7 +806,7 @@ def _record_spans(channel, items, include):
                     if following > position and (next_item.fcs32, next_item.max_length) != (item.fcs32, item.max_length):
                         break
                     data += next_item.data
-                    starts += [index_next * 64 + 8 * k for k in range(len(next_item.data))]
+                    starts += [anchors[index_next] * 64 + 8 * k for k in range(len(next_item.data))]
                     following += 1
                     moves.append((following, list(data), list(starts)))
             else:
@@ -737,42 +857,45 @@ def _boundaries(frame, spans):
 
 
 def expect_channel(channel, items):
-    """Decodes with every uncertain row in and with every one out, and classes each frame."""
-    wide = _decode(items, True)
-    narrow = _decode(items, False)
-    wide_spans = _record_spans(channel, items, True)
-    narrow_spans = _record_spans(channel, items, False)
+    """Decodes with every uncertain row in and with every one out, each also with the late copies in place of
+    their early items when there are any, and classes each frame."""
+    variants = [(True, False), (False, False)]
+    if any(item.late for item in items):
+        variants += [(True, True), (False, True)]
+    decoded = [_decode(items, include, late) for include, late in variants]
+    spans = [_record_spans(channel, items, include, late) for include, late in variants]
     expected = []
     silent = {}
-    for start in sorted(set(wide) | set(narrow)):
-        a = wide.get(start)
-        b = narrow.get(start)
-        if a is not None and a.kind == "dropped" or b is not None and b.kind == "dropped":
-            if a is None or b is None or a.kind != b.kind or a.counted != b.counted:
+    for start in sorted(set().union(*decoded)):
+        found = [(frames.get(start), variant_spans) for frames, variant_spans in zip(decoded, spans)]
+        seen = [frame for frame, _ in found if frame is not None]
+        whole = len(seen) == len(variants)
+        if any(frame.kind == "dropped" for frame in seen):
+            if not whole or any(frame.kind != "dropped" or frame.counted != seen[0].counted for frame in seen):
                 raise ValueError("channel %d: a silent drop near an uncertain event at %r" % (channel, start))
-            if a.counted is not None:
-                silent[a.counted] = silent.get(a.counted, 0) + 1
+            if seen[0].counted is not None:
+                silent[seen[0].counted] = silent.get(seen[0].counted, 0) + 1
             continue
-        reference = a if a is not None else b
-        spans = wide_spans if a is not None else narrow_spans
-        first = min(x.start // 64 for x in (a, b) if x is not None)
-        last = max(getattr(x, "end_item", first) for x in (a, b) if x is not None)
+        reference, reference_spans = next((frame, s) for frame, s in found if frame is not None)
+        first = min(frame.start // 64 for frame in seen)
+        last = max(getattr(frame, "end_item", first) for frame in seen)
         optional = any(items[i].optional for i in range(first, last + 1))
-        if (a is not None and b is not None and a.kind == b.kind == "complete" and a.data == b.data
-                and a.status == b.status and not optional):
-            kind, status = MUST, a.status
-            if _boundaries(a, wide_spans) != _boundaries(b, narrow_spans):
+        if (whole and all(frame.kind == "complete" and frame.data == seen[0].data and frame.status == seen[0].status
+                          for frame in seen) and not optional):
+            kind, status = MUST, seen[0].status
+            if any(_boundaries(frame, s) != _boundaries(reference, reference_spans) for frame, s in found):
                 raise ValueError("channel %d: word split differs between variants" % channel)
-        elif (a is not None and b is not None and a.kind == b.kind == "cut" and a.status == b.status
-              and not optional):
-            kind, status = TRUNCATED, a.status
+        elif whole and all(frame.kind == "cut" and frame.status == seen[0].status for frame in seen) and not optional:
+            kind, status = TRUNCATED, seen[0].status
         else:
             kind = OPTIONAL
-            status = next((x.status for x in (a, b) if x is not None and x.kind == "complete"), 0)
-            if a is not None and b is not None and len(b.data) > len(a.data):
-                reference, spans = b, narrow_spans
+            status = next((frame.status for frame in seen if frame.kind == "complete"), 0)
+            for frame, s in found:
+                if frame is not None and len(frame.data) > len(reference.data):
+                    reference, reference_spans = frame, s
         latency = None
         if kind == MUST and reference.kind == "complete":
             latency = items[reference.end_item].time
-        expected.append(Expected(channel, kind, status, list(reference.data), _boundaries(reference, spans), latency))
+        expected.append(Expected(channel, kind, status, list(reference.data), _boundaries(reference, reference_spans),
+                                 latency))
     return expected, silent

@@ -96,6 +96,19 @@ class EngineTest(unittest.TestCase):
         statuses = [f.status for f in engine.outcomes]
         self.assertEqual(statuses, [0, 1, 0, 2, 0, 1, 0])
 
+    def test_zero_before_abort(self):
+        stream = self.stream(False, 10)
+        stream.bits += [1, 0, 1, 1, 0, 1, 1, 0] + [1] * 7 + hdlc.FLAG_BITS
+        stream.bits += [1, 0, 1, 1, 0, 1, 0] + [1] * 7 + hdlc.FLAG_BITS
+        data = stream.payload(19) + [0x35]
+        stream.bits += stuff(hdlc.byte_bits(data)) + [1] * 8 + hdlc.FLAG_BITS
+        stream.flags(4)
+        stream.align(8)
+        engine = decode(hdlc.pack_bits(stream.bits), False, random.Random(11), sizes=(8,))
+        outcomes = [(f.kind, f.status, f.counted, f.data) for f in engine.outcomes]
+        self.assertEqual(outcomes, [("dropped", hdlc.STATUS_ABORT, hdlc.STATUS_ABORT, []),
+                                    ("complete", hdlc.STATUS_ABORT, hdlc.STATUS_ABORT, data)])
+
     def test_length_limit(self):
         stream = self.stream(True, 4)
         stream.good(99)
@@ -239,6 +252,32 @@ class DataPathTest(unittest.TestCase):
         path = DataPath().run(sorted(beats, key=lambda b: b.cycle), self.setup(), [])
         self.assertEqual(path.align_loss[OTU], 1)
 
+    def test_row_after_enable(self):
+        # a row just before a disable may reach the byte order after the enable that follows it
+        stream = Stream(random.Random(12), False, (6, 20))
+        beats = []
+        for n in range(64):
+            for instance in (0, 1):
+                payload = [stream.take() for _ in range(4)] if n % 4 == 3 else [0] * 4
+                beats.append(Beat(10 + 8 * n, OTU, instance, n % 4, int(n == 0), 0, payload))
+        row = 10 + 8 * 47
+        writes = self.setup() + [(row + 6, model.CHANNEL_BASE, 0x00), (row + 10, model.CHANNEL_BASE, 0x01)]
+        path = DataPath().run(beats, writes, [])
+        items = path.items[0]
+        lost = [item.kind for item in items].index("lost")
+        early = [item for item in items if item.early]
+        late = [item for item in items if item.late]
+        self.assertEqual(early[-1].time, row)
+        self.assertEqual([item.anchor for item in late], early)
+        self.assertEqual(items[lost + 1:lost + 1 + len(late)], late)
+
+        # frames of the late copy keep the stream positions of the early one, so every variant is expected
+        expected, _ = model.expect_channel(0, items)
+        frames = {tuple(frame.data) for frame in expected}
+        for with_copies in (False, True):
+            for frame in model._decode(items, True, with_copies).values():
+                self.assertIn(tuple(frame.data), frames)
+
     def test_overrun_flush(self):
         # FlexO, two instances, every tag written; instance 1 stops, so instance 0 fills and overruns
         writes = [(1, model.CONTROL, 0x20), (1, model.FLEXO_WRITE, 0x03FF), (1, model.CHANNEL_BASE, 0x01)]
@@ -264,6 +303,44 @@ class DataPathTest(unittest.TestCase):
         other = Beat(overrun + 1, model.FLEXO, 1, 0, 0, 0, [0] * 4)
         with self.assertRaises(ValueError):
             DataPath().run(sorted(beats + [other], key=lambda b: b.cycle), writes, [])
+
+    def test_stale_marker_with_sparse_mask(self):
+        # FlexO frame 1 and the markers written; instance 0 misses its first marker, instance 1 keeps it
+        writes = [(1, model.CONTROL, 0x20), (1, model.FLEXO_WRITE, 0x0302), (1, model.CHANNEL_BASE, 0x01)]
+        writes += [(1, model.slot_address(model.FLEXO, i, s), model.slot_value(0, s, any_tag=True))
+                   for i in range(2) for s in range(4)]
+        beats = []
+        for n in range(24):
+            for instance in (0, 1):
+                if instance == 0 and n == 0:
+                    continue
+                beats.append(Beat(10 + 40 * n + 2 * instance, model.FLEXO, instance, n % 8, int(n % 8 == 0), 0,
+                                  [n, instance, 0, 0]))
+        path = DataPath().run(sorted(beats, key=lambda b: b.cycle), writes, [])
+        rows = [item.data for item in path.items[0]]
+        self.assertEqual(rows[0], [8, 0, 0, 0, 8, 1, 0, 0])
+        self.assertTrue(all(row[0] == row[4] for row in rows))
+        self.assertEqual(path.align_loss, [0, 0])
+
+    def test_mask_change_while_aligned(self):
+        # slice 1 trails slice 0 by three beats; the second write changes nothing
+        writes = self.setup()
+        writes[1] = (1, model.OTU_WRITE, 0x0309)
+        change = 10 + 8 * 20
+        writes += [(change, model.OTU_WRITE, 0x0308), (10 + 8 * 100, model.OTU_WRITE, 0x0308)]
+        beats = []
+        for n in range(160):
+            for instance in (0, 1):
+                beats.append(Beat(10 + 8 * n + 24 * instance, OTU, instance, n % 4, int(n % 64 == 0), 0,
+                                  [n, instance, 0, 0]))
+        path = DataPath().run(sorted(beats, key=lambda b: b.cycle), writes, [])
+        self.assertEqual(path.align_loss[OTU], 1)
+        lost = [item for item in path.items[0] if item.kind == "lost"]
+        self.assertEqual([item.time for item in lost], [change])
+        rows = [item.data for item in path.items[0] if item.kind == "data"]
+        self.assertTrue(all(row[0] == row[4] for row in rows))
+        after = path.items[0][path.items[0].index(lost[0]) + 1]
+        self.assertEqual(after.data, [67, 0, 0, 0, 67, 1, 0, 0])
 
 
 if __name__ == "__main__":

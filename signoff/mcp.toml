@@ -64,7 +64,9 @@ model = ["rtl/macros/fakeram7_256x32.sv"]
 top = "mcp_tb"
 files = ["tb/mcp_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=count_bursts", "+test=count_engines", "+test=count_edges", "+test=overrun_realign", "+test=overrun_every"]
+plusargs = ["+test=count_bursts", "+test=count_engines", "+test=count_edges", "+test=overrun_realign",
+            "+test=overrun_every", "+test=channel_move", "+test=disable_fcs", "+test=abort_zero", "+test=reset_counts",
+            "+test=sparse_hunt", "+test=lockstep_change"]
 
 # SCAN
 [[inserted]]
