@@ -44,6 +44,8 @@ module mcp #(
 
   logic reset_sampled;
   logic reset_released;
+  logic reset_1g;
+  logic reset_d2;
   logic reset_d4;
   logic reset_ingress;
   logic reset_align;
@@ -55,11 +57,9 @@ module mcp #(
   logic feed_drop;
   logic frame_sweep_done;
 
-  // No unit takes these outputs of the clock root and the reset unit, so synthesis removes their flops
+  // No unit takes this output of the clock root, so synthesis removes its flop
   // verilator lint_off UNUSEDSIGNAL
   logic strobe_d2_1g;
-  logic reset_1g;
-  logic reset_d2;
   // verilator lint_on UNUSEDSIGNAL
 
   // CONFIGURATION
@@ -73,8 +73,10 @@ module mcp #(
   // TAPS AND DESKEW
   logic [7:0]   otu_entry_valid;
   logic [319:0] otu_entry;
+  logic [7:0]   otu_entry_beat;
   logic [7:0]   flexo_entry_valid;
   logic [319:0] flexo_entry;
+  logic [7:0]   flexo_entry_beat;
   logic [23:0]  slice_tags;
 
   logic [7:0]   ram_write_enable;
@@ -101,7 +103,9 @@ module mcp #(
   logic [4*ENGINES-1:0]   word_count;
   logic [5*ENGINES-1:0]   word_channel;
   logic [ENGINES-1:0]     word_lost;
+  logic [ENGINES-1:0]     word_fcs32;
   logic [ENGINES-1:0]     word_ready;
+  logic [ENGINES-1:0]     engine_empty;
 
   logic [2*ENGINES-1:0]   record_valid;
   logic [5*ENGINES-1:0]   record_channel;
@@ -212,8 +216,10 @@ module mcp #(
     .config_flexo_write (config_flexo_write),
     .otu_entry_valid    (otu_entry_valid),
     .otu_entry          (otu_entry),
+    .otu_entry_beat     (otu_entry_beat),
     .flexo_entry_valid  (flexo_entry_valid),
     .flexo_entry        (flexo_entry),
+    .flexo_entry_beat   (flexo_entry_beat),
     .slice_tags         (slice_tags)
   );
 
@@ -221,16 +227,21 @@ module mcp #(
   mcp_deskew u_deskew (
     .clk_1g             (clk_1g_tree),
     .clk_d2             (clk_d2),
+    .reset_1g           (reset_1g),
     .reset_ingress      (reset_ingress),
     .deskew_clear_1g    (deskew_clear_1g),
+    .reset_d2           (reset_d2),
     .reset_align        (reset_align),
     .deskew_clear_d2    (deskew_clear_d2),
     .strobe_d4_1g       (strobe_d4_1g),
     .strobe_d4_d2       (strobe_d4_d2),
     .otu_entry_valid    (otu_entry_valid),
     .otu_entry          (otu_entry),
+    .otu_entry_beat     (otu_entry_beat),
     .flexo_entry_valid  (flexo_entry_valid),
     .flexo_entry        (flexo_entry),
+    .flexo_entry_beat   (flexo_entry_beat),
+    .config_control     (config_control),
     .config_otu_write   (config_otu_write),
     .config_flexo_write (config_flexo_write),
     .ram_write_enable   (ram_write_enable),
@@ -279,11 +290,13 @@ module mcp #(
     .lost_framer     (lost_framer),
     .config_slots    (config_slots),
     .config_channels (config_channels),
+    .engine_empty    (engine_empty),
     .word_valid      (word_valid),
     .word_data       (word_data),
     .word_count      (word_count),
     .word_channel    (word_channel),
     .word_lost       (word_lost),
+    .word_fcs32      (word_fcs32),
     .word_ready      (word_ready)
   );
 
@@ -294,7 +307,10 @@ module mcp #(
     logic [3:0]   head_count;
     logic [4:0]   head_channel;
     logic         head_lost;
+    logic         head_fcs32;
     logic         head_take;
+    logic         queue_empty;
+    logic         pipeline_empty;
     logic         context_enable;
     logic         context_write_enable;
     logic [5:0]   context_address;
@@ -312,12 +328,15 @@ module mcp #(
       .word_count    (word_count[4*e +: 4]),
       .word_channel  (word_channel[5*e +: 5]),
       .word_lost     (word_lost[e]),
+      .word_fcs32    (word_fcs32[e]),
       .word_ready    (word_ready[e]),
+      .queue_empty   (queue_empty),
       .head_valid    (head_valid),
       .head_data     (head_data),
       .head_count    (head_count),
       .head_channel  (head_channel),
       .head_lost     (head_lost),
+      .head_fcs32    (head_fcs32),
       .head_take     (head_take)
     );
 
@@ -330,8 +349,8 @@ module mcp #(
       .head_count           (head_count),
       .head_channel         (head_channel),
       .head_lost            (head_lost),
+      .head_fcs32           (head_fcs32),
       .head_take            (head_take),
-      .config_channels      (config_channels),
       .config_max_length    (config_max_length),
       .context_enable       (context_enable),
       .context_write_enable (context_write_enable),
@@ -349,7 +368,8 @@ module mcp #(
       .drop_length          (drop_length[3*e +: 3]),
       .drop_abort           (drop_abort[2*e +: 2]),
       .drop_channel         (drop_channel[5*e +: 5]),
-      .sweep_done           (engine_sweep_done[e])
+      .sweep_done           (engine_sweep_done[e]),
+      .pipeline_empty       (pipeline_empty)
     );
 
     mcp_context_ram u_context_ram (
@@ -360,6 +380,11 @@ module mcp #(
       .write_data   (context_write_data),
       .read_data    (context_read_data)
     );
+
+    // Nothing of the engine is left for the queue manager. record_ready is high only while the
+    // engine's queue input buffer is empty, and while the feed drops its input the engine and the
+    // queue manager are in reset or sweep.
+    assign engine_empty[e] = feed_drop || (queue_empty && pipeline_empty && record_ready[e]);
   end
 
   // QUEUE MANAGER

@@ -13,13 +13,15 @@ module mcp_byte_order #(
   input  logic [1:0]             lost_framer,
   // verilator lint_off UNUSEDSIGNAL
   input  logic [1023:0]          config_slots,          // channel and enable fields only
-  input  logic [255:0]           config_channels,       // enable and engine fields only
+  input  logic [255:0]           config_channels,       // enable, fcs32 and engine fields only
   // verilator lint_on UNUSEDSIGNAL
+  input  logic [ENGINES-1:0]     engine_empty,          // feed queue, pipeline and queue input hold no word
   output logic [ENGINES-1:0]     word_valid,
   output logic [64*ENGINES-1:0]  word_data,
   output logic [4*ENGINES-1:0]   word_count,
   output logic [5*ENGINES-1:0]   word_channel,
   output logic [ENGINES-1:0]     word_lost,
+  output logic [ENGINES-1:0]     word_fcs32,
   input  logic [ENGINES-1:0]     word_ready
 );
 
@@ -30,13 +32,20 @@ module mcp_byte_order #(
   logic                   disable_any;
   logic [31:0]            enable_seen;
   logic [31:0][ENGINE_BITS-1:0] engine_used;
+  logic [31:0]            draining;              // lost word of a disable not yet through its engine
 
   logic [31:0]            channel_enable;
+  logic [31:0]            channel_fcs32;
   logic [31:0][1:0]       channel_engine;
   logic [31:0]            disable_event;
   logic [31:0]            disable_next;
+  logic [ENGINES-1:0]     engine_clear;
+  logic [31:0]            drained;
+  logic [31:0]            moved;
+  logic                   move_wait;
 
   logic [ENGINES-1:0]     engine_done;
+  logic [ENGINES-1:0]     emit_idle;
   logic                   free;
   logic                   take_lost0;
   logic                   take_lost1;
@@ -58,6 +67,7 @@ module mcp_byte_order #(
   logic [255:0]           slot_bytes;
   logic [31:0]            slot_valid;
   logic [159:0]           slot_channel;
+  logic [31:0]            row_fcs32;             // FCS type of each channel as the row was taken
   logic                   row_lost;
 
   // CHANNEL REGISTERS
@@ -65,6 +75,7 @@ module mcp_byte_order #(
   always_comb begin
     for (int c = 0; c < 32; c++) begin
       channel_enable[c] = config_channels[8*c];
+      channel_fcs32[c] = config_channels[8*c+1];
       channel_engine[c] = (int'(config_channels[8*c+4 +: 2]) < ENGINES) ? config_channels[8*c+4 +: 2] : 2'd0;
     end
   end
@@ -72,27 +83,45 @@ module mcp_byte_order #(
   // DISABLED CHANNELS
   // The engine is kept from the time the channel was enabled, so the lost word of a disable goes
   // to the old engine even when the same write moved the channel. It stays kept until that word
-  // has been sent.
+  // has been sent and the old engine has emptied behind it.
   assign disable_event = enable_seen & ~channel_enable;
   assign disable_next = (take_disable ? 32'd0 : disable_pending) | disable_event;
+
+  assign engine_clear = emit_idle & engine_empty;
+
+  always_comb begin
+    for (int c = 0; c < 32; c++) begin
+      drained[c] = engine_clear[engine_used[c]];
+      moved[c] = channel_enable[c] & (ENGINE_BITS'(channel_engine[c]) != engine_used[c]);
+    end
+  end
 
   always_ff @(posedge clk_d2) begin
     if (reset_align) begin
       enable_seen <= '0;
       disable_pending <= '0;
       disable_any <= 1'b0;
+      draining <= '0;
       engine_used <= '0;
     end else begin
       enable_seen <= channel_enable;
       disable_pending <= disable_next;
       disable_any <= |disable_next;
+      draining <= disable_event | (draining & (disable_pending | ~drained));
       for (int c = 0; c < 32; c++) begin
-        if (channel_enable[c] & ~disable_pending[c]) begin
+        if (channel_enable[c] & ~disable_pending[c] & ~draining[c]) begin
           engine_used[c] <= ENGINE_BITS'(channel_engine[c]);
         end
       end
     end
   end
+
+  // MOVED CHANNELS
+  // Both engines write one queue state a channel, so a channel enabled on a new engine gets no
+  // words there until its old engine has passed the lost word of the disable to the queue manager.
+  // Rows wait meanwhile, so the old engine empties. Lost words still go, because the new engine's
+  // context of the channel is in hunt and gives no record for them.
+  assign move_wait = |(draining & moved);
 
   // LOST EVENTS
   always_ff @(posedge clk_d2) begin
@@ -118,7 +147,7 @@ module mcp_byte_order #(
   // The source is chosen from flops alone, so that the late engine handshake only gates the load
   assign source_lost = |lost_pending;
   assign source_disable = ~source_lost & disable_any;
-  assign source_row = ~source_lost & ~disable_any;
+  assign source_row = ~source_lost & ~disable_any & ~move_wait;
   assign source_framer = lost_pending[0] ? 1'b0 : (lost_pending[1] ? 1'b1 : row_framer);
 
   always_comb begin
@@ -176,6 +205,7 @@ module mcp_byte_order #(
     if (load) begin
       slot_bytes <= row_bytes;
       slot_channel <= source_channel;
+      row_fcs32 <= channel_fcs32;
     end
   end
 
@@ -187,15 +217,19 @@ module mcp_byte_order #(
       .slot_bytes    (slot_bytes),
       .slot_valid    (slot_valid),
       .slot_channel  (slot_channel),
+      .load_fcs32    (channel_fcs32),
+      .row_fcs32     (row_fcs32),
       .row_lost      (row_lost),
       .load          (load),
       .load_channels (load_channels[32*e +: 32]),
       .done          (engine_done[e]),
+      .idle          (emit_idle[e]),
       .word_valid    (word_valid[e]),
       .word_data     (word_data[64*e +: 64]),
       .word_count    (word_count[4*e +: 4]),
       .word_channel  (word_channel[5*e +: 5]),
       .word_lost     (word_lost[e]),
+      .word_fcs32    (word_fcs32[e]),
       .word_ready    (word_ready[e])
     );
   end

@@ -8,8 +8,8 @@ module mcp_delineator (
   input  logic [3:0]   head_count,
   input  logic [4:0]   head_channel,
   input  logic         head_lost,
+  input  logic         head_fcs32,
   output logic         head_take,
-  input  logic [255:0] config_channels,
   input  logic [15:0]  config_max_length,
   output logic         context_enable,
   output logic         context_write_enable,
@@ -27,7 +27,8 @@ module mcp_delineator (
   output logic [2:0]   drop_length,
   output logic [1:0]   drop_abort,
   output logic [4:0]   drop_channel,
-  output logic         sweep_done
+  output logic         sweep_done,
+  output logic         pipeline_empty
 );
 
   typedef struct packed {
@@ -82,6 +83,7 @@ module mcp_delineator (
   logic [63:0]    data1;
   logic [3:0]     count1;
   logic           lost1;
+  logic           fcs32_1;
   logic [2:0]     source1;        // 0 memory, else distance to the previous word of the channel
   frame_context_t context1;       // context of a word that left stage 4 as this one was taken
 
@@ -135,6 +137,7 @@ module mcp_delineator (
   logic hold1;
 
   assign busy = head_valid || valid1 || valid2 || valid3 || valid4;
+  assign pipeline_empty = !valid1 && !valid2 && !valid3 && !valid4;
 
   mcp_clock_gate u_pipe_gate (
     .clk         (clk_d4),
@@ -238,6 +241,7 @@ module mcp_delineator (
     data1 <= head_data;
     count1 <= head_count;
     lost1 <= head_lost;
+    fcs32_1 <= head_fcs32;
     source1 <= source_take;
     read1 <= (source_take == 3'd0);
     context1 <= context4;
@@ -259,7 +263,7 @@ module mcp_delineator (
     channel2 <= channel1;
     lost2 <= lost1;
     source2 <= source1;
-    fcs32_2 <= config_channels[8*channel1 + 1];
+    fcs32_2 <= fcs32_1;
     empty2 <= (count1 == 4'd0);
     body_coded2[62:0] <= body_coded[62:0];
     body_mark2[60:4] <= body_mark[60:4];

@@ -127,13 +127,13 @@ module mcp_delineator_segment (
   assign head_count = head_ones + 3'(head_zero);
 
   // EVENTS IN THE BODY
-  // lead_zero: the kept bit before the five ones of the event is a zero, so it belongs to the event
+  // lead_zero: a flag's kept zero before its five ones. The bit before an abort stays frame data.
   logic [63:0] flags;
   logic [63:0] lead_zero;
   logic [64:0] event_mark;
 
   assign flags = body_mark & ~body_abort;
-  assign lead_zero = body_mark & ~(body_data << 5) & ~64'h1f;
+  assign lead_zero = flags & ~(body_data << 5) & ~64'h1f;
   assign event_mark = {body_mark, head_event};
 
   // Type of the latest event before each position, the head event counting as position -1. The scan
@@ -255,9 +255,9 @@ module mcp_delineator_segment (
   assign stream = {66'd0, head_stream} | ({21'd0, body_data} << body_offset);
   assign stream_count = 7'(pending_count_in) + 7'(head_count) + body_count;
 
-  assign head_cut = 7'(pending_count_in) + 7'(head_ones) - 7'd5 - 7'(zero_in);
+  assign head_cut = 7'(pending_count_in) + 7'(head_ones) - 7'd5 - 7'(zero_in && head_flag);
   assign body_cut = 7'(body_offset) + 7'(first_position) - 7'd4 - 7'(first_lead)
-                    - 7'((first_position == 6'd4) && head_zero);
+                    - 7'((first_position == 6'd4) && head_zero && !first_abort);
   assign close_cut = head_event ? head_cut : body_cut;
   assign close_end = open_in && (head_event || any_event);
   assign close_abort = head_event ? head_abort : first_abort;

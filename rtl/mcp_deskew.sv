@@ -2,27 +2,32 @@
 module mcp_deskew (
   input  logic         clk_1g,
   input  logic         clk_d2,
+  input  logic         reset_1g,
   input  logic         reset_ingress,
   input  logic         deskew_clear_1g,
+  input  logic         reset_d2,
   input  logic         reset_align,
   input  logic         deskew_clear_d2,
   input  logic         strobe_d4_1g,
   input  logic         strobe_d4_d2,
   input  logic [7:0]   otu_entry_valid,
   input  logic [319:0] otu_entry,
+  input  logic [7:0]   otu_entry_beat,
   input  logic [7:0]   flexo_entry_valid,
   input  logic [319:0] flexo_entry,
+  input  logic [7:0]   flexo_entry_beat,
   // verilator lint_off UNUSEDSIGNAL
-  input  logic [15:0]  config_otu_write,       // only the i enables are used here
-  input  logic [15:0]  config_flexo_write,
+  input  logic [7:0]   config_control,         // only the framer enables are used here
+  input  logic [15:0]  config_otu_write,       // bits 7:4 unused
   // verilator lint_on UNUSEDSIGNAL
+  input  logic [15:0]  config_flexo_write,
   output logic [7:0]   ram_write_enable,
   output logic [55:0]  ram_write_address,
   output logic [511:0] ram_write_data,
   output logic [7:0]   ram_read_enable,
   output logic [55:0]  ram_read_address,
   // verilator lint_off UNUSEDSIGNAL
-  input  logic [511:0] ram_read_data,          // bits 63:48 of an entry are zero
+  input  logic [511:0] ram_read_data,          // bits 63:49 of an entry are zero
   // verilator lint_on UNUSEDSIGNAL
   output logic         row_valid,
   output logic         row_framer,
@@ -46,6 +51,25 @@ module mcp_deskew (
   logic [1:0][1:0]  epoch_seen;
   logic [1:0][1:0]  epoch_last;
   logic [1:0]       restart;
+
+  logic [12:0]      otu_setting;
+  logic [12:0]      otu_setting_seen;
+  logic [12:0]      otu_setting_last;
+  logic [16:0]      flexo_setting;
+  logic [16:0]      flexo_setting_seen;
+  logic [16:0]      flexo_setting_last;
+  logic [1:0]       changed;
+  logic [1:0]       setting_epoch;
+  logic [1:0]       setting_epoch_seen;
+  logic [1:0]       setting_epoch_last;
+  logic [1:0]       reconfigure;
+  logic [1:0]       hunt_start;
+  logic [7:0]       otu_marker;
+  logic [7:0]       flexo_marker;
+  logic [1:0]       marker_arrived;
+  logic [1:0]       marker_seen;
+  logic [1:0]       counting;
+  logic [7:0]       read_late;
 
   logic [1:0][7:0]  instance_enable;
   logic [1:0]       request;
@@ -88,14 +112,17 @@ module mcp_deskew (
   for (genvar i = 0; i < 8; i++) begin : g_write
     mcp_deskew_write u_write (
       .clk_1g              (clk_1g),
-      .reset_ingress       (reset_ingress),
+      .reset_1g            (reset_1g),
       .deskew_clear_1g     (deskew_clear_1g),
       .strobe_d4_1g        (strobe_d4_1g),
       .entry_drop          (entry_drop),
       .otu_entry_valid     (otu_entry_valid[i]),
       .otu_entry           (otu_entry[40*i +: 40]),
+      .otu_entry_beat      (otu_entry_beat[i]),
       .flexo_entry_valid   (flexo_entry_valid[i]),
       .flexo_entry         (flexo_entry[40*i +: 40]),
+      .flexo_entry_beat    (flexo_entry_beat[i]),
+      .count_beats         (counting),
       .otu_head            (head[0][7*i +: 7]),
       .flexo_head          (head[1][7*i +: 7]),
       .write_enable        (ram_write_enable[i]),
@@ -132,30 +159,95 @@ module mcp_deskew (
     epoch_last <= epoch_seen;
   end
 
-  assign restart[0] = epoch_seen[0] != epoch_last[0];
-  assign restart[1] = epoch_seen[1] != epoch_last[1];
+  // SETTING CHANGES
+  // A change of a framer's enables or write mask is flushed like an overrun and crosses on the same
+  // path, so that no row holds entries written on both sides of it.
+  assign otu_setting = {config_control[4], config_otu_write[15:8], config_otu_write[3:0]};
+  assign flexo_setting = {config_control[5], config_flexo_write};
+
+  // The registers are sampled without logic, so the compare stays off the path from clk_d4
+  always_ff @(posedge clk_1g) begin
+    otu_setting_seen <= otu_setting;
+    otu_setting_last <= otu_setting_seen;
+    flexo_setting_seen <= flexo_setting;
+    flexo_setting_last <= flexo_setting_seen;
+  end
+
+  assign changed[0] = otu_setting_seen != otu_setting_last;
+  assign changed[1] = flexo_setting_seen != flexo_setting_last;
+
+  always_ff @(posedge clk_1g) begin
+    if (reset_ingress) begin
+      setting_epoch <= '0;
+    end else begin
+      setting_epoch <= setting_epoch ^ changed;
+    end
+  end
+
+  always_ff @(posedge clk_d2) begin
+    setting_epoch_seen <= setting_epoch;
+    setting_epoch_last <= setting_epoch_seen;
+  end
+
+  assign reconfigure = setting_epoch_seen ^ setting_epoch_last;
+  assign restart[0] = (epoch_seen[0] != epoch_last[0]) | reconfigure[0];
+  assign restart[1] = (epoch_seen[1] != epoch_last[1]) | reconfigure[1];
+
+  // FIRST MARKER OF A HUNT
+  // A hunt starts with every clear, overrun and setting change. Its first written marker starts the beat
+  // counts that mark later entries as late, and the counts restart at the same edge as the hunt.
+  for (genvar i = 0; i < 8; i++) begin : g_marker
+    assign otu_marker[i] = otu_entry[40*i + 39];
+    assign flexo_marker[i] = flexo_entry[40*i + 39];
+  end
+
+  assign hunt_start = {2{deskew_clear_1g}} | dropped_any | changed;
+  assign marker_arrived[0] = (|(otu_entry_valid & otu_marker)) & ~entry_drop;
+  assign marker_arrived[1] = (|(flexo_entry_valid & flexo_marker)) & ~entry_drop;
+
+  always_ff @(posedge clk_1g) begin
+    for (int framer = 0; framer < 2; framer++) begin
+      if (hunt_start[framer]) begin
+        marker_seen[framer] <= 1'b0;
+      end else if (marker_arrived[framer]) begin
+        marker_seen[framer] <= 1'b1;
+      end
+    end
+  end
+
+  assign counting = marker_seen & ~hunt_start;
 
   // ALIGNERS
-  assign instance_enable[0] = config_otu_write[15:8];
-  assign instance_enable[1] = config_flexo_write[15:8];
+  // A new enable mask is taken at the restart that its change causes, together with the flush, so that
+  // no row is read under it from entries written under the old one.
+  always_ff @(posedge clk_d2) begin
+    if (deskew_clear_d2 | reconfigure[0]) begin
+      instance_enable[0] <= config_otu_write[15:8];
+    end
+    if (deskew_clear_d2 | reconfigure[1]) begin
+      instance_enable[1] <= config_flexo_write[15:8];
+    end
+  end
+
+  for (genvar i = 0; i < 8; i++) begin : g_late
+    assign read_late[i] = ram_read_data[64*i + 48];
+  end
 
   for (genvar framer = 0; framer < 2; framer++) begin : g_align
-    // An OTUCn multiframe carries at least 256 written entries and a FlexO multiframe 8,
-    // so the stale marker limit is 16 entries on OTUCn and 4 on FlexO.
-    mcp_deskew_align #(
-      .WAIT_BITS (framer == 0 ? 5 : 3)
-    ) u_align (
+    mcp_deskew_align u_align (
       .clk_d2           (clk_d2),
       .deskew_clear_d2  (deskew_clear_d2),
       .instance_enable  (instance_enable[framer]),
       .write_pointer    (write_pointer[framer]),
       .restart          (restart[framer]),
+      .reconfigure      (reconfigure[framer]),
       .grant            (grant[framer]),
       .examine          (examine[framer]),
       .examine_locked   (read_locked),
       .examine_mask     (read_instances),
       .examine_marker   (marker),
       .examine_mismatch (mismatch),
+      .examine_late     (read_late),
       .request          (request[framer]),
       .request_locked   (request_locked[framer]),
       .read_mask        (read_mask[framer]),
@@ -265,10 +357,18 @@ module mcp_deskew (
   always_ff @(posedge clk_d2) begin
     if (reset_align) begin
       aligned <= '0;
+    end else if (strobe_d4_d2) begin
+      aligned <= locked;
+    end
+  end
+
+  // Cleared by rst_n only, because an alignment reset acts at the clk_d4 edge that hands the
+  // last losses on to the counters.
+  always_ff @(posedge clk_d2) begin
+    if (reset_d2) begin
       loss_pending <= '0;
       align_loss_strobe <= '0;
     end else if (strobe_d4_d2) begin
-      aligned <= locked;
       loss_pending <= '0;
       align_loss_strobe <= loss_pending | loss;
     end else begin

@@ -1,18 +1,18 @@
 // Read pointers, marker hunt and lock of one framer's eight deskew queues.
-module mcp_deskew_align #(
-  parameter int WAIT_BITS = 3                  // a marker is stale after 2**(WAIT_BITS-1) discards
-) (
+module mcp_deskew_align (
   input  logic        clk_d2,
   input  logic        deskew_clear_d2,
   input  logic [7:0]  instance_enable,
   input  logic [55:0] write_pointer,           // clk_1g, i i in bits 7i+6:7i
-  input  logic        restart,                 // overrun, back to hunt
+  input  logic        restart,                 // overrun or setting change, back to hunt
+  input  logic        reconfigure,             // setting change, a loss when locked
   input  logic        grant,                   // the read is issued at this edge
   input  logic        examine,                 // read data of this framer is taken at this edge
   input  logic        examine_locked,          // that read was issued in lock
   input  logic [7:0]  examine_mask,
   input  logic [7:0]  examine_marker,
   input  logic        examine_mismatch,
+  input  logic [7:0]  examine_late,
   output logic        request,
   output logic        request_locked,
   output logic [7:0]  read_mask,
@@ -36,12 +36,12 @@ module mcp_deskew_align #(
   logic [7:0]      advance;
   logic [7:0]      discard;
   logic [7:0]      stale_marker;
-  logic [7:0][WAIT_BITS-1:0] waiting;
-  logic            waiting_long;
-  logic            stale;
+  logic [7:0]      late;                       // of the entry each instance took last in hunt
+  logic            late_seen;                  // this hunt has taken a late entry
   logic            any_enabled;
   logic            examine_row;
   logic            examine_hunt;
+  logic            row_loss;                   // mismatch in a locked row
   logic            enter_lock;
   logic            flushed;                    // the read returning now was issued before a flush
 
@@ -75,48 +75,48 @@ module mcp_deskew_align #(
   assign examine_row = examine & examine_locked & locked;
   assign examine_hunt = examine & ~examine_locked & ~locked & ~flushed;
   assign row_pass = examine_row & ~examine_mismatch & ~restart;
-  assign loss = examine_row & examine_mismatch & ~restart;
+  assign row_loss = examine_row & examine_mismatch & ~restart;
+  assign loss = row_loss | (reconfigure & locked);
   assign seen = {8{examine_hunt}} & examine_mask & ~stopped;
   assign stop = seen & examine_marker;
   assign discard = seen & ~examine_marker;
   assign stopped_next = stopped | stop;
-  assign enter_lock = any_enabled & ((stopped_next & instance_enable) == instance_enable);
 
   // STALE MARKERS
-  // After an overrun the queues are flushed, so a marker that an instance took just
-  // before the flush may be missing in the others. When an instance that still hunts
-  // discards 2**(WAIT_BITS-1) entries while another waits at a marker, that marker is a
-  // multiframe early, and the waiting instances drop their markers and hunt on. This
-  // holds while the instances of a framer are fewer entries apart than that limit and
-  // a multiframe holds more written entries than the limit.
-  always_comb begin
-    waiting_long = 1'b0;
+  // A hunt starts on a flush or clear, which can fall between the markers of two instances,
+  // so one instance may wait at a marker of a multiframe that another has lost. An entry is
+  // late when its instance took the stale marker limit of beats after the first marker of
+  // the hunt. Once any instance has taken a late entry, no instance can still bring a marker
+  // of the first multiframe, so the markers that are not late are dropped and the hunt goes
+  // on. Both are registered, so the framer locks one cycle after its last marker.
+  always_ff @(posedge clk_d2) begin
     for (int i = 0; i < 8; i++) begin
-      waiting_long = waiting_long | waiting[i][WAIT_BITS-1];
+      if (seen[i]) begin
+        late[i] <= examine_late[i];
+      end
     end
   end
 
-  assign stale = ~locked & ~enter_lock & waiting_long;
-  assign stale_marker = {8{stale}} & stopped_next & instance_enable;
+  always_ff @(posedge clk_d2) begin
+    if (deskew_clear_d2 | restart | row_loss) begin
+      late_seen <= 1'b0;
+    end else if (|(seen & examine_late)) begin
+      late_seen <= 1'b1;
+    end
+  end
+
+  assign stale_marker = {8{~locked & late_seen}} & stopped & instance_enable & ~late;
+  assign enter_lock = any_enabled & ((stopped & instance_enable) == instance_enable) & ~(|stale_marker);
   assign advance = ({8{examine_row}} & examine_mask) | discard | stale_marker;
 
   for (genvar i = 0; i < 8; i++) begin : g_head
     assign head_next[i] = head_pointer[i] + {6'd0, advance[i]};
   end
 
-  always_ff @(posedge clk_d2) begin
-    if (deskew_clear_d2 | restart | loss | stale | ~(|(stopped_next & instance_enable))) begin
-      waiting <= '0;
-    end else begin
-      for (int i = 0; i < 8; i++) begin
-        waiting[i] <= waiting[i] + {{(WAIT_BITS-1){1'b0}}, discard[i] & ~waiting[i][WAIT_BITS-1]};
-      end
-    end
-  end
-
   // POINTERS AND STATE
   // Reads in flight are dropped by moving the read pointers. Data that comes back for
-  // them no longer matches the framer's state and is ignored.
+  // them no longer matches the framer's state and is ignored. A setting change restarts
+  // the framer, so the loss that it counts needs no branch here.
   always_ff @(posedge clk_d2) begin
     if (deskew_clear_d2) begin
       read_pointer <= '0;
@@ -128,7 +128,7 @@ module mcp_deskew_align #(
       head_pointer <= write_seen;
       stopped <= '0;
       locked <= 1'b0;
-    end else if (loss) begin
+    end else if (row_loss) begin
       read_pointer <= head_next;
       head_pointer <= head_next;
       stopped <= '0;

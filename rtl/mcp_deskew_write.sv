@@ -1,14 +1,17 @@
 // Holding queue, write pointers and overrun counts of one deskew instance.
 module mcp_deskew_write (
   input  logic        clk_1g,
-  input  logic        reset_ingress,
+  input  logic        reset_1g,
   input  logic        deskew_clear_1g,
   input  logic        strobe_d4_1g,
   input  logic        entry_drop,              // beat was sampled while the queue was cleared
   input  logic        otu_entry_valid,
   input  logic [39:0] otu_entry,
+  input  logic        otu_entry_beat,
   input  logic        flexo_entry_valid,
   input  logic [39:0] flexo_entry,
+  input  logic        flexo_entry_beat,
+  input  logic [1:0]  count_beats,             // framer f wrote a marker since its hunt started
   input  logic [6:0]  otu_head,                // clk_d2
   input  logic [6:0]  flexo_head,              // clk_d2
   output logic        write_enable,
@@ -45,6 +48,10 @@ module mcp_deskew_write (
   logic            next_framer;
   logic [47:0]     next;
 
+  logic [4:0]      otu_after;                  // beats since the first marker, up to 16
+  logic [2:0]      flexo_after;                // up to 4
+  logic            late;
+
   // READ POINTERS SEEN BY THE WRITER
   always_ff @(posedge clk_1g) begin
     if (deskew_clear_1g) begin
@@ -72,6 +79,25 @@ module mcp_deskew_write (
           count[framer] <= arrival_count[framer] + 8'd1;
         end
       end
+    end
+  end
+
+  // BEATS AFTER THE FIRST MARKER
+  // Every beat of the tap is counted, written or not, from the first marker that the framer wrote in its
+  // hunt. An entry is late from the stale marker limit on, which is 16 beats on OTUCn and 4 on FlexO.
+  always_ff @(posedge clk_1g) begin
+    if (~count_beats[0]) begin
+      otu_after <= '0;
+    end else if (otu_entry_beat & ~entry_drop & ~otu_after[4]) begin
+      otu_after <= otu_after + 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk_1g) begin
+    if (~count_beats[1]) begin
+      flexo_after <= '0;
+    end else if (flexo_entry_beat & ~entry_drop & ~flexo_after[2]) begin
+      flexo_after <= flexo_after + 3'd1;
     end
   end
 
@@ -108,9 +134,13 @@ module mcp_deskew_write (
                           (write_pointer[framer][6] != head_seen[framer][6]);
   end
 
+  // The late bit is taken at the macro write, one or two cycles after the entry arrived. The next beat
+  // of the same framer comes at least four cycles after it, so the count still ends with the entry's beat.
+  assign late = head_framer ? flexo_after[2] : otu_after[4];
+
   assign write_enable = head_valid & ~full[head_framer];
   assign write_address = {head_framer, write_pointer[head_framer][5:0]};
-  assign write_data = {16'h0000, head};
+  assign write_data = {15'h0000, late, head};
 
   always_ff @(posedge clk_1g) begin
     if (deskew_clear_1g) begin
@@ -126,7 +156,7 @@ module mcp_deskew_write (
   // OVERRUN COUNTS
   // Drops are registered before they are added, to keep the holding queue logic out of
   // the counter path. Increments are published at clk_d4 edges and held for one clk_d4
-  // cycle.
+  // cycle. Only rst_n clears them, so the drops before a soft reset are still counted.
   assign drops[0] = {1'b0, head_valid & ~head_framer & full[0]};
   assign drops[1] = {1'b0, head_valid & head_framer & full[1]} + {1'b0, arrival_drop};
 
@@ -141,7 +171,7 @@ module mcp_deskew_write (
   assign drops_seen[0][1] = 1'b0;
 
   always_ff @(posedge clk_1g) begin
-    if (reset_ingress) begin
+    if (reset_1g) begin
       drops_seen[0][0] <= 1'b0;
       drops_seen[1] <= '0;
       accumulated <= '0;

@@ -10,12 +10,15 @@ module mcp_engine_feed (
   input  logic [3:0]  word_count,
   input  logic [4:0]  word_channel,
   input  logic        word_lost,
+  input  logic        word_fcs32,
   output logic        word_ready,
+  output logic        queue_empty,
   output logic        head_valid,
   output logic [63:0] head_data,
   output logic [3:0]  head_count,
   output logic [4:0]  head_channel,
   output logic        head_lost,
+  output logic        head_fcs32,
   input  logic        head_take
 );
 
@@ -29,6 +32,7 @@ module mcp_engine_feed (
   logic [7:0][3:0]  entry_count;
   logic [7:0][4:0]  entry_channel;
   logic [7:0]       entry_lost;
+  logic [7:0]       entry_fcs32;
 
   logic [3:0]       used;
   logic             full;
@@ -53,6 +57,7 @@ module mcp_engine_feed (
   // merges into it.
   assign used = write_pointer - read_pointer;
   assign full = used[3];
+  assign queue_empty = (used == 4'd0);
   assign word_ready = feed_drop | ~full;
   assign store = word_valid & ~full & ~feed_drop & ~feed_clear_d2;
 
@@ -107,6 +112,7 @@ module mcp_engine_feed (
       entry_count <= '0;
       entry_channel <= '0;
       entry_lost <= '0;
+      entry_fcs32 <= '0;
     end else begin
       for (int i = 0; i < 8; i++) begin
         if (write_entry[i]) begin
@@ -115,6 +121,7 @@ module mcp_engine_feed (
         if (append_entry[i]) begin
           entry_channel[i] <= word_channel;
           entry_lost[i] <= word_lost;
+          entry_fcs32[i] <= word_fcs32;
         end
       end
     end
@@ -132,6 +139,7 @@ module mcp_engine_feed (
   assign head_count = entry_count[read_pointer[2:0]];
   assign head_channel = entry_channel[read_pointer[2:0]];
   assign head_lost = entry_lost[read_pointer[2:0]];
+  assign head_fcs32 = entry_fcs32[read_pointer[2:0]];
 
   always_ff @(posedge clk_d4) begin
     if (feed_clear_d4) begin

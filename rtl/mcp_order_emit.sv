@@ -5,20 +5,25 @@ module mcp_order_emit (
   input  logic [255:0] slot_bytes,
   input  logic [31:0]  slot_valid,
   input  logic [159:0] slot_channel,
+  input  logic [31:0]  load_fcs32,
+  input  logic [31:0]  row_fcs32,
   input  logic         row_lost,
   input  logic         load,
   input  logic [31:0]  load_channels,
   output logic         done,
+  output logic         idle,
   output logic         word_valid,
   output logic [63:0]  word_data,
   output logic [3:0]   word_count,
   output logic [4:0]   word_channel,
   output logic         word_lost,
+  output logic         word_fcs32,
   input  logic         word_ready
 );
 
   logic        busy;
   logic [4:0]  channel;
+  logic        fcs32;                      // FCS type of the current channel
   logic [1:0]  word;
   logic [31:1] rest;                         // channels of the row after the current one, never channel 0
   logic        rest_any;
@@ -134,6 +139,7 @@ module mcp_order_emit (
   // CHANNEL WALK
   assign advance = busy & (~word_valid | word_ready);
   assign done = ~busy | (advance & last_word & ~rest_any);
+  assign idle = ~busy & ~word_valid;
 
   assign load_first = lowest(load_channels);
   assign load_index = index_of(load_first);
@@ -146,18 +152,21 @@ module mcp_order_emit (
     if (reset_align) begin
       busy <= 1'b0;
       channel <= '0;
+      fcs32 <= 1'b0;
       word <= '0;
       rest <= '0;
       rest_any <= 1'b0;
     end else if (load) begin
       busy <= |load_channels;
       channel <= load_index;
+      fcs32 <= |(load_first & load_fcs32);
       word <= '0;
       rest <= load_rest[31:1];
       rest_any <= |load_rest;
     end else if (advance & last_word) begin
       busy <= rest_any;
       channel <= rest_index;
+      fcs32 <= |(rest_first & row_fcs32);
       word <= '0;
       rest <= rest_next[31:1];
       rest_any <= |rest_next;
@@ -173,11 +182,13 @@ module mcp_order_emit (
       word_count <= '0;
       word_channel <= '0;
       word_lost <= 1'b0;
+      word_fcs32 <= 1'b0;
     end else if (~word_valid | word_ready) begin
       word_valid <= busy;
       word_count <= more_words ? 4'd8 : remaining[3:0];
       word_channel <= channel;
       word_lost <= row_lost;
+      word_fcs32 <= fcs32;
     end
   end
 

@@ -17,7 +17,8 @@ module mcp_tap_instance #(
   input  logic [63:0]            slots,        // channel field is for the byte order
   // verilator lint_on UNUSEDSIGNAL
   output logic                   entry_valid,
-  output logic [39:0]            entry
+  output logic [39:0]            entry,
+  output logic                   entry_beat    // a beat was taken, written or not
 );
 
   localparam int INDEX_BITS = $clog2(BYTES);
@@ -64,8 +65,10 @@ module mcp_tap_instance #(
   always_ff @(posedge clk_1g) begin
     if (reset_ingress) begin
       entry_valid <= 1'b0;
+      entry_beat <= 1'b0;
     end else begin
       entry_valid <= write;
+      entry_beat <= beat_valid;
     end
   end
 

@@ -21,8 +21,10 @@ module mcp_tap_select (
   input  logic [15:0]   config_flexo_write,
   output logic [7:0]    otu_entry_valid,
   output logic [319:0]  otu_entry,
+  output logic [7:0]    otu_entry_beat,
   output logic [7:0]    flexo_entry_valid,
   output logic [319:0]  flexo_entry,
+  output logic [7:0]    flexo_entry_beat,
   output logic [23:0]   slice_tags
 );
 
@@ -88,7 +90,8 @@ module mcp_tap_select (
       .write_mask      (config_otu_write[3:0]),
       .slots           (config_slots[64*slice +: 64]),
       .entry_valid     (otu_entry_valid[slice]),
-      .entry           (otu_entry[40*slice +: 40])
+      .entry           (otu_entry[40*slice +: 40]),
+      .entry_beat      (otu_entry_beat[slice])
     );
   end
 
@@ -128,7 +131,8 @@ module mcp_tap_select (
       .write_mask      (config_flexo_write[7:0]),
       .slots           (config_slots[512 + 64*i +: 64]),
       .entry_valid     (flexo_entry_valid[i]),
-      .entry           (flexo_entry[40*i +: 40])
+      .entry           (flexo_entry[40*i +: 40]),
+      .entry_beat      (flexo_entry_beat[i])
     );
   end
 
