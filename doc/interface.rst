@@ -241,10 +241,14 @@ Alignment
 ~~~~~~~~~
 
 A framer is aligned (``STATUS`` bit 1 or 2) when every instance in its enable mask has a marker beat at the head of
-its deskew queue. While it hunts, the block discards the beats in front of each instance's marker. A marker that
-waits while another instance of the framer discards 16 beats (OTUCn) or 4 beats (FlexO) is stale and is discarded
-too. The instances of a framer must therefore stay fewer than 16 (OTUCn) or 4 (FlexO) written beats apart, which real
-framers keep by far.
+its deskew queue, and it aligns on the first multiframe that every enabled instance has whole. A hunt starts at every
+clear of the deskew queues, at an overrun and at a change of the framer's enables or write mask. While it hunts, the
+block discards the beats in front of each instance's marker. A beat is late when its instance has sent 16 beats
+(OTUCn) or 4 beats (FlexO) since the first marker that the framer wrote in the hunt, counting every beat of the tap,
+written or not. Once the hunt reaches a late beat on any instance, every waiting marker that is not late is stale and
+is discarded too. The instances of a framer must therefore stay fewer than 16 (OTUCn) or 4 (FlexO) beats apart,
+counting every beat whether written or not, and an OTUCn multiframe must be at least 16 beats longer than that skew.
+Real framers keep both by far.
 
 While aligned, one beat of every enabled instance is read together as a row, and the marker bits and beat counts of
 the row must agree. The beat count counts every beat that reaches an instance's deskew writer, dropped beats included,
@@ -447,8 +451,10 @@ divider.
 A beat is written into the deskew queue when its row (OTUCn) or frame number (FlexO) is in the write mask, or when it
 carries the marker. A slice or instance that is not in the enable mask takes no part in alignment and its slots give
 no bytes. A framer whose enable mask is empty is never aligned and gives no bytes. Changing ``OTU_WRITE``,
-``FLEXO_WRITE`` or the framer enables while the framer is aligned breaks the lockstep of its instances. This is seen
-as an alignment loss and is allowed.
+``FLEXO_WRITE`` or a framer enable bit, by a write executed at clk_d4 edge ``X``, flushes that framer's deskew queues
+at the clk_d2 edge ``X+6`` and restarts its alignment with the beat sampled at ``X+1``. While the framer is aligned,
+this is an alignment loss and is allowed, also when every enabled instance is at the same beat. A write that leaves
+the value unchanged has no effect.
 
 Selection slots
 ~~~~~~~~~~~~~~~
@@ -488,8 +494,7 @@ the new slots, and that frame will normally end with status 1. Other channels ar
 Channels
 ~~~~~~~~
 
-Address ``0x0200 + c`` holds channel ``c`` (0 to 31), RW. Reset value 0. Used in clk_d2 (byte order) and clk_d4
-(engines).
+Address ``0x0200 + c`` holds channel ``c`` (0 to 31), RW. Reset value 0. Used in clk_d2 (byte order).
 
 .. list-table::
    :header-rows: 1
@@ -510,8 +515,11 @@ Address ``0x0200 + c`` holds channel ``c`` (0 to 31), RW. Reset value 0. Used in
 
 A write that leaves ``enable`` at 1 on an enabled channel does not change ``fcs32`` or ``engine``. Software must
 disable the channel, then write the new values. When ``enable`` goes from 1 to 0, the byte order sends the channel one
-lost word on its old engine, so an open frame ends with status 4. The context of a channel is therefore in hunt on
-every engine except its own while it is enabled.
+lost word on its old engine, so an open frame ends with status 4. The FCS type and the engine go with the bytes of
+each row as they were when the row was taken, so no wait is needed between the two writes. A channel enabled on
+another engine gets no bytes there until its old engine has passed on all its earlier words, and the rows of every
+channel wait until then. The context of a channel is therefore in hunt on every engine except its own while it is
+enabled.
 
 Counters
 ~~~~~~~~
@@ -617,7 +625,8 @@ The three soft reset bits of ``CONTROL`` are levels. A write executed at clk_d4 
 domain into reset from the clk_d4 edge ``X+8`` (two clk_d4 cycles later) on, in all three clocks at that same edge. A
 write that clears it releases the domain at the clk_d4 edge ``L = X+8`` counted from that write's execution edge. The
 configuration registers, the counters, the command path and the response path reset only with ``rst_n``, so
-``mgmt_in_ready`` is not affected by a soft reset. The reset is asserted at ``X+8``, so the domain's flops take their
+``mgmt_in_ready`` is not affected by a soft reset. Every overrun and alignment loss before the edge at which an
+ingress or alignment soft reset acts is counted. The reset is asserted at ``X+8``, so the domain's flops take their
 reset values at their next edge, and ``STATUS`` bit 3 reads 0 from a read executed at ``X+20``.
 
 .. list-table::

@@ -45,23 +45,31 @@ Deskew and alignment (mcp_deskew)
 
 * Each instance has one ``mcp_deskew_ram`` (128x64, write clk_1g, read clk_d2). Addresses 0 to 63 are the OTUCn queue
   and 64 to 127 the FlexO queue. An entry is the 40-bit selection entry plus [47:40] the beat count since the last
-  marker (0 on the marker entry, counted modulo 256 over written entries), bits [63:48] zero.
+  marker (0 on the marker entry, counted modulo 256 over written entries), [48] late (see Hunt), bits [63:49] zero.
 * A two-entry holding queue an instance takes up to one entry of each framer a cycle. One entry is written into the
   macro a clk_1g cycle, the older first, OTUCn first when both arrived together. Latency: 1 clk_1g cycle.
 * The write pointers are clk_1g flops read by clk_d2 logic, and the read pointers clk_d2 flops read by clk_1g logic.
   Both are ordinary timed paths with a 1 ns window. A queue is full at 64 entries as seen by the writer.
-* Hunt: while a framer is not aligned, the aligner discards head entries of each enabled instance that are not marker
-  entries. It is aligned when every enabled instance has a marker entry at its head. ``STATUS`` then shows it aligned.
-  A marker that waits while another instance of the framer discards 16 entries (OTUCn) or 4 entries (FlexO)
-  is stale: the waiting markers are dropped and the hunt goes on. Without this rule, instances that lost different
-  beats in an overrun could lock one multiframe apart. The rule holds the skew between the instances of a framer to
-  fewer than 16 entries (OTUCn) or 4 entries (FlexO), which real framers keep by far.
+* Hunt: a hunt starts at every clear of the framer's queues (reset, soft reset, overrun) and at every change of its
+  enables or write mask. While a framer is not aligned, the aligner discards head entries of each enabled instance
+  that are not marker entries. It is aligned one clk_d2 cycle after every enabled instance has a marker entry at its
+  head. ``STATUS`` then shows it aligned.
+* Stale markers: from the first marker that the framer writes in a hunt, each writer counts the tap beats of its
+  instance, written or not, and marks its entries from the 16th (OTUCn) or 4th (FlexO) such beat on as late. Once any
+  instance takes a late entry, every waiting marker that is not late is stale and is dropped, and the hunt goes on.
+  The framer therefore aligns on the first multiframe that every enabled instance has whole, for every write mask,
+  as long as its instances stay fewer than 16 (OTUCn) or 4 (FlexO) tap beats apart and an OTUCn multiframe is at
+  least 16 beats longer than that skew. Real framers keep both by far. A count of written entries cannot serve,
+  because with a sparse write mask a few written entries span several multiframes.
 * Locked: one row of the framer is read a clk_d2 cycle when every enabled instance has an entry and the byte order can
   take the row. The marker bits and beat counts of the row must be equal in all instances. A mismatch is an alignment
   loss: it is counted, the row is consumed, the framer returns to hunt after it, and a lost event is sent to the byte
   order. A lost marker therefore realigns the framer at the next multiframe.
 * The beat count counts every entry that reaches an instance's writer, dropped ones included, so a beat lost in an
   overrun shows as a step of the count at the aligned read.
+* A change of a framer's enable, instance enable mask or write mask flushes its queues and restarts its hunt, as an
+  overrun does but without a count. When the framer is aligned, the change is also an alignment loss, whether or not
+  its instances were skewed.
 * When both framers have a row ready, they use the read port of the macros in turn, one clk_d2 cycle each.
 * An overrun (holding queue or deskew queue full) drops the beat and adds to ``OVERRUNS``. The framer's queues are
   flushed (read pointers jump to the write pointers), a row waiting in the row register is withdrawn, the framer
@@ -83,7 +91,12 @@ Byte ordering (mcp_byte_order)
 * A lost event of a framer, and the release of the alignment reset (for both framers), makes the byte order emit one
   lost word (no bytes, ``lost`` set) to every enabled channel of the framer before its next row. A channel that is
   disabled gets one lost word on its old engine (interface, section Channels).
-* Feed word: [63:0] bytes (byte 0 first), count (0 to 8, 0 only on a lost word), channel (5 bits), lost (1 bit).
+* The FCS type of every channel is registered with the row and goes with each of its words. A channel that is enabled
+  on another engine while its old engine still holds words of it (emitter, feed queue, pipeline or queue-manager
+  input) gets no words until that engine is empty. No row is read meanwhile, while lost words still go. Both engines
+  write the one queue state of a channel, so this keeps its records in order.
+* Feed word: [63:0] bytes (byte 0 first), count (0 to 8, 0 only on a lost word), channel (5 bits), lost (1 bit),
+  fcs32 (1 bit, the channel's FCS type when the row was taken).
 * Latency: network input register (1), emit register (1), so 2 clk_d2 cycles from the read data register.
 
 Engine feed (mcp_engine_feed)
@@ -652,6 +665,11 @@ mcp_tap_select
      - out
      - clk_1g
      - 40-bit entry ``i``
+   * - ``otu_entry_beat``, ``flexo_entry_beat``
+     - 8
+     - out
+     - clk_1g
+     - a valid beat of instance ``i`` at the selection register, written or not
    * - ``slice_tags``
      - 24
      - out
@@ -686,6 +704,11 @@ mcp_deskew
      - in
      - clk_d2
      - read side reset and queue clear
+   * - ``reset_1g``, ``reset_d2``
+     - 1
+     - in
+     - clk_1g, clk_d2
+     - ``rst_n`` resets of the overrun and alignment-loss hand-offs, which a soft reset leaves to be counted
    * - ``strobe_d4_1g``, ``strobe_d4_d2``
      - 1
      - in
@@ -696,11 +719,16 @@ mcp_deskew
      - in
      - clk_1g
      - entries
-   * - ``config_otu_write``, ``config_flexo_write``
-     - 16
+   * - ``otu_entry_beat``, ``flexo_entry_beat``
+     - 8
+     - in
+     - clk_1g
+     - a beat of the instance at the selection register, written or not, for the late count
+   * - ``config_control``, ``config_otu_write``, ``config_flexo_write``
+     - 8, 16
      - in
      - clk_d4
-     - instance enable masks
+     - framer enables, write and instance enable masks (a change restarts the framer's hunt)
    * - ``ram_*``
      - 8 sets
      - out, in
@@ -783,7 +811,12 @@ mcp_byte_order
      - as above
      - in
      - clk_d4
-     - mapping, enables and engines
+     - mapping, enables, FCS types and engines
+   * - ``engine_empty``
+     - ENGINES
+     - in
+     - clk_d2, clk_d4
+     - engine ``e`` holds no word in its feed queue, pipeline or queue-manager input
    * - ``word_valid``
      - ENGINES
      - out
@@ -809,6 +842,11 @@ mcp_byte_order
      - out
      - clk_d2
      - lost word
+   * - ``word_fcs32``
+     - ENGINES
+     - out
+     - clk_d2
+     - FCS type of the word's channel when its row was taken
    * - ``word_ready``
      - ENGINES
      - in
@@ -837,11 +875,16 @@ mcp_engine_feed (one an engine)
      - in
      - clk_d4
      - read clock and clear
-   * - ``word_valid``, ``word_data``, ``word_count``, ``word_channel``, ``word_lost``
-     - 1, 64, 4, 5, 1
+   * - ``word_valid``, ``word_data``, ``word_count``, ``word_channel``, ``word_lost``, ``word_fcs32``
+     - 1, 64, 4, 5, 1, 1
      - in
      - clk_d2
      - feed word
+   * - ``queue_empty``
+     - 1
+     - out
+     - clk_d2
+     - no word queued, as the writer sees it
    * - ``word_ready``
      - 1
      - out
@@ -852,8 +895,8 @@ mcp_engine_feed (one an engine)
      - out
      - clk_d4
      - a word is queued
-   * - ``head_data``, ``head_count``, ``head_channel``, ``head_lost``
-     - 64, 4, 5, 1
+   * - ``head_data``, ``head_count``, ``head_channel``, ``head_lost``, ``head_fcs32``
+     - 64, 4, 5, 1, 1
      - out
      - clk_d4
      - oldest word
@@ -885,11 +928,11 @@ mcp_delineator (one an engine)
      - in, out
      - clk_d4
      - from the engine's feed queue
-   * - ``config_channels``, ``config_max_length``
-     - 256, 16
+   * - ``config_max_length``
+     - 16
      - in
      - clk_d4
-     - FCS type a channel, maximum length
+     - maximum length
    * - ``context_*``
      - 1 set
      - out, in
@@ -950,6 +993,11 @@ mcp_delineator (one an engine)
      - out
      - clk_d4
      - context sweep ended
+   * - ``pipeline_empty``
+     - 1
+     - out
+     - clk_d4
+     - no word in stages 1 to 4
 
 mcp_queue_manager
 ~~~~~~~~~~~~~~~~~

@@ -170,6 +170,8 @@ Row-ready path of the byte order
 
 The byte order's row-ready signal is combinational from the feed queues to the deskew read pointers. It is the worst
 clk_d2 path, at +15 ps at global route in ``route_pass`` and -8 ps before repair at global route in ``clean_1eba415``.
+The wait of a channel that moves to another engine joins it as a term from flops, which arrives about 0.9 ns before
+the engine handshake in a timing run of the synthesized netlist.
 
 Hand-off models
 ---------------
@@ -188,11 +190,29 @@ Script faults in clean_4225436
 the scripts (tied gate enables, a renamed clock net). Both are fixed and passed inside ``make signoff`` in
 ``clean_d44783c``, and their failing cases still fail.
 
+Beats missed during a hunt
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The late count of a hunt counts the beats that each instance sends. An instance that misses beats while its framer
+hunts counts fewer, so when the instances are near the skew limit its next marker can be taken as not late, and the
+framer can align one multiframe apart. Marker bits and beat counts then agree in every row, so nothing shows it until
+the next hunt. No bench run misses beats during a hunt, except before a soft reset.
+
+Disable during an alignment soft reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A channel disabled while the alignment soft reset is held gets no lost word, because the reset clears the byte
+order's record of enabled channels. Its open frame is then not ended with status 4 and goes on after a re-enable, and
+re-enabled on the other engine its records can meet the old engine's. A disable's lost word still in a feed queue is
+also cleared by that reset. A scratch simulation outside the bench showed the first case on the RTL. It is not
+mended, and no bench run covers it.
+
 Engine drops in one cycle
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The bench cannot reach both engines dropping frames of one channel in one cycle, which happens only across an engine
-move. A Yosys proof of the counter bank covers that merge (design review, row 20).
+Both engines dropping frames of one channel in one cycle could happen only across an engine move. A moved channel
+now waits until its old engine is empty, so the bench cannot reach it, except through the alignment-reset case above.
+A Yosys proof of the counter bank covers that merge (design review, row 20).
 
 Mutants
 ~~~~~~~
