@@ -1941,12 +1941,62 @@ def run_sparse_hunt():
     scenario.write(model.CHANNEL_BASE + 0, model.channel_value(True, False, 0))
     configure_rows(scenario, FLEXO, range(2), 0, any_tag=True)
     scenario.write(model.FLEXO_WRITE, 0xFF02)
+    scenario.write(model.CHANNEL_BASE + 1, model.channel_value(True, True, 1))
+    configure_rows(scenario, OTU, range(8), 1, first_byte=10, tag=0)
+    scenario.write(model.OTU_WRITE, 0xFF00)
     scenario.setup_done()
-    enable = scenario.write(model.CONTROL, 0x20, at=True)
+    status = (1 << 64) - 1 - 0xFFFFFFFF | 0xF
+
+    # OTUCN WITH THE MARKERS ALONE
+    # Row mask 0 writes one beat a multiframe on each slice. Slice 1 is sampled two cycles after the others, so a
+    # hunt that starts on the others' marker leaves slice 1 alone with a marker of that multiframe. An ingress soft
+    # reset starts the first such hunt and a framer enable the second, after a disable in mid-multiframe. The
+    # multiframe of 20 beats is at least 16 beats longer than the skew of one beat, as the interface requires.
+    otu_start = scenario.neighbour_edge(scenario.now + 64)
+    otu_period = 16
+    otu_frames = 5
+    otu_multiframe = 4 * otu_frames * otu_period
+    hunts = [otu_start + 3 * otu_multiframe, otu_start + 13 * otu_multiframe]
+    otu_count = 22 * 4 * otu_frames
+    otu_skews = (0, 2, 0, 0, 0, 0, 0, 0)
+    otu_beats = framer_beats(OTU, regular_times(otu_start, otu_period, otu_count, otu_skews), multiframe=otu_frames)
+
+    scenario.wait(otu_start + otu_multiframe // 2)
+    scenario.write(model.CONTROL, 0x10, at=True)
+    scenario.wait_responses()
+    scenario.wait(otu_start + otu_multiframe + 200)
+    scenario.read(model.STATUS, mask=status, value=0xB)
     scenario.wait_responses()
 
+    # hunting until the next marker of every slice, aligned after it
+    begin = release_on(scenario, 1, hunts[0] - 200, hunts[0], 0x10)
+    scenario.resets.append(Reset("ingress", begin, hunts[0]))
+    scenario.wait(hunts[0] + otu_multiframe // 2)
+    scenario.read(model.STATUS, mask=status, value=0x9)
+    scenario.wait(hunts[0] + otu_multiframe + 200)
+    scenario.read(model.STATUS, mask=status, value=0xB)
+    scenario.wait_responses()
+
+    scenario.wait(hunts[1] - otu_multiframe // 2)
+    scenario.write(model.CONTROL, 0x00, at=True)
+    scenario.wait_responses()
+    scenario.wait(hunts[1] - 4)
+    enabled = scenario.write(model.CONTROL, 0x10, at=True)
+    if enabled != hunts[1]:
+        raise ValueError("sparse_hunt: OTUCn enabled at %d, not at %d" % (enabled, hunts[1]))
+    scenario.wait(hunts[1] + otu_multiframe // 2)
+    scenario.read(model.STATUS, mask=status, value=0x9)
+    scenario.wait(hunts[1] + otu_multiframe + 200)
+    scenario.read(model.STATUS, mask=status, value=0xB)
+    scenario.wait_responses()
+
+    # FLEXO WITH FRAME 1 AND THE MARKERS
     # A FlexO multiframe writes two beats, its marker and frame 1. Instance 1 is sampled two cycles after the
     # others, so a release edge on the others' marker leaves instance 1 alone with a marker of that multiframe.
+    # The OTUCn framer stays enabled without beats.
+    scenario.wait(max(b.cycle for b in otu_beats) + 200)
+    enable = scenario.write(model.CONTROL, 0x30, at=True)
+    scenario.wait_responses()
     start = enable + 64
     period = 40
     multiframe = 8 * period
@@ -1954,11 +2004,10 @@ def run_sparse_hunt():
     releases = [start + 8 * multiframe, start + (8 + span) * multiframe]
     count = (8 + 2 * span + 2) * 8
     skews = (0, 2, 0, 0, 0, 0, 0, 0)
-    scenario.beats = framer_beats(FLEXO, regular_times(start, period, count, skews))
+    scenario.beats = otu_beats + framer_beats(FLEXO, regular_times(start, period, count, skews))
 
-    status = (1 << 64) - 1 - 0xFFFFFFFF | 0xF
     for bit, kind, release in ((1, "ingress", releases[0]), (2, "align", releases[1])):
-        begin = release_on(scenario, bit, release - 200, release, 0x20)
+        begin = release_on(scenario, bit, release - 200, release, 0x30)
         scenario.resets.append(Reset(kind, begin, release))
 
         # hunting until the next marker of every instance, aligned after it
@@ -1968,19 +2017,26 @@ def run_sparse_hunt():
         scenario.read(model.STATUS, mask=status, value=0xD)
         scenario.wait_responses()
 
-    scenario.make_streams({0: (False, (6, 40), [])}, margin=60)
+    scenario.make_streams({0: (False, (6, 40), []), 1: (True, (6, 40), [])}, margin=60)
     scenario.wait(max(b.cycle for b in scenario.beats))
     scenario.quiesce()
     scenario.run_model()
 
+    # the disable is the one alignment loss, and the first OTUCn row after each hunt is the next multiframe
     path = scenario.path
-    if path.align_loss != [0, 0] or any(path.overruns[FLEXO]):
+    if path.align_loss != [1, 0] or any(path.overruns[OTU]) or any(path.overruns[FLEXO]):
         raise ValueError("sparse_hunt: alignment losses %r, overruns %r" % (path.align_loss, path.overruns))
-    for release in releases:
-        good = [f for f in scenario.expected if f.kind == model.MUST and f.status == 0 and
-                release + multiframe < f.latency_start < release + 8 * multiframe]
-        if len(good) < 2:
-            raise ValueError("sparse_hunt: %d good frames after the release at %d" % (len(good), release))
+    for hunt in hunts:
+        first = next(item for item in path.items[1] if item.kind == "data" and item.time > hunt)
+        if first.time != hunt + otu_multiframe + 2:
+            raise ValueError("sparse_hunt: first OTUCn row after the hunt at %d is at %d" % (hunt, first.time))
+    for channel, hunt_starts, length in ((1, hunts, otu_multiframe), (0, releases, multiframe)):
+        for hunt in hunt_starts:
+            good = [f for f in scenario.expected if f.channel == channel and f.kind == model.MUST and
+                    f.status == 0 and hunt + length < f.latency_start < hunt + 8 * length]
+            if len(good) < 2:
+                raise ValueError("sparse_hunt: %d good frames of channel %d after the hunt at %d" % (
+                    len(good), channel, hunt))
     scenario.final_reads()
     return scenario
 

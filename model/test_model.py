@@ -322,6 +322,24 @@ class DataPathTest(unittest.TestCase):
         self.assertTrue(all(row[0] == row[4] for row in rows))
         self.assertEqual(path.align_loss, [0, 0])
 
+    def test_stale_marker_with_markers_alone(self):
+        # OTUCn row mask 0 and a 20-beat multiframe; slice 0 misses its first marker, slice 1 keeps it
+        writes = self.setup()
+        writes[1] = (1, model.OTU_WRITE, 0x0300)
+        writes += [(1, model.slot_address(OTU, i, s), model.slot_value(0, s, 0)) for i in range(2) for s in range(4)]
+        beats = []
+        for n in range(80):
+            for instance in (0, 1):
+                if instance == 0 and n == 0:
+                    continue
+                beats.append(Beat(10 + 8 * n + 2 * instance, OTU, instance, n % 4, int(n % 20 == 0), 0,
+                                  [n, instance, 0, 0]))
+        path = DataPath().run(sorted(beats, key=lambda b: b.cycle), writes, [])
+        rows = [item.data for item in path.items[0]]
+        self.assertEqual(rows[0], [20, 0, 0, 0, 20, 1, 0, 0])
+        self.assertTrue(all(row[0] == row[4] for row in rows))
+        self.assertEqual(path.align_loss, [0, 0])
+
     def test_mask_change_while_aligned(self):
         # slice 1 trails slice 0 by three beats; the second write changes nothing
         writes = self.setup()
