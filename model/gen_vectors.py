@@ -1784,54 +1784,67 @@ def run_channel_move():
     scenario = Scenario("channel_move", 19)
     scenario.start()
     scenario.write(model.CHANNEL_BASE + 0, model.channel_value(True, True, 0))
-    configure_rows(scenario, OTU, range(4), 0, tag=3)
-    for channel in range(1, 5):
+    configure_rows(scenario, OTU, range(4), 0, any_tag=True)
+    for channel in range(1, 17):
+        slot = (channel - 1) % 4
         scenario.write(model.CHANNEL_BASE + channel, model.channel_value(True, False, 0))
-        configure_rows(scenario, OTU, [3 + channel], channel, slots=range(2), tag=3)
-    scenario.write(model.OTU_WRITE, 0xFF08)
+        configure_rows(scenario, OTU, [4 + (channel - 1) // 4], channel, slots=[slot], first_byte=slot, any_tag=True)
+    scenario.write(model.OTU_WRITE, 0xFF0F)
     scenario.setup_done()
     enable = scenario.write(model.CONTROL, 0x10, at=True)
     scenario.wait_responses()
 
-    # a row 4 beat about every 74 cycles gives engine 0 two words of channel 0 and one of each other channel
-    start = enable + 64
+    # Every row gives engine 0 eighteen words, two of channel 0 and one of each of channels 1 to 16, which is more
+    # than its feed queue holds. Rows come in pairs about 320 cycles apart, so that engine 0 is empty before each
+    # pair and a lost word sent behind the first row of a pair waits behind a full feed queue.
     rng = scenario.rng
-    times = burst_times(start, 1, 4000, 0, rng, slack=(14, 15))
-    scenario.beats = framer_beats(OTU, times, multiframe=8)
-    rows = [time for n, time in enumerate(times[0]) if n % 4 == 3]
-
-    # Channel 0 moves between the engines by a disable and an enable on consecutive clk_d4 edges. Each move to
-    # engine 1 has its disable a given number of cycles after the beats of a row, every number from 0 to 15. A row
-    # 3 to 8 cycles old reaches the byte order just behind the lost word, so those delays are tried twice. The
-    # disables keep fcs32 set, so that no FCS type change takes part.
-    moves = []
-    time = start + 1000
-    delays = list(range(16)) + list(range(3, 9))
+    phase = scenario.neighbour_edge(enable) % 4
+    delays = list(range(32))
     rng.shuffle(delays)
-    phase = scenario.neighbour_edge(time) % 4
-    for k in range(2 * len(delays)):
-        delay = delays[k // 2] if k % 2 == 0 else rng.randrange(74)
-        row = next(r for r in rows if r >= time and (r + delay - phase) % 4 == 0)
-        scenario.wait(row + delay - 4)
-        disabled = scenario.write(model.CHANNEL_BASE + 0, model.channel_value(False, True, 0), at=True)
-        engine = 1 if k % 2 == 0 else 0
-        enabled = scenario.write(model.CHANNEL_BASE + 0, model.channel_value(True, True, engine), at=True)
-        if disabled != row + delay or enabled != disabled + 4:
-            raise ValueError("channel_move: disable at %d and enable at %d for a row at %d" % (disabled, enabled, row))
-        moves.append(disabled)
-        time = disabled + rng.randrange(600, 1001)
-    scenario.wait_responses()
-    scenario.beats = [b for b in scenario.beats if b.cycle < moves[-1] + 1500]
+    plan = [None] * 4
+    for delay in delays:
+        plan += [(delay, 1), None, (rng.randrange(32), 0), None]
+    plan += [None] * 4
 
-    scenario.make_streams({0: (True, (6, 14), []), 1: (False, (6, 40), []), 2: (False, (6, 40), []),
-                           3: (False, (6, 40), []), 4: (False, (6, 40), [])})
+    # Channel 0 moves between the engines by a disable and an enable on consecutive clk_d4 edges, in every other
+    # pair. Each move to engine 1 has its disable a given number of cycles after the first row of the pair, every
+    # number from 0 to 31. The second row is written 12 to 20 cycles after the disable, so it belongs to the new
+    # engine and is ready while the old engine still holds the first row. With the shorter delays the first row
+    # reaches the byte order after the disable and goes to engine 1 as well. The disables keep fcs32 set, so that no
+    # FCS type change takes part.
+    times = []
+    moves = []
+    time = enable + 64
+    for step in plan:
+        if step is None:
+            times += [time, time + rng.randrange(12, 60)]
+        else:
+            delay, engine = step
+            first = time + (phase - time - delay) % 4
+            disable = first + delay
+            times += [first, disable + rng.randrange(12, 21)]
+            moves.append((disable, engine))
+        time += rng.randrange(300, 341)
+    scenario.beats = framer_beats(OTU, [times] * 8, multiframe=8)
+    for disable, engine in moves:
+        scenario.wait(disable - 4)
+        disabled = scenario.write(model.CHANNEL_BASE + 0, model.channel_value(False, True, 0), at=True)
+        enabled = scenario.write(model.CHANNEL_BASE + 0, model.channel_value(True, True, engine), at=True)
+        if disabled != disable or enabled != disabled + 4:
+            raise ValueError("channel_move: disable at %d and enable at %d, not at %d" % (disabled, enabled, disable))
+    scenario.wait_responses()
+
+    specs = {0: (True, (6, 14), [])}
+    for channel in range(1, 17):
+        specs[channel] = (False, (6, 24), [])
+    scenario.make_streams(specs, margin=40)
     scenario.wait(max(b.cycle for b in scenario.beats))
     scenario.quiesce()
     scenario.run_model()
     near = [f for f in scenario.expected if f.channel == 0 and f.kind != model.MUST]
     if len(near) < len(moves):
         raise ValueError("channel_move: %d frames of channel 0 near %d moves" % (len(near), len(moves)))
-    if scenario.expected_count(0, hdlc.STATUS_GOOD) < 500:
+    if scenario.expected_count(0, hdlc.STATUS_GOOD) < 150:
         raise ValueError("channel_move: few good frames of channel 0")
     scenario.final_reads()
     return scenario
