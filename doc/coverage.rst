@@ -3,8 +3,9 @@ mcp code coverage
 ====================
 
 Code coverage of the RTL is measured by the signoff coverage check, from the block's own testbench. The check builds
-the bench with Verilator line and branch coverage, runs the twelve runs of design.json and the four extra runs of
-``signoff/mcp.toml`` (counter collisions, counting edges, realignment after an overrun), merges their data and counts
+the bench with Verilator line and branch coverage, runs the twelve runs of design.json and the extra runs of
+``signoff/mcp.toml`` (counter collisions, counting edges, overruns, engine moves, FCS type at a disable, aborts, counts
+across a soft reset, sparse hunts and lockstep changes), merges their data and counts
 the lines and branches of the RTL, with the instances of a module counted once. Both figures must reach 90%. Constant
 functions (the CRC matrices of ``mcp_delineator_crc``) are not counted, because they are evaluated only at
 elaboration. The check fails when it cannot run, when an exclusion matches nothing, and when a ``coverage_off``
@@ -50,6 +51,10 @@ sixteen runs (``signoff run --only lock,design,bench,coverage``, run ``cov_bank`
    * - wall time of the coverage check, 3 cores
      - 114 s
      -
+
+At commit c5eea87, with the RTL mends of the six port faults and their runs, the check read 99.500 % of lines and
+98.793 % of branches (``signoff run --only lock,design,bench,coverage,mutants``). The table above and the modules
+below were not taken again.
 
 Without the exclusion the check read 99.486 % of lines (1548 of 1556) and 98.457 % of branches (638 of 648) at
 commit ``70b5d0b``, before the counter-bank change; it was not run again without it.

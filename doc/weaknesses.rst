@@ -198,6 +198,13 @@ hunts counts fewer, so when the instances are near the skew limit its next marke
 framer can align one multiframe apart. Marker bits and beat counts then agree in every row, so nothing shows it until
 the next hunt. No bench run misses beats during a hunt, except before a soft reset.
 
+Setting changes in the reference model
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reference model restarts a framer's hunt on a change of its enables or write mask only while the framer is
+aligned. The RTL flushes the framer's queues on every such change, so the model can predict a wrong outcome for a
+change made during a hunt with a marker already queued. No bench run makes such a change.
+
 Disable during an alignment soft reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -233,6 +240,15 @@ survivors.
   stages. Every reader of them (context memory, queue input, drop counters) is qualified by a valid bit, a memory
   enable or a nonzero drop count. A formal proof of this one was tried on the engine with its queue input and did not
   finish.
+
+At commit 0318b0c, with the mends of the six port faults and their runs, the check passed at 90.0% over all modules
+and 95.0% in control logic (86.7% and 95.0% with the design's twelve runs alone), and its draw held two more
+survivors in the new logic:
+mutant 17 (``mcp_deskew.sv`` line 213, the first-marker flag of the OTUCn framer stuck at 0, which stops its late
+count) and mutant 27 (``mcp.sv`` line 387, the empty signal of an engine held at 1, which ends a move's wait when
+its lost word has left). ``sparse_hunt`` gained an OTUCn phase and ``channel_move`` backlogs the old engine at every
+move since. At commit c5eea87 the check caught both (96.7% over all modules, 95.0% in control logic, survivors 21
+and 107). Both runs are extra runs, so a release, which counts only the twelve, still counts the two survivors.
 
 Mutants 21 and 107 change no port under any input, so no test can catch them. This is proved for mutant 21 and argued
 from the RTL for mutant 107. Signoff's own proof of the whole block runs out of time on both.
