@@ -111,7 +111,10 @@ the shift session on ``sign_4f47d60``'s global routes added 4,182 cells in its f
 with 0 ps. The 0 ps follows the locked limits, whose shift-mode entry
 gives every port an input budget of 0.0 to 5.0 ns, so the constraints keep it; the specification's 30 ps for the taps
 is not mode-bound and would take about 1,200 of those cells, and the difference is listed as a question on the limits
-rather than changed here.
+rather than changed here. With the RTL mends of the six port faults, ``sign_595b196``'s shift session added 6,320
+cells (541.6 um2) from a worst hold of -78 ps at FF, against 4,858 from -50 ps in a flow run of bc2f271 (the RTL
+before the mends) that was stopped at the route. A probe of its global routes found 2,330 endpoints under -30 ps at
+FF in shift mode, 1,520 of them reached from the tap data and management data inputs.
 
 Slew on high-fanout nets and long nets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -137,7 +140,8 @@ The release 1.2 runs up to ``sign_859a57b`` sized the core from their own netlis
 249.48 um), against the job's rule that release 1.1's outline stays (166.32 x 249.48 um core, 168.48 x 251.64 um die).
 f79a9f5 fixes the core at release 1.1's size; the same core then starts at 52.2% rather than 53%, within the
 floorplan rule's tolerance of one point, since release 1.2 has fewer cells. A core at 53% and release 1.1's outline
-cannot both hold with the smaller netlist.
+cannot both hold with the smaller netlist. ``sign_f79a9f5`` and ``sign_595b196`` were laid out on that core, the
+second starting at 52.6% with the mended RTL.
 
 ECO stage
 ~~~~~~~~~
