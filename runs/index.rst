@@ -446,3 +446,12 @@ ps, for clk_1g / clk_d2 / clk_d4; before the clock tree the clocks are ideal. A 
      - none
      - 0 router faults
      - 4,836 hold cells (387.3 um2); skew 76.7 ps at SS and 75.6 at FF after the skew stage; electrical passed
+   * - sign_595b196 (``sign_595b196.rst``)
+     - 595b196 (the RTL mends of the six port faults), fresh clone, empty build folder, locked files beside it
+     - signoff: FAIL on rebuilt only, 28 passed
+     - +54 / +9 / +68 (route SPEF, SS); func SS setup +12.8 in signoff
+     - 0
+     - +11.0 (SS), +6.0 (TT), +4.0 (FF), both modes, in signoff
+     - none
+     - 0 router faults; signoff DRC pass
+     - 112,514 placed cells, 15,820.6 um2; 6,320 hold cells (541.6 um2); skew 76.8 ps at SS and 67.2 at FF

@@ -22,8 +22,14 @@ The design is **signed off** at release 1.1. `signoff run signoff/mcp.toml --rel
 ([run record](runs/sign_b338a54.rst)). Every project check of the run passed, the clock-tree check included. A second `make signoff`, from a fresh
 clone of 2830a59 with an empty build folder, printed SIGNOFF PASS mcp: 30 passed and repeated every figure below.
 
-The RTL is frozen at commit fb9eacf. The one later RTL change, the counter bank of 12a0627, has its reason in
-[runs/bank_demand.rst](runs/bank_demand.rst) and the design review's row 20.
+Release 1.1's RTL is frozen at commit fb9eacf, with the counter bank of 12a0627 ([runs/bank_demand.rst](runs/bank_demand.rst),
+design review row 20). Six faults of that RTL seen at the ports are mended at commit 0318b0c (section Port faults
+below). Their layout, run `sign_595b196` ([record](runs/sign_595b196.rst)), is make signoff at 595b196 from a fresh
+clone. It printed **SIGNOFF FAIL mcp (not signed off): 28 passed; failed: rebuilt**: every check passed
+except the comparison of `handoff/` with the new views, which fails on every new layout until `make handoff` copies
+them (done in the commit after the run). Slack passed in every mode and corner (setup +12.8 ps at SS, hold +11.0 /
++6.0 / +4.0 ps at SS / TT / FF), with 112,514 placed cells. A second `make signoff` from a fresh clone of the commit
+with the new `handoff/` has not been run, so the mended block is not signed off yet.
 
 Every figure below is from run `sign_b338a54` unless the row says otherwise.
 
@@ -46,6 +52,20 @@ Every figure below is from run `sign_b338a54` unless the row says otherwise.
 | hand-off views | LEF, Liberty at SS and FF with the block's OCV, netlists, SPEF and SDC built. Abstract and Liberty checks pass. `handoff/` holds this run's views (rebuilt 3 of 3 in the release run) | `make views`, `views_abstract`, `views_liberty`, signoff rebuilt |
 
 [Known weaknesses](doc/weaknesses.rst), section Size against the estimate, explains the cell count.
+
+## Port faults mended after release 1.1
+
+Six faults of release 1.1's RTL, each seen at the ports with legal input, are mended at commit 0318b0c. Each has a
+bench run that fails on the RTL before the mend and passes after it (extra runs of `signoff/mcp.toml`).
+
+| fault | mend | bench run |
+|---|---|---|
+| a channel moved to another engine right after its disable had its frames corrupted | the moved channel's rows wait until its old engine is empty | `channel_move` |
+| a waiting marker never went stale when a multiframe had fewer written beats than the stale count | the stale rule counts every tap beat, written or not, from the hunt's first marker | `sparse_hunt` |
+| an FCS-32 frame that closed just before a disable came with status 1 | the FCS type goes with the words from the row | `disable_fcs` |
+| the zero before an abort's run of ones was taken as part of the abort | only a flag cuts that zero | `abort_zero` |
+| a write-mask or framer-enable change while aligned and skewed was not an alignment loss | every such change restarts the hunt, and is a loss while aligned | `lockstep_change` |
+| a soft reset dropped the overrun and alignment-loss events of the clk_d4 cycle before it acted | those hand-offs reset only with `rst_n` | `reset_counts` |
 
 ## Release 1.2 (in progress)
 
@@ -80,8 +100,10 @@ buffer, which the global router moved from M6 and M7 to M3 and M2 when the shift
 again, read 333.8 ps at SS against 320. Commit f79a9f5 holds every net to 120 um in the placement and global-route
 repairs, and puts the core back at release 1.1's 166.32 x 249.48 um: the runs since `sign_4f47d60` had sized it from
 the smaller netlist (164.86 x 247.32 um), where the job keeps the outline. The same core starts at 52.2%, within the
-floorplan rule's one point of 53%. A signing run at f79a9f5 was started after these records; its result is not in
-this commit.
+floorplan rule's one point of 53%. The fourth, `sign_f79a9f5` ([record](runs/sign_f79a9f5.rst)), passed electrical
+but missed shift-mode hold by 1.3 ps at SS on `scan_in[2]`'s path after the skew stage slowed clk_1g's trunk c, so
+commit bc2f271 holds the sixteen scan inputs 70 ps over the margin on the global routes. `sign_595b196` above is the
+first run with that margin.
 
 ## Release 1.1
 
@@ -107,15 +129,16 @@ further entries on the flow and the tools.
 * The skew has 3.2 ps to spare at SS, and every tap came out 10 to 29 ps earlier on the route than on the estimate
   (Skew margin and tap drift).
 * Shift-mode hold at FF is +1.3 ps on a tap input (Shift-mode hold).
-* Release 1.2 is not signed off: its second and third signing runs met timing but missed the slew limit. Their hold
-  cells (4,881 and 4,979) miss the aim of half of release 1.1's 5,522, since the shift mode's tap budgets (0 ps
-  minimum input delay in the locked limits) take about 3,000 of them (Hold cells).
-* The fanout cap held on the route of `sign_859a57b`; the 120 um length limit that should mend its one slew miss has
-  no routed run yet, and no stage after the global route repairs slew (Slew on high-fanout nets and long nets).
-* Release 1.2's signing runs so far had a core 1.5 um narrower and 2.2 um shorter than release 1.1's; f79a9f5 puts it
-  back, at 52.2% starting utilization (Outline).
-* Two mutants survive because they change no port under any input, and a release still counts the overrun survivor
-  (Mutants).
+* Release 1.2 is not signed off. Its hold cells miss the aim of half of release 1.1's 5,522: the shift mode's tap
+  budgets (0 ps minimum input delay in the locked limits) take most of them, and with the mended RTL the shift
+  session added 6,320 (Hold cells).
+* The 120 um length limit mended the slew miss of `sign_859a57b` in `sign_f79a9f5` and `sign_595b196`; no stage
+  after the global route repairs slew (Slew on high-fanout nets and long nets).
+* A channel disabled while the alignment soft reset is held gets no lost word, so its open frame is not ended. It
+  was seen in a scratch simulation and is not mended (Disable during an alignment soft reset). A beat missed during
+  a hunt can align a framer one multiframe apart near the skew limit (Beats missed during a hunt).
+* Two mutants survive because they change no port under any input, and a release, which counts only the design's
+  twelve runs, still counts the overrun survivor and two in the mends' logic that only extra runs catch (Mutants).
 * Coverage leaves some functions unexercised (Coverage).
 * The clock-tree stage gives each new clock gate its own tie cells (Tie cells).
 
