@@ -455,3 +455,14 @@ ps, for clk_1g / clk_d2 / clk_d4; before the clock tree the clocks are ideal. A 
      - none
      - 0 router faults; signoff DRC pass
      - 112,514 placed cells, 15,820.6 um2; 6,320 hold cells (541.6 um2); skew 76.8 ps at SS and 67.2 at FF
+   * - sign_4b52198 (``sign_4b52198.rst``)
+     - 4b52198 (the RTL and flow of 595b196, with its views in ``handoff/``), fresh clone, empty build folder, locked
+       files beside it
+     - signoff: **SIGNOFF PASS**, 29 passed; every project check passed
+     - +54 / +9 / +68 (route SPEF, SS); func SS setup +12.8 in signoff
+     - 0
+     - +11.0 (SS), +6.0 (TT), +4.0 (FF), both modes, in signoff
+     - none
+     - 0 router faults; signoff DRC pass
+     - the layout of sign_595b196 repeated stage for stage (equal logs, netlist and views); 112,514 placed cells,
+       15,820.6 um2; skew 76.8 ps at SS and 67.2 at FF
