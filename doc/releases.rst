@@ -2,8 +2,24 @@
 Releases
 ========
 
-Release 1.1 of ``mcp`` is signed off. Release 1.0 was made as not signed off, with the clock skew as its one listed
-miss.
+Release 1.1 of ``mcp`` is signed off, and so is the block with the mends of the six port faults seen after it.
+Release 1.0 was made as not signed off, with the clock skew as its one listed miss.
+
+Port-fault mends after release 1.1
+----------------------------------
+
+The RTL mends of six faults seen at the ports (commit 0318b0c, each with a bench run that fails before it) are laid
+out by the flow of release 1.2, whose area and power goals are not taken up. Run ``sign_595b196`` (``make signoff``
+at 595b196 from a fresh clone) passed every check but ``rebuilt``, whose views were then copied into ``handoff/``
+(4b52198). Run ``sign_4b52198``, ``make signoff SIGNOFF_RECORD=--record`` at 4b52198 from a fresh clone with an empty
+build folder at 12 threads, repeated that layout stage for stage and printed:
+
+.. code-block:: text
+
+   SIGNOFF PASS mcp: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   SIGN-OFF SUMMARY PASS
+
+Its figures are in ``runs/signoff.csv`` (commit 0f8dae1) and its record is ``runs/sign_4b52198.rst``.
 
 Release 1.1
 -----------

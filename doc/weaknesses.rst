@@ -93,8 +93,10 @@ Hold
 Shift-mode hold
 ~~~~~~~~~~~~~~~
 
-Shift-mode hold at FF is +1.3 ps in ``sign_b338a54``, the thinnest margin of the block. It is on a path from a tap
-input (``otu_tap_data[256]``) into the tap selection.
+Shift-mode hold at FF was +1.3 ps in ``sign_b338a54``, on a path from a tap input (``otu_tap_data[256]``) into the
+tap selection. In ``sign_4b52198`` it is +4.0 ps at FF, the thinnest margin of the block, on the scan path from
+``g_engine[0].u_feed.entry_data[430]_reg`` to ``g_engine[0].u_feed.entry_data[88]_reg/SI``; signoff's slack check
+gives the functional mode's hold at FF on the same path and with the same figure.
 
 Hold cells
 ~~~~~~~~~~
@@ -302,7 +304,9 @@ CI time
 
 ``make test`` through ``.ci/run`` passed in 12.0 minutes from a fresh clone of 4f47d60, in 11.7 minutes from one of
 ecb0695, in 11.8 minutes from one of 5b04d79 and in 12.0 minutes from one of f79a9f5, each with an empty HOME and
-build folder; beside the first, second and last, ``make signoff`` ran on the same machine. It was 39.7 minutes at 0c9f6d9, when global
+build folder; beside the first, second and last, ``make signoff`` ran on the same machine. The project's CI passed
+in 814 s (13.6 minutes) at commit 4b52198, with the six extra runs of the port faults and 23 runs in the mutants
+check. It was 39.7 minutes at 0c9f6d9, when global
 placement took 27 of them: its first timing-driven round took out the synthesis buffers one by one, and its
 routability rounds never reached their target because of one tile column at the frame banks' pins
 (``runs/place_rounds.rst``). The mutants check (11.7 minutes) is now the longest step.

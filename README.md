@@ -10,46 +10,48 @@ management egress. Configuration commands arrive on a 64-bit ingress and are ans
 
 ![Final layout](doc/mcp_final.png)
 
-The picture shows the final database of run `sign_b338a54`, drawn by `make picture-final` with the west edge on the
+The picture shows the final database of run `sign_4b52198`, drawn by `make picture-final` with the west edge on the
 left. SRAM macros are grey and standard-cell density is green. The clock trunks run from the root at the south edge to
 their 16 taps (clk_1g yellow, clk_d2 magenta, clk_d4 blue).
 
 ## Status
 
-The design is **signed off** at release 1.1. `signoff run signoff/mcp.toml --release` on the final database of run
-`sign_b338a54` printed **SIGNOFF PASS mcp: 30 passed; not applicable: frozen, antenna, levels, faults**. That run is
-`make signoff SIGNOFF_RECORD=--record` at commit b338a54 in a fresh clone with an empty build folder, at 12 threads
-([run record](runs/sign_b338a54.rst)). Every project check of the run passed, the clock-tree check included. A second `make signoff`, from a fresh
-clone of 2830a59 with an empty build folder, printed SIGNOFF PASS mcp: 30 passed and repeated every figure below.
+The design is **signed off** with the mends of the six port faults (section Port faults below).
+`signoff run signoff/mcp.toml` on the final database of run `sign_4b52198` printed **SIGNOFF PASS mcp: 29 passed;
+not applicable: frozen, antenna, levels, faults, record**, and every project check passed (SIGN-OFF SUMMARY PASS).
+That run is `make signoff SIGNOFF_RECORD=--record` at commit 4b52198 in a fresh clone with an empty build folder, at
+12 threads, in 3 h 22 min ([run record](runs/sign_4b52198.rst)). It repeated run `sign_595b196` (commit 595b196, the
+same RTL and flow) stage for stage: equal stage logs, an equal final netlist, and views equal to `handoff/` byte for
+byte. `record` is not applicable in a run that writes `runs/signoff.csv`; commit 0f8dae1 holds the figures it wrote.
 
-Release 1.1's RTL is frozen at commit fb9eacf, with the counter bank of 12a0627 ([runs/bank_demand.rst](runs/bank_demand.rst),
-design review row 20). Six faults of that RTL seen at the ports are mended at commit 0318b0c (section Port faults
-below). Their layout, run `sign_595b196` ([record](runs/sign_595b196.rst)), is make signoff at 595b196 from a fresh
-clone. It printed **SIGNOFF FAIL mcp (not signed off): 28 passed; failed: rebuilt**: every check passed
-except the comparison of `handoff/` with the new views, which fails on every new layout until `make handoff` copies
-them (done in the commit after the run). Slack passed in every mode and corner (setup +12.8 ps at SS, hold +11.0 /
-+6.0 / +4.0 ps at SS / TT / FF), with 112,514 placed cells. A second `make signoff` from a fresh clone of the commit
-with the new `handoff/` has not been run, so the mended block is not signed off yet.
+Release 1.1 (run `sign_b338a54`, section Release 1.1 below) was the block before the mends. The mended block is laid
+out by release 1.2's flow (section Release 1.2), whose area and power goals are not taken up yet. No ECO script or
+metal patch lies outside the flow: both layouts are made by the flow's own stages, its ECO stage included. To rebuild
+the signed-off block and its views from a clean checkout:
 
-Every figure below is from run `sign_b338a54` unless the row says otherwise.
+    git clone <this repository> mcp && cd mcp && git checkout 4b52198
+    mkdir -p /var/cache/mcp-build && ln -s /var/cache/mcp-build build    # an empty build folder
+    make signoff      # every stage, the views, signoff and the project's checks: 3 h 22 min at 12 threads
+
+Every figure below is from run `sign_4b52198` unless the row says otherwise.
 
 | target (the specification's) | measured | source |
 |---|---|---|
 | egress throughput, workload, ENGINES = 2: at least 0.9 words a clk_d4 cycle | 0.9615 | signoff bench |
 | closing latency, no contention: at most 16 clk_d4 cycles | 13.25 (worst frame) | same |
 | divider phases after div_sync equal to the reference model | `divsync` passes on the RTL (bench check) and on the final netlist (gatesim check, 24 of 24 items) | signoff |
-| mutants: 26 of 30 over all modules, 14 of 20 in control logic | 96.7% over all modules, 95.0% in control logic, with the extra run `overrun_every`. The design's own bench alone gives 93.3% | signoff mutants |
-| coverage: 90% of lines and branches | lines 99.5%, branches 98.6% (one stated exclusion) | signoff coverage |
-| cells: about 50,000 (an estimate) | 104,564 after synthesis, 110,559 placed cells in the final database | signoff size and layout figures |
-| starting utilization 53%, 1.5:1 outline | 53% placed, 55.6% final, die 168.48 x 251.64 um (42,396 um2, goal at most 42,400) | flow and signoff |
-| setup and hold, both modes, SS, TT and FF, signoff's extraction | setup +61.5 ps (func, SS). Hold +9.1 ps (SS), +6.8 ps (TT), +4.6 ps (FF) in the functional mode, +1.3 ps in shift mode at FF (a tap input) | signoff slack, 36 of 36 |
-| insertion delay 350 ps (clk_1g), 420 ps (divided) with OCV | latest sink at SS 337.9 ps (clk_1g), 341.3 ps (clk_d2), 347.2 ps (clk_d4): met | `scripts/check_clock_tree.py` with signoff's parasitics |
-| skew across all three clocks at most 80 ps | 76.8 ps at SS, 61.0 ps at FF: met | same |
-| SLVT share at most 32% of cells | 2.67% (2,954 of 110,559 cells) | `scripts/check_cell_mix.py` |
-| static IR drop at most 2% a rail | 0.92% (6.4 mV, VSS), 0.88% (VDD) | signoff ir |
-| power on the workload | 65.9 mW at TT, of which 51.0 mW in the SRAMs (typical-only models, so an estimate) | signoff power |
-| routing on M1 to M7, DRC and LVS | 0 router faults after 7 iterations, DRC pass on the 89 windows that signoff drew, LVS pass | signoff routing, drc, lvs |
-| hand-off views | LEF, Liberty at SS and FF with the block's OCV, netlists, SPEF and SDC built. Abstract and Liberty checks pass. `handoff/` holds this run's views (rebuilt 3 of 3 in the release run) | `make views`, `views_abstract`, `views_liberty`, signoff rebuilt |
+| mutants: 26 of 30 over all modules, 14 of 20 in control logic | 96.7% over all modules and 95.0% in control logic with the extra runs; the design's own bench alone gives 86.7% and 95.0% | signoff mutants |
+| coverage: 90% of lines and branches | lines 99.5%, branches 98.8% with the extra runs (98.6% by the design's own bench alone), one stated exclusion | signoff coverage |
+| cells: about 50,000 (an estimate) | 104,545 after synthesis, 112,514 placed cells in the final database | signoff size and layout figures |
+| starting utilization 53%, 1.5:1 outline | 52.6% placed, 55.7% final, die 168.48 x 251.64 um (42,396 um2, goal at most 42,400) | flow and signoff |
+| setup and hold, both modes, SS, TT and FF, signoff's extraction | setup +12.8 ps (func, SS, the byte order's row-ready path). Hold +11.0 ps (SS), +6.0 ps (TT), +4.0 ps (FF) in both modes | signoff slack, 36 of 36 |
+| insertion delay 350 ps (clk_1g), 420 ps (divided) with OCV | latest sink at SS 346.4 ps (clk_1g), 343.0 ps (clk_d2), 348.1 ps (clk_d4): met | `scripts/check_clock_tree.py` with signoff's parasitics |
+| skew across all three clocks at most 80 ps | 76.8 ps at SS, 67.2 ps at FF: met | same |
+| SLVT share at most 32% of cells | 2.62% (2,945 of 112,514 cells) | `scripts/check_cell_mix.py` |
+| static IR drop at most 2% a rail | 0.92% (6.4 mV) | signoff ir |
+| power on the workload | 66.6 mW at TT, of which 51.0 mW in the SRAMs (typical-only models, so an estimate) | signoff power |
+| routing on M1 to M7, DRC and LVS | 0 router faults, DRC pass on the 89 windows that signoff drew, LVS pass | signoff routing, drc, lvs |
+| hand-off views | LEF, Liberty at SS and FF with the block's OCV, netlists, SPEF and SDC built. Abstract and Liberty checks pass. `handoff/` holds the views of `sign_595b196`, which this run rebuilt byte for byte (rebuilt 3 of 3) | `make views`, `views_abstract`, `views_liberty`, signoff rebuilt |
 
 [Known weaknesses](doc/weaknesses.rst), section Size against the estimate, explains the cell count.
 
@@ -67,10 +69,11 @@ bench run that fails on the RTL before the mend and passes after it (extra runs 
 | a write-mask or framer-enable change while aligned and skewed was not an alignment loss | every such change restarts the hunt, and is a loss while aligned | `lockstep_change` |
 | a soft reset dropped the overrun and alignment-loss events of the clk_d4 cycle before it acted | those hand-offs reset only with `rst_n` | `reset_counts` |
 
-## Release 1.2 (in progress)
+## Release 1.2 (goals not taken up)
 
-Release 1.2 takes back area and power from the signed-off block with every target of release 1.1 kept. Its flow is
-at HEAD and is not signed off yet:
+Release 1.2 was to take back area and power from release 1.1 with every target kept. Its work stopped so that the
+port faults came first, and its goals are not met (hold cells, see Open items). Its flow changes are in the flow that
+laid out and signed off the mended block (`sign_4b52198`):
 
 * 134 flops whose input could only be constant are out of the RTL, and tie cells are shared by a stated rule
   ([runs/constant_registers.rst](runs/constant_registers.rst)).
@@ -102,8 +105,8 @@ repairs, and puts the core back at release 1.1's 166.32 x 249.48 um: the runs si
 the smaller netlist (164.86 x 247.32 um), where the job keeps the outline. The same core starts at 52.2%, within the
 floorplan rule's one point of 53%. The fourth, `sign_f79a9f5` ([record](runs/sign_f79a9f5.rst)), passed electrical
 but missed shift-mode hold by 1.3 ps at SS on `scan_in[2]`'s path after the skew stage slowed clk_1g's trunk c, so
-commit bc2f271 holds the sixteen scan inputs 70 ps over the margin on the global routes. `sign_595b196` above is the
-first run with that margin.
+commit bc2f271 holds the sixteen scan inputs 70 ps over the margin on the global routes. `sign_595b196` (section Status) is the
+first run with that margin, and `sign_4b52198` repeated it and signed it off.
 
 ## Release 1.1
 
@@ -128,9 +131,9 @@ further entries on the flow and the tools.
 
 * The skew has 3.2 ps to spare at SS, and every tap came out 10 to 29 ps earlier on the route than on the estimate
   (Skew margin and tap drift).
-* Shift-mode hold at FF is +1.3 ps on a tap input (Shift-mode hold).
-* Release 1.2 is not signed off. Its hold cells miss the aim of half of release 1.1's 5,522: the shift mode's tap
-  budgets (0 ps minimum input delay in the locked limits) take most of them, and with the mended RTL the shift
+* Hold at FF is +4.0 ps in both modes, on a scan path in engine 0's feed (Shift-mode hold).
+* Release 1.2's goals are not taken up. Its hold cells miss the aim of half of release 1.1's 5,522: the shift mode's
+  tap budgets (0 ps minimum input delay in the locked limits) take most of them, and with the mended RTL the shift
   session added 6,320 (Hold cells).
 * The 120 um length limit mended the slew miss of `sign_859a57b` in `sign_f79a9f5` and `sign_595b196`; no stage
   after the global route repairs slew (Slew on high-fanout nets and long nets).
@@ -154,7 +157,7 @@ Python 3.11. The ASAP7 platform of OpenROAD-flow-scripts must be under `$FLOW_HO
 
 | command | what it does |
 |---|---|
-| `make test` | the landing test: `signoff --only lock,design,bench,mutants`, synthesis to placement, `signoff --early` on the placed database, the floorplan and scan rules with their failing case, and coverage. CI runs it as `make -j 4 --output-sync=target test FLOW_THREADS=7 THREADS=7 SIGNOFF_JOBS=4`, which passed in 12.0 minutes from a fresh clone of f79a9f5 with an empty HOME, beside a signing run's first stages (CI time) |
+| `make test` | the landing test: `signoff --only lock,design,bench,mutants`, synthesis to placement, `signoff --early` on the placed database, the floorplan and scan rules with their failing case, and coverage. CI runs it as `make -j 4 --output-sync=target test FLOW_THREADS=7 THREADS=7 SIGNOFF_JOBS=4`, which passed in 814 s (13.6 minutes) in the project's CI at commit 4b52198 (CI time) |
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `finish`, `views` | the flow's stages, each saving a database in `build/mcp/` and redone when its inputs change. `cts` repairs setup. `grt` repairs slew and setup, then hold in three sessions (shift mode, functional at FF, functional at SS). `ROUTE_END_ITERATION=N` stops the router after iteration N, `finish` adds fill, GDS and the final netlist, and `views` writes the hand-off views |
 | `make skew` | the skew stage on the routed database, in four one-corner sessions (budgets document, section Balance on the routed database) |
 | `make eco` | the ECO stage after the skew stage, in one session a corner for the functional mode and one for shift mode. Hold misses under 4 ps are mended by swaps to the RVT twin of each cell, in shift mode only on cells that feed scan inputs alone |
