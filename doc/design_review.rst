@@ -289,8 +289,15 @@ routes.
        margins on clk_1g 1.1 ps (0.1). Run ``skew_ff_scratch``: 76.7 ps at SS and 76.0 ps at FF on the route of
        ``levels_scratch``. The routed result with both is the signing run's.
 
+Run ``sign_4b52198`` (``make signoff`` at 4b52198 from a fresh clone with an empty build folder: the RTL mends of
+the six port faults, laid out by release 1.2's flow) is the latest result for rows 18, 19, 23, 24, 26 and 27: skew
+76.8 ps at SS and 67.2 ps at FF by ``scripts/check_clock_tree.py`` with signoff's parasitics, clk_1g's latest sink
+346.4 ps, signoff's DRC passes and signoff printed SIGNOFF PASS (``runs/sign_4b52198.rst``), so rows 18 and 19 are met
+on that route too. Its clock drift report reads all 59 taps more than 8 ps earlier on the route than on the global
+routes' estimate, up to 38.9 ps, so row 23 stays missed; rows 25 and 27 stay as below.
+
 Run ``sign_b338a54`` (``make signoff`` at b338a54 from an empty build folder, with the trunk rule at the layers' own
-width) is the latest result for rows 18, 19, 23, 24, 26 and 27: skew 76.8 ps at SS and 61.0 ps at FF by
+width) was the latest result before it for rows 18, 19, 23, 24, 26 and 27: skew 76.8 ps at SS and 61.0 ps at FF by
 ``scripts/check_clock_tree.py`` with signoff's parasitics, clk_1g's latest sink 337.9 ps, and signoff's DRC passes, so
 rows 18 and 19 are met; the release run on its database printed SIGNOFF PASS (``runs/sign_b338a54.rst``). Row 23's aim of 8 ps of drift from the global route to the route
 is missed on every tap: the estimate takes the layer table's capacitance on the rule's wires, so all 64 taps came 10 to

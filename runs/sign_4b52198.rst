@@ -17,8 +17,10 @@ Verdict
 
 ``record`` is not applicable because the run writes ``runs/signoff.csv`` (``--record``); the commit that holds this
 record takes that file from the run. Every project check passed: four-state (RTL and final netlist), scan shift (16
-chains, 16,200 flops), clock tree, clock pairs (every pair met), clock drift, cell mix, the abstract and Liberty view
-checks, and the failing case of each.
+chains, 16,200 flops), clock tree, clock pairs (every pair met), cell mix, the abstract and Liberty view checks, and
+the failing case of each. The clock drift step is a report, which passes while it reads every one of the 59 taps over
+its 8 ps aim: the taps came out up to 38.9 ps earlier on the route than on the global routes' estimate, as in
+``sign_595b196``.
 
 The same layout as sign_595b196
 -------------------------------

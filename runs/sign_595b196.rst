@@ -88,7 +88,7 @@ order), from ``u_byte_order.g_emit[0].u_emit.channel[4]_reg`` to ``u_deskew.row_
 route's SPEF had read clk_d2 at +9 ps. Every project check passed: four-state (RTL and netlist),
 scan shift (16 chains, 16,200 flops) and the clock tree (skew 76.8 ps at SS, 67.2 ps at FF, clk_1g latest 346.4 ps),
 clock pairs (every pair met), cell mix (SLVT 2,945 of 112,514 cells, 2.62%) and the abstract check.
-The clock drift report reads 59 taps over its aim: the taps came out up to 37 ps earlier on the route than on the
+The clock drift report reads 59 taps over its aim: the taps came out up to 38.9 ps earlier on the route than on the
 global routes' estimate. The Liberty view check and the failing cases of every project check passed too. The run ended
 at 00:47, its summary failing on signoff's verdict alone.
 
