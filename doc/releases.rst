@@ -19,7 +19,9 @@ build folder at 12 threads, repeated that layout stage for stage and printed:
    SIGNOFF PASS mcp: 29 passed; not applicable: frozen, antenna, levels, faults, record
    SIGN-OFF SUMMARY PASS
 
-Its figures are in ``runs/signoff.csv`` (commit 0f8dae1) and its record is ``runs/sign_4b52198.rst``.
+Its figures are in ``runs/signoff.csv`` (commit 0f8dae1) and its record is ``runs/sign_4b52198.rst``. The release run,
+``signoff run signoff/mcp.toml --release`` at 0f8dae1 on the same build folder, printed SIGNOFF PASS mcp: 30 passed;
+not applicable: frozen, antenna, levels, faults, in 53 minutes.
 
 Release 1.1
 -----------

@@ -22,6 +22,21 @@ the failing case of each. The clock drift step is a report, which passes while i
 its 8 ps aim: the taps came out up to 38.9 ps earlier on the route than on the global routes' estimate, as in
 ``sign_595b196``.
 
+Release run
+-----------
+
+``signoff run signoff/mcp.toml --release -j 12 -D build=build/mcp --out build/signoff/release`` then ran in the same
+clone, at commit 0f8dae1 (this record's figures in ``runs/signoff.csv``), on the unchanged build folder, from 04:28 to
+05:21:
+
+.. code-block:: text
+
+   SIGNOFF PASS mcp: 30 passed; not applicable: frozen, antenna, levels, faults
+
+``record`` passed 19 of 19 items against the recorded figures. At a release, mutants count the design's own twelve
+runs alone: 86.7% over all modules (26 of 30; survivors 12, 17, 21 and 27) and 95.0% in control logic (survivor
+107), both at or over their bars.
+
 The same layout as sign_595b196
 -------------------------------
 

@@ -22,7 +22,9 @@ not applicable: frozen, antenna, levels, faults, record**, and every project che
 That run is `make signoff SIGNOFF_RECORD=--record` at commit 4b52198 in a fresh clone with an empty build folder, at
 12 threads, in 3 h 22 min ([run record](runs/sign_4b52198.rst)). It repeated run `sign_595b196` (commit 595b196, the
 same RTL and flow) stage for stage: equal stage logs, an equal final netlist, and views equal to `handoff/` byte for
-byte. `record` is not applicable in a run that writes `runs/signoff.csv`; commit 0f8dae1 holds the figures it wrote.
+byte. `record` is not applicable in a run that writes `runs/signoff.csv`; commit 0f8dae1 holds the figures it wrote, and
+`signoff run signoff/mcp.toml --release` at 0f8dae1 on the same build folder then printed **SIGNOFF PASS mcp: 30
+passed; not applicable: frozen, antenna, levels, faults**, with `record` passing 19 of 19.
 
 Release 1.1 (run `sign_b338a54`, section Release 1.1 below) was the block before the mends. The mended block is laid
 out by release 1.2's flow (section Release 1.2), whose area and power goals are not taken up yet. No ECO script or
@@ -32,6 +34,7 @@ the signed-off block and its views from a clean checkout:
     git clone <this repository> mcp && cd mcp && git checkout 4b52198
     mkdir -p /var/cache/mcp-build && ln -s /var/cache/mcp-build build    # an empty build folder
     make signoff      # every stage, the views, signoff and the project's checks: 3 h 22 min at 12 threads
+    signoff run signoff/mcp.toml --release -j 12 -D build=build/mcp --out build/signoff/release    # 53 min
 
 Every figure below is from run `sign_4b52198` unless the row says otherwise.
 
