@@ -306,7 +306,8 @@ CI time
 ecb0695, in 11.8 minutes from one of 5b04d79 and in 12.0 minutes from one of f79a9f5, each with an empty HOME and
 build folder; beside the first, second and last, ``make signoff`` ran on the same machine. The project's CI passed
 in 814 s (13.6 minutes) at commit 4b52198, with the six extra runs of the port faults and 23 runs in the mutants
-check. It was 39.7 minutes at 0c9f6d9, when global
+check. ``.ci/run`` passed in 16.0 minutes from a fresh clone of 76b1c33 with an empty HOME and build folder, with
+nothing else running on the machine; its mutants check took 12.0 minutes of it. It was 39.7 minutes at 0c9f6d9, when global
 placement took 27 of them: its first timing-driven round took out the synthesis buffers one by one, and its
 routability rounds never reached their target because of one tile column at the frame banks' pins
 (``runs/place_rounds.rst``). The mutants check (11.7 minutes) is now the longest step.
