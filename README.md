@@ -29,9 +29,10 @@ passed; not applicable: frozen, antenna, levels, faults**, with `record` passing
 Release 1.1 (run `sign_b338a54`, section Release 1.1 below) was the block before the mends. The mended block is laid
 out by release 1.2's flow (section Release 1.2), whose area and power goals are not taken up yet. No ECO script or
 metal patch lies outside the flow: both layouts are made by the flow's own stages, its ECO stage included. To rebuild
-the signed-off block and its views from a clean checkout:
+the signed-off block and its views from a clean checkout (0f8dae1 is 4b52198 with the figures that its run
+recorded, which the record check compares):
 
-    git clone <this repository> mcp && cd mcp && git checkout 4b52198
+    git clone <this repository> mcp && cd mcp && git checkout 0f8dae1
     mkdir -p /var/cache/mcp-build && ln -s /var/cache/mcp-build build    # an empty build folder
     make signoff      # every stage, the views, signoff and the project's checks: 3 h 22 min at 12 threads
     signoff run signoff/mcp.toml --release -j 12 -D build=build/mcp --out build/signoff/release    # 53 min
