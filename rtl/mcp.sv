@@ -280,6 +280,7 @@ module mcp #(
     .ENGINES (ENGINES)
   ) u_byte_order (
     .clk_d2          (clk_d2),
+    .reset_d2        (reset_d2),
     .reset_align     (reset_align),
     .row_valid       (row_valid),
     .row_framer      (row_framer),

@@ -3,6 +3,7 @@ module mcp_byte_order #(
   parameter int ENGINES = 2
 ) (
   input  logic                   clk_d2,
+  input  logic                   reset_d2,
   input  logic                   reset_align,
   input  logic                   row_valid,
   input  logic                   row_framer,
@@ -84,8 +85,11 @@ module mcp_byte_order #(
   // The engine is kept from the time the channel was enabled, so the lost word of a disable goes
   // to the old engine even when the same write moved the channel. It stays kept until that word
   // has been sent and the old engine has emptied behind it.
+  // The engines keep their open frames through an alignment reset, so this record resets with rst_n
+  // alone. A disable during that reset waits for its release, and a lost word that the reset clears
+  // from the emitters or the feed queues before its engine has emptied is sent again.
   assign disable_event = enable_seen & ~channel_enable;
-  assign disable_next = (take_disable ? 32'd0 : disable_pending) | disable_event;
+  assign disable_next = (take_disable ? 32'd0 : disable_pending) | disable_event | ({32{reset_align}} & draining);
 
   assign engine_clear = emit_idle & engine_empty;
 
@@ -97,7 +101,7 @@ module mcp_byte_order #(
   end
 
   always_ff @(posedge clk_d2) begin
-    if (reset_align) begin
+    if (reset_d2) begin
       enable_seen <= '0;
       disable_pending <= '0;
       disable_any <= 1'b0;
@@ -107,7 +111,7 @@ module mcp_byte_order #(
       enable_seen <= channel_enable;
       disable_pending <= disable_next;
       disable_any <= |disable_next;
-      draining <= disable_event | (draining & (disable_pending | ~drained));
+      draining <= disable_event | (draining & (disable_pending | ~drained | {32{reset_align}}));
       for (int c = 0; c < 32; c++) begin
         if (channel_enable[c] & ~disable_pending[c] & ~draining[c]) begin
           engine_used[c] <= ENGINE_BITS'(channel_engine[c]);
@@ -139,7 +143,7 @@ module mcp_byte_order #(
   assign free = &engine_done;
   assign take_lost0 = free & lost_pending[0];
   assign take_lost1 = free & ~lost_pending[0] & lost_pending[1];
-  assign take_disable = free & source_disable;
+  assign take_disable = free & source_disable & ~reset_align;
   assign row_ready = free & source_row & ~reset_align;
   assign take_row = row_ready & row_valid;
   assign load = take_lost0 | take_lost1 | take_disable | take_row;

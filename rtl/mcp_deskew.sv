@@ -70,6 +70,17 @@ module mcp_deskew (
   logic [1:0]       marker_seen;
   logic [1:0]       counting;
   logic [7:0]       read_late;
+  logic [7:0][1:0]  reached;
+  logic [1:0]       reached_any;
+  logic [1:0]       row_loss;
+  logic [1:0]       loss_epoch;                // clk_d2, toggles at a row loss
+  logic [1:0]       loss_epoch_seen;
+  logic [1:0]       loss_epoch_last;
+  logic [1:0]       loss_1g;
+  logic [1:0]       flush_epoch;               // clk_1g, toggles when the write side has restarted
+  logic [1:0]       flush_epoch_seen;
+  logic [1:0]       flush_epoch_last;
+  logic [1:0]       flush;
 
   logic [1:0][7:0]  instance_enable;
   logic [1:0]       request;
@@ -123,6 +134,8 @@ module mcp_deskew (
       .flexo_entry         (flexo_entry[40*i +: 40]),
       .flexo_entry_beat    (flexo_entry_beat[i]),
       .count_beats         (counting),
+      .hunt_start          (hunt_start),
+      .reached_any         (reached_any),
       .otu_head            (head[0][7*i +: 7]),
       .flexo_head          (head[1][7*i +: 7]),
       .write_enable        (ram_write_enable[i]),
@@ -131,6 +144,7 @@ module mcp_deskew (
       .otu_write_pointer   (write_pointer[0][7*i +: 7]),
       .flexo_write_pointer (write_pointer[1][7*i +: 7]),
       .dropped             (dropped[i]),
+      .reached             (reached[i]),
       .overrun_increment   ({overrun_increment[3*(8 + i) +: 3], overrun_increment[3*i +: 3]})
     );
   end
@@ -193,15 +207,51 @@ module mcp_deskew (
   assign restart[0] = (epoch_seen[0] != epoch_last[0]) | reconfigure[0];
   assign restart[1] = (epoch_seen[1] != epoch_last[1]) | reconfigure[1];
 
+  // ROW LOSSES
+  // A row loss empties the framer's queues like an overrun, since the entries behind the failed row
+  // were marked late or not by the counts of the hunt before. The write side restarts its counts
+  // first, and then the read side takes the write pointers, so every entry that the new hunt reads
+  // was counted in it. Both crossings are toggles, one register each side, since the clocks are
+  // synchronous.
+  always_ff @(posedge clk_d2) begin
+    if (reset_d2) begin
+      loss_epoch <= '0;
+    end else begin
+      loss_epoch <= loss_epoch ^ row_loss;
+    end
+  end
+
+  always_ff @(posedge clk_1g) begin
+    loss_epoch_seen <= loss_epoch;
+    loss_epoch_last <= loss_epoch_seen;
+  end
+
+  assign loss_1g = loss_epoch_seen ^ loss_epoch_last;
+
+  always_ff @(posedge clk_1g) begin
+    if (reset_1g) begin
+      flush_epoch <= '0;
+    end else begin
+      flush_epoch <= flush_epoch ^ loss_1g;
+    end
+  end
+
+  always_ff @(posedge clk_d2) begin
+    flush_epoch_seen <= flush_epoch;
+    flush_epoch_last <= flush_epoch_seen;
+  end
+
+  assign flush = flush_epoch_seen ^ flush_epoch_last;
+
   // FIRST MARKER OF A HUNT
-  // A hunt starts with every clear, overrun and setting change. Its first written marker starts the beat
-  // counts that mark later entries as late, and the counts restart at the same edge as the hunt.
+  // A hunt starts with every clear, overrun, setting change and row loss. Its first written marker starts
+  // the beat counts that mark later entries as late, and the counts restart at the same edge as the hunt.
   for (genvar i = 0; i < 8; i++) begin : g_marker
     assign otu_marker[i] = otu_entry[40*i + 39];
     assign flexo_marker[i] = flexo_entry[40*i + 39];
   end
 
-  assign hunt_start = {2{deskew_clear_1g}} | dropped_any | changed;
+  assign hunt_start = {2{deskew_clear_1g}} | dropped_any | changed | loss_1g;
   assign marker_arrived[0] = (|(otu_entry_valid & otu_marker)) & ~entry_drop;
   assign marker_arrived[1] = (|(flexo_entry_valid & flexo_marker)) & ~entry_drop;
 
@@ -216,6 +266,14 @@ module mcp_deskew (
   end
 
   assign counting = marker_seen & ~hunt_start;
+
+  // Every instance's flag of its own window, registered, for the entries that arrive from the next edge
+  always_comb begin
+    reached_any = '0;
+    for (int i = 0; i < 8; i++) begin
+      reached_any = reached_any | reached[i];
+    end
+  end
 
   // ALIGNERS
   // A new enable mask is taken at the restart that its change causes, together with the flush, so that
@@ -240,6 +298,7 @@ module mcp_deskew (
       .instance_enable  (instance_enable[framer]),
       .write_pointer    (write_pointer[framer]),
       .restart          (restart[framer]),
+      .flush            (flush[framer]),
       .reconfigure      (reconfigure[framer]),
       .grant            (grant[framer]),
       .examine          (examine[framer]),
@@ -255,6 +314,7 @@ module mcp_deskew (
       .head             (head[framer]),
       .locked           (locked[framer]),
       .row_pass         (row_pass[framer]),
+      .row_loss         (row_loss[framer]),
       .loss             (loss[framer])
     );
   end

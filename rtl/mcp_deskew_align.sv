@@ -5,6 +5,7 @@ module mcp_deskew_align (
   input  logic [7:0]  instance_enable,
   input  logic [55:0] write_pointer,           // clk_1g, i i in bits 7i+6:7i
   input  logic        restart,                 // overrun or setting change, back to hunt
+  input  logic        flush,                   // the write side has restarted after a row loss
   input  logic        reconfigure,             // setting change, a loss when locked
   input  logic        grant,                   // the read is issued at this edge
   input  logic        examine,                 // read data of this framer is taken at this edge
@@ -20,6 +21,7 @@ module mcp_deskew_align (
   output logic [55:0] head,
   output logic        locked,
   output logic        row_pass,
+  output logic        row_loss,                // mismatch in a locked row
   output logic        loss
 );
 
@@ -41,7 +43,7 @@ module mcp_deskew_align (
   logic            any_enabled;
   logic            examine_row;
   logic            examine_hunt;
-  logic            row_loss;                   // mismatch in a locked row
+  logic            flush_wait;                 // a row loss waits for its flush
   logic            enter_lock;
   logic            flushed;                    // the read returning now was issued before a flush
 
@@ -52,7 +54,7 @@ module mcp_deskew_align (
       flushed <= 1'b0;
     end else begin
       write_seen <= write_pointer;
-      flushed <= restart;
+      flushed <= restart | flush;
     end
   end
 
@@ -64,7 +66,7 @@ module mcp_deskew_align (
   end
 
   assign any_enabled = |instance_enable;
-  assign hunt_mask = {8{~locked}} & instance_enable & ~stopped & available;
+  assign hunt_mask = {8{~locked & ~flush_wait}} & instance_enable & ~stopped & available;
   assign request_locked = locked & any_enabled & (&(available | ~instance_enable));
   assign request = request_locked | (|hunt_mask);
   assign read_mask = locked ? instance_enable : hunt_mask;
@@ -98,7 +100,7 @@ module mcp_deskew_align (
   end
 
   always_ff @(posedge clk_d2) begin
-    if (deskew_clear_d2 | restart | row_loss) begin
+    if (deskew_clear_d2 | restart | flush | row_loss) begin
       late_seen <= 1'b0;
     end else if (|(seen & examine_late)) begin
       late_seen <= 1'b1;
@@ -106,7 +108,8 @@ module mcp_deskew_align (
   end
 
   assign stale_marker = {8{~locked & late_seen}} & stopped & instance_enable & ~late;
-  assign enter_lock = any_enabled & ((stopped & instance_enable) == instance_enable) & ~(|stale_marker);
+  assign enter_lock = any_enabled & ~flush_wait & ((stopped & instance_enable) == instance_enable) &
+                      ~(|stale_marker);
   assign advance = ({8{examine_row}} & examine_mask) | discard | stale_marker;
 
   for (genvar i = 0; i < 8; i++) begin : g_head
@@ -116,14 +119,23 @@ module mcp_deskew_align (
   // POINTERS AND STATE
   // Reads in flight are dropped by moving the read pointers. Data that comes back for
   // them no longer matches the framer's state and is ignored. A setting change restarts
-  // the framer, so the loss that it counts needs no branch here.
+  // the framer, so the loss that it counts needs no branch here. After a row loss the
+  // framer reads nothing until the flush that the loss asks for.
+  always_ff @(posedge clk_d2) begin
+    if (deskew_clear_d2 | flush) begin
+      flush_wait <= 1'b0;
+    end else if (row_loss) begin
+      flush_wait <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk_d2) begin
     if (deskew_clear_d2) begin
       read_pointer <= '0;
       head_pointer <= '0;
       stopped <= '0;
       locked <= 1'b0;
-    end else if (restart) begin
+    end else if (restart | flush) begin
       read_pointer <= write_seen;
       head_pointer <= write_seen;
       stopped <= '0;
