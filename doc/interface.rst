@@ -242,11 +242,12 @@ Alignment
 
 A framer is aligned (``STATUS`` bit 1 or 2) when every instance in its enable mask has a marker beat at the head of
 its deskew queue, and it aligns on the first multiframe that every enabled instance has whole. A hunt starts at every
-clear of the deskew queues, at an overrun and at a change of the framer's enables or write mask. While it hunts, the
-block discards the beats in front of each instance's marker. A beat is late when its instance has sent 16 beats
-(OTUCn) or 4 beats (FlexO) since the first marker that the framer wrote in the hunt, counting every beat of the tap,
-written or not. Once the hunt reaches a late beat on any instance, every waiting marker that is not late is stale and
-is discarded too. The instances of a framer must therefore stay fewer than 16 (OTUCn) or 4 (FlexO) beats apart,
+clear of the deskew queues, at an overrun, at a change of the framer's enables or write mask, and at an alignment
+loss. While it hunts, the block discards the beats in front of each instance's marker. A beat is late when its
+instance has sent 16 beats (OTUCn) or 4 beats (FlexO) since the first marker that the framer wrote in the hunt, or
+when any instance of the framer has sent that many beats since its own first marker of the hunt. Every beat of the
+tap counts, written or not. Once the hunt reaches a late beat on any instance, every waiting marker that is not late
+is stale and is discarded too. The instances of a framer must therefore stay fewer than 16 (OTUCn) or 4 (FlexO) beats apart,
 counting every beat whether written or not, and an OTUCn multiframe must be at least 16 beats longer than that skew.
 Real framers keep both by far.
 
@@ -254,8 +255,9 @@ While aligned, one beat of every enabled instance is read together as a row, and
 the row must agree. The beat count counts every beat that reaches an instance's deskew writer, dropped beats included,
 so a beat dropped on one instance shows as a mismatch. A beat that the framer never sends reaches no writer and is
 seen only at the next marker, whose row mismatches. The framer realigns on the marker after it. A mismatch adds to
-``ALIGN_LOSS``, the failed row is consumed without giving bytes, every open frame of the framer ends with status 4,
-and the framer hunts again from the next beat. A lost marker therefore realigns the framer at the next multiframe.
+``ALIGN_LOSS``, the failed row is consumed without giving bytes, and every open frame of the framer ends with status 4.
+The framer then empties its deskew queues, as at an overrun, and hunts again from the beats written after that. A
+lost marker therefore realigns the framer at the next multiframe.
 
 Management ingress
 ------------------
@@ -519,7 +521,7 @@ lost word on its old engine, so an open frame ends with status 4. The FCS type a
 each row as they were when the row was taken, so no wait is needed between the two writes. A channel enabled on
 another engine gets no bytes there until its old engine has passed on all its earlier words, and the rows of every
 channel wait until then. The context of a channel is therefore in hunt on every engine except its own while it is
-enabled.
+enabled. All of this holds through an alignment soft reset, since the engines keep their frames in it.
 
 Counters
 ~~~~~~~~
@@ -641,9 +643,10 @@ reset values at their next edge, and ``STATUS`` bit 3 reads 0 from a read execut
        while it is set. Both framers restart alignment and every open frame ends with status 4.
      - the beat sampled at the input registers at ``L+1``
    * - alignment (clk_d2)
-     - deskew read side, aligners, byte order, and both pointers of every deskew and feed queue. Beats are dropped while
-       it is set. After release the byte order sends a lost word to every enabled channel, so open frames end with
-       status 4.
+     - deskew read side, aligners, byte order (except its record of each channel's enable and engine), and both
+       pointers of every deskew and feed queue. Beats are dropped while it is set. After release the byte order sends a
+       lost word to every enabled channel, and to every channel disabled before the release whose lost word had not
+       left its old engine, on that engine, so open frames end with status 4.
      - the beat sampled at ``L+1``
    * - frame (clk_d4)
      - feed queues (both pointers), engines, queue manager and its frame buffer state, and the frame words waiting in
