@@ -2,8 +2,9 @@
 Known weaknesses
 ================
 
-The block is signed off at release 1.1 (run ``sign_b338a54``). The entries below are what remains thin, faulty or
-unchecked, each with the run or record that holds its detail.
+The block is signed off by run ``sign_4b52198``, at commit 4b52198. The RTL mends after that commit are not laid
+out yet. The entries below are what remains thin, faulty or unchecked, each with the run or record that holds its
+detail.
 
 Size against the estimate
 -------------------------
@@ -23,12 +24,12 @@ ENGINES is 2. Synthesis of an earlier RTL gave these counts (``runs/synth_first.
    * - 3
      - 136,124
 
-One engine is nearest to the 50,000-cell estimate. It takes one word a cycle on a run of one channel or on two
-alternating channels, but one word every two cycles once more channels interleave (specification, section Throughput),
-so with many busy channels it would hold the egress to half its rate, where two engines send 0.88 to 0.90 words a
-cycle. The block therefore keeps two. The estimate was missed because the per-channel state of the queue manager, the
-210 counters of the management port and the bit-level engines take far more logic than the plan assumed. ``runs/``
-records the cuts made so far.
+One engine is nearest to the 50,000-cell estimate. It takes one word a cycle on a run of one channel or on two or
+three interleaved channels, but one word every two cycles once four or more channels interleave (specification,
+section Throughput), so with many busy channels it would hold the egress to half its rate, where two engines send 0.88
+to 0.90 words a cycle. The block therefore keeps two. The estimate was missed because the per-channel state of the
+queue manager, the 210 counters of the management port and the bit-level engines take far more logic than the plan
+assumed. ``runs/`` records the cuts made so far.
 
 The locked limits give a planned size of 100,000 cells, while the requirements estimate about 50,000. The size check
 allows 1.5 times the planned figure, so the netlist passes it either way. We list the difference here rather than as
