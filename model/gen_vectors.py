@@ -2134,6 +2134,125 @@ def run_lockstep_change():
     scenario.final_reads()
     return scenario
 
+
+def open_frame_over(position, lengths, covered, margin=48):
+    """Frames of random length up to one that is open from margin bytes before the byte position of the channel
+    to margin bytes after it. Flags fill the gap when no length fits."""
+    def build(stream):
+        low, high = lengths
+        while len(stream.bits) // 8 + high + 2 * margin < position:
+            stream.good(stream.rng.randint(low, high))
+        stream.until(position + margin - high)
+        here = len(stream.bits) // 8
+        if here > position - margin:
+            raise ValueError("no room for the frame over byte %d" % position)
+        length = stream.rng.randint(max(low, position + margin - here), high)
+        data = stream.payload(length - (4 if stream.fcs32 else 2))
+        data += fcs_bytes(data, stream.fcs32)
+        stream.bits += stuff(byte_bits(data)) + FLAG_BITS
+        stream.frames += 1
+        covered.append(data)
+    return build
+
+
+def run_reset_disable():
+    scenario = Scenario("reset_disable", 23)
+    scenario.start()
+    scenario.write(model.CHANNEL_BASE + 0, model.channel_value(True, True, 0))
+    configure_rows(scenario, FLEXO, [0], 0, any_tag=True)
+    for channel in range(1, 4):
+        scenario.write(model.CHANNEL_BASE + channel, model.channel_value(True, channel == 3, 0))
+        configure_rows(scenario, FLEXO, [channel], channel, any_tag=True)
+    scenario.setup_done()
+    enable = scenario.write(model.CONTROL, 0x20, at=True)
+    scenario.wait_responses()
+
+    # a FlexO beat every 24 to 28 cycles, four bytes of each of channels 0 to 3 on instances 0 to 3
+    rng = scenario.rng
+    start = enable + 64
+    phase = scenario.neighbour_edge(start) % 4
+    skews = (0, 2, 1, 3, 0, 1, 2, 3)
+    beat_times = [start]
+    while len(beat_times) < 5000:
+        beat_times.append(beat_times[-1] + rng.randint(24, 28))
+
+    # Channel 0 is disabled in each alignment soft reset and enabled again after it on engine 0 or 1. In a held
+    # cycle the disable executes while the reset is held. In a queued cycle it executes at the clk_d4 edge before
+    # the write that sets the reset, 14 to 32 cycles after the latest beat of a row, so that its lost word still
+    # waits in the feed queue of engine 0, behind the words of that row, when the reset clears the queue. In an
+    # inside cycle the disable and the enable on the other engine both execute while the reset is held.
+    cycles = [("held", 0), ("held", 1), ("held", 1), ("inside", 0), ("queued", 0), ("queued", 1), ("held", 0),
+              ("queued", 0), ("inside", 1), ("inside", 0), ("queued", 0)]
+    queued_offsets = rng.sample(range(14, 30), sum(1 for kind, _ in cycles if kind == "queued"))
+    covers = []
+    enables = []
+    time = start + 3000
+    for kind, engine in cycles:
+        value = model.channel_value(True, True, engine)
+        if kind == "queued":
+            beat = next(t for t in beat_times if t >= time) + max(skews)
+            disable = beat + queued_offsets.pop()
+            disable += (phase - disable) % 4
+            scenario.wait(disable - 4)
+            disabled = scenario.write(model.CHANNEL_BASE + 0, 0x00, at=True)
+            held = scenario.write(model.CONTROL, 0x22, at=True)
+            if disabled != disable or held != disable + 4:
+                raise ValueError("reset_disable: disable at %d and reset at %d for %d" % (disabled, held, disable))
+            covers.append(disabled)
+            scenario.wait(held + rng.randint(60, 260) - 4)
+        else:
+            scenario.wait(time)
+            held = scenario.write(model.CONTROL, 0x22, at=True)
+            covers.append(held + 8)
+            scenario.wait(held + rng.randint(60, 160) - 4)
+            disabled = scenario.write(model.CHANNEL_BASE + 0, 0x00, at=True)
+            if kind == "inside":
+                scenario.wait(disabled + rng.randint(60, 160) - 4)
+                enabled = scenario.write(model.CHANNEL_BASE + 0, value, at=True)
+                scenario.wait(enabled + rng.randint(60, 160) - 4)
+            else:
+                scenario.wait(disabled + rng.randint(60, 260) - 4)
+        release = scenario.write(model.CONTROL, 0x20, at=True) + 8
+        scenario.resets.append(Reset("align", held + 8, release))
+        if kind != "inside":
+            scenario.wait(release + rng.randint(300, 900) - 4)
+            enabled = scenario.write(model.CHANNEL_BASE + 0, value, at=True)
+        enables.append(max(enabled, release))
+        scenario.wait_responses()
+        time = enables[-1] + rng.randint(8000, 9000)
+
+    end = time + 4000
+    times = [t for t in beat_times if t < end]
+    scenario.beats = framer_beats(FLEXO, [[t + skew for t in times] for skew in skews])
+    covered = []
+    positions = [scenario.bytes_before(0, cycle) for cycle in covers]
+    plan = [open_frame_over(position, (150, 400), covered) for position in positions]
+    specs = {0: (True, (150, 400), plan)}
+    for channel in range(1, 4):
+        specs[channel] = (channel == 3, (6, 40), [])
+    scenario.make_streams(specs)
+    scenario.wait(max(b.cycle for b in scenario.beats))
+    scenario.quiesce()
+    scenario.run_model()
+
+    # the frame open at each disable ends with status 4, and whole good frames follow each enable
+    frames = [f for f in scenario.expected if f.channel == 0]
+    if len(covered) != len(cycles):
+        raise ValueError("reset_disable: %d frames over %d disables" % (len(covered), len(cycles)))
+    for data in covered:
+        cut = [f for f in frames if f.data and f.data == data[:len(f.data)]]
+        if len(cut) != 1 or (cut[0].kind, cut[0].status) != (model.TRUNCATED, hdlc.STATUS_LOST):
+            raise ValueError("reset_disable: frame open at a disable expected as %r" % [(f.kind, f.status) for f in cut])
+    for first, following in zip(enables, enables[1:] + [end]):
+        good = [f for f in frames if f.kind == model.MUST and f.status == hdlc.STATUS_GOOD and
+                first < f.latency_start < following]
+        if len(good) < 2:
+            raise ValueError("reset_disable: %d good frames after the enable at %d" % (len(good), first))
+    if any(f.kind == model.MUST and f.status != hdlc.STATUS_GOOD for f in frames):
+        raise ValueError("reset_disable: a whole frame of channel 0 with an error status")
+    scenario.final_reads()
+    return scenario
+
 RUNS = {
     "workload": run_workload,
     "latency": run_latency,
@@ -2158,6 +2277,7 @@ RUNS = {
     "reset_counts": run_reset_counts,
     "sparse_hunt": run_sparse_hunt,
     "lockstep_change": run_lockstep_change,
+    "reset_disable": run_reset_disable,
 }
 
 

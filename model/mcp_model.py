@@ -835,8 +835,10 @@ def _record_spans(channel, items, include, late=False):
                     outcomes.setdefault(frame.start, set()).add((frame.kind, frame.status, frame.counted, len(frame.data)))
                 states[target].setdefault(_state_key(other), other)
         states[position] = None
+    # A frame cut by a lost word ends on its held word, so a merge that leaves a ninth byte pending makes it one
+    # byte shorter. The testbench takes any prefix of a cut frame, and the unmerged decode gives the longest.
     for start, seen in outcomes.items():
-        if len(seen) > 1:
+        if len({ending[:3] for ending in seen}) > 1 or len(seen) > 1 and any(ending[0] != "cut" for ending in seen):
             raise ValueError("channel %d: the frame at %d ends differently with feed merges: %r" % (channel, start, seen))
     return ends, inside
 

@@ -360,6 +360,28 @@ class DataPathTest(unittest.TestCase):
         after = path.items[0][path.items[0].index(lost[0]) + 1]
         self.assertEqual(after.data, [67, 0, 0, 0, 67, 1, 0, 0])
 
+    def test_disable_in_alignment_reset(self):
+        # the engines keep the open frame through the reset, so the disable inside it must end that frame
+        stream = Stream(random.Random(5), False, (100, 100))
+        beats = []
+        for n in range(320):
+            for instance in (0, 1):
+                payload = [stream.take() for _ in range(4)] if n % 4 == 3 else [0] * 4
+                beats.append(Beat(10 + 8 * n + instance, OTU, instance, n % 4, int(n % 32 == 0), 0, payload))
+        reset = model.Reset("align", 10 + 8 * 90, 10 + 8 * 110)
+        writes = self.setup() + [(reset.start + 40, model.CHANNEL_BASE, 0x00),
+                                 (reset.release + 60, model.CHANNEL_BASE, 0x11)]
+        path = DataPath().run(beats, writes, [reset])
+        items = path.items[0]
+        self.assertEqual([item.time for item in items if item.kind == "lost"], [reset.start, reset.start + 40])
+        self.assertFalse(any(reset.start <= item.time <= reset.release + 60 for item in items if item.kind == "data"))
+        expected, _ = model.expect_channel(0, items)
+        kinds = [(frame.kind, frame.status) for frame in expected]
+        self.assertEqual(kinds.count((model.TRUNCATED, hdlc.STATUS_LOST)), 1)
+        after = kinds[kinds.index((model.TRUNCATED, hdlc.STATUS_LOST)) + 1:]
+        self.assertGreaterEqual(after.count((model.MUST, hdlc.STATUS_GOOD)), 2)
+        self.assertFalse(any(kind == model.MUST and status != hdlc.STATUS_GOOD for kind, status in kinds))
+
 
 if __name__ == "__main__":
     unittest.main()
