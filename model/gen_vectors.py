@@ -2134,6 +2134,163 @@ def run_lockstep_change():
     scenario.final_reads()
     return scenario
 
+
+def first_row_after(path, channel, cycle):
+    return next(item.time for item in path.items[channel] if item.kind == "data" and item.time > cycle)
+
+
+def good_frames(scenario, channel, begin, end):
+    return [f for f in scenario.expected if f.channel == channel and f.kind == model.MUST and f.status == 0 and
+            begin < f.latency_start < end]
+
+
+def run_loss_hunt():
+    scenario = Scenario("loss_hunt", 21)
+    scenario.start()
+    scenario.write(model.CHANNEL_BASE + 0, model.channel_value(True, True, 0))
+    configure_rows(scenario, FLEXO, range(8), 0, slots=range(1), any_tag=True)
+    scenario.write(model.FLEXO_WRITE, 0xFFFF)
+    scenario.write(model.CHANNEL_BASE + 1, model.channel_value(True, True, 1))
+    configure_rows(scenario, OTU, range(8), 1, slots=range(1), first_byte=5, tag=3)
+    scenario.write(model.OTU_WRITE, 0xFF09)
+    scenario.setup_done()
+    enable = scenario.write(model.CONTROL, 0x30, at=True)
+    scenario.wait_responses()
+
+    # Both framers beat every 20 cycles with no skew, FlexO 10 cycles after OTUCn, so that no instance gets
+    # two beats in one cycle.
+    start = enable + 64
+    period = 20
+    frames = 64
+    otu_multiframe = 4 * frames
+    otu_count = 4 * otu_multiframe + 32
+    otu_times = regular_times(start, period, otu_count)
+    flexo_times = regular_times(start + 10, period, otu_count)
+
+    # FLEXO FRAME 4 MISSING
+    # Instance 3 never sends frame 4 of multiframe 10, so the row of the next marker mismatches and the
+    # framer realigns on the marker after it.
+    flexo_missing = 8 * 10 + 4
+    flexo_times[3][flexo_missing] = None
+    flexo_losses = [flexo_times[0][8 * 11]]
+    flexo_aligned = [flexo_times[0][8 * 12]]
+
+    # FLEXO MARKERS MISSING
+    # Instance 5 never sends the markers of multiframes 30 and 31. Its frame 1 meets the others' marker 30,
+    # and its first marker after that is 32.
+    for multiframe in (30, 31):
+        flexo_times[5][8 * multiframe] = None
+    flexo_losses.append(flexo_times[0][8 * 30 + 1])
+    flexo_aligned.append(flexo_times[0][8 * 32])
+
+    # OTUCN ROW 4 MISSING
+    # Slice 6 never sends row 4 of frame 40 of multiframe 1. Its marker 2 meets the others' last row 4
+    # of multiframe 1. Every slice then hunts from an empty queue to marker 3, so no queue fills.
+    otu_missing = otu_multiframe + 4 * 40 + 3
+    otu_times[6][otu_missing] = None
+    otu_loss = otu_times[0][2 * otu_multiframe]
+    otu_aligned = otu_times[0][3 * otu_multiframe]
+
+    scenario.beats = (framer_beats(OTU, otu_times, multiframe=frames) +
+                      framer_beats(FLEXO, flexo_times))
+    scenario.make_streams({0: (True, (6, 30), []), 1: (True, (6, 30), [])}, margin=60)
+
+    # hunting between each loss and the next marker, aligned after it
+    status = (1 << 64) - 1 - 0xFFFFFFFF | 0xF
+    flexo_status = (1 << 64) - 1 - 0xFFFFFFFF | 0xD
+    full = (1 << 64) - 1
+    for count, (loss, aligned) in enumerate(zip(flexo_losses, flexo_aligned), 1):
+        scenario.wait((loss + aligned) // 2)
+        scenario.read(model.STATUS, mask=flexo_status, value=0x9)
+        scenario.wait(aligned + 100)
+        scenario.read(model.STATUS, mask=flexo_status, value=0xD)
+        scenario.read(model.ALIGN_LOSS_BASE + FLEXO, value=count, mask=full)
+        scenario.wait_responses()
+    scenario.wait(otu_loss + 2000)
+    scenario.read(model.STATUS, mask=status, value=0xD)
+    scenario.wait(otu_aligned + 200)
+    scenario.read(model.STATUS, mask=status, value=0xF)
+    scenario.read(model.ALIGN_LOSS_BASE + OTU, value=1, mask=full)
+    scenario.wait_responses()
+
+    scenario.wait(max(b.cycle for b in scenario.beats))
+    scenario.quiesce()
+    scenario.run_model()
+
+    # one loss each, no overrun, and the first row after each loss is the marker after the next one
+    path = scenario.path
+    if path.align_loss != [1, 2] or any(path.overruns[OTU]) or any(path.overruns[FLEXO]):
+        raise ValueError("loss_hunt: alignment losses %r, overruns %r" % (path.align_loss, path.overruns))
+    ends = flexo_losses[1:] + [otu_times[0][-1]]
+    checks = [(0, loss, aligned, aligned, end) for loss, aligned, end in zip(flexo_losses, flexo_aligned, ends)]
+    checks.append((1, otu_loss, otu_aligned + 3 * period, otu_aligned, otu_times[0][-1]))
+    for channel, loss, row, aligned, end in checks:
+        first = first_row_after(path, channel, loss)
+        if first != row:
+            raise ValueError("loss_hunt: first row of channel %d after the loss at %d is at %d, not at %d" % (
+                channel, loss, first, row))
+        good = good_frames(scenario, channel, aligned, end)
+        if len(good) < 4:
+            raise ValueError("loss_hunt: %d good frames of channel %d after the loss at %d" % (len(good), channel, loss))
+    scenario.final_reads()
+    return scenario
+
+
+def run_missed_hunt():
+    scenario = Scenario("missed_hunt", 22)
+    scenario.start()
+    scenario.write(model.CHANNEL_BASE + 0, model.channel_value(True, False, 0))
+    configure_rows(scenario, FLEXO, (0, 4), 0, any_tag=True)
+    scenario.write(model.FLEXO_WRITE, 0xFFFF)
+    scenario.setup_done()
+    enable = scenario.write(model.CONTROL, 0x20, at=True)
+    scenario.wait_responses()
+
+    # Instances 1 to 7 are sampled 110 cycles after instance 0, under three beats. The release edge of an
+    # ingress soft reset falls one cycle after instance 0's marker of multiframe 6, which is dropped, while
+    # the others write theirs. Instance 0 then never sends frames 4 to 6 of that multiframe, so it has sent
+    # only three beats since the others' marker when its next marker comes.
+    start = enable + 63
+    period = 40
+    multiframe = 8 * period
+    count = 8 * 16
+    skews = (0,) + (110,) * 7
+    times = regular_times(start, period, count, skews)
+    hunt = 6
+    release = times[0][8 * hunt] + 1
+    for frame in (4, 5, 6):
+        times[0][8 * hunt + frame] = None
+    aligned = times[1][8 * (hunt + 1)]
+    scenario.beats = framer_beats(FLEXO, times)
+
+    status = (1 << 64) - 1 - 0xFFFFFFFF | 0xF
+    begin = release_on(scenario, 1, release - 200, release, 0x20)
+    scenario.resets.append(Reset("ingress", begin, release))
+    scenario.wait(release + multiframe // 2)
+    scenario.read(model.STATUS, mask=status, value=0x9)
+    scenario.wait(aligned + 200)
+    scenario.read(model.STATUS, mask=status, value=0xD)
+    scenario.wait_responses()
+
+    scenario.make_streams({0: (False, (6, 40), [])}, margin=60)
+    scenario.wait(max(b.cycle for b in scenario.beats))
+    scenario.quiesce()
+    scenario.run_model()
+
+    path = scenario.path
+    if path.align_loss != [0, 0] or any(path.overruns[OTU]) or any(path.overruns[FLEXO]):
+        raise ValueError("missed_hunt: alignment losses %r, overruns %r" % (path.align_loss, path.overruns))
+    first = first_row_after(path, 0, release)
+    if first != aligned:
+        raise ValueError("missed_hunt: first row after the release at %d is at %d, not at %d" % (
+            release, first, aligned))
+    good = good_frames(scenario, 0, aligned, times[1][-1])
+    if len(good) < 4:
+        raise ValueError("missed_hunt: %d good frames after the release" % len(good))
+    scenario.final_reads()
+    return scenario
+
+
 RUNS = {
     "workload": run_workload,
     "latency": run_latency,
@@ -2158,6 +2315,8 @@ RUNS = {
     "reset_counts": run_reset_counts,
     "sparse_hunt": run_sparse_hunt,
     "lockstep_change": run_lockstep_change,
+    "loss_hunt": run_loss_hunt,
+    "missed_hunt": run_missed_hunt,
 }
 
 

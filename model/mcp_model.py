@@ -273,9 +273,12 @@ UNCERTAIN_RESUME = (64, 32)
 # the queues as they were. The model flushes at once and keeps the old depths for that cycle.
 FLUSH_LAG = 1
 
-# A waiting marker is stale once another instance of its framer passes this many beats in the hunt, written or
-# not, so that a sparse write mask cannot pair markers of different multiframes.
+# Beats of one instance after a marker of the hunt, written or not, from which its entries are late (OTUCn, FlexO)
 STALE_BEATS = (16, 4)
+
+# A row loss empties the framer's queues some clk_1g cycles after the failed row is read. The model empties them
+# at once, so it refuses a marker written in this many cycles after the row, which the RTL may keep or flush.
+LOSS_FLUSH = 40
 
 
 class Beat:
@@ -293,15 +296,49 @@ class Beat:
 
 
 class Entry:
-    __slots__ = ("data", "valid", "tag", "mfm", "count", "time")
+    __slots__ = ("data", "valid", "tag", "mfm", "count", "time", "late")
 
-    def __init__(self, data, valid, tag, mfm, count, time):
+    def __init__(self, data, valid, tag, mfm, count, time, late=False):
         self.data = data
         self.valid = valid
         self.tag = tag
         self.mfm = mfm
         self.count = count
         self.time = time
+        self.late = late
+
+
+class Hunt:
+    """Beat counts of one framer's hunt, which mark the entries written in it as late or not."""
+
+    def __init__(self, limit):
+        self.limit = limit
+        self.first = None                    # cycle of the framer's first marker
+        self.after = [0] * INSTANCES         # beats since that marker
+        self.own = [None] * INSTANCES        # cycle of each instance's own first marker
+        self.own_after = [0] * INSTANCES     # beats since it
+        self.reached = None                  # cycle at which some instance reached the limit of its own beats
+        self.late_seen = False               # the hunt has taken a late entry
+
+    def beat(self, instance, cycle, marker):
+        """Counts a beat of the tap, written or not; returns whether its entry is late."""
+        if self.first is not None and cycle > self.first:
+            self.after[instance] += 1
+        if self.own[instance] is not None:
+            self.own_after[instance] += 1
+            if self.own_after[instance] >= self.limit and self.reached is None:
+                self.reached = cycle
+
+        # The count from the framer's first marker takes the beat itself, while a count that reaches the limit
+        # of own beats is seen only by the beats of later cycles.
+        late = self.first is not None and self.after[instance] >= self.limit
+        late = late or (self.reached is not None and self.reached < cycle)
+        if marker:
+            if self.first is None:
+                self.first = cycle
+            if self.own[instance] is None:
+                self.own[instance] = cycle
+        return late
 
 
 class Item:
@@ -373,8 +410,9 @@ class DataPath:
         self.queues = [[[] for _ in range(INSTANCES)] for _ in range(2)]
         self.counts = [[0] * INSTANCES for _ in range(2)]
         self.locked = [False, False]
-        self.passed = [[0] * INSTANCES for _ in range(2)]
+        self.hunts = [Hunt(STALE_BEATS[framer]) for framer in (OTU, FLEXO)]
         self.flushing = [None, None]     # (cycle, depths before the flush)
+        self.row_losses = [None, None]   # cycle of the last failed row
         self.uncertain = []          # (low, high, channels or None)
         self.optional = []           # (low, high)
         self.dropped = []            # (low, high)
@@ -382,12 +420,17 @@ class DataPath:
         self.changes = []
         self.late = {}               # channel -> late copies waiting for its next disable
 
+    def _restart(self, framer):
+        """Empties the framer's deskew queues and starts a hunt."""
+        self.queues[framer] = [[] for _ in range(INSTANCES)]
+        self.locked[framer] = False
+        self.hunts[framer] = Hunt(STALE_BEATS[framer])
+
     def _clear_framers(self):
         for framer in (OTU, FLEXO):
-            self.queues[framer] = [[] for _ in range(INSTANCES)]
-            self.locked[framer] = False
-            self.passed[framer] = [0] * INSTANCES
+            self._restart(framer)
             self.flushing[framer] = None
+            self.row_losses[framer] = None
 
     def _lost(self, framer, time):
         owners = channel_framers(self.registers)
@@ -490,35 +533,26 @@ class DataPath:
     def _waiting(self, framer, enabled):
         return [i for i in enabled if self.queues[framer][i] and self.queues[framer][i][0].mfm]
 
-    def _pass(self, framer, instance):
-        """A beat outside the write mask, passed by an instance that hunts in front of its marker."""
-        queue = self.queues[framer][instance]
-        if self.locked[framer] or any(entry.mfm for entry in queue):
-            return
-        if self._waiting(framer, self._enabled(framer)):
-            self.passed[framer][instance] += 1
-
     def _hunt(self, framer, enabled):
         """Discards the entries in front of the markers; True once every enabled instance waits at one."""
         queues = self.queues[framer]
+        hunt = self.hunts[framer]
         while True:
             for instance in enabled:
-                while queues[instance] and not queues[instance][0].mfm:
-                    queues[instance].pop(0)
-                    if self._waiting(framer, enabled):
-                        self.passed[framer][instance] += 1
+                queue = queues[instance]
+                while queue and not queue[0].mfm:
+                    hunt.late_seen |= queue.pop(0).late
+                if queue:
+                    hunt.late_seen |= queue[0].late
             waiting = self._waiting(framer, enabled)
-            if not waiting or len(waiting) == len(enabled):
-                self.passed[framer] = [0] * INSTANCES
-                self.locked[framer] = bool(waiting)
-                return self.locked[framer]
-            if max(self.passed[framer]) < STALE_BEATS[framer]:
-                return False
 
-            # stale markers
-            for instance in waiting:
+            # once a late entry is taken, no waiting marker that is not late can belong to the first multiframe
+            stale = [i for i in waiting if hunt.late_seen and not queues[i][0].late]
+            if not stale:
+                self.locked[framer] = bool(waiting) and len(waiting) == len(enabled)
+                return self.locked[framer]
+            for instance in stale:
                 queues[instance].pop(0)
-            self.passed[framer] = [0] * INSTANCES
 
     def _align(self, framer, time):
         enabled = self._enabled(framer)
@@ -534,9 +568,10 @@ class DataPath:
             first = entries[enabled[0]]
             if any(e.mfm != first.mfm or e.count != first.count for e in entries.values()):
                 self.align_loss[framer] += 1
-                self.locked[framer] = False
                 self._lost(framer, time)
-                continue
+                self._restart(framer)
+                self.row_losses[framer] = time
+                return
             self._emit_row(framer, entries)
 
     def _beat(self, beat, dropping):
@@ -549,9 +584,15 @@ class DataPath:
         registers = self.registers
         if not registers.framer_enabled(framer) or not registers.instance_mask(framer) >> instance & 1:
             return None
+        late = self.hunts[framer].beat(instance, beat.cycle, beat.mfm)
         if not (registers.write_mask(framer) >> beat.tag & 1 or beat.mfm):
-            self._pass(framer, instance)
             return framer
+        loss = self.row_losses[framer]
+        if loss is not None and beat.cycle - loss > LOSS_FLUSH:
+            self.row_losses[framer] = loss = None
+        if loss is not None and beat.mfm:
+            raise ValueError("marker at %d written while the queues of framer %d are flushed after the row loss at %d"
+                             % (beat.cycle, framer, loss))
         data = [0] * SLOTS
         valid = [False] * SLOTS
         for slot in range(SLOTS):
@@ -573,12 +614,12 @@ class DataPath:
             if flushing is None:
                 self.flushing[framer] = (beat.cycle, [len(q) for q in self.queues[framer]])
                 self.queues[framer] = [[] for _ in range(INSTANCES)]
-                self.passed[framer] = [0] * INSTANCES
+                self.hunts[framer] = Hunt(STALE_BEATS[framer])
             return framer
         if flushing is not None:
             raise ValueError("beat at %d written while the queues of framer %d are flushed" % (beat.cycle, framer))
         self.counts[framer][instance] = count
-        queue.append(Entry(data, valid, beat.tag, beat.mfm, count, beat.cycle))
+        queue.append(Entry(data, valid, beat.tag, beat.mfm, count, beat.cycle, late))
         return framer
 
     def _write(self, time, address, data):
@@ -590,13 +631,14 @@ class DataPath:
                 self.items[channel].append(Item("lost", time=time))
                 self.items[channel] += self.late.pop(channel, [])
 
-        # a write mask or enable change breaks the lockstep of an aligned framer
+        # a write mask or enable change empties the framer's queues, and is a loss when it is aligned
         for framer in (OTU, FLEXO):
-            if self.locked[framer] and lockstep_of(self.registers, framer) != lockstep[framer]:
+            if lockstep_of(self.registers, framer) == lockstep[framer]:
+                continue
+            if self.locked[framer]:
                 self.align_loss[framer] += 1
-                self.locked[framer] = False
-                self.passed[framer] = [0] * INSTANCES
                 self._lost(framer, time)
+            self._restart(framer)
 
     def _lockstep_changes(self, writes, resets):
         """Rows just before a write mask or enable change may be read before or after the loss it brings."""
@@ -668,11 +710,10 @@ class DataPath:
                 active.append(reset)
                 if reset.kind in ("ingress", "align"):
                     for framer in (OTU, FLEXO):
-                        self.queues[framer] = [[] for _ in range(INSTANCES)]
                         self._lost(framer, time)
-                        self.locked[framer] = False
-                        self.passed[framer] = [0] * INSTANCES
+                        self._restart(framer)
                         self.flushing[framer] = None
+                        self.row_losses[framer] = None
                 elif reset.kind == "frame":
                     self._all("reset", time)
                 elif reset.kind == "rst":

@@ -360,6 +360,51 @@ class DataPathTest(unittest.TestCase):
         after = path.items[0][path.items[0].index(lost[0]) + 1]
         self.assertEqual(after.data, [67, 0, 0, 0, 67, 1, 0, 0])
 
+    def flexo_setup(self, control_at=1):
+        writes = [(control_at, model.CONTROL, 0x20), (1, model.FLEXO_WRITE, 0x03FF), (1, model.CHANNEL_BASE, 0x01)]
+        writes += [(1, model.slot_address(model.FLEXO, i, 0), model.slot_value(0, 0, any_tag=True)) for i in range(2)]
+        return sorted(writes)
+
+    def flexo_beats(self, count, period, skews, missing=()):
+        beats = []
+        for n in range(count):
+            for instance in (0, 1):
+                if (instance, n) not in missing:
+                    beats.append(Beat(10 + period * n + skews[instance], model.FLEXO, instance, n % 8,
+                                      int(n % 8 == 0), 0, [n, 0, 0, 0]))
+        return sorted(beats, key=lambda b: b.cycle)
+
+    def test_row_loss_realigns_after_next_marker(self):
+        # instance 1 never sends frame 4 of multiframe 1, so the row of marker 2 fails
+        beats = self.flexo_beats(40, 20, (0, 0), missing={(1, 12)})
+        path = DataPath().run(beats, self.flexo_setup(), [])
+        self.assertEqual(path.align_loss, [0, 1])
+        self.assertEqual(path.overruns[model.FLEXO][:2], [0, 0])
+        items = path.items[0]
+        lost = [item.kind for item in items].index("lost")
+        self.assertEqual(items[lost].time, 10 + 20 * 16)
+        rows = [item.data for item in items[lost + 1:]]
+        self.assertEqual(rows[0], [24, 24])
+        self.assertEqual(rows, [[n, n] for n in range(24, 40)])
+
+    def test_marker_near_row_loss_flush(self):
+        # instance 0 trails by 30 cycles, so its marker 2 comes 20 cycles after the failed row
+        beats = self.flexo_beats(40, 20, (30, 0), missing={(1, 12)})
+        with self.assertRaises(ValueError):
+            DataPath().run(beats, self.flexo_setup(), [])
+
+    def test_missed_beats_in_hunt(self):
+        # The hunt starts just after instance 0's marker 1, and instance 1 trails by 110 cycles. Instance 0
+        # never sends frames 4 to 6 of multiframe 1, so its own marker 2 comes only three beats after
+        # instance 1's marker 1. Instance 1 has then sent four beats since its own marker, so both wait at 2.
+        start = 10 + 40 * 8
+        beats = self.flexo_beats(32, 40, (0, 110), missing={(0, 12), (0, 13), (0, 14)})
+        path = DataPath().run(beats, self.flexo_setup(control_at=start + 1), [])
+        rows = [item for item in path.items[0] if item.kind == "data"]
+        self.assertEqual(rows[0].time, 10 + 40 * 16 + 110)
+        self.assertEqual([row.data for row in rows], [[n, n] for n in range(16, 32)])
+        self.assertEqual(path.align_loss, [0, 0])
+
 
 if __name__ == "__main__":
     unittest.main()

@@ -66,7 +66,7 @@ files = ["tb/mcp_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=count_bursts", "+test=count_engines", "+test=count_edges", "+test=overrun_realign",
             "+test=overrun_every", "+test=channel_move", "+test=disable_fcs", "+test=abort_zero", "+test=reset_counts",
-            "+test=sparse_hunt", "+test=lockstep_change"]
+            "+test=sparse_hunt", "+test=lockstep_change", "+test=loss_hunt", "+test=missed_hunt"]
 
 # SCAN
 [[inserted]]
