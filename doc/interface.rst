@@ -645,8 +645,8 @@ reset values at their next edge, and ``STATUS`` bit 3 reads 0 from a read execut
    * - alignment (clk_d2)
      - deskew read side, aligners, byte order (except its record of each channel's enable and engine), and both
        pointers of every deskew and feed queue. Beats are dropped while it is set. After release the byte order sends a
-       lost word to every enabled channel, and to every channel disabled before the release whose lost word had not
-       left its old engine, on that engine, so open frames end with status 4.
+       lost word to every enabled channel, and then to every channel disabled before the release whose old engine
+       has not been empty since the disable, on that engine, so open frames end with status 4.
      - the beat sampled at ``L+1``
    * - frame (clk_d4)
      - feed queues (both pointers), engines, queue manager and its frame buffer state, and the frame words waiting in

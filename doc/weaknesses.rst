@@ -197,36 +197,28 @@ Script faults in clean_4225436
 the scripts (tied gate enables, a renamed clock net). Both are fixed and passed inside ``make signoff`` in
 ``clean_d44783c``, and their failing cases still fail.
 
-Beats missed during a hunt
-~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The late count of a hunt counts the beats that each instance sends. An instance that misses beats while its framer
-hunts counts fewer, so when the instances are near the skew limit its next marker can be taken as not late, and the
-framer can align one multiframe apart. Marker bits and beat counts then agree in every row, so nothing shows it until
-the next hunt. No bench run misses beats during a hunt, except before a soft reset.
-
 Setting changes in the reference model
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The reference model restarts a framer's hunt on a change of its enables or write mask only while the framer is
-aligned. The RTL flushes the framer's queues on every such change, so the model can predict a wrong outcome for a
-change made during a hunt with a marker already queued. No bench run makes such a change.
+The reference model empties a framer's queues at the execution edge of a change of its enables or write mask, and
+at the failed row of an alignment loss. The RTL does both some clk_1g cycles later. The model refuses a marker
+written within 40 cycles after a failed row, a figure taken from the RTL's crossings rather than measured, but it
+has no such window after a setting change. It can therefore predict a wrong outcome for a change made during a hunt
+with a marker written in the cycles after it. No bench run makes such a change.
 
-Disable during an alignment soft reset
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Testbench after a failed frame start
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A channel disabled while the alignment soft reset is held gets no lost word, because the reset clears the byte
-order's record of enabled channels. Its open frame is then not ended with status 4 and goes on after a re-enable, and
-re-enabled on the other engine its records can meet the old engine's. A disable's lost word still in a feed queue is
-also cleared by that reset. A scratch simulation outside the bench showed the first case on the RTL. It is not
-mended, and no bench run covers it.
+When the first word of a frame matches no expected frame of its channel, the testbench's search loop calls its fail
+task, whose ``$finish`` does not stop a loop that takes no time, so the simulation runs until signoff's time-out. The
+run still fails, but only after the whole time-out. ``loss_hunt`` on the RTL before its mend showed it.
 
 Engine drops in one cycle
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Both engines dropping frames of one channel in one cycle could happen only across an engine move. A moved channel
-now waits until its old engine is empty, so the bench cannot reach it, except through the alignment-reset case above.
-A Yosys proof of the counter bank covers that merge (design review, row 20).
+waits until its old engine is empty, also across an alignment soft reset, so the bench cannot reach it. A Yosys proof
+of the counter bank covers that merge (design review, row 20).
 
 Mutants
 ~~~~~~~

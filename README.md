@@ -16,8 +16,9 @@ their 16 taps (clk_1g yellow, clk_d2 magenta, clk_d4 blue).
 
 ## Status
 
-The design is **signed off** with the mends of the six port faults (section Port faults below).
-`signoff run signoff/mcp.toml` on the final database of run `sign_4b52198` printed **SIGNOFF PASS mcp: 29 passed;
+Commit 63579dd mends three more faults seen at the ports (section Port faults below). Their RTL is not laid out
+yet, so the head of this repository is **not signed off**. The RTL before them, with the mends of the six earlier port
+faults, is **signed off**: `signoff run signoff/mcp.toml` on the final database of run `sign_4b52198` printed **SIGNOFF PASS mcp: 29 passed;
 not applicable: frozen, antenna, levels, faults, record**, and every project check passed (SIGN-OFF SUMMARY PASS).
 That run is `make signoff SIGNOFF_RECORD=--record` at commit 4b52198 in a fresh clone with an empty build folder, at
 12 threads, in 3 h 22 min ([run record](runs/sign_4b52198.rst)). It repeated run `sign_595b196` (commit 595b196, the
@@ -61,8 +62,9 @@ Every figure below is from run `sign_4b52198` unless the row says otherwise.
 
 ## Port faults mended after release 1.1
 
-Six faults of release 1.1's RTL, each seen at the ports with legal input, are mended at commit 0318b0c. Each has a
-bench run that fails on the RTL before the mend and passes after it (extra runs of `signoff/mcp.toml`).
+Six faults of release 1.1's RTL, each seen at the ports with legal input, are mended at commit 0318b0c, and three
+more at commit 63579dd. Each has a bench run that fails on the RTL before the mend and passes after it (extra runs
+of `signoff/mcp.toml`).
 
 | fault | mend | bench run |
 |---|---|---|
@@ -72,6 +74,9 @@ bench run that fails on the RTL before the mend and passes after it (extra runs 
 | the zero before an abort's run of ones was taken as part of the abort | only a flag cuts that zero | `abort_zero` |
 | a write-mask or framer-enable change while aligned and skewed was not an alignment loss | every such change restarts the hunt, and is a loss while aligned | `lockstep_change` |
 | a soft reset dropped the overrun and alignment-loss events of the clk_d4 cycle before it acted | those hand-offs reset only with `rst_n` | `reset_counts` |
+| after an alignment loss a waiting marker never went stale, so the framer could realign one multiframe apart | a row loss empties the framer's queues and restarts the hunt's counts, as an overrun does | `loss_hunt` |
+| an instance that missed beats in a hunt could align one multiframe apart from the others | a beat is also late once any instance has sent the stale count of beats since its own first marker of the hunt | `missed_hunt` |
+| a channel disabled while the alignment soft reset was held got no lost word, so its open frame went on | the byte order's record of channel enables and engines resets with `rst_n` alone | `reset_disable` |
 
 ## Release 1.2 (goals not taken up)
 
@@ -141,9 +146,6 @@ further entries on the flow and the tools.
   session added 6,320 (Hold cells).
 * The 120 um length limit mended the slew miss of `sign_859a57b` in `sign_f79a9f5` and `sign_595b196`; no stage
   after the global route repairs slew (Slew on high-fanout nets and long nets).
-* A channel disabled while the alignment soft reset is held gets no lost word, so its open frame is not ended. It
-  was seen in a scratch simulation and is not mended (Disable during an alignment soft reset). A beat missed during
-  a hunt can align a framer one multiframe apart near the skew limit (Beats missed during a hunt).
 * Two mutants survive because they change no port under any input, and a release, which counts only the design's
   twelve runs, still counts the overrun survivor and two in the mends' logic that only extra runs catch (Mutants).
 * Coverage leaves some functions unexercised (Coverage).
