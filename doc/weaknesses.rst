@@ -265,12 +265,10 @@ Coverage leaves these functions unexercised (``doc/coverage.rst``):
      - line
    * - ``mcp_delineator_record.sv``
      - 137
-   * - ``mcp_delineator_segment.sv``
-     - 237
    * - ``mcp_deskew.sv``
-     - 231
+     - 383
    * - ``mcp_deskew_write.sv``
-     - 102, 137
+     - 176, 215
    * - ``mcp_mgmt_counters.sv``
      - 70, 131, 146, 149
 
