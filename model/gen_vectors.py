@@ -2355,6 +2355,21 @@ def run_loss_hunt():
     return scenario
 
 
+def first_marker_decides(times, marker, multiframe, limit):
+    """Whether instance 0's next marker is late only by its beats since the first marker that the framer wrote.
+
+    Instance 0's marker of the hunt is dropped and the others write theirs. None of them may have sent the limit of
+    beats since its own marker when instance 0's next marker comes, so that their own counts mark nothing late yet.
+    """
+    following = marker + multiframe
+    first = min(times[i][marker] for i in range(1, 8))
+    arrival = times[0][following]
+    after = sum(1 for time in times[0][marker + 1:following + 1] if time is not None and time > first)
+    own = max(sum(1 for time in times[i][marker + 1:following] if time is not None and time < arrival)
+              for i in range(1, 8))
+    return after >= limit and own < limit
+
+
 def run_missed_hunt():
     scenario = Scenario("missed_hunt", 22)
     scenario.start()
@@ -2365,6 +2380,7 @@ def run_missed_hunt():
     enable = scenario.write(model.CONTROL, 0x20, at=True)
     scenario.wait_responses()
 
+    # FLEXO INSTANCE 0 MISSING BEATS
     # Instances 1 to 7 are sampled 110 cycles after instance 0, under three beats. The release edge of an
     # ingress soft reset falls one cycle after instance 0's marker of multiframe 6, which is dropped, while
     # the others write theirs. Instance 0 then never sends frames 4 to 6 of that multiframe, so it has sent
@@ -2380,7 +2396,7 @@ def run_missed_hunt():
     for frame in (4, 5, 6):
         times[0][8 * hunt + frame] = None
     aligned = times[1][8 * (hunt + 1)]
-    scenario.beats = framer_beats(FLEXO, times)
+    flexo_beats = framer_beats(FLEXO, times)
 
     status = (1 << 64) - 1 - 0xFFFFFFFF | 0xF
     begin = release_on(scenario, 1, release - 200, release, 0x20)
@@ -2391,21 +2407,99 @@ def run_missed_hunt():
     scenario.read(model.STATUS, mask=status, value=0xD)
     scenario.wait_responses()
 
-    scenario.make_streams({0: (False, (6, 40), [])}, margin=60)
+    # OTUCN SLICES 1 TO 7 MISSING BEATS
+    # Slices 1 to 7 are sampled 130 cycles (6.5 beats) after slice 0, and a multiframe is 32 beats. The release
+    # edge of an ingress soft reset falls one cycle after slice 0's marker of multiframe 3, so the first marker
+    # that the framer writes is one of the others'. They then never send beats 13 to 25 of that multiframe, so
+    # none of them has sent 16 beats since its own marker when slice 0's next marker comes. That marker is late
+    # only by slice 0's count since the framer's first marker, and the waiting markers then go stale. Rows 1 and
+    # 3 alone are written, so half of the beats that this count takes are never written.
+    scenario.wait(max(b.cycle for b in flexo_beats) + 200)
+    scenario.write(model.CHANNEL_BASE + 1, model.channel_value(True, True, 1))
+    configure_rows(scenario, OTU, range(8), 1, first_byte=4, any_tag=True)
+    scenario.write(model.OTU_WRITE, 0xFF05)
+    otu_enable = scenario.write(model.CONTROL, 0x30, at=True)
+    scenario.wait_responses()
+
+    otu_start = otu_enable + 63
+    otu_period = 20
+    otu_multiframe = 4 * 8
+    otu_hunt = otu_multiframe * 3
+    otu_times = regular_times(otu_start, otu_period, otu_multiframe * 9, (0,) + (130,) * 7)
+    otu_release = otu_times[0][otu_hunt] + 1
+    for instance in range(1, 8):
+        for beat in range(13, 26):
+            otu_times[instance][otu_hunt + beat] = None
+    otu_aligned = otu_times[1][otu_hunt + otu_multiframe]
+    otu_beats = framer_beats(OTU, otu_times, multiframe=8)
+    if not first_marker_decides(otu_times, otu_hunt, otu_multiframe, model.STALE_BEATS[OTU]):
+        raise ValueError("missed_hunt: the OTUCn hunt is decided by the slices' own counts")
+
+    scenario.wait(otu_start + otu_multiframe * otu_period + 200)
+    scenario.read(model.STATUS, mask=status, value=0xF)
+    scenario.wait_responses()
+    begin = release_on(scenario, 1, otu_release - 200, otu_release, 0x30)
+    scenario.resets.append(Reset("ingress", begin, otu_release))
+    scenario.wait(otu_release + otu_multiframe * otu_period // 2)
+    scenario.read(model.STATUS, mask=status, value=0x9)
+    scenario.wait(otu_aligned + 200)
+    scenario.read(model.STATUS, mask=status, value=0xB)
+    scenario.wait_responses()
+
+    # FLEXO INSTANCES 1 TO 7 MISSING BEATS
+    # The same case on FlexO, with instances 1 to 7 sampled 100 cycles (2.5 beats) after instance 0 and an
+    # alignment soft reset. They never send frames 4 and 5 of multiframe 3, so they have sent three beats since
+    # their own marker when instance 0's next marker comes. The OTUCn framer stays enabled without beats.
+    scenario.wait(max(b.cycle for b in otu_beats) + 200)
+    scenario.read(model.STATUS, mask=status, value=0xB)
+    scenario.wait_responses()
+    second_start = scenario.neighbour_edge(scenario.now + 64) + 63
+    second_hunt = 8 * 3
+    second_times = regular_times(second_start, period, 8 * 9, (0,) + (100,) * 7)
+    second_release = second_times[0][second_hunt] + 1
+    for instance in range(1, 8):
+        for frame in (4, 5):
+            second_times[instance][second_hunt + frame] = None
+    second_aligned = second_times[1][second_hunt + 8]
+    second_beats = framer_beats(FLEXO, second_times)
+    for beat in second_beats:
+        beat.row += 10 ** 6
+    if not first_marker_decides(second_times, second_hunt, 8, model.STALE_BEATS[FLEXO]):
+        raise ValueError("missed_hunt: the FlexO hunt is decided by the instances' own counts")
+
+    scenario.wait(second_start + multiframe + 200)
+    scenario.read(model.STATUS, mask=status, value=0xF)
+    scenario.wait_responses()
+    begin = release_on(scenario, 2, second_release - 200, second_release, 0x30)
+    scenario.resets.append(Reset("align", begin, second_release))
+    scenario.wait(second_release + multiframe // 2)
+    scenario.read(model.STATUS, mask=status, value=0x9)
+    scenario.wait(second_aligned + 200)
+    scenario.read(model.STATUS, mask=status, value=0xD)
+    scenario.wait_responses()
+
+    scenario.beats = flexo_beats + otu_beats + second_beats
+    scenario.make_streams({0: (False, (6, 40), []), 1: (True, (6, 60), [])}, margin=60)
     scenario.wait(max(b.cycle for b in scenario.beats))
     scenario.quiesce()
     scenario.run_model()
 
+    # no loss or overrun, and each hunt aligns on the multiframe after the one whose marker was dropped
     path = scenario.path
     if path.align_loss != [0, 0] or any(path.overruns[OTU]) or any(path.overruns[FLEXO]):
         raise ValueError("missed_hunt: alignment losses %r, overruns %r" % (path.align_loss, path.overruns))
-    first = first_row_after(path, 0, release)
-    if first != aligned:
-        raise ValueError("missed_hunt: first row after the release at %d is at %d, not at %d" % (
-            release, first, aligned))
-    good = good_frames(scenario, 0, aligned, times[1][-1])
-    if len(good) < 4:
-        raise ValueError("missed_hunt: %d good frames after the release" % len(good))
+    checks = ((0, release, aligned, times[1][-1]),
+              (1, otu_release, otu_aligned, otu_times[1][-1]),
+              (0, second_release, second_aligned, second_times[1][-1]))
+    for channel, hunt_release, hunt_aligned, end in checks:
+        first = first_row_after(path, channel, hunt_release)
+        if first != hunt_aligned:
+            raise ValueError("missed_hunt: first row of channel %d after the release at %d is at %d, not at %d" % (
+                channel, hunt_release, first, hunt_aligned))
+        good = good_frames(scenario, channel, hunt_aligned, end)
+        if len(good) < 4:
+            raise ValueError("missed_hunt: %d good frames of channel %d after the release at %d" % (
+                len(good), channel, hunt_release))
     scenario.final_reads()
     return scenario
 
