@@ -75,7 +75,7 @@ of `signoff/mcp.toml`).
 | a write-mask or framer-enable change while aligned and skewed was not an alignment loss | every such change restarts the hunt, and is a loss while aligned | `lockstep_change` |
 | a soft reset dropped the overrun and alignment-loss events of the clk_d4 cycle before it acted | those hand-offs reset only with `rst_n` | `reset_counts` |
 | after an alignment loss a waiting marker never went stale, so the framer could realign one multiframe apart | a row loss empties the framer's queues and restarts the hunt's counts, as an overrun does | `loss_hunt` |
-| an instance that missed beats in a hunt could align one multiframe apart from the others | a beat is also late once any instance has sent the stale count of beats since its own first marker of the hunt | `missed_hunt` |
+| an instance that missed beats in a hunt could align one multiframe apart from the others | a beat is also late once any instance has sent the stale count of beats since its own first marker of the hunt | `missed_hunt` (its OTUCn and FlexO phases where the instances that wrote the first marker miss beats also catch the first-marker flag held at 0) |
 | a channel disabled while the alignment soft reset was held got no lost word, so its open frame went on | the byte order's record of channel enables and engines resets with `rst_n` alone | `reset_disable` |
 
 ## Release 1.2 (goals not taken up)
