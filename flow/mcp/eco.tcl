@@ -5,7 +5,8 @@ source [file join [file dirname [info script]] backend_setup.tcl]
 # with both corners in one mode the divided clocks take FF's early and SS's late source latency
 # (runs/two_corner.rst), and then the scan shift mode at both corners.
 #   list   functional at FF: the cells that could mend each endpoint under the margin
-#   ss     functional at SS: mends SS, and tries every listed cell's swap against setup at SS
+#   ss     functional at SS: mends SS, tries every listed cell's swap against setup at SS, and
+#          mends setup where the skew stage took it
 #   ff     functional at FF: mends FF with the swaps that kept setup at SS
 #   shift  shift mode at SS and FF
 # Shift mode needs its own pass because its port budgets count from the mean arrival over all
@@ -212,6 +213,81 @@ dict for {name slack} $slacks {
     }
 }
 puts "cells swapped to the slower flavour: $swaps"
+
+# SETUP REPAIR BY THRESHOLD VOLTAGE
+# The skew stage slows early clock branches, and a path launched under one can lose its setup
+# slack. In the layout of commit 63579dd the trunk leg above the byte order's lost-word flags went
+# to RVT, and their path into the emitters missed setup by 6 ps at SS. Such a path is mended at SS
+# by swapping cells of its data path from LVT to the SLVT flavour of the same cell, which keeps
+# the footprint and the wires. A swap stands only while the hold slack through the cell at SS
+# keeps a reserve for the FF corner, which this session does not read.
+set eco_setup_margin 10              ;# ps of setup slack at SS
+set eco_setup_hold_reserve 25        ;# ps of hold slack at SS that a setup swap must leave
+
+proc faster_master {inst} {
+    set name [[$inst getMaster] getName]
+    if {[[$inst getMaster] isSequential] || ![regsub {_ASAP7_75t_L$} $name "_ASAP7_75t_SL" faster]} {
+        return ""
+    }
+    if {[get_lib_cells -quiet */$faster] eq ""} {
+        return ""
+    }
+    return $faster
+}
+
+# Cells of an endpoint's worst setup path, the slowest first
+proc setup_path_cells {endpoint} {
+    set cells {}
+    set path [lindex [find_timing_paths -path_delay max -to $endpoint -group_path_count 1] 0]
+    set previous 0.0
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        if {[get_property $pin direction] eq "output"} {
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm ne "NULL" && [[$iterm getInst] getPlacementStatus] eq "PLACED"} {
+                lappend cells [list [expr {$arrival - $previous}] [$iterm getInst] $pin]
+            }
+        }
+        set previous $arrival
+    }
+    return [lsort -real -decreasing -index 0 $cells]
+}
+
+if {$eco_pass eq "ss"} {
+    set setup_swaps 0
+    set late [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+                  -slack_max $eco_setup_margin]
+    puts "setup endpoints under $eco_setup_margin ps at SS: [llength $late]"
+    foreach path $late {
+        set endpoint [get_property $path endpoint]
+        foreach entry [setup_path_cells $endpoint] {
+            if {[pin_slack $endpoint slack_max] >= $eco_setup_margin} {
+                break
+            }
+            lassign $entry delay inst output
+            set faster [faster_master $inst]
+            if {$faster eq "" || [pin_slack $output slack_min] < $eco_setup_hold_reserve} {
+                continue
+            }
+            set master [[$inst getMaster] getName]
+            set setup [pin_slack $endpoint slack_max]
+            replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$faster] 0]
+            if {[pin_slack $output slack_min] < $eco_setup_hold_reserve ||
+                [pin_slack $endpoint slack_max] <= $setup} {
+                replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$master] 0]
+                continue
+            }
+            incr setup_swaps
+            puts [format "swap %s %s -> %s: setup at %s %.1f -> %.1f ps" [$inst getName] $master $faster \
+                [get_full_name $endpoint] $setup [pin_slack $endpoint slack_max]]
+        }
+    }
+    puts "cells swapped to the faster flavour: $setup_swaps"
+    puts "setup endpoints still under 0 ps at SS: [llength [find_timing_paths -path_delay max \
+        -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]"
+}
+
 set left [hold_endpoints 0]
 puts "hold endpoints still under 0 ps: [dict size $left]"
 report_stage_timing $eco_reports
