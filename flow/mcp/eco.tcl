@@ -256,11 +256,15 @@ proc setup_path_cells {endpoint} {
 
 if {$eco_pass eq "ss"} {
     set setup_swaps 0
-    set late [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
-                  -slack_max $eco_setup_margin]
+    # Path objects do not outlive a swap, so the endpoints are kept by name
+    set late {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+                      -slack_max $eco_setup_margin] {
+        lappend late [get_full_name [get_property $path endpoint]]
+    }
     puts "setup endpoints under $eco_setup_margin ps at SS: [llength $late]"
-    foreach path $late {
-        set endpoint [get_property $path endpoint]
+    foreach name $late {
+        set endpoint [get_pins $name]
         foreach entry [setup_path_cells $endpoint] {
             if {[pin_slack $endpoint slack_max] >= $eco_setup_margin} {
                 break
@@ -280,7 +284,7 @@ if {$eco_pass eq "ss"} {
             }
             incr setup_swaps
             puts [format "swap %s %s -> %s: setup at %s %.1f -> %.1f ps" [$inst getName] $master $faster \
-                [get_full_name $endpoint] $setup [pin_slack $endpoint slack_max]]
+                $name $setup [pin_slack $endpoint slack_max]]
         }
     }
     puts "cells swapped to the faster flavour: $setup_swaps"
