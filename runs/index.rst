@@ -466,3 +466,14 @@ ps, for clk_1g / clk_d2 / clk_d4; before the clock tree the clocks are ideal. A 
      - 0 router faults; signoff DRC pass
      - the layout of sign_595b196 repeated stage for stage (equal logs, netlist and views); 112,514 placed cells,
        15,820.6 um2; skew 76.8 ps at SS and 67.2 at FF
+   * - flow_cf6461b (``flow_cf6461b.rst``)
+     - 63579dd to the skew stage, cf6461b from the ECO on (the three port-fault mends and the ECO's setup repair),
+       fresh clone, 12 threads
+     - views
+     - +156 / +17 / +64 (route SPEF, SS, after the ECO)
+     - 0
+     - +4 (FF, func and shift, flow's ECO reports)
+     - none
+     - 0 router violations
+     - 104,267 cells after synthesis; 4,837 hold cells (394.1 um2); skew 76.9 ps at SS and 72.7 at FF after the skew
+       stage; one LVT to SLVT swap for setup
