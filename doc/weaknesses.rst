@@ -66,6 +66,19 @@ earlier on the route than on the estimate, so the 8 ps drift aim is missed on al
 The trim only slows branches, and clk_1g's latest sink stands 12.1 ps under its 350 ps limit. An estimate with the
 rule's own capacitance is not built.
 
+In ``flow_cf6461b`` the balance ended at 98.6 ps, because every clock was about 12 ps later at its root: global
+placement put chain 2's scan lockup latch, which the root clock drives directly, 37 um from the root mux instead of
+14 um, and clk_1g's latest sink then met its insertion cap before its early branches were slow enough. The skew stage
+still brought the route to 76.9 ps at SS (``runs/flow_cf6461b.rst``). No step of the flow keeps that latch at the root.
+
+Setup after the skew stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The skew stage's trims do not read setup. In ``flow_cf6461b`` a trunk leg moved to RVT took the byte order's
+lost-word path to -6.1 ps at SS. The ECO's SS pass now mends such paths by swapping data-path cells to SLVT, and keeps
+a swap only while the hold slack through the cell at SS stays at 25 ps or more. That session does not read FF, so a
+swap's effect on hold at FF is seen only by the FF pass and by signoff.
+
 Trunk rule width
 ~~~~~~~~~~~~~~~~
 

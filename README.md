@@ -166,7 +166,7 @@ Python 3.11. The ASAP7 platform of OpenROAD-flow-scripts must be under `$FLOW_HO
 | `make test` | the landing test: `signoff --only lock,design,bench,mutants`, synthesis to placement, `signoff --early` on the placed database, the floorplan and scan rules with their failing case, and coverage. CI runs it as `make -j 4 --output-sync=target test FLOW_THREADS=7 THREADS=7 SIGNOFF_JOBS=4`, which passed in 814 s (13.6 minutes) in the project's CI at commit 4b52198 (CI time) |
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `finish`, `views` | the flow's stages, each saving a database in `build/mcp/` and redone when its inputs change. `cts` repairs setup. `grt` repairs slew and setup, then hold in three sessions (shift mode, functional at FF, functional at SS). `ROUTE_END_ITERATION=N` stops the router after iteration N, `finish` adds fill, GDS and the final netlist, and `views` writes the hand-off views |
 | `make skew` | the skew stage on the routed database, in four one-corner sessions (budgets document, section Balance on the routed database) |
-| `make eco` | the ECO stage after the skew stage, in one session a corner for the functional mode and one for shift mode. Hold misses under 4 ps are mended by swaps to the RVT twin of each cell, in shift mode only on cells that feed scan inputs alone |
+| `make eco` | the ECO stage after the skew stage, in one session a corner for the functional mode and one for shift mode. Hold misses under 4 ps are mended by swaps to the RVT twin of each cell, in shift mode only on cells that feed scan inputs alone, and setup under 10 ps at SS by swaps to the SLVT twin |
 | `make handoff` | copies the built LEF and both timing models into `handoff/` for signoff's rebuilt check |
 | `make signoff` | every stage, `signoff run signoff/mcp.toml`, the project's own checks on the final netlist and database, their failing cases, and a summary (`build/signoff/summary.txt`). It runs for hours, outside CI |
 | `make coverage` | signoff's coverage check and a table by module |
