@@ -2,8 +2,8 @@
 Known weaknesses
 ================
 
-The block is signed off by run ``sign_4b52198``, at commit 4b52198. The RTL mends after that commit are not laid
-out yet. The entries below are what remains thin, faulty or unchecked, each with the run or record that holds its
+The block is signed off by run ``sign_4b52198``, at commit 4b52198. The RTL mends after that commit are laid out
+by run ``flow_cf6461b``, which no signing run has passed yet. The entries below are what remains thin, faulty or unchecked, each with the run or record that holds its
 detail.
 
 Size against the estimate

@@ -16,7 +16,8 @@ their 16 taps (clk_1g yellow, clk_d2 magenta, clk_d4 blue).
 
 ## Status
 
-Commit 63579dd mends three more faults seen at the ports (section Port faults below). Their RTL is not laid out
+Commit 63579dd mends three more faults seen at the ports (section Port faults below). Run `flow_cf6461b` laid them
+out ([record](runs/flow_cf6461b.rst)) and `handoff/` holds its views, but no `make signoff` of that layout has ended
 yet, so the head of this repository is **not signed off**. The RTL before them, with the mends of the six earlier port
 faults, is **signed off**: `signoff run signoff/mcp.toml` on the final database of run `sign_4b52198` printed **SIGNOFF PASS mcp: 29 passed;
 not applicable: frozen, antenna, levels, faults, record**, and every project check passed (SIGN-OFF SUMMARY PASS).
