@@ -477,3 +477,14 @@ ps, for clk_1g / clk_d2 / clk_d4; before the clock tree the clocks are ideal. A 
      - 0 router violations
      - 104,267 cells after synthesis; 4,837 hold cells (394.1 um2); skew 76.9 ps at SS and 72.7 at FF after the skew
        stage; one LVT to SLVT swap for setup
+   * - sign_13e92be (``sign_13e92be.rst``)
+     - 13e92be (the three port-fault mends, the ECO's setup pass, the views of flow_cf6461b in ``handoff/``), fresh
+       clone, empty build folder, locked files beside it
+     - signoff: **SIGNOFF PASS**, 29 passed; every project check passed
+     - func SS setup +17.1 in signoff
+     - 0
+     - +13.4 (SS), +7.2 (TT), +4.1 (FF), both modes, in signoff
+     - none
+     - 0 router faults; signoff DRC pass
+     - the layout of flow_cf6461b repeated (equal route, ECO and final databases, equal netlist and views); 111,096
+       placed cells, 15,745.6 um2; skew 76.9 ps at SS and 72.7 at FF
