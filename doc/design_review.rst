@@ -289,9 +289,18 @@ routes.
        margins on clk_1g 1.1 ps (0.1). Run ``skew_ff_scratch``: 76.7 ps at SS and 76.0 ps at FF on the route of
        ``levels_scratch``. The routed result with both is the signing run's.
 
+Run ``sign_13e92be`` (``make signoff`` at 13e92be from a fresh clone with an empty build folder: the RTL mends of
+nine port faults, laid out by release 1.2's flow with the ECO's setup pass) is the latest result for rows 18, 19, 23,
+24, 26 and 27: skew 76.9 ps at SS and 72.7 ps at FF by ``scripts/check_clock_tree.py`` with signoff's parasitics,
+clk_1g's latest sink 347.2 ps, signoff's DRC passes and signoff printed SIGNOFF PASS (``runs/sign_13e92be.rst``), so
+rows 18 and 19 are met on that route too. Its balance on the global routes ended at 98.6 ps, because the root clock
+drove a scan lockup latch placed 37 um away (``runs/flow_cf6461b.rst``), and the skew stage brought the route to the
+figures above. Its clock drift report reads all 64 taps more than 8 ps earlier on the route than on the global
+routes' estimate, up to 39.0 ps, so row 23 stays missed; rows 25 and 27 stay as below.
+
 Run ``sign_4b52198`` (``make signoff`` at 4b52198 from a fresh clone with an empty build folder: the RTL mends of
-the six port faults, laid out by release 1.2's flow) is the latest result for rows 18, 19, 23, 24, 26 and 27: skew
-76.8 ps at SS and 67.2 ps at FF by ``scripts/check_clock_tree.py`` with signoff's parasitics, clk_1g's latest sink
+the six port faults, laid out by release 1.2's flow) was the latest result before it for rows 18, 19, 23, 24, 26
+and 27: skew 76.8 ps at SS and 67.2 ps at FF by ``scripts/check_clock_tree.py`` with signoff's parasitics, clk_1g's latest sink
 346.4 ps, signoff's DRC passes and signoff printed SIGNOFF PASS (``runs/sign_4b52198.rst``), so rows 18 and 19 are met
 on that route too. Its clock drift report reads all 59 taps more than 8 ps earlier on the route than on the global
 routes' estimate, up to 38.9 ps, so row 23 stays missed; rows 25 and 27 stay as below.

@@ -2,8 +2,25 @@
 Releases
 ========
 
-Release 1.1 of ``mcp`` is signed off, and so is the block with the mends of the six port faults seen after it.
+Release 1.1 of ``mcp`` is signed off, and so is the block with the mends of the nine port faults seen after it.
 Release 1.0 was made as not signed off, with the clock skew as its one listed miss.
+
+Three more port-fault mends
+---------------------------
+
+The RTL mends of the hunt after a row loss, beats missed in a hunt and a disable during an alignment soft reset
+(commit 63579dd, with bench runs ``loss_hunt``, ``missed_hunt`` and ``reset_disable`` that fail before it) were laid
+out by run ``flow_cf6461b``, whose ECO also mends the setup that the skew stage took from the byte order's lost-word
+path. ``handoff/`` took its views (13e92be). Run ``sign_13e92be``, ``make signoff SIGNOFF_RECORD=--record`` at 13e92be
+from a fresh clone with an empty build folder at 12 threads, repeated that layout stage for stage and printed:
+
+.. code-block:: text
+
+   SIGNOFF PASS mcp: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   SIGN-OFF SUMMARY PASS
+
+Its figures are in ``runs/signoff.csv`` (commit 5a83df3) and its record is ``runs/sign_13e92be.rst``. No release run
+was made on it.
 
 Port-fault mends after release 1.1
 ----------------------------------

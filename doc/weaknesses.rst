@@ -2,8 +2,7 @@
 Known weaknesses
 ================
 
-The block is signed off by run ``sign_4b52198``, at commit 4b52198. The RTL mends after that commit are laid out
-by run ``flow_cf6461b``, which no signing run has passed yet. The entries below are what remains thin, faulty or unchecked, each with the run or record that holds its
+The block is signed off by run ``sign_13e92be``, at commit 13e92be. The entries below are what remains thin, faulty or unchecked, each with the run or record that holds its
 detail.
 
 Size against the estimate
@@ -41,7 +40,7 @@ Clock tree
 Skew margin and tap drift
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The skew is met with 3.2 ps to spare at SS (76.8 ps in ``sign_b338a54``). The balance on the global routes reads the
+The skew is met with 3.1 ps to spare at SS (76.9 ps in ``sign_13e92be``, 76.8 ps in ``sign_b338a54``). The balance on the global routes reads the
 trunk wires slow, because the estimate takes the layer table's capacitance on M6 and M7, about 40% over what the
 extraction gives at the rule's double spacing (``runs/tap_drift.rst``). Every tap therefore came out 10 to 29 ps
 earlier on the route than on the estimate, so the 8 ps drift aim is missed on all 64 taps.
@@ -108,9 +107,9 @@ Shift-mode hold
 ~~~~~~~~~~~~~~~
 
 Shift-mode hold at FF was +1.3 ps in ``sign_b338a54``, on a path from a tap input (``otu_tap_data[256]``) into the
-tap selection. In ``sign_4b52198`` it is +4.0 ps at FF, the thinnest margin of the block, on the scan path from
-``g_engine[0].u_feed.entry_data[430]_reg`` to ``g_engine[0].u_feed.entry_data[88]_reg/SI``; signoff's slack check
-gives the functional mode's hold at FF on the same path and with the same figure.
+tap selection. In ``sign_4b52198`` it was +4.0 ps at FF on a scan path in engine 0's feed. In ``sign_13e92be`` it is
++4.1 ps at FF in both modes, the thinnest margin of the block, from the deskew writers' holding registers
+(``u_deskew.g_write[3].u_write.head[10]_reg``) into their macros. The ECO's hold margin is 4 ps.
 
 Hold cells
 ~~~~~~~~~~
@@ -130,7 +129,8 @@ is not mode-bound and would take about 1,200 of those cells, and the difference 
 rather than changed here. With the RTL mends of the six port faults, ``sign_595b196``'s shift session added 6,320
 cells (541.6 um2) from a worst hold of -78 ps at FF, against 4,858 from -50 ps in a flow run of bc2f271 (the RTL
 before the mends) that was stopped at the route. A probe of its global routes found 2,330 endpoints under -30 ps at
-FF in shift mode, 1,520 of them reached from the tap data and management data inputs.
+FF in shift mode, 1,520 of them reached from the tap data and management data inputs. With the three later mends,
+the shift session of ``flow_cf6461b`` and ``sign_13e92be`` added 4,837 cells (394.1 um2).
 
 Slew on high-fanout nets and long nets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -263,6 +263,9 @@ count) and mutant 27 (``mcp.sv`` line 387, the empty signal of an engine held at
 its lost word has left). ``sparse_hunt`` gained an OTUCn phase and ``channel_move`` backlogs the old engine at every
 move since. At commit c5eea87 the check caught both (96.7% over all modules, 95.0% in control logic, survivors 21
 and 107). Both runs are extra runs, so a release, which counts only the twelve, still counts the two survivors.
+In ``sign_13e92be`` the flag of mutant 17 (now ``mcp_deskew.sv`` line 263) is caught by the OTUCn and FlexO phases of
+``missed_hunt``, where only the count from the framer's first marker decides the hunt; the check passed at 96.7% and
+95.0% with survivors 21 and 107.
 
 Mutants 21 and 107 change no port under any input, so no test can catch them. This is proved for mutant 21 and argued
 from the RTL for mutant 107. Signoff's own proof of the whole block runs out of time on both.
@@ -316,4 +319,6 @@ check. ``.ci/run`` passed in 16.0 minutes from a fresh clone of 76b1c33 with an 
 nothing else running on the machine; its mutants check took 12.0 minutes of it. It was 39.7 minutes at 0c9f6d9, when global
 placement took 27 of them: its first timing-driven round took out the synthesis buffers one by one, and its
 routability rounds never reached their target because of one tile column at the frame banks' pins
-(``runs/place_rounds.rst``). The mutants check (11.7 minutes) is now the longest step.
+(``runs/place_rounds.rst``). The mutants check (11.7 minutes) is now the longest step. The three bench runs of the later port
+faults (``loss_hunt``, ``missed_hunt``, ``reset_disable``, the last as long as the workload) add to it, and ``.ci/run``
+has not been timed since they came.

@@ -10,36 +10,32 @@ management egress. Configuration commands arrive on a 64-bit ingress and are ans
 
 ![Final layout](doc/mcp_final.png)
 
-The picture shows the final database of run `sign_4b52198`, drawn by `make picture-final` with the west edge on the
+The picture shows the final database of run `sign_13e92be`, drawn by `make picture-final` with the west edge on the
 left. SRAM macros are grey and standard-cell density is green. The clock trunks run from the root at the south edge to
 their 16 taps (clk_1g yellow, clk_d2 magenta, clk_d4 blue).
 
 ## Status
 
-Commit 63579dd mends three more faults seen at the ports (section Port faults below). Run `flow_cf6461b` laid them
-out ([record](runs/flow_cf6461b.rst)) and `handoff/` holds its views, but no `make signoff` of that layout has ended
-yet, so the head of this repository is **not signed off**. The RTL before them, with the mends of the six earlier port
-faults, is **signed off**: `signoff run signoff/mcp.toml` on the final database of run `sign_4b52198` printed **SIGNOFF PASS mcp: 29 passed;
-not applicable: frozen, antenna, levels, faults, record**, and every project check passed (SIGN-OFF SUMMARY PASS).
-That run is `make signoff SIGNOFF_RECORD=--record` at commit 4b52198 in a fresh clone with an empty build folder, at
-12 threads, in 3 h 22 min ([run record](runs/sign_4b52198.rst)). It repeated run `sign_595b196` (commit 595b196, the
-same RTL and flow) stage for stage: equal stage logs, an equal final netlist, and views equal to `handoff/` byte for
-byte. `record` is not applicable in a run that writes `runs/signoff.csv`; commit 0f8dae1 holds the figures it wrote, and
-`signoff run signoff/mcp.toml --release` at 0f8dae1 on the same build folder then printed **SIGNOFF PASS mcp: 30
-passed; not applicable: frozen, antenna, levels, faults**, with `record` passing 19 of 19.
+The design is **signed off** with the mends of the nine port faults (section Port faults below).
+`signoff run signoff/mcp.toml` on the final database of run `sign_13e92be` printed **SIGNOFF PASS mcp: 29 passed; not applicable: frozen, antenna, levels, faults, record**, and every project
+check passed (SIGN-OFF SUMMARY PASS). That run is `make signoff SIGNOFF_RECORD=--record` at commit 13e92be in a fresh
+clone with an empty build folder, at 12 threads, in 3 h 41 min ([run record](runs/sign_13e92be.rst)). It repeated run
+`flow_cf6461b` ([record](runs/flow_cf6461b.rst)), which laid out the three latest mends, stage for stage: equal
+route, ECO and final databases, an equal final netlist, and views equal to `handoff/` byte for byte. `record` is not
+applicable in a run that writes `runs/signoff.csv`; commit 5a83df3 holds the figures it wrote. No release run
+(`signoff run --release`) was made on it.
 
 Release 1.1 (run `sign_b338a54`, section Release 1.1 below) was the block before the mends. The mended block is laid
 out by release 1.2's flow (section Release 1.2), whose area and power goals are not taken up yet. No ECO script or
-metal patch lies outside the flow: both layouts are made by the flow's own stages, its ECO stage included. To rebuild
-the signed-off block and its views from a clean checkout (0f8dae1 is 4b52198 with the figures that its run
-recorded, which the record check compares):
+metal patch lies outside the flow: the layouts are made by the flow's own stages, its ECO stage included, which now
+also mends setup that the skew stage takes. To rebuild the signed-off block and its views from a clean checkout (5a83df3
+is 13e92be with the figures that its run recorded, which the record check compares):
 
-    git clone <this repository> mcp && cd mcp && git checkout 0f8dae1
+    git clone <this repository> mcp && cd mcp && git checkout 5a83df3
     mkdir -p /var/cache/mcp-build && ln -s /var/cache/mcp-build build    # an empty build folder
-    make signoff      # every stage, the views, signoff and the project's checks: 3 h 22 min at 12 threads
-    signoff run signoff/mcp.toml --release -j 12 -D build=build/mcp --out build/signoff/release    # 53 min
+    make signoff      # every stage, the views, signoff and the project's checks: 3 h 41 min at 12 threads
 
-Every figure below is from run `sign_4b52198` unless the row says otherwise.
+Every figure below is from run `sign_13e92be` unless the row says otherwise.
 
 | target (the specification's) | measured | source |
 |---|---|---|
@@ -47,17 +43,17 @@ Every figure below is from run `sign_4b52198` unless the row says otherwise.
 | closing latency, no contention: at most 16 clk_d4 cycles | 13.25 (worst frame) | same |
 | divider phases after div_sync equal to the reference model | `divsync` passes on the RTL (bench check) and on the final netlist (gatesim check, 24 of 24 items) | signoff |
 | mutants: 26 of 30 over all modules, 14 of 20 in control logic | 96.7% over all modules and 95.0% in control logic with the extra runs; the design's own bench alone gives 86.7% and 95.0% | signoff mutants |
-| coverage: 90% of lines and branches | lines 99.5%, branches 98.8% with the extra runs (98.6% by the design's own bench alone), one stated exclusion | signoff coverage |
-| cells: about 50,000 (an estimate) | 104,545 after synthesis, 112,514 placed cells in the final database | signoff size and layout figures |
-| starting utilization 53%, 1.5:1 outline | 52.6% placed, 55.7% final, die 168.48 x 251.64 um (42,396 um2, goal at most 42,400) | flow and signoff |
-| setup and hold, both modes, SS, TT and FF, signoff's extraction | setup +12.8 ps (func, SS, the byte order's row-ready path). Hold +11.0 ps (SS), +6.0 ps (TT), +4.0 ps (FF) in both modes | signoff slack, 36 of 36 |
-| insertion delay 350 ps (clk_1g), 420 ps (divided) with OCV | latest sink at SS 346.4 ps (clk_1g), 343.0 ps (clk_d2), 348.1 ps (clk_d4): met | `scripts/check_clock_tree.py` with signoff's parasitics |
-| skew across all three clocks at most 80 ps | 76.8 ps at SS, 67.2 ps at FF: met | same |
-| SLVT share at most 32% of cells | 2.62% (2,945 of 112,514 cells) | `scripts/check_cell_mix.py` |
-| static IR drop at most 2% a rail | 0.92% (6.4 mV) | signoff ir |
-| power on the workload | 66.6 mW at TT, of which 51.0 mW in the SRAMs (typical-only models, so an estimate) | signoff power |
-| routing on M1 to M7, DRC and LVS | 0 router faults, DRC pass on the 89 windows that signoff drew, LVS pass | signoff routing, drc, lvs |
-| hand-off views | LEF, Liberty at SS and FF with the block's OCV, netlists, SPEF and SDC built. Abstract and Liberty checks pass. `handoff/` holds the views of `sign_595b196`, which this run rebuilt byte for byte (rebuilt 3 of 3) | `make views`, `views_abstract`, `views_liberty`, signoff rebuilt |
+| coverage: 90% of lines and branches | lines 99.5%, branches 98.8% with the extra runs (99.4% and 98.5% by the design's own bench alone), one stated exclusion | signoff coverage |
+| cells: about 50,000 (an estimate) | 104,254 after synthesis, 111,096 placed cells in the final database | signoff size and layout figures |
+| starting utilization 53%, 1.5:1 outline | 52.6% placed, 55.5% final, die 168.48 x 251.64 um (42,396 um2, goal at most 42,400) | flow and signoff |
+| setup and hold, both modes, SS, TT and FF, signoff's extraction | setup +17.1 ps (func, SS, the byte order's lost-word path). Hold +13.4 ps (SS), +7.2 ps (TT), +4.0 ps (FF) in both modes | signoff slack, 36 of 36 |
+| insertion delay 350 ps (clk_1g), 420 ps (divided) with OCV | latest sink at SS 347.2 ps (clk_1g), 351.2 ps (clk_d2), 354.6 ps (clk_d4): met | `scripts/check_clock_tree.py` with signoff's parasitics |
+| skew across all three clocks at most 80 ps | 76.9 ps at SS, 72.7 ps at FF: met | same |
+| SLVT share at most 32% of cells | 2.87% (3,184 of 111,096 cells) | `scripts/check_cell_mix.py` |
+| static IR drop at most 2% a rail | 0.93% (6.5 mV) | signoff ir |
+| power on the workload | 66.5 mW at TT, of which 51.0 mW in the SRAMs (typical-only models, so an estimate) | signoff power |
+| routing on M1 to M7, DRC and LVS | 0 router faults, DRC pass on the windows that signoff drew, LVS pass | signoff routing, drc, lvs |
+| hand-off views | LEF, Liberty at SS and FF with the block's OCV, netlists, SPEF and SDC built. Abstract and Liberty checks pass. `handoff/` holds the views of `flow_cf6461b`, which this run rebuilt byte for byte (rebuilt 3 of 3) | `make views`, `views_abstract`, `views_liberty`, signoff rebuilt |
 
 [Known weaknesses](doc/weaknesses.rst), section Size against the estimate, explains the cell count.
 
@@ -83,7 +79,7 @@ of `signoff/mcp.toml`).
 
 Release 1.2 was to take back area and power from release 1.1 with every target kept. Its work stopped so that the
 port faults came first, and its goals are not met (hold cells, see Open items). Its flow changes are in the flow that
-laid out and signed off the mended block (`sign_4b52198`):
+laid out and signed off the mended block (`sign_13e92be`):
 
 * 134 flops whose input could only be constant are out of the RTL, and tie cells are shared by a stated rule
   ([runs/constant_registers.rst](runs/constant_registers.rst)).
@@ -116,7 +112,8 @@ the smaller netlist (164.86 x 247.32 um), where the job keeps the outline. The s
 floorplan rule's one point of 53%. The fourth, `sign_f79a9f5` ([record](runs/sign_f79a9f5.rst)), passed electrical
 but missed shift-mode hold by 1.3 ps at SS on `scan_in[2]`'s path after the skew stage slowed clk_1g's trunk c, so
 commit bc2f271 holds the sixteen scan inputs 70 ps over the margin on the global routes. `sign_595b196` (section Status) is the
-first run with that margin, and `sign_4b52198` repeated it and signed it off.
+first run with that margin, and `sign_4b52198` repeated it and signed it off. `sign_13e92be` signed off the three later
+mends with the same flow and the ECO's setup pass (section Status).
 
 ## Release 1.1
 
@@ -139,13 +136,15 @@ view from a clean checkout:
 Each item has a section in [Known weaknesses](doc/weaknesses.rst), named in parentheses, and that document holds
 further entries on the flow and the tools.
 
-* The skew has 3.2 ps to spare at SS, and every tap came out 10 to 29 ps earlier on the route than on the estimate
-  (Skew margin and tap drift).
-* Hold at FF is +4.0 ps in both modes, on a scan path in engine 0's feed (Shift-mode hold).
+* The skew has 3.1 ps to spare at SS, and every tap came out up to 39.0 ps earlier on the route than on the estimate
+  (Skew margin and tap drift). The balance on the global routes read 98.6 ps in `flow_cf6461b`, because a scan
+  lockup latch on the root clock was placed far from the root; the skew stage's trims do not read setup, which the
+  ECO now mends (Setup after the skew stage).
+* Hold at FF is +4.1 ps in both modes, from the deskew writers' holding registers into their macros (Shift-mode hold).
 * Release 1.2's goals are not taken up. Its hold cells miss the aim of half of release 1.1's 5,522: the shift mode's
-  tap budgets (0 ps minimum input delay in the locked limits) take most of them, and with the mended RTL the shift
-  session added 6,320 (Hold cells).
-* The 120 um length limit mended the slew miss of `sign_859a57b` in `sign_f79a9f5` and `sign_595b196`; no stage
+  tap budgets (0 ps minimum input delay in the locked limits) take most of them, and in `sign_13e92be` the shift
+  session added 4,837 (Hold cells).
+* The 120 um length limit mended the slew miss of `sign_859a57b` in the runs since; no stage
   after the global route repairs slew (Slew on high-fanout nets and long nets).
 * Two mutants survive because they change no port under any input, and a release, which counts only the design's
   twelve runs, still counts the overrun survivor and two in the mends' logic that only extra runs catch (Mutants).
