@@ -108,7 +108,7 @@ Shift-mode hold
 
 Shift-mode hold at FF was +1.3 ps in ``sign_b338a54``, on a path from a tap input (``otu_tap_data[256]``) into the
 tap selection. In ``sign_4b52198`` it was +4.0 ps at FF on a scan path in engine 0's feed. In ``sign_13e92be`` it is
-+4.1 ps at FF in both modes, the thinnest margin of the block, from the deskew writers' holding registers
++4.05 ps at FF in both modes, the thinnest margin of the block, from the deskew writers' holding registers
 (``u_deskew.g_write[3].u_write.head[10]_reg``) into their macros. The ECO's hold margin is 4 ps.
 
 Hold cells

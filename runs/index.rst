@@ -483,7 +483,7 @@ ps, for clk_1g / clk_d2 / clk_d4; before the clock tree the clocks are ideal. A 
      - signoff: **SIGNOFF PASS**, 29 passed; every project check passed
      - func SS setup +17.1 in signoff
      - 0
-     - +13.4 (SS), +7.2 (TT), +4.1 (FF), both modes, in signoff
+     - +13.4 (SS), +7.2 (TT), +4.05 (FF), both modes, in signoff
      - none
      - 0 router faults; signoff DRC pass
      - the layout of flow_cf6461b repeated (equal route, ECO and final databases, equal netlist and views); 111,096

@@ -67,7 +67,7 @@ Signoff's figures unless the row says otherwise. ``sign_4b52198`` is the block b
      - +17.1 ps (lost-word path)
    * - hold slack at SS / TT / FF, both modes
      - +11.0 / +6.0 / +4.0 ps
-     - +13.4 / +7.2 / +4.1 ps
+     - +13.4 / +7.2 / +4.05 ps
    * - skew over the three clocks, SS / FF (clock-tree check)
      - 76.8 / 67.2 ps
      - 76.9 / 72.7 ps
@@ -95,7 +95,7 @@ Signoff's figures unless the row says otherwise. ``sign_4b52198`` is the block b
 
 The worst setup path at SS is now the byte order's lost-word path, from ``u_byte_order.lost_pending[0]_reg`` to
 ``u_byte_order.g_emit[1].u_emit.fcs32_reg``, at +17.1 ps after the ECO's swap; the row-ready path of ``sign_4b52198``
-is no longer the worst. The worst hold path at FF, +4.1 ps in both modes, runs from the deskew writers' holding
+is no longer the worst. The worst hold path at FF, +4.05 ps in both modes, runs from the deskew writers' holding
 registers (``u_deskew.g_write[3].u_write.head[10]_reg``) into their macros.
 
 What was not run

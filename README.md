@@ -46,7 +46,7 @@ Every figure below is from run `sign_13e92be` unless the row says otherwise.
 | coverage: 90% of lines and branches | lines 99.5%, branches 98.8% with the extra runs (99.4% and 98.5% by the design's own bench alone), one stated exclusion | signoff coverage |
 | cells: about 50,000 (an estimate) | 104,254 after synthesis, 111,096 placed cells in the final database | signoff size and layout figures |
 | starting utilization 53%, 1.5:1 outline | 52.6% placed, 55.5% final, die 168.48 x 251.64 um (42,396 um2, goal at most 42,400) | flow and signoff |
-| setup and hold, both modes, SS, TT and FF, signoff's extraction | setup +17.1 ps (func, SS, the byte order's lost-word path). Hold +13.4 ps (SS), +7.2 ps (TT), +4.0 ps (FF) in both modes | signoff slack, 36 of 36 |
+| setup and hold, both modes, SS, TT and FF, signoff's extraction | setup +17.1 ps (func, SS, the byte order's lost-word path). Hold +13.4 ps (SS), +7.2 ps (TT), +4.05 ps (FF) in both modes | signoff slack, 36 of 36 |
 | insertion delay 350 ps (clk_1g), 420 ps (divided) with OCV | latest sink at SS 347.2 ps (clk_1g), 351.2 ps (clk_d2), 354.6 ps (clk_d4): met | `scripts/check_clock_tree.py` with signoff's parasitics |
 | skew across all three clocks at most 80 ps | 76.9 ps at SS, 72.7 ps at FF: met | same |
 | SLVT share at most 32% of cells | 2.87% (3,184 of 111,096 cells) | `scripts/check_cell_mix.py` |
@@ -140,7 +140,7 @@ further entries on the flow and the tools.
   (Skew margin and tap drift). The balance on the global routes read 98.6 ps in `flow_cf6461b`, because a scan
   lockup latch on the root clock was placed far from the root; the skew stage's trims do not read setup, which the
   ECO now mends (Setup after the skew stage).
-* Hold at FF is +4.1 ps in both modes, from the deskew writers' holding registers into their macros (Shift-mode hold).
+* Hold at FF is +4.05 ps in both modes, from the deskew writers' holding registers into their macros (Shift-mode hold).
 * Release 1.2's goals are not taken up. Its hold cells miss the aim of half of release 1.1's 5,522: the shift mode's
   tap budgets (0 ps minimum input delay in the locked limits) take most of them, and in `sign_13e92be` the shift
   session added 4,837 (Hold cells).
