@@ -273,7 +273,7 @@ UNCERTAIN_RESUME = (64, 32)
 # the queues as they were. The model flushes at once and keeps the old depths for that cycle.
 FLUSH_LAG = 1
 
-# Beats of one instance after a marker of the hunt, written or not, from which its entries are late (OTUCn, FlexO)
+# Beats of one instance in a hunt window, written or not, after which the window closes (OTUCn, FlexO)
 STALE_BEATS = (16, 4)
 
 # A row loss empties the framer's queues some clk_1g cycles after the failed row is read. The model empties them
@@ -296,49 +296,57 @@ class Beat:
 
 
 class Entry:
-    __slots__ = ("data", "valid", "tag", "mfm", "count", "time", "late")
+    __slots__ = ("data", "valid", "tag", "mfm", "count", "time", "window")
 
-    def __init__(self, data, valid, tag, mfm, count, time, late=False):
+    def __init__(self, data, valid, tag, mfm, count, time, window=0):
         self.data = data
         self.valid = valid
         self.tag = tag
         self.mfm = mfm
         self.count = count
         self.time = time
-        self.late = late
+        self.window = window
 
 
 class Hunt:
-    """Beat counts of one framer's hunt, which mark the entries written in it as late or not."""
+    """Windows of one framer's hunt, which number the multiframes of the entries written in it."""
 
     def __init__(self, limit):
         self.limit = limit
-        self.first = None                    # cycle of the framer's first marker
-        self.after = [0] * INSTANCES         # beats since that marker
-        self.own = [None] * INSTANCES        # cycle of each instance's own first marker
-        self.own_after = [0] * INSTANCES     # beats since it
-        self.reached = None                  # cycle at which some instance reached the limit of its own beats
-        self.late_seen = False               # the hunt has taken a late entry
+        self.window = 0                      # number of the open or next window
+        self.opened = None                   # cycle of the marker that opened the window
+        self.after = [0] * INSTANCES         # beats since then
+        self.closed = None                   # cycle of the beat that reached the limit
+        self.pending = None                  # cycle of a marker of the next window that came with that beat
+        self.latest = None                   # latest window taken by the aligner
 
     def beat(self, instance, cycle, marker):
-        """Counts a beat of the tap, written or not; returns whether its entry is late."""
-        if self.first is not None and cycle > self.first:
-            self.after[instance] += 1
-        if self.own[instance] is not None:
-            self.own_after[instance] += 1
-            if self.own_after[instance] >= self.limit and self.reached is None:
-                self.reached = cycle
+        """Counts a beat of the tap, written or not; returns the window of its entry."""
+        # the window closes at the edge after the beat that reached the limit
+        if self.closed is not None and cycle > self.closed:
+            self.window += 1
+            self.opened = self.pending
+            self.after = [0] * INSTANCES
+            self.closed = None
+            self.pending = None
 
-        # The count from the framer's first marker takes the beat itself, while a count that reaches the limit
-        # of own beats is seen only by the beats of later cycles.
-        late = self.first is not None and self.after[instance] >= self.limit
-        late = late or (self.reached is not None and self.reached < cycle)
+        window = self.window
+        if self.opened is not None and cycle > self.opened:
+            self.after[instance] += 1
+            if self.after[instance] >= self.limit:
+                window += 1
+                if self.closed is None:
+                    self.closed = cycle
         if marker:
-            if self.first is None:
-                self.first = cycle
-            if self.own[instance] is None:
-                self.own[instance] = cycle
-        return late
+            if self.opened is None:
+                self.opened = cycle
+            elif window > self.window and self.pending is None:
+                self.pending = cycle
+        return window
+
+    def take(self, entry):
+        if self.latest is None or entry.window > self.latest:
+            self.latest = entry.window
 
 
 class Item:
@@ -541,13 +549,13 @@ class DataPath:
             for instance in enabled:
                 queue = queues[instance]
                 while queue and not queue[0].mfm:
-                    hunt.late_seen |= queue.pop(0).late
+                    hunt.take(queue.pop(0))
                 if queue:
-                    hunt.late_seen |= queue[0].late
+                    hunt.take(queue[0])
             waiting = self._waiting(framer, enabled)
 
-            # once a late entry is taken, no waiting marker that is not late can belong to the first multiframe
-            stale = [i for i in waiting if hunt.late_seen and not queues[i][0].late]
+            # no instance can still bring a marker of a window before the latest one taken
+            stale = [i for i in waiting if queues[i][0].window != hunt.latest]
             if not stale:
                 self.locked[framer] = bool(waiting) and len(waiting) == len(enabled)
                 return self.locked[framer]
@@ -584,7 +592,7 @@ class DataPath:
         registers = self.registers
         if not registers.framer_enabled(framer) or not registers.instance_mask(framer) >> instance & 1:
             return None
-        late = self.hunts[framer].beat(instance, beat.cycle, beat.mfm)
+        window = self.hunts[framer].beat(instance, beat.cycle, beat.mfm)
         if not (registers.write_mask(framer) >> beat.tag & 1 or beat.mfm):
             return framer
         loss = self.row_losses[framer]
@@ -619,7 +627,7 @@ class DataPath:
         if flushing is not None:
             raise ValueError("beat at %d written while the queues of framer %d are flushed" % (beat.cycle, framer))
         self.counts[framer][instance] = count
-        queue.append(Entry(data, valid, beat.tag, beat.mfm, count, beat.cycle, late))
+        queue.append(Entry(data, valid, beat.tag, beat.mfm, count, beat.cycle, window))
         return framer
 
     def _write(self, time, address, data):

@@ -27,7 +27,7 @@ module mcp_deskew (
   output logic [7:0]   ram_read_enable,
   output logic [55:0]  ram_read_address,
   // verilator lint_off UNUSEDSIGNAL
-  input  logic [511:0] ram_read_data,          // bits 63:49 of an entry are zero
+  input  logic [511:0] ram_read_data,          // bits 63:58 of an entry are zero
   // verilator lint_on UNUSEDSIGNAL
   output logic         row_valid,
   output logic         row_framer,
@@ -67,11 +67,19 @@ module mcp_deskew (
   logic [7:0]       otu_marker;
   logic [7:0]       flexo_marker;
   logic [1:0]       marker_arrived;
-  logic [1:0]       marker_seen;
+  logic [7:0]       otu_enable_1g;
+  logic [7:0]       flexo_enable_1g;
+  logic [1:0]       window_open;
+  logic [1:0]       window_pending;            // a late marker opened the next window
+  logic [1:0][9:0]  window;
+  logic [1:0][9:0]  window_next;
   logic [1:0]       counting;
-  logic [7:0]       read_late;
+  logic [1:0]       count_first;
   logic [7:0][1:0]  reached;
   logic [1:0]       reached_any;
+  logic [7:0][1:0]  late_marker;
+  logic [1:0]       late_marker_any;
+  logic [79:0]      read_window;
   logic [1:0]       row_loss;
   logic [1:0]       loss_epoch;                // clk_d2, toggles at a row loss
   logic [1:0]       loss_epoch_seen;
@@ -133,9 +141,14 @@ module mcp_deskew (
       .flexo_entry_valid   (flexo_entry_valid[i]),
       .flexo_entry         (flexo_entry[40*i +: 40]),
       .flexo_entry_beat    (flexo_entry_beat[i]),
-      .count_beats         (counting),
+      .count_beats         (counting & {flexo_enable_1g[i], otu_enable_1g[i]}),
+      .count_first         (count_first & {flexo_enable_1g[i], otu_enable_1g[i]}),
       .hunt_start          (hunt_start),
       .reached_any         (reached_any),
+      .otu_window          (window[0]),
+      .otu_window_next     (window_next[0]),
+      .flexo_window        (window[1]),
+      .flexo_window_next   (window_next[1]),
       .otu_head            (head[0][7*i +: 7]),
       .flexo_head          (head[1][7*i +: 7]),
       .write_enable        (ram_write_enable[i]),
@@ -145,6 +158,7 @@ module mcp_deskew (
       .flexo_write_pointer (write_pointer[1][7*i +: 7]),
       .dropped             (dropped[i]),
       .reached             (reached[i]),
+      .late_marker         (late_marker[i]),
       .overrun_increment   ({overrun_increment[3*(8 + i) +: 3], overrun_increment[3*i +: 3]})
     );
   end
@@ -243,9 +257,11 @@ module mcp_deskew (
 
   assign flush = flush_epoch_seen ^ flush_epoch_last;
 
-  // FIRST MARKER OF A HUNT
-  // A hunt starts with every clear, overrun, setting change and row loss. Its first written marker starts
-  // the beat counts that mark later entries as late, and the counts restart at the same edge as the hunt.
+  // HUNT WINDOWS
+  // A hunt starts with every clear, overrun, setting change and row loss. The hunt numbers the multiframes by
+  // windows of beats. The first marker written opens a window, and it closes at the edge after an enabled
+  // instance has sent the stale marker limit of beats in it. The next marker written opens the next window.
+  // Every entry carries the number of its window to the aligner.
   for (genvar i = 0; i < 8; i++) begin : g_marker
     assign otu_marker[i] = otu_entry[40*i + 39];
     assign flexo_marker[i] = flexo_entry[40*i + 39];
@@ -254,26 +270,39 @@ module mcp_deskew (
   assign hunt_start = {2{deskew_clear_1g}} | dropped_any | changed | loss_1g;
   assign marker_arrived[0] = (|(otu_entry_valid & otu_marker)) & ~entry_drop;
   assign marker_arrived[1] = (|(flexo_entry_valid & flexo_marker)) & ~entry_drop;
+  assign otu_enable_1g = otu_setting_seen[11:4];
+  assign flexo_enable_1g = flexo_setting_seen[15:8];
+
+  always_comb begin
+    reached_any = '0;
+    late_marker_any = '0;
+    for (int i = 0; i < 8; i++) begin
+      reached_any = reached_any | reached[i];
+      late_marker_any = late_marker_any | late_marker[i];
+    end
+  end
 
   always_ff @(posedge clk_1g) begin
     for (int framer = 0; framer < 2; framer++) begin
       if (hunt_start[framer]) begin
-        marker_seen[framer] <= 1'b0;
-      end else if (marker_arrived[framer]) begin
-        marker_seen[framer] <= 1'b1;
+        window_open[framer] <= 1'b0;
+        window_pending[framer] <= 1'b0;
+        window[framer] <= '0;
+      end else if (reached_any[framer]) begin
+        window_open[framer] <= marker_arrived[framer] | window_pending[framer];
+        window_pending[framer] <= 1'b0;
+        window[framer] <= window_next[framer];
+      end else begin
+        window_open[framer] <= window_open[framer] | marker_arrived[framer];
+        window_pending[framer] <= late_marker_any[framer];
       end
     end
   end
 
-  assign counting = marker_seen & ~hunt_start;
-
-  // Every instance's flag of its own window, registered, for the entries that arrive from the next edge
-  always_comb begin
-    reached_any = '0;
-    for (int i = 0; i < 8; i++) begin
-      reached_any = reached_any | reached[i];
-    end
-  end
+  assign window_next[0] = window[0] + 10'd1;
+  assign window_next[1] = window[1] + 10'd1;
+  assign counting = window_open & ~hunt_start & ~reached_any;
+  assign count_first = window_pending & reached_any & ~hunt_start;
 
   // ALIGNERS
   // A new enable mask is taken at the restart that its change causes, together with the flush, so that
@@ -287,8 +316,8 @@ module mcp_deskew (
     end
   end
 
-  for (genvar i = 0; i < 8; i++) begin : g_late
-    assign read_late[i] = ram_read_data[64*i + 48];
+  for (genvar i = 0; i < 8; i++) begin : g_window
+    assign read_window[10*i +: 10] = ram_read_data[64*i + 48 +: 10];
   end
 
   for (genvar framer = 0; framer < 2; framer++) begin : g_align
@@ -306,7 +335,7 @@ module mcp_deskew (
       .examine_mask     (read_instances),
       .examine_marker   (marker),
       .examine_mismatch (mismatch),
-      .examine_late     (read_late),
+      .examine_window   (read_window),
       .request          (request[framer]),
       .request_locked   (request_locked[framer]),
       .read_mask        (read_mask[framer]),

@@ -13,7 +13,7 @@ module mcp_deskew_align (
   input  logic [7:0]  examine_mask,
   input  logic [7:0]  examine_marker,
   input  logic        examine_mismatch,
-  input  logic [7:0]  examine_late,
+  input  logic [79:0] examine_window,          // window numbers, instance i in bits 10i+9:10i
   output logic        request,
   output logic        request_locked,
   output logic [7:0]  read_mask,
@@ -38,8 +38,14 @@ module mcp_deskew_align (
   logic [7:0]      advance;
   logic [7:0]      discard;
   logic [7:0]      stale_marker;
-  logic [7:0]      late;                       // of the entry each instance took last in hunt
-  logic            late_seen;                  // this hunt has taken a late entry
+  logic [7:0][9:0] taken_window;               // of the entry each instance took last in hunt
+  logic [7:0]      taken;                      // the instance has taken an entry in this hunt
+  logic [9:0]      hunt_window;                // latest window that the hunt has reached
+  logic [7:0][9:0] ahead;                      // windows from that one to each instance's
+  logic [7:0][9:0] candidate;
+  logic [3:0][9:0] latest_pair;
+  logic [1:0][9:0] latest_quad;
+  logic [9:0]      step;
   logic            any_enabled;
   logic            examine_row;
   logic            examine_hunt;
@@ -85,29 +91,49 @@ module mcp_deskew_align (
   assign stopped_next = stopped | stop;
 
   // STALE MARKERS
-  // A hunt starts on a flush or clear, which can fall between the markers of two instances,
-  // so one instance may wait at a marker of a multiframe that another has lost. An entry is
-  // late when its instance took the stale marker limit of beats after the first marker of
-  // the hunt. Once any instance has taken a late entry, no instance can still bring a marker
-  // of the first multiframe, so the markers that are not late are dropped and the hunt goes
-  // on. Both are registered, so the framer locks one cycle after its last marker.
+  // The write side numbers the multiframes of a hunt by windows of beats, modulo 1024. A waiting marker of a
+  // window before the latest one that the hunt has taken on any instance is stale, since no instance can still
+  // bring a marker of its window. An entry is never 512 windows or more from that latest one, because every
+  // window between is opened by a marker that waits unread in one of the eight queues of 64 entries. Both
+  // are registered, so the framer locks one cycle after its last marker.
   always_ff @(posedge clk_d2) begin
     for (int i = 0; i < 8; i++) begin
       if (seen[i]) begin
-        late[i] <= examine_late[i];
+        taken_window[i] <= examine_window[10*i +: 10];
       end
     end
   end
 
   always_ff @(posedge clk_d2) begin
     if (deskew_clear_d2 | restart | flush | row_loss) begin
-      late_seen <= 1'b0;
-    end else if (|(seen & examine_late)) begin
-      late_seen <= 1'b1;
+      taken <= '0;
+      hunt_window <= '0;
+    end else begin
+      taken <= taken | seen;
+      hunt_window <= hunt_window + step;
     end
   end
 
-  assign stale_marker = {8{~locked & late_seen}} & stopped & instance_enable & ~late;
+  for (genvar i = 0; i < 8; i++) begin : g_ahead
+    assign ahead[i] = taken_window[i] - hunt_window;
+    assign candidate[i] = (taken[i] & ~ahead[i][9]) ? ahead[i] : '0;
+  end
+
+  for (genvar pair = 0; pair < 4; pair++) begin : g_pair
+    assign latest_pair[pair] = (candidate[2*pair + 1] > candidate[2*pair]) ? candidate[2*pair + 1] : candidate[2*pair];
+  end
+
+  for (genvar quad = 0; quad < 2; quad++) begin : g_quad
+    assign latest_quad[quad] = (latest_pair[2*quad + 1] > latest_pair[2*quad]) ? latest_pair[2*quad + 1] :
+                               latest_pair[2*quad];
+  end
+
+  assign step = (latest_quad[1] > latest_quad[0]) ? latest_quad[1] : latest_quad[0];
+
+  for (genvar i = 0; i < 8; i++) begin : g_stale
+    assign stale_marker[i] = ~locked & stopped[i] & instance_enable[i] & (ahead[i] != step);
+  end
+
   assign enter_lock = any_enabled & ~flush_wait & ((stopped & instance_enable) == instance_enable) &
                       ~(|stale_marker);
   assign advance = ({8{examine_row}} & examine_mask) | discard | stale_marker;

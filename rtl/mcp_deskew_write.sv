@@ -11,9 +11,14 @@ module mcp_deskew_write (
   input  logic        flexo_entry_valid,
   input  logic [39:0] flexo_entry,
   input  logic        flexo_entry_beat,
-  input  logic [1:0]  count_beats,             // framer f wrote a marker since its hunt started
+  input  logic [1:0]  count_beats,             // framer f's window is open to this instance's beats
+  input  logic [1:0]  count_first,             // framer f's next window opened at the last edge
   input  logic [1:0]  hunt_start,              // framer f starts a hunt at this edge
-  input  logic [1:0]  reached_any,             // some instance of framer f is past its window
+  input  logic [1:0]  reached_any,             // framer f's window closes at this edge
+  input  logic [9:0]  otu_window,              // window number of the OTUCn hunt
+  input  logic [9:0]  otu_window_next,
+  input  logic [9:0]  flexo_window,
+  input  logic [9:0]  flexo_window_next,
   input  logic [6:0]  otu_head,                // clk_d2
   input  logic [6:0]  flexo_head,              // clk_d2
   output logic        write_enable,
@@ -22,7 +27,8 @@ module mcp_deskew_write (
   output logic [6:0]  otu_write_pointer,
   output logic [6:0]  flexo_write_pointer,
   output logic [1:0]  dropped,                 // framer f lost a beat at the last edge
-  output logic [1:0]  reached,                 // this instance is past its window in framer f's hunt
+  output logic [1:0]  reached,                 // this instance has sent the limit of beats in framer f's window
+  output logic [1:0]  late_marker,             // a marker of framer f's next window arrives at this edge
   output logic [5:0]  overrun_increment        // framer f in bits 3f+2:3f
 );
 
@@ -39,27 +45,23 @@ module mcp_deskew_write (
   logic [1:0][2:0] published;
 
   logic            first_framer;
-  logic [48:0]     first;
-  logic [48:0]     flexo;
+  logic [57:0]     first;
+  logic [57:0]     flexo;
   logic            keep;
   logic            arrival_drop;
 
   logic            head_valid;
   logic            head_framer;
-  logic [48:0]     head;                       // bit 48: past the window at arrival
+  logic [57:0]     head;                       // bits 57:48: window number at arrival
   logic            next_valid;
   logic            next_framer;
-  logic [48:0]     next;
-  logic [1:0]      window_past;
+  logic [57:0]     next;
 
-  logic [4:0]      otu_after;                  // beats since the first marker, up to 16
+  logic [1:0]      counted;
+  logic [4:0]      otu_after;                  // beats since the window opened, up to 16
   logic [2:0]      flexo_after;                // up to 4
-  logic            late;
-
-  logic [1:0]      arrive_marker;
-  logic [1:0]      own_seen;                   // this instance wrote a marker in the hunt
-  logic [4:0]      otu_own;                    // beats since that marker, up to 16
-  logic [2:0]      flexo_own;                  // up to 4
+  logic [1:0]      ending;                     // this beat is the instance's last one in the window
+  logic [1:0][9:0] arrival_window;
 
   // READ POINTERS SEEN BY THE WRITER
   always_ff @(posedge clk_1g) begin
@@ -91,70 +93,49 @@ module mcp_deskew_write (
     end
   end
 
-  // BEATS AFTER THE FIRST MARKER
-  // Every beat of the tap is counted, written or not, from the first marker that the framer wrote in its
-  // hunt. An entry is late from the stale marker limit on, which is 16 beats on OTUCn and 4 on FlexO.
+  // BEATS IN THE WINDOW
+  // Every beat of the tap is counted, written or not, from the marker that opened the framer's window. An
+  // instance that reaches the stale marker limit (16 beats on OTUCn, 4 on FlexO) closes the window at the next
+  // edge. When a marker arrives with that last beat, it opens the next window, whose count then starts with
+  // the beats of the closing edge.
+  assign counted = {flexo_entry_beat, otu_entry_beat} & {2{~entry_drop}};
+
   always_ff @(posedge clk_1g) begin
-    if (~count_beats[0]) begin
+    if (count_first[0]) begin
+      otu_after <= {4'd0, counted[0]};
+    end else if (~count_beats[0]) begin
       otu_after <= '0;
-    end else if (otu_entry_beat & ~entry_drop & ~otu_after[4]) begin
+    end else if (counted[0] & ~otu_after[4]) begin
       otu_after <= otu_after + 5'd1;
     end
   end
 
   always_ff @(posedge clk_1g) begin
-    if (~count_beats[1]) begin
+    if (count_first[1]) begin
+      flexo_after <= {2'd0, counted[1]};
+    end else if (~count_beats[1]) begin
       flexo_after <= '0;
-    end else if (flexo_entry_beat & ~entry_drop & ~flexo_after[2]) begin
+    end else if (counted[1] & ~flexo_after[2]) begin
       flexo_after <= flexo_after + 3'd1;
     end
   end
 
-  // BEATS AFTER THE INSTANCE'S OWN FIRST MARKER
-  // Counted like the beats above, but from this instance's own first marker of the hunt, so that a
-  // count is in the beats of the instance that wrote the marker. Once any instance of the framer has
-  // passed the stale marker limit of its own beats, every marker of the hunt's first multiframe has
-  // been written, whatever beats other instances missed. An entry that arrives after that is late.
-  assign arrive_marker = arrive & {flexo_entry[39], otu_entry[39]};
+  assign reached = {flexo_after[2], otu_after[4]};
+  assign ending[0] = count_beats[0] & counted[0] & (otu_after == 5'd15);
+  assign ending[1] = count_beats[1] & counted[1] & (flexo_after == 3'd3);
+  assign late_marker = arrive & {flexo_entry[39], otu_entry[39]} & ending;
 
-  always_ff @(posedge clk_1g) begin
-    for (int framer = 0; framer < 2; framer++) begin
-      if (hunt_start[framer]) begin
-        own_seen[framer] <= 1'b0;
-      end else if (arrive_marker[framer]) begin
-        own_seen[framer] <= 1'b1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk_1g) begin
-    if (hunt_start[0] | ~own_seen[0]) begin
-      otu_own <= '0;
-    end else if (otu_entry_beat & ~entry_drop & ~otu_own[4]) begin
-      otu_own <= otu_own + 5'd1;
-    end
-  end
-
-  always_ff @(posedge clk_1g) begin
-    if (hunt_start[1] | ~own_seen[1]) begin
-      flexo_own <= '0;
-    end else if (flexo_entry_beat & ~entry_drop & ~flexo_own[2]) begin
-      flexo_own <= flexo_own + 3'd1;
-    end
-  end
-
-  assign reached = {flexo_own[2], otu_own[4]};
-
-  // The framer's flag is taken as the entry arrives, since other instances' beats can pass the limit
-  // between its arrival and its write. A flag from before a hunt start belongs to the old hunt.
-  assign window_past = reached_any & ~hunt_start;
+  // An entry belongs to the next window once the framer closes its window at this edge or its own beat is
+  // the instance's last in it. The number is taken at arrival, since the window can close before the write.
+  assign arrival_window[0] = hunt_start[0] ? '0 : (reached_any[0] | ending[0]) ? otu_window_next : otu_window;
+  assign arrival_window[1] = hunt_start[1] ? '0 : (reached_any[1] | ending[1]) ? flexo_window_next : flexo_window;
 
   // HOLDING QUEUE
   // The head is written or dropped at every edge. An OTUCn entry goes ahead of a FlexO
   // entry of the same cycle, and a FlexO entry that finds no room is dropped.
-  assign flexo = {window_past[1], arrival_count[1], flexo_entry};
+  assign flexo = {arrival_window[1], arrival_count[1], flexo_entry};
   assign first_framer = ~arrive[0];
-  assign first = arrive[0] ? {window_past[0], arrival_count[0], otu_entry} : flexo;
+  assign first = arrive[0] ? {arrival_window[0], arrival_count[0], otu_entry} : flexo;
   assign keep = next_valid;
   assign arrival_drop = keep & (&arrive);
 
@@ -182,13 +163,9 @@ module mcp_deskew_write (
                           (write_pointer[framer][6] != head_seen[framer][6]);
   end
 
-  // The own count is taken at the macro write, one or two cycles after the entry arrived. The next beat
-  // of the same framer comes at least four cycles after it, so the count still ends with the entry's beat.
-  assign late = head[48] | (head_framer ? flexo_after[2] : otu_after[4]);
-
   assign write_enable = head_valid & ~full[head_framer];
   assign write_address = {head_framer, write_pointer[head_framer][5:0]};
-  assign write_data = {15'h0000, late, head[47:0]};
+  assign write_data = {6'h00, head};
 
   always_ff @(posedge clk_1g) begin
     if (deskew_clear_1g) begin
