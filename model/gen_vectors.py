@@ -2504,6 +2504,130 @@ def run_missed_hunt():
     return scenario
 
 
+def run_stale_hunt():
+    scenario = Scenario("stale_hunt", 24)
+    scenario.start()
+    scenario.write(model.CHANNEL_BASE + 0, model.channel_value(True, True, 0))
+    configure_rows(scenario, FLEXO, range(8), 0, slots=range(1), any_tag=True)
+    scenario.write(model.FLEXO_WRITE, 0xFFFF)
+    scenario.write(model.CHANNEL_BASE + 1, model.channel_value(True, True, 1))
+    configure_rows(scenario, OTU, range(8), 1, slots=range(1), first_byte=5, tag=3)
+    scenario.write(model.OTU_WRITE, 0xFF09)
+    scenario.setup_done()
+    enable = scenario.write(model.CONTROL, 0x30, at=True)
+    scenario.wait_responses()
+
+    # Every slice and instance beats every 20 cycles with no skew. FlexO beats fall 10 cycles after the OTUCn
+    # beats so that no instance takes two beats in one cycle. Both framers hunt from the enable with every
+    # instance silent.
+    start = enable + 64
+    period = 20
+
+    # FLEXO INSTANCE 4 LATE
+    # Instance 4 sends its first beat at frame 4 of the others' second multiframe, so the first multiframe
+    # that every instance has whole starts at beat 16.
+    flexo_times = regular_times(start + 10, period, 8 * 11)
+    for n in range(12):
+        flexo_times[4][n] = None
+    flexo_first = flexo_times[0][16]
+
+    # FLEXO MARKERS LOST
+    # Instance 6 never sends the markers of multiframes 5 to 7. Its frame 1 meets the others' marker 5, and
+    # multiframe 8 is the first that every instance has whole after that loss.
+    for multiframe in (5, 6, 7):
+        flexo_times[6][8 * multiframe] = None
+    flexo_loss = flexo_times[0][8 * 5 + 1]
+    flexo_aligned = flexo_times[0][8 * 8]
+
+    # OTUCN MARKERS LOST, 16-FRAME MULTIFRAMES
+    # Slice 2 never sends the markers of multiframes 1 to 3. Its row 4 meets the others' marker 1.
+    short_frames = 16
+    short_multiframe = 4 * short_frames
+    short_times = regular_times(start, period, 5 * short_multiframe)
+    for multiframe in (1, 2, 3):
+        short_times[2][multiframe * short_multiframe] = None
+    short_loss = short_times[0][short_multiframe + 3]
+    short_aligned = short_times[0][4 * short_multiframe]
+
+    # OTUCN MARKERS LOST, 256-FRAME MULTIFRAMES
+    # The slices go on with multiframes of 256 frames where the next 16-frame marker was due. The aligned
+    # framer checks only that the rows agree, so the first of them is an ordinary marker row for it. Slice 5
+    # never sends the markers of the first three.
+    long_frames = 256
+    long_multiframe = 4 * long_frames
+    long_start = short_times[0][-1] + period
+    long_times = regular_times(long_start, period, 3 * long_multiframe + 80)
+    for multiframe in (0, 1, 2):
+        long_times[5][multiframe * long_multiframe] = None
+    long_loss = long_times[0][3]
+    long_aligned = long_times[0][3 * long_multiframe]
+
+    long_beats = framer_beats(OTU, long_times, multiframe=long_frames)
+    for beat in long_beats:
+        beat.row += 10 ** 6
+    scenario.beats = (framer_beats(FLEXO, flexo_times) + framer_beats(OTU, short_times, multiframe=short_frames) +
+                      long_beats)
+    scenario.make_streams({0: (True, (6, 30), []), 1: (True, (6, 30), [])}, margin=60)
+
+    # STATUS READS
+    # hunting before each alignment, aligned after it, and the losses counted
+    full = (1 << 64) - 1
+    otu_status = full - 0xFFFFFFFF | 0xB
+    flexo_status = full - 0xFFFFFFFF | 0xD
+    scenario.wait(flexo_times[0][12])
+    scenario.read(model.STATUS, mask=flexo_status, value=0x9)
+    scenario.wait(flexo_first + 100)
+    scenario.read(model.STATUS, mask=flexo_status, value=0xD)
+    scenario.read(model.ALIGN_LOSS_BASE + FLEXO, value=0, mask=full)
+    scenario.wait_responses()
+
+    scenario.wait((flexo_loss + flexo_aligned) // 2)
+    scenario.read(model.STATUS, mask=flexo_status, value=0x9)
+    scenario.wait(flexo_aligned + 100)
+    scenario.read(model.STATUS, mask=flexo_status, value=0xD)
+    scenario.read(model.ALIGN_LOSS_BASE + FLEXO, value=1, mask=full)
+    scenario.wait_responses()
+
+    for count, (loss, aligned) in enumerate(((short_loss, short_aligned), (long_loss, long_aligned)), 1):
+        scenario.wait((loss + aligned) // 2)
+        scenario.read(model.STATUS, mask=otu_status, value=0x9)
+        scenario.wait(aligned + 200)
+        scenario.read(model.STATUS, mask=otu_status, value=0xB)
+        scenario.read(model.ALIGN_LOSS_BASE + OTU, value=count, mask=full)
+        for instance in range(8):
+            scenario.read(model.OVERRUN_BASE + 8 * OTU + instance, value=0, mask=full)
+        scenario.wait_responses()
+
+    scenario.wait(max(b.cycle for b in scenario.beats))
+    scenario.quiesce()
+    scenario.run_model()
+
+    # MODEL CHECKS
+    # one loss at the row of each first lost marker, no overrun, and each hunt aligned on the expected marker
+    path = scenario.path
+    if path.align_loss != [2, 1] or any(path.overruns[OTU]) or any(path.overruns[FLEXO]):
+        raise ValueError("stale_hunt: alignment losses %r, overruns %r" % (path.align_loss, path.overruns))
+    for channel, losses in ((0, [flexo_loss]), (1, [short_loss, long_loss])):
+        lost = [item.time for item in path.items[channel] if item.kind == "lost"]
+        if lost != losses:
+            raise ValueError("stale_hunt: channel %d lost its rows at %r, not at %r" % (channel, lost, losses))
+    checks = ((0, enable, flexo_first, flexo_first, flexo_loss),
+              (0, flexo_loss, flexo_aligned, flexo_aligned, flexo_times[0][-1]),
+              (1, short_loss, short_aligned + 3 * period, short_aligned, long_loss),
+              (1, long_loss, long_aligned + 3 * period, long_aligned, long_times[0][-1]))
+    for channel, hunt, row, aligned, end in checks:
+        first = first_row_after(path, channel, hunt)
+        if first != row:
+            raise ValueError("stale_hunt: first row of channel %d after the hunt from %d is at %d, not at %d" % (
+                channel, hunt, first, row))
+        good = good_frames(scenario, channel, aligned, end)
+        if len(good) < 4:
+            raise ValueError("stale_hunt: %d good frames of channel %d after the hunt from %d" % (
+                len(good), channel, hunt))
+    scenario.final_reads()
+    return scenario
+
+
 RUNS = {
     "workload": run_workload,
     "latency": run_latency,
@@ -2531,6 +2655,7 @@ RUNS = {
     "reset_disable": run_reset_disable,
     "loss_hunt": run_loss_hunt,
     "missed_hunt": run_missed_hunt,
+    "stale_hunt": run_stale_hunt,
 }
 
 
