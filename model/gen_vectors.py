@@ -2628,6 +2628,122 @@ def run_stale_hunt():
     return scenario
 
 
+def run_long_hunt():
+    scenario = Scenario("long_hunt", 25)
+    scenario.start()
+    scenario.write(model.CHANNEL_BASE + 0, model.channel_value(True, True, 0))
+    configure_rows(scenario, FLEXO, range(8), 0, slots=range(2), tag=0)
+    scenario.write(model.FLEXO_WRITE, 0xFFFF)
+    scenario.write(model.CHANNEL_BASE + 1, model.channel_value(True, True, 1))
+    configure_rows(scenario, OTU, range(8), 1, slots=range(1), first_byte=10, tag=0)
+    scenario.write(model.OTU_WRITE, 0xFF01)
+    scenario.setup_done()
+    enable = scenario.write(model.CONTROL, 0x30, at=True)
+    scenario.wait_responses()
+
+    # FlexO beats every 8 cycles and OTUCn every 4 cycles, with no skew, and FlexO beats fall 2 cycles after OTUCn
+    # beats so that no instance takes two beats in one cycle. Each framer aligns on its first multiframe and then
+    # loses the markers of one instance from multiframe 4. The row of multiframe 4 mismatches, and the hunt that
+    # follows opens one window a multiframe from multiframe 5 on. The markers come back at the multiframe of a
+    # chosen window past the wrap of the 10-bit window number. Bit 8 of that number is set on both framers and
+    # bit 9 on FlexO, because a window number that reads back with such a bit low makes a marker look stale.
+    start = enable + 64
+    lost = 4
+    tail = 16
+
+    # FLEXO INSTANCE 5 WITHOUT MARKERS
+    flexo_window = 1800
+    flexo_return = lost + 1 + flexo_window
+    flexo_period = 8
+    flexo_multiframe = 8 * flexo_period
+    flexo_times = regular_times(start + 2, flexo_period, 8 * (flexo_return + tail))
+    for multiframe in range(lost, flexo_return):
+        flexo_times[5][8 * multiframe] = None
+    flexo_loss = flexo_times[0][8 * lost + 1]
+    flexo_aligned = flexo_times[0][8 * flexo_return]
+
+    # OTUCN SLICE 6 WITHOUT MARKERS
+    # Multiframes of 5 frames (20 beats) are more than 16 beats longer than the one-beat skew that the missing
+    # marker leaves. Row 1 and the markers alone are written, and slice 6 brings row 1 of frame 1 to the row of
+    # the others' marker. The framer starts later, so that both framers hunt over the same stretch and take their
+    # markers back together.
+    otu_window = 1300
+    otu_return = lost + 1 + otu_window
+    otu_period = 4
+    otu_frames = 5
+    otu_multiframe = 4 * otu_frames * otu_period
+    otu_start = start + flexo_return * flexo_multiframe - otu_return * otu_multiframe
+    otu_times = regular_times(otu_start, otu_period, 4 * otu_frames * (otu_return + tail))
+    for multiframe in range(lost, otu_return):
+        otu_times[6][4 * otu_frames * multiframe] = None
+    otu_loss = otu_times[0][4 * otu_frames * lost + 4]
+    otu_aligned = otu_times[0][4 * otu_frames * otu_return]
+
+    scenario.beats = framer_beats(FLEXO, flexo_times) + framer_beats(OTU, otu_times, multiframe=otu_frames)
+    scenario.make_streams({0: (True, (6, 30), []), 1: (True, (6, 30), [])}, margin=60)
+
+    # STATUS READS
+    # aligned before each loss, both framers hunting over the long stretch, both aligned after the return
+    full = (1 << 64) - 1
+    status = full - 0xFFFFFFFF | 0xF
+    scenario.wait(flexo_times[0][16])
+    scenario.read(model.STATUS, mask=status, value=0xD)
+    scenario.wait(flexo_loss + flexo_multiframe)
+    scenario.read(model.STATUS, mask=status, value=0x9)
+    scenario.read(model.ALIGN_LOSS_BASE + FLEXO, value=1, mask=full)
+    scenario.wait_responses()
+
+    scenario.wait(otu_times[0][8 * otu_frames])
+    scenario.read(model.STATUS, mask=status, value=0xB)
+    scenario.wait(otu_loss + otu_multiframe)
+    scenario.read(model.STATUS, mask=status, value=0x9)
+    scenario.read(model.ALIGN_LOSS_BASE + OTU, value=1, mask=full)
+    scenario.wait_responses()
+
+    for window in range(256, flexo_window, 256):
+        scenario.wait(flexo_times[0][8 * (lost + 1 + window) + 4])
+        scenario.read(model.STATUS, mask=status, value=0x9)
+        scenario.wait_responses()
+
+    scenario.wait(max(flexo_aligned, otu_aligned) + 4 * otu_multiframe)
+    scenario.read(model.STATUS, mask=status, value=0xF)
+    for framer in (OTU, FLEXO):
+        scenario.read(model.ALIGN_LOSS_BASE + framer, value=1, mask=full)
+        for instance in range(8):
+            scenario.read(model.OVERRUN_BASE + 8 * framer + instance, value=0, mask=full)
+    scenario.wait_responses()
+
+    scenario.wait(max(b.cycle for b in scenario.beats))
+    scenario.quiesce()
+    scenario.run_model()
+
+    # MODEL CHECKS
+    # one loss a framer, no overrun, the hunt at the chosen window, the first row of each hunt at its marker
+    path = scenario.path
+    if path.align_loss != [1, 1] or any(path.overruns[OTU]) or any(path.overruns[FLEXO]):
+        raise ValueError("long_hunt: alignment losses %r, overruns %r" % (path.align_loss, path.overruns))
+    windows = [path.hunts[OTU].latest, path.hunts[FLEXO].latest]
+    if windows != [otu_window, flexo_window]:
+        raise ValueError("long_hunt: hunts aligned at windows %r, not at %r" % (windows, [otu_window, flexo_window]))
+    for channel, loss in ((0, flexo_loss), (1, otu_loss)):
+        losses = [item.time for item in path.items[channel] if item.kind == "lost"]
+        if losses != [loss]:
+            raise ValueError("long_hunt: channel %d lost its rows at %r, not at %d" % (channel, losses, loss))
+    checks = ((0, enable, flexo_times[0][0]), (0, flexo_loss, flexo_aligned),
+              (1, enable, otu_times[0][0]), (1, otu_loss, otu_aligned))
+    for channel, hunt, row in checks:
+        first = first_row_after(path, channel, hunt)
+        if first != row:
+            raise ValueError("long_hunt: first row of channel %d after the hunt from %d is at %d, not at %d" % (
+                channel, hunt, first, row))
+    for channel, aligned, end in ((0, flexo_aligned, flexo_times[0][-1]), (1, otu_aligned, otu_times[0][-1])):
+        good = good_frames(scenario, channel, aligned, end)
+        if len(good) < 4:
+            raise ValueError("long_hunt: %d good frames of channel %d after the return" % (len(good), channel))
+    scenario.final_reads()
+    return scenario
+
+
 RUNS = {
     "workload": run_workload,
     "latency": run_latency,
@@ -2656,6 +2772,7 @@ RUNS = {
     "loss_hunt": run_loss_hunt,
     "missed_hunt": run_missed_hunt,
     "stale_hunt": run_stale_hunt,
+    "long_hunt": run_long_hunt,
 }
 
 

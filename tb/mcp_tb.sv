@@ -3,7 +3,7 @@
 module mcp_tb;
 
   // LIMITS OF THE VECTOR FILES
-  localparam int BEAT_LINES = 131072;
+  localparam int BEAT_LINES = 524288;
   localparam int SCRIPT_LINES = 4096;
   localparam int CLOCK_LINES = 4096;
   localparam int FRAME_LINES = 8192;
