@@ -45,7 +45,8 @@ Deskew and alignment (mcp_deskew)
 
 * Each instance has one ``mcp_deskew_ram`` (128x64, write clk_1g, read clk_d2). Addresses 0 to 63 are the OTUCn queue
   and 64 to 127 the FlexO queue. An entry is the 40-bit selection entry plus [47:40] the beat count since the last
-  marker (0 on the marker entry, counted modulo 256 over written entries), [48] late (see Hunt), bits [63:49] zero.
+  marker (0 on the marker entry, counted modulo 256 over written entries), [57:48] the hunt window (see Stale markers),
+  bits [63:58] zero.
 * A two-entry holding queue an instance takes up to one entry of each framer a cycle. One entry is written into the
   macro a clk_1g cycle, the older first, OTUCn first when both arrived together. Latency: 1 clk_1g cycle.
 * The write pointers are clk_1g flops read by clk_d2 logic, and the read pointers clk_d2 flops read by clk_1g logic.
@@ -54,13 +55,17 @@ Deskew and alignment (mcp_deskew)
   enables or write mask. While a framer is not aligned, the aligner discards head entries of each enabled instance
   that are not marker entries. It is aligned one clk_d2 cycle after every enabled instance has a marker entry at its
   head. ``STATUS`` then shows it aligned.
-* Stale markers: from the first marker that the framer writes in a hunt, each writer counts the tap beats of its
-  instance, written or not, and marks its entries from the 16th (OTUCn) or 4th (FlexO) such beat on as late. Once any
-  instance takes a late entry, every waiting marker that is not late is stale and is dropped, and the hunt goes on.
-  The framer therefore aligns on the first multiframe that every enabled instance has whole, for every write mask,
-  as long as its instances stay fewer than 16 (OTUCn) or 4 (FlexO) tap beats apart and an OTUCn multiframe is at
-  least 16 beats longer than that skew. Real framers keep both by far. A count of written entries cannot serve,
-  because with a sparse write mask a few written entries span several multiframes.
+* Stale markers: the hunt numbers its multiframes by windows of tap beats, modulo 1024. The first marker that the
+  framer writes opens a window, and each writer counts the tap beats of its instance from it, written or not. The
+  window closes at the clk_1g edge after an enabled instance's 16th (OTUCn) or 4th (FlexO) beat. That beat and every
+  later one belong to the next window, which the next marker written opens, and each entry carries its window number.
+  The aligner keeps the latest window taken on any instance, and a waiting marker of an earlier window is stale and
+  is dropped. The framer therefore aligns on the first multiframe that every enabled instance has whole, for every
+  write mask and however many multiframes an instance lacks, as long as its instances stay fewer than 16 (OTUCn) or
+  4 (FlexO) tap beats apart and an OTUCn multiframe is at least 16 beats longer than that skew. Real framers keep both
+  by far. A count of written entries cannot serve, because with a sparse write mask a few written entries span
+  several multiframes. Window numbers never differ by 512 or more, because every window between two of them is
+  opened by a marker that waits unread in the queues, which hold 512 entries.
 * Locked: one row of the framer is read a clk_d2 cycle when every enabled instance has an entry and the byte order can
   take the row. The marker bits and beat counts of the row must be equal in all instances. A mismatch is an alignment
   loss: it is counted, the row is consumed, the framer returns to hunt after it, and a lost event is sent to the byte

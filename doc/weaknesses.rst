@@ -225,8 +225,8 @@ Testbench after a failed frame start
 When the first word of a frame matches no expected frame of its channel, the testbench's search loop calls its fail
 task, whose ``$finish`` does not stop a loop that takes no time. The simulation then prints the ``$finish`` line
 without end, until signoff's file-size limit on the run's log (50 MB) stops it. The run still fails, but a run
-started by hand without that limit fills the disk. ``loss_hunt`` on the RTL before its mend showed it, and so does
-``missed_hunt`` with the OTUCn first-marker flag held at 0.
+started by hand without that limit fills the disk. ``loss_hunt`` and ``stale_hunt`` on the RTL before their mends
+showed it (``stale_hunt`` wrote 20 GB in ten minutes).
 
 Engine drops in one cycle
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -2356,10 +2356,10 @@ def run_loss_hunt():
 
 
 def first_marker_decides(times, marker, multiframe, limit):
-    """Whether instance 0's next marker is late only by its beats since the first marker that the framer wrote.
+    """Whether only instance 0's count closes the hunt's first window before instance 0's next marker.
 
-    Instance 0's marker of the hunt is dropped and the others write theirs. None of them may have sent the limit of
-    beats since its own marker when instance 0's next marker comes, so that their own counts mark nothing late yet.
+    Instance 0's marker of the hunt is dropped and the others write theirs, which open the window. None of them may
+    have sent the limit of beats in the window when instance 0's next marker comes.
     """
     following = marker + multiframe
     first = min(times[i][marker] for i in range(1, 8))
@@ -2411,9 +2411,9 @@ def run_missed_hunt():
     # Slices 1 to 7 are sampled 130 cycles (6.5 beats) after slice 0, and a multiframe is 32 beats. The release
     # edge of an ingress soft reset falls one cycle after slice 0's marker of multiframe 3, so the first marker
     # that the framer writes is one of the others'. They then never send beats 13 to 25 of that multiframe, so
-    # none of them has sent 16 beats since its own marker when slice 0's next marker comes. That marker is late
-    # only by slice 0's count since the framer's first marker, and the waiting markers then go stale. Rows 1 and
-    # 3 alone are written, so half of the beats that this count takes are never written.
+    # none of them has sent 16 beats in the window when slice 0's next marker comes. Slice 0's count alone closes
+    # the window, that marker belongs to the next one, and the waiting markers go stale. Rows 1 and 3 alone are
+    # written, so half of the beats that this count takes are never written.
     scenario.wait(max(b.cycle for b in flexo_beats) + 200)
     scenario.write(model.CHANNEL_BASE + 1, model.channel_value(True, True, 1))
     configure_rows(scenario, OTU, range(8), 1, first_byte=4, any_tag=True)
@@ -2433,7 +2433,7 @@ def run_missed_hunt():
     otu_aligned = otu_times[1][otu_hunt + otu_multiframe]
     otu_beats = framer_beats(OTU, otu_times, multiframe=8)
     if not first_marker_decides(otu_times, otu_hunt, otu_multiframe, model.STALE_BEATS[OTU]):
-        raise ValueError("missed_hunt: the OTUCn hunt is decided by the slices' own counts")
+        raise ValueError("missed_hunt: the OTUCn window is closed by the slices that wrote its marker")
 
     scenario.wait(otu_start + otu_multiframe * otu_period + 200)
     scenario.read(model.STATUS, mask=status, value=0xF)
@@ -2465,7 +2465,7 @@ def run_missed_hunt():
     for beat in second_beats:
         beat.row += 10 ** 6
     if not first_marker_decides(second_times, second_hunt, 8, model.STALE_BEATS[FLEXO]):
-        raise ValueError("missed_hunt: the FlexO hunt is decided by the instances' own counts")
+        raise ValueError("missed_hunt: the FlexO window is closed by the instances that wrote its marker")
 
     scenario.wait(second_start + multiframe + 200)
     scenario.read(model.STATUS, mask=status, value=0xF)

@@ -59,21 +59,23 @@ Every figure below is from run `sign_13e92be` unless the row says otherwise.
 
 ## Port faults mended after release 1.1
 
-Six faults of release 1.1's RTL, each seen at the ports with legal input, are mended at commit 0318b0c, and three
-more at commit 63579dd. Each has a bench run that fails on the RTL before the mend and passes after it (extra runs
-of `signoff/mcp.toml`).
+Six faults of release 1.1's RTL, each seen at the ports with legal input, are mended at commit 0318b0c, three
+more at commit 63579dd, and a tenth at commit 0d792e5. Each has a bench run that fails on the RTL before the mend
+and passes after it (extra runs of `signoff/mcp.toml`). The mends of the hunt faults are stated as the block now
+works, since the tenth replaced the late marks of the earlier ones by the hunt's windows.
 
 | fault | mend | bench run |
 |---|---|---|
 | a channel moved to another engine right after its disable had its frames corrupted | the moved channel's rows wait until its old engine is empty | `channel_move` |
-| a waiting marker never went stale when a multiframe had fewer written beats than the stale count | the stale rule counts every tap beat, written or not, from the hunt's first marker | `sparse_hunt` |
+| a waiting marker never went stale when a multiframe had fewer written beats than the stale count | the hunt's windows count every tap beat, written or not | `sparse_hunt` |
 | an FCS-32 frame that closed just before a disable came with status 1 | the FCS type goes with the words from the row | `disable_fcs` |
 | the zero before an abort's run of ones was taken as part of the abort | only a flag cuts that zero | `abort_zero` |
 | a write-mask or framer-enable change while aligned and skewed was not an alignment loss | every such change restarts the hunt, and is a loss while aligned | `lockstep_change` |
 | a soft reset dropped the overrun and alignment-loss events of the clk_d4 cycle before it acted | those hand-offs reset only with `rst_n` | `reset_counts` |
 | after an alignment loss a waiting marker never went stale, so the framer could realign one multiframe apart | a row loss empties the framer's queues and restarts the hunt's counts, as an overrun does | `loss_hunt` |
-| an instance that missed beats in a hunt could align one multiframe apart from the others | a beat is also late once any instance has sent the stale count of beats since its own first marker of the hunt | `missed_hunt` (its OTUCn and FlexO phases where the instances that wrote the first marker miss beats also catch the first-marker flag held at 0) |
+| an instance that missed beats in a hunt could align one multiframe apart from the others | a hunt window closes once any enabled instance has sent the stale count of beats in it | `missed_hunt` |
 | a channel disabled while the alignment soft reset was held got no lost word, so its open frame went on | the byte order's record of channel enables and engines resets with `rst_n` alone | `reset_disable` |
+| a late waiting marker never went stale, so an instance that lacked the markers of a hunt's first two or more multiframes (markers never sent, an instance that starts late) was aligned one multiframe apart | the hunt numbers its multiframes by windows of beats, and a waiting marker of a window before the latest one taken is stale | `stale_hunt` |
 
 ## Release 1.2 (goals not taken up)
 
