@@ -2744,6 +2744,160 @@ def run_long_hunt():
     return scenario
 
 
+def four_frame_times(start, period, multiframes):
+    """Beats of FlexO frames 0 to 3 alone, period cycles apart. Frames 4 to 7 are never sent."""
+    return [[start + period * (4 * (n // 8) + n % 8) if n % 8 < 4 else None for n in range(8 * multiframes)]
+            for _ in range(8)]
+
+
+def run_closing_marker():
+    scenario = Scenario("closing_marker", 26)
+    scenario.start()
+    scenario.write(model.CHANNEL_BASE + 0, model.channel_value(True, True, 0))
+    configure_rows(scenario, FLEXO, range(8), 0, slots=range(1), any_tag=True)
+    scenario.write(model.FLEXO_WRITE, 0xFFFF)
+    scenario.write(model.CHANNEL_BASE + 1, model.channel_value(True, True, 1))
+    configure_rows(scenario, OTU, range(8), 1, slots=range(1), first_byte=5, tag=3)
+    scenario.write(model.OTU_WRITE, 0xFF09)
+    scenario.setup_done()
+    enable = scenario.write(model.CONTROL, 0x30, at=True)
+    scenario.wait_responses()
+
+    # Every marker on both framers is the beat that closes the hunt window before it, so each window is opened
+    # by the marker that closes the last one. A late instance whose first marker comes two windows after the
+    # others' first one must find the others waiting at a marker of that same multiframe. OTUCn slices beat
+    # every 20 cycles and FlexO instances every 40 cycles, 10 cycles after an OTUCn beat.
+    start = enable + 64
+
+    # FLEXO INSTANCE 4 LATE
+    # Frames 4 to 7 are never sent. Instance 4 starts at frame 1 of multiframe 1, so multiframe 2 is the first
+    # that every instance has whole, and its marker 2 is its fourth beat in the window that marker 1 opened.
+    flexo_period = 40
+    flexo_times = four_frame_times(start + 10, flexo_period, 28)
+    for n in range(8 + 1):
+        flexo_times[4][n] = None
+    flexo_first = flexo_times[0][8 * 2]
+
+    # FLEXO MARKERS LOST
+    # Instance 6 never sends the markers of multiframes 6 to 8. Its frame 1 meets the others' marker 6, and
+    # multiframe 9 is the first that every instance has whole after that loss.
+    for multiframe in (6, 7, 8):
+        flexo_times[6][8 * multiframe] = None
+    flexo_losses = [flexo_times[0][8 * 6 + 1]]
+    flexo_aligned = [flexo_times[0][8 * 9]]
+
+    # FLEXO MARKERS LOST WITH SKEW
+    # From multiframe 12 on, instances 4 to 7 are sampled one beat after the others, so their frame 3 comes with
+    # the others' marker and is not counted in the window that this marker opens. With one cycle more it would
+    # be, and instances 4 to 7 would close each window before the others' marker. Instance 2 never sends the
+    # markers of multiframes 16 to 18, and the row of marker 16 fails when instances 4 to 7 bring it.
+    for instance in range(4, 8):
+        for n in range(8 * 12, len(flexo_times[instance])):
+            if flexo_times[instance][n] is not None:
+                flexo_times[instance][n] += flexo_period
+    for multiframe in (16, 17, 18):
+        flexo_times[2][8 * multiframe] = None
+    flexo_losses.append(flexo_times[4][8 * 16])
+    flexo_aligned.append(flexo_times[4][8 * 19])
+
+    # OTUCN SLICE 3 LATE, 4-FRAME MULTIFRAMES
+    # A multiframe of 16 beats with no skew. Slice 3 starts at row 2 of frame 0 of multiframe 1.
+    otu_period = 20
+    otu_frames = 4
+    otu_beats = 4 * otu_frames
+    otu_times = regular_times(start, otu_period, 15 * otu_beats)
+    for n in range(otu_beats + 1):
+        otu_times[3][n] = None
+    otu_first = otu_times[0][2 * otu_beats]
+
+    # OTUCN MARKERS LOST
+    # Slice 5 never sends the markers of multiframes 6 to 8. Its row 4 meets the others' marker 6.
+    for multiframe in (6, 7, 8):
+        otu_times[5][multiframe * otu_beats] = None
+    otu_loss = otu_times[0][6 * otu_beats + 3]
+    otu_aligned = otu_times[0][9 * otu_beats]
+
+    scenario.beats = framer_beats(FLEXO, flexo_times) + framer_beats(OTU, otu_times, multiframe=otu_frames)
+    scenario.make_streams({0: (True, (6, 30), []), 1: (True, (6, 30), [])}, margin=60)
+
+    # STATUS READS
+    # hunting before each alignment, aligned after it, and the losses counted
+    full = (1 << 64) - 1
+    otu_status = full - 0xFFFFFFFF | 0xB
+    flexo_status = full - 0xFFFFFFFF | 0xD
+    scenario.wait(flexo_times[0][8 + 2])
+    scenario.read(model.STATUS, mask=flexo_status, value=0x9)
+    scenario.wait(otu_times[0][otu_beats + 4])
+    scenario.read(model.STATUS, mask=otu_status, value=0x9)
+    scenario.wait(flexo_first + 100)
+    scenario.read(model.STATUS, mask=flexo_status, value=0xD)
+    scenario.read(model.ALIGN_LOSS_BASE + FLEXO, value=0, mask=full)
+    scenario.wait_responses()
+
+    scenario.wait(otu_first + 200)
+    scenario.read(model.STATUS, mask=otu_status, value=0xB)
+    scenario.read(model.ALIGN_LOSS_BASE + OTU, value=0, mask=full)
+    scenario.wait_responses()
+
+    scenario.wait((flexo_losses[0] + flexo_aligned[0]) // 2)
+    scenario.read(model.STATUS, mask=flexo_status, value=0x9)
+    scenario.wait(flexo_aligned[0] + 100)
+    scenario.read(model.STATUS, mask=flexo_status, value=0xD)
+    scenario.read(model.ALIGN_LOSS_BASE + FLEXO, value=1, mask=full)
+    scenario.wait_responses()
+
+    scenario.wait((otu_loss + otu_aligned) // 2)
+    scenario.read(model.STATUS, mask=otu_status, value=0x9)
+    scenario.wait((flexo_losses[1] + flexo_aligned[1]) // 2)
+    scenario.read(model.STATUS, mask=flexo_status, value=0x9)
+    scenario.wait_responses()
+
+    scenario.wait(otu_aligned + 200)
+    scenario.read(model.STATUS, mask=otu_status, value=0xB)
+    scenario.read(model.ALIGN_LOSS_BASE + OTU, value=1, mask=full)
+    scenario.wait(flexo_aligned[1] + 100)
+    scenario.read(model.STATUS, mask=flexo_status, value=0xD)
+    scenario.read(model.ALIGN_LOSS_BASE + FLEXO, value=2, mask=full)
+    for framer in (OTU, FLEXO):
+        for instance in range(8):
+            scenario.read(model.OVERRUN_BASE + 8 * framer + instance, value=0, mask=full)
+    scenario.wait_responses()
+
+    scenario.wait(max(b.cycle for b in scenario.beats))
+    scenario.quiesce()
+    scenario.run_model()
+
+    # MODEL CHECKS
+    # one loss at each failed row, no overrun, the last hunt of each framer aligned in its third window, and
+    # the first row after each hunt at the first multiframe that every instance has whole
+    path = scenario.path
+    if path.align_loss != [1, 2] or any(path.overruns[OTU]) or any(path.overruns[FLEXO]):
+        raise ValueError("closing_marker: alignment losses %r, overruns %r" % (path.align_loss, path.overruns))
+    windows = [path.hunts[OTU].latest, path.hunts[FLEXO].latest]
+    if windows != [2, 2]:
+        raise ValueError("closing_marker: last hunts aligned at windows %r, not at [2, 2]" % windows)
+    for channel, losses in ((0, flexo_losses), (1, [otu_loss])):
+        lost = [item.time for item in path.items[channel] if item.kind == "lost"]
+        if lost != losses:
+            raise ValueError("closing_marker: channel %d lost its rows at %r, not at %r" % (channel, lost, losses))
+    checks = ((0, enable, flexo_first, flexo_first, flexo_losses[0]),
+              (0, flexo_losses[0], flexo_aligned[0], flexo_aligned[0], flexo_losses[1]),
+              (0, flexo_losses[1], flexo_aligned[1], flexo_aligned[1], flexo_times[4][8 * 27 + 3]),
+              (1, enable, otu_first + 3 * otu_period, otu_first, otu_loss),
+              (1, otu_loss, otu_aligned + 3 * otu_period, otu_aligned, otu_times[0][-1]))
+    for channel, hunt, row, aligned, end in checks:
+        first = first_row_after(path, channel, hunt)
+        if first != row:
+            raise ValueError("closing_marker: first row of channel %d after the hunt from %d is at %d, not at %d" % (
+                channel, hunt, first, row))
+        good = good_frames(scenario, channel, aligned, end)
+        if len(good) < 4:
+            raise ValueError("closing_marker: %d good frames of channel %d after the hunt from %d" % (
+                len(good), channel, hunt))
+    scenario.final_reads()
+    return scenario
+
+
 RUNS = {
     "workload": run_workload,
     "latency": run_latency,
@@ -2773,6 +2927,7 @@ RUNS = {
     "missed_hunt": run_missed_hunt,
     "stale_hunt": run_stale_hunt,
     "long_hunt": run_long_hunt,
+    "closing_marker": run_closing_marker,
 }
 
 

@@ -67,7 +67,7 @@ timescale = "1ns/1ps"
 plusargs = ["+test=count_bursts", "+test=count_engines", "+test=count_edges", "+test=overrun_realign",
             "+test=overrun_every", "+test=channel_move", "+test=disable_fcs", "+test=abort_zero", "+test=reset_counts",
             "+test=sparse_hunt", "+test=lockstep_change", "+test=reset_disable", "+test=loss_hunt",
-            "+test=missed_hunt", "+test=stale_hunt", "+test=long_hunt"]
+            "+test=missed_hunt", "+test=stale_hunt", "+test=long_hunt", "+test=closing_marker"]
 
 # SCAN
 [[inserted]]
