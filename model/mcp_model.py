@@ -316,33 +316,44 @@ class Hunt:
         self.window = 0                      # number of the open or next window
         self.opened = None                   # cycle of the marker that opened the window
         self.after = [0] * INSTANCES         # beats since then
-        self.closed = None                   # cycle of the beat that reached the limit
-        self.pending = None                  # cycle of a marker of the next window that came with that beat
+        self.ending = None                   # cycle of the first beat that reached the limit
+        self.pending = None                  # cycle of a marker of that cycle, which opens the next window
+        self.cycle = None                    # cycle of the entries below
+        self.entries = []                    # entries written in that cycle
         self.latest = None                   # latest window taken by the aligner
 
     def beat(self, instance, cycle, marker):
         """Counts a beat of the tap, written or not; returns the window of its entry."""
-        # the window closes at the edge after the beat that reached the limit
-        if self.closed is not None and cycle > self.closed:
+        # the counts restart at the edge after the ending edge
+        if self.ending is not None and cycle > self.ending:
             self.window += 1
             self.opened = self.pending
             self.after = [0] * INSTANCES
-            self.closed = None
+            self.ending = None
             self.pending = None
+        if cycle != self.cycle:
+            self.cycle = cycle
+            self.entries = []
 
-        window = self.window
         if self.opened is not None and cycle > self.opened:
             self.after[instance] += 1
-            if self.after[instance] >= self.limit:
-                window += 1
-                if self.closed is None:
-                    self.closed = cycle
+            if self.after[instance] >= self.limit and self.ending is None:
+                # every entry of the ending edge belongs to the next window, and a marker of it opens that one
+                self.ending = cycle
+                for entry in self.entries:
+                    entry.window = self.window + 1
+                    if entry.mfm and self.pending is None:
+                        self.pending = cycle
         if marker:
             if self.opened is None:
                 self.opened = cycle
-            elif window > self.window and self.pending is None:
+            elif self.ending == cycle and self.pending is None:
                 self.pending = cycle
-        return window
+        return self.window + 1 if self.ending == cycle else self.window
+
+    def track(self, entry):
+        """Keeps an entry of the current cycle, whose window a later beat of the cycle can still move."""
+        self.entries.append(entry)
 
     def take(self, entry):
         if self.latest is None or entry.window > self.latest:
@@ -627,7 +638,9 @@ class DataPath:
         if flushing is not None:
             raise ValueError("beat at %d written while the queues of framer %d are flushed" % (beat.cycle, framer))
         self.counts[framer][instance] = count
-        queue.append(Entry(data, valid, beat.tag, beat.mfm, count, beat.cycle, window))
+        entry = Entry(data, valid, beat.tag, beat.mfm, count, beat.cycle, window)
+        self.hunts[framer].track(entry)
+        queue.append(entry)
         return framer
 
     def _write(self, time, address, data):

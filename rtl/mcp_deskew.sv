@@ -70,15 +70,15 @@ module mcp_deskew (
   logic [7:0]       otu_enable_1g;
   logic [7:0]       flexo_enable_1g;
   logic [1:0]       window_open;
-  logic [1:0]       window_pending;            // a late marker opened the next window
+  logic [1:0]       window_pending;            // a marker of the ending edge opened the next window
   logic [1:0][9:0]  window;
   logic [1:0][9:0]  window_next;
   logic [1:0]       counting;
   logic [1:0]       count_first;
   logic [7:0][1:0]  reached;
   logic [1:0]       reached_any;
-  logic [7:0][1:0]  late_marker;
-  logic [1:0]       late_marker_any;
+  logic [7:0][1:0]  ending;
+  logic [1:0]       ending_any;
   logic [79:0]      read_window;
   logic [1:0]       row_loss;
   logic [1:0]       loss_epoch;                // clk_d2, toggles at a row loss
@@ -145,6 +145,7 @@ module mcp_deskew (
       .count_first         (count_first & {flexo_enable_1g[i], otu_enable_1g[i]}),
       .hunt_start          (hunt_start),
       .reached_any         (reached_any),
+      .ending_any          (ending_any),
       .otu_window          (window[0]),
       .otu_window_next     (window_next[0]),
       .flexo_window        (window[1]),
@@ -158,7 +159,7 @@ module mcp_deskew (
       .flexo_write_pointer (write_pointer[1][7*i +: 7]),
       .dropped             (dropped[i]),
       .reached             (reached[i]),
-      .late_marker         (late_marker[i]),
+      .ending              (ending[i]),
       .overrun_increment   ({overrun_increment[3*(8 + i) +: 3], overrun_increment[3*i +: 3]})
     );
   end
@@ -259,9 +260,9 @@ module mcp_deskew (
 
   // HUNT WINDOWS
   // A hunt starts with every clear, overrun, setting change and row loss. The hunt numbers the multiframes by
-  // windows of beats. The first marker written opens a window, and it closes at the edge after an enabled
-  // instance has sent the stale marker limit of beats in it. The next marker written opens the next window.
-  // Every entry carries the number of its window to the aligner.
+  // windows of beats. The first marker written opens a window, which ends at the edge at which an enabled
+  // instance sends its beat of the stale marker limit in it. The next marker written from that edge on opens
+  // the next window. Every entry carries the number of its window to the aligner.
   for (genvar i = 0; i < 8; i++) begin : g_marker
     assign otu_marker[i] = otu_entry[40*i + 39];
     assign flexo_marker[i] = flexo_entry[40*i + 39];
@@ -275,10 +276,10 @@ module mcp_deskew (
 
   always_comb begin
     reached_any = '0;
-    late_marker_any = '0;
+    ending_any = '0;
     for (int i = 0; i < 8; i++) begin
       reached_any = reached_any | reached[i];
-      late_marker_any = late_marker_any | late_marker[i];
+      ending_any = ending_any | ending[i];
     end
   end
 
@@ -294,7 +295,7 @@ module mcp_deskew (
         window[framer] <= window_next[framer];
       end else begin
         window_open[framer] <= window_open[framer] | marker_arrived[framer];
-        window_pending[framer] <= late_marker_any[framer];
+        window_pending[framer] <= marker_arrived[framer] & ending_any[framer];
       end
     end
   end

@@ -39,9 +39,8 @@ module mcp_deskew_align (
   logic [7:0]      discard;
   logic [7:0]      stale_marker;
   logic [7:0][9:0] taken_window;               // of the entry each instance took last in hunt
-  logic [7:0]      taken;                      // the instance has taken an entry in this hunt
-  logic [9:0]      hunt_window;                // latest window that the hunt has reached
-  logic [7:0][9:0] ahead;                      // windows from that one to each instance's
+  logic [9:0]      hunt_window;                // latest window that the hunt has taken
+  logic [7:0][9:0] ahead;                      // windows from that one to each entry taken now
   logic [7:0][9:0] candidate;
   logic [3:0][9:0] latest_pair;
   logic [1:0][9:0] latest_quad;
@@ -94,29 +93,12 @@ module mcp_deskew_align (
   // The write side numbers the multiframes of a hunt by windows of beats, modulo 1024. A waiting marker of a
   // window before the latest one that the hunt has taken on any instance is stale, since no instance can still
   // bring a marker of its window. An entry is never 512 windows or more from that latest one, because every
-  // window between is opened by a marker that waits unread in one of the eight queues of 64 entries. Both
-  // are registered, so the framer locks one cycle after its last marker.
-  always_ff @(posedge clk_d2) begin
-    for (int i = 0; i < 8; i++) begin
-      if (seen[i]) begin
-        taken_window[i] <= examine_window[10*i +: 10];
-      end
-    end
-  end
-
-  always_ff @(posedge clk_d2) begin
-    if (deskew_clear_d2 | restart | flush | row_loss) begin
-      taken <= '0;
-      hunt_window <= '0;
-    end else begin
-      taken <= taken | seen;
-      hunt_window <= hunt_window + step;
-    end
-  end
-
+  // window between is opened by a marker that waits unread in one of the eight queues of 64 entries. The
+  // latest window is taken at the examine edge, so the stale compare is short and the framer locks one cycle
+  // after its last marker.
   for (genvar i = 0; i < 8; i++) begin : g_ahead
-    assign ahead[i] = taken_window[i] - hunt_window;
-    assign candidate[i] = (taken[i] & ~ahead[i][9]) ? ahead[i] : '0;
+    assign ahead[i] = examine_window[10*i +: 10] - hunt_window;
+    assign candidate[i] = (seen[i] & ~ahead[i][9]) ? ahead[i] : '0;
   end
 
   for (genvar pair = 0; pair < 4; pair++) begin : g_pair
@@ -130,8 +112,24 @@ module mcp_deskew_align (
 
   assign step = (latest_quad[1] > latest_quad[0]) ? latest_quad[1] : latest_quad[0];
 
+  always_ff @(posedge clk_d2) begin
+    for (int i = 0; i < 8; i++) begin
+      if (seen[i]) begin
+        taken_window[i] <= examine_window[10*i +: 10];
+      end
+    end
+  end
+
+  always_ff @(posedge clk_d2) begin
+    if (deskew_clear_d2 | restart | flush | row_loss) begin
+      hunt_window <= '0;
+    end else begin
+      hunt_window <= hunt_window + step;
+    end
+  end
+
   for (genvar i = 0; i < 8; i++) begin : g_stale
-    assign stale_marker[i] = ~locked & stopped[i] & instance_enable[i] & (ahead[i] != step);
+    assign stale_marker[i] = ~locked & stopped[i] & instance_enable[i] & (taken_window[i] != hunt_window);
   end
 
   assign enter_lock = any_enabled & ~flush_wait & ((stopped & instance_enable) == instance_enable) &

@@ -14,7 +14,8 @@ module mcp_deskew_write (
   input  logic [1:0]  count_beats,             // framer f's window is open to this instance's beats
   input  logic [1:0]  count_first,             // framer f's next window opened at the last edge
   input  logic [1:0]  hunt_start,              // framer f starts a hunt at this edge
-  input  logic [1:0]  reached_any,             // framer f's window closes at this edge
+  input  logic [1:0]  reached_any,             // framer f's window closed at the last edge
+  input  logic [1:0]  ending_any,              // an instance of framer f sends its last beat of the window
   input  logic [9:0]  otu_window,              // window number of the OTUCn hunt
   input  logic [9:0]  otu_window_next,
   input  logic [9:0]  flexo_window,
@@ -28,7 +29,7 @@ module mcp_deskew_write (
   output logic [6:0]  flexo_write_pointer,
   output logic [1:0]  dropped,                 // framer f lost a beat at the last edge
   output logic [1:0]  reached,                 // this instance has sent the limit of beats in framer f's window
-  output logic [1:0]  late_marker,             // a marker of framer f's next window arrives at this edge
+  output logic [1:0]  ending,                  // this beat is the instance's last one in framer f's window
   output logic [5:0]  overrun_increment        // framer f in bits 3f+2:3f
 );
 
@@ -60,7 +61,6 @@ module mcp_deskew_write (
   logic [1:0]      counted;
   logic [4:0]      otu_after;                  // beats since the window opened, up to 16
   logic [2:0]      flexo_after;                // up to 4
-  logic [1:0]      ending;                     // this beat is the instance's last one in the window
   logic [1:0][9:0] arrival_window;
 
   // READ POINTERS SEEN BY THE WRITER
@@ -94,10 +94,10 @@ module mcp_deskew_write (
   end
 
   // BEATS IN THE WINDOW
-  // Every beat of the tap is counted, written or not, from the marker that opened the framer's window. An
-  // instance that reaches the stale marker limit (16 beats on OTUCn, 4 on FlexO) closes the window at the next
-  // edge. When a marker arrives with that last beat, it opens the next window, whose count then starts with
-  // the beats of the closing edge.
+  // Every beat of the tap is counted, written or not, from the marker that opened the framer's window. The
+  // window ends at the edge at which an instance sends its beat of the stale marker limit (16 beats on OTUCn,
+  // 4 on FlexO), and the counts restart at the next edge. A marker of the ending edge opens the next window,
+  // whose count then starts with the beats of that next edge.
   assign counted = {flexo_entry_beat, otu_entry_beat} & {2{~entry_drop}};
 
   always_ff @(posedge clk_1g) begin
@@ -120,15 +120,17 @@ module mcp_deskew_write (
     end
   end
 
+  // A count at the limit minus one is always within an open window, since the counts are held at zero outside
+  // one, so the ending flag needs no other term and stays a short path into the other instances.
   assign reached = {flexo_after[2], otu_after[4]};
-  assign ending[0] = count_beats[0] & counted[0] & (otu_after == 5'd15);
-  assign ending[1] = count_beats[1] & counted[1] & (flexo_after == 3'd3);
-  assign late_marker = arrive & {flexo_entry[39], otu_entry[39]} & ending;
+  assign ending[0] = counted[0] & (otu_after == 5'd15);
+  assign ending[1] = counted[1] & (flexo_after == 3'd3);
 
-  // An entry belongs to the next window once the framer closes its window at this edge or its own beat is
-  // the instance's last in it. The number is taken at arrival, since the window can close before the write.
-  assign arrival_window[0] = hunt_start[0] ? '0 : (reached_any[0] | ending[0]) ? otu_window_next : otu_window;
-  assign arrival_window[1] = hunt_start[1] ? '0 : (reached_any[1] | ending[1]) ? flexo_window_next : flexo_window;
+  // An entry belongs to the next window from the ending edge on. The number is taken at arrival, since the
+  // window can close before the write.
+  assign arrival_window[0] = hunt_start[0] ? '0 : (reached_any[0] | ending_any[0]) ? otu_window_next : otu_window;
+  assign arrival_window[1] = hunt_start[1] ? '0 : (reached_any[1] | ending_any[1]) ? flexo_window_next :
+                             flexo_window;
 
   // HOLDING QUEUE
   // The head is written or dropped at every edge. An OTUCn entry goes ahead of a FlexO
