@@ -244,15 +244,15 @@ A framer is aligned (``STATUS`` bit 1 or 2) when every instance in its enable ma
 its deskew queue, and it aligns on the first multiframe that every enabled instance has whole. A hunt starts at every
 clear of the deskew queues, at an overrun, at a change of the framer's enables or write mask, and at an alignment
 loss. While it hunts, the block discards the beats in front of each instance's marker and sorts the beats into
-windows, one for each multiframe. The first marker that the framer writes in the hunt opens a window. The window closes at the
-clk_1g edge after an enabled instance has sent its 16th beat (OTUCn) or 4th beat (FlexO) since that marker, and every
-beat of the tap counts, written or not. That beat and every beat after the closing edge belong to the next window,
-which the next marker written opens (that beat itself when it is a marker). A waiting marker of a window before the
+windows, one for each multiframe. The first marker that the framer writes in the hunt opens a window. The window ends
+at the clk_1g edge at which an enabled instance sends its 16th beat (OTUCn) or 4th beat (FlexO) since that marker, and
+every beat of the tap counts, written or not. Every beat of that edge, on any instance, and every later beat belongs
+to the next window, which the next marker written from that edge on opens. A waiting marker of a window before the
 latest window that the hunt has reached on any instance is stale and is discarded too. The framer therefore aligns
 when every enabled instance waits at a marker of the same window.
 
 The windows follow the multiframes as long as every enabled instance sends its marker of a multiframe before that
-multiframe's window closes, and the window closes no later than the next multiframe's first marker. Instances that
+multiframe's window ends, and the window ends no later than the next multiframe's first marker. Instances that
 stay fewer than 16 (OTUCn) or 4 (FlexO) beats apart, counting every beat whether written or not, keep both when an
 OTUCn multiframe is at least 16 beats longer than that skew. Beats that are never sent keep them as long as one
 enabled instance still sends 16 (OTUCn) or 4 (FlexO) beats of each multiframe by the next multiframe's first marker.

@@ -57,9 +57,10 @@ Deskew and alignment (mcp_deskew)
   head. ``STATUS`` then shows it aligned.
 * Stale markers: the hunt numbers its multiframes by windows of tap beats, modulo 1024. The first marker that the
   framer writes opens a window, and each writer counts the tap beats of its instance from it, written or not. The
-  window closes at the clk_1g edge after an enabled instance's 16th (OTUCn) or 4th (FlexO) beat. That beat and every
-  later one belong to the next window, which the next marker written opens, and each entry carries its window number.
-  The aligner keeps the latest window taken on any instance, and a waiting marker of an earlier window is stale and
+  window ends at the clk_1g edge of an enabled instance's 16th (OTUCn) or 4th (FlexO) beat. Each writer sends that
+  ending flag to the others in the same cycle, so every beat of that edge and every later one belongs to the next
+  window, which the next marker written opens, and each entry carries its window number. The aligner registers the
+  latest window taken on any instance at the examine edge, and a waiting marker of an earlier window is stale and
   is dropped. The framer therefore aligns on the first multiframe that every enabled instance has whole, for every
   write mask and however many multiframes an instance lacks, as long as its instances stay fewer than 16 (OTUCn) or
   4 (FlexO) tap beats apart and an OTUCn multiframe is at least 16 beats longer than that skew. Real framers keep both

@@ -263,9 +263,12 @@ count) and mutant 27 (``mcp.sv`` line 387, the empty signal of an engine held at
 its lost word has left). ``sparse_hunt`` gained an OTUCn phase and ``channel_move`` backlogs the old engine at every
 move since. At commit c5eea87 the check caught both (96.7% over all modules, 95.0% in control logic, survivors 21
 and 107). Both runs are extra runs, so a release, which counts only the twelve, still counts the two survivors.
-In ``sign_13e92be`` the flag of mutant 17 (now ``mcp_deskew.sv`` line 263) is caught by the OTUCn and FlexO phases of
-``missed_hunt``, where only the count from the framer's first marker decides the hunt; the check passed at 96.7% and
-95.0% with survivors 21 and 107.
+In ``sign_13e92be`` the flag of mutant 17 was caught by the OTUCn and FlexO phases of ``missed_hunt``. The flag went
+with the hunt's window rule (commit 0d792e5), whose draw held one new survivor: bit 8 of the window number read from
+instance 3's deskew RAM (``fakeregfile_128x64.sv`` line 27) stuck at 0, because no run hunted past window 256.
+``long_hunt`` hunts past window 1,024 on both framers and fails with that bit or bit 9 stuck at 0. With it, the check
+on the RTL of commit a5e1c11 (``signoff run --only design,bench,coverage,mutants``) passed at 96.7% over all modules
+and 95.0% in control logic, with survivors 21 and 107.
 
 Mutants 21 and 107 change no port under any input, so no test can catch them. This is proved for mutant 21 and argued
 from the RTL for mutant 107. Signoff's own proof of the whole block runs out of time on both.
