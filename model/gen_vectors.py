@@ -2764,16 +2764,20 @@ def run_closing_marker():
     scenario.wait_responses()
 
     # Every marker on both framers is the beat that closes the hunt window before it, so each window is opened
-    # by the marker that closes the last one. A late instance whose first marker comes two windows after the
-    # others' first one must find the others waiting at a marker of that same multiframe. OTUCn slices beat
-    # every 20 cycles and FlexO instances every 40 cycles, 10 cycles after an OTUCn beat.
+    # by the marker that closes the last one. In each hunt one instance brings its first marker two windows
+    # after the others' first one, and the framer must align on that marker's multiframe, the first that every
+    # instance has whole. When the late instance sends every beat of the window before it from FlexO frame 1 or
+    # OTUCn row 2 of frame 0 on, its marker is its own closing beat. When it starts at FlexO frame 2 or OTUCn
+    # row 1 of frame 2, its first marker comes on the edge at which only the others close the window, and it
+    # must still take the next window with them. OTUCn slices beat every 20 cycles and FlexO instances every 40
+    # cycles, 10 cycles after an OTUCn beat.
     start = enable + 64
 
     # FLEXO INSTANCE 4 LATE
     # Frames 4 to 7 are never sent. Instance 4 starts at frame 1 of multiframe 1, so multiframe 2 is the first
     # that every instance has whole, and its marker 2 is its fourth beat in the window that marker 1 opened.
     flexo_period = 40
-    flexo_times = four_frame_times(start + 10, flexo_period, 28)
+    flexo_times = four_frame_times(start + 10, flexo_period, 58)
     for n in range(8 + 1):
         flexo_times[4][n] = None
     flexo_first = flexo_times[0][8 * 2]
@@ -2790,9 +2794,11 @@ def run_closing_marker():
     # From multiframe 12 on, instances 4 to 7 are sampled one beat after the others, so their frame 3 comes with
     # the others' marker and is not counted in the window that this marker opens. With one cycle more it would
     # be, and instances 4 to 7 would close each window before the others' marker. Instance 2 never sends the
-    # markers of multiframes 16 to 18, and the row of marker 16 fails when instances 4 to 7 bring it.
-    for instance in range(4, 8):
-        for n in range(8 * 12, len(flexo_times[instance])):
+    # markers of multiframes 16 to 18, and the row of marker 16 fails when instances 4 to 7 bring it. From
+    # multiframe 28 on, instances 0 to 3 are sampled one beat later too, which ends the skew while aligned.
+    for instance in range(8):
+        begin = 8 * 12 if instance >= 4 else 8 * 28
+        for n in range(begin, len(flexo_times[instance])):
             if flexo_times[instance][n] is not None:
                 flexo_times[instance][n] += flexo_period
     for multiframe in (16, 17, 18):
@@ -2800,12 +2806,29 @@ def run_closing_marker():
     flexo_losses.append(flexo_times[4][8 * 16])
     flexo_aligned.append(flexo_times[4][8 * 19])
 
+    # FLEXO INSTANCE 4 LATER, FROM AN ENABLE
+    # The framer is disabled in multiframe 29 and enabled again in multiframe 30, so marker 31 opens the hunt.
+    # Instance 4 sends nothing from multiframe 30 until frame 2 of multiframe 32, and multiframe 33 is the first
+    # that every instance has whole.
+    for n in range(8 * 30, 8 * 32 + 2):
+        flexo_times[4][n] = None
+    flexo_aligned.append(flexo_times[1][8 * 33])
+
+    # FLEXO INSTANCE 0 LATER, FROM AN ALIGNMENT RESET
+    # The release edge of the alignment soft reset lies between markers 48 and 49. Instance 0 sends nothing from
+    # multiframe 48 until frame 2 of multiframe 50. Instance 0 is the late one here because the model writes the
+    # instances of an edge in order, so its marker is written before any other instance of the edge reaches the
+    # limit.
+    for n in range(8 * 48, 8 * 50 + 2):
+        flexo_times[0][n] = None
+    flexo_aligned.append(flexo_times[1][8 * 51])
+
     # OTUCN SLICE 3 LATE, 4-FRAME MULTIFRAMES
     # A multiframe of 16 beats with no skew. Slice 3 starts at row 2 of frame 0 of multiframe 1.
     otu_period = 20
     otu_frames = 4
     otu_beats = 4 * otu_frames
-    otu_times = regular_times(start, otu_period, 15 * otu_beats)
+    otu_times = regular_times(start, otu_period, 32 * otu_beats)
     for n in range(otu_beats + 1):
         otu_times[3][n] = None
     otu_first = otu_times[0][2 * otu_beats]
@@ -2815,7 +2838,21 @@ def run_closing_marker():
     for multiframe in (6, 7, 8):
         otu_times[5][multiframe * otu_beats] = None
     otu_loss = otu_times[0][6 * otu_beats + 3]
-    otu_aligned = otu_times[0][9 * otu_beats]
+    otu_aligned = [otu_times[0][9 * otu_beats]]
+
+    # OTUCN SLICE 3 LATER, FROM AN ENABLE
+    # The framer is disabled in multiframe 15 and enabled again in multiframe 16, so marker 17 opens the hunt.
+    # Slice 3 sends nothing from multiframe 16 until row 1 of frame 2 of multiframe 18.
+    for n in range(16 * otu_beats, 18 * otu_beats + 8):
+        otu_times[3][n] = None
+    otu_aligned.append(otu_times[1][19 * otu_beats])
+
+    # OTUCN SLICE 0 LATER, FROM AN ALIGNMENT RESET
+    # The release edge lies between markers 24 and 25. Slice 0 sends nothing from multiframe 24 until row 1 of
+    # frame 2 of multiframe 26. It is slice 0 for the same reason as FlexO instance 0.
+    for n in range(24 * otu_beats, 26 * otu_beats + 8):
+        otu_times[0][n] = None
+    otu_aligned.append(otu_times[1][27 * otu_beats])
 
     scenario.beats = framer_beats(FLEXO, flexo_times) + framer_beats(OTU, otu_times, multiframe=otu_frames)
     scenario.make_streams({0: (True, (6, 30), []), 1: (True, (6, 30), [])}, margin=60)
@@ -2846,13 +2883,13 @@ def run_closing_marker():
     scenario.read(model.ALIGN_LOSS_BASE + FLEXO, value=1, mask=full)
     scenario.wait_responses()
 
-    scenario.wait((otu_loss + otu_aligned) // 2)
+    scenario.wait((otu_loss + otu_aligned[0]) // 2)
     scenario.read(model.STATUS, mask=otu_status, value=0x9)
     scenario.wait((flexo_losses[1] + flexo_aligned[1]) // 2)
     scenario.read(model.STATUS, mask=flexo_status, value=0x9)
     scenario.wait_responses()
 
-    scenario.wait(otu_aligned + 200)
+    scenario.wait(otu_aligned[0] + 200)
     scenario.read(model.STATUS, mask=otu_status, value=0xB)
     scenario.read(model.ALIGN_LOSS_BASE + OTU, value=1, mask=full)
     scenario.wait(flexo_aligned[1] + 100)
@@ -2863,28 +2900,85 @@ def run_closing_marker():
             scenario.read(model.OVERRUN_BASE + 8 * framer + instance, value=0, mask=full)
     scenario.wait_responses()
 
+    # FRAMER ENABLES
+    # each disable executes between two beats and is an alignment loss
+    scenario.wait(flexo_times[0][8 * 29 + 1] + 16)
+    flexo_off = scenario.write(model.CONTROL, 0x10, at=True)
+    scenario.wait_responses()
+    scenario.wait(flexo_times[0][8 * 30 + 1] + 16)
+    flexo_on = scenario.write(model.CONTROL, 0x30, at=True)
+    scenario.wait_responses()
+    scenario.wait(otu_times[0][15 * otu_beats + 8] + 6)
+    otu_off = scenario.write(model.CONTROL, 0x20, at=True)
+    scenario.wait_responses()
+
+    scenario.wait(flexo_times[0][8 * 32])
+    scenario.read(model.STATUS, mask=flexo_status, value=0x9)
+    scenario.wait_responses()
+    scenario.wait(otu_times[0][16 * otu_beats + 8] + 6)
+    otu_on = scenario.write(model.CONTROL, 0x30, at=True)
+    scenario.wait_responses()
+
+    scenario.wait(flexo_aligned[2] + 100)
+    scenario.read(model.STATUS, mask=flexo_status, value=0xD)
+    scenario.read(model.ALIGN_LOSS_BASE + FLEXO, value=3, mask=full)
+    scenario.wait(otu_times[0][18 * otu_beats])
+    scenario.read(model.STATUS, mask=otu_status, value=0x9)
+    scenario.wait_responses()
+    scenario.wait(otu_aligned[1] + 200)
+    scenario.read(model.STATUS, mask=otu_status, value=0xB)
+    scenario.read(model.ALIGN_LOSS_BASE + OTU, value=2, mask=full)
+    scenario.wait_responses()
+
+    # ALIGNMENT RESET
+    # both framers hunt from the release, and neither counts a loss
+    # between beats of both framers, on the phase that a release edge can take
+    release = otu_times[1][24 * otu_beats + 4] + 4
+    reset_start = release_on(scenario, 2, release - 200, release, 0x30)
+    scenario.resets.append(Reset("align", reset_start, release))
+    scenario.wait(flexo_times[1][8 * 50])
+    scenario.read(model.STATUS, mask=full - 0xFFFFFFFF | 0xF, value=0x9)
+    scenario.wait(flexo_aligned[3] + 100)
+    scenario.read(model.STATUS, mask=flexo_status, value=0xD)
+    scenario.wait_responses()
+    scenario.wait(otu_aligned[2] + 200)
+    scenario.read(model.STATUS, mask=otu_status, value=0xB)
+    scenario.read(model.ALIGN_LOSS_BASE + OTU, value=2, mask=full)
+    scenario.read(model.ALIGN_LOSS_BASE + FLEXO, value=3, mask=full)
+    for framer in (OTU, FLEXO):
+        for instance in range(8):
+            scenario.read(model.OVERRUN_BASE + 8 * framer + instance, value=0, mask=full)
+    scenario.wait_responses()
+
     scenario.wait(max(b.cycle for b in scenario.beats))
     scenario.quiesce()
     scenario.run_model()
 
     # MODEL CHECKS
-    # one loss at each failed row, no overrun, the last hunt of each framer aligned in its third window, and
-    # the first row after each hunt at the first multiframe that every instance has whole
+    # channel losses at each failed row, disable and reset, alignment losses at the failed rows and disables, no
+    # overrun, the last hunt of each framer aligned in its third window, and the first row after each hunt at
+    # the first multiframe that every instance has whole
     path = scenario.path
-    if path.align_loss != [1, 2] or any(path.overruns[OTU]) or any(path.overruns[FLEXO]):
+    if path.align_loss != [2, 3] or any(path.overruns[OTU]) or any(path.overruns[FLEXO]):
         raise ValueError("closing_marker: alignment losses %r, overruns %r" % (path.align_loss, path.overruns))
     windows = [path.hunts[OTU].latest, path.hunts[FLEXO].latest]
     if windows != [2, 2]:
         raise ValueError("closing_marker: last hunts aligned at windows %r, not at [2, 2]" % windows)
-    for channel, losses in ((0, flexo_losses), (1, [otu_loss])):
+    ends = ((0, flexo_losses + [flexo_off, reset_start]), (1, [otu_loss, otu_off, reset_start]))
+    for channel, losses in ends:
         lost = [item.time for item in path.items[channel] if item.kind == "lost"]
         if lost != losses:
             raise ValueError("closing_marker: channel %d lost its rows at %r, not at %r" % (channel, lost, losses))
+    otu_row = 3 * otu_period
     checks = ((0, enable, flexo_first, flexo_first, flexo_losses[0]),
               (0, flexo_losses[0], flexo_aligned[0], flexo_aligned[0], flexo_losses[1]),
               (0, flexo_losses[1], flexo_aligned[1], flexo_aligned[1], flexo_times[4][8 * 27 + 3]),
-              (1, enable, otu_first + 3 * otu_period, otu_first, otu_loss),
-              (1, otu_loss, otu_aligned + 3 * otu_period, otu_aligned, otu_times[0][-1]))
+              (0, flexo_on, flexo_aligned[2], flexo_aligned[2], reset_start),
+              (0, release, flexo_aligned[3], flexo_aligned[3], flexo_times[1][8 * 57 + 3]),
+              (1, enable, otu_first + otu_row, otu_first, otu_loss),
+              (1, otu_loss, otu_aligned[0] + otu_row, otu_aligned[0], otu_times[0][15 * otu_beats - 1]),
+              (1, otu_on, otu_aligned[1] + otu_row, otu_aligned[1], reset_start),
+              (1, release, otu_aligned[2] + otu_row, otu_aligned[2], otu_times[1][-1]))
     for channel, hunt, row, aligned, end in checks:
         first = first_row_after(path, channel, hunt)
         if first != row:
