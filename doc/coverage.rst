@@ -6,7 +6,8 @@ Code coverage of the RTL is measured by the signoff coverage check, from the blo
 the bench with Verilator line and branch coverage, runs the twelve runs of design.json and the extra runs of
 ``signoff/mcp.toml`` (counter collisions, counting edges, overruns, engine moves, FCS type at a disable, aborts, counts
 across a soft reset, sparse hunts, lockstep changes, a disable in an alignment soft reset, the hunt after an alignment
-loss and beats missed in a hunt), merges their data and counts
+loss, beats missed in a hunt, stale markers, hunts past window 1,024 and markers that end their window), merges their
+data and counts
 the lines and branches of the RTL, with the instances of a module counted once. Both figures must reach 90%. Constant
 functions (the CRC matrices of ``mcp_delineator_crc``) are not counted, because they are evaluated only at
 elaboration. The check fails when it cannot run, when an exclusion matches nothing, and when a ``coverage_off``
@@ -56,8 +57,10 @@ sixteen runs (``signoff run --only lock,design,bench,coverage``, run ``cov_bank`
 At commit c5eea87, with the RTL mends of the six port faults and their runs, the check read 99.500 % of lines and
 98.793 % of branches (``signoff run --only lock,design,bench,coverage,mutants``). At commit dd982aa, with the mends of
 three more faults and their runs, the same command read 99.512 % of lines and 98.818 % of branches (99.4 % and 98.5 %
-by the design's own bench alone), and an engine word with exactly one zero bit is now reached. The table above and
-the modules below were not taken again.
+by the design's own bench alone), and an engine word with exactly one zero bit is now reached. At commit 575d8d3,
+with the hunt's window rule and its four runs (stale markers, a hunt past window 1,024, a marker that ends its
+window), it read 99.514 % of lines and 98.832 % of branches (99.3 % and 98.1 % by the design's own bench alone),
+with the same branches left as listed below. The table above and the modules below were not taken again.
 
 Without the exclusion the check read 99.486 % of lines (1548 of 1556) and 98.457 % of branches (638 of 648) at
 commit ``70b5d0b``, before the counter-bank change; it was not run again without it.
@@ -122,13 +125,13 @@ reached by an extension of an existing run, because the bench already has the tw
    * - ``mcp_delineator_record.sv:137``
      - A frame that passes ``MAX_LENGTH`` in the same engine word that carries its abort, which ends it with status 3
        instead of 2.
-   * - ``mcp_deskew.sv:383``
+   * - ``mcp_deskew.sv:413``
      - An overrun restart while an aligned row waits in the row register because the byte order is stalled by a full
        feed queue, so the row is withdrawn.
-   * - ``mcp_deskew_write.sv:176``
+   * - ``mcp_deskew_write.sv:159``
      - A third entry for the holding queue while two wait. This needs OTUCn beats in consecutive clk_1g cycles, which
        breaks the tap rate rule.
-   * - ``mcp_deskew_write.sv:215``
+   * - ``mcp_deskew_write.sv:194``
      - More than seven dropped beats of one framer in one clk_d4 cycle. Only the FlexO side can drop two a clk_1g
        cycle, so this needs beats of both taps in every clk_1g cycle, far beyond the tap rate rule.
    * - ``mcp_mgmt_counters.sv:70``

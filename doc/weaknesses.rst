@@ -267,8 +267,9 @@ In ``sign_13e92be`` the flag of mutant 17 was caught by the OTUCn and FlexO phas
 with the hunt's window rule (commit 0d792e5), whose draw held one new survivor: bit 8 of the window number read from
 instance 3's deskew RAM (``fakeregfile_128x64.sv`` line 27) stuck at 0, because no run hunted past window 256.
 ``long_hunt`` hunts past window 1,024 on both framers and fails with that bit or bit 9 stuck at 0. With it, the check
-on the RTL of commit a5e1c11 (``signoff run --only design,bench,coverage,mutants``) passed at 96.7% over all modules
-and 95.0% in control logic, with survivors 21 and 107.
+passed at 96.7% over all modules and 95.0% in control logic, with survivors 21 and 107, on the RTL of commit a5e1c11
+and again at commit 575d8d3, after the same-edge change of the window rule (``signoff run --only
+design,bench,coverage,mutants``).
 
 Mutants 21 and 107 change no port under any input, so no test can catch them. This is proved for mutant 21 and argued
 from the RTL for mutant 107. Signoff's own proof of the whole block runs out of time on both.
@@ -287,9 +288,9 @@ Coverage leaves these functions unexercised (``doc/coverage.rst``):
    * - ``mcp_delineator_record.sv``
      - 137
    * - ``mcp_deskew.sv``
-     - 383
+     - 413
    * - ``mcp_deskew_write.sv``
-     - 176, 215
+     - 159, 194
    * - ``mcp_mgmt_counters.sv``
      - 70, 131, 146, 149
 
