@@ -3,7 +3,17 @@ Releases
 ========
 
 Release 1.1 of ``mcp`` is signed off, and so is the block with the mends of the nine port faults seen after it.
-Release 1.0 was made as not signed off, with the clock skew as its one listed miss.
+The block with a tenth mend is laid out but not signed off yet. Release 1.0 was made as not signed off, with the
+clock skew as its one listed miss.
+
+The hunt's window rule
+----------------------
+
+The RTL mend of a tenth port fault, a late waiting marker that never went stale (commits 0d792e5 and be2eaa2, with
+bench runs ``stale_hunt``, ``long_hunt`` and ``closing_marker``), is laid out by run ``flow_be2eaa2``, and
+``handoff/`` took its views (053eea6). ``make signoff`` on that run's build folder with those views in place passed
+every check that a signing run judges (29 passed; ``record`` failed against the figures of ``sign_13e92be``) and every
+project check. No signing run of this layout has been made (``runs/flow_be2eaa2.rst``).
 
 Three more port-fault mends
 ---------------------------

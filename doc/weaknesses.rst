@@ -2,7 +2,8 @@
 Known weaknesses
 ================
 
-The block is signed off by run ``sign_13e92be``, at commit 13e92be. The entries below are what remains thin, faulty or unchecked, each with the run or record that holds its
+The last signed-off block is that of run ``sign_13e92be``, at commit 13e92be. The layout of the hunt's window rule, run
+``flow_be2eaa2``, has a preview of every check but no signing run yet. The entries below are what remains thin, faulty or unchecked, each with the run or record that holds its
 detail.
 
 Size against the estimate
@@ -40,7 +41,8 @@ Clock tree
 Skew margin and tap drift
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The skew is met with 3.1 ps to spare at SS (76.9 ps in ``sign_13e92be``, 76.8 ps in ``sign_b338a54``). The balance on the global routes reads the
+The skew is met with 3.1 ps to spare at SS (76.9 ps in ``sign_13e92be``, 76.8 ps in ``sign_b338a54``, 76.0 ps in the
+preview on ``flow_be2eaa2``). The balance on the global routes reads the
 trunk wires slow, because the estimate takes the layer table's capacitance on M6 and M7, about 40% over what the
 extraction gives at the rule's double spacing (``runs/tap_drift.rst``). Every tap therefore came out 10 to 29 ps
 earlier on the route than on the estimate, so the 8 ps drift aim is missed on all 64 taps.
@@ -109,7 +111,8 @@ Shift-mode hold
 Shift-mode hold at FF was +1.3 ps in ``sign_b338a54``, on a path from a tap input (``otu_tap_data[256]``) into the
 tap selection. In ``sign_4b52198`` it was +4.0 ps at FF on a scan path in engine 0's feed. In ``sign_13e92be`` it is
 +4.05 ps at FF in both modes, the thinnest margin of the block, from the deskew writers' holding registers
-(``u_deskew.g_write[3].u_write.head[10]_reg``) into their macros. The ECO's hold margin is 4 ps.
+(``u_deskew.g_write[3].u_write.head[10]_reg``) into their macros, and +4.06 ps in the preview on ``flow_be2eaa2``
+(into ``g_deskew[0].u_deskew_ram.u_macro/wdata_in[39]``). The ECO's hold margin is 4 ps.
 
 Hold cells
 ~~~~~~~~~~
@@ -130,7 +133,9 @@ rather than changed here. With the RTL mends of the six port faults, ``sign_595b
 cells (541.6 um2) from a worst hold of -78 ps at FF, against 4,858 from -50 ps in a flow run of bc2f271 (the RTL
 before the mends) that was stopped at the route. A probe of its global routes found 2,330 endpoints under -30 ps at
 FF in shift mode, 1,520 of them reached from the tap data and management data inputs. With the three later mends,
-the shift session of ``flow_cf6461b`` and ``sign_13e92be`` added 4,837 cells (394.1 um2).
+the shift session of ``flow_cf6461b`` and ``sign_13e92be`` added 4,837 cells (394.1 um2). With the hunt's window rule
+(248 more flops, in the writers' holding registers and the aligners), ``flow_be2eaa2`` added 5,559 cells
+(472.2 um2).
 
 Slew on high-fanout nets and long nets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -488,3 +488,24 @@ ps, for clk_1g / clk_d2 / clk_d4; before the clock tree the clocks are ideal. A 
      - 0 router faults; signoff DRC pass
      - the layout of flow_cf6461b repeated (equal route, ECO and final databases, equal netlist and views); 111,096
        placed cells, 15,745.6 um2; skew 76.9 ps at SS and 72.7 at FF
+   * - flow_0d792e5 (``flow_be2eaa2.rst``)
+     - 0d792e5 (the first form of the hunt's window rule), fresh clone, 12 threads
+     - stopped in detailed route
+     - +81 / -16 / +208 (global routes after repair, SS)
+     - -18 (clk_d2, same)
+     - \-
+     - none
+     - \-
+     - 108,169 cells after synthesis; stopped when a late-start case showed the rule's one-edge gap
+   * - flow_be2eaa2 (``flow_be2eaa2.rst``)
+     - be2eaa2 (the hunt's window rule, ending flags across the writers, the aligner's maximum at the examine edge),
+       fresh clone, 12 threads; preview ``make signoff`` on its build folder
+     - views; preview signoff: 29 passed, ``record`` failed against ``sign_13e92be``'s figures; every project check
+       passed
+     - +26 / +62 / +91 (route SPEF, SS, after the ECO); func SS setup +26.5 in signoff
+     - 0
+     - +12.8 (SS), +6.8 (TT), +4.06 (FF), both modes, in signoff
+     - none
+     - 0 router violations; signoff DRC pass
+     - 107,240 cells after synthesis, 114,685 placed, 16,212.9 um2; 5,559 hold cells (472.2 um2); skew 76.0 ps at SS
+       and 67.7 at FF

@@ -16,44 +16,53 @@ their 16 taps (clk_1g yellow, clk_d2 magenta, clk_d4 blue).
 
 ## Status
 
-The design is **signed off** with the mends of the nine port faults (section Port faults below).
-`signoff run signoff/mcp.toml` on the final database of run `sign_13e92be` printed **SIGNOFF PASS mcp: 29 passed; not applicable: frozen, antenna, levels, faults, record**, and every project
-check passed (SIGN-OFF SUMMARY PASS). That run is `make signoff SIGNOFF_RECORD=--record` at commit 13e92be in a fresh
-clone with an empty build folder, at 12 threads, in 3 h 41 min ([run record](runs/sign_13e92be.rst)). It repeated run
-`flow_cf6461b` ([record](runs/flow_cf6461b.rst)), which laid out the three latest mends, stage for stage: equal
-route, ECO and final databases, an equal final netlist, and views equal to `handoff/` byte for byte. `record` is not
-applicable in a run that writes `runs/signoff.csv`; commit 5a83df3 holds the figures it wrote. No release run
-(`signoff run --release`) was made on it.
+The block at this commit is **not signed off**. It holds the mend of a tenth port fault, the hunt's window rule
+(section Port faults below), laid out by run `flow_be2eaa2` ([record](runs/flow_be2eaa2.rst)), whose views are in
+`handoff/`. Its signing run, `make signoff SIGNOFF_RECORD=--record` in a fresh clone of this commit, has not been
+made. `make signoff` without the record option on the build folder of `flow_be2eaa2`, with those views in place, ran
+every check as a preview: signoff printed **SIGNOFF FAIL mcp (not signed off): 29 passed; failed: record; not
+applicable: frozen, antenna, levels, faults**, and every project check passed. `record` compares with
+`runs/signoff.csv`, which holds the figures of `sign_13e92be`; a signing run writes that file and does not judge it.
+
+The last block that was signed off is commit 13e92be, with the mends of the nine earlier port faults:
+`signoff run signoff/mcp.toml` on the final database of run `sign_13e92be` printed **SIGNOFF PASS mcp: 29 passed;
+not applicable: frozen, antenna, levels, faults, record**, and every project check passed (SIGN-OFF SUMMARY PASS).
+That run is `make signoff SIGNOFF_RECORD=--record` at commit 13e92be in a fresh clone with an empty build folder, at
+12 threads, in 3 h 41 min ([run record](runs/sign_13e92be.rst)). Commit 5a83df3 holds the figures it recorded. No
+release run (`signoff run --release`) was made on it.
 
 Release 1.1 (run `sign_b338a54`, section Release 1.1 below) was the block before the mends. The mended block is laid
 out by release 1.2's flow (section Release 1.2), whose area and power goals are not taken up yet. No ECO script or
-metal patch lies outside the flow: the layouts are made by the flow's own stages, its ECO stage included, which now
-also mends setup that the skew stage takes. To rebuild the signed-off block and its views from a clean checkout (5a83df3
-is 13e92be with the figures that its run recorded, which the record check compares):
+metal patch lies outside the flow: the layouts are made by the flow's own stages, its ECO stage included. To build
+this commit's block, run its signoff and record its figures from a clean checkout:
 
-    git clone <this repository> mcp && cd mcp && git checkout 5a83df3
+    git clone <this repository> mcp && cd mcp
     mkdir -p /var/cache/mcp-build && ln -s /var/cache/mcp-build build    # an empty build folder
-    make signoff      # every stage, the views, signoff and the project's checks: 3 h 41 min at 12 threads
+    make signoff SIGNOFF_RECORD=--record    # every stage, the views, signoff and the project's checks: about 3 h 40 min at 12 threads
 
-Every figure below is from run `sign_13e92be` unless the row says otherwise.
+The signed-off block of `sign_13e92be` rebuilds the same way at commit 5a83df3 (`git checkout 5a83df3`, then `make
+signoff`).
 
-| target (the specification's) | measured | source |
-|---|---|---|
-| egress throughput, workload, ENGINES = 2: at least 0.9 words a clk_d4 cycle | 0.9615 | signoff bench |
-| closing latency, no contention: at most 16 clk_d4 cycles | 13.25 (worst frame) | same |
-| divider phases after div_sync equal to the reference model | `divsync` passes on the RTL (bench check) and on the final netlist (gatesim check, 24 of 24 items) | signoff |
-| mutants: 26 of 30 over all modules, 14 of 20 in control logic | 96.7% over all modules and 95.0% in control logic with the extra runs; the design's own bench alone gives 86.7% and 95.0% | signoff mutants |
-| coverage: 90% of lines and branches | lines 99.5%, branches 98.8% with the extra runs (99.4% and 98.5% by the design's own bench alone), one stated exclusion | signoff coverage |
-| cells: about 50,000 (an estimate) | 104,254 after synthesis, 111,096 placed cells in the final database | signoff size and layout figures |
-| starting utilization 53%, 1.5:1 outline | 52.6% placed, 55.5% final, die 168.48 x 251.64 um (42,396 um2, goal at most 42,400) | flow and signoff |
-| setup and hold, both modes, SS, TT and FF, signoff's extraction | setup +17.1 ps (func, SS, the byte order's lost-word path). Hold +13.4 ps (SS), +7.2 ps (TT), +4.05 ps (FF) in both modes | signoff slack, 36 of 36 |
-| insertion delay 350 ps (clk_1g), 420 ps (divided) with OCV | latest sink at SS 347.2 ps (clk_1g), 351.2 ps (clk_d2), 354.6 ps (clk_d4): met | `scripts/check_clock_tree.py` with signoff's parasitics |
-| skew across all three clocks at most 80 ps | 76.9 ps at SS, 72.7 ps at FF: met | same |
-| SLVT share at most 32% of cells | 2.87% (3,184 of 111,096 cells) | `scripts/check_cell_mix.py` |
-| static IR drop at most 2% a rail | 0.93% (6.5 mV) | signoff ir |
-| power on the workload | 66.5 mW at TT, of which 51.0 mW in the SRAMs (typical-only models, so an estimate) | signoff power |
-| routing on M1 to M7, DRC and LVS | 0 router faults, DRC pass on the windows that signoff drew, LVS pass | signoff routing, drc, lvs |
-| hand-off views | LEF, Liberty at SS and FF with the block's OCV, netlists, SPEF and SDC built. Abstract and Liberty checks pass. `handoff/` holds the views of `flow_cf6461b`, which this run rebuilt byte for byte (rebuilt 3 of 3) | `make views`, `views_abstract`, `views_liberty`, signoff rebuilt |
+The table gives the figures of `sign_13e92be` and those of the preview on `flow_be2eaa2` (this commit's layout, not
+a signing run).
+
+| target (the specification's) | `sign_13e92be` (13e92be, signed off) | preview on `flow_be2eaa2` (this commit) | source |
+|---|---|---|---|
+| egress throughput, workload, ENGINES = 2: at least 0.9 words a clk_d4 cycle | 0.9615 | 0.9615 | signoff bench |
+| closing latency, no contention: at most 16 clk_d4 cycles | 13.25 (worst frame) | 13.25 | same |
+| divider phases after div_sync equal to the reference model | `divsync` passes on the RTL (bench check) and on the final netlist (gatesim check, 24 of 24 items) | the same | signoff |
+| mutants: 26 of 30 over all modules, 14 of 20 in control logic | 96.7% over all modules and 95.0% in control logic with the extra runs; the design's own bench alone gives 86.7% and 95.0% | the same figures, survivors 21 and 107 | signoff mutants |
+| coverage: 90% of lines and branches | lines 99.5%, branches 98.8% with the extra runs (99.4% and 98.5% by the design's own bench alone), one stated exclusion | lines 99.5%, branches 98.8% (99.3% and 98.1% by the design's own bench alone) | signoff coverage |
+| cells: about 50,000 (an estimate) | 104,254 after synthesis, 111,096 placed cells in the final database | 107,240 and 114,685 | signoff size and layout figures |
+| starting utilization 53%, 1.5:1 outline | 52.6% placed, 55.5% final, die 168.48 x 251.64 um (42,396 um2, goal at most 42,400) | 53.6% placed, 56.6% final, the same die | flow and signoff |
+| setup and hold, both modes, SS, TT and FF, signoff's extraction | setup +17.1 ps (func, SS, the byte order's lost-word path). Hold +13.4 ps (SS), +7.2 ps (TT), +4.05 ps (FF) in both modes | setup +26.5 ps (func, SS, the queue-clear drop register into a deskew writer). Hold +12.8 ps (SS), +6.8 ps (TT), +4.06 ps (FF) in both modes | signoff slack, 36 of 36 |
+| insertion delay 350 ps (clk_1g), 420 ps (divided) with OCV | latest sink at SS 347.2 ps (clk_1g), 351.2 ps (clk_d2), 354.6 ps (clk_d4): met | 343.1, 344.9 and 347.7 ps: met | `scripts/check_clock_tree.py` with signoff's parasitics |
+| skew across all three clocks at most 80 ps | 76.9 ps at SS, 72.7 ps at FF: met | 76.0 ps at SS, 67.7 ps at FF: met | same |
+| SLVT share at most 32% of cells | 2.87% (3,184 of 111,096 cells) | 2.78% (3,193 of 114,685) | `scripts/check_cell_mix.py` |
+| static IR drop at most 2% a rail | 0.93% (6.5 mV) | 0.92% (6.4 mV) | signoff ir |
+| power on the workload | 66.5 mW at TT, of which 51.0 mW in the SRAMs (typical-only models, so an estimate) | 67.0 mW, of which 51.0 mW in the SRAMs (an estimate) | signoff power |
+| routing on M1 to M7, DRC and LVS | 0 router faults, DRC pass on the windows that signoff drew, LVS pass | the same | signoff routing, drc, lvs |
+| hand-off views | LEF, Liberty at SS and FF with the block's OCV, netlists, SPEF and SDC built. Abstract and Liberty checks pass. `handoff/` then held the views of `flow_cf6461b`, which this run rebuilt byte for byte (rebuilt 3 of 3) | built, abstract and Liberty checks pass; `handoff/` holds these views (rebuilt 3 of 3) | `make views`, `views_abstract`, `views_liberty`, signoff rebuilt |
 
 [Known weaknesses](doc/weaknesses.rst), section Size against the estimate, explains the cell count.
 
@@ -115,7 +124,8 @@ floorplan rule's one point of 53%. The fourth, `sign_f79a9f5` ([record](runs/sig
 but missed shift-mode hold by 1.3 ps at SS on `scan_in[2]`'s path after the skew stage slowed clk_1g's trunk c, so
 commit bc2f271 holds the sixteen scan inputs 70 ps over the margin on the global routes. `sign_595b196` (section Status) is the
 first run with that margin, and `sign_4b52198` repeated it and signed it off. `sign_13e92be` signed off the three later
-mends with the same flow and the ECO's setup pass (section Status).
+mends with the same flow and the ECO's setup pass (section Status). `flow_be2eaa2` laid out the tenth with the same
+flow, and has a preview but no signing run (section Status).
 
 ## Release 1.1
 
@@ -138,18 +148,22 @@ view from a clean checkout:
 Each item has a section in [Known weaknesses](doc/weaknesses.rst), named in parentheses, and that document holds
 further entries on the flow and the tools.
 
-* The skew has 3.1 ps to spare at SS, and every tap came out up to 39.0 ps earlier on the route than on the estimate
-  (Skew margin and tap drift). The balance on the global routes read 98.6 ps in `flow_cf6461b`, because a scan
+* This commit's layout has no signing run yet (section Status). Its preview passed every check that a signing run
+  judges, and failed only `record`, which a signing run does not judge.
+* The skew has 3.1 ps to spare at SS in `sign_13e92be` and 4.0 ps in the preview on `flow_be2eaa2`, and every tap
+  came out up to 39.0 ps (31.7 ps) earlier on the route than on the estimate (Skew margin and tap drift). The balance on the global routes read 98.6 ps in `flow_cf6461b`, because a scan
   lockup latch on the root clock was placed far from the root; the skew stage's trims do not read setup, which the
   ECO now mends (Setup after the skew stage).
-* Hold at FF is +4.05 ps in both modes, from the deskew writers' holding registers into their macros (Shift-mode hold).
+* Hold at FF is +4.05 ps (+4.06 ps in the preview) in both modes, from the deskew writers' holding registers into
+  their macros (Shift-mode hold).
 * Release 1.2's goals are not taken up. Its hold cells miss the aim of half of release 1.1's 5,522: the shift mode's
   tap budgets (0 ps minimum input delay in the locked limits) take most of them, and in `sign_13e92be` the shift
-  session added 4,837 (Hold cells).
+  session added 4,837, in `flow_be2eaa2` 5,559 (Hold cells).
 * The 120 um length limit mended the slew miss of `sign_859a57b` in the runs since; no stage
   after the global route repairs slew (Slew on high-fanout nets and long nets).
 * Two mutants survive because they change no port under any input, and a release, which counts only the design's
-  twelve runs, still counts the overrun survivor and two in the mends' logic that only extra runs catch (Mutants).
+  twelve runs, still counts the survivors that only extra runs catch (86.7% over all modules by the twelve runs)
+  (Mutants).
 * Coverage leaves some functions unexercised (Coverage).
 * The clock-tree stage gives each new clock gate its own tie cells (Tie cells).
 
